@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan and the requirements followed, also by case. Each finding
+below is one that could be shown with a failing case. The plan was corrected
+as given under the fix, and the last column names the testbench run (``+test=``
+of ``tb/sync_top_tb.sv``) or the flow run that covers it. Where a covering run
+does not exist yet or does not pass, the row says so and the item is listed in
+the README's open items.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A round at 24 offsets covers 528 offsets, so a window starting at 9,599 reads to sample 10,253, past the half. An SSS behind offset 511 reaches 912 samples past the window start.
+     - serious
+     - Lanes past offset 511 are masked, and samples past the window's 640 are replayed as zero. The SSS pass reads past the half from the other half at the index less 9,600, once those samples are written.
+     - ``window_edge``
+   * - R2
+     - A throughput figure taken from one round cannot see replay stopping at the half swap (up to 46,080 cycles, 776 hypotheses a half-frame).
+     - serious
+     - A replay period runs from one window being complete to the next, and the figure is whole periods' cycles over the rounds in them.
+     - ``workload``
+   * - R3
+     - With ``rpt_ready`` low for 1 ms the report path fills, the table stops, ``peak_ready`` falls, and a readback stalls the parser, so ``fe_ready`` falls and samples are lost.
+     - serious
+     - A bounded report queue that drops whole reports and counts them. A readback that finds no room sets a flag in the next status report.
+     - ``backpressure``
+   * - R4
+     - A truncated packet shifted all later parsing, because headers could only be found by counting.
+     - serious
+     - Samples are limited to -127 to +127, a header is marked by -128, every packet word carries its index, and a check word ends the packet. A broken packet is dropped and counted, and the breaking word is parsed afresh.
+     - ``framing``
+   * - R5
+     - A seed loaded during a round changed its later passes, and a polynomial packet across a half-frame start mixed new delay with old Doppler.
+     - serious
+     - Next and active seed registers in the partition, shadow configuration copied at half-frame starts only, and a two-round history for crediting peaks.
+     - ``config_timing``
+   * - R6
+     - After a reset the stale candidate table merged old energies with new peaks, and reset values of the configuration could drive a correction.
+     - serious
+     - The table is cleared in 256 cycles with ``peak_ready`` low, configuration groups have valid bits, and nothing runs until every group is written.
+     - ``reset``, four-state simulation
+   * - R7
+     - The SSS was rotated by the unconverged loop, so a PSS found 15 kHz from it gave an SSS near a null and nothing was ever confirmed.
+     - serious
+     - The confirmation is rotated by the candidate's own Doppler and rate, in four segments, and the loop loads from the first confirmation.
+     - ``doppler``
+   * - R8
+     - A single-port SRAM with a 5.57 ns read cannot read and write a table entry in one cycle.
+     - serious
+     - One peak every two cycles, the write three cycles after the read, forwarding of updates in flight, and the table macro facing the centre column.
+     - ``table``
+   * - R9
+     - A 60 um memory channel cannot hold the capture scan flops of two facing SRAM rows at 52%, and ten SRAMs with 40 um channels failed global route on this kit.
+     - serious
+     - A 120 um channel, the sample select beside each capture register, and the banks combined by an AND-OR chain.
+     - top placement and global route (not yet run to global route)
+   * - R10
+     - With the ready inputs taken into flops, a word was lost when ready fell and sent twice when it rose.
+     - serious
+     - ``rpt_ready`` and ``peak_ready`` only enable the output register's load, and ``fe_ready`` is a flop that is high only when a word will fit.
+     - ``handshake``
+   * - R11
+     - It was not defined whether the correction is absolute and from which sample it applies, so the table and scheduler could not keep their offsets.
+     - serious
+     - The correction is absolute, applied from the front end's next half-frame start and named in its frame mark. The block's predictions subtract the correction in force.
+     - ``tracking``
+   * - R12
+     - The partition's cell area was underestimated (3,200 scan flops alone are 203,000 um2 of 300,000).
+     - minor
+     - Areas are estimated from counted flops and recomputed from synthesis.
+     - synthesis size table in the plan
+   * - R13
+     - A partition grid on Metal5 only cannot reach the Metal1 rails.
+     - minor
+     - Vertical Metal4 straps in the partition grid.
+     - partition grid and IR runs (not yet run)
+   * - R14
+     - The SSS pass would have looked like a search pass to the partitions.
+     - minor
+     - The confirmation pass has its own valid, seen only by the SSS correlator.
+     - ``doppler``, ``tracking``
+   * - R15
+     - Without peak suppression a strong cell fills all four peaks with adjacent offsets.
+     - minor
+     - Only local maxima over adjacent offsets of one PSS are kept.
+     - ``workload`` (peak words against the model)
+   * - R16
+     - A rotating sum file misaligns because lane segment ends are staggered.
+     - minor
+     - A sum file indexed by lane, and two squarers a PSS.
+     - ``workload``
+   * - R17
+     - A shift change inside a half-frame scales energies by four a bit.
+     - minor
+     - The shift changes only at half-frame starts and is passed to the table for scaling.
+     - ``gain_step``
+   * - R18
+     - The SRAM writes through to its output on a write with read enable high.
+     - minor
+     - Writes hold the read enable low.
+     - ``workload``
+   * - R19
+     - A Doppler-rate step per sample is far below the Doppler LSB.
+     - minor
+     - 12 extra fraction bits in the rotator's frequency register.
+     - ``doppler``
+   * - R20
+     - With a 20 ms SSB period, three of four half-frames may carry no PSS.
+     - minor
+     - A configured SSB period of one, two or four half-frames.
+     - ``tracking``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Nothing in the stream marked the half-frame start. After a reset whose first word was sample 4,000 of the front end's half-frame, the block called it sample 0 and its window never held the PSS.
+     - serious
+     - A ``FRAME`` packet marks sample 0 of each half-frame and names the correction in force. Filling starts at the first mark, and a misplaced mark restarts the half-frame in fill.
+     - ``frame_slip``
+   * - S2
+     - The plan let the input buffer take a word while ``fe_ready`` was low, so a standard source sent it again.
+     - serious
+     - A word is taken only at an edge with ``fe_valid`` and ``fe_ready`` both high, and ``fe_ready`` is a flop that is high only when the word will fit.
+     - ``handshake``
+   * - S3
+     - The planned bands do not fit the outline that 58% and 52% utilization will give at RTL freeze.
+     - serious
+     - The bands are sized from the synthesized areas and the utilization targets in the floorplan generator, and the outline is derived in the plan.
+     - top floorplan check (trial placement)
+   * - S4
+     - A window start stepping from 0 to 9,599 let replay read overwritten samples, and one stepping from 9,599 to 0 left one sample of replay time.
+     - serious
+     - A period also closes 64 samples before new data reaches its window, a fill write into a window in replay waits for the round, and a forward wrap skips the duplicate half-frame.
+     - ``wrap``
+   * - S5
+     - The SSS pass of a candidate at offset 511 could run before its samples were written.
+     - serious
+     - The confirmation pass waits until the candidate's last SSS sample is written, while rounds go on.
+     - ``window_edge``
+   * - S6
+     - A gain change at the half-frame start left the tail of a window in the new gain.
+     - serious
+     - The first 640 samples of a half-frame are requantized twice, with the old shift for the previous half's tail and the new one for the new half.
+     - ``gain_step``

@@ -1,0 +1,175 @@
+Sandflat-SYNC specification
+===========================
+
+Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO
+repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the
+digital front end, replays it many times to four identical search partitions
+that correlate it against the three PSS sequences under different Doppler and
+Doppler-rate hypotheses, combines their peaks across half-frames, confirms the
+best candidate on its SSS, tracks delay, Doppler and Doppler rate, and sends a
+timing and frequency correction back to the front end. It is implemented in
+IHP SG13G2 at 138.24 MHz (slow corner, 1.08 V, 125 C), with eleven SRAMs and
+four hardened copies of the search partition.
+
+The formats of every port, packet, register and report, and the outcome of
+every pair of requests that meet on one resource, are given in the Sandflat-SYNC
+interface document. This document gives the structure,
+the pipeline and its cycle counts, the clocking, the floorplan, and the
+derivation of the main sizes and margins.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - units
+   * - top
+     - ``sync_top``
+     - 1
+     - ``ingest_parser``, ``ingest_agc``, ``ingest_requant``, ``cfg_regs``, ``hfb_ctrl`` with ten ``sram_256x64``, ``bc_spine``, ``sched_ephem``, ``sched_hyp``, ``trk_cand`` with ``sram_256x48``, ``trk_loop``, ``trk_sss``, ``rpt_mux``, ``reset_sync``
+   * - partition
+     - ``pss_search``
+     - 4 (``u_search0`` to ``u_search3``, west to east)
+     - ``rotator``, ``pss_ref`` with ``pss_ref_table``, ``corr_lanes``, ``energy_comb``, ``peak_top4``, ``peak_port``
+
+The sizing parameter ``OFFSETS`` (timing offsets a pass) is set once in
+``sync_pkg``. ``pss_search`` is instantiated with no parameter override.
+SRAMs, clock gates and the reset synchronizer are reached only through their
+wrappers (``sram_256x64``, ``sram_256x48``, ``clock_gate``, ``reset_sync``).
+
+Data flow
+---------
+
+Ingest
+~~~~~~
+
+Words from the front end enter a two-entry input buffer whose ready flag is a
+flop, so a word is taken only at an edge where both valid and ready are high.
+The parser separates sample words from packets, checks each packet's indices
+and check word, and commits configuration groups to shadow registers. The AGC
+sums the power of each half-frame and chooses the next half-frame's shift, and
+requantization turns each 8-bit I and Q into 4 bits. The first 640 samples of
+each half-frame are requantized twice, once with the previous half-frame's
+shift for the tail of the previous half, so one window never mixes two gains.
+
+Half-frame buffer
+~~~~~~~~~~~~~~~~~
+
+Each SRAM word holds eight 8-bit samples, so one 256 x 64 SRAM holds 2,048
+samples and a half of five SRAMs holds 10,240 samples: one half-frame of 9,600
+samples and a 640-sample overlap. The overlap is the first 640 samples of the
+next half-frame, which is the most that a 512-offset window starting at the
+last sample of a half-frame needs (511 + 128 = 639 samples past its start).
+
+At the front end's rate a fill write falls once in 576 cycles, while replay
+reads one word about every eight cycles (at most two reads in consecutive
+cycles at a pass start). A read wins a conflict and the write waits at most two
+cycles. The IHP SRAM drives its output 5.15 to 5.57 ns after the clock at the
+slow corner, so read data enter a flop beside the SRAM with no logic in front.
+
+Broadcast and seeds
+~~~~~~~~~~~~~~~~~~~
+
+One sample a cycle is broadcast to all four partitions, four cycles after the
+SRAM read edge at every partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - place
+   * - 1
+     - read word capture
+     - beside each SRAM's pin edge
+   * - 2
+     - sample register, after byte select and the ten-bank AND-OR chain
+     - centre of the memory channel
+   * - 3
+     - spine repeater, west and east copies
+     - spine, above partitions 0-1 and 2-3
+   * - 4
+     - partition input register
+     - inside each partition at its north edge
+
+The seed buses take the same stages. A seed is sent during the round before
+the one it serves and is made active by the partition at the round's first
+pass, so a seed never changes a round in progress.
+
+Search partition
+~~~~~~~~~~~~~~~~
+
+Each partition rotates the samples by its hypothesis (a second-order phase
+accumulator with a one-cycle phase and frequency loop, then a sine table and a
+complex multiply in their own stages), and correlates them in 3 x ``OFFSETS``
+lanes against sign references of the three PSS sequences. A lane adds the
+sign-selected I and Q of the current sample in one cycle. At each of four
+segment ends its I and Q go to a squaring unit shared by the lanes of one PSS,
+and the energy is added to the lane's non-coherent sum in a register file
+indexed by lane. After each pass the sums are scanned for local maxima over
+adjacent offsets of one PSS, and the four largest of the round leave on the
+peak port after its last pass.
+
+A pass is 128 + ``OFFSETS`` - 1 samples (151 at 24), and a round is
+ceil(512 / ``OFFSETS``) passes (22 at 24).
+
+Tracking and report
+~~~~~~~~~~~~~~~~~~~
+
+The candidate table collects the 16 peaks of each round in one 256 x 48 SRAM
+by read-modify-write, one peak every two cycles (32 of a round's 3,322
+cycles). Once in each replay period its best entry is found by a scan in free
+cycles. In half-frames on the configured SSB period, a confirmation pass
+replays the candidate's SSS samples to ``trk_sss``, which rotates them with the
+candidate's own hypothesis and correlates them against the configured SSS
+reference. A confirmed candidate updates a second-order loop in timing and
+frequency and sends an absolute correction. Status, peak and readback reports
+wait in a 32-word queue that drops whole reports when full, so report
+back-pressure never reaches the input or the search.
+
+Throughput
+----------
+
+A half-frame lasts 9,600 samples x 72 = 691,200 cycles. A round takes
+22 x 151 = 3,322 cycles of replay at ``OFFSETS`` = 24, plus any gap between
+passes. Seed loading and peak draining overlap the next round. The goal of at
+least 800 hypotheses a half-frame, four a round, needs a round of at most
+4 x 691,200 / 800 = 3,456 cycles on average, with confirmation passes and the
+stall at each half swap included. That leaves 134 cycles a round, about six
+cycles a pass, for pass gaps and the 128-cycle confirmation pass. ``OFFSETS``
+cannot fall below 24: at 23 a round is 23 passes of 150 cycles, 3,450 cycles
+before any gap or confirmation.
+
+The testbench's workload run measures ``round_cycles`` as the cycles of whole
+replay periods divided by the rounds completed in them.
+
+Clocks, reset and modes
+-----------------------
+
+The only clock is ``clk``. In the mode ``func`` it runs at 138.24 MHz
+(7.233 ns), 72 times the sample rate, with ``scan_en`` and ``test_mode`` at 0.
+In the mode ``shift`` it runs at 25 MHz (40 ns), with both at 1. There are no
+other clocks and no asynchronous crossings apart from ``rst_n``, which is
+released through ``reset_sync`` at the top. The partitions take the
+synchronized reset at their ``rst_n`` pins. In ``test_mode`` the synchronizer
+is bypassed, so ``rst_n`` controls every flop during scan.
+
+Every flop is a scan flop. Each partition has four chains and the top four of
+its own, so the top's ports carry 20 chains of about 1,000 flops, and a load
+takes 1,000 cycles (40 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
+behind ``clock_gate``, with ``scan_en`` as their test enable.
+
+Verification
+------------
+
+The reference model in ``model/`` is bit-exact to the interface document at
+the level of rounds: for a half-frame's samples, its window and a round's
+hypotheses it gives the sixteen peak words, and it gives the table, loop and
+report rules. ``scripts/gen_cases.py`` writes the input streams and expected
+words of the testbench's scenarios to ``tests/cases/``. The testbench
+``tb/sync_top_tb.sv`` is self-checking and has one run for each case of the
+design review.
