@@ -773,6 +773,11 @@ Further rules
 * The correction mismatch flag is reported in the status report of the
   half-frame that the mark starts, and then clears.
 * Report sequence numbers count only reports that entered the queue.
+* A seed strobe in the same cycle as the ``bc_first`` that starts a round
+  serves the next round.
+* A partition drops a round's four peak words when any word of its previous
+  round, including one in the output register, is still unsent one cycle after
+  the round's last sum.
 
 Where requests meet
 -------------------
