@@ -1,0 +1,91 @@
+module bc_spine
+  import sync_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      replay_valid,
+  input  logic                      replay_first,
+  input  logic                      replay_last,
+  input  logic                      replay_sss,
+  input  logic [2*SAMPLE_WIDTH-1:0] replay_data,
+  input  logic [3:0]                seed_valid,
+  input  logic [SEED_WIDTH-1:0]     seed_data,
+  output logic                      west_bc_valid,
+  output logic                      west_bc_first,
+  output logic                      west_bc_last,
+  output logic [2*SAMPLE_WIDTH-1:0] west_bc_data,
+  output logic [1:0]                west_seed_valid,
+  output logic [SEED_WIDTH-1:0]     west_seed_data,
+  output logic                      east_bc_valid,
+  output logic                      east_bc_first,
+  output logic                      east_bc_last,
+  output logic [2*SAMPLE_WIDTH-1:0] east_bc_data,
+  output logic [1:0]                east_seed_valid,
+  output logic [SEED_WIDTH-1:0]     east_seed_data,
+  output logic                      track_sss_valid,
+  output logic                      track_sss_first,
+  output logic [2*SAMPLE_WIDTH-1:0] track_sss_data
+);
+
+  logic search_valid;
+  logic confirm_valid;
+
+  assign search_valid = replay_valid && !replay_sss;
+  assign confirm_valid = replay_valid && replay_sss;
+
+  // west copy for partitions 0 and 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_bc_valid <= 1'b0;
+      west_bc_first <= 1'b0;
+      west_bc_last <= 1'b0;
+      west_seed_valid <= '0;
+    end else begin
+      west_bc_valid <= search_valid;
+      west_bc_first <= search_valid && replay_first;
+      west_bc_last <= search_valid && replay_last;
+      west_seed_valid <= seed_valid[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_bc_data <= replay_data;
+    west_seed_data <= seed_data;
+  end
+
+  // east copy for partitions 2 and 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_bc_valid <= 1'b0;
+      east_bc_first <= 1'b0;
+      east_bc_last <= 1'b0;
+      east_seed_valid <= '0;
+    end else begin
+      east_bc_valid <= search_valid;
+      east_bc_first <= search_valid && replay_first;
+      east_bc_last <= search_valid && replay_last;
+      east_seed_valid <= seed_valid[3:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    east_bc_data <= replay_data;
+    east_seed_data <= seed_data;
+  end
+
+  // confirmation samples toward the SSS correlator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_sss_valid <= 1'b0;
+      track_sss_first <= 1'b0;
+    end else begin
+      track_sss_valid <= confirm_valid;
+      track_sss_first <= confirm_valid && replay_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_sss_data <= replay_data;
+  end
+
+endmodule

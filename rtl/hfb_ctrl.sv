@@ -1,0 +1,536 @@
+module hfb_ctrl
+  import sync_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          fill_valid,
+  input  logic [15:0]                   fill_own,
+  input  logic [15:0]                   fill_previous,
+  input  logic [INDEX_WIDTH-1:0]        fill_index,
+  input  logic                          fill_tail,
+  output logic                          fill_ready,
+  input  logic                          fill_half,
+  input  logic                          frame_start,
+  input  logic                          frame_restart,
+  input  logic                          record_valid,
+  input  logic                          record_update,
+  input  half_frame_record_t            record,
+  output logic                          period_open,
+  output logic                          period_start,
+  output half_frame_record_t            replay_record,
+  input  logic                          round_busy,
+  input  logic                          pass_valid,
+  input  logic [INDEX_WIDTH-1:0]        pass_index,
+  input  logic                          pass_half,
+  input  logic                          pass_sss,
+  input  logic                          pass_last,
+  input  logic                          pass_round_first,
+  output logic                          pass_accept,
+  output logic                          round_end,
+  input  logic [INDEX_WIDTH:0]          sss_last,
+  output logic                          sss_written,
+  output logic [BANKS-1:0]              sram_select,
+  output logic [BANKS-1:0]              sram_write,
+  output logic [BANKS-1:0]              sram_read,
+  output logic [BANKS-1:0][7:0]         sram_address,
+  output logic [BANKS-1:0][63:0]        sram_write_data,
+  input  logic [BANKS-1:0][63:0]        sram_read_data,
+  output logic                          replay_valid,
+  output logic                          replay_first,
+  output logic                          replay_last,
+  output logic                          replay_sss,
+  output logic [2*SAMPLE_WIDTH-1:0]     replay_data
+);
+
+  localparam logic [INDEX_WIDTH-1:0] FRAME_END = INDEX_WIDTH'(HALF_FRAME_SAMPLES);
+  localparam logic [INDEX_WIDTH-1:0] HALF_END = INDEX_WIDTH'(HALF_SAMPLES - 1);
+  localparam logic [INDEX_WIDTH-1:0] WINDOW_SPAN = INDEX_WIDTH'(WINDOW_SAMPLES - 1);
+  localparam logic [INDEX_WIDTH-1:0] SKIP_DISTANCE = INDEX_WIDTH'(HALF_FRAME_SAMPLES - WINDOW_SAMPLES);
+  localparam logic [INDEX_WIDTH-1:0] CLOSE_MARGIN = INDEX_WIDTH'(64);
+  localparam logic [7:0] TAIL_ADDRESS = 8'((HALF_FRAME_SAMPLES % 2048) / 8);
+  localparam int WORD_INDEX_WIDTH = INDEX_WIDTH - 3;
+  localparam logic [WORD_INDEX_WIDTH-1:0] TAIL_WORD = WORD_INDEX_WIDTH'(HALF_FRAME_SAMPLES / 8);
+
+  function automatic logic [BANKS-1:0] bank_decode(input logic half, input logic [2:0] bank);
+    bank_decode = BANKS'(1) << (half ? 4'(bank) + 4'(HALF_BANKS) : 4'(bank));
+  endfunction
+
+  function automatic logic word_overlap(
+    input logic [WORD_INDEX_WIDTH-1:0] word_index,
+    input logic [INDEX_WIDTH-1:0]      first,
+    input logic [INDEX_WIDTH-1:0]      last
+  );
+    word_overlap = {word_index, 3'd0} <= last && {word_index, 3'd7} >= first;
+  endfunction
+
+  // replay slot entering the read stage
+  logic slot_valid;
+  logic slot_first;
+  logic slot_last;
+  logic slot_sss;
+  logic slot_read;
+  logic [BANKS-1:0] slot_banks;
+  logic [7:0] slot_address;
+  logic [2:0] slot_byte;
+  logic [BANKS-1:0] read_now;
+
+  assign read_now = slot_read ? slot_banks : '0;
+
+  // replay window in force
+  logic [INDEX_WIDTH-1:0] replay_window_end;
+  logic [INDEX_WIDTH-1:0] replay_threshold;
+  logic replay_half;
+
+  assign replay_half = replay_record.half_frame[0];
+
+  // fill word assembly
+  logic [63:0] own_word;
+  logic own_pending;
+  logic own_half;
+  logic [WORD_INDEX_WIDTH-1:0] own_word_index;
+  logic [BANKS-1:0] own_banks;
+  logic [63:0] tail_word;
+  logic tail_pending;
+  logic tail_half;
+  logic [6:0] tail_slot;
+  logic [BANKS-1:0] tail_banks;
+  logic take;
+  logic [1:0] pair;
+
+  assign fill_ready = !own_pending && !tail_pending;
+  assign take = fill_valid && fill_ready;
+  assign pair = fill_index[2:1];
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      own_word[16 * pair +: 16] <= fill_own;
+      if (fill_tail) begin
+        tail_word[16 * pair +: 16] <= fill_previous;
+      end
+      if (pair == 2'd3) begin
+        own_half <= fill_half;
+        own_word_index <= fill_index[INDEX_WIDTH-1:3];
+        own_banks <= bank_decode(fill_half, fill_index[INDEX_WIDTH-1:11]);
+        tail_half <= !fill_half;
+        tail_slot <= fill_index[9:3];
+        tail_banks <= bank_decode(!fill_half, 3'(HALF_BANKS - 1));
+      end
+    end
+  end
+
+  // writes wait for reads, and for the end of a round that replays their words
+  logic own_overlap;
+  logic tail_overlap;
+  logic own_go;
+  logic tail_go;
+  logic window_write_pending;
+
+  // the window changes only when a period opens, and no round starts in that cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_overlap <= 1'b0;
+      tail_overlap <= 1'b0;
+    end else if (take && pair == 2'd3) begin
+      own_overlap <= fill_half == replay_half && word_overlap(fill_index[INDEX_WIDTH-1:3], replay_record.window_start, replay_window_end);
+      tail_overlap <= fill_half != replay_half && word_overlap(TAIL_WORD + WORD_INDEX_WIDTH'(fill_index[9:3]), replay_record.window_start, replay_window_end);
+    end else begin
+      own_overlap <= own_half == replay_half && word_overlap(own_word_index, replay_record.window_start, replay_window_end);
+      tail_overlap <= tail_half == replay_half && word_overlap(TAIL_WORD + WORD_INDEX_WIDTH'(tail_slot), replay_record.window_start, replay_window_end);
+    end
+  end
+
+  assign own_go = own_pending && !(round_busy && own_overlap) && !(|(read_now & own_banks));
+  assign tail_go = tail_pending && !(round_busy && tail_overlap) && !(|(read_now & tail_banks));
+  assign window_write_pending = (own_pending && own_overlap) || (tail_pending && tail_overlap);
+
+  // samples written so far in the half-frame in fill
+  logic [INDEX_WIDTH-1:0] own_written;
+  logic [INDEX_WIDTH-1:0] tail_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_pending <= 1'b0;
+      tail_pending <= 1'b0;
+      own_written <= '0;
+      tail_written <= '0;
+    end else begin
+      if (take && pair == 2'd3) begin
+        own_pending <= 1'b1;
+        tail_pending <= fill_tail;
+      end else begin
+        if (own_go) begin
+          own_pending <= 1'b0;
+        end
+        if (tail_go) begin
+          tail_pending <= 1'b0;
+        end
+      end
+      if (frame_start || frame_restart) begin
+        own_written <= '0;
+        tail_written <= '0;
+      end else begin
+        if (own_go) begin
+          own_written <= {own_word_index + WORD_INDEX_WIDTH'(1), 3'd0};
+        end
+        if (tail_go) begin
+          tail_written <= INDEX_WIDTH'({tail_slot + 7'd1, 3'd0});
+        end
+      end
+    end
+  end
+
+  // SRAM ports, a read always wins
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sram_read[bank] = read_now[bank];
+      sram_write[bank] = !read_now[bank] && ((own_go && own_banks[bank]) || (tail_go && tail_banks[bank]));
+      sram_select[bank] = sram_read[bank] || sram_write[bank];
+      if (read_now[bank]) begin
+        sram_address[bank] = slot_address;
+      end else if (tail_banks[bank]) begin
+        sram_address[bank] = TAIL_ADDRESS + 8'(tail_slot);
+      end else begin
+        sram_address[bank] = own_word_index[7:0];
+      end
+      sram_write_data[bank] = tail_banks[bank] ? tail_word : own_word;
+    end
+  end
+
+  // half-frame records waiting for their period
+  logic previous_period;
+  logic [INDEX_WIDTH-1:0] previous_start;
+  logic fill_pending;
+  logic fill_complete;
+  logic fill_opened;
+  logic [INDEX_WIDTH-1:0] fill_window_end;
+  half_frame_record_t next_record;
+  logic next_pending;
+  logic next_complete;
+  logic [INDEX_WIDTH-1:0] next_window_end;
+  logic [1:0] fill_distance;
+  logic skip;
+  logic fill_done;
+  logic next_done;
+  logic open_next;
+  logic open_fill;
+  logic close;
+
+  // a forward wrap is judged only against a previous half-frame with a period of its own
+  assign skip = previous_period && previous_start > record.window_start && previous_start - record.window_start > SKIP_DISTANCE;
+  assign fill_done = record_valid && fill_window_end < FRAME_END && own_written > fill_window_end;
+  assign next_done = next_window_end < FRAME_END || tail_written > next_window_end - FRAME_END;
+  assign open_next = !period_open && !round_busy && next_pending && next_complete;
+  assign open_fill = !period_open && !round_busy && !next_pending && fill_pending && fill_complete;
+  assign close = period_open && ((next_pending && next_complete) || (fill_pending && fill_complete) || (fill_distance == 2'd2 && own_written > replay_threshold));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_period <= 1'b0;
+      previous_start <= '0;
+      fill_pending <= 1'b0;
+      fill_complete <= 1'b0;
+      fill_opened <= 1'b0;
+      fill_window_end <= '0;
+      next_pending <= 1'b0;
+      next_complete <= 1'b0;
+      next_window_end <= '0;
+      fill_distance <= '0;
+    end else begin
+      if (frame_start) begin
+        previous_period <= fill_pending || fill_opened;
+        previous_start <= record.window_start;
+        fill_pending <= 1'b0;
+        fill_complete <= 1'b0;
+        fill_opened <= 1'b0;
+        next_pending <= fill_pending && !open_fill;
+        next_complete <= fill_complete;
+        next_window_end <= fill_window_end;
+      end else begin
+        if (frame_restart) begin
+          fill_complete <= 1'b0;
+          if (next_window_end >= FRAME_END) begin
+            next_complete <= 1'b0;
+          end
+        end else if (fill_done) begin
+          fill_complete <= 1'b1;
+        end
+        if (record_update) begin
+          fill_window_end <= record.window_start + WINDOW_SPAN;
+          fill_pending <= record.config_ready && !skip;
+        end else if (open_fill) begin
+          fill_pending <= 1'b0;
+          fill_opened <= 1'b1;
+        end
+        if (open_next) begin
+          next_pending <= 1'b0;
+        end else if (next_pending && next_done && !frame_restart) begin
+          next_complete <= 1'b1;
+        end
+      end
+      if (open_next || open_fill) begin
+        fill_distance <= {1'b0, open_next} + {1'b0, frame_start};
+      end else if (frame_start && fill_distance != 2'd2) begin
+        fill_distance <= fill_distance + 2'd1;
+      end
+    end
+  end
+
+  // the record groups load on gated clocks, which keeps the wide enables off the open and start decisions
+  logic next_clock;
+  logic replay_clock;
+  half_frame_record_t opened_record;
+  logic [INDEX_WIDTH-1:0] opened_window_end;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (frame_start && fill_pending),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_record <= record;
+  end
+
+  // only the next record can open while one waits
+  assign opened_record = next_pending ? next_record : record;
+  assign opened_window_end = next_pending ? next_window_end : fill_window_end;
+
+  clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (open_next || open_fill),
+    .test_enable (scan_en),
+    .gated_clk   (replay_clock)
+  );
+
+  always_ff @(posedge replay_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_record <= '0;
+      replay_window_end <= '0;
+      replay_threshold <= '0;
+    end else begin
+      replay_record <= opened_record;
+      replay_window_end <= opened_window_end;
+      replay_threshold <= opened_record.window_start < CLOSE_MARGIN ? '0 : opened_record.window_start - CLOSE_MARGIN;
+    end
+  end
+
+  // replay periods
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_open <= 1'b0;
+      period_start <= 1'b0;
+    end else begin
+      period_start <= open_next || open_fill;
+      if (open_next || open_fill) begin
+        period_open <= 1'b1;
+      end else if (close) begin
+        period_open <= 1'b0;
+      end
+    end
+  end
+
+  // confirmation samples written, counted from the replayed half-frame
+  logic [INDEX_WIDTH:0] sss_beyond;
+  logic [INDEX_WIDTH:0] tail_needed;
+
+  assign sss_beyond = sss_last - (INDEX_WIDTH + 1)'(HALF_FRAME_SAMPLES);
+  assign tail_needed = sss_beyond < (INDEX_WIDTH + 1)'(TAIL_SAMPLES) ? sss_beyond : (INDEX_WIDTH + 1)'(TAIL_SAMPLES - 1);
+
+  always_comb begin
+    case (fill_distance)
+      2'd0: begin
+        sss_written = sss_last < (INDEX_WIDTH + 1)'(HALF_FRAME_SAMPLES) && {1'b0, own_written} > sss_last;
+      end
+      2'd1: begin
+        sss_written = sss_last < (INDEX_WIDTH + 1)'(HALF_FRAME_SAMPLES)
+                      || ({1'b0, tail_written} > tail_needed
+                          && (sss_last < (INDEX_WIDTH + 1)'(HALF_SAMPLES) || {1'b0, own_written} > sss_beyond));
+      end
+      default: begin
+        sss_written = 1'b1;
+      end
+    endcase
+  end
+
+  // pass generator, one sample a cycle
+  logic generator_active;
+  logic generator_first;
+  logic generator_sss;
+  logic generator_last;
+  logic generator_half;
+  logic [INDEX_WIDTH-1:0] generator_index;
+  logic [7:0] generator_remaining;
+  logic generator_final;
+  logic generator_zero;
+  logic generator_read;
+  logic period_gate;
+
+  assign generator_zero = !generator_sss && generator_index > replay_window_end;
+  assign generator_read = generator_active && !generator_zero && (generator_first || generator_index[2:0] == 3'd0);
+  // a write that closes the period reaches the window when ws < 8, so no round may start in the closing cycle
+  assign period_gate = (period_open && !close) || !(pass_round_first || pass_sss);
+  assign round_end = generator_final && generator_last && !generator_sss;
+
+  // a pass that starts on the last byte of a word right after a read would make three reads in a row
+  assign pass_accept = pass_valid && period_gate && !(pass_round_first && window_write_pending)
+                       && (!generator_active || (generator_final && !(generator_index[2:0] == 3'd0 && pass_index[2:0] == 3'd7)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generator_active <= 1'b0;
+      generator_first <= 1'b0;
+      generator_sss <= 1'b0;
+      generator_last <= 1'b0;
+      generator_half <= 1'b0;
+      generator_index <= '0;
+      generator_remaining <= '0;
+      generator_final <= 1'b0;
+    end else begin
+      generator_final <= !pass_accept && generator_active && generator_remaining == 8'd1;
+      if (pass_accept) begin
+        generator_active <= 1'b1;
+        generator_first <= 1'b1;
+        generator_sss <= pass_sss;
+        generator_last <= pass_last;
+        generator_half <= pass_half;
+        generator_index <= pass_index;
+        generator_remaining <= pass_sss ? 8'(SSS_SAMPLES - 1) : 8'(PASS_CYCLES - 1);
+      end else if (generator_active) begin
+        generator_first <= 1'b0;
+        generator_remaining <= generator_remaining - 8'd1;
+        if (generator_final) begin
+          generator_active <= 1'b0;
+        end
+        if (generator_sss && generator_index == HALF_END) begin
+          generator_index <= INDEX_WIDTH'(HALF_SAMPLES - HALF_FRAME_SAMPLES);
+          generator_half <= !generator_half;
+        end else begin
+          generator_index <= generator_index + INDEX_WIDTH'(1);
+        end
+      end
+    end
+  end
+
+  // read stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+      slot_read <= 1'b0;
+      slot_banks <= '0;
+    end else begin
+      slot_valid <= generator_active;
+      slot_read <= generator_read;
+      slot_banks <= generator_active && !generator_zero ? bank_decode(generator_half, generator_index[INDEX_WIDTH-1:11]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_first <= generator_first;
+    slot_last <= generator_last;
+    slot_sss <= generator_sss;
+    slot_address <= generator_index[10:3];
+    slot_byte <= generator_index[2:0];
+  end
+
+  // access stage, the macro drives its word late in this cycle
+  logic access_valid;
+  logic access_first;
+  logic access_last;
+  logic access_sss;
+  logic [BANKS-1:0] access_banks;
+  logic [BANKS-1:0] access_reads;
+  logic [2:0] access_byte;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_banks <= '0;
+      access_reads <= '0;
+    end else begin
+      access_valid <= slot_valid;
+      access_banks <= slot_banks;
+      access_reads <= read_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_first <= slot_first;
+    access_last <= slot_last;
+    access_sss <= slot_sss;
+    access_byte <= slot_byte;
+  end
+
+  // capture beside each macro, no logic ahead of the flops
+  logic [BANKS-1:0] capture_clock;
+  logic [BANKS-1:0][63:0] capture_word;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_capture
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (access_reads[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clock[bank])
+    );
+
+    logic [63:0] captured;
+
+    always_ff @(posedge capture_clock[bank]) begin
+      captured <= sram_read_data[bank];
+    end
+
+    assign capture_word[bank] = captured;
+  end
+
+  // byte select beside the capture, then the AND-OR chain toward the center
+  logic select_valid;
+  logic select_first;
+  logic select_last;
+  logic select_sss;
+  logic [BANKS-1:0] select_banks;
+  logic [2:0] select_byte;
+  logic [2*SAMPLE_WIDTH-1:0] selected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_banks <= '0;
+    end else begin
+      select_valid <= access_valid;
+      select_banks <= access_banks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_first <= access_first;
+    select_last <= access_last;
+    select_sss <= access_sss;
+    select_byte <= access_byte;
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      selected = selected | (capture_word[bank][8 * select_byte +: 8] & {8{select_banks[bank]}});
+    end
+  end
+
+  // sample register at the center
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      replay_first <= 1'b0;
+      replay_last <= 1'b0;
+      replay_sss <= 1'b0;
+      replay_data <= '0;
+    end else begin
+      replay_valid <= select_valid;
+      replay_first <= select_valid && select_first;
+      replay_last <= select_valid && select_last;
+      replay_sss <= select_valid && select_sss;
+      replay_data <= selected;
+    end
+  end
+
+endmodule

@@ -1,0 +1,130 @@
+module sched_ephem
+  import sync_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               frame_start,
+  input  logic [15:0]        half_frame,
+  input  logic [2:0]         agc_shift,
+  input  logic               config_ready,
+  input  logic               ephemeris_new,
+  input  logic [5:0][23:0]   ephemeris,
+  input  logic [1:0][23:0]   search,
+  input  logic [13:0]        timing_samples,
+  input  logic [23:0]        frequency_in_force,
+  output logic               record_valid,
+  output logic               record_update,
+  output half_frame_record_t record
+);
+
+  localparam logic signed [24:0] DELAY_MODULUS = 25'(HALF_FRAME_SAMPLES * 1024);
+  localparam logic signed [15:0] FRAME_SIGNED = 16'(HALF_FRAME_SAMPLES);
+  localparam logic [INDEX_WIDTH-1:0] WINDOW_LEAD = INDEX_WIDTH'(WINDOW / 2);
+  localparam logic [3:0] FORCE_WAIT = 4'd4;
+
+  // ephemeris state, advanced by forward differences
+  logic [23:0] delay;
+  logic [23:0] delay_step;
+  logic [23:0] doppler;
+  logic [15:0] rate;
+  logic signed [24:0] delay_sum;
+
+  assign delay_sum = signed'({1'b0, delay}) + 25'(signed'(delay_step));
+
+  // unless a new group came, the shadow holds the one in use and the constant terms are read from it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+      delay_step <= '0;
+      doppler <= '0;
+      rate <= '0;
+    end else if (frame_start) begin
+      if (ephemeris_new) begin
+        delay <= ephemeris[0];
+        delay_step <= ephemeris[1];
+        doppler <= ephemeris[3];
+        rate <= ephemeris[5][15:0];
+      end else begin
+        if (delay_sum < 0) begin
+          delay <= 24'(delay_sum + DELAY_MODULUS);
+        end else if (delay_sum >= DELAY_MODULUS) begin
+          delay <= 24'(delay_sum - DELAY_MODULUS);
+        end else begin
+          delay <= 24'(delay_sum);
+        end
+        delay_step <= delay_step + ephemeris[2];
+        doppler <= doppler + ephemeris[4];
+      end
+    end
+  end
+
+  // wait for the correction named by the mark to come into force
+  logic [3:0] wait_count;
+  logic waiting;
+  logic predict;
+
+  assign predict = waiting && wait_count == 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      wait_count <= '0;
+    end else if (frame_start) begin
+      waiting <= 1'b1;
+      wait_count <= FORCE_WAIT;
+    end else if (waiting) begin
+      wait_count <= wait_count - 4'd1;
+      if (wait_count == 4'd0) begin
+        waiting <= 1'b0;
+      end
+    end
+  end
+
+  // P = (delay / 2^10 - Ct / 64) mod 9600, window start 256 samples earlier
+  logic signed [15:0] start_difference;
+  logic [INDEX_WIDTH-1:0] start_wrapped;
+  logic [INDEX_WIDTH-1:0] pss_start;
+  logic shape;
+
+  assign start_difference = signed'({2'd0, delay[23:10]}) - 16'(signed'(timing_samples));
+  assign start_wrapped = start_difference < 0 ? INDEX_WIDTH'(start_difference + FRAME_SIGNED)
+                       : start_difference >= FRAME_SIGNED ? INDEX_WIDTH'(start_difference - FRAME_SIGNED)
+                       : INDEX_WIDTH'(start_difference);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pss_start <= '0;
+      shape <= 1'b0;
+      record_valid <= 1'b0;
+      record_update <= 1'b0;
+      record <= '0;
+    end else begin
+      shape <= predict;
+      record_update <= shape;
+      if (predict) begin
+        pss_start <= start_wrapped;
+        record.predicted_doppler <= doppler - frequency_in_force;
+        record.predicted_rate <= rate;
+        record.agc_shift <= agc_shift;
+      end
+      if (shape) begin
+        record.window_start <= pss_start >= WINDOW_LEAD ? pss_start - WINDOW_LEAD
+                               : pss_start + INDEX_WIDTH'(HALF_FRAME_SAMPLES) - WINDOW_LEAD;
+      end
+      if (frame_start) begin
+        record.half_frame <= half_frame;
+        record.config_ready <= config_ready;
+        record.doppler_spacing <= search[0][11:0];
+        record.doppler_span <= search[0][17:12];
+        record.rate_span <= search[0][23:18];
+        record.rate_spacing <= search[1][15:0];
+      end
+      if (frame_start) begin
+        record_valid <= 1'b0;
+      end else if (shape) begin
+        record_valid <= 1'b1;
+      end
+    end
+  end
+
+endmodule
