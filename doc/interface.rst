@@ -376,9 +376,11 @@ been written and the previous period has closed with its last round finished.
 It closes at the first of these events:
 
 * sample ``ws`` + 639 of half-frame n+1 is written (its window is complete);
-* half-frame n+2 has written sample ``ws`` - 64 of the half that it shares
-  with half-frame n, or sample 0 when ``ws`` < 64 (new data would soon reach
-  the window).
+* the fill is 64 samples short of the window: half-frame n+2 has written its
+  sample ``ws`` - 64, or, when ``ws`` < 64, half-frame n+1 has written its
+  sample 9,536 + ``ws``. A round takes 3,322 cycles, about 46 samples at the
+  front end's rate, so the last round ends before new data reach the
+  window.
 
 Half-frame n+1 is skipped, and the period of n stays open until the window of
 n+2 is complete, when the window of n+1 starts less than 640 samples after the
@@ -405,8 +407,10 @@ Broadcast to the partitions
 Each pass replays 151 consecutive samples (``OFFSETS`` + 127 at the planned
 ``OFFSETS`` of 24) starting at sample ``ws`` + pass x ``OFFSETS`` of the half.
 Samples past ``ws`` + 639 are sent as zero. Every partition gets the same
-sample in the same cycle, exactly four cycles after the SRAM read edge that
-fetched it.
+sample in the same cycle. The first sample taken from a word reaches every
+partition's input register exactly four cycles after the SRAM read edge that
+fetched it, and the later samples of that word follow one a cycle from the
+capture register.
 
 .. list-table:: Partition input signals
    :header-rows: 1
@@ -773,6 +777,28 @@ Further rules
 * The correction mismatch flag is reported in the status report of the
   half-frame that the mark starts, and then clears.
 * Report sequence numbers count only reports that entered the queue.
+* A half-frame's search uses the window start, predictions, shift, grid
+  fields and configuration-ready flag fixed at its own start. The peak
+  threshold, the TRACK and SSSREF groups and the AGC target come from the
+  working set in force. A half-frame that starts with the configuration
+  incomplete gets no replay period.
+* The table scan of a period starts when the sixteenth peak word of the
+  period's first round has been served.
+* A confirmation request is taken only while a period is open, and is dropped
+  when its last sample lies past index 19,839 of the two halves or when the
+  period closes first. It runs at the next round boundary once its samples
+  are written, ahead of the next round.
+* Round count, half-frame count and report sequence number wrap at 16 bits.
+  The packet error, slip and drop counts saturate.
+* A report is admitted or dropped in the cycle that it becomes ready: a status
+  report two cycles after the half-frame start, a readback when its data
+  arrive, a peak report at the first served peak word of its round. The
+  readback lost and mismatch flags clear when a status report is made, even
+  one that is dropped.
+* One ``READ`` is handled at a time. The check word of a second one waits in
+  the parser until the first report is in the queue or dropped.
+* Configuration registers and the working set reset to zero.
+* Partition k's scan inputs are ``scan_in`` bits 4k+3 to 4k.
 * A seed strobe in the same cycle as the ``bc_first`` that starts a round
   serves the next round.
 * A partition drops a round's four peak words when any word of its previous

@@ -80,6 +80,7 @@ module hfb_ctrl
   // replay window in force
   logic [INDEX_WIDTH-1:0] replay_window_end;
   logic [INDEX_WIDTH-1:0] replay_threshold;
+  logic replay_close_early;
   logic replay_half;
 
   assign replay_half = replay_record.half_frame[0];
@@ -222,7 +223,8 @@ module hfb_ctrl
   assign next_done = next_window_end < FRAME_END || tail_written > next_window_end - FRAME_END;
   assign open_next = !period_open && !round_busy && next_pending && next_complete;
   assign open_fill = !period_open && !round_busy && !next_pending && fill_pending && fill_complete;
-  assign close = period_open && ((next_pending && next_complete) || (fill_pending && fill_complete) || (fill_distance == 2'd2 && own_written > replay_threshold));
+  // the period closes 64 samples of fill before new data reach the window, in the half-frame before when ws < 64
+  assign close = period_open && ((next_pending && next_complete) || (fill_pending && fill_complete) || (fill_distance == (replay_close_early ? 2'd1 : 2'd2) && own_written > replay_threshold));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,10 +311,12 @@ module hfb_ctrl
       replay_record <= '0;
       replay_window_end <= '0;
       replay_threshold <= '0;
+      replay_close_early <= 1'b0;
     end else begin
       replay_record <= opened_record;
       replay_window_end <= opened_window_end;
-      replay_threshold <= opened_record.window_start < CLOSE_MARGIN ? '0 : opened_record.window_start - CLOSE_MARGIN;
+      replay_close_early <= opened_record.window_start < CLOSE_MARGIN;
+      replay_threshold <= opened_record.window_start < CLOSE_MARGIN ? opened_record.window_start + FRAME_END - CLOSE_MARGIN : opened_record.window_start - CLOSE_MARGIN;
     end
   end
 
