@@ -262,6 +262,7 @@ module trk_cand
   // slot arbitration: fixed writes, then peak reads, readback, flag, scan
   logic mem_enable;
   logic mem_write;
+  logic mem_clear;
   logic [7:0] mem_address;
   logic [47:0] mem_write_data;
   logic [47:0] mem_read_data;
@@ -296,12 +297,14 @@ module trk_cand
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
+      mem_clear <= 1'b0;
       s0_op <= OP_NONE;
       s1_op <= OP_NONE;
       s2_op <= OP_NONE;
     end else begin
       mem_enable <= clearing || write_due || slot_op != OP_NONE;
       mem_write <= clearing || write_due;
+      mem_clear <= clearing;
       s0_op <= slot_op;
       s1_op <= s0_op;
       s2_op <= s1_op;
@@ -318,8 +321,9 @@ module trk_cand
     end
   end
 
-  // write data is not registered again, because the macro's data setup time is negative
-  assign mem_write_data = clearing ? '0 : updated;
+  // write data is not registered again, because the macro's data setup time is negative; the clear
+  // flag is taken from the registered slot so that the last clear write (entry 255) also writes zero
+  assign mem_write_data = mem_clear ? '0 : updated;
 
   // forward from the read-modify-write read two slots earlier, whose write lands after this read
   always_ff @(posedge clk) begin
