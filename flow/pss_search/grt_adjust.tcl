@@ -1,0 +1,5 @@
+# Metal2 is kept light because crowding it slows detailed routing most. Metal3 is the only horizontal
+# signal layer here (no Metal5), so it stays open. These are set only now because the placer reads them too.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15

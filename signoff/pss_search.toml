@@ -1,0 +1,39 @@
+include = "signoff/pss_search.limits.toml"
+design = "designs/pss_search.json"
+
+[vars]
+work = "build/pss_search"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pss_search.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pss_search.sdc"]
+
+[files]
+synth = "$work/results/ihp-sg13g2/pss_search/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/pss_search/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/pss_search/base/6_final.gds"
+
+# The top keeps 70% of the period at every pin, for the nearest and the farthest copy alike.
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# The partition holds no memory. These are the top's, which the bench instantiates around it.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for a scan flop and stitched into four chains after synthesis"
