@@ -1,11 +1,22 @@
 from dataclasses import dataclass, field
 
-from .agc import SHIFT_AFTER_RESET, next_shift, requantize
-from .buffer import HALF_FRAME, TAIL, WINDOW_SAMPLES, half_contents, window_start
+from . import CHIPS
+from .agc import SHIFT_AFTER_RESET, next_shift
+from .buffer import (
+    CLOSE_MARGIN,
+    HALF_FRAME,
+    HALF_SAMPLES,
+    SSS_LAST,
+    TAIL,
+    WINDOW_SAMPLES,
+    half_contents,
+    window_start,
+)
 from .parser import (
     AGC,
     CONFIG_GROUPS,
     EPHEM,
+    LENGTHS,
     SEARCH,
     SSSREF,
     TRACK,
@@ -31,6 +42,7 @@ class HalfFrame:
     config: dict
     ephemeris: object
     searched: bool
+    started: int = 0
     prediction: int = None
     doppler: int = None
     rate: int = None
@@ -62,9 +74,6 @@ class HalfFrame:
         """Requantized half contents and the count of samples written."""
         return half_contents(self.samples, self.tail, self.shift)
 
-    def own_contents(self):
-        return requantize(self.samples, self.shift).reshape(-1, 2)
-
     def window_complete(self):
         return self.start is not None and self.contents()[1] >= self.start + WINDOW_SAMPLES
 
@@ -79,6 +88,8 @@ class Block:
         self.corrections = dict(corrections or {})
         self.registers = registers or Registers()
         self.shadow = self.registers.shadow
+        for group in CONFIG_GROUPS:
+            self.shadow.setdefault(group, (0,) * LENGTHS[group])
         self.valid = set()
         self.ephemeris_written = False
         self.ephemeris = None
@@ -176,8 +187,7 @@ class Block:
 
     def _start(self, sequence):
         previous = self.current
-        target = self.shadow[AGC][0] & 0xFFFFFF if AGC in self.valid else 0
-        shift = next_shift(previous.power, target) if previous else SHIFT_AFTER_RESET
+        shift = next_shift(previous.power, self.shadow[AGC][0] & 0xFFFFFF) if previous else SHIFT_AFTER_RESET
 
         if EPHEM in self.valid:
             if self.ephemeris_written or self.ephemeris is None:
@@ -191,9 +201,10 @@ class Block:
             shift=shift,
             mark=sequence,
             correction=self._in_force(sequence, previous),
-            config={group: self.shadow[group] for group in self.valid},
+            config=dict(self.shadow),
             ephemeris=self.ephemeris,
             searched=all(group in self.valid for group in CONFIG_GROUPS),
+            started=self.clock,
             first_sample=self.clock,
         )
         if record.searched:
@@ -207,16 +218,20 @@ class Block:
         return record
 
     def sample_time(self, number, index):
-        """Sample count since the first mark at which sample index of half-frame number's half is written."""
+        """Sample count since the first mark at which sample index of half-frame number's half
+        is written, or None while it is not written."""
         if index < HALF_FRAME:
-            return self.half_frames[number].first_sample + index
+            record = self.half_frames[number]
+            return record.first_sample + index if index < len(record.samples) else None
         if number + 1 < len(self.half_frames):
-            return self.half_frames[number + 1].first_sample + index - HALF_FRAME
+            following = self.half_frames[number + 1]
+            if index - HALF_FRAME < len(following.samples):
+                return following.first_sample + index - HALF_FRAME
         return None
 
     def period(self, number):
         """(open, close) of half-frame number's replay period in samples, ignoring the
-        wait for the previous period's last round; close is None past the stream."""
+        wait for the previous period's last round; None where it is past the stream."""
         record = self.half_frames[number]
         if not record.has_period:
             return None
@@ -232,10 +247,45 @@ class Block:
             following += 1
         if following < len(self.half_frames):
             closes.append(self.sample_time(following, self.half_frames[following].start + WINDOW_SAMPLES - 1))
-        if number + 2 < len(self.half_frames):
-            closes.append(self.half_frames[number + 2].first_sample + max(record.start - 64, 0))
+
+        # 64 samples of fill short of the window
+        if record.start >= CLOSE_MARGIN and number + 2 < len(self.half_frames):
+            closes.append(self.sample_time(number + 2, record.start - CLOSE_MARGIN))
+        if record.start < CLOSE_MARGIN and number + 1 < len(self.half_frames):
+            closes.append(self.sample_time(number + 1, HALF_FRAME - CLOSE_MARGIN + record.start))
         closes = [time for time in closes if time is not None]
         return opening, min(closes) if closes else None
+
+    def sss_written(self, number, offset, distance):
+        """Sample time at which the last confirmation sample of the entry at offset is written,
+        or None when it is not written yet or lies past 19,839."""
+        last = self.half_frames[number].start + offset + distance + CHIPS - 1
+        if last > SSS_LAST:
+            return None
+        if last < HALF_SAMPLES:
+            return self.sample_time(number, last)
+        if number + 1 < len(self.half_frames):
+            return self.sample_time(number + 1, last - HALF_FRAME)
+        return None
+
+    def in_force(self, time):
+        """Half-frame whose working set is in force at a sample time since the first mark."""
+        found = None
+        for record in self.half_frames:
+            if record.started > time:
+                break
+            found = record
+        return found
+
+    def period_working_sets(self, number):
+        """Half-frames whose working sets are in force at some time of number's replay period;
+        the peak threshold, TRACK, SSSREF and AGC target come from these."""
+        opening, closing = self.period(number)
+        if opening is None:
+            return []
+        last = self.in_force(closing) if closing is not None else self.current
+        first = self.in_force(opening)
+        return self.half_frames[first.number : last.number + 1]
 
 
 def round_report(record, round_index, round_count=0, contents=None):

@@ -9,6 +9,8 @@ HALF_SAMPLES = HALF_FRAME + TAIL
 SRAM_SAMPLES = 2048
 SAMPLES_PER_WORD = 8
 WINDOW_SAMPLES = WINDOW + CHIPS
+CLOSE_MARGIN = 64
+SSS_LAST = 2 * HALF_FRAME + TAIL - 1
 
 
 def location(index):
@@ -57,7 +59,9 @@ def round_samples(contents, start):
 
 def sss_samples(contents, other, start, offset, distance):
     """128 samples from start + offset + distance; past 10,239 they come from
-    the other half at the index less 9,600."""
+    the other half at the index less 9,600. None when the last lies past 19,839."""
+    if start + offset + distance + CHIPS - 1 > SSS_LAST:
+        return None
     samples = np.zeros((CHIPS, 2), dtype=np.int64)
     for chip in range(CHIPS):
         index = start + offset + distance + chip

@@ -95,5 +95,13 @@ class ReportQueue:
         self.sequence = (self.sequence + 1) & 0xFFFF
         return True
 
+    def offer_status(self, payload):
+        """A status report carries the readback lost flag and the drop count, and clears the
+        flag even when it is dropped itself."""
+        first = payload[0] & ~(1 << 25) | int(self.readback_lost) << 25
+        second = payload[1] & 0xFFFF | min(self.drops, COUNTER_LIMIT) << 16
+        self.readback_lost = False
+        return self.offer(STATUS, [first, second])
+
     def take(self):
         return self.words.pop(0)

@@ -31,6 +31,10 @@ class TrackConfig:
             gain_rate=words[1] >> 14 & 0xF,
         )
 
+    def ssb_half_frame(self, number):
+        """A replay period confirms only when its half-frame count is a multiple of the SSB period."""
+        return number % self.ssb_period == 0
+
 
 def sss_bits(words):
     """Reference bits 0 to 255 from the sixteen SSSREF words."""
@@ -103,12 +107,15 @@ class Loop:
 
 
 def confirm_candidate(table, index, contents, other, start, doppler, rate, search, track, sss_words, loop):
-    """Confirmation pass of table entry index in a replay period with window start, Dp and Rp.
-    Returns (SSS sum, correction or None)."""
+    """Confirmation pass of table entry index in a replay period with window start, Dp and Rp;
+    search is the period's grid, track and sss_words those of the working set in force.
+    Returns (SSS sum, correction or None), with no sum for a request that is dropped."""
     entry = table.entries[index]
     offset = 2 * index + entry.offset_bit
     seed = search.seed(doppler, rate, entry.doppler_index, entry.rate_index)
     samples = sss_samples(contents, other, start, offset, track.sss_distance)
+    if samples is None:
+        return None, None
     total = sss_sum(samples, sss_words, *seed)
     if total < track.sss_threshold:
         return total, None

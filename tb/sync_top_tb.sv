@@ -121,6 +121,7 @@ module sync_top_tb;
   bit candidate_gap = 0;
   logic [47:0] candidate_entry[$];
   int corrected_in[int];
+  int ssb_held = 0;
   int mismatch_at[$];
   int mismatch_seen = 0;
   int mismatch_flags = 0;
@@ -289,8 +290,9 @@ module sync_top_tb;
     last_sequence = serial;
     if (first_correction_at < 0) begin
       first_correction_at = cycle;
-      if (acquisition_limit >= 0 && model.count > acquisition_limit)
-        fail($sformatf("first correction in half-frame %0d, later than half-frame %0d", model.count, acquisition_limit));
+      if (acquisition_limit >= 0 && candidate_half_frame > acquisition_limit)
+        fail($sformatf("first correction in the period of half-frame %0d, later than half-frame %0d",
+                       candidate_half_frame, acquisition_limit));
       if (case_active && case_correction_of.exists(case_run)) begin
         case_corrections_checked++;
         if (data != case_correction_of[case_run])
@@ -312,33 +314,51 @@ module sync_top_tb;
     check_correction_value(data);
   endfunction
 
+  // the SSB period comes from the working set in force, which a half-frame start during the period may replace;
+  // every = 0 asks whether one of the sets in force since the period's half-frame started allows a confirmation,
+  // every = 1 whether all of them do
+  function automatic bit ssb_half_frame(int half_frame, bit every);
+    bit any;
+    bit all;
+    any = 0;
+    all = 1;
+    for (int h = half_frame; h <= model.count; h++)
+      if (model.records.exists(h)) begin
+        if (half_frame % model.records[h].ssb_period() == 0)
+          any = 1;
+        else
+          all = 0;
+      end
+    return every ? all : any;
+  endfunction
+
   // the correction must follow from one of the candidates that the table held in this period
   function automatic void check_correction_value(logic [47:0] data);
     half_frame_record record;
     bit matched;
+    if (model.records.exists(candidate_half_frame) && !ssb_half_frame(candidate_half_frame, 0))
+      fail($sformatf("correction in the period of half-frame %0d, which is not a multiple of the SSB period",
+                     candidate_half_frame));
     if (!table_known || candidate_address.size() == 0 || !model.records.exists(candidate_half_frame)) begin
       note("correction value not checked: the bench does not know the candidate table here");
       return;
     end
     record = model.records[candidate_half_frame];
-    // the loop takes its gains from its own working set, copied at the latest half-frame start; the grid
-    // spacing of Mf may come from the searched half-frame or from that copy
+    // the loop takes its gains from the working set in force and Mf from the grid of the searched half-frame
     matched = 0;
     foreach (candidate_address[n])
-      for (int choice = 0; choice < 2 && !matched; choice++) begin
+      if (!matched) begin
         loop_model trial;
         logic [47:0] expected;
         int offset;
         int doppler_index;
         int rate_index;
-        int spacing;
         trial = loop.copy();
         offset = 2 * candidate_address[n] + int'(candidate_entry[n][3]);
         doppler_index = sign_extend(candidate_entry[n][10:4], 7);
         rate_index = sign_extend(candidate_entry[n][17:11], 7);
-        spacing = choice == 0 ? record.doppler_spacing() : int'(model.working[GROUP_SEARCH][0][11:0]);
-        expected = trial.confirm(offset, doppler_index, spacing, int'(model.working[GROUP_TRACK][0][23:20]),
-                                 int'(model.working[GROUP_TRACK][1][17:14]));
+        expected = trial.confirm(offset, doppler_index, record.doppler_spacing(),
+                                 int'(model.working[GROUP_TRACK][0][23:20]), int'(model.working[GROUP_TRACK][1][17:14]));
         if (expected == data) begin
           longint searched_at;
           longint current_at;
@@ -355,9 +375,6 @@ module sync_top_tb;
               !(current_confirms && current_at >= 0 && current_at < cycle))
             fail($sformatf("half-frame %0d: offset %0d confirmed, but its SSS sum is below the threshold or its last sample came later",
                            record.count, offset));
-          if (record.count % record.ssb_period() != 0)
-            fail($sformatf("correction in half-frame %0d, which is not a multiple of the SSB period %0d",
-                           record.count, record.ssb_period()));
         end
       end
     if (!matched) begin
@@ -752,8 +769,7 @@ module sync_top_tb;
       return;
     // only a candidate that was the best one all through the period is sure to have been scanned
     record = model.records[previous];
-    if (record.count % record.ssb_period() != 0 || candidate_address.size() != 1 || candidate_gap ||
-        reports_of[previous] < 3)
+    if (candidate_address.size() != 1 || candidate_gap || reports_of[previous] < 3)
       return;
     all_confirm = 1;
     foreach (candidate_address[n]) begin
@@ -766,7 +782,10 @@ module sync_top_tb;
             written_at[current] < 0 || written_at[current] > first_arrival_of[half_frame] - 8000)
           all_confirm = 0;
     end
-    if (all_confirm && !corrected_in.exists(previous))
+    if (all_confirm && !ssb_half_frame(previous, 0)) begin
+      ssb_held++;
+      note($sformatf("no confirmation in half-frame %0d, which is not a multiple of the SSB period", previous));
+    end else if (all_confirm && ssb_half_frame(previous, 1) && !corrected_in.exists(previous))
       fail($sformatf("no correction in half-frame %0d although every candidate confirms", previous));
   endfunction
 

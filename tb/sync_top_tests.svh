@@ -588,11 +588,15 @@ task automatic test_reset();
 endtask
 
 // acquisition with the true Doppler 0, 7.5 and 15 kHz from the prediction, one run each; the first
-// correction must come within half-frames 0 to 2 of its run
+// correction must come from the period of half-frame 0, 1 or 2 of its run. The runs have SSB periods of four,
+// two and one half-frames, so of these periods the first run confirms in half-frame 0 only and the second in
+// half-frame 2 only, although both candidates would also confirm in half-frame 1
 task automatic test_acquire();
   expect_confirmations = 1;
   acquisition_limit = 2;
   play_case("doppler", 2);
+  if (ssb_held < 2)
+    fail($sformatf("%0d periods held back by the SSB period, the doppler case has two", ssb_held));
 endtask
 
 // table readback against the table rule, fed by the peak reports

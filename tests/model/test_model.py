@@ -19,6 +19,8 @@ from model.parser import (  # noqa: E402
     FRAME,
     READ,
     SEARCH,
+    SSSREF,
+    TRACK,
     ConfigWrite,
     FrameMark,
     PacketError,
@@ -28,7 +30,7 @@ from model.parser import (  # noqa: E402
     packet_words,
     sample_word,
 )
-from model.report import peak_report, readback_words, status_words  # noqa: E402
+from model.report import READBACK, ReportQueue, peak_report, readback_words, status_words  # noqa: E402
 from model.scheduler import Ephemeris, SearchConfig, forward_wrap, seed_word  # noqa: E402
 from model.search import (  # noqa: E402
     COSINE,
@@ -43,7 +45,7 @@ from model.search import (  # noqa: E402
     unpack_peak,
 )
 from model.table import SCORE_LIMIT, CandidateTable, Entry  # noqa: E402
-from model.track import Correction, Loop, measurement  # noqa: E402
+from model.track import Correction, Loop, TrackConfig, measurement  # noqa: E402
 
 
 def parse(words):
@@ -235,6 +237,13 @@ def test_sss_read_from_other_half():
     assert tuple(samples[0]) == (1, 1) and tuple(samples[1]) == (2, 2)
 
 
+def test_sss_request_past_the_other_half_is_dropped():
+    contents = np.zeros((10240, 2), dtype=np.int64)
+    other = np.ones((10240, 2), dtype=np.int64)
+    assert sss_samples(contents, other, 9599, 511, 9602)[-1].sum() == 2
+    assert sss_samples(contents, other, 9599, 511, 9603) is None
+
+
 # candidate table
 
 
@@ -305,6 +314,12 @@ def test_loop_first_load_then_update():
     # negative errors shift arithmetically
     third = loop.confirm(2908 + 23 - 5, 131040, 1, 3)
     assert third.timing == 2908 + 23 - 3 and loop.timing_rate == 23 - 1
+
+
+def test_ssb_period_half_frames():
+    for code, confirming in ((0, [0, 1, 2, 3, 4, 5]), (1, [0, 2, 4]), (2, [0, 4]), (3, [0, 4])):
+        track = TrackConfig.from_words([code << 18, 0])
+        assert [number for number in range(6) if track.ssb_half_frame(number)] == confirming
 
 
 def test_sequence_wraps_to_one():
@@ -409,6 +424,74 @@ def test_block_config_copy_and_ephemeris_replacement():
     assert not first.searched and second.searched
     assert second.prediction == 1010 and third.prediction == 2000
     assert block.mismatch is False and block.status_reports[2][0] >> 26 & 1
+
+
+def configured(start, step):
+    """All five groups, with window start `start` in the first half-frame and `step` samples a half-frame."""
+    delay = (start + 256) % 9600 << 10
+    return (
+        packet_words(EPHEM, [delay, step << 10 & 0xFFFFFF, 0, 0, 0, 0])
+        + packet_words(SEARCH, [0, 0, 0])
+        + packet_words(TRACK, [0, 0])
+        + packet_words(SSSREF, [0] * 16)
+        + packet_words(AGC, [1])
+    )
+
+
+def marked(lengths):
+    return [word for length in lengths for word in packet_words(FRAME, [0]) + frame_words(length)]
+
+
+def test_period_closes_at_next_window():
+    block = Block.run(configured(1000, 0) + marked([9600, 9600, 100]))
+    assert block.period(0) == (1639, 9600 + 1639)
+    assert block.period(1) == (9600 + 1639, None)
+
+
+def test_period_closes_64_samples_short_of_the_window():
+    # ws >= 64: half-frame 2 writes its sample ws - 64 before the window of half-frame 1 is complete
+    block = Block.run(configured(100, -200) + marked([9600, 9600, 640]))
+    assert [record.start for record in block.half_frames] == [100, 9500, 9300]
+    assert block.period(0) == (739, 2 * 9600 + 36)
+
+    # ws < 64: half-frame 1 writes its sample 9,536 + ws, 64 samples before half-frame 2 starts
+    block = Block.run(configured(10, -110) + marked([9600, 9600, 640]))
+    assert [record.start for record in block.half_frames] == [10, 9500, 9390]
+    assert block.period(0) == (649, 9600 + 9546)
+    assert block.period(1) == (2 * 9600 + 539, None)
+
+    # the close is not reached while half-frame 1 is short of its sample 9,536 + ws
+    block = Block.run(configured(10, -110) + marked([9600, 9545]))
+    assert block.period(0) == (649, None)
+
+
+def test_working_set_in_force_during_a_period():
+    words = configured(1000, 0) + marked([9600])
+    words += packet_words(TRACK, [1 << 18, 0]) + marked([9600, 100])
+    block = Block.run(words)
+    first, second, _ = block.half_frames
+    assert first.track.ssb_period == 1 and second.track.ssb_period == 2
+    assert block.in_force(9599) is first and block.in_force(9600) is second
+    assert block.period_working_sets(0) == [first, second]
+
+
+def test_unwritten_groups_read_as_zero():
+    block = Block.run(packet_words(EPHEM, [5, 0, 0, 0, 0, 0]) + marked([100]))
+    record = block.half_frames[0]
+    assert not record.searched and record.config[TRACK] == (0, 0) and record.config[SSSREF] == (0,) * 16
+
+
+def test_status_clears_readback_lost_even_when_dropped():
+    queue = ReportQueue()
+    for _ in range(10):
+        queue.offer(READBACK, [0, 0, 0])
+    assert queue.drops == 2 and queue.readback_lost
+    assert not queue.offer_status([0, 0]) and not queue.readback_lost
+    queue.words.clear()
+    assert queue.offer_status([0, 0]) and queue.words[1:] == [0, 3 << 16]
+    queue.offer(READBACK, [0] * 30)
+    queue.offer_status([0, 0])
+    assert not queue.readback_lost
 
 
 def test_block_readback_after_write():
