@@ -56,12 +56,18 @@ if {$mode ne "flow"} {
 set input_max [expr {0.70 * $period}]
 set output_max [expr {0.70 * $period}]
 
+# rst_n reaches about 800 flops with asynchronous reset, and peak_ready the load enable of every peak port
+# register, so both get more of the period inside. The top drives each from one flop near the centre column,
+# and its far partition lies about 3 mm away, which fits in 3.6 and 4.3 ns.
+set reset_max [expr {0.50 * $period}]
+set ready_max [expr {0.60 * $period}]
+
 # The test controls reach every scan flop and clock gate, and change only at the tester's pace. Sign-off holds them
 # by case analysis, and the flow, which leaves them free, gives them the whole period.
 set test_inputs [get_ports {scan_en test_mode}]
 set data_inputs {}
 foreach port $inputs {
-    if {[get_name $port] ni {scan_en test_mode}} {
+    if {[get_name $port] ni {scan_en test_mode rst_n peak_ready}} {
         lappend data_inputs $port
     }
 }
@@ -74,5 +80,9 @@ set_input_delay {*}$outside -max $input_max $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_input_delay {*}$outside -max $test_max $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
+set_input_delay {*}$outside -max $reset_max [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -max $ready_max [get_ports peak_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports peak_ready]
 set_output_delay {*}$outside -max $output_max $outputs
 set_output_delay {*}$outside -min 0.0 $outputs

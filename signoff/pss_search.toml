@@ -17,7 +17,18 @@ synth = "$work/results/ihp-sg13g2/pss_search/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/pss_search/base/6_final.odb"
 gds = "$work/results/ihp-sg13g2/pss_search/base/6_final.gds"
 
-# The top keeps 70% of the period at every pin, for the nearest and the farthest copy alike.
+# The top keeps 70% of the period at every pin, for the nearest and the farthest copy alike, except at rst_n
+# and peak_ready, whose fanout inside needs more of it.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+load_ff = 10
+
+[[timing.port]]
+name = "peak_ready"
+input_pct = [0, 60]
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 70]
