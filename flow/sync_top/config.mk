@@ -1,0 +1,69 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = sync_top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/../..)
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+
+export NUM_CORES ?= 4
+
+# macros: the hardened partition and the kit's srams
+PSS_SEARCH_VIEWS ?= $(PROJECT_ROOT)/build/pss_search/results/ihp-sg13g2/pss_search/base
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PSS_SEARCH_VIEWS)/pss_search.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PSS_SEARCH_VIEWS)/6_final.gds
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+    $(PSS_SEARCH_VIEWS)/pss_search_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+    $(PSS_SEARCH_VIEWS)/pss_search_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# synthesis
+# The partition's RTL is read too, but its Liberty makes it a black box.
+SYNC_TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/sync_top.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(SYNC_TOP_RTL))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sync_top.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7233
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# The default ABC script gives slow logic on this kit, and the area script met the period where it did not.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# floorplan.py writes the outline, the macro places, the keep-outs and the pins.
+SYNC_TOP_FLOORPLAN ?= $(PROJECT_ROOT)/build/sync_top/floorplan
+-include $(SYNC_TOP_FLOORPLAN)/floorplan.mk
+export FOOTPRINT_TCL = $(SYNC_TOP_FLOORPLAN)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(SYNC_TOP_FLOORPLAN)/keepouts.tcl
+# Every macro is locked by then, so the macro placer skips. Its halo is the plan's, for the record.
+export MACRO_PLACE_HALO = 10 10
+export MAKE_TRACKS = $(COMMON_DIR)/ihp_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# place
+# Every top region is held to 52% of its free area. The placer lets a bin pass its target by its overflow,
+# so the target is set a little lower.
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_partial.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_adjust.tcl
+# Decap cells break Metal1 spacing (M1.b) here.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
