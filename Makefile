@@ -1,0 +1,50 @@
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+include mk/pss_search.mk
+include mk/sync_top.mk
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+    RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: all test ci lint cases cases-check model-test bench unit place early check-floorplan-partition
+
+all: pss_search-place sync_top-place
+
+# the test command that CI runs
+test ci:
+	PYTHON=$(PYTHON) scripts/ci.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module sync_top \
+	    tests/unit/sync_top/lint.vlt $(RTL) $(SRAM_MODELS) tests/unit/sync_top/sg13g2_slgcp_1.v
+	yosys -q -p "read_slang $(RTL); hierarchy -top sync_top; proc"
+
+# generated reference table and test cases, and a check that the committed copies are current
+cases:
+	$(PYTHON) scripts/gen_pss_ref.py
+	$(PYTHON) scripts/gen_cases.py
+
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r rtl tests scripts model build/cases-check/
+	cd build/cases-check && $(PYTHON) scripts/gen_pss_ref.py && $(PYTHON) scripts/gen_cases.py
+	diff -r rtl build/cases-check/rtl
+	diff -r tests/cases build/cases-check/tests/cases
+
+model-test:
+	$(PYTHON) -m pytest tests/model -q
+
+bench:
+	signoff run signoff/sync_top.toml --only lock,design,bench --out build/signoff/bench
+
+unit:
+	$(PYTHON) tests/unit/pss_search/run.py
+	$(PYTHON) tests/unit/tracking/run.py --out build/unit/tracking
+	sh tests/unit/sync_top/run.sh
+
+check-floorplan-partition: pss_search-place
+	openroad -python -no_splash -no_init -exit scripts/check_floorplan.py \
+	    --partition-odb $(PSS_SEARCH_RESULTS)/3_place.odb --partition-config flow/pss_search/config.mk

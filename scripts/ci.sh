@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# runs every CI step, keeps going after a failure, and prints one summary line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+PYTHON="${PYTHON:-python3}"
+jobs="${CI_JOBS:-4}"
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# a signoff run passes here when its verdict line is PARTIAL or OPEN and it exits 0
+signoff_only() {
+    local out=$1
+    shift
+    signoff run "$@" -j "$jobs" --out "$out" || return 1
+    grep -Eq '"verdict": *"(PARTIAL|OPEN|PASS)"' "$out/report.json"
+}
+
+step lock signoff lock
+step model "$PYTHON" -m pytest tests/model -q
+step cases make cases-check PYTHON="$PYTHON"
+step lint make lint
+step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,mutants
+step pss_search_place make pss_search-place NUM_CORES="$jobs"
+step pss_search_early signoff_only build/ci/early-pss_search signoff/pss_search.toml \
+    --early build/pss_search/results/ihp-sg13g2/pss_search/base/3_place.odb
+step sync_top_synth make sync_top-synth NUM_CORES="$jobs"
+step sync_top_early signoff_only build/ci/early-sync_top signoff/sync_top.toml \
+    --early build/sync_top/results/ihp-sg13g2/sync_top/base/1_2_yosys.v
+step floorplan_selftest make check-floorplan-selftest
+step floorplan make check-floorplan-partition
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
