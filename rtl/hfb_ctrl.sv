@@ -105,9 +105,15 @@ module hfb_ctrl
 
   always_ff @(posedge clk) begin
     if (take) begin
-      own_word[16 * pair +: 16] <= fill_own;
-      if (fill_tail) begin
-        tail_word[16 * pair +: 16] <= fill_previous;
+      // the slices are written at constant offsets, because Yosys writes a variable slice
+      // as a part select at a negative offset, which Verilator reads as offset zero
+      for (int part = 0; part < 4; part++) begin
+        if (pair == 2'(part)) begin
+          own_word[16 * part +: 16] <= fill_own;
+          if (fill_tail) begin
+            tail_word[16 * part +: 16] <= fill_previous;
+          end
+        end
       end
       if (pair == 2'd3) begin
         own_half <= fill_half;
