@@ -1,0 +1,88 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in the mode ``func`` unless the row says otherwise. Placement
+figures are taken with ideal clocks and placement parasitics. An empty cell
+was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - P1
+     - ``pss_search``
+     - ``256ca4b``
+     - detailed placement, then tree and global route
+     - -0.55 placed, -0.17 after the tree
+     - -55.26 placed, -8.27 after the tree
+     - +0.05 after the tree
+     - 0
+     -
+     - 623,306 um2 of cells at the floorplan, 58%
+     - ``p1_partition_place.rst``
+   * - P2
+     - ``pss_search``
+     - ``d6c821c``
+     - detailed placement
+     - +0.08
+     - 0.00
+     -
+     -
+     -
+     - 58% at the floorplan
+     - ``p2_partition_budgets.rst``
+   * - T1
+     - ``sync_top``
+     - ``0464394`` RTL, ``035f591`` scripts
+     - detailed placement
+     - -1.74
+     - -14.23
+     - -0.51 before any hold repair
+     -
+     -
+     - 0.697 mm2 of top cells, regions 37 to 44%
+     - ``t1_top_place.rst``
+   * - B1
+     - ``sync_top`` bench
+     - ``0b17820``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - ``round_cycles`` 3,330
+     - ``b1_bench.rst``
+   * - M1
+     - ``sync_top`` mutants
+     - ``0b17820``
+     - mutant baseline
+     -
+     -
+     -
+     -
+     -
+     - failed before any mutant
+     - ``m1_mutants.rst``
+   * - M2
+     - ``sync_top`` mutants
+     - ``db7ee73``
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 and 17 of 20 caught
+     - ``m1_mutants.rst``
