@@ -36,7 +36,7 @@ First review
      - With ``rpt_ready`` low for 1 ms the report path fills, the table stops, ``peak_ready`` falls, and a readback stalls the parser, so ``fe_ready`` falls and samples are lost.
      - serious
      - A bounded report queue that drops whole reports and counts them. A readback that finds no room sets a flag in the next status report.
-     - ``backpressure``
+     - ``report_stall``
    * - R4
      - A truncated packet shifted all later parsing, because headers could only be found by counting.
      - serious
@@ -46,37 +46,37 @@ First review
      - A seed loaded during a round changed its later passes, and a polynomial packet across a half-frame start mixed new delay with old Doppler.
      - serious
      - Next and active seed registers in the partition, shadow configuration copied at half-frame starts only, and a two-round history for crediting peaks.
-     - ``config_timing``
+     - ``config_timing`` (seeds at every pass position, packets across half-frame starts)
    * - R6
      - After a reset the stale candidate table merged old energies with new peaks, and reset values of the configuration could drive a correction.
      - serious
      - The table is cleared in 256 cycles with ``peak_ready`` low, configuration groups have valid bits, and nothing runs until every group is written.
-     - ``reset``, four-state simulation
+     - ``reset``; the four-state simulation is not written yet
    * - R7
      - The SSS was rotated by the unconverged loop, so a PSS found 15 kHz from it gave an SSS near a null and nothing was ever confirmed.
      - serious
      - The confirmation is rotated by the candidate's own Doppler and rate, in four segments, and the loop loads from the first confirmation.
-     - ``doppler``
+     - ``acquire`` (0, 7.5 and 15 kHz from the prediction)
    * - R8
      - A single-port SRAM with a 5.57 ns read cannot read and write a table entry in one cycle.
      - serious
      - One peak every two cycles, the write three cycles after the read, forwarding of updates in flight, and the table macro facing the centre column.
-     - ``table``
+     - ``table`` (112 readbacks against the table rule)
    * - R9
      - A 60 um memory channel cannot hold the capture scan flops of two facing SRAM rows at 52%, and ten SRAMs with 40 um channels failed global route on this kit.
      - serious
      - A 120 um channel, the sample select beside each capture register, and the banks combined by an AND-OR chain.
-     - top placement and global route (not yet run to global route)
+     - floorplan check and run T1 (regions at or under 52%); global route not yet run
    * - R10
      - With the ready inputs taken into flops, a word was lost when ready fell and sent twice when it rose.
      - serious
      - ``rpt_ready`` and ``peak_ready`` only enable the output register's load, and ``fe_ready`` is a flop that is high only when a word will fit.
-     - ``handshake``
+     - ``random`` (random valid gaps and ready patterns)
    * - R11
      - It was not defined whether the correction is absolute and from which sample it applies, so the table and scheduler could not keep their offsets.
      - serious
      - The correction is absolute, applied from the front end's next half-frame start and named in its frame mark. The block's predictions subtract the correction in force.
-     - ``tracking``
+     - ``config_timing`` (18 corrections applied by the front-end model, sequence wrap)
    * - R12
      - The partition's cell area was underestimated (3,200 scan flops alone are 203,000 um2 of 300,000).
      - minor
@@ -91,7 +91,7 @@ First review
      - The SSS pass would have looked like a search pass to the partitions.
      - minor
      - The confirmation pass has its own valid, seen only by the SSS correlator.
-     - ``doppler``, ``tracking``
+     - ``acquire``
    * - R15
      - Without peak suppression a strong cell fills all four peaks with adjacent offsets.
      - minor
@@ -106,7 +106,7 @@ First review
      - A shift change inside a half-frame scales energies by four a bit.
      - minor
      - The shift changes only at half-frame starts and is passed to the table for scaling.
-     - ``gain_step``
+     - ``window_edge`` (gain step case)
    * - R18
      - The SRAM writes through to its output on a write with read enable high.
      - minor
@@ -116,12 +116,12 @@ First review
      - A Doppler-rate step per sample is far below the Doppler LSB.
      - minor
      - 12 extra fraction bits in the rotator's frequency register.
-     - ``doppler``
+     - ``acquire``
    * - R20
      - With a 20 ms SSB period, three of four half-frames may carry no PSS.
      - minor
      - A configured SSB period of one, two or four half-frames.
-     - ``tracking``
+     - ``acquire`` (SSB periods of one, two and four half-frames)
 
 Second review
 -------------
@@ -139,22 +139,22 @@ Second review
      - Nothing in the stream marked the half-frame start. After a reset whose first word was sample 4,000 of the front end's half-frame, the block called it sample 0 and its window never held the PSS.
      - serious
      - A ``FRAME`` packet marks sample 0 of each half-frame and names the correction in force. Filling starts at the first mark, and a misplaced mark restarts the half-frame in fill.
-     - ``frame_slip``
+     - ``slip``
    * - S2
      - The plan let the input buffer take a word while ``fe_ready`` was low, so a standard source sent it again.
      - serious
      - A word is taken only at an edge with ``fe_valid`` and ``fe_ready`` both high, and ``fe_ready`` is a flop that is high only when the word will fit.
-     - ``handshake``
+     - ``random``, ``reset``
    * - S3
      - The planned bands do not fit the outline that 58% and 52% utilization will give at RTL freeze.
      - serious
      - The bands are sized from the synthesized areas and the utilization targets in the floorplan generator, and the outline is derived in the plan.
-     - top floorplan check (trial placement)
+     - floorplan check and outline derivation, run T1
    * - S4
      - A window start stepping from 0 to 9,599 let replay read overwritten samples, and one stepping from 9,599 to 0 left one sample of replay time.
      - serious
      - A period also closes 64 samples before new data reaches its window, a fill write into a window in replay waits for the round, and a forward wrap skips the duplicate half-frame.
-     - ``wrap``
+     - ``wrap``, and ``tests/unit/sync_top/run_wrap_rate.sh`` at the real rate
    * - S5
      - The SSS pass of a candidate at offset 511 could run before its samples were written.
      - serious
@@ -164,4 +164,35 @@ Second review
      - A gain change at the half-frame start left the tail of a window in the new gain.
      - serious
      - The first 640 samples of a half-frame are requantized twice, with the old shift for the previous half's tail and the new one for the new half.
-     - ``gain_step``
+     - ``window_edge`` (gain step case)
+
+Architecture changes
+--------------------
+
+Changes made to the plan after the reviews, each with the case that led to it
+and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - case
+     - severity
+     - change
+     - covered by
+   * - A1
+     - The top logic came out at 0.63 mm2, so the planned centre column and 120 um memory channel would push the die past what the 52% rule allows.
+     - serious
+     - Tracking and report logic moved into the spine and row gaps, the centre column became a 40 um wiring channel, and the memory channel is 60 um. The capture registers sat at 39.7% there in the trial placement.
+     - run T1; global route of the channel not yet run, so R9 stays open
+   * - A2
+     - One 40-bit seed bus per partition costs 164 wires along the spine.
+     - minor
+     - One shared seed bus with a west and an east copy, and one strobe per partition.
+     - ``config_timing`` (seed at every pass position)
+   * - A3
+     - A 70% budget at ``rst_n`` and ``peak_ready`` left too little inside the partition for their fan-out (run P1, -0.55 ns).
+     - minor
+     - 50% at ``rst_n`` and 60% at ``peak_ready``, both driven by one top flop near the centre.
+     - run P2; flat timing not yet run

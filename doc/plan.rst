@@ -163,6 +163,135 @@ its own, so the top's ports carry 20 chains of about 1,000 flops, and a load
 takes 1,000 cycles (40 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
 behind ``clock_gate``, with ``scan_en`` as their test enable.
 
+Sizes
+-----
+
+Sizes at the first synthesis, with ABC's buffers and tie cells left out. The
+plan's first estimate came from counted flops. The synthesized partition is
+about twice that estimate, and its flops (4,680) are close to the count
+expected from 144 accumulators of 12 bits, 72 sums of 18 bits, the reference
+shift register, the rotator and the peak list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - cells
+     - flops
+     - cell area
+   * - ``pss_search``
+     - 35,000
+     - 36,961
+     - 4,680
+     - 527,020 um2 (623,306 um2 after the scan swap, ties included)
+   * - ``sync_top`` without partitions
+     - 30,000
+     - 34,922
+     - 6,784
+     - 583,000 um2
+
+In the partition the lanes take 19,444 cells, the energy unit 8,607, the peak
+unit 5,566 and the rotator 2,223. In the top the report queue (32 words of 32
+bits), the SRAM capture registers (640 flops) and the three copies of the
+configuration (shadow, staging and working set) take most of the flops.
+
+``OFFSETS`` stays at 24. It cannot fall below 24 (see Throughput), and any
+value above 24 would grow a partition that is already above its estimate.
+
+Floorplan
+---------
+
+The die is a strip between the front end (north) and the modem control
+fabric (south). From south to north it holds these bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+     - height
+   * - partition row
+     - ``u_search0`` to ``u_search3`` in R0, pins north, plain channels of 40 um between them
+     - one partition
+   * - spine
+     - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
+     - 90 um
+   * - SRAM row B
+     - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
+     - 118.78 um and 10 um halos
+   * - memory channel
+     - read capture registers with their byte select, write data and bank control
+     - 60 um
+   * - SRAM row A
+     - five ``sram_256x64`` of the first half (R0, pins south), and a gap at the centre for ingest and the north pins
+     - 118.78 um and 10 um halos
+
+The report and scan ports leave through the 40 um channel between
+``u_search1`` and ``u_search2``, which carries wires only. Gaps between row B's
+macros carry the replay path and the seed bus to the spine. The top routes
+Metal1 to Metal5 and never over a partition, and TopMetal1 and TopMetal2 carry
+power over the whole die.
+
+The outline follows from the utilization rules. A partition is sized from its
+synthesized area after the scan swap at 58%, at about 2.4:1, which gives
+1,615.68 x 680.40 um. The top's bands are sized so that every top region stays
+at or under 52% around the macro halos. With the current areas this gives a
+die of about 6,757 x 1,153 um (5.9:1). Sizing the free core only by the 52%
+rule would leave 374 um for the bands, while they need 423 um, because the
+top logic came out at 0.63 mm2 against the plan's 0.34 mm2. The band heights
+are therefore set by the spine's logic (44% in the trial placement at 90 um)
+and by the memory channel's wiring, and ``flow/floorplan/outline.py``
+recomputes the outline from the synthesized areas.
+
+Partition port budgets
+----------------------
+
+Every partition input except ``peak_ready`` goes straight into a flop, and
+every output comes straight from one, so the partition keeps little of the
+period at its pins and the top's spine gets the rest. The budgets are the same
+for all four copies and must hold at the nearest and the farthest one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - outside the partition
+     - inside
+   * - inputs and outputs
+     - 70% (5.06 ns)
+     - 1.95 ns
+   * - ``peak_ready``
+     - 60% (4.34 ns)
+     - 2.67 ns to the load enable of the peak register
+   * - ``rst_n``
+     - 50% (3.62 ns)
+     - 3.40 ns to about 800 asynchronous resets
+
+``rst_n`` and ``peak_ready`` each come from one top flop near the centre, and
+the farthest partition pin lies about 3 mm away. Minimum delays are zero, so
+hold at the pin flops is closed inside the partition with no credit for the
+top's wiring.
+
+Power grid and IR drop
+----------------------
+
+The 3% static IR drop limit is shared out as 1.5% inside a partition, from
+its Metal5 supply pins, and 1.5% in the top, from the TopMetal2 pins to every
+cell, SRAM and partition pin, since the two drops add. A partition's grid has
+vertical Metal4 straps every 25.2 um, which reach the Metal1 rails, and
+horizontal Metal5 straps that carry its supply pins. The top joins the
+partitions' Metal5 straps from TopMetal1, and crosses the SRAMs' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) with Metal5 straps.
+
+Test
+----
+
+The partition's flops are stitched by location into four chains of 1,170
+flops. The top's 20 scan ports carry the partitions' 16 chains and four of its
+own. ``scan_en`` is the test enable of every clock gate, and ``test_mode``
+bypasses the reset synchronizer.
+
 Verification
 ------------
 
