@@ -8,18 +8,24 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: all test ci lint cases cases-check model-test bench unit place early check-floorplan-partition
+.PHONY: all test ci lint cases cases-check model-test bench unit
 
-all: pss_search-place sync_top-place
+all: pss_search-views sync_top-place
 
 # the test command that CI runs
 test ci:
 	PYTHON=$(PYTHON) scripts/ci.sh
 
+# Warnings are printed and pass. Errors fail, and so do multiple drivers, logic loops and used wires without a
+# driver in Yosys's check, with the kit's cells and srams read as black boxes.
+LINT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+
 lint:
 	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module sync_top \
 	    tests/unit/sync_top/lint.vlt $(RTL) $(SRAM_MODELS) tests/unit/sync_top/sg13g2_slgcp_1.v
-	yosys -q -p "read_slang $(RTL); hierarchy -top sync_top; proc"
+	yosys -q -p "read_liberty -lib $(LINT_LIBS); read_slang $(RTL); hierarchy -top sync_top; proc; check -assert"
 
 # generated reference table and test cases, and a check that the committed copies are current
 cases:
@@ -44,7 +50,3 @@ unit:
 	$(PYTHON) tests/unit/pss_search/run.py
 	$(PYTHON) tests/unit/tracking/run.py --out build/unit/tracking
 	sh tests/unit/sync_top/run.sh
-
-check-floorplan-partition: pss_search-place
-	openroad -python -no_splash -no_init -exit scripts/check_floorplan.py \
-	    --partition-odb $(PSS_SEARCH_RESULTS)/3_place.odb --partition-config flow/pss_search/config.mk

@@ -5,7 +5,7 @@ SYNC_TOP_WORK ?= $(CURDIR)/build/sync_top
 SYNC_TOP_VARIANT ?= base
 SYNC_TOP_RESULTS = $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)
 SYNC_TOP_FLOORPLAN ?= $(SYNC_TOP_WORK)/floorplan
-PSS_SEARCH_VIEWS ?= $(CURDIR)/build/pss_search/results/ihp-sg13g2/pss_search/base
+PSS_SEARCH_VIEWS ?= $(PSS_SEARCH_RESULTS)
 OPENROAD_PYTHON = openroad -python -no_splash -no_init -exit
 
 # Yosys's ABC hangs where TMPDIR is long.
@@ -14,13 +14,18 @@ SYNC_TOP_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     PSS_SEARCH_VIEWS=$(PSS_SEARCH_VIEWS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN) \
     $(if $(SYNC_TOP_RTL),SYNC_TOP_RTL="$(SYNC_TOP_RTL)")
 
-.PHONY: sync_top-floorplan sync_top-synth sync_top-place sync_top-outline sync_top-clean \
-    check-floorplan check-floorplan-selftest
+.PHONY: sync_top-views sync_top-floorplan sync_top-synth sync_top-place sync_top-outline sync_top-clean \
+    check-floorplan check-floorplan-plan check-floorplan-selftest
 
-sync_top-floorplan:
+sync_top-views:
+	@for view in pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib; do \
+	    test -s $(PSS_SEARCH_VIEWS)/$$view || { echo "sync_top: no $(PSS_SEARCH_VIEWS)/$$view, run make pss_search-views"; exit 1; }; \
+	done
+
+sync_top-floorplan: sync_top-views
 	python3 flow/floorplan/floorplan.py --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef --out $(SYNC_TOP_FLOORPLAN)
 
-sync_top-synth:
+sync_top-synth: sync_top-views
 	$(SYNC_TOP_ORFS) synth
 
 sync_top-place: sync_top-synth sync_top-floorplan
@@ -31,28 +36,52 @@ sync_top-outline:
 	python3 flow/floorplan/outline.py --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef \
 	    --floorplan-log $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)/2_1_floorplan.log
 
+# partition checks
+PARTITION_CHECK_ARGS = --partition-odb $(PSS_SEARCH_RESULTS)/3_place.odb \
+    --partition-floorplan $(PSS_SEARCH_RESULTS)/2_1_floorplan.odb --partition-config $(PSS_SEARCH_CONFIG)
+
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(SYNC_TOP_RESULTS)/3_place.odb \
-	    --partition-odb $(PSS_SEARCH_VIEWS)/3_place.odb \
-	    --config flow/sync_top/config.mk --partition-config flow/pss_search/config.mk
+	    --config $(SYNC_TOP_CONFIG) $(PARTITION_CHECK_ARGS)
 
-# The bad floorplan must fail the check, and the good one beside it must pass, so that a check that
-# cannot run is not taken for a catch.
+# before the top is placed: the placed partition, the settings and the generated floorplan
+check-floorplan-plan: sync_top-floorplan
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(SYNC_TOP_FLOORPLAN)/floorplan.json \
+	    --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef --config $(SYNC_TOP_CONFIG) $(PARTITION_CHECK_ARGS)
+
+# The bad cases must fail on the expected checks, and the good ones pass, so that a check that cannot run is
+# not taken for a catch. The bad plan turns row b around and widens the plain channels.
 SELFTEST = $(SYNC_TOP_WORK)/selftest
 CASES_DIR = tests/cases/floorplan
+CHECK_CASE = $(OPENROAD_PYTHON) scripts/check_floorplan.py --partition-config $(CASES_DIR)/partition.mk
+GOOD_PARTITION = --partition-odb $(SELFTEST)/partition.odb --partition-floorplan $(SELFTEST)/partition.odb
+BAD_PARTITION = --partition-odb $(SELFTEST)/partition_bad.odb --partition-floorplan $(SELFTEST)/partition_bad.odb
 check-floorplan-selftest:
+	rm -rf $(SELFTEST)
 	python3 flow/floorplan/floorplan.py --partition-lef $(CASES_DIR)/pss_search.lef --out $(SELFTEST)/floorplan
+	mkdir -p $(SELFTEST)/bad_floorplan
+	sed -e 's/^row_b = "MX"/row_b = "R0"/' -e 's/^plain_channel = 40.0/plain_channel = 80.0/' \
+	    flow/floorplan/plan.toml >$(SELFTEST)/bad_floorplan/plan.toml
+	python3 flow/floorplan/floorplan.py --partition-lef $(CASES_DIR)/pss_search.lef \
+	    --plan $(SELFTEST)/bad_floorplan/plan.toml --out $(SELFTEST)/bad_floorplan
 	CASES=$(SELFTEST) CASE=partition openroad -no_splash -no_init -exit $(CASES_DIR)/make_cases.tcl
 	CASES=$(SELFTEST) CASE=top openroad -no_splash -no_init -exit $(CASES_DIR)/make_cases.tcl
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(SELFTEST)/good.odb --partition-odb $(SELFTEST)/partition.odb \
-	    --config $(CASES_DIR)/good.mk --partition-config $(CASES_DIR)/partition.mk
-	if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(SELFTEST)/bad.odb --partition-odb $(SELFTEST)/partition.odb \
-	    --config $(CASES_DIR)/bad.mk --partition-config $(CASES_DIR)/partition.mk >$(SELFTEST)/bad.log 2>&1; then \
-	    echo "check-floorplan-selftest: the bad floorplan passed"; exit 1; fi
-	grep "^FAIL" $(SELFTEST)/bad.log
-	grep -q "^FAIL pins" $(SELFTEST)/bad.log
-	grep -q "^FAIL routing_layers" $(SELFTEST)/bad.log
-	@echo "check-floorplan-selftest: the bad floorplan failed as expected"
+	$(CHECK_CASE) --odb $(SELFTEST)/good.odb --config $(CASES_DIR)/good.mk $(GOOD_PARTITION)
+	$(CHECK_CASE) --floorplan $(SELFTEST)/floorplan/floorplan.json --partition-lef $(CASES_DIR)/pss_search.lef \
+	    --config $(CASES_DIR)/good.mk $(GOOD_PARTITION)
+	if $(CHECK_CASE) --odb $(SELFTEST)/bad.odb --config $(CASES_DIR)/bad.mk $(GOOD_PARTITION) \
+	    >$(SELFTEST)/bad.log 2>&1; then echo "check-floorplan-selftest: the bad top passed"; exit 1; fi
+	if $(CHECK_CASE) --floorplan $(SELFTEST)/bad_floorplan/floorplan.json --config $(CASES_DIR)/good.mk $(BAD_PARTITION) \
+	    >$(SELFTEST)/bad_plan.log 2>&1; then echo "check-floorplan-selftest: the bad plan passed"; exit 1; fi
+	grep "^FAIL" $(SELFTEST)/bad.log $(SELFTEST)/bad_plan.log
+	for check in pins routing_layers scan_chains; do \
+	    grep -q "^FAIL $$check:" $(SELFTEST)/bad.log || { echo "check-floorplan-selftest: $$check passed on the bad top"; exit 1; }; \
+	done
+	for check in partition_pins partition_scan_swap utilization_partition partition_scan_chains \
+	    sram_orientation sram_pin_edges plain_channels; do \
+	    grep -q "^FAIL $$check:" $(SELFTEST)/bad_plan.log || { echo "check-floorplan-selftest: $$check passed on the bad plan"; exit 1; }; \
+	done
+	@echo "check-floorplan-selftest: the bad cases failed as expected"
 
 sync_top-clean:
 	rm -rf $(SYNC_TOP_RESULTS) $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT) \

@@ -6,25 +6,21 @@ cd "$(dirname "$0")/.."
 PYTHON="${PYTHON:-python3}"
 jobs="${CI_JOBS:-4}"
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+start_time=$SECONDS
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "== $name"
+    echo "== $name started"
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" >"$log_dir/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+        echo "FAIL $((SECONDS - start))" >"$log_dir/$name.result"
     fi
+    echo "== $name $(cat "$log_dir/$name.result") s"
 }
 
 # a signoff run passes here when its verdict line is PARTIAL or OPEN and it exits 0
@@ -35,20 +31,47 @@ signoff_only() {
     grep -Eq '"verdict": *"(PARTIAL|OPEN|PASS)"' "$out/report.json"
 }
 
-step lock signoff lock
-step model "$PYTHON" -m pytest tests/model -q
-step cases make cases-check PYTHON="$PYTHON"
-step lint make lint
-step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,mutants
-step pss_search_place make pss_search-place NUM_CORES="$jobs"
-step pss_search_early signoff_only build/ci/early-pss_search signoff/pss_search.toml \
-    --early build/pss_search/results/ihp-sg13g2/pss_search/base/3_place.odb
-step sync_top_synth make sync_top-synth NUM_CORES="$jobs"
-step sync_top_early signoff_only build/ci/early-sync_top signoff/sync_top.toml \
-    --early build/sync_top/results/ihp-sg13g2/sync_top/base/1_2_yosys.v
-step floorplan_selftest make check-floorplan-selftest
-step floorplan make check-floorplan-partition
+checks() {
+    step lock signoff lock
+    step model "$PYTHON" -m pytest tests/model -q
+    step cases make cases-check PYTHON="$PYTHON"
+    step lint make lint
+    step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,mutants
+    step floorplan_selftest make check-floorplan-selftest
+}
 
-echo "ci: failed steps: ${failures[*]:-none}"
+layout() {
+    step pss_search_place make pss_search-place NUM_CORES="$jobs"
+    step pss_search_views make pss_search-views
+    step pss_search_early signoff_only build/ci/early-pss_search signoff/pss_search.toml \
+        --early build/pss_search/results/ihp-sg13g2/pss_search/base/3_place.odb
+    step sync_top_synth make sync_top-synth NUM_CORES="$jobs"
+    step sync_top_early signoff_only build/ci/early-sync_top signoff/sync_top.toml \
+        --early build/sync_top/results/ihp-sg13g2/sync_top/base/1_2_yosys.v
+    step floorplan make check-floorplan-plan
+}
+
+# The partition's placement takes longest, so the checks that need no layout run beside it.
+checks &
+layout &
+wait
+
+passed=0
+failed=0
+failures=()
+for name in lock model cases lint bench floorplan_selftest \
+    pss_search_place pss_search_views pss_search_early sync_top_synth sync_top_early floorplan; do
+    read -r verdict seconds <"$log_dir/$name.result" 2>/dev/null || verdict="FAIL" seconds="?"
+    printf '%-20s %-4s %5s s\n' "$name" "$verdict" "$seconds"
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -n 25 "$log_dir/$name.log" 2>/dev/null | sed 's/^/   | /'
+    fi
+done
+
+echo "ci: $((SECONDS - start_time)) s, failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

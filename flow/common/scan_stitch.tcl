@@ -1,8 +1,16 @@
-# Chains are equal vertical stripes of flops, west to east, from the rough placement made without pins. Each one
-# runs down the west half of its stripe and back up the east half, so that both its ends lie near the north edge.
+# Chains are equal vertical stripes of flops, west to east, from a rough placement. Each one runs down the west
+# half of its stripe and back up the east half, so that both its ends lie near the scan ports on the north edge,
+# or the other way round for ports on the south edge (SCAN_PORT_EDGE).
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set chains $::env(SCAN_CHAINS)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
+set port_edge [expr {[info exists ::env(SCAN_PORT_EDGE)] ? $::env(SCAN_PORT_EDGE) : "north"}]
+switch -- $port_edge {
+    north {lassign {down up} outward inward}
+    south {lassign {up down} outward inward}
+    default {error "scan_stitch: SCAN_PORT_EDGE is $port_edge, north or south expected"}
+}
 
 # scan flops and their centres
 set flops {}
@@ -50,10 +58,26 @@ proc ::scan_net_of {block iterm name} {
     return $net
 }
 
+# A chain that ended on the first stage of a synchronizer would carry its metastable output to a port, so a flop
+# with a tied D moves back from the chain end.
+proc ::scan_tied_d {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
-    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-        if {[$block findBTerm $port] eq "NULL"} {
-            error "scan_stitch: no port $port"
+    set port [expr {$first_port + $chain}]
+    foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "scan_stitch: no port $name"
         }
     }
 }
@@ -67,19 +91,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set stripe [lrange $by_x $first $last]
     set middle [expr {[llength $stripe] / 2}]
     set order [concat \
-        [::scan_band_order [lrange $stripe 0 [expr {$middle - 1}]] down] \
-        [::scan_band_order [lrange $stripe $middle end] up]]
+        [::scan_band_order [lrange $stripe 0 [expr {$middle - 1}]] $outward] \
+        [::scan_band_order [lrange $stripe $middle end] $inward]]
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [::scan_tied_d [lindex $order $end 2]]} {
+        incr end -1
+    }
+    set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port [expr {$first_port + $chain}]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
         $scan_in connect $previous
     }
 
     # chain links
-    puts $report "chain $chain [llength $order]"
+    puts $report "chain $port [llength $order]"
     lassign {} from_x from_y
     foreach cell $order {
         lassign $cell x y inst

@@ -8,6 +8,7 @@ COMMON_DIR := $(PROJECT_ROOT)/flow/common
 export NUM_CORES ?= 4
 
 # macros: the hardened partition and the kit's srams
+# The partition's views come from its own results folder (make pss_search-views).
 PSS_SEARCH_VIEWS ?= $(PROJECT_ROOT)/build/pss_search/results/ihp-sg13g2/pss_search/base
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -49,11 +50,22 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# scan
+# The partitions' chains take scan_in and scan_out 0 to 15 through their own ports, and the top stitches its
+# flops to 16 to 19, whose pins lie on the south edge.
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 16
+export SCAN_PORT_EDGE = south
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+
 # place
 # Every top region is held to 52% of its free area. The placer lets a bin pass its target by its overflow,
 # so the target is set a little lower.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_partial.tcl
+# The floorplan places every pin, so the flow skips the global placement without pins, and the chains are
+# stitched after the full one.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree too.

@@ -63,6 +63,54 @@ MACRO pss_search
         RECT 111.50 150.68 111.70 151.20 ;
     END
   END scan_out[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 113.42 150.68 113.62 151.20 ;
+    END
+  END scan_in[1]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 115.34 150.68 115.54 151.20 ;
+    END
+  END scan_out[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 117.26 150.68 117.46 151.20 ;
+    END
+  END scan_in[2]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 119.18 150.68 119.38 151.20 ;
+    END
+  END scan_out[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 121.10 150.68 121.30 151.20 ;
+    END
+  END scan_in[3]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal4 ;
+        RECT 123.02 150.68 123.22 151.20 ;
+    END
+  END scan_out[3]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;

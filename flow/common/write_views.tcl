@@ -1,0 +1,58 @@
+# One view a session. With several corners loaded, write_timing_model gives the fast view the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set design $::env(DESIGN_NAME)
+set view $::env(VIEW)
+set source $::env(VIEW_SOURCE)
+set out $::env(VIEW_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set cell_libs {
+    slow sg13g2_stdcell_slow_1p08V_125C.lib
+    typ  sg13g2_stdcell_typ_1p20V_25C.lib
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+if {$view ne "lef" && ![dict exists $cell_libs $view]} {
+    error "write_views: unknown view $view"
+}
+foreach file [list $source.odb $source.sdc] {
+    if {![file exists $file]} {
+        error "write_views: no $file"
+    }
+}
+
+# abstract
+if {$view eq "lef"} {
+    read_db $source.odb
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+    puts "write_views: $out/$design.lef from [file tail $source].odb"
+    exit
+}
+
+# write_timing_model counts a driving cell on the clock port into every arc of the view.
+set channel [open $source.sdc]
+set sdc [read $channel]
+close $channel
+if {[regexp -line {^set_driving_cell .*get_ports \{?clk\}?\]} $sdc]} {
+    error "write_views: $source.sdc drives the clock port"
+}
+
+# timing view
+read_liberty $platform/lib/[dict get $cell_libs $view]
+read_db $source.odb
+read_sdc $source.sdc
+source $platform/setRC.tcl
+
+regexp {^(\d)} [file tail $source] -> stage
+if {$stage >= 6 && [file exists $source.spef]} {
+    read_spef $source.spef
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
+
+# The view holds the tree's insertion delay, so the source latency stays out of it.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
+puts "write_views: $out/${design}_$view.lib from [file tail $source].odb"

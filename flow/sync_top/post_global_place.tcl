@@ -1,0 +1,3 @@
+set here [file dirname [info script]]
+source $here/release_partial.tcl
+source $here/../common/scan_stitch.tcl
