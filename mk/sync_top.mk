@@ -34,7 +34,7 @@ sync_top-place: sync_top-synth sync_top-floorplan
 # reads the cell area from the floorplan stage, so run it after sync_top-place
 sync_top-outline:
 	python3 flow/floorplan/outline.py --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef \
-	    --floorplan-log $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)/2_1_floorplan.log
+	    --floorplan-log $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)/2_2_floorplan_macro.log
 
 # partition checks
 PARTITION_CHECK_ARGS = --partition-odb $(PSS_SEARCH_RESULTS)/3_place.odb \

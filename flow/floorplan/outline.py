@@ -42,7 +42,7 @@ def main():
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--partition-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="a partition outline to try in place of the LEF's")
-    parser.add_argument("--floorplan-log", help="2_1_floorplan.log of the top, for its cell area after synthesis")
+    parser.add_argument("--floorplan-log", help="2_2_floorplan_macro.log of the top, for its cell area once every flop is a scan flop")
     parser.add_argument("--cell-area", type=float, help="standard-cell area of the top in um2, instead of the log")
     parser.add_argument("--plan", default=PLAN)
     args = parser.parse_args()
