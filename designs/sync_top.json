@@ -89,7 +89,8 @@
       "+test=table",
       "+test=random",
       "+test=slip",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=confirm"
     ],
     "seconds": 36,
     "timescale": "1ns/1ps"

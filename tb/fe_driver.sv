@@ -18,6 +18,9 @@ module fe_driver (
   bit random_gaps = 0;
   int random_limit = 12;
   prng random = new(64'd17);
+  // gap of each sample word in turn, used instead of sample_gap when not empty
+  int gap_pattern[$];
+  int pattern_place = 0;
 
   bit holding = 0;
   bit drop_held = 0;
@@ -84,8 +87,13 @@ module fe_driver (
       transfers++;
       if (random_gaps)
         wait_cycles = random.below(random_limit + 1);
-      else
-        wait_cycles = held_is_packet ? 0 : sample_gap - 1;
+      else if (held_is_packet)
+        wait_cycles = 0;
+      else if (gap_pattern.size() > 0) begin
+        wait_cycles = gap_pattern[pattern_place] - 1;
+        pattern_place = (pattern_place + 1) % gap_pattern.size();
+      end else
+        wait_cycles = sample_gap - 1;
     end
     if (item_open)
       available = from_urgent ? urgent_words.size() > 0 : stream_words.size() > 0;

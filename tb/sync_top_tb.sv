@@ -390,14 +390,18 @@ module sync_top_tb;
   // (current = 0) or of the latest working set (current = 1), and the cycle its last sample was taken
   function automatic bit sss_confirms(input half_frame_record record, input int offset, input int doppler_index,
                                       input int rate_index, input bit current, output longint written_at);
+    int threshold;
+    threshold = current ? int'(model.working[GROUP_TRACK][0][17:0]) : record.sss_threshold();
+    return sss_value(record, offset, doppler_index, rate_index, current, written_at) >= threshold;
+  endfunction
+
+  function automatic int sss_value(input half_frame_record record, input int offset, input int doppler_index,
+                                   input int rate_index, input bit current, output longint written_at);
     logic [7:0] samples[];
     logic [255:0] reference;
     int distance;
-    int threshold;
     int first;
-    int sum;
     distance = current ? int'(model.working[GROUP_TRACK][1][13:0]) : record.sss_distance();
-    threshold = current ? int'(model.working[GROUP_TRACK][0][17:0]) : record.sss_threshold();
     for (int k = 0; k < 16; k++)
       reference[16 * k +: 16] = current ? model.working[GROUP_SSSREF][k][15:0] : record.config_words[GROUP_SSSREF][k][15:0];
     samples = new[128];
@@ -417,8 +421,7 @@ module sync_top_tb;
         written_at = -1;
       end
     end
-    sum = search_model::sss_sum(samples, record.seed_doppler(doppler_index), record.seed_rate(rate_index), reference);
-    return sum >= threshold;
+    return search_model::sss_sum(samples, record.seed_doppler(doppler_index), record.seed_rate(rate_index), reference);
   endfunction
 
   // reports

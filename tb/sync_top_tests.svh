@@ -679,6 +679,102 @@ task automatic test_wrap();
     fail($sformatf("%0d half-frames skipped, the forward wrap should skip one", model.skipped.size()));
 endtask
 
+// the first period after reset, timed from the port. With ws = 9,000 the period of half-frame 0 opens at sample 39 of
+// half-frame 1 and its confirmation pass follows round 1. The SSS of the cell lies in the tail, written while round 0
+// reads the same SRAM, and must reach a threshold set to its exact sum under a large predicted Doppler, so a lost
+// tail word or a wrong seed loses the correction. The window of half-frame 1 is completed during the confirmation
+// pass, and the confirmed entry, below address 128, is read back.
+task automatic test_confirm();
+  logic [31:0] words[];
+  longint opened;
+  longint due;
+  longint start;
+  longint written_at;
+  int address;
+  int offset;
+  int checked;
+  default_setup(9000, 200);
+  cfg.doppler = 480000;
+  cfg.doppler_span = 0;
+  cfg.sss_distance = 500;
+  cfg.sss_threshold = 18'h3ffff;
+  signal.doppler = cfg.doppler;
+  signal.sss_distance = cfg.sss_distance;
+  start_run(1);
+  send_config();
+  pump(1);
+
+  // half-frame 1 up to the word that completes the window of half-frame 0
+  send_mark();
+  signal.half_frame(fe_half_frame, fe_shift, fe_frequency, HALF_FRAME, words);
+  fe_half_frame++;
+  for (int w = 0; w < 20; w++)
+    u_fe.push_word(words[w], 1);
+  wait_room(0);
+  opened = model.records[0].window_complete_at();
+
+  // a tail write every 9 cycles against a replay read every 8 meets each read phase
+  u_fe.gap_pattern = '{2, 2, 2, 3};
+  for (int w = 20; w < 128; w++)
+    u_fe.push_word(words[w], 1);
+  wait_room(0);
+  u_fe.gap_pattern.delete();
+  for (int w = 128; w < HALF_FRAME / 2; w++)
+    u_fe.push_word(words[w], 1);
+
+  // threshold at the exact sum of the candidate of the scan after round 0
+  wait_peak_report();
+  address = table_model.best(0);
+  if (address < 0) begin
+    fail("no candidate after the first round of half-frame 0");
+    return;
+  end
+  offset = 2 * address + int'(table_model.entry[address][3]);
+  cfg.sss_threshold = sss_value(model.records[0], offset, 0, 0, 0, written_at);
+  note($sformatf("candidate at offset %0d, SSS threshold %0d", offset, cfg.sss_threshold));
+  send_group(TYPE_TRACK);
+
+  // half-frame 2 up to the word before the one that completes the window of half-frame 1
+  send_mark();
+  signal.half_frame(fe_half_frame, fe_shift, fe_frequency, HALF_FRAME, words);
+  fe_half_frame++;
+  for (int w = 0; w < 19; w++)
+    u_fe.push_word(words[w], 1);
+  wait_room(0);
+
+  // the confirmation pass runs for 128 cycles from the end of round 1, and the last word of the window goes in its middle
+  due = opened + 2 * PASSES * PASS_SAMPLES + 64;
+  if (cycle >= due)
+    fail($sformatf("half-frame 2 reached its sample 37 only %0d cycles after the period of half-frame 0 opened",
+                   cycle - opened));
+  while (cycle < due)
+    step();
+  for (int w = 19; w < 400; w++)
+    u_fe.push_word(words[w], 1);
+
+  // correction of the period of half-frame 0, then its table entry
+  start = cycle;
+  while (corrections_total == 0 && cycle - start < 2000)
+    step();
+  if (!corrected_in.exists(0))
+    fail("no correction in the period of half-frame 0 with the SSS threshold at the candidate's sum");
+  checked = table_reads_checked;
+  table_quiet = 1;
+  send_read(9'h100 + address, 1);
+  send_read(9'h100 + (address ^ 128), 1);
+  step(300);
+  table_quiet = 0;
+  if (table_reads_checked < checked + 2)
+    fail("the confirmed entry was not read back against the table model");
+
+  start = cycle;
+  while (!reports_of.exists(1) && cycle - start < 2 * PASSES * PASS_SAMPLES)
+    step();
+  if (!reports_of.exists(1))
+    fail("no round in the period of half-frame 1");
+  drain(500);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -692,6 +788,7 @@ task automatic run_test(string name);
     "random": test_random();
     "slip": test_slip();
     "wrap": test_wrap();
+    "confirm": test_confirm();
     default: finish_fail($sformatf("unknown test %s", name));
   endcase
 endtask
