@@ -5,8 +5,7 @@ module cfg_regs (
   input  logic               payload_valid,
   input  logic [3:0]         payload_slot,
   input  logic [23:0]        payload_data,
-  input  logic               config_commit,
-  input  logic [2:0]         config_group,
+  input  logic [5:1]         config_commit,
   input  logic               frame_start,
   input  logic [8:0]         register_address,
   output logic [31:0]        register_data,
@@ -82,7 +81,7 @@ module cfg_regs (
   for (genvar group = 1; group <= 5; group++) begin : g_shadow
     clock_gate u_shadow_gate (
       .clk         (clk),
-      .enable      (config_commit && config_group == 3'(group)),
+      .enable      (config_commit[group]),
       .test_enable (scan_en),
       .gated_clk   (shadow_clock[group])
     );
@@ -139,10 +138,8 @@ module cfg_regs (
       valid_bits <= '0;
       ephemeris_new <= 1'b0;
     end else begin
-      if (config_commit) begin
-        valid_bits[config_group - 3'd1] <= 1'b1;
-      end
-      if (config_commit && config_group == GROUP_EPHEM) begin
+      valid_bits <= valid_bits | config_commit;
+      if (config_commit[GROUP_EPHEM]) begin
         ephemeris_new <= 1'b1;
       end else if (frame_start) begin
         ephemeris_new <= 1'b0;
@@ -187,35 +184,44 @@ module cfg_regs (
     end
   end
 
-  // register map readback
+  // register map readback, registered here from the parser's address in the cycle of the request, so that
+  // the wide select and the wire to the report unit take one cycle each
+  logic [31:0] selected_data;
+  logic selected_known;
+
   always_comb begin
-    register_data = '0;
-    register_known = 1'b1;
+    selected_data = '0;
+    selected_known = 1'b1;
     casez (register_address)
       9'b0_0000_0???: begin
         if (register_address[2:0] < 3'd6) begin
-          register_data = {8'd0, shadow_ephem[register_address[2:0]]};
+          selected_data = {8'd0, shadow_ephem[register_address[2:0]]};
         end else begin
-          register_known = 1'b0;
+          selected_known = 1'b0;
         end
       end
       9'b0_0000_10??: begin
         if (register_address[1:0] != 2'd3) begin
-          register_data = {8'd0, shadow_search[register_address[1:0]]};
+          selected_data = {8'd0, shadow_search[register_address[1:0]]};
         end else begin
-          register_known = 1'b0;
+          selected_known = 1'b0;
         end
       end
-      9'b0_0000_110?: register_data = {8'd0, shadow_track[register_address[0]]};
-      9'b0_0001_????: register_data = {16'd0, shadow_reference[register_address[3:0]]};
-      9'h020:         register_data = {8'd0, shadow_agc};
-      9'h040:         register_data = status_word1;
-      9'h041:         register_data = status_word2;
-      9'h042:         register_data = {correction_count, slip_count};
-      9'h043:         register_data = last_correction[31:0];
-      9'h044:         register_data = {16'd0, last_correction[47:32]};
-      default:        register_known = 1'b0;
+      9'b0_0000_110?: selected_data = {8'd0, shadow_track[register_address[0]]};
+      9'b0_0001_????: selected_data = {16'd0, shadow_reference[register_address[3:0]]};
+      9'h020:         selected_data = {8'd0, shadow_agc};
+      9'h040:         selected_data = status_word1;
+      9'h041:         selected_data = status_word2;
+      9'h042:         selected_data = {correction_count, slip_count};
+      9'h043:         selected_data = last_correction[31:0];
+      9'h044:         selected_data = {16'd0, last_correction[47:32]};
+      default:        selected_known = 1'b0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    register_data <= selected_data;
+    register_known <= selected_known;
   end
 
 endmodule

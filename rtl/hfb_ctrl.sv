@@ -71,9 +71,12 @@ module hfb_ctrl
   logic slot_sss;
   logic slot_read;
   logic [BANKS-1:0] slot_banks;
-  logic [7:0] slot_address;
   logic [2:0] slot_byte;
+
+  // reads that the macros make at the next edge, and at the edge after
   logic [BANKS-1:0] read_now;
+  logic [BANKS-1:0] request_read;
+  logic [7:0] request_address;
 
   assign read_now = slot_read ? slot_banks : '0;
 
@@ -187,22 +190,86 @@ module hfb_ctrl
     end
   end
 
-  // SRAM ports, a read always wins
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      sram_read[bank] = read_now[bank];
-      sram_write[bank] = !read_now[bank] && ((own_go && own_banks[bank]) || (tail_go && tail_banks[bank]));
-      sram_select[bank] = sram_read[bank] || sram_write[bank];
-      if (read_now[bank]) begin
-        sram_address[bank] = slot_address;
-      end else if (tail_banks[bank]) begin
-        sram_address[bank] = TAIL_ADDRESS + 8'(tail_slot);
-      end else begin
-        sram_address[bank] = own_word_index[7:0];
-      end
-      sram_write_data[bank] = tail_banks[bank] ? tail_word : own_word;
+  // A write is taken, and fill_ready freed, when its macro has no read at the next edge. The port registers
+  // delay the write itself by a cycle, so a taken write waits here for an edge without a read. That is at
+  // most two cycles, as no three reads come in a row, and still ahead of any read that own_written allows.
+  logic own_waiting;
+  logic tail_waiting;
+  logic own_issue;
+  logic tail_issue;
+  logic [BANKS-1:0] request_write;
+
+  assign own_issue = (own_go || own_waiting) && !(|(request_read & own_banks));
+  assign tail_issue = (tail_go || tail_waiting) && !(|(request_read & tail_banks));
+  assign request_write = ({BANKS{own_issue}} & own_banks) | ({BANKS{tail_issue}} & tail_banks);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_waiting <= 1'b0;
+      tail_waiting <= 1'b0;
+    end else begin
+      own_waiting <= (own_go || own_waiting) && !own_issue;
+      tail_waiting <= (tail_go || tail_waiting) && !tail_issue;
     end
   end
+
+  // SRAM ports, registered beside each macro. The read enable is decoded from the other two, so that the
+  // macro never sees a read and a write together, even from the random state before reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_write <= '0;
+      sram_select <= '0;
+    end else begin
+      sram_write <= request_write;
+      sram_select <= request_read | request_write;
+    end
+  end
+
+  assign sram_read = sram_select & ~sram_write;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (request_read[bank]) begin
+        sram_address[bank] <= request_address;
+      end else if (tail_banks[bank]) begin
+        sram_address[bank] <= TAIL_ADDRESS + 8'(tail_slot);
+      end else begin
+        sram_address[bank] <= own_word_index[7:0];
+      end
+    end
+  end
+
+  // Write data is held once for each column, in the channel between the macro of half 0 above and that of
+  // half 1 below, from the cycle that takes the write. The tail word goes to the last column while its own
+  // word, one of the first 640 samples, goes to the first, so the two writes of one word never share a column.
+  logic [HALF_BANKS-1:0] column_clock;
+  logic [HALF_BANKS-1:0][63:0] column_word;
+
+  for (genvar column = 0; column < HALF_BANKS; column++) begin : g_column
+    logic own_here;
+    logic tail_here;
+
+    assign own_here = own_go && (own_banks[column] || own_banks[column + HALF_BANKS]);
+    assign tail_here = tail_go && (tail_banks[column] || tail_banks[column + HALF_BANKS]);
+
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (own_here || tail_here),
+      .test_enable (scan_en),
+      .gated_clk   (column_clock[column])
+    );
+
+    always_ff @(posedge column_clock[column]) begin
+      column_word[column] <= tail_here ? tail_word : own_word;
+    end
+
+    assign sram_write_data[column] = column_word[column];
+    assign sram_write_data[column + HALF_BANKS] = column_word[column];
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(own_go && tail_go && |(own_banks & (tail_banks | {tail_banks[HALF_BANKS-1:0], tail_banks[BANKS-1:HALF_BANKS]}))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(own_go && own_waiting) && !(tail_go && tail_waiting));
 
   // half-frame records waiting for their period
   logic previous_period;
@@ -312,18 +379,12 @@ module hfb_ctrl
     .gated_clk   (replay_clock)
   );
 
-  always_ff @(posedge replay_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      replay_record <= '0;
-      replay_window_end <= '0;
-      replay_threshold <= '0;
-      replay_close_early <= 1'b0;
-    end else begin
-      replay_record <= opened_record;
-      replay_window_end <= opened_window_end;
-      replay_close_early <= opened_record.window_start < CLOSE_MARGIN;
-      replay_threshold <= opened_record.window_start < CLOSE_MARGIN ? opened_record.window_start + FRAME_END - CLOSE_MARGIN : opened_record.window_start - CLOSE_MARGIN;
-    end
+  // no reset, because every reader waits for a period or a round, and the first period loads these
+  always_ff @(posedge replay_clock) begin
+    replay_record <= opened_record;
+    replay_window_end <= opened_window_end;
+    replay_close_early <= opened_record.window_start < CLOSE_MARGIN;
+    replay_threshold <= opened_record.window_start < CLOSE_MARGIN ? opened_record.window_start + FRAME_END - CLOSE_MARGIN : opened_record.window_start - CLOSE_MARGIN;
   end
 
   // replay periods
@@ -377,8 +438,9 @@ module hfb_ctrl
   logic generator_read;
   logic period_gate;
 
-  assign generator_zero = !generator_sss && generator_index > replay_window_end;
   assign generator_read = generator_active && !generator_zero && (generator_first || generator_index[2:0] == 3'd0);
+  assign request_read = generator_read ? bank_decode(generator_half, generator_index[INDEX_WIDTH-1:11]) : '0;
+  assign request_address = generator_index[10:3];
   // a write that closes the period reaches the window when ws < 8, so no round may start in the closing cycle
   assign period_gate = (period_open && !close) || !(pass_round_first || pass_sss);
   assign round_end = generator_final && generator_last && !generator_sss;
@@ -390,35 +452,41 @@ module hfb_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       generator_active <= 1'b0;
-      generator_first <= 1'b0;
-      generator_sss <= 1'b0;
-      generator_last <= 1'b0;
-      generator_half <= 1'b0;
-      generator_index <= '0;
-      generator_remaining <= '0;
       generator_final <= 1'b0;
     end else begin
       generator_final <= !pass_accept && generator_active && generator_remaining == 8'd1;
       if (pass_accept) begin
         generator_active <= 1'b1;
-        generator_first <= 1'b1;
-        generator_sss <= pass_sss;
-        generator_last <= pass_last;
-        generator_half <= pass_half;
-        generator_index <= pass_index;
-        generator_remaining <= pass_sss ? 8'(SSS_SAMPLES - 1) : 8'(PASS_CYCLES - 1);
-      end else if (generator_active) begin
-        generator_first <= 1'b0;
-        generator_remaining <= generator_remaining - 8'd1;
-        if (generator_final) begin
-          generator_active <= 1'b0;
-        end
-        if (generator_sss && generator_index == HALF_END) begin
-          generator_index <= INDEX_WIDTH'(HALF_SAMPLES - HALF_FRAME_SAMPLES);
-          generator_half <= !generator_half;
-        end else begin
-          generator_index <= generator_index + INDEX_WIDTH'(1);
-        end
+      end else if (generator_final) begin
+        generator_active <= 1'b0;
+      end
+    end
+  end
+
+  // The pass fields are read only while the generator is active. The zero flag of search samples past the
+  // window end is a flop, set as the index passes the window end, so the read requests to the far macros
+  // come from flops through few gates. The window end stays put during a search pass, as no period opens
+  // while a round is busy.
+  always_ff @(posedge clk) begin
+    if (pass_accept) begin
+      generator_first <= 1'b1;
+      generator_sss <= pass_sss;
+      generator_last <= pass_last;
+      generator_half <= pass_half;
+      generator_index <= pass_index;
+      generator_remaining <= pass_sss ? 8'(SSS_SAMPLES - 1) : 8'(PASS_CYCLES - 1);
+      generator_zero <= !pass_sss && pass_index > replay_window_end;
+    end else if (generator_active) begin
+      generator_first <= 1'b0;
+      generator_remaining <= generator_remaining - 8'd1;
+      if (!generator_sss && generator_index == replay_window_end) begin
+        generator_zero <= 1'b1;
+      end
+      if (generator_sss && generator_index == HALF_END) begin
+        generator_index <= INDEX_WIDTH'(HALF_SAMPLES - HALF_FRAME_SAMPLES);
+        generator_half <= !generator_half;
+      end else begin
+        generator_index <= generator_index + INDEX_WIDTH'(1);
       end
     end
   end
@@ -440,7 +508,6 @@ module hfb_ctrl
     slot_first <= generator_first;
     slot_last <= generator_last;
     slot_sss <= generator_sss;
-    slot_address <= generator_index[10:3];
     slot_byte <= generator_index[2:0];
   end
 
@@ -461,7 +528,7 @@ module hfb_ctrl
     end else begin
       access_valid <= slot_valid;
       access_banks <= slot_banks;
-      access_reads <= read_now;
+      access_reads <= sram_read;
     end
   end
 
@@ -493,22 +560,22 @@ module hfb_ctrl
     assign capture_word[bank] = captured;
   end
 
-  // byte select beside the capture, then the AND-OR chain toward the center
+  // Byte select beside each capture, so that only the selected byte of a bank crosses toward the center. Each
+  // bank has its own one-hot lane register, zero when the bank is not selected, which also keeps synthesis
+  // from merging the copies.
   logic select_valid;
   logic select_first;
   logic select_last;
   logic select_sss;
-  logic [BANKS-1:0] select_banks;
-  logic [2:0] select_byte;
+  logic [BANKS-1:0][7:0] select_lane;
+  logic [BANKS-1:0][2*SAMPLE_WIDTH-1:0] bank_sample;
   logic [2*SAMPLE_WIDTH-1:0] selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
-      select_banks <= '0;
     end else begin
       select_valid <= access_valid;
-      select_banks <= access_banks;
     end
   end
 
@@ -516,13 +583,19 @@ module hfb_ctrl
     select_first <= access_first;
     select_last <= access_last;
     select_sss <= access_sss;
-    select_byte <= access_byte;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      select_lane[bank] <= access_banks[bank] ? 8'd1 << access_byte : '0;
+    end
   end
 
   always_comb begin
     selected = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      selected = selected | (capture_word[bank][8 * select_byte +: 8] & {8{select_banks[bank]}});
+      bank_sample[bank] = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        bank_sample[bank] = bank_sample[bank] | (capture_word[bank][8 * lane +: 8] & {8{select_lane[bank][lane]}});
+      end
+      selected = selected | bank_sample[bank];
     end
   end
 
@@ -533,14 +606,16 @@ module hfb_ctrl
       replay_first <= 1'b0;
       replay_last <= 1'b0;
       replay_sss <= 1'b0;
-      replay_data <= '0;
     end else begin
       replay_valid <= select_valid;
       replay_first <= select_valid && select_first;
       replay_last <= select_valid && select_last;
       replay_sss <= select_valid && select_sss;
-      replay_data <= selected;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_data <= selected;
   end
 
 endmodule

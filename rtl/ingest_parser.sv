@@ -20,8 +20,7 @@ module ingest_parser
   output logic                   payload_valid,
   output logic [3:0]             payload_slot,
   output logic [23:0]            payload_data,
-  output logic                   config_commit,
-  output logic [2:0]             config_group,
+  output logic [5:1]             config_commit,
   output logic                   read_request,
   output logic [8:0]             read_address,
   input  logic                   read_busy,
@@ -201,15 +200,18 @@ module ingest_parser
     end
   end
 
-  // payload toward the configuration shadows
+  // payload toward the configuration shadows, the commit decoded by group so that every shadow enable and
+  // valid bit comes straight from a flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_valid <= 1'b0;
-      config_commit <= 1'b0;
+      config_commit <= '0;
       read_request <= 1'b0;
     end else begin
       payload_valid <= take_payload && payload_count < 8'd16;
-      config_commit <= commit_config;
+      for (int group = 1; group <= 5; group++) begin
+        config_commit[group] <= commit_config && packet_type[2:0] == 3'(group);
+      end
       read_request <= commit_read;
     end
   end
@@ -218,9 +220,6 @@ module ingest_parser
     if (take_payload) begin
       payload_slot <= payload_count[3:0];
       payload_data <= word[31:8];
-    end
-    if (commit_config) begin
-      config_group <= packet_type[2:0];
     end
     if (commit_read) begin
       read_address <= parameter_bits;

@@ -19,7 +19,6 @@ module rpt_mux
   input  logic               read_request,
   input  logic [8:0]         read_address,
   output logic               read_busy,
-  output logic [8:0]         register_address,
   input  logic [31:0]        register_data,
   input  logic               register_known,
   output logic               table_request,
@@ -71,7 +70,6 @@ module rpt_mux
   logic readback_done;
 
   assign read_busy = read_state != READ_IDLE;
-  assign register_address = readback_address;
   assign table_address = readback_address[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,7 +226,8 @@ module rpt_mux
   logic [1:0] status_words;
   logic [POINTER_WIDTH-1:0] peak_base;
   logic [15:0] peak_sequence;
-  logic peak_tag;
+  logic [31:0] peak_round;
+  logic [31:0] peak_grid;
   logic [1:0] peak_header_words;
   logic [3:0] peak_count;
   logic [3:0] peak_arrivals;
@@ -313,7 +312,8 @@ module rpt_mux
         2'b11:   peak_sequence <= sequence_plus[1];
         default: peak_sequence <= sequence_plus[0];
       endcase
-      peak_tag <= report_peak_tag;
+      peak_round <= {round_info[report_peak_tag].half_frame, round_info[report_peak_tag].round_count};
+      peak_grid <= {4'd0, round_info[report_peak_tag].window_start, round_info[report_peak_tag].rate_index[0], round_info[report_peak_tag].doppler_index[0]};
     end
   end
 
@@ -351,8 +351,8 @@ module rpt_mux
       write_address_next = peak_base + POINTER_WIDTH'(2'd3 - peak_header_words);
       case (peak_header_words)
         2'd3:    write_data_next = {peak_sequence, PEAK_LENGTH, TYPE_PEAKS};
-        2'd2:    write_data_next = {round_info[peak_tag].half_frame, round_info[peak_tag].round_count};
-        default: write_data_next = {4'd0, round_info[peak_tag].window_start, round_info[peak_tag].rate_index[0], round_info[peak_tag].doppler_index[0]};
+        2'd2:    write_data_next = peak_round;
+        default: write_data_next = peak_grid;
       endcase
     end else begin
       write_next = 1'b0;
@@ -374,16 +374,15 @@ module rpt_mux
 
   // queue words, each on its own gated clock
   logic [QUEUE_WORDS-1:0] word_clock;
+  logic [QUEUE_WORDS-1:0] write_slot;
   logic [QUEUE_WORDS-1:0][31:0] queue_word;
-  logic [QUEUE_WORDS-1:0] written;
-  logic [QUEUE_WORDS-1:0] written_next;
-  logic [QUEUE_WORDS-1:0] head;
-  logic [31:0] head_word;
 
   for (genvar word = 0; word < QUEUE_WORDS; word++) begin : g_queue
+    assign write_slot[word] = write_valid && write_address == POINTER_WIDTH'(word);
+
     clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (write_valid && write_address == POINTER_WIDTH'(word)),
+      .enable      (write_slot[word]),
       .test_enable (scan_en),
       .gated_clk   (word_clock[word])
     );
@@ -397,57 +396,76 @@ module rpt_mux
     assign queue_word[word] = stored;
   end
 
-  // one-hot head keeps the fanout of the read select low
+  // The head word waits in a fetch register, so the output register loads from a flop. The fetch pointer
+  // moves in the cycle after a fetch, and the slot due is picked from the pointer and the registered fetch,
+  // which keeps rpt_ready on the output and fetch registers alone. A word that is due while it is being
+  // written goes straight to the fetch register, so it costs no extra cycle.
+  logic [QUEUE_WORDS-1:0] filled;
+  logic [QUEUE_WORDS-1:0] fetch_select;
+  logic [POINTER_WIDTH-1:0] fetch_pointer;
+  logic fetched;
+  logic [QUEUE_WORDS-1:0] due_select;
+  logic [POINTER_WIDTH-1:0] due_pointer;
+  logic fetch_valid;
+  logic [31:0] fetch_word;
+  logic refill;
+  logic bypass;
+  logic incoming_valid;
+  logic [31:0] incoming_word;
+  logic [31:0] queue_head;
   logic taken;
-  logic [QUEUE_WORDS-1:0] head_next;
-  logic [QUEUE_WORDS-1:0] read_select;
-  logic head_valid;
 
-  assign head_next = {head[QUEUE_WORDS-2:0], head[QUEUE_WORDS-1]};
-  assign read_select = taken ? head_next : head;
-  assign head_valid = |(written & read_select);
+  assign due_select = fetched ? {fetch_select[QUEUE_WORDS-2:0], fetch_select[QUEUE_WORDS-1]} : fetch_select;
+  assign due_pointer = fetched ? fetch_pointer + POINTER_WIDTH'(1) : fetch_pointer;
+  assign refill = !fetch_valid || rpt_ready;
+  assign bypass = write_valid && write_address == due_pointer;
+  assign incoming_valid = bypass || |(filled & due_select);
+  assign incoming_word = bypass ? write_data : queue_head;
   assign pop = taken;
 
   always_comb begin
-    head_word = '0;
+    queue_head = '0;
     for (int word = 0; word < QUEUE_WORDS; word++) begin
-      head_word = head_word | (queue_word[word] & {32{read_select[word]}});
-    end
-  end
-
-  always_comb begin
-    written_next = written;
-    if (write_valid) begin
-      written_next[write_address] = 1'b1;
-    end
-    if (pop) begin
-      written_next = written_next & ~head;
+      queue_head = queue_head | (queue_word[word] & {32{due_select[word]}});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written <= '0;
-      head <= QUEUE_WORDS'(1);
+      filled <= '0;
+      fetch_select <= QUEUE_WORDS'(1);
+      fetch_pointer <= '0;
+      fetched <= 1'b0;
+      fetch_valid <= 1'b0;
     end else begin
-      written <= written_next;
-      if (pop) begin
-        head <= head_next;
+      filled <= (filled | write_slot) & ~(fetched ? fetch_select : '0);
+      fetch_select <= due_select;
+      fetch_pointer <= due_pointer;
+      fetched <= refill && incoming_valid;
+      if (refill) begin
+        fetch_valid <= incoming_valid;
       end
     end
   end
 
-  // the queue lets go of a word one cycle after the output register takes it, which keeps rpt_ready on the load enable alone
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      fetch_word <= incoming_word;
+    end
+  end
+
+  // the queue lets go of a word one cycle after the output register takes it, so the room counted at
+  // admission does not depend on the fetch register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data <= '0;
       taken <= 1'b0;
     end else begin
-      taken <= rpt_ready && head_valid;
+      taken <= rpt_ready && fetch_valid;
       if (rpt_ready) begin
-        rpt_valid <= head_valid;
-        rpt_data <= head_word;
+        rpt_valid <= fetch_valid;
+        rpt_data <= fetch_word;
       end
     end
   end

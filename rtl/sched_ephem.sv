@@ -20,7 +20,7 @@ module sched_ephem
   localparam logic signed [24:0] DELAY_MODULUS = 25'(HALF_FRAME_SAMPLES * 1024);
   localparam logic signed [15:0] FRAME_SIGNED = 16'(HALF_FRAME_SAMPLES);
   localparam logic [INDEX_WIDTH-1:0] WINDOW_LEAD = INDEX_WIDTH'(WINDOW / 2);
-  localparam logic [3:0] FORCE_WAIT = 4'd4;
+  localparam logic [3:0] FORCE_WAIT = 4'd3;
 
   // ephemeris state, advanced by forward differences
   logic [23:0] delay;
@@ -31,14 +31,10 @@ module sched_ephem
 
   assign delay_sum = signed'({1'b0, delay}) + 25'(signed'(delay_step));
 
-  // unless a new group came, the shadow holds the one in use and the constant terms are read from it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay <= '0;
-      delay_step <= '0;
-      doppler <= '0;
-      rate <= '0;
-    end else if (frame_start) begin
+  // Unless a new group came, the shadow holds the one in use and the constant terms are read from it. No
+  // reset, because a half-frame with the configuration complete has loaded a group since reset.
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
       if (ephemeris_new) begin
         delay <= ephemeris[0];
         delay_step <= ephemeris[1];
@@ -80,50 +76,63 @@ module sched_ephem
     end
   end
 
-  // P = (delay / 2^10 - Ct / 64) mod 9600, window start 256 samples earlier
+  // P = (delay / 2^10 - Ct / 64) mod 9600 in two steps, window start 256 samples earlier. The force wait is
+  // one cycle shorter to pay for the extra step, so the record still completes seven cycles after frame_start.
   logic signed [15:0] start_difference;
   logic [INDEX_WIDTH-1:0] start_wrapped;
   logic [INDEX_WIDTH-1:0] pss_start;
+  logic wrap;
   logic shape;
 
-  assign start_difference = signed'({2'd0, delay[23:10]}) - 16'(signed'(timing_samples));
   assign start_wrapped = start_difference < 0 ? INDEX_WIDTH'(start_difference + FRAME_SIGNED)
                        : start_difference >= FRAME_SIGNED ? INDEX_WIDTH'(start_difference - FRAME_SIGNED)
                        : INDEX_WIDTH'(start_difference);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pss_start <= '0;
+      wrap <= 1'b0;
       shape <= 1'b0;
       record_valid <= 1'b0;
       record_update <= 1'b0;
-      record <= '0;
     end else begin
-      shape <= predict;
+      wrap <= predict;
+      shape <= wrap;
       record_update <= shape;
-      if (predict) begin
-        pss_start <= start_wrapped;
-        record.predicted_doppler <= doppler - frequency_in_force;
-        record.predicted_rate <= rate;
-        record.agc_shift <= agc_shift;
-      end
-      if (shape) begin
-        record.window_start <= pss_start >= WINDOW_LEAD ? pss_start - WINDOW_LEAD
-                               : pss_start + INDEX_WIDTH'(HALF_FRAME_SAMPLES) - WINDOW_LEAD;
-      end
-      if (frame_start) begin
-        record.half_frame <= half_frame;
-        record.config_ready <= config_ready;
-        record.doppler_spacing <= search[0][11:0];
-        record.doppler_span <= search[0][17:12];
-        record.rate_span <= search[0][23:18];
-        record.rate_spacing <= search[1][15:0];
-      end
       if (frame_start) begin
         record_valid <= 1'b0;
       end else if (shape) begin
         record_valid <= 1'b1;
       end
+    end
+  end
+
+  // No reset, because nothing reads the record before record_update, and every field is written by then.
+  // The frequency in force is taken in one cycle and subtracted in the next, so the wire from the loop and
+  // the adder do not share a cycle.
+  logic [23:0] frequency_taken;
+
+  always_ff @(posedge clk) begin
+    if (predict) begin
+      start_difference <= signed'({2'd0, delay[23:10]}) - 16'(signed'(timing_samples));
+      frequency_taken <= frequency_in_force;
+      record.predicted_rate <= rate;
+      record.agc_shift <= agc_shift;
+    end
+    if (wrap) begin
+      pss_start <= start_wrapped;
+      record.predicted_doppler <= doppler - frequency_taken;
+    end
+    if (shape) begin
+      record.window_start <= pss_start >= WINDOW_LEAD ? pss_start - WINDOW_LEAD
+                             : pss_start + INDEX_WIDTH'(HALF_FRAME_SAMPLES) - WINDOW_LEAD;
+    end
+    if (frame_start) begin
+      record.half_frame <= half_frame;
+      record.config_ready <= config_ready;
+      record.doppler_spacing <= search[0][11:0];
+      record.doppler_span <= search[0][17:12];
+      record.rate_span <= search[0][23:18];
+      record.rate_spacing <= search[1][15:0];
     end
   end
 

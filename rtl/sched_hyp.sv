@@ -48,10 +48,22 @@ module sched_hyp
     end
   end
 
+  // the grid fields are copied here with period_start, so the multipliers start from local flops
+  logic [5:0] period_doppler_span;
+  logic [11:0] period_doppler_spacing;
+  logic [5:0] period_rate_span;
+  logic [15:0] period_rate_spacing;
+
   always_ff @(posedge clk) begin
+    if (period_start) begin
+      period_doppler_span <= replay_record.doppler_span;
+      period_doppler_spacing <= replay_record.doppler_spacing;
+      period_rate_span <= replay_record.rate_span;
+      period_rate_spacing <= replay_record.rate_spacing;
+    end
     if (start_phase[0]) begin
-      doppler_offset <= 18'(replay_record.doppler_span * replay_record.doppler_spacing);
-      rate_offset <= 16'(replay_record.rate_span * replay_record.rate_spacing);
+      doppler_offset <= 18'(period_doppler_span * period_doppler_spacing);
+      rate_offset <= 16'(period_rate_span * period_rate_spacing);
     end
     if (start_phase[1]) begin
       doppler_first <= replay_record.predicted_doppler - {2'd0, doppler_offset, 4'd0};
@@ -79,46 +91,18 @@ module sched_hyp
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      doppler_index <= '0;
-      rate_index <= '0;
-      doppler_value <= '0;
-      rate_value <= '0;
       seed_count <= '0;
       seeds_ready <= 1'b0;
       seed_valid <= '0;
-      seed_data <= '0;
-      next_doppler_index <= '0;
-      next_rate_index <= '0;
     end else begin
       seed_valid <= '0;
       if (start_phase[2]) begin
-        doppler_index <= -signed'({1'b0, replay_record.doppler_span});
-        rate_index <= -signed'({1'b0, replay_record.rate_span});
-        doppler_value <= doppler_first;
-        rate_value <= rate_first;
         seed_count <= 3'd4;
         seeds_ready <= 1'b0;
       end else if (seeding) begin
         seed_count <= seed_count - 3'd1;
         seed_valid <= 4'b1000 >> (seed_count - 3'd1);
-        seed_data <= {rate_value, doppler_value};
-        next_doppler_index[3'd4 - seed_count] <= doppler_index;
-        next_rate_index[3'd4 - seed_count] <= rate_index;
         seeds_ready <= seed_count == 3'd1;
-        if (doppler_wrap) begin
-          doppler_index <= -signed'({1'b0, replay_record.doppler_span});
-          doppler_value <= doppler_first;
-          if (rate_wrap) begin
-            rate_index <= -signed'({1'b0, replay_record.rate_span});
-            rate_value <= rate_first;
-          end else begin
-            rate_index <= rate_index + 7'sd1;
-            rate_value <= rate_value + replay_record.rate_spacing;
-          end
-        end else begin
-          doppler_index <= doppler_index + 7'sd1;
-          doppler_value <= doppler_value + {8'd0, replay_record.doppler_spacing, 4'd0};
-        end
       end else if (seed_request) begin
         seed_count <= 3'd4;
       end else if (period_start) begin
@@ -129,13 +113,51 @@ module sched_hyp
     end
   end
 
+  // no reset, because each period starts the walk afresh before its first seed
+  always_ff @(posedge clk) begin
+    if (start_phase[2]) begin
+      doppler_index <= -signed'({1'b0, replay_record.doppler_span});
+      rate_index <= -signed'({1'b0, replay_record.rate_span});
+      doppler_value <= doppler_first;
+      rate_value <= rate_first;
+    end else if (seeding) begin
+      seed_data <= {rate_value, doppler_value};
+      next_doppler_index[3'd4 - seed_count] <= doppler_index;
+      next_rate_index[3'd4 - seed_count] <= rate_index;
+      if (doppler_wrap) begin
+        doppler_index <= -signed'({1'b0, replay_record.doppler_span});
+        doppler_value <= doppler_first;
+        if (rate_wrap) begin
+          rate_index <= -signed'({1'b0, replay_record.rate_span});
+          rate_value <= rate_first;
+        end else begin
+          rate_index <= rate_index + 7'sd1;
+          rate_value <= rate_value + replay_record.rate_spacing;
+        end
+      end else begin
+        doppler_index <= doppler_index + 7'sd1;
+        doppler_value <= doppler_value + {8'd0, replay_record.doppler_spacing, 4'd0};
+      end
+    end
+  end
+
   // confirmation pass request
   logic sss_pending;
   logic [INDEX_WIDTH:0] sss_start;
   logic [INDEX_WIDTH:0] sss_start_next;
   logic sss_ready;
 
-  assign sss_start_next = (INDEX_WIDTH + 1)'(replay_record.window_start) + (INDEX_WIDTH + 1)'(sss_offset) + (INDEX_WIDTH + 1)'(sss_distance);
+  // The tracking loop sets the offset two cycles before sss_request, so the adders take it from a copy here
+  // and the wire from the loop has a cycle of its own.
+  logic [8:0] offset_copy;
+
+  always_ff @(posedge clk) begin
+    offset_copy <= sss_offset;
+  end
+
+  assign sss_start_next = (INDEX_WIDTH + 1)'(replay_record.window_start) + (INDEX_WIDTH + 1)'(offset_copy) + (INDEX_WIDTH + 1)'(sss_distance);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(sss_request && offset_copy != sss_offset));
   assign sss_ready = sss_pending && sss_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,11 +244,9 @@ module sched_hyp
     end
   end
 
-  // hypotheses, window and gain of the last two rounds
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_info <= '0;
-    end else if (round_started) begin
+  // hypotheses, window and gain of the last two rounds, no reset because peaks name only rounds that started
+  always_ff @(posedge clk) begin
+    if (round_started) begin
       round_info[round_count[0]].round_count <= round_count;
       round_info[round_count[0]].half_frame <= replay_record.half_frame;
       round_info[round_count[0]].window_start <= replay_record.window_start;

@@ -44,8 +44,7 @@ module sync_top
   logic payload_valid;
   logic [3:0] payload_slot;
   logic [23:0] payload_data;
-  logic config_commit;
-  logic [2:0] config_group;
+  logic [5:1] config_commit;
   logic read_request;
   logic [8:0] read_address;
   logic read_busy;
@@ -73,7 +72,6 @@ module sync_top
     .payload_slot    (payload_slot),
     .payload_data    (payload_data),
     .config_commit   (config_commit),
-    .config_group    (config_group),
     .read_request    (read_request),
     .read_address    (read_address),
     .read_busy       (read_busy),
@@ -128,7 +126,6 @@ module sync_top
   assign downstream_idle = !fill_valid && fill_ready;
 
   // configuration
-  logic [8:0] register_address;
   logic [31:0] register_data;
   logic register_known;
   logic [31:0] status_word1;
@@ -156,9 +153,8 @@ module sync_top
     .payload_slot     (payload_slot),
     .payload_data     (payload_data),
     .config_commit    (config_commit),
-    .config_group     (config_group),
     .frame_start      (frame_start),
-    .register_address (register_address),
+    .register_address (read_address),
     .register_data    (register_data),
     .register_known   (register_known),
     .status_word1     (status_word1),
@@ -654,7 +650,6 @@ module sync_top
     .read_request        (read_request),
     .read_address        (read_address),
     .read_busy           (read_busy),
-    .register_address    (register_address),
     .register_data       (register_data),
     .register_known      (register_known),
     .table_request       (table_request),

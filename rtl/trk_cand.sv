@@ -430,8 +430,6 @@ module trk_cand
       scan_half_frame <= '0;
       scan_done <= 1'b0;
       cand_valid <= 1'b0;
-      cand_address <= '0;
-      cand_entry <= '0;
     end else begin
       scan_done <= 1'b0;
       if (slot_op == OP_SCAN) begin
@@ -440,8 +438,6 @@ module trk_cand
       if (scan_result) begin
         if (scan_better) begin
           cand_valid <= 1'b1;
-          cand_address <= s2_address;
-          cand_entry <= entry;
         end
         if (s2_address == 8'd255) begin
           scan_active <= 1'b0;
@@ -456,6 +452,14 @@ module trk_cand
         scan_done <= 1'b0;
         cand_valid <= 1'b0;
       end
+    end
+  end
+
+  // no reset, because the candidate is read only while cand_valid is set
+  always_ff @(posedge clk) begin
+    if (scan_result && scan_better) begin
+      cand_address <= s2_address;
+      cand_entry <= entry;
     end
   end
 

@@ -125,16 +125,18 @@ module trk_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
-      timing <= '0;
-      timing_rate <= '0;
-      frequency <= '0;
-      frequency_rate <= '0;
-    end else if (state == PREDICT) begin
+    end else if (state == UPDATE) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  // no reset, because the first update after reset loads the loop and only a loaded loop predicts
+  always_ff @(posedge clk) begin
+    if (state == PREDICT) begin
       timing <= timing + timing_rate;
       frequency <= frequency + frequency_rate;
     end else if (state == UPDATE) begin
       if (!loaded) begin
-        loaded <= 1'b1;
         timing <= measured_timing;
         timing_rate <= '0;
         frequency <= measured_frequency;
@@ -232,11 +234,16 @@ module trk_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_correction <= '0;
       previous_sequence <= '0;
     end else if (state == SEND) begin
-      previous_correction <= corr_data[43:0];
       previous_sequence <= corr_data[47:44];
+    end
+  end
+
+  // no reset, because it is used only once previous_sequence, which resets to 0, matches a nonzero mark
+  always_ff @(posedge clk) begin
+    if (state == SEND) begin
+      previous_correction <= corr_data[43:0];
     end
   end
 
