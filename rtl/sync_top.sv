@@ -17,9 +17,6 @@ module sync_top
   output logic [19:0] scan_out
 );
 
-  // scan chains are stitched by the flow
-  assign scan_out = '0;
-
   logic reset_n;
 
   reset_sync u_reset_sync (
@@ -461,6 +458,9 @@ module sync_top
   logic [3:0][PEAK_WIDTH-1:0] peak_data;
   logic [3:0] peak_ready;
   logic [3:0][3:0] search_scan_out;
+
+  // partition k's chains leave on scan_out[4k+3:4k]; the flow stitches the top's own four to bits 19:16
+  assign scan_out = {4'b0000, search_scan_out};
 
   pss_search u_search0 (
     .clk        (clk),

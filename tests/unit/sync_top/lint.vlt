@@ -6,7 +6,6 @@ lint_off -rule DECLFILENAME -file "*tests/unit/sync_top/*"
 
 // scan chains are stitched by the flow
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sync_top.sv" -match "*'scan_in'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/sync_top.sv" -match "*'search_scan_out'*"
 
 // only whole samples of Ct move the window, and the SSS sum has no register
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sync_top.sv" -match "*'timing_in_force'*"
