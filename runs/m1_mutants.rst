@@ -41,3 +41,14 @@ the scan start condition in ``sched_hyp``, bit 7 of the held confirm
 address in ``trk_cand``, the candidate take in ``trk_loop``, and three in
 ``hfb_ctrl`` (a first-sample flag without reset, the period-open term of the
 open condition, and the read-conflict term of the tail write).
+
+A new bench run, ``confirm``, answers three of the six survivors (M3): it
+runs a confirmation with its SSS in the tail while round 0 reads the same
+SRAM, with the threshold at the candidate's exact SSS sum, and reads back the
+confirmed entry and its neighbour. The flag without reset was removed in the
+RTL's timing changes. Two survivors remain. One starts the table scan a cycle
+early, which reads the same entries and picks the same candidate. The other
+drops the read-conflict term of the tail write, whose only effect is one more
+cycle of ``fe_ready`` low, inside the two-cycle wait that the interface
+allows. M3 scored 29 of 30 and 19 of 20, with 99.0% of lines and 97.8% of
+branches covered.

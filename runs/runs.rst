@@ -86,3 +86,25 @@ was not measured in that run.
      -
      - 27 of 30 and 17 of 20 caught
      - ``m1_mutants.rst``
+   * - M3
+     - ``sync_top`` mutants
+     - ``4317b7e`` bench, RTL with the timing changes in progress
+     - mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 19 of 20 caught
+     - ``m1_mutants.rst``
+   * - P3
+     - ``pss_search``
+     - ``d6c821c``
+     - clock tree and global route
+     - -1.11 at global route
+     - -81.88
+     - 0 violations
+     - 0 (Metal2 75%, Metal3 64%, Metal4 30%)
+     -
+     -
+     - ``p3_partition_route.rst``

@@ -21,8 +21,8 @@ The design is **not signed off**. Both levels are placed; clock trees, routing, 
 | partition utilization | 58% | 58% at the floorplan after the scan swap, 61% placed | P1, P2 |
 | top regions | at most 52% | spine 44.2%, memory channel 39.7%, ingest gap 43.4%, row gaps 37.4% | T1 |
 | die | strip of about 5.5:1 | 6,756.96 x 1,152.90 um (5.9:1), partitions 1,615.68 x 680.40 um | T1, P1 |
-| coverage | 90% of lines and branches | 99.0% lines, 97.6% branches | M1, `0b17820` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 (six survivors) | M2, `db7ee73` |
+| coverage | 90% of lines and branches | 99.0% lines, 97.8% branches | M3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (two survivors that change nothing the interface defines at the ports) | M3, `4317b7e` bench |
 | port budgets, derates, uncertainty | as in `signoff/*.limits.toml` | early sign-off: sdc, constrained and exceptions pass at both levels | P2, T1 |
 | broadcast latency | four cycles, equal at all partitions | checked for every pass by the bring-up bench `tests/unit/sync_top` | `0464394` |
 | static IR drop | 1.5% in the partition, 1.5% in the top | not run (the partition flow's own estimate at default activity was 0.63%, an estimate only) | |
@@ -32,13 +32,13 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with eleven runs, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching in the partition, and placement of both levels.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching in the partition, and placement of both levels.
 
 Open:
 - Top timing at placement (-1.74 ns). The long paths of run T1 are being moved into the RTL's pipeline.
-- Top scan stitching and the partition's timing views as a make target.
+- The partitions' 16 scan chains are not yet connected to the top's scan outputs in the RTL (the top stitches its own four).
 - Clock trees, routing, fill, GDS, and the full `signoff run` at both levels, flat timing, IR drop, DRC and LVS.
-- Six surviving mutants (run M2) without a test that catches them yet.
+- Two surviving mutants (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound. Neither changes what the interface defines at the ports.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
@@ -48,10 +48,11 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
-| `make ci` | lock, model tests, generated files, lint, bench and mutants, partition placement, early sign-off at both levels, floorplan check |
+| `make ci` | lock, model tests, generated files, lint, bench and mutants, partition placement and views, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
-| `make pss_search-place`, `make sync_top-place` | synthesis through detailed placement of each level |
+| `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
+| `make check-floorplan`, `make check-floorplan-plan` | the floorplan, utilization, pin, layer and scan check on the placed top, or on the partition and the generator's plan |
 | `make cases` | regenerates the PSS reference table and the test cases |
 
 Builds go to `build/`. The sign-off limits in `signoff/*.limits.toml` are the specification's and are not edited here.
