@@ -108,3 +108,25 @@ was not measured in that run.
      -
      -
      - ``p3_partition_route.rst``
+   * - T2
+     - ``sync_top``
+     - ``435d7a9``
+     - detailed placement
+     - -2.25
+     - -110.34
+     -
+     -
+     -
+     - spine 62.1%, other regions 35 to 44%
+     - ``t2_top_place.rst``
+   * - T3
+     - ``sync_top``
+     - ``07a14b0`` and an uncommitted ``hfb_ctrl``
+     - detailed placement
+     - -2.28
+     - -47.50
+     - -0.57 before any hold repair
+     -
+     -
+     - spine 56.3%, other regions 32 to 41%
+     - ``t3_top_place.rst``
