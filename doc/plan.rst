@@ -216,7 +216,7 @@ fabric (south). From south to north it holds these bands:
      - one partition
    * - spine
      - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
-     - 90 um
+     - 130 um
    * - SRAM row B
      - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
      - 118.78 um and 10 um halos
@@ -237,10 +237,11 @@ The outline follows from the utilization rules. A partition is sized from its
 synthesized area after the scan swap at 58%, at about 2.4:1, which gives
 1,615.68 x 680.40 um. The top's bands are sized so that every top region stays
 at or under 52% around the macro halos. With the current areas this gives a
-die of about 6,757 x 1,153 um (5.9:1). Sizing the free core only by the 52%
-rule would leave 374 um for the bands, while they need 423 um, because the
+die of 6,625 x 1,183 um (5.6:1), although the spine still reached 56% at
+placement (run T3). Sizing the free core only by the 52%
+rule would leave 435 um for the bands, while they need 465 um, because the
 top logic came out at 0.63 mm2 against the plan's 0.34 mm2. The band heights
-are therefore set by the spine's logic (44% in the trial placement at 90 um)
+are therefore set by the spine's logic (62% at 100 um and 56% at 130 um)
 and by the memory channel's wiring, and ``flow/floorplan/outline.py``
 recomputes the outline from the synthesized areas.
 
