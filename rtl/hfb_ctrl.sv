@@ -213,35 +213,10 @@ module hfb_ctrl
     end
   end
 
-  // SRAM ports, registered beside each macro. The read enable is decoded from the other two, so that the
-  // macro never sees a read and a write together, even from the random state before reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sram_write <= '0;
-      sram_select <= '0;
-    end else begin
-      sram_write <= request_write;
-      sram_select <= request_read | request_write;
-    end
-  end
-
-  assign sram_read = sram_select & ~sram_write;
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (request_read[bank]) begin
-        sram_address[bank] <= request_address;
-      end else if (tail_banks[bank]) begin
-        sram_address[bank] <= TAIL_ADDRESS + 8'(tail_slot);
-      end else begin
-        sram_address[bank] <= own_word_index[7:0];
-      end
-    end
-  end
-
   // Write data is held once for each column, in the channel between the macro of half 0 above and that of
-  // half 1 below, from the cycle that takes the write. The tail word goes to the last column while its own
-  // word, one of the first 640 samples, goes to the first, so the two writes of one word never share a column.
+  // half 1 below, from the cycle that takes the write. The tail word always goes to the last column, and
+  // while it is pending its own word, one of the first 640 samples, goes to the first, so the last column
+  // can pick the tail word by tail_pending alone.
   logic [HALF_BANKS-1:0] column_clock;
   logic [HALF_BANKS-1:0][63:0] column_word;
 
@@ -250,7 +225,7 @@ module hfb_ctrl
     logic tail_here;
 
     assign own_here = own_go && (own_banks[column] || own_banks[column + HALF_BANKS]);
-    assign tail_here = tail_go && (tail_banks[column] || tail_banks[column + HALF_BANKS]);
+    assign tail_here = column == HALF_BANKS - 1 && tail_go;
 
     clock_gate u_column_gate (
       .clk         (clk),
@@ -260,7 +235,7 @@ module hfb_ctrl
     );
 
     always_ff @(posedge column_clock[column]) begin
-      column_word[column] <= tail_here ? tail_word : own_word;
+      column_word[column] <= column == HALF_BANKS - 1 && tail_pending ? tail_word : own_word;
     end
 
     assign sram_write_data[column] = column_word[column];
@@ -268,7 +243,7 @@ module hfb_ctrl
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(own_go && tail_go && |(own_banks & (tail_banks | {tail_banks[HALF_BANKS-1:0], tail_banks[BANKS-1:HALF_BANKS]}))));
+    !(own_go && tail_pending && (own_banks[HALF_BANKS-1] || own_banks[BANKS-1])));
   assert property (@(posedge clk) disable iff (!rst_n) !(own_go && own_waiting) && !(tail_go && tail_waiting));
 
   // half-frame records waiting for their period
@@ -517,18 +492,15 @@ module hfb_ctrl
   logic access_last;
   logic access_sss;
   logic [BANKS-1:0] access_banks;
-  logic [BANKS-1:0] access_reads;
   logic [2:0] access_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_banks <= '0;
-      access_reads <= '0;
     end else begin
       access_valid <= slot_valid;
       access_banks <= slot_banks;
-      access_reads <= sram_read;
     end
   end
 
@@ -539,36 +511,82 @@ module hfb_ctrl
     access_byte <= slot_byte;
   end
 
-  // capture beside each macro, no logic ahead of the flops
-  logic [BANKS-1:0] capture_clock;
-  logic [BANKS-1:0][63:0] capture_word;
+  // One block for each macro, with everything that must sit beside it: the port registers, the capture and
+  // the byte select, so that only the selected byte of a bank crosses toward the center.
+  logic [BANKS-1:0][2*SAMPLE_WIDTH-1:0] bank_sample;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_capture
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic port_write;
+    logic port_select;
+    logic [7:0] port_address;
+    logic port_read;
+    logic access_read;
+    logic capture_clock;
+    logic [63:0] captured;
+    logic [7:0] select_lane;
+    logic [2*SAMPLE_WIDTH-1:0] sample;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_write <= 1'b0;
+        port_select <= 1'b0;
+        access_read <= 1'b0;
+      end else begin
+        port_write <= request_write[bank];
+        port_select <= request_read[bank] || request_write[bank];
+        access_read <= port_read;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_read[bank]) begin
+        port_address <= request_address;
+      end else if (tail_banks[bank]) begin
+        port_address <= TAIL_ADDRESS + 8'(tail_slot);
+      end else begin
+        port_address <= own_word_index[7:0];
+      end
+    end
+
+    // decoded so that the macro never sees a read and a write together, even before the first reset
+    assign port_read = port_select && !port_write;
+    assign sram_write[bank] = port_write;
+    assign sram_select[bank] = port_select;
+    assign sram_read[bank] = port_read;
+    assign sram_address[bank] = port_address;
+
+    // capture with no logic ahead of the flops, as the macro drives its word late in the access cycle
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (access_reads[bank]),
+      .enable      (access_read),
       .test_enable (scan_en),
-      .gated_clk   (capture_clock[bank])
+      .gated_clk   (capture_clock)
     );
 
-    logic [63:0] captured;
-
-    always_ff @(posedge capture_clock[bank]) begin
+    always_ff @(posedge capture_clock) begin
       captured <= sram_read_data[bank];
     end
 
-    assign capture_word[bank] = captured;
+    // one-hot lane, zero when the bank is not selected, which also keeps synthesis from merging the copies
+    always_ff @(posedge clk) begin
+      select_lane <= access_banks[bank] ? 8'd1 << access_byte : '0;
+    end
+
+    always_comb begin
+      sample = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        sample = sample | (captured[8 * lane +: 8] & {8{select_lane[lane]}});
+      end
+    end
+
+    assign bank_sample[bank] = sample;
   end
 
-  // Byte select beside each capture, so that only the selected byte of a bank crosses toward the center. Each
-  // bank has its own one-hot lane register, zero when the bank is not selected, which also keeps synthesis
-  // from merging the copies.
+  // select stage, then the AND-OR chain toward the center
   logic select_valid;
   logic select_first;
   logic select_last;
   logic select_sss;
-  logic [BANKS-1:0][7:0] select_lane;
-  logic [BANKS-1:0][2*SAMPLE_WIDTH-1:0] bank_sample;
   logic [2*SAMPLE_WIDTH-1:0] selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -583,18 +601,11 @@ module hfb_ctrl
     select_first <= access_first;
     select_last <= access_last;
     select_sss <= access_sss;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      select_lane[bank] <= access_banks[bank] ? 8'd1 << access_byte : '0;
-    end
   end
 
   always_comb begin
     selected = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_sample[bank] = '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        bank_sample[bank] = bank_sample[bank] | (capture_word[bank][8 * lane +: 8] & {8{select_lane[bank][lane]}});
-      end
       selected = selected | bank_sample[bank];
     end
   end
