@@ -87,10 +87,12 @@ SRAM read edge at every partition:
      - read word capture
      - beside each SRAM's pin edge
    * - 2
-     - sample register, after byte select and the ten-bank AND-OR chain
-     - centre of the memory channel
+     - sample registers, each after the byte select and the AND-OR of its
+       own columns (west 0-1, centre 2, east 3-4)
+     - memory channel, one for each group of columns
    * - 3
-     - spine repeater, west and east copies
+     - spine repeater, west and east copies, after the OR of the three
+       sample registers
      - spine, above partitions 0-1 and 2-3
    * - 4
      - partition input register

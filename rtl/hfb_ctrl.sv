@@ -40,7 +40,7 @@ module hfb_ctrl
   output logic                          replay_first,
   output logic                          replay_last,
   output logic                          replay_sss,
-  output logic [2*SAMPLE_WIDTH-1:0]     replay_data
+  output logic [2:0][2*SAMPLE_WIDTH-1:0] replay_parts
 );
 
   localparam logic [INDEX_WIDTH-1:0] FRAME_END = INDEX_WIDTH'(HALF_FRAME_SAMPLES);
@@ -582,12 +582,17 @@ module hfb_ctrl
     assign bank_sample[bank] = sample;
   end
 
-  // select stage, then the AND-OR chain toward the center
+  // select stage
+  // The ten banks span the die, too far for one cycle to a single register at the center. Each sample
+  // register takes only its own columns (west 0-1, center 2, east 3-4), and the spine repeaters OR the
+  // three in the next cycle, which keeps the broadcast at four cycles.
+  localparam int WEST_COLUMNS = HALF_BANKS / 2;
+
   logic select_valid;
   logic select_first;
   logic select_last;
   logic select_sss;
-  logic [2*SAMPLE_WIDTH-1:0] selected;
+  logic [2:0][2*SAMPLE_WIDTH-1:0] selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -606,11 +611,17 @@ module hfb_ctrl
   always_comb begin
     selected = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      selected = selected | bank_sample[bank];
+      if (bank % HALF_BANKS < WEST_COLUMNS) begin
+        selected[0] = selected[0] | bank_sample[bank];
+      end else if (bank % HALF_BANKS == WEST_COLUMNS) begin
+        selected[1] = selected[1] | bank_sample[bank];
+      end else begin
+        selected[2] = selected[2] | bank_sample[bank];
+      end
     end
   end
 
-  // sample register at the center
+  // sample registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
@@ -626,7 +637,7 @@ module hfb_ctrl
   end
 
   always_ff @(posedge clk) begin
-    replay_data <= selected;
+    replay_parts <= selected;
   end
 
 endmodule

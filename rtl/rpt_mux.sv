@@ -396,13 +396,12 @@ module rpt_mux
     assign queue_word[word] = stored;
   end
 
-  // The head word waits in a fetch register, so the output register loads from a flop. The fetch pointer
-  // moves in the cycle after a fetch, and the slot due is picked from the pointer and the registered fetch,
-  // which keeps rpt_ready on the output and fetch registers alone. A word that is due while it is being
+  // The head word waits in a fetch register, so the output register loads from a flop. The slot due moves
+  // in the cycle after a fetch and is held in its own one-hot register, so the head select starts at a flop
+  // and rpt_ready reaches only the output, fetch and due registers. A word that is due while it is being
   // written goes straight to the fetch register, so it costs no extra cycle.
   logic [QUEUE_WORDS-1:0] filled;
   logic [QUEUE_WORDS-1:0] fetch_select;
-  logic [POINTER_WIDTH-1:0] fetch_pointer;
   logic fetched;
   logic [QUEUE_WORDS-1:0] due_select;
   logic [POINTER_WIDTH-1:0] due_pointer;
@@ -415,8 +414,6 @@ module rpt_mux
   logic [31:0] queue_head;
   logic taken;
 
-  assign due_select = fetched ? {fetch_select[QUEUE_WORDS-2:0], fetch_select[QUEUE_WORDS-1]} : fetch_select;
-  assign due_pointer = fetched ? fetch_pointer + POINTER_WIDTH'(1) : fetch_pointer;
   assign refill = !fetch_valid || rpt_ready;
   assign bypass = write_valid && write_address == due_pointer;
   assign incoming_valid = bypass || |(filled & due_select);
@@ -434,13 +431,17 @@ module rpt_mux
     if (!rst_n) begin
       filled <= '0;
       fetch_select <= QUEUE_WORDS'(1);
-      fetch_pointer <= '0;
+      due_select <= QUEUE_WORDS'(1);
+      due_pointer <= '0;
       fetched <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
       filled <= (filled | write_slot) & ~(fetched ? fetch_select : '0);
       fetch_select <= due_select;
-      fetch_pointer <= due_pointer;
+      if (refill && incoming_valid) begin
+        due_select <= {due_select[QUEUE_WORDS-2:0], due_select[QUEUE_WORDS-1]};
+        due_pointer <= due_pointer + POINTER_WIDTH'(1);
+      end
       fetched <= refill && incoming_valid;
       if (refill) begin
         fetch_valid <= incoming_valid;

@@ -414,13 +414,36 @@ module trk_cand
   end
 
   // scan for the best fresh entry
+  // The entry read by a scan is registered before it is compared, because the forwarding select and the
+  // score compare together would not fit in one cycle ahead of the candidate's load enable.
+  logic scan_read;
+  logic scan_read_generation;
+  logic [7:0] scan_read_address;
+  logic [47:0] scan_read_entry;
   logic scan_result;
   logic [3:0] entry_age;
   logic scan_better;
 
-  assign scan_result = s2_op == OP_SCAN && s2_generation == scan_generation;
-  assign entry_age = scan_half_frame - entry[47:44];
-  assign scan_better = entry[0] && entry_age < 4'd4 && (!cand_valid || entry[41:18] > cand_entry[41:18]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_read <= 1'b0;
+    end else begin
+      scan_read <= s2_op == OP_SCAN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_op == OP_SCAN) begin
+      scan_read_generation <= s2_generation;
+      scan_read_address <= s2_address;
+      scan_read_entry <= entry;
+    end
+  end
+
+  assign scan_result = scan_read && scan_read_generation == scan_generation;
+  assign entry_age = scan_half_frame - scan_read_entry[47:44];
+  assign scan_better = scan_read_entry[0] && entry_age < 4'd4
+      && (!cand_valid || scan_read_entry[41:18] > cand_entry[41:18]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -439,7 +462,7 @@ module trk_cand
         if (scan_better) begin
           cand_valid <= 1'b1;
         end
-        if (s2_address == 8'd255) begin
+        if (scan_read_address == 8'd255) begin
           scan_active <= 1'b0;
           scan_done <= 1'b1;
         end
@@ -458,8 +481,8 @@ module trk_cand
   // no reset, because the candidate is read only while cand_valid is set
   always_ff @(posedge clk) begin
     if (scan_result && scan_better) begin
-      cand_address <= s2_address;
-      cand_entry <= entry;
+      cand_address <= scan_read_address;
+      cand_entry <= scan_read_entry;
     end
   end
 

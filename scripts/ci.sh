@@ -36,7 +36,7 @@ checks() {
     step model "$PYTHON" -m pytest tests/model -q
     step cases make cases-check PYTHON="$PYTHON"
     step lint make lint
-    step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,mutants
+    step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,coverage,mutants
     step floorplan_selftest make check-floorplan-selftest
 }
 
