@@ -78,10 +78,11 @@ module cfg_regs (
   logic [15:0][15:0] shadow_reference;
   logic [23:0] shadow_agc;
 
+  // the gates are open in reset, so that the registers also clear when rst_n is low from power-up and never falls
   for (genvar group = 1; group <= 5; group++) begin : g_shadow
     clock_gate u_shadow_gate (
       .clk         (clk),
-      .enable      (config_commit[group]),
+      .enable      (config_commit[group] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (shadow_clock[group])
     );
@@ -155,7 +156,7 @@ module cfg_regs (
 
   clock_gate u_working_gate (
     .clk         (clk),
-    .enable      (frame_start),
+    .enable      (frame_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (working_clock)
   );

@@ -43,9 +43,10 @@ module pss_ref
   // lane k holds chip c - k
   logic shift_clk;
 
+  // the gate is open in reset, so that the lane flags also clear when rst_n is low from power-up and never falls
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
   );

@@ -6,7 +6,7 @@ module sync_top_tb;
 
   real period_ns = 7.233;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   logic        fe_valid;
   logic [31:0] fe_data;
@@ -50,8 +50,13 @@ module sync_top_tb;
     .rpt_ready (rpt_ready)
   );
 
+  // rst_n falls before the first clock edge, so that the asynchronous reset clears a random start before any
+  // assertion samples it. A variable that starts low gives no falling edge.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      #(period_ns / 4.0) rst_n = 1'b0;
+    join_none
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -216,10 +221,11 @@ module sync_top_tb;
       finish_fail("too many errors");
   end
 
-  // asynchronous reset of the outputs
+  // asynchronous reset of the outputs, from the second fall on, because from a random start the synchronizer
+  // may already hold reset at power-up and the outputs then clear only at the first clock edge
   always @(negedge rst_n) begin
     #0.5;
-    if (fe_ready || rpt_valid || corr_valid)
+    if (reset_acted && (fe_ready || rpt_valid || corr_valid))
       fail("fe_ready, rpt_valid or corr_valid still high half a nanosecond after rst_n fell");
   end
 
