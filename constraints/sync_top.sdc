@@ -38,6 +38,9 @@ if {$mode eq "func"} {
     # test_mode is constant in every signed-off mode (0 in func, 1 in shift). Left free here, its changes would
     # be timed at the functional period through the synchronizer bypass into every reset pin.
     set_false_path -from [get_ports test_mode]
+    # scan_en is left free so that shift paths get hold repair, but it changes only between cycles of the
+    # 40 ns test clock, so its setup is bounded by that period and not by the functional one.
+    set_max_delay 40.0 -from [get_ports scan_en]
 }
 
 # port electrical
@@ -73,10 +76,14 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # asynchronous reset
-if {$mode ne "shift"} {
+if {$mode eq "func"} {
     # rst_n is asserted with no relation to clk and released through the two-stage synchronizer, so its
     # path only needs a bound that keeps the reset net within a cycle
     set_max_delay 7.233 -ignore_clock_latency -from [get_ports rst_n]
+} elseif {$mode eq "flow"} {
+    # In the flow rst_n also reaches every reset pin through the test bypass, which is live only in shift, at
+    # the shift period. The reset tree itself is still timed from the synchronizer at the functional period.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 }
 if {$mode eq "func"} {
     # The synchronizer absorbs a removal miss on release, so rst_n has no hold requirement here. The flow keeps

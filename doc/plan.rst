@@ -218,7 +218,7 @@ fabric (south). From south to north it holds these bands:
      - one partition
    * - spine
      - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
-     - 130 um
+     - 160 um
    * - SRAM row B
      - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
      - 118.78 um and 10 um halos
@@ -238,14 +238,15 @@ power over the whole die.
 The outline follows from the utilization rules. A partition is sized from its
 synthesized area after the scan swap at 58%, at about 2.4:1, which gives
 1,615.68 x 680.40 um. The top's bands are sized so that every top region stays
-at or under 52% around the macro halos. With the current areas this gives a
-die of 6,625 x 1,183 um (5.6:1), although the spine still reached 56% at
-placement (run T3). Sizing the free core only by the 52%
-rule would leave 435 um for the bands, while they need 465 um, because the
-top logic came out at 0.63 mm2 against the plan's 0.34 mm2. The band heights
-are therefore set by the spine's logic (62% at 100 um and 56% at 130 um)
-and by the memory channel's wiring, and ``flow/floorplan/outline.py``
-recomputes the outline from the synthesized areas.
+at or under 52% around the macro halos. The partitions' pins draw their
+interface logic into the spine, which reached 62% at 100 um and 56% at
+130 um, so the spine is 160 um high and global placement may fill at most
+75% of it, as it may fill 65% of the wide row gaps. This gives a die of
+6,756.96 x 1,220.94 um (5.53:1), with every region between 35% and 48% at
+placement (run T6). Sizing the free core only by the 52% rule would leave
+less height for the bands than they need, because the top logic came out at
+about twice the plan's 0.34 mm2, and ``flow/floorplan/outline.py``
+recomputes the outline from the synthesized and placed areas.
 
 Partition port budgets
 ----------------------

@@ -14,7 +14,8 @@ SYNC_TOP_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     PSS_SEARCH_VIEWS=$(PSS_SEARCH_VIEWS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN) \
     $(if $(SYNC_TOP_RTL),SYNC_TOP_RTL="$(SYNC_TOP_RTL)")
 
-.PHONY: sync_top-views sync_top-floorplan sync_top-synth sync_top-place sync_top-outline sync_top-clean \
+.PHONY: sync_top-views sync_top-floorplan sync_top-synth sync_top-place sync_top-cts sync_top-route sync_top-final \
+    sync_top-outline sync_top-clean \
     check-floorplan check-floorplan-plan check-floorplan-selftest
 
 sync_top-views:
@@ -30,6 +31,15 @@ sync_top-synth: sync_top-views
 
 sync_top-place: sync_top-synth sync_top-floorplan
 	$(SYNC_TOP_ORFS) place
+
+sync_top-cts: sync_top-place
+	$(SYNC_TOP_ORFS) cts
+
+sync_top-route: sync_top-cts
+	$(SYNC_TOP_ORFS) route
+
+sync_top-final: sync_top-route
+	$(SYNC_TOP_ORFS) finish
 
 # reads the cell area from the floorplan stage, so run it after sync_top-place
 sync_top-outline:

@@ -130,3 +130,36 @@ was not measured in that run.
      -
      - spine 56.3%, other regions 32 to 41%
      - ``t3_top_place.rst``
+   * - T4
+     - ``sync_top``
+     - ``c5dd97b`` and the ``ff14c11`` edits
+     - detailed placement
+     - -1.84
+     - -17.30
+     - -0.53 before any hold repair
+     -
+     -
+     - spine 56.6%, other regions 30 to 38%
+     - ``t4_t6_top_place.rst``
+   * - T5
+     - ``sync_top``
+     - ``ff14c11``
+     - detailed placement with setup repair
+     - -0.27
+     - -2.23
+     - -0.55 before any hold repair
+     -
+     -
+     - spine 31.7%, memory channel 51.5%, ingest gap 50.8%
+     - ``t4_t6_top_place.rst``
+   * - T6
+     - ``sync_top``
+     - ``ff14c11``, spine capped at 75%
+     - detailed placement with setup repair
+     - -0.55 (-0.03 in T6b, with the flow SDC corrected)
+     - -12.49 (-0.03)
+     - -0.54 before any hold repair
+     -
+     -
+     - spine 40.2%, other regions 35 to 48%
+     - ``t4_t6_top_place.rst``

@@ -259,6 +259,9 @@ class Floorplan:
         lines += ["", "# Wide gaps in the sram rows draw logic from both bands, so the placer gets less of them."]
         density = round(100 * self.plan["sram"]["gap_density"])
         lines += [f"create_blockage -region {{{' '.join(map(str, box))}}} -max_density {density}" for box in self.partial]
+        lines += ["", "# The partitions' pins draw their interface logic into the spine, so it is capped as well."]
+        density = round(100 * self.plan["bands"]["spine_density"])
+        lines += [f"create_blockage -region {{{' '.join(map(str, self.regions['spine']))}}} -max_density {density}"]
         return "\n".join(lines + [""])
 
     def summary(self):

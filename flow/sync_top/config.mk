@@ -66,16 +66,19 @@ export PLACE_DENSITY = 0.50
 # The floorplan places every pin, so the flow skips the global placement without pins, and the chains are
 # stitched after the full one.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree too.
+# Liberty's fanout limit of 8 binds the tree too. The trunk crosses a 6.7 mm strip: with a buffer every
+# 100 um it took 0.13 ns each, and the tree came out at 4.8 to 6.8 ns of latency (run T5), so the top's
+# buffers stand farther apart.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_adjust.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # Decap cells break Metal1 spacing (M1.b) here.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
