@@ -78,12 +78,13 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # asynchronous reset
 if {$mode eq "func"} {
     # rst_n is asserted with no relation to clk and released through the two-stage synchronizer, so its
-    # path only needs a bound that keeps the reset net within a cycle
-    set_max_delay 7.233 -ignore_clock_latency -from [get_ports rst_n]
+    # path only needs a bound that keeps the reset net within a cycle. The bound counts the synchronizer's
+    # clock latency, as the input delay counts from the tree's mean arrival.
+    set_max_delay 7.233 -from [get_ports rst_n] -to [all_registers]
 } elseif {$mode eq "flow"} {
     # In the flow rst_n also reaches every reset pin through the test bypass, which is live only in shift, at
     # the shift period. The reset tree itself is still timed from the synchronizer at the functional period.
-    set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay 40.0 -from [get_ports rst_n]
 }
 if {$mode eq "func"} {
     # The synchronizer absorbs a removal miss on release, so rst_n has no hold requirement here. The flow keeps

@@ -160,9 +160,9 @@ released through ``reset_sync`` at the top. The partitions take the
 synchronized reset at their ``rst_n`` pins. In ``test_mode`` the synchronizer
 is bypassed, so ``rst_n`` controls every flop during scan.
 
-Every flop is a scan flop. Each partition has four chains and the top four of
-its own, so the top's ports carry 20 chains of about 1,000 flops, and a load
-takes 1,000 cycles (40 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
+Every flop is a scan flop. Each partition has four chains of 1,170 flops and
+the top four of its own of about 1,860, so the top's ports carry 20 chains,
+and a load takes the longest chain's 1,861 cycles (74 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
 behind ``clock_gate``, with ``scan_en`` as their test enable.
 
 Sizes

@@ -88,4 +88,25 @@ module bc_spine
     track_sss_data <= replay_data;
   end
 
+  // replay latency
+  // The macros, their capture and the partitions lie outside this module, so these checks reach them by upward
+  // names. A search read at one edge must be in partition 0's input register after the fourth edge, and the other
+  // partitions' input registers must match it in every cycle.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_latency
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(u_hfb_ctrl.sram_read[bank] && !u_hfb_ctrl.slot_sss, 5)
+      || u_search0.bc_valid_a && u_search0.bc_first_a == $past(u_hfb_ctrl.slot_first, 5)
+         && u_search0.bc_data_a
+            == (2 * SAMPLE_WIDTH)'($past(u_hfb_ctrl.sram_read_data[bank], 4) >> (8 * $past(u_hfb_ctrl.access_byte, 4))));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    {u_search1.bc_valid_a, u_search1.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
+    && {u_search2.bc_valid_a, u_search2.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
+    && {u_search3.bc_valid_a, u_search3.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
+    && (!u_search0.bc_valid_a
+        || u_search1.bc_data_a == u_search0.bc_data_a
+           && u_search2.bc_data_a == u_search0.bc_data_a
+           && u_search3.bc_data_a == u_search0.bc_data_a));
+
 endmodule
