@@ -9,9 +9,26 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: all test ci lint cases cases-check model-test bench unit
+.PHONY: all test ci lint cases cases-check model-test bench unit signoff
 
-all: pss_search-views sync_top-place
+# every level from synthesis to GDS, the partition first, since the top reads its views
+all:
+	$(MAKE) pss_search-final
+	$(MAKE) pss_search-views
+	$(MAKE) sync_top-final
+
+# Every level rebuilt to GDS, the sign-off command in full at both levels, then the project's own checks.
+# It runs outside CI, for a few hours. Each step runs even when an earlier one fails, and the target fails
+# if any did.
+SIGNOFF_JOBS ?= 8
+signoff: all
+	status=0; \
+	signoff run signoff/pss_search.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search || status=1; \
+	signoff run signoff/sync_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top || status=1; \
+	for check in check-floorplan netver-scan netver-xprop-final netver-latency flat-sta; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # the test command that CI runs
 test ci:

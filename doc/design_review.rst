@@ -51,7 +51,7 @@ First review
      - After a reset the stale candidate table merged old energies with new peaks, and reset values of the configuration could drive a correction.
      - serious
      - The table is cleared in 256 cycles with ``peak_ready`` low, configuration groups have valid bits, and nothing runs until every group is written.
-     - ``reset``; the four-state simulation is not written yet
+     - ``reset``; four-state simulation of the netlist (``make netver-xprop``: no unknown on ``fe_ready``, ``rpt_valid`` or ``corr_valid`` after reset)
    * - R7
      - The SSS was rotated by the unconverged loop, so a PSS found 15 kHz from it gave an SSS near a null and nothing was ever confirmed.
      - serious
@@ -65,8 +65,8 @@ First review
    * - R9
      - A 60 um memory channel cannot hold the capture scan flops of two facing SRAM rows at 52%, and ten SRAMs with 40 um channels failed global route on this kit.
      - serious
-     - A 120 um channel, the sample select beside each capture register, and the banks combined by an AND-OR chain.
-     - floorplan check and run T1 (regions at or under 52%); global route not yet run
+     - A 120 um channel, the sample select beside each capture register, and the banks combined in three column groups (west, centre, east) whose sample registers the spine repeaters OR.
+     - floorplan check (regions at or under 52%, runs T5 to T7); top global route of run T7 with no overflow. With a 60 um channel it did not converge (run T6).
    * - R10
      - With the ready inputs taken into flops, a word was lost when ready fell and sent twice when it rose.
      - serious
@@ -184,8 +184,8 @@ and what covers it.
    * - A1
      - The top logic came out at 0.63 mm2, so the planned centre column and 120 um memory channel would push the die past what the 52% rule allows.
      - serious
-     - Tracking and report logic moved into the spine and row gaps, the centre column became a 40 um wiring channel, and the memory channel is 60 um. The capture registers sat at 39.7% there in the trial placement.
-     - run T1; global route of the channel not yet run, so R9 stays open
+     - Tracking and report logic moved into the spine and row gaps, and the centre column became a 40 um wiring channel. The memory channel was cut to 60 um, and went back to 120 um once its global route failed to converge (run T6).
+     - runs T1, T6 and T7
    * - A2
      - One 40-bit seed bus per partition costs 164 wires along the spine.
      - minor
@@ -196,3 +196,13 @@ and what covers it.
      - minor
      - 50% at ``rst_n`` and 60% at ``peak_ready``, both driven by one top flop near the centre.
      - run P2; flat timing not yet run
+   * - A4
+     - With the synchronized reset low from power-up and no falling edge, the lane flags in ``pss_ref`` and the shadow and working-set registers in ``cfg_regs`` sat behind shut clock gates and kept random values, which shifted the first round's peak words (bench runs from random starts).
+     - serious
+     - Their clock gates are open while ``rst_n`` is low.
+     - all twelve bench runs from zero, all ones and random starts (Verilator random initialization, seeds 1 to 24); ``gatesim`` in the full sign-off run
+   * - A5
+     - The ten-bank AND-OR chain into one sample register at the centre crossed the whole strip in one cycle (run T4, -1.84 ns).
+     - serious
+     - Three sample registers, one for each group of columns, ORed by the spine repeaters in the next cycle, so the broadcast stays at four cycles.
+     - bench assertions in ``bc_spine`` (every search read reaches every partition's input register after four edges) and ``make netver-latency`` (four register stages on all 320 SRAM-to-partition paths)

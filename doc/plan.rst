@@ -218,13 +218,13 @@ fabric (south). From south to north it holds these bands:
      - one partition
    * - spine
      - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
-     - 160 um
+     - 140 um
    * - SRAM row B
      - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
      - 118.78 um and 10 um halos
    * - memory channel
      - read capture registers with their byte select, write data and bank control
-     - 60 um
+     - 120 um
    * - SRAM row A
      - five ``sram_256x64`` of the first half (R0, pins south), and a gap at the centre for ingest and the north pins
      - 118.78 um and 10 um halos
@@ -235,18 +235,39 @@ macros carry the replay path and the seed bus to the spine. The top routes
 Metal1 to Metal5 and never over a partition, and TopMetal1 and TopMetal2 carry
 power over the whole die.
 
-The outline follows from the utilization rules. A partition is sized from its
-synthesized area after the scan swap at 58%, at about 2.4:1, which gives
-1,615.68 x 680.40 um. The top's bands are sized so that every top region stays
-at or under 52% around the macro halos. The partitions' pins draw their
-interface logic into the spine, which reached 62% at 100 um and 56% at
-130 um, so the spine is 160 um high and global placement may fill at most
-75% of it, as it may fill 65% of the wide row gaps. This gives a die of
-6,756.96 x 1,220.94 um (5.53:1), with every region between 35% and 48% at
-placement (run T6). Sizing the free core only by the 52% rule would leave
-less height for the bands than they need, because the top logic came out at
-about twice the plan's 0.34 mm2, and ``flow/floorplan/outline.py``
-recomputes the outline from the synthesized and placed areas.
+The outline follows from the utilization rules and from the bands' wiring.
+A partition is sized from its synthesized area after the scan swap at 58%, at
+about 2.4:1, which gives 1,615.68 x 680.40 um. The partition row then sets
+the core width: four partitions, three plain channels of 40 um and the
+centre channel give 6,589.44 um of core. The top's logic is 0.788 mm2 at
+synthesis, and 0.946 mm2 with 20% for the clock tree and repair. At 52% that
+needs 1.819 mm2 of free core, which would leave 438.5 um above the
+partitions. The band stack needs more, because the memory channel must carry
+the pins of both SRAM rows (its global route did not converge at 60 um, run
+T6) and the spine must hold the partitions' interface logic (62% at 100 um
+and 56% at 130 um before its share of global placement was capped):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+   * - spine
+     - 140 um, global placement capped at 75% of it
+   * - SRAM row B
+     - 118.78 um
+   * - memory channel
+     - 120 um
+   * - SRAM row A
+     - 118.78 um
+   * - halos of 10 um on both sides of each row, and rounding to whole rows of 3.78 um
+     - 31.64 um
+
+The bands take 529.2 um above the partitions, so the die is 6,624.96 x
+1,247.4 um (8.264 mm2, 5.31:1), and the top's regions hold 30% to 44% of their
+free area at placement (run T7). ``flow/floorplan/outline.py`` recomputes
+these figures from the synthesized and placed areas
+(``make sync_top-outline``).
 
 Partition port budgets
 ----------------------

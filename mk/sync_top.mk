@@ -26,20 +26,39 @@ sync_top-views:
 sync_top-floorplan: sync_top-views
 	python3 flow/floorplan/floorplan.py --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef --out $(SYNC_TOP_FLOORPLAN)
 
+# Results are kept while the content of these inputs is unchanged, and rebuilt from synthesis when it changes.
+SYNC_TOP_INPUTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sync_top.json"))["files"]))') \
+    $(wildcard flow/sync_top/*.tcl flow/sync_top/*.mk flow/common/*.tcl flow/floorplan/*.py flow/floorplan/*.toml) \
+    constraints/sync_top.sdc \
+    $(addprefix $(PSS_SEARCH_VIEWS)/,pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
+SYNC_TOP_RUN_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT))
+SYNC_TOP_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_VARIANT) \
+    --folders $(SYNC_TOP_RUN_FOLDERS) -- $(SYNC_TOP_INPUTS)
+
 sync_top-synth: sync_top-views
+	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) synth
+	$(SYNC_TOP_STAMP:--stamp=save --stamp)
 
 sync_top-place: sync_top-synth sync_top-floorplan
+	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) place
+	$(SYNC_TOP_STAMP:--stamp=save --stamp)
 
 sync_top-cts: sync_top-place
+	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) cts
+	$(SYNC_TOP_STAMP:--stamp=save --stamp)
 
 sync_top-route: sync_top-cts
+	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) route
+	$(SYNC_TOP_STAMP:--stamp=save --stamp)
 
 sync_top-final: sync_top-route
+	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) finish
+	$(SYNC_TOP_STAMP:--stamp=save --stamp)
 
 # reads the cell area from the floorplan stage, so run it after sync_top-place
 sync_top-outline:

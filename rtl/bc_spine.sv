@@ -89,24 +89,19 @@ module bc_spine
   end
 
   // replay latency
-  // The macros, their capture and the partitions lie outside this module, so these checks reach them by upward
-  // names. A search read at one edge must be in partition 0's input register after the fourth edge, and the other
-  // partitions' input registers must match it in every cycle.
+  // The macros and their capture lie outside this module, so these checks reach them by upward names. A search
+  // read at one edge must leave both repeaters after the third edge, which each partition takes into its input
+  // register at the fourth, and the two copies must match in every cycle.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_latency
     assert property (@(posedge clk) disable iff (!rst_n)
-      !$past(u_hfb_ctrl.sram_read[bank] && !u_hfb_ctrl.slot_sss, 5)
-      || u_search0.bc_valid_a && u_search0.bc_first_a == $past(u_hfb_ctrl.slot_first, 5)
-         && u_search0.bc_data_a
-            == (2 * SAMPLE_WIDTH)'($past(u_hfb_ctrl.sram_read_data[bank], 4) >> (8 * $past(u_hfb_ctrl.access_byte, 4))));
+      !$past(u_hfb_ctrl.sram_read[bank] && !u_hfb_ctrl.slot_sss, 4)
+      || west_bc_valid && west_bc_first == $past(u_hfb_ctrl.slot_first, 4)
+         && west_bc_data
+            == (2 * SAMPLE_WIDTH)'($past(u_hfb_ctrl.sram_read_data[bank], 3) >> (8 * $past(u_hfb_ctrl.access_byte, 3))));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    {u_search1.bc_valid_a, u_search1.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
-    && {u_search2.bc_valid_a, u_search2.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
-    && {u_search3.bc_valid_a, u_search3.bc_first_a} == {u_search0.bc_valid_a, u_search0.bc_first_a}
-    && (!u_search0.bc_valid_a
-        || u_search1.bc_data_a == u_search0.bc_data_a
-           && u_search2.bc_data_a == u_search0.bc_data_a
-           && u_search3.bc_data_a == u_search0.bc_data_a));
+    {east_bc_valid, east_bc_first, east_bc_last} == {west_bc_valid, west_bc_first, west_bc_last}
+    && (!west_bc_valid || east_bc_data == west_bc_data));
 
 endmodule

@@ -83,3 +83,30 @@ partition (1.37 to 1.77 ns of insertion delay at the slow corner), which
 changes the partition pins' arrivals. The last endpoint of T6b,
 ``u_trk_sss/sign_q_a``, is left to the repair after the clock tree. Hold is
 not repaired before the tree.
+
+Clock tree and global route of T5 and T6
+----------------------------------------
+
+T5 was taken through the clock tree as a trial, with the partition's views
+from a clock-tree database of the partition. With a buffer every 100 um the
+trunk took 0.13 ns a buffer, and the registers' clock latency came out at
+4.75 to 6.75 ns (2.0 ns of spread) at the slow corner. The top now spaces its
+tree buffers 400 um apart. On T6b this gave latencies of 2.06 ns at the
+partitions' clock pins (whose own trees add 1.37 to 1.77 ns) up to 5.18 ns at
+the latest top register. After the post-tree repair, which added 2,914 hold
+buffers (0.7% of the area), ``func`` read -0.10 ns on the bank capture
+registers, apart from the partitions' ``scan_in`` pins (-0.48 ns), where the
+partition's timing view keeps the scan path that ``scan_en`` = 0 turns off
+inside the partition.
+
+Global route of T6 did not converge. With the layer adjustments of 0.65
+(Metal2), 0.5 (Metal3) and 0.15 (Metal4, Metal5) it overflowed on 5,523
+global cells after ten extra iterations (6,143 tracks), and 4,799 after
+fifteen (7,972), mostly vertical wires with no capacity over the SRAMs of row
+B, where every net between the spine and the memory channel must pass
+through the five gaps. With 0.3, 0.3, 0.1 and 0.1 the overflow fell to 364 at
+the tenth extra iteration and rose again to 1,772 at the twentieth, now at the
+pin edges of both rows inside the 60 um memory channel, among the read data,
+capture and byte-select nets. The run was stopped. The next run (T7) gives
+the memory channel the plan's full 120 um, with the lower adjustments, and
+takes the spine to 140 um.

@@ -42,7 +42,7 @@ checks() {
 
 layout() {
     step pss_search_place make pss_search-place NUM_CORES="$jobs"
-    step pss_search_views make pss_search-views
+    step pss_search_views make pss_search-views PSS_SEARCH_ABSTRACT_SOURCE=3_place
     step pss_search_early signoff_only build/ci/early-pss_search signoff/pss_search.toml \
         --early build/pss_search/results/ihp-sg13g2/pss_search/base/3_place.odb
     step sync_top_synth make sync_top-synth NUM_CORES="$jobs"

@@ -1,0 +1,44 @@
+T7: top with the 120 um memory channel, through global route
+=============================================================
+
+The top was rebuilt from ``7cc57e2`` with the memory channel at the plan's
+120 um, the spine at 140 um (capped at 75% during global placement), global
+route adjustments of 0.3 on Metal2 and Metal3 and 0.1 on Metal4 and Metal5,
+the tree buffers 400 um apart, and the partition's views written from the
+clock-tree database of the partition built from ``9552aa4`` (one corner a
+session). The die is 6,624.96 x 1,247.4 um (5.31:1). Placement and the tree
+ran on 4 and 6 threads (30 and 15 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``func`` WNS, TNS (ns)
+     - hold
+     - other
+   * - placement with setup repair
+     - -0.66, -3.00
+     - -0.59 before repair
+     - spine 32.4%, memory channel 44.0%, ingest gap 40.1%, row gaps 30.0%; floorplan check 32 of 32
+   * - clock tree and post-tree repair
+     - -0.51, -1.38
+     - +0.06 (2,307 hold buffers)
+     - register clock latency 3.48 to 4.95 ns at the slow corner, partition clock pins at 2.50 ns
+   * - global route
+     - 
+     - -0.17 in the flow's mode on scan inputs of the report queue
+     - no overflow (Metal2 32%, Metal3 58%, Metal4 8%, Metal5 38%), after 17 extra iterations
+
+The worst path runs from ``doppler`` to the ephemeris record in
+``sched_ephem``: a 24-bit ripple adder and one ``sg13g2_nand3b_1`` that drives
+0.17 pF in 1.83 ns. The placement repair had strung nine unit buffers on it.
+``flow/sync_top/post_cts.tcl`` now removes chains of such buffers after the
+tree and repairs again by sizing only. It found two at that point, and the
+path stayed at -0.51 ns, so the cell that drives the long net is the cause,
+and the path is left for the repair after routing.
+
+The partitions' clock pins are reached about 1 ns ahead of the top's
+registers, which matches the insertion delay of 1.37 to 1.77 ns that the
+partition's slow view gives (``max_clock_tree_path``), so the tree builder
+took the views' latency into account. The SRAM clock pins are sinks of the
+same tree, at 4.65 to 4.95 ns.
