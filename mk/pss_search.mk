@@ -9,9 +9,11 @@ PSS_SEARCH_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_VAR
 
 # Yosys's ABC hangs where TMPDIR is long.
 PSS_SEARCH_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_VARIANT)
+    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_VARIANT) \
+    NUM_CORES=6
 
-.PHONY: pss_search-synth pss_search-place pss_search-views pss_search-cells pss_search-clean
+.PHONY: pss_search-synth pss_search-place pss_search-cts pss_search-route pss_search-final \
+    pss_search-views pss_search-cells pss_search-clean
 
 pss_search-synth:
 	$(PSS_SEARCH_ORFS) synth
@@ -19,14 +21,28 @@ pss_search-synth:
 pss_search-place: pss_search-synth
 	$(PSS_SEARCH_ORFS) place
 
-# The top reads these views from the results folder. The placed database stands in until the partition is
-# routed (PSS_SEARCH_ABSTRACT_SOURCE = 6_final).
-PSS_SEARCH_ABSTRACT_SOURCE ?= 3_place
+# Each stage keeps its own database: 4_cts, 5_1_grt, 5_2_route, 5_route (fill cells), 6_1_fill and 6_final.
+pss_search-cts: pss_search-place
+	$(PSS_SEARCH_ORFS) cts
+
+pss_search-route: pss_search-cts
+	$(PSS_SEARCH_ORFS) route
+
+pss_search-final: pss_search-route
+	$(PSS_SEARCH_ORFS) finish
+	ls -l $(PSS_SEARCH_RESULTS)/6_final.odb $(PSS_SEARCH_RESULTS)/6_final.gds
+
+# The top reads these views from the results folder. An earlier stage (PSS_SEARCH_ABSTRACT_SOURCE = 3_place)
+# can stand in while the partition is rebuilt.
+PSS_SEARCH_ABSTRACT_SOURCE ?= 6_final
 PSS_SEARCH_VIEW_FILES = $(addprefix $(PSS_SEARCH_RESULTS)/, \
     pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
 
+# ORFS has no rule for 6_final.odb itself, so the final stage is asked for by its DEF, which the same step writes.
+PSS_SEARCH_VIEW_INPUT = $(if $(filter 6_final,$(PSS_SEARCH_ABSTRACT_SOURCE)),6_final.def,$(PSS_SEARCH_ABSTRACT_SOURCE).odb)
+
 pss_search-views:
-	$(PSS_SEARCH_ORFS) $(PSS_SEARCH_RESULTS)/$(PSS_SEARCH_ABSTRACT_SOURCE).odb \
+	$(PSS_SEARCH_ORFS) $(PSS_SEARCH_RESULTS)/$(PSS_SEARCH_VIEW_INPUT) \
 	    $(PSS_SEARCH_RESULTS)/$(PSS_SEARCH_ABSTRACT_SOURCE).sdc
 	rm -f $(PSS_SEARCH_VIEW_FILES)
 	for view in lef slow typ fast; do \

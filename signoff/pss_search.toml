@@ -48,3 +48,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for a scan flop and stitched into four chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the scan interface that both levels declare; the partition has no reset synchronizer for it to bypass"

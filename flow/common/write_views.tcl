@@ -43,7 +43,10 @@ read_sdc $source.sdc
 source $platform/setRC.tcl
 
 regexp {^(\d)} [file tail $source] -> stage
-if {$stage >= 6 && [file exists $source.spef]} {
+if {$stage >= 6} {
+    if {![file exists $source.spef]} {
+        error "write_views: no $source.spef"
+    }
     read_spef $source.spef
 } else {
     estimate_parasitics -placement

@@ -5,7 +5,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR := $(PROJECT_ROOT)/flow/common
 
-export NUM_CORES ?= 4
+export NUM_CORES ?= 6
 
 # synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
@@ -24,6 +24,9 @@ export CORNERS = slow fast
 # buffers that ABC leaves are taken out again at the floorplan.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+
+# parasitics
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/ihp_signoff_rc.tcl
 
 # floorplan
 # The core holds the placed netlist at 58%: 594,951 um2 of logic with every flop priced as its scan twin, and
@@ -54,11 +57,22 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Liberty's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export CTS_ADJUST_TCL = $(COMMON_DIR)/place_gate_enables.tcl $(COMMON_DIR)/port_register_skew.tcl
+export PORT_SKEW_MARGIN = 0.2
+export PORT_SKEW_SKIP = clk scan_en test_mode scan_in scan_out
 export HOLD_SLACK_MARGIN = 0.05
+# Run P3 met setup after the tree, and then lost a median of 0.64 ns at global route on the endpoints within
+# 0.5 ns of failing, most of them in energy_comb, where crowded Metal3 makes the router detour. The post-tree
+# repair therefore aims 0.6 ns above zero.
+export POST_CTS_SETUP_MARGIN = 0.6
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_adjust.tcl
+# Legalising the repair's cells and the antenna diodes after it moves cells by up to 23 um and reroutes their
+# nets, which cost 0.17 ns of setup. The repair at global route aims that far above zero.
+export SETUP_SLACK_MARGIN = 0.2
 # Decap cells break Metal1 spacing (M1.b) here.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
