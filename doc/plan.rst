@@ -160,6 +160,17 @@ released through ``reset_sync`` at the top. The partitions take the
 synchronized reset at their ``rst_n`` pins. In ``test_mode`` the synchronizer
 is bypassed, so ``rst_n`` controls every flop during scan.
 
+The top's clock tree takes each partition's internal insertion delay from
+its timing view (``max_clock_tree_path`` and ``min_clock_tree_path`` on
+``clk``) and reaches the partition's clock pin that much earlier than the
+top's registers, so that the partitions' registers are clocked with the top's.
+The eleven SRAM clock pins are sinks of the same tree. The tree's buffers
+stand 400 um apart, because a buffer every 100 um took 0.13 ns each across
+the 6.6 mm strip.
+
+The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
+layout.
+
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
 the top four of its own of about 1,860, so the top's ports carry 20 chains,
 and a load takes the longest chain's 1,861 cycles (74 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells

@@ -163,3 +163,25 @@ was not measured in that run.
      -
      - spine 40.2%, other regions 35 to 48%
      - ``t4_t6_top_place.rst``
+   * - P4
+     - ``pss_search``
+     - ``9552aa4`` RTL, partition flow before ``d737b91``
+     - GDS and a full sign-off run (not finished)
+     - -0.244 in sign-off (``func``, slow)
+     - -0.32 over 2 endpoints
+     - met in sign-off
+     - 0
+     - 0 after detailed route, 0 antenna
+     - 691,252 um2, 64%
+     - ``p4_partition_final.rst``
+   * - T7
+     - ``sync_top``
+     - ``7cc57e2`` RTL and flow, ``13bbb5e`` post-tree hook
+     - GDS
+     - -0.66 placed, -0.51 after the tree, -3.12 reset recovery at the flow's final report
+     - -92.5 at the final report
+     - -0.12 at the final report
+     - 0 (after 17 extra iterations)
+     - 0 after detailed route, 0 antenna
+     - 56,639 cells, regions 30 to 44% placed
+     - ``t7_top_route.rst``

@@ -42,3 +42,22 @@ registers, which matches the insertion delay of 1.37 to 1.77 ns that the
 partition's slow view gives (``max_clock_tree_path``), so the tree builder
 took the views' latency into account. The SRAM clock pins are sinks of the
 same tree, at 4.65 to 4.95 ns.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing on 8 threads took 59 minutes to reach no violation
+(29,293 after the first pass, 8,494 and 7,247 after the next two, mostly
+shorts and spacing on Metal2), and the 59 antenna violations it then found
+took one more repair and routing pass. Fill and the GDS merge with the
+routed partition's GDS followed. The flow's final report, with the extracted
+parasitics, gives setup -3.12 ns (TNS -92.5 ns) and hold -0.12 ns. The worst
+setup paths are reset recovery from ``u_reset_sync/stages[1]`` into the
+top's registers: the synchronized reset drives about 7,500 reset pins across
+the die through the flow's buffering alone, and the flow's repairs leave
+recovery paths alone. 56,639 cells are placed (7,543 flops, 2,019 clock
+buffers, 10,101 repair buffers, 619 diodes).
+
+The sign-off run, flat timing and the netlist checks on this database were
+started at the end of the session and had not finished when this record was
+written.

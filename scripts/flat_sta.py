@@ -148,6 +148,9 @@ def judge(results, limits):
     if results["unannotated"] + results["partial"] > limits.max_unannotated:
         failures.append(("spef", f"{results['unannotated']} drivers without parasitics and {results['partial']} "
                                  f"with some loads left out (at most {limits.max_unannotated} in all)"))
+    if results.get("spef_warnings"):
+        failures.append(("spef", f"{results['spef_warnings']} warnings while reading parasitics, "
+                                 f"first: {results['first_spef_warning']}"))
     if results["unconstrained"] > limits.max_unconstrained:
         failures.append(("unconstrained", f"{results['unconstrained']} unconstrained endpoints"))
     for row in results["crossings"]:
@@ -211,6 +214,7 @@ def run_session(mode, corner, args, inputs, out):
     spef_warnings = [line for line in log.read_text(errors="replace").splitlines()
                      if line.startswith("Warning") and ".spef" in line]
     results["spef_warnings"] = len(spef_warnings)
+    results["first_spef_warning"] = spef_warnings[0] if spef_warnings else ""
     return label, results, folder
 
 
@@ -328,9 +332,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # The flow's 6_final.v leaves out the antenna diodes, whose pins the extractor puts on the RC trees, and the
-    # timer drops the wire beyond a pin that it cannot find. Where there is a database the netlist is written
-    # again from it, without only the cells that have no signal pin. Development data without SPEF also takes
-    # placement parasitics from it.
+    # timer drops the wire beyond a pin that it cannot find (94 ps to one load in pss_search). Where there is
+    # a database, the netlist is written again from it with only the cells without a signal pin left out.
+    # Development data without SPEF also takes placement parasitics from it.
     levels = [("top", args.top_netlist, args.top_spef, args.top_odb)]
     if args.partition:
         levels.insert(0, ("partition", args.partition_netlist, args.partition_spef, args.partition_odb))

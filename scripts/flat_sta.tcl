@@ -182,7 +182,9 @@ if {$missing > $::env(FLAT_STA_MAX_UNANNOTATED) && $missing * 100 > $leaf_count}
 }
 
 # constraints
-# The tree is built, so the port budgets count from the mean clock arrival at the registers.
+# The tree is built, so the port budgets count from the mean clock arrival at the registers. Read flat, that
+# mean takes in every partition flop and the srams (which only openroad can leave out), and its reference pin
+# may lie inside a partition. Both are recorded.
 set ::SIGNOFF_MODE $::env(FLAT_STA_MODE)
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLAT_STA_SDC)} message]} {

@@ -2,42 +2,47 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Placement of sync_top, run T6](runs/sync_top_place_t6.png)
+![Routed sync_top, run T7](runs/sync_top_final_t7.png)
 
-Placement of `sync_top` (run T6): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the memory channel, the 256 x 48 candidate table (yellow), the four partitions (blue) to the south, and the top's logic coloured by module.
+Routed `sync_top` (run T7): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. Both levels are placed within the timing target. Clock trees, routing, GDS and the full sign-off run are in progress (see below).
+The design is **not signed off**. Both levels are routed to GDS with no routing violation, the RTL is frozen, and the first sign-off runs show the misses listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty, placed WNS no worse than -0.36 ns | partition placed WNS +0.08 ns, TNS 0 | P2, `d6c821c` |
-| | | top placed WNS -0.03 ns, TNS -0.03 ns (one endpoint) in `func`, `shift` met | T6b, `ff14c11` RTL |
-| hold | 0.05 ns uncertainty, slow and fast corners | partition +0.05 ns after the tree (older budgets) | P1, `256ca4b` |
+| clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.03 ns in `func`, `shift` met | T6b, `ff14c11` RTL |
+| | signed off with no negative slack | partition -0.244 ns at slow in `func` on two endpoints of the lane flags (not met) | P4, `9552aa4` RTL |
+| | | top: the flow's final report gives -3.12 ns of reset recovery into the top's registers (not met); the full run has not finished | T7, `7cc57e2` RTL |
+| hold | 0.05 ns uncertainty, slow and fast corners | partition met in sign-off; top -0.12 ns in the flow's final report | P4, T7 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
-| partition size | 35,000 cells planned | 36,961 cells, 4,680 flops, 527,020 um2 at synthesis | P1, `256ca4b` |
-| top size | 30,000 cells planned | 34,922 cells, 6,784 flops, 0.583 mm2 at synthesis | T1 |
-| partition utilization | 58% | 58% at the floorplan after the scan swap, 61% placed | P1, P2 |
-| top regions | at most 52% | spine 40.2%, memory channel 44.9%, ingest gap 47.9%, row gaps 34.7% at placement | T6b |
-| die | strip of about 5.5:1 | 6,756.96 x 1,220.94 um (5.53:1), partitions 1,615.68 x 680.40 um | T6, P1 |
-| coverage | 90% of lines and branches | 99.05% lines, 97.81% branches | `ff14c11` |
+| partition size | 35,000 cells planned | 36,961 cells, 4,680 flops, 527,020 um2 at synthesis; 46,912 cells and 691,252 um2 routed | P1, P4 |
+| top size | 30,000 cells planned | 56,639 cells with tree, repair and diodes (7,543 flops) routed | T7 |
+| partition utilization | 58% | 58% at the floorplan after the scan swap, 64% routed | P1, P4 |
+| top regions | at most 52%, and the memory channel routes globally with no overflow | spine 32.4%, memory channel 44.0%, ingest gap 40.1%, row gaps 30.0% at placement; global route with no overflow | T7 |
+| die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T7, P1 |
+| routing | no violation, no antenna violation | partition and top 0 violations after detailed route, 0 antenna violations (partition: sign-off `routing` and `antenna` pass) | P4, T7 |
+| LVS | clean | partition: sign-off `lvs` passes; top not run | P4 |
+| coverage | 90% of lines and branches | 99.05% lines, 97.81% branches; in CI | `ff14c11` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (two survivors that change nothing the interface defines at the ports) | `ff14c11` |
-| port budgets, derates, uncertainty | as in `signoff/*.limits.toml` | early sign-off: sdc, constrained and exceptions pass at both levels | P2, T1 |
-| broadcast latency | four cycles, equal at all partitions | checked for every pass by the bring-up bench `tests/unit/sync_top` | `0464394` |
-| static IR drop | 1.5% in the partition, 1.5% in the top | not run (the partition flow's own estimate at default activity was 0.63%, an estimate only) | |
-| DRC, LVS, antennas | clean | not run | |
+| broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the placed databases | `13bbb5e` |
+| scan | every chain shifts | `make netver-scan-*`: 4 chains of 1,170 in the partition, 20 at the top ports (longest 1,861) on the placed databases | `7cc57e2` |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition sign-off `grid` passes, `ir` not finished; top not run | P4 |
+| DRC | clean | not finished at either level | |
 
 Figures marked with a run are described in `runs/`. Placement figures are taken with ideal clocks. The top's placement includes one setup repair on the legal placement (`flow/sync_top/post_detail_place.tcl`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, and placement of both levels within the timing and utilization targets.
+RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions only). From here on, changes come as ECOs on the layout.
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, placement of both levels within the timing and utilization targets, routing and GDS of both levels, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`).
 
 Open:
-- The partition's RTL changed in `9552aa4` (the lane flags' clock gate stays open in reset), so the partition is being taken through its flow again; its figures above are from the earlier RTL.
-- Clock trees, routing, fill, GDS, and the full `signoff run` at both levels, flat timing, IR drop, DRC and LVS.
-- The top's clock tree: a first trial on run T5 gave 4.8 to 6.8 ns of latency and 2 ns of skew with a buffer every 100 um; the top now spaces them 400 um apart.
+- Partition sign-off (run P4): setup -0.244 ns on two endpoints, two pins 1% over the capacitance limit and a port skew of 0.309 ns, all on the lane flags of `pss_ref` behind their clock gate. The flow has changed since to place gate-enable drivers beside their gates, and has not been rerun. Its mutants and gatesim did not build in that run (fixed, not rerun); `ir`, `drc` and the rest of that run had not finished.
+- Top: the reset net from the synchronizer to about 7,500 registers has no tree, and its recovery misses by 3.12 ns in the flow's final report; the `sched_ephem` record path read -0.51 ns after the clock tree. The full `signoff run` on the top, flat timing of the routed chip, and the netlist checks on the routed databases have not finished.
+- The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (1.37 to 1.77 ns in the views the tree was built with, 1.95 ns in the routed partition's views).
 - Two surviving mutants (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound. Neither changes what the interface defines at the ports.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
@@ -48,10 +53,14 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
-| `make ci` | lock, model tests, generated files, lint, bench and mutants, partition placement and views, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
+| `make ci` | lock, model tests, generated files, lint, bench, coverage and mutants, partition placement and views, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
+| `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`); stages are kept while the content of their inputs is unchanged |
+| `make signoff` | `make all`, then `signoff run` in full at both levels and the project's own checks (outside CI, some hours) |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
+| `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
+| `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from their final netlists and SPEF, every mode and corner, and its self-test |
 | `make check-floorplan`, `make check-floorplan-plan` | the floorplan, utilization, pin, layer and scan check on the placed top, or on the partition and the generator's plan |
 | `make cases` | regenerates the PSS reference table and the test cases |
 
