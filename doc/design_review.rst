@@ -86,7 +86,7 @@ First review
      - A partition grid on Metal5 only cannot reach the Metal1 rails.
      - minor
      - Vertical Metal4 straps in the partition grid.
-     - partition grid and IR runs (not yet run)
+     - sign-off ``grid`` and ``ir`` of the routed partition (run P4): every supply pin joined, 0.05% static drop
    * - R14
      - The SSS pass would have looked like a search pass to the partitions.
      - minor

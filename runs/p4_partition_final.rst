@@ -39,13 +39,16 @@ work=build/pss_search-r2``) gave, among the checks that had finished:
    ERROR mutants      the bench does not build: rtl/bc_spine.sv: Can't find definition of 'bc_valid_a'
    ERROR gatesim      the same
    PASS  lock, design, size, crossings, placement, equiv, parasitics, corners, exceptions, constrained, sdc,
-         routing, grid, coverage, bench, rtl, lvs, power
+         routing, grid, coverage, bench, rtl, lvs, power, ir
 
 Every miss sits on the lane flags of ``pss_ref``, whose clock gate now opens
 in reset: its enable takes ``rst_n``, and the flags behind it drive every
 lane. The partition flow since ``d737b91`` moves each gate's enable driver
 beside the gate before the post-tree repair, which is aimed at that path;
 it has not been rerun on this database. ``test_mode`` is now listed as an
-unread input of the partition, with its reason, and the bench's assertions
+unread input of the partition, with its reason (``structure`` then passes,
+7 of 7, on the same database), and the bench's assertions
 no longer reach into the partition (``13bbb5e``), so mutants and gatesim can
-build; neither has been rerun yet.
+build; neither has been rerun yet. The static drop from the Metal5 supply
+pins at the workload's power is 0.05% (0.66 mV worst on VDD), against the
+partition's 1.5%.

@@ -28,7 +28,7 @@ The design is **not signed off**. Both levels are routed to GDS with no routing 
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (two survivors that change nothing the interface defines at the ports) | `ff14c11` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the placed databases | `13bbb5e` |
 | scan | every chain shifts | `make netver-scan-*`: 4 chains of 1,170 in the partition, 20 at the top ports (longest 1,861) on the placed databases | `7cc57e2` |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition sign-off `grid` passes, `ir` not finished; top not run | P4 |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.05% on VDD and on VSS, fed at its Metal5 pins (sign-off `grid` and `ir` pass); top not run | P4 |
 | DRC | clean | not finished at either level | |
 
 Figures marked with a run are described in `runs/`. Placement figures are taken with ideal clocks. The top's placement includes one setup repair on the legal placement (`flow/sync_top/post_detail_place.tcl`).
@@ -40,7 +40,7 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, placement of both levels within the timing and utilization targets, routing and GDS of both levels, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`).
 
 Open:
-- Partition sign-off (run P4): setup -0.244 ns on two endpoints, two pins 1% over the capacitance limit and a port skew of 0.309 ns, all on the lane flags of `pss_ref` behind their clock gate. The flow has changed since to place gate-enable drivers beside their gates, and has not been rerun. Its mutants and gatesim did not build in that run (fixed, not rerun); `ir`, `drc` and the rest of that run had not finished.
+- Partition sign-off (run P4): setup -0.244 ns on two endpoints, two pins 1% over the capacitance limit and a port skew of 0.309 ns, all on the lane flags of `pss_ref` behind their clock gate. The flow has changed since to place gate-enable drivers beside their gates, and has not been rerun. Its mutants and gatesim did not build in that run (fixed, not rerun); `drc` and the rest of that run had not finished.
 - Top: the reset net from the synchronizer to about 7,500 registers has no tree, and its recovery misses by 3.12 ns in the flow's final report; the `sched_ephem` record path read -0.51 ns after the clock tree. The full `signoff run` on the top, flat timing of the routed chip, and the netlist checks on the routed databases have not finished.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (1.37 to 1.77 ns in the views the tree was built with, 1.95 ns in the routed partition's views).
 - Two surviving mutants (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound. Neither changes what the interface defines at the ports.
