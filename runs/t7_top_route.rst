@@ -58,6 +58,25 @@ the die through the flow's buffering alone, and the flow's repairs leave
 recovery paths alone. 56,639 cells are placed (7,543 flops, 2,019 clock
 buffers, 10,101 repair buffers, 619 diodes).
 
-The sign-off run, flat timing and the netlist checks on this database were
-started at the end of the session and had not finished when this record was
-written.
+The layout and timing groups of the sign-off run (``--only placement,
+macros, grid, routing, antenna, parasitics, corners, slack, clocks,
+electrical, sdc, constrained, exceptions``, with the routed partition of run
+P4) gave:
+
+.. code-block:: text
+
+   PASS  placement, antenna, grid, parasitics, corners, exceptions, constrained, sdc
+   FAIL  macros       lef/pss_search: the obstructions on Metal1 to Metal5 differ from the routed partition's abstract
+   FAIL  electrical   slew/func/slow_1p08V_125C: 159 pins over; worst u_trk_sss/_4416_/A1 5.059 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 94 pins over; fanout: 9 tree buffers over 8
+   FAIL  slack        setup/func/slow_1p08V_125C: -4.1053 ns, u_cfg_regs/gain_rate[0] to u_trk_loop/frequency_error[19];
+                      282 of 16197 endpoints miss
+                      hold/func: -0.064 (slow), -0.065 (typ), -0.091 ns (fast) on 9, 4 and 17 endpoints
+   FAIL  clocks       slew/func/typ_1p20V_25C: 311.75 ps (at most 150); 35 of 7543 pins over
+
+The routing check had not finished when this record was written, and drc,
+lvs, ir and the function and logic groups were not started at this level.
+The slews and capacitances that sign-off extracts are far beyond what the
+flow repaired against its own estimate, so the next pass runs a design repair
+after global route and after detailed route, and builds a tree for the
+synchronized reset.
