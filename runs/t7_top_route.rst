@@ -80,3 +80,44 @@ The slews and capacitances that sign-off extracts are far beyond what the
 flow repaired against its own estimate, so the next pass runs a design repair
 after global route and after detailed route, and builds a tree for the
 synchronized reset.
+
+Flat timing
+-----------
+
+``make flat-sta`` timed both levels flat from their final netlists and the
+flow's SPEF of each (one nominal extraction, read for each partition copy
+with ``-path``), one mode and corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns), failing
+     - hold WNS (ns), failing
+     - crossing paths at the partition ports, setup and hold (ns)
+     - capture minus launch latency there (ns)
+   * - ``func``, slow
+     - -3.124, 131
+     - -0.117, 13
+     - 0.804, 0.791
+     - -0.684 to 0.728
+   * - ``func``, typical
+     - 0.561, 0
+     - -0.065, 4
+     - 3.075, 0.451
+     - -0.422 to 0.482
+   * - ``func``, fast
+     - 1.727, 0
+     - -0.054, 13
+     - 4.307, 0.241
+     - -0.296 to 0.357
+   * - ``shift``, each corner
+     - 22.9 or more, 0
+     - as in ``func``
+     - 33.5 or more, 0.241 or more
+     -
+
+No endpoint is unconstrained and every net is annotated. The paths that
+cross into and out of the partitions meet setup and hold at every corner;
+the misses are the top's own (reset recovery at slow, and a few hold
+endpoints on SRAM data inputs and the report queue's scan inputs).

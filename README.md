@@ -15,6 +15,7 @@ The design is **not signed off**. Both levels are routed to GDS with no routing 
 | clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.03 ns in `func`, `shift` met | T6b, `ff14c11` RTL |
 | | signed off with no negative slack | partition -0.244 ns at slow in `func` on two endpoints of the lane flags (not met) | P4, `9552aa4` RTL |
 | | | top -4.105 ns at slow in `func` on 282 endpoints, behind slews of up to 5 ns that the flow did not repair, and -3.12 ns of reset recovery in the flow's report (not met) | T7, `7cc57e2` RTL |
+| flat timing of both levels | no negative slack, every mode and corner | `func` slow setup -3.124 ns (131 endpoints, reset recovery), hold -0.117 / -0.065 / -0.054 ns at slow / typical / fast; paths across the partition ports meet setup (0.804 ns) and hold (0.241 ns) everywhere | T7, P4 |
 | hold | 0.05 ns uncertainty, slow and fast corners | partition met in sign-off; top -0.064, -0.065 and -0.091 ns at slow, typical and fast on 9, 4 and 17 endpoints (not met) | P4, T7 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 36,961 cells, 4,680 flops, 527,020 um2 at synthesis; 46,912 cells and 691,252 um2 routed | P1, P4 |
@@ -41,7 +42,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open:
 - Partition sign-off (run P4): setup -0.244 ns on two endpoints, two pins 1% over the capacitance limit and a port skew of 0.309 ns, all on the lane flags of `pss_ref` behind their clock gate. The flow has changed since to place gate-enable drivers beside their gates, and has not been rerun. Its mutants and gatesim did not build in that run (fixed, not rerun); `drc` and the rest of that run had not finished.
-- Top sign-off (layout and timing groups, run T7): setup -4.105 ns on 282 endpoints with 159 pins over the slew limit and 94 over capacitance at slow, small hold misses at every corner, 35 register clock pins over the 150 ps clock slew at typical, and the partition's abstract differing from the routed partition in its obstructions. The reset net from the synchronizer to about 7,500 registers has no tree (-3.12 ns of recovery in the flow's report). DRC, LVS, IR and the function and logic groups of the top, flat timing of the routed chip, and the netlist checks on the routed databases have not been run to the end.
+- Top sign-off (layout and timing groups, run T7): setup -4.105 ns on 282 endpoints with 159 pins over the slew limit and 94 over capacitance at slow, small hold misses at every corner, 35 register clock pins over the 150 ps clock slew at typical, and the partition's abstract differing from the routed partition in its obstructions. The reset net from the synchronizer to about 7,500 registers has no tree (-3.12 ns of recovery in the flow's report). DRC, LVS, IR and the function and logic groups of the top, and the netlist checks on the routed databases, have not been run to the end. Flat timing of the routed chip misses at slow by 3.124 ns (reset recovery) and holds by up to 0.117 ns.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (1.37 to 1.77 ns in the views the tree was built with, 1.95 ns in the routed partition's views).
 - Two surviving mutants (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound. Neither changes what the interface defines at the ports.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
