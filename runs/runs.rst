@@ -174,6 +174,17 @@ was not measured in that run.
      - 0 after detailed route, 0 antenna
      - 691,252 um2, 64%
      - ``p4_partition_final.rst``
+   * - P5
+     - ``pss_search``
+     - ``9552aa4`` RTL, partition flow of ``d737b91``
+     - GDS and a full sign-off run with ``--record``
+     - +0.100 in sign-off (``func``, slow)
+     - 0.00
+     - +0.008 in sign-off (fast)
+     - 0
+     - 0 after detailed route, 0 antenna, sign-off ``drc`` 0
+     - 696,613 um2, 64%
+     - ``p5_partition_final.rst``
    * - T7
      - ``sync_top``
      - ``7cc57e2`` RTL and flow, ``13bbb5e`` post-tree hook

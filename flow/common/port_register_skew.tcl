@@ -114,6 +114,7 @@ set mean [expr {$sum / $count}]
 puts [format "port_register_skew: %d port registers, mean arrival %.3f ns over %d registers" \
     [dict size $registers] $mean $count]
 
+set unit [$block getDbUnitsPerMicron]
 set added 0
 for {set round 0} {$round < 3} {incr round} {
     set early {}
@@ -130,7 +131,6 @@ for {set round 0} {$round < 3} {incr round} {
     foreach {inst latency} $early {
         set clock_pin [$inst findITerm CLK]
         lassign [$inst getLocation] x y
-        set unit [$block getDbUnitsPerMicron]
         puts [format "port_register_skew: %s at %.3f ns gets a clock buffer" [$inst getName] $latency]
         insert_buffer -buffer_cell sg13g2_buf_2 -net [[$clock_pin getNet] getName] \
             -load_pins [list [$inst getName]/CLK] -location [list [expr {$x / $unit}] [expr {$y / $unit}]] \

@@ -57,6 +57,8 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # Liberty's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Left to itself the tree builder takes sg13g2_buf_16 throughout. Its 1,243 buffers took 56,400 um2, mostly
+# in energy_comb, which then had no free sites left for the repairs after the tree.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
