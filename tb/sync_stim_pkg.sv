@@ -126,7 +126,7 @@ package sync_stim_pkg;
     build_packet(kind, data, words);
   endfunction
 
-  // front-end signal: one cell with PSS and SSS, Doppler and noise
+  // front-end signal: one cell with PSS and SSS, its echoes, Doppler and noise
   class fe_signal;
     int pss_id = 1;
     real amplitude = 30.0;
@@ -137,6 +137,9 @@ package sync_stim_pkg;
     int sss_distance = 274;
     logic [255:0] sss_reference;
     bit sss_on = 1;
+    // delayed copies of the cell, delay in samples and gain against the direct path
+    int echo_delay[$];
+    real echo_gain[$];
     prng random;
 
     function new(longint unsigned seed);
@@ -174,15 +177,24 @@ package sync_stim_pkg;
       longint cycles;
       int chip_i;
       int chip_q;
+      real path_i;
+      real path_q;
       real phase;
       real gain;
       tau = longint'(h) * HALF_FRAME + n + timing_shift;
       chip_at(tau, chip_i, chip_q);
+      path_i = chip_i;
+      path_q = chip_q;
+      foreach (echo_delay[e]) begin
+        chip_at(tau - echo_delay[e], chip_i, chip_q);
+        path_i += echo_gain[e] * chip_i;
+        path_q += echo_gain[e] * chip_q;
+      end
       gain = level(h);
       cycles = (longint'(doppler - frequency_removed) * tau) & 64'hff_ffff;
       phase = 6.283185307179586 * real'(cycles) / 16777216.0;
-      i = clamp(gain * (chip_i * $cos(phase) - chip_q * $sin(phase)) + noise * random.gauss());
-      q = clamp(gain * (chip_i * $sin(phase) + chip_q * $cos(phase)) + noise * random.gauss());
+      i = clamp(gain * (path_i * $cos(phase) - path_q * $sin(phase)) + noise * random.gauss());
+      q = clamp(gain * (path_i * $sin(phase) + path_q * $cos(phase)) + noise * random.gauss());
     endfunction
 
     function int clamp(real value);

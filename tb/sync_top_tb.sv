@@ -117,6 +117,9 @@ module sync_top_tb;
   int period_order[$];
 
   logic [127:0] peak_cache[longint];
+  bit count_peak_cases = 0;
+  int one_pss_cases[3] = '{0, 0, 0};
+  int shoulder_cases[3] = '{0, 0, 0};
 
   // table and loop tracking
   bit table_known = 1;
@@ -699,12 +702,54 @@ module sync_top_tb;
       search_model::partition_peaks(window, record.seed_doppler(doppler_index), record.seed_rate(rate_index), 1'b0,
                                     fresh);
       peak_cache[key] = {fresh[3], fresh[2], fresh[1], fresh[0]};
+      if (count_peak_cases)
+        count_peak_case(window, record.seed_doppler(doppler_index), record.seed_rate(rate_index), fresh);
     end
     for (int rank = 0; rank < 4; rank++) begin
       words[rank] = peak_cache[key][32 * rank +: 32];
       if (words[rank] != 0)
         words[rank][31] = tag;
     end
+  endfunction
+
+  function automatic bit local_maximum(int sums[3][512], int pss, int offset);
+    if (sums[pss][offset] == 0)
+      return 0;
+    if (offset >= 1 && sums[pss][offset] <= sums[pss][offset - 1])
+      return 0;
+    return offset == 511 || sums[pss][offset] >= sums[pss][offset + 1];
+  endfunction
+
+  // peak cases of one partition's expected words, for each PSS: all four ranks on the PSS with a smaller local
+  // maximum after them, and a shoulder (an offset that fails only the left neighbour rule) with a sum above rank 3
+  function automatic void count_peak_case(input logic [7:0] window[], input int doppler, input int rate,
+                                          input logic [31:0] words[4]);
+    int sums[3][512];
+    int pss;
+    int last;
+    search_model::window_sums(window, doppler, rate, sums);
+
+    pss = int'(words[0][28:27]);
+    last = 0;
+    for (int rank = 0; rank < 4; rank++) begin
+      if (words[rank] == 0 || int'(words[rank][28:27]) != pss)
+        last = 512;
+      else if (int'(words[rank][26:18]) > last)
+        last = int'(words[rank][26:18]);
+    end
+    for (int offset = last + 1; offset < 512; offset++)
+      if (local_maximum(sums, pss, offset)) begin
+        one_pss_cases[pss]++;
+        break;
+      end
+
+    for (int id = 0; id < 3; id++)
+      for (int offset = 1; offset < 512; offset++)
+        if (sums[id][offset] > int'(words[3][17:0]) && sums[id][offset] <= sums[id][offset - 1] &&
+            (offset == 511 || sums[id][offset] >= sums[id][offset + 1])) begin
+          shoulder_cases[id]++;
+          break;
+        end
   endfunction
 
   function automatic void check_peak_words(report_packet report, half_frame_record record, int round, int number);

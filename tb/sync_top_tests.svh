@@ -599,7 +599,9 @@ task automatic test_acquire();
     fail($sformatf("%0d periods held back by the SSB period, the doppler case has two", ssb_held));
 endtask
 
-// table readback against the table rule, fed by the peak reports
+// table readback against the table rule, fed by the peak reports. The cell is PSS 0 with an echo one sample late
+// and three later ones, so that PSS 0 fills all four ranks while smaller maxima follow, and the offset after the
+// main peak, which is no local maximum, has a sum above rank 3.
 task automatic test_table();
   default_setup(4000, 300);
   cfg.rate_span = 1;
@@ -610,6 +612,10 @@ task automatic test_table();
   signal.sss_on = 0;
   signal.doppler = cfg.doppler + 40000;
   signal.noise = 10.0;
+  signal.pss_id = 0;
+  signal.echo_delay = '{1, 41, 83, 127};
+  signal.echo_gain = '{0.9, 0.8, 0.7, 0.6};
+  count_peak_cases = 1;
   start_run(4);
   send_config();
   pump(2);
@@ -634,6 +640,10 @@ task automatic test_table();
   drain();
   if (table_reads_checked < 80)
     fail($sformatf("only %0d table readbacks were checked", table_reads_checked));
+  note($sformatf("%0d partition rounds with all ranks on PSS 0, %0d with a PSS 0 shoulder above rank 3",
+                 one_pss_cases[0], shoulder_cases[0]));
+  if (one_pss_cases[0] == 0 || shoulder_cases[0] == 0)
+    fail("the echoes of the PSS 0 cell did not give both peak cases");
 endtask
 
 // random valid gaps on the front end and random rpt_ready
