@@ -12,11 +12,12 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 
 .PHONY: all test ci lint cases cases-check model-test bench unit signoff
 
-# every level from synthesis to GDS, the partition first, since the top reads its views
+# every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage
 all:
 	$(MAKE) pss_search-final
 	$(MAKE) pss_search-views
 	$(MAKE) sync_top-final
+	$(MAKE) sync_top-eco
 
 # Every level rebuilt to GDS, the sign-off command in full at both levels, then the project's own checks.
 # It runs outside CI, for a few hours. Each step runs even when an earlier one fails, and the target fails

@@ -166,7 +166,20 @@ its timing view (``max_clock_tree_path`` and ``min_clock_tree_path`` on
 top's registers, so that the partitions' registers are clocked with the top's.
 The eleven SRAM clock pins are sinks of the same tree. The tree's buffers
 stand 400 um apart, because a buffer every 100 um took 0.13 ns each across
-the 6.6 mm strip.
+the 6.6 mm strip. After the tree, every clock net that drives more than eight
+sinks, or whose registers, clock gates and macro pins lie more than 300 um
+apart or from their driver, gets one buffer for each group of at most eight
+sinks within 300 um (``flow/common/split_clock_nets.tcl``). Left as built,
+the root of a small gated tree drove 32 buffers and one leaf of the replay
+clock spread six registers over 1.3 mm.
+
+Every signal port of the top meets a buffer before any logic
+(``flow/common/buffer_open_ports.tcl``, after the tree and again in the ECO
+stage). The top's routed database goes through one ECO stage
+(``make sync_top-eco``): sign-off extracts it, ``flow/common/eco_repair.tcl``
+repairs slew, capacitance, setup and hold against that extraction and routes
+the touched nets again, and the final report and GDS are made from the
+result.
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout.

@@ -1,7 +1,7 @@
 # included by the main Makefile: include mk/flat_sta.mk
 
 PYTHON ?= python3
-FLAT_STA_TOP_RESULTS ?= $(CURDIR)/build/sync_top/results/ihp-sg13g2/sync_top/base
+FLAT_STA_TOP_RESULTS ?= $(SYNC_TOP_FINAL_RESULTS)
 FLAT_STA_PARTITION_RESULTS ?= $(CURDIR)/build/pss_search/results/ihp-sg13g2/pss_search/base
 FLAT_STA_TOP_NETLIST ?= $(FLAT_STA_TOP_RESULTS)/6_final.v
 FLAT_STA_TOP_SPEF ?= $(FLAT_STA_TOP_RESULTS)/6_final.spef

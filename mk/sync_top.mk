@@ -28,7 +28,8 @@ sync_top-floorplan: sync_top-views
 
 # Results are kept while the content of these inputs is unchanged, and rebuilt from synthesis when it changes.
 SYNC_TOP_INPUTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sync_top.json"))["files"]))') \
-    $(wildcard flow/sync_top/*.tcl flow/sync_top/*.mk flow/common/*.tcl flow/floorplan/*.py flow/floorplan/*.toml) \
+    $(filter-out flow/common/eco_repair.tcl, \
+        $(wildcard flow/sync_top/*.tcl flow/sync_top/*.mk flow/common/*.tcl flow/floorplan/*.py flow/floorplan/*.toml)) \
     constraints/sync_top.sdc \
     $(addprefix $(PSS_SEARCH_VIEWS)/,pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
 SYNC_TOP_RUN_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT))
@@ -59,6 +60,47 @@ sync_top-final: sync_top-route
 	$(SYNC_TOP_STAMP:--stamp=sync --stamp)
 	$(SYNC_TOP_ORFS) finish
 	$(SYNC_TOP_STAMP:--stamp=save --stamp)
+
+# ECO stage: sign-off extracts the routed base database, flow/common/eco_repair.tcl repairs slew, capacitance,
+# setup and hold against that extraction and routes the touched nets again, in a variant of its own, and the
+# flow's final report and GDS steps go on from there. Sign-off reads the ECO variant.
+SYNC_TOP_ECO_VARIANT ?= eco
+SYNC_TOP_ECO_RESULTS = $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)
+# the top's final database, which sign-off and the project's own checks read
+SYNC_TOP_FINAL_RESULTS ?= $(SYNC_TOP_ECO_RESULTS)
+SYNC_TOP_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT))
+SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
+SYNC_TOP_ECO_SETUP_MARGIN ?= 0.05
+SYNC_TOP_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_ECO_VARIANT) \
+    --folders $(SYNC_TOP_ECO_FOLDERS) -- $(SYNC_TOP_INPUTS) flow/common/eco_repair.tcl mk/sync_top.mk \
+    $(SYNC_TOP_RESULTS)/6_final.odb
+SYNC_TOP_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_ECO_VARIANT) \
+    PSS_SEARCH_VIEWS=$(PSS_SEARCH_VIEWS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
+
+.PHONY: sync_top-eco
+sync_top-eco: sync_top-final
+	@if $(SYNC_TOP_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_ECO_RESULTS)/6_final.gds; then \
+	    echo "sync_top-eco: kept"; \
+	else \
+	    $(MAKE) sync_top-eco-run; \
+	fi
+
+.PHONY: sync_top-eco-run
+sync_top-eco-run:
+	$(SYNC_TOP_ECO_STAMP:--stamp=sync --stamp)
+	signoff run signoff/sync_top.toml --only parasitics -D variant=$(SYNC_TOP_VARIANT) --out $(SYNC_TOP_ECO_RC)
+	mkdir -p $(SYNC_TOP_ECO_FOLDERS)
+	cp $(SYNC_TOP_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/eco_in.odb
+	cp $(SYNC_TOP_RESULTS)/6_final.sdc $(SYNC_TOP_ECO_RESULTS)/eco_in.sdc
+	$(SYNC_TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
+	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_PORT_BUFFERS=1
+	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
+	$(SYNC_TOP_ECO_ORFS) do-6_report
+	$(SYNC_TOP_ECO_ORFS) do-gds
+	ls -l $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/6_final.gds
+	$(SYNC_TOP_ECO_STAMP:--stamp=save --stamp)
 
 # reads the cell area from the floorplan stage, so run it after sync_top-place
 sync_top-outline:

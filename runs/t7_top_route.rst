@@ -121,3 +121,18 @@ No endpoint is unconstrained and every net is annotated. The paths that
 cross into and out of the partitions meet setup and hold at every corner;
 the misses are the top's own (reset recovery at slow, and a few hold
 endpoints on SRAM data inputs and the report queue's scan inputs).
+
+Correction
+----------
+
+The worst setup path of the final report and of flat timing is not reset
+recovery. It runs from ``u_cfg_regs/gain_rate[0]`` to
+``u_trk_loop/frequency_error[19]`` through two single-fanout nets of
+``trk_loop`` (``sg13g2_o21ai_1`` driving 0.27 pF and ``sg13g2_a21oi_1``
+driving 0.31 pF, 3.05 and 2.24 ns). Their pins lie about 170 um apart, on
+either side of an SRAM of the lower row, and the global route takes them
+round the SRAM's end at x = 800 um, about 1.4 mm of wire. Recovery from
+``u_reset_sync/stages[1]`` met in sign-off (+0.35 ns at slow), so the
+synchronized reset needs no tree of its own. In run T7, ``trk_loop``,
+``trk_sss`` and ``trk_cand`` had 41%, 37% and 23% of their cells in the memory
+channel and most of the rest in the spine band below the lower SRAM row.

@@ -41,7 +41,9 @@ def keep(results, inputs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("action", choices=["sync", "save"])
+    parser.add_argument("action", choices=["sync", "save", "current"],
+                        help="sync: keep or remove the results; save: record the digest after a complete run; "
+                        "current: exit 0 if the recorded digest is the inputs' and the results folder exists, else 1")
     parser.add_argument("--stamp", required=True, help="file that holds the digest of the last complete run")
     parser.add_argument("--folders", nargs="+", required=True,
                         help="the results folder first, then the logs, reports and objects of the same run")
@@ -57,7 +59,12 @@ def main():
         stamp.write_text(current + "\n")
         return
 
-    if stamp.is_file() and stamp.read_text().strip() == current and results.is_dir():
+    matches = stamp.is_file() and stamp.read_text().strip() == current and results.is_dir()
+    if args.action == "current":
+        print(f"stage_stamp: {'inputs unchanged' if matches else 'inputs changed or no complete run'} for {results}")
+        sys.exit(0 if matches else 1)
+
+    if matches:
         print(f"stage_stamp: inputs unchanged, {keep(results, args.inputs)} results kept in {results}")
         return
 

@@ -4,6 +4,8 @@ patience = 4
 
 [vars]
 work = "build/sync_top"
+# the ECO stage's variant holds the final database (mk/sync_top.mk, sync_top-eco)
+variant = "eco"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/base"
 
 [[mode]]
@@ -16,8 +18,8 @@ sdc = ["constraints/sync_top.sdc"]
 
 [files]
 synth = "$work/results/ihp-sg13g2/sync_top/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/sync_top/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/sync_top/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/sync_top/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/sync_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

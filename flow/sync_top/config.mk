@@ -5,7 +5,8 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR := $(PROJECT_ROOT)/flow/common
 
-export NUM_CORES ?= 4
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES ?= 8
 
 # macros: the hardened partition and the kit's srams
 # The partition's views come from its own results folder (make pss_search-views).
@@ -76,7 +77,20 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Ahead of the repair after the tree: clock nets over the fanout of 8 or spread over more than 300 um get a
+# buffer for each group of sinks, and ports that meet logic directly get a buffer (run T7 missed both).
+export CTS_ADJUST_TCL = $(COMMON_DIR)/split_clock_nets.tcl $(COMMON_DIR)/buffer_open_ports.tcl
+export CLOCK_SPLIT_SPAN = 300
+# With 0.05 ns, sign-off still found hold misses of up to 0.091 ns at the fast corner (run T7).
+export HOLD_SLACK_MARGIN = 0.1
+
+# estimates
+# Sign-off's capacitance factors and via resistance, so that the repairs aim at sign-off's figures. In run T7
+# the final extraction found 100 slew violations where global route's estimate had left 17, and sign-off 159;
+# repair_design keeps 20% off the slew and capacitance limits for the same reason.
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/ihp_signoff_rc.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

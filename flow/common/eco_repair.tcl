@@ -1,0 +1,161 @@
+# ECO stage on a routed database: repair slew, capacitance, setup and hold against sign-off's own extraction,
+# then route the touched nets again.
+#
+# Run through the flow's 'run' target in an ECO variant (mk/sync_top.mk, sync_top-eco), so that the flow's
+# libraries, corners and estimates are loaded. Inputs, in the variant's results folder:
+#   eco_in.odb, eco_in.sdc   the routed database of the base variant (6_final) and its SDC
+#   ECO_SPEF_DIR             sign-off's parasitics of that database, one SPEF a corner (CORNER_NAME.spef)
+# Output: 6_1_fill.odb and 6_1_fill.sdc, from which the flow's 6_report and GDS steps go on.
+#
+# Only new and changed cells move: every other cell is locked around detailed placement. Each net whose pins
+# changed, moved or were resized loses its wires and is routed again. The round stops with an error if the
+# routed result has unrouted nets or detailed-route violations. Timing after the round is read from the
+# flow's final report and from sign-off, not here.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# sign-off's extraction, a corner each
+foreach {corner file} $::env(ECO_SPEF) {
+    if {![file exists $file]} {
+        error "eco_repair: no parasitics $file for corner $corner"
+    }
+    read_spef -corner $corner $file
+}
+
+proc ::eco_report {label} {
+    puts "eco_repair: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::eco_report "before"
+
+# a snapshot of every cell and net, to find what the repair touches
+proc ::eco_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        dict set nets [$net getName] $pins
+    }
+    return [list $cells $nets]
+}
+
+remove_fillers
+lassign [::eco_snapshot $block] cells_before nets_before
+
+global_route -start_incremental
+
+# the port buffers that the repairs may have taken away
+if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)} {
+    set unit [$block getDbUnitsPerMicron]
+    source [file join [file dirname [info script]] buffer_open_ports.tcl]
+}
+
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# only new and changed cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [dict get $cells_before $name] master
+        if {$master eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+lassign [::eco_snapshot $block] cells_after nets_after
+set touched_cells {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set touched_cells $name 1
+    }
+}
+set removed 0
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco_repair: [dict size $touched_cells] cells new or changed, $removed removed, $rerouted nets to route again"
+global_route -end_incremental
+
+# Antennas are repaired on the global routes first, because each repair after detailed routing costs another
+# routing pass (a trial ECO on run T7 took three passes of 20 to 40 minutes).
+repair_antennas -iterations 5
+check_placement -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco_repair: the design has unrouted nets"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "eco_repair: $violations detailed-route violations remain"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The stage keeps the base variant's SDC, as the flow's own fill step does.
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco_repair: done"
