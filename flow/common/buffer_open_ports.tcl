@@ -15,8 +15,10 @@ if {$master eq "NULL"} {
     error "buffer_open_ports: no cell $port_buffer_cell"
 }
 
+# hold repair's delay cells are buffers too
 proc ::open_port_is_buffer {iterm} {
-    return [string match *_buf_* [[[$iterm getInst] getMaster] getName]]
+    set master [[[$iterm getInst] getMaster] getName]
+    return [expr {[string match *_buf_* $master] || [string match *_dlygate* $master]}]
 }
 
 # Antenna diodes stay on the port's net, and a hardened block or memory buffers its own pins.
@@ -68,8 +70,13 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
 
-    set inner [odb::dbNet_create $block "port_buffer_net_$added"]
-    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    # names stay unique when an earlier stage has already added port buffers
+    set index 0
+    while {[$block findNet "port_buffer_net_$index"] ne "NULL" || [$block findInst "port_buffer_$index"] ne "NULL"} {
+        incr index
+    }
+    set inner [odb::dbNet_create $block "port_buffer_net_$index"]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $inner

@@ -102,13 +102,17 @@ dict for {name state} $cells_before {
         incr removed
     }
 }
+# With ECO_REROUTE = all every wire goes and detailed routing starts again from the guides. Routing only the
+# touched nets stopped on run T8 with DRT-1231 (no access point) on the scan input of an untouched flop.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+    set touched [expr {$reroute_all || ![dict exists $nets_before $name] \
+        || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
     if {!$touched} {
         foreach iterm [$net getITerms] {
             if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
