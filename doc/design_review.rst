@@ -66,7 +66,7 @@ First review
      - A 60 um memory channel cannot hold the capture scan flops of two facing SRAM rows at 52%, and ten SRAMs with 40 um channels failed global route on this kit.
      - serious
      - A 120 um channel, the sample select beside each capture register, and the banks combined in three column groups (west, centre, east) whose sample registers the spine repeaters OR.
-     - floorplan check (regions at or under 52%, runs T5 to T7); top global route of run T7 with no overflow. With a 60 um channel it did not converge (run T6).
+     - floorplan check (regions at or under 52%, runs T5 to T8); top global route of runs T7 and T8 with no overflow. With a 60 um channel it did not converge (run T6).
    * - R10
      - With the ready inputs taken into flops, a word was lost when ready fell and sent twice when it rose.
      - serious
@@ -86,7 +86,7 @@ First review
      - A partition grid on Metal5 only cannot reach the Metal1 rails.
      - minor
      - Vertical Metal4 straps in the partition grid.
-     - sign-off ``grid`` and ``ir`` of the routed partition (run P4): every supply pin joined, 0.05% static drop
+     - sign-off ``grid`` and ``ir`` of the routed partition (runs P4 and P5): every supply pin joined, 0.056% static drop; the top passes both in run T8
    * - R14
      - The SSS pass would have looked like a search pass to the partitions.
      - minor

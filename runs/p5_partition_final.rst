@@ -163,9 +163,17 @@ for that record still stood. The row was then removed and the figures of
    PASS  gatesim      every test passes from seed1, seed2, seed3 and all ones
    FAIL  record       nothing fails under the pending row pss_search:record: remove the row
 
+A second full run on the same database and ``8d323cf``, with the row
+removed, gave ``SIGNOFF PASS pss_search: 28 passed; not applicable: frozen,
+macros, rebuilt, levels, goals, faults`` in 80 minutes on 5 jobs, ``drc``
+taking 4,806 s of it.
+
 The static drop was taken at the workload's 46.2 mW from the Metal5 supply
 pins. The mutant check left nine survivors, four among all mutants and five
-among the control mutants, listed in the README. Density was not checked by
+among the control mutants. A later bench change (``939c5a3``, the table run
+on PSS 0 with echoes) catches two of the control survivors, and the README
+lists the seven that remain with the reason each changes nothing at the
+top's ports. Density was not checked by
 ``drc``. The timing views come from the flow's nominal extraction, not from
 sign-off's. Hold at the fast corner has 8 ps left with a flow margin of
 0.05 ns.

@@ -189,10 +189,21 @@ was not measured in that run.
      - ``sync_top``
      - ``7cc57e2`` RTL and flow, ``13bbb5e`` post-tree hook
      - GDS
-     - -0.66 placed, -0.51 after the tree, -3.12 reset recovery at the flow's final report
+     - -0.66 placed, -0.51 after the tree, -3.12 at the flow's final report (a detour round an SRAM)
      - -92.5 at the final report
      - -0.12 at the final report
      - 0 (after 17 extra iterations)
      - 0 after detailed route, 0 antenna
      - 56,639 cells, regions 30 to 44% placed
      - ``t7_top_route.rst``
+   * - T8
+     - ``sync_top``
+     - ``13bbb5e`` RTL, ``4e27b72`` flow, views of P5
+     - GDS and a full sign-off run
+     - -0.39 placed, -0.48 after the tree, -2.48 at global route, -4.63 in sign-off (slow)
+     - -7.05 placed, -40.49 at global route
+     - -0.355 / -0.206 / -0.139 in sign-off at slow / typical / fast
+     - 0
+     - 0 after detailed route, 0 antenna
+     - regions 31 to 46% placed
+     - ``t8_top_route.rst``

@@ -1,0 +1,156 @@
+T8: top with the routed partition's views, to GDS and its ECO stage
+===================================================================
+
+The top was rebuilt from synthesis with the RTL frozen at ``13bbb5e``, the
+top flow of ``4e27b72`` and the views of the routed partition of run P5,
+written one corner a session. Against run T7 the flow splits clock nets after
+the tree, buffers open ports, uses sign-off's RC factors in its estimates,
+keeps 20% off the slew and capacitance limits in ``repair_design`` and aims
+hold repair 0.1 ns above zero. ``make sync_top-final`` ran on 8 threads, next
+to a sign-off run of the partition and a trial ECO on the database of run T7,
+so the machine was loaded beyond its 15 cores for most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - ``func`` WNS, TNS (ns)
+     - other
+   * - placement with setup repair
+     - 16 min
+     - -0.39, -7.05
+     - spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4%; floorplan check 32 of 32
+   * - clock tree, clock-net split, port buffers, repair
+     - 8 min
+     - -0.48, -14.42
+     - 364 split buffers on 232 clock nets, 3 port buffers (``scan_in`` 17 to 19), hold +0.10
+   * - global route and its repairs
+     - 26 min
+     - -2.48, -40.49
+     - no overflow (Metal2 33%, Metal3 58%, Metal4 9%, Metal5 40%)
+   * - detailed route
+     - 116 min
+     - 
+     - 0 violations after three rounds of antenna repair
+   * - final report (flow's extraction)
+     - 6 min
+     - -3.90, -71.85
+     - 41 slew, 13 capacitance and 10 fanout violations (T7: 100, 52, 22)
+
+The setup loss between the tree and global route has the cause found in run
+T7. The datapath modules of the tracker straddle the lower SRAM row, so nets
+between their cells go round the SRAMs' ends, and the repair at global route
+stops at ``u_trk_sss/square_im[20]``. Setup repair cannot move a cell across
+an SRAM, and the placer does not see the detour.
+
+The routed database holds 59,415 cells besides fill (7,543 flops), 1.057 mm2.
+The clock-net split left one register clock pin over 150 ps at typical, where
+run T7 had 35, and the port check finds no open port. The flow's final report
+shows 41 slew, 13 capacitance and 10 fanout violations, against 100, 52 and
+22 in run T7.
+
+Sign-off of the base database
+-----------------------------
+
+``signoff run signoff/sync_top.toml -D variant=base -j 6`` ran on the routed
+database before the ECO stage, in both modes and at every corner, with the
+partition of run P5. Its groups as they reported:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv,
+         corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl
+   FAIL  macros       15 of 16 items passed: nothing fails under the pending row sync_top:macros:lef/pss_search
+
+The partition's abstract now matches its routed layout, so the row left from
+run T7 was removed. The groups ``slack``, ``clocks``, ``electrical``,
+``drc`` and ``levels`` had not reported when this record was written; the
+DRC deck had run for over an hour. The run's own timing reports (one
+corner a session, sign-off's extraction) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``, corner
+     - setup WNS (ns), failing of 16,197
+     - hold WNS (ns), failing
+     - worst setup path
+   * - slow
+     - -4.629, 207
+     - -0.355, 13
+     - ``u_trk_sss/magnitude_im[3]`` to ``u_trk_sss/square_im[20]``
+   * - typical
+     - -0.004, 1
+     - -0.206, 12
+     - the same
+   * - fast
+     - +2.149, 0
+     - -0.139, 23
+     -
+
+Recovery and removal of the synchronized reset are met at every corner
+(+0.329 ns recovery at slow). Every hold miss ends on a scan input of a
+``cfg_regs`` stage register, launched by ``sss_reference``. At slow, 67 pins
+are over the slew limit (worst 4.01 ns against 2.51 ns in the rotator of
+``trk_sss``), 30 over the capacitance limit and 9 over the fanout of 8
+(worst 28, a repair buffer in ``trk_cand``).
+
+Netlist checks and flat timing
+------------------------------
+
+On the routed databases of T8 and P5, ``make netver-scan-top`` shifted every
+one of the 20 chains (16 of 1,170 and four of 1,885 or 1,886 flops),
+``make netver-latency`` found four stages on all 320 SRAM-to-partition paths,
+and ``make netver-xprop-final`` saw no unknown on the control outputs in 604
+cycles from reset. ``make flat-sta`` (flow's nominal SPEF of each level,
+one mode and corner a session) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns), failing
+     - hold WNS (ns), failing
+     - crossing paths at the partition ports, setup and hold (ns)
+     - capture minus launch latency there (ns)
+   * - ``func``, slow
+     - -3.899, 124
+     - -0.346, 16
+     - 0.523, 0.753
+     - -0.768 to 0.692
+   * - ``func``, typical
+     - -0.004, 1
+     - -0.206, 12
+     - 2.934, 0.411
+     - -0.483 to 0.470
+   * - ``func``, fast
+     - 2.146, 0
+     - -0.139, 14
+     - 4.312, 0.226
+     - -0.385 to 0.384
+   * - ``shift``, each corner
+     - 22.368 or more, 0
+     - as in ``func``
+     - 33.290 or more, 0.226 or more
+     -
+
+No endpoint is unconstrained and every net is annotated. The paths across
+the partition ports meet setup and hold at every corner.
+
+ECO stage
+---------
+
+``make sync_top-eco`` read sign-off's extraction of the base database
+(setup -4.63 ns, hold -0.35 ns in its session, matching sign-off). Design
+repair buffered 198 nets, setup repair sized 220 cells and reached -3.88 ns,
+and hold repair added 255 delay cells, 565 cells in all. Routing only the
+touched nets stopped with ``DRT-1231`` (no access point) on
+``u_hfb_ctrl/g_bank[2].captured[57]/SCD``, an untouched flop. The stage now
+routes every net again from the global routes. That run had not finished
+when this record was written, so the ECO has no sign-off figure yet.
+
+An earlier trial of the same script on the database of run T7 (touched nets
+only) went through to fill: setup -4.11 to -2.92 ns in its session, 610 hold
+buffers, three routing passes for antenna repair. The script now repairs
+antennas on the global routes before detailed routing.
