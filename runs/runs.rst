@@ -207,3 +207,14 @@ was not measured in that run.
      - 0 after detailed route, 0 antenna
      - regions 31 to 46% placed
      - ``t8_top_route.rst``
+   * - T8 ECO
+     - ``sync_top``
+     - ``db5cf59`` ECO stage on the base of T8
+     - GDS, sign-off layout, timing and LVS groups
+     - -4.421 in sign-off (slow), +0.123 at typical
+     - -86.00 at the flow's final report
+     - +0.054 in sign-off (fast)
+     -
+     - 0 after detailed route, 0 antenna
+     -
+     - ``t8_top_route.rst``

@@ -147,8 +147,43 @@ repair buffered 198 nets, setup repair sized 220 cells and reached -3.88 ns,
 and hold repair added 255 delay cells, 565 cells in all. Routing only the
 touched nets stopped with ``DRT-1231`` (no access point) on
 ``u_hfb_ctrl/g_bank[2].captured[57]/SCD``, an untouched flop. The stage now
-routes every net again from the global routes. That run had not finished
-when this record was written, so the ECO has no sign-off figure yet.
+routes every net again from the global routes. Routing took about 90 minutes on 8
+threads, of which three routing passes after antenna repair (35, 1 and 1
+nets), and ended with no violation.
+
+The layout and timing groups of sign-off on the ECO variant (``--only
+placement, macros, grid, routing, antenna, parasitics, corners, slack,
+clocks, electrical, sdc, constrained, exceptions, lvs``) and their timing
+reports give, against the base database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off
+     - base
+     - after the ECO stage
+   * - setup at slow, ``func``
+     - -4.629 ns, 207 endpoints
+     - -4.421 ns, 126 endpoints
+   * - setup at typical
+     - -0.004 ns, 1 endpoint
+     - +0.123 ns
+   * - hold at slow, typical, fast
+     - -0.355, -0.206, -0.139 ns
+     - +0.159, +0.108, +0.054 ns
+   * - pins over slew, capacitance, fanout at slow
+     - 67, 30, 9
+     - 18, 18, 3
+   * - register clock pins over 150 ps at typical
+     - 1 (159 ps)
+     - 1 (160.5 ps)
+   * - flow's final report, setup WNS and TNS
+     - -3.90, -71.85 ns
+     - -3.71, -86.00 ns
+
+The ECO closes hold and most of the electrical misses. Setup at slow stays
+short by the detour of the tracker's nets, which no repair on the routed
+database can remove.
 
 An earlier trial of the same script on the database of run T7 (touched nets
 only) went through to fill: setup -4.11 to -2.92 ns in its session, 610 hold

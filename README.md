@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks, but misses setup by 4.63 ns at the slow corner and hold by up to 0.355 ns (run T8). The misses are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns at the slow corner and a few slew, capacitance and fanout limits. The misses are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -14,9 +14,9 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 |---|---|---|---|
 | clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.39 ns in `func` | T8, `4e27b72` |
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
-| | | top -4.629 ns in sign-off at slow in `func` on 207 endpoints, -0.004 ns at typical on one (not met) | T8, `4e27b72` |
-| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top -0.355, -0.206 and -0.139 ns at slow, typical and fast on 13, 12 and 23 endpoints of `cfg_regs` (not met) | P5, T8 |
-| flat timing of both levels | no negative slack, every mode and corner | `func` slow setup -3.899 ns (124 endpoints), typical -0.004 ns (1), hold -0.346 / -0.206 / -0.139 ns at slow / typical / fast; paths across the partition ports meet setup (0.523 ns) and hold (0.226 ns) everywhere, with -0.768 to +0.692 ns between capture and launch clock there at slow | T8, P5 |
+| | | top -4.421 ns in sign-off at slow in `func` on 126 endpoints, +0.123 ns at typical (not met); -4.629 ns on 207 before the ECO stage | T8 ECO, `db5cf59` |
+| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.159, +0.108 and +0.054 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T8 ECO |
+| flat timing of both levels | no negative slack, every mode and corner | before the ECO stage: `func` slow setup -3.899 ns (124 endpoints), typical -0.004 ns (1), hold -0.346 / -0.206 / -0.139 ns at slow / typical / fast; paths across the partition ports meet setup (0.523 ns) and hold (0.226 ns) everywhere, with -0.768 to +0.692 ns between capture and launch clock there at slow | T8, P5 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 36,962 logic cells, 4,680 flops at synthesis; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 34,922 cells at synthesis; 59,415 routed besides fill (7,543 flops), 1.057 mm2 | T8 |
@@ -24,8 +24,8 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | top regions | at most 52%, and the memory channel routes globally with no overflow | spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4% at placement; global route with no overflow | T8 |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top 67 pins over the slew limit, 30 over capacitance and 9 over fanout at slow (T7: 159, 94, 9) | P5, T8 |
-| clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 159 ps (T7: 35 pins, 312 ps) | P5, T8 |
+| slew, capacitance, fanout | the library's limits | partition met; top 18 pins over the slew limit, 18 over capacitance and 3 over fanout at slow after the ECO stage (67, 30, 9 before it; T7: 159, 94, 9) | P5, T8 ECO |
+| clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 160.5 ps (T7: 35 pins, 312 ps) | P5, T8 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels | P5, T8 |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: not finished | P5, T8 |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
@@ -43,6 +43,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
+| `sync_top` | T8 ECO, `db5cf59` (variant `eco`, which sign-off reads) | partial run (`--only` the layout, timing and LVS groups), not finished when this was written | `slack` (setup at slow), `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`). Passed: placement, antenna, grid, parasitics, corners, macros, exceptions, constrained, sdc, routing |
 
 ## What is closed and what is open
 
@@ -51,10 +52,10 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`).
 
 Open:
-- Top setup (run T8): -4.629 ns at slow on 207 endpoints, -0.004 ns at typical on one. The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). Setup repair cannot move a cell across an SRAM. The next pass confines each of these modules to one side of the row (placement regions) and measures the gain at global route.
-- Top hold (run T8): -0.355, -0.206 and -0.139 ns at slow, typical and fast on the scan inputs of the `cfg_regs` stage registers, which the flow's multi-corner estimate did not show. The ECO stage (`make sync_top-eco`) repairs hold against sign-off's extraction; on T8 its repairs reached hold +0.100 ns and setup -3.88 ns in its own session before routing again, but that routing had not finished when this was written, so no sign-off figure exists for it.
-- Top electrical (run T8): 67 pins over the slew limit, 30 over capacitance and 9 over fanout at slow, one register clock pin at 159 ps against 150 ps at typical. The ECO stage's design repair is aimed at these.
-- Top DRC: sign-off's `drc` on the top's GDS (with the partitions' and SRAMs' layouts) had not finished when this was written.
+- Top setup (run T8): -4.421 ns at slow on 126 endpoints after the ECO stage (-4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). No repair on the routed database can remove that. The next pass confines each of these modules to one side of the row (placement regions) and measures the gain at global route.
+- Top electrical after the ECO stage: 18 pins over the slew limit, 18 over capacitance and 3 over fanout at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
+- Top DRC: sign-off's `drc` on the base database of T8 (with the partitions' and SRAMs' layouts) had run for over two hours without a verdict when this was written. One part of the deck had already reported three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid. The ECO variant's DRC has not been run.
+- The top's own full sign-off verdict (base variant) and a full run on the ECO variant.
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
