@@ -173,7 +173,7 @@ reports give, against the base database:
      - +0.159, +0.108, +0.054 ns
    * - pins over slew, capacitance, fanout at slow
      - 67, 30, 9
-     - 18, 18, 3
+     - 18, 18, 0
    * - register clock pins over 150 ps at typical
      - 1 (159 ps)
      - 1 (160.5 ps)
@@ -181,9 +181,24 @@ reports give, against the base database:
      - -3.90, -71.85 ns
      - -3.71, -86.00 ns
 
+The partial run ended ``SIGNOFF PARTIAL sync_top: 11 passed; open: slack,
+clocks, electrical``, with LVS clean on the ECO variant. It also found a miss
+that the base database did not have: reset recovery at slow is -1.364 ns on
+98 of 1,816 endpoints (+0.329 ns before). The design repair had split the
+fanout of the reset net's buffers with ``sg13g2_buf_1`` cells, sized against
+the estimate of nets that were not routed yet, and after routing one of them
+drives 328 fF in 1.48 ns:
+
+.. code-block:: text
+
+     6  347.9687  0.1016  0.2396   5.2897 ^ place26142/X (sg13g2_buf_16)
+     4  327.7121  2.0637  1.4768   7.4052 ^ fanout36764/X (sg13g2_buf_1)
+     8  213.8317  1.3480  1.5877   8.9929 ^ fanout36762/X (sg13g2_buf_1)
+
 The ECO closes hold and most of the electrical misses. Setup at slow stays
 short by the detour of the tracker's nets, which no repair on the routed
-database can remove.
+database can remove. The next ECO round has to keep the reset net out of the
+design repair, or size its new buffers against the routed extraction.
 
 An earlier trial of the same script on the database of run T7 (touched nets
 only) went through to fill: setup -4.11 to -2.92 ns in its session, 610 hold

@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns at the slow corner and a few slew, capacitance and fanout limits. The misses are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. The misses are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -14,7 +14,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 |---|---|---|---|
 | clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.39 ns in `func` | T8, `4e27b72` |
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
-| | | top -4.421 ns in sign-off at slow in `func` on 126 endpoints, +0.123 ns at typical (not met); -4.629 ns on 207 before the ECO stage | T8 ECO, `db5cf59` |
+| | | top -4.421 ns in sign-off at slow in `func` on 126 endpoints, +0.123 ns at typical, reset recovery -1.364 ns at slow (not met); -4.629 ns on 207 with recovery met before the ECO stage | T8 ECO, `db5cf59` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.159, +0.108 and +0.054 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T8 ECO |
 | flat timing of both levels | no negative slack, every mode and corner | before the ECO stage: `func` slow setup -3.899 ns (124 endpoints), typical -0.004 ns (1), hold -0.346 / -0.206 / -0.139 ns at slow / typical / fast; paths across the partition ports meet setup (0.523 ns) and hold (0.226 ns) everywhere, with -0.768 to +0.692 ns between capture and launch clock there at slow | T8, P5 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
@@ -24,9 +24,9 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | top regions | at most 52%, and the memory channel routes globally with no overflow | spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4% at placement; global route with no overflow | T8 |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top 18 pins over the slew limit, 18 over capacitance and 3 over fanout at slow after the ECO stage (67, 30, 9 before it; T7: 159, 94, 9) | P5, T8 ECO |
+| slew, capacitance, fanout | the library's limits | partition met; top 18 pins over the slew limit and 18 over capacitance at slow after the ECO stage, fanout met (67, 30, 9 before it; T7: 159, 94, 9) | P5, T8 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 160.5 ps (T7: 35 pins, 312 ps) | P5, T8 ECO |
-| LVS | clean | sign-off `lvs` passes at both levels | P5, T8 |
+| LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage | P5, T8, T8 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: not finished | P5, T8 |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
@@ -43,7 +43,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
-| `sync_top` | T8 ECO, `db5cf59` (variant `eco`, which sign-off reads) | partial run (`--only` the layout, timing and LVS groups), not finished when this was written | `slack` (setup at slow), `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`). Passed: placement, antenna, grid, parasitics, corners, macros, exceptions, constrained, sdc, routing |
+| `sync_top` | T8 ECO, `db5cf59` (variant `eco`, which sign-off reads) | SIGNOFF PARTIAL (`--only` the layout, timing and LVS groups): 11 passed; open: slack, clocks, electrical | `slack`: setup -4.421 ns and reset recovery -1.364 ns at slow; `electrical`: slew and capacitance; `clocks`: one clock pin at 160.5 ps (see `signoff/pending`). Passed: placement, antenna, grid, parasitics, corners, macros, exceptions, constrained, sdc, routing, lvs |
 
 ## What is closed and what is open
 
@@ -53,7 +53,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open:
 - Top setup (run T8): -4.421 ns at slow on 126 endpoints after the ECO stage (-4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). No repair on the routed database can remove that. The next pass confines each of these modules to one side of the row (placement regions) and measures the gain at global route.
-- Top electrical after the ECO stage: 18 pins over the slew limit, 18 over capacitance and 3 over fanout at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
+- Reset recovery after the ECO stage: -1.364 ns at slow on 98 endpoints (met before it). The ECO's design repair split the fanout of the reset net's buffers with `sg13g2_buf_1` cells sized against unrouted estimates; the next ECO round keeps the reset net out of that repair or sizes against the routed extraction.
+- Top electrical after the ECO stage: 18 pins over the slew limit and 18 over capacitance at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
 - Top DRC: sign-off's `drc` on the base database of T8 (with the partitions' and SRAMs' layouts) had run for over two hours without a verdict when this was written. One part of the deck had already reported three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid. The ECO variant's DRC has not been run.
 - The top's own full sign-off verdict (base variant) and a full run on the ECO variant.
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
