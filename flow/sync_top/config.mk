@@ -50,6 +50,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# removes the sram straps' vias that stand too close to a core rail's stack where a stripe straddles an sram edge
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # scan
 # The partitions' chains take scan_in and scan_out 0 to 15 through their own ports, and the top stitches its
