@@ -95,7 +95,7 @@ sync_top-eco-run:
 	cp $(SYNC_TOP_RESULTS)/6_final.sdc $(SYNC_TOP_ECO_RESULTS)/eco_in.sdc
 	$(SYNC_TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
-	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_PORT_BUFFERS=1 ECO_REROUTE=all
+	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_PORT_BUFFERS=1 ECO_REROUTE=all ECO_KEEP_RESET_TREE=1
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report
 	$(SYNC_TOP_ECO_ORFS) do-gds

@@ -65,11 +65,51 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)} {
     source [file join [file dirname [info script]] buffer_open_ports.tcl]
 }
 
+# The nets that the repairs make have no extraction, and the resizer sizes their drivers as if they had no
+# wire: in run T8's ECO, new sg13g2_buf_1 cells on the reset tree drove 328 fF, and reset recovery went from
+# +0.33 to -1.36 ns. (An estimate from placement under the extraction stops the resizer with EST-0104.) So the
+# reset tree is kept as routed: every net with an asynchronous reset load, the nets above it up to the first
+# driver that is not a buffer, and those buffers.
+if {[info exists ::env(ECO_KEEP_RESET_TREE)] && $::env(ECO_KEEP_RESET_TREE)} {
+    set keep_nets [dict create]
+    set keep_cells [dict create]
+    set todo {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] eq "RESET_B" && [$iterm getNet] ne "NULL"} {
+                lappend todo [$iterm getNet]
+            }
+        }
+    }
+    while {[llength $todo] > 0} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $keep_nets [$net getName]]} { continue }
+        dict set keep_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set driver [$iterm getInst]
+            if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} { continue }
+            dict set keep_cells [$driver getName] 1
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [$input getNet] }
+            }
+        }
+    }
+    foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 1 }
+    foreach name [dict keys $keep_cells] { [$block findInst $name] setDoNotTouch 1 }
+    puts "eco_repair: reset tree kept, [dict size $keep_nets] nets and [dict size $keep_cells] buffers"
+}
+
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[info exists keep_nets]} {
+    foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
+    foreach name [dict keys $keep_cells] { [$block findInst $name] setDoNotTouch 0 }
+}
 
 # only new and changed cells move
 set locked {}
