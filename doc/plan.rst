@@ -179,7 +179,12 @@ stage). The top's routed database goes through one ECO stage
 (``make sync_top-eco``): sign-off extracts it, ``flow/common/eco_repair.tcl``
 repairs slew, capacitance, setup and hold against that extraction and routes
 the touched nets again, and the final report and GDS are made from the
-result.
+result. Nets that the ECO makes have no extraction, and the resizer sizes
+their drivers as if they had no wire: in run T8's ECO, new ``sg13g2_buf_1``
+cells on the reset tree drove 328 fF, and reset recovery went from +0.33 to
+-1.36 ns. So the ECO keeps the reset tree as routed (every net with an
+asynchronous reset load, the nets above it up to the first driver that is not
+a buffer, and those buffers).
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout.
@@ -293,6 +298,24 @@ free area at placement (run T7). ``flow/floorplan/outline.py`` recomputes
 these figures from the synthesized and placed areas
 (``make sync_top-outline``).
 
+Global placement sees no wall in SRAM row B: it spread the tracker's modules
+over the spine and the memory channel, and the router then took each net
+between the two sides round the SRAMs' ends (1.4 mm for pins 170 um apart,
+and -4.6 ns of setup at sign-off in run T8). Run T9 tried to put every large
+module in one band, the south band (the spine and the gaps of row B) or the
+north band (the memory channel and the gaps of row A), as listed under
+``[bands.modules]`` in ``flow/floorplan/plan.toml`` (the split with the fewest
+nets between the bands, 1,134 against 1,521, of those that keep each band
+between 0.38 and 0.48 mm2 of run T8's placed cells).
+``flow/sync_top/band_modules.tcl`` mirrors each cell that lies in the other
+band into its own after global placement. Placed, setup met (0.00 ns against
+-0.39 ns in run T8), but the bands' edges at row B then carried every net
+between the bands, and global route overflowed by 40,000 to 60,000 and did
+not converge. The placer's own regions did not serve either (GPL-0301: each
+region counted the row-less area of the whole core against its own). The
+script stays in the repository for that record and runs only with
+``SYNC_TOP_BANDS=1``; the flow places as in run T8 (``runs/t9_band_trials.rst``).
+
 Partition port budgets
 ----------------------
 
@@ -332,6 +355,16 @@ vertical Metal4 straps every 25.2 um, which reach the Metal1 rails, and
 horizontal Metal5 straps that carry its supply pins. The top joins the
 partitions' Metal5 straps from TopMetal1, and crosses the SRAMs' Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) with Metal5 straps.
+
+Where a TopMetal1 stripe straddles an SRAM's edge, the SRAM's Metal5 strap
+reaches out under the whole stripe and gets a via there, beside the stack of
+the core rail that starts at the same place. Run T8's DRC found three such
+pairs of TopVia1 cuts 0.1 um apart (TV1.b, 0.42 um) at the east edge of
+``u_hfb_sram8``. ``flow/sync_top/post_pdn.tcl`` finds every pair of TopVia1
+cuts closer than 0.42 um after the grid is built, removes the strap's via
+(the strap keeps its vias at the other stripes over the SRAM, while the stack
+is the rail's only one there), and stops the flow if a pair is left. On the
+floorplan of run T8 it found those three pairs and no other.
 
 Test
 ----

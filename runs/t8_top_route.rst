@@ -204,3 +204,75 @@ An earlier trial of the same script on the database of run T7 (touched nets
 only) went through to fill: setup -4.11 to -2.92 ns in its session, 610 hold
 buffers, three routing passes for antenna repair. The script now repairs
 antennas on the global routes before detailed routing.
+
+Full sign-off of the ECO variant
+--------------------------------
+
+``signoff run signoff/sync_top.toml -j 4`` on the ECO variant (main at
+``555b538`` with ``[decks] extra_rules = false`` added, so the kit's extra
+rule sets are left out, as at a release of over 10,000 cells; the run prints
+so). Output in ``build/signoff/sync_top-t8eco-full``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sync_top (not signed off): 25 passed; failed: rtl, drc, record;
+   open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+   FAIL  drc   3 of 4 items passed, 2948 s
+         fail rule/TV1.b: 3 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at
+         (5411.24, 940.96), (5411.24, 865.36), (5411.24, 903.16)
+   FAIL  rtl   4 of 6 items passed, 3152 s
+         fail registers: 225 of 7581 registers' next states differ from the RTL
+         fail macros: 126 of 3290 macro inputs differ from the RTL
+   ERROR record  runs/signoff.csv has no row for sync_top
+
+The other 25 groups passed, LVS, routing, antenna, IR, grid, equiv, gatesim,
+bench, coverage, mutants and levels among them. slack, clocks and electrical
+are open on their pending rows with the figures above.
+
+- DRC: the main deck finds only the three TopVia1 pairs already seen in the
+  base run, where the SRAM grid's strap via and a core rail's stack meet under
+  a TopMetal1 stripe that straddles the east edge of ``u_hfb_sram8``. The
+  floorplan now removes the strap's via at such places
+  (``flow/sync_top/post_pdn.tcl``, from run T10 on).
+- rtl: the base database passed this group; the ECO variant does not.
+  ``equiv``, which compares the final netlist with the synthesized one
+  register by register and fails on any undecided point, passed on the same
+  run. The group's ``points.txt`` lists 78 differing registers, 147 netlist
+  registers and 126 SRAM and partition inputs that it could not pair, and 94
+  RTL registers without a partner (26 in the base run): ``east_bc_last``
+  and others that synthesis merged with a twin, whose partners the base run
+  found. Not yet explained; the ECO changes sizes, buffers and pin order only
+  (repair_design, repair_timing). An own netlist comparison of the base and
+  ECO databases with Yosys (equiv_make, equiv_struct, equiv_simple) paired
+  36,782 nets and proved all but 291, all of them cell input pins. The one
+  looked at, ``u_trk_sss/_5316_`` (``sg13g2_xnor2_1``), has its A and B nets
+  exchanged by the ECO, so pairing by pin name cannot prove such a point; that
+  script is not committed, and the 291 points are not settled.
+  The second ECO trial below passed this group, so the misses belong to the
+  first ECO's netlist, which is no longer built.
+- record: the top has no row in ``runs/signoff.csv`` yet; it gets one with
+  ``--record`` on the run that is to stand.
+
+Second ECO trial: the reset tree kept
+-------------------------------------
+
+The ECO's design repair had split the reset net's fanout with
+``sg13g2_buf_1`` cells sized against no wire (328 fF on one of them), and
+reset recovery went from +0.33 to -1.36 ns. ``flow/common/eco_repair.tcl``
+now marks every net with an asynchronous reset load, the nets above it up to
+the first driver that is not a buffer, and those buffers as do-not-touch for
+the repairs, and clears the marks afterwards (``ECO_KEEP_RESET_TREE=1``, set by
+``make sync_top-eco``). Run as variant ``eco2`` on 4 threads from the same
+base database: "reset tree kept, 6043 nets and 313 buffers", 560 cells new or
+changed, every net routed again from the guides, and the flow's final report
+gave setup TNS -63.70 ns (first ECO: -86 ns), 14 slew and 9 capacitance
+violations.
+
+``signoff run signoff/sync_top.toml --only
+slack,electrical,clocks,lvs,routing,antenna,equiv,rtl -D variant=eco2 -j 4``
+then ran on it. Its ``rtl`` group passed every item (7 of 8, the eighth being
+the pending row ``sync_top:rtl:*`` that matched nothing; 11 of 25,961 points
+rest on 20,000 random cycles). The machine was shut down before the other
+groups had reported, and the build folder was lost with it, so this trial's
+slack, recovery, electrical, clock and LVS figures were not read. The rebuild
+that followed (run T10) builds the ECO this way as the variant ``eco``.

@@ -16,6 +16,11 @@ sdc = ["constraints/sync_top.sdc"]
 name = "shift"
 sdc = ["constraints/sync_top.sdc"]
 
+# The kit's extra rule sets took over three hours on the top's GDS and had not finished in run T8 (four of
+# six parts reported no marker). A release of over 10,000 cells leaves them out; so do the top's runs.
+[decks]
+extra_rules = false
+
 [files]
 synth = "$work/results/ihp-sg13g2/sync_top/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/sync_top/$variant/6_final.odb"
