@@ -177,3 +177,14 @@ top's ports. Density was not checked by
 ``drc``. The timing views come from the flow's nominal extraction, not from
 sign-off's. Hold at the fast corner has 8 ps left with a flow margin of
 0.05 ns.
+
+Rebuilt on a new machine
+------------------------
+
+The build folder was lost with a machine, and ``make pss_search-final
+pss_search-views`` rebuilt the partition from the committed files at
+``555b538`` (its flow unchanged since P5) on 6 threads with the machine
+otherwise idle, in 37 minutes (detailed route 27). It gave the same database
+figures as P5: 47,349 cells, 696,613 um2, 258 diodes, 0 routing violations,
+setup +0.42 ns and TNS 0 in the flow's final report. Sign-off was not run
+again on it.

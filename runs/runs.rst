@@ -218,3 +218,47 @@ was not measured in that run.
      - 0 after detailed route, 0 antenna
      -
      - ``t8_top_route.rst``
+   * - T8 ECO full
+     - ``sync_top``
+     - ``555b538`` with ``[decks] extra_rules = false``
+     - full sign-off run on the ECO variant
+     - -4.421 in sign-off (slow)
+     -
+     - +0.054 in sign-off (fast)
+     -
+     - sign-off ``drc``: 3 (TV1.b at the east edge of ``u_hfb_sram8``)
+     - 1.064 mm2 of cells
+     - ``t8_top_route.rst``
+   * - T8 ECO2
+     - ``sync_top``
+     - ``555b538`` with the reset tree kept in the ECO
+     - GDS, sign-off ``rtl`` passed; other groups lost with the machine
+     -
+     - -63.70 at the flow's final report
+     -
+     -
+     - 0 after detailed route
+     -
+     - ``t8_top_route.rst``
+   * - T9a, T9b
+     - ``sync_top``
+     - ``555b538`` with ``band_modules.tcl``
+     - global route, stopped
+     - 0.00 placed (T9b), -3.48 after the tree
+     - -22.13 after the tree (T9b)
+     -
+     - 24,677 (T9a), 40,000 to 60,000 (T9b), not converging
+     -
+     -
+     - ``t9_band_trials.rst``
+   * - P5 rebuilt
+     - ``pss_search``
+     - ``555b538`` (partition flow unchanged since P5), 6 threads
+     - GDS and the three views, on a new machine
+     - +0.42 at the flow's final report, as in P5
+     - 0.00
+     -
+     - 0
+     - 0 after detailed route, 258 diodes
+     - 47,349 cells, 696,613 um2, as in P5
+     - ``p5_partition_final.rst``

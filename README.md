@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. The misses are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. Its full sign-off run (T8 ECO full) says SIGNOFF FAIL: beside those misses, three TopVia1 DRC markers, the `rtl` group on that ECO's netlist, and no recorded row. The flow has since changed (grid fix for the TopVia1 markers, an ECO that keeps the reset tree), and the top is being rebuilt with it (run T10); no figure of T10 is in this README yet. The misses are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -27,7 +27,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | slew, capacitance, fanout | the library's limits | partition met; top 18 pins over the slew limit and 18 over capacitance at slow after the ECO stage, fanout met (67, 30, 9 before it; T7: 159, 94, 9) | P5, T8 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 160.5 ps (T7: 35 pins, 312 ps) | P5, T8 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage | P5, T8, T8 ECO |
-| DRC | clean | partition: sign-off `drc` passes (862 rules); top: not finished | P5, T8 |
+| DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds 3 TV1.b markers (TopVia1 0.1 um apart at the east edge of `u_hfb_sram8`), the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T8 ECO full |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 with the bench of `939c5a3` | `939c5a3` |
@@ -43,6 +43,8 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
+| `sync_top` | T8 ECO full, `555b538` with `[decks] extra_rules = false` (variant `eco`) | SIGNOFF FAIL: 25 passed; failed: rtl, drc, record; open: slack, clocks, electrical | `drc`: 3 TV1.b; `rtl`: 78 registers and 126 macro inputs reported as differing on that ECO's netlist (the second ECO trial passes `rtl`); `record`: no `sync_top` row in `runs/signoff.csv` (the run was not made with `--record`); slack, clocks and electrical as below |
+| `sync_top` | T8 ECO2, `555b538` with the reset tree kept (variant `eco2`) | partial (`--only slack,electrical,clocks,lvs,routing,antenna,equiv,rtl`): `rtl` passed; the other groups had not reported when the machine was shut down | not read |
 | `sync_top` | T8 ECO, `db5cf59` (variant `eco`, which sign-off reads) | SIGNOFF PARTIAL (`--only` the layout, timing and LVS groups): 11 passed; open: slack, clocks, electrical | `slack`: setup -4.421 ns and reset recovery -1.364 ns at slow; `electrical`: slew and capacitance; `clocks`: one clock pin at 160.5 ps (see `signoff/pending`). Passed: placement, antenna, grid, parasitics, corners, macros, exceptions, constrained, sdc, routing, lvs |
 
 ## What is closed and what is open
@@ -53,10 +55,13 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open:
 - Top setup (run T8): -4.421 ns at slow on 126 endpoints after the ECO stage (-4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). No repair on the routed database can remove that. The next pass confines each of these modules to one side of the row (placement regions) and measures the gain at global route.
-- Reset recovery after the ECO stage: -1.364 ns at slow on 98 endpoints (met before it). The ECO's design repair split the fanout of the reset net's buffers with `sg13g2_buf_1` cells sized against unrouted estimates; the next ECO round keeps the reset net out of that repair or sizes against the routed extraction.
+- Reset recovery after the ECO stage: -1.364 ns at slow on 98 endpoints (met before it). The ECO's design repair split the fanout of the reset net's buffers with `sg13g2_buf_1` cells sized against unrouted estimates. The ECO now keeps the reset tree out of its repairs (`ECO_KEEP_RESET_TREE`); its trial (T8 ECO2) passed `rtl` and cut the flow's setup TNS from -86 to -63.7 ns, but its recovery figure was not read before the machine was shut down.
+- Band placement (run T9, `runs/t9_band_trials.rst`): putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route along the row, and is off in the flow. The setup miss above stays open; wider gaps in row B or a split along x were not tried.
+- `flow/sync_top/post_cts.tcl` gives `remove_buffers` the names of chained rebuffer cells; in run T9b it removed 59 buffers for four names. Not yet mended.
+- Run T10, the rebuild of the top with the current flow on a new machine (the partition rebuilt first, with P5's figures), had not finished when this was written.
 - Top electrical after the ECO stage: 18 pins over the slew limit and 18 over capacitance at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
-- Top DRC: sign-off's `drc` on the base database of T8 (with the partitions' and SRAMs' layouts) had run for over two hours without a verdict when this was written. One part of the deck had already reported three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid. The ECO variant's DRC has not been run.
-- The top's own full sign-off verdict (base variant) and a full run on the ECO variant.
+- Top DRC: the main deck finds three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid (T8 ECO full, 49 minutes). `flow/sync_top/post_pdn.tcl` now removes the SRAM strap's via at such places; on T8's floorplan it found those three pairs and left none, but no DRC has run on a layout built with it. The kit's extra rule sets are left out at the top: on the base of T8 four of their six parts reported no marker and two had not ended after three hours.
+- A full sign-off run of the top with `--record`, on the rebuilt database.
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
