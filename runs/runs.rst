@@ -262,3 +262,14 @@ was not measured in that run.
      - 0 after detailed route, 258 diodes
      - 47,349 cells, 696,613 um2, as in P5
      - ``p5_partition_final.rst``
+   * - T10
+     - ``sync_top``
+     - ``ebaad83`` (``13bbb5e`` RTL), views of P5 rebuilt
+     - global route; detailed route running when recorded
+     - -0.39 placed, -2.48 at global route (as T8)
+     - -7.05 placed, -40.49 at global route
+     -
+     - 0
+     -
+     -
+     - ``t10_top_rebuild.rst``
