@@ -265,11 +265,11 @@ was not measured in that run.
    * - T10
      - ``sync_top``
      - ``ebaad83`` (``13bbb5e`` RTL), views of P5 rebuilt
-     - global route; detailed route running when recorded
-     - -0.39 placed, -2.48 at global route (as T8)
-     - -7.05 placed, -40.49 at global route
+     - GDS (base variant, before the ECO stage)
+     - -0.39 placed, -2.48 at global route, -3.90 at the flow's final report (as T8)
+     - -7.05 placed, -40.49 at global route, -71.85 final
      -
      - 0
-     -
-     -
+     - 0 after detailed route
+     - 59,415 cells, 1.057 mm2 (as T8)
      - ``t10_top_rebuild.rst``

@@ -1,5 +1,5 @@
-T10: the top rebuilt with the current flow (in progress)
-========================================================
+T10: the top rebuilt with the current flow, to GDS
+==================================================
 
 The build folder was lost with a machine. After the partition was rebuilt
 with P5's figures (``runs/p5_partition_final.rst``), ``make sync_top-final``
@@ -32,9 +32,18 @@ T9 is off.
      - 7.5 min
      - -2.48, -40.49
      - no overflow; as in T8
+   * - detailed route
+     - 35 min
+     -
+     - 0 violations
+   * - fill, final report (flow's extraction) and GDS
+     - 3 min
+     - -3.90, -71.85
+     - 41 slew, 13 capacitance and 10 fanout violations; 59,415 cells besides fill, 1.057 mm2; as in T8
 
-The rebuild reproduces run T8 through global route: the grid fix does not
-move any cell. Detailed routing was running when this was written; the ECO
-stage (with the reset tree kept) and the full sign-off run with ``--record``
-come after it. Until then the standing figures of the top are those of run T8
-and its ECO.
+The rebuild reproduces run T8's base database figure for figure, on an idle
+machine in about an hour (T8 took three on a loaded one): the grid fix moves
+no cell. Not yet run on it: the ECO stage (with the reset tree kept), and the
+full sign-off run with ``--record``, whose DRC is to show whether the three
+TV1.b markers are gone. Until then the standing sign-off figures of the top
+are those of run T8 and its ECO.

@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. Its full sign-off run (T8 ECO full) says SIGNOFF FAIL: beside those misses, three TopVia1 DRC markers, the `rtl` group on that ECO's netlist, and no recorded row. The flow has since changed (grid fix for the TopVia1 markers, an ECO that keeps the reset tree), and the top is being rebuilt with it (run T10); no figure of T10 is in this README yet. The misses are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. Its full sign-off run (T8 ECO full) says SIGNOFF FAIL: beside those misses, three TopVia1 DRC markers, the `rtl` group on that ECO's netlist, and no recorded row. The flow has since changed (grid fix for the TopVia1 markers, an ECO that keeps the reset tree), and the top has been rebuilt with it to GDS (run T10, the same figures as T8's base); its ECO stage and sign-off have not run yet. The misses are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -58,7 +58,7 @@ Open:
 - Reset recovery after the ECO stage: -1.364 ns at slow on 98 endpoints (met before it). The ECO's design repair split the fanout of the reset net's buffers with `sg13g2_buf_1` cells sized against unrouted estimates. The ECO now keeps the reset tree out of its repairs (`ECO_KEEP_RESET_TREE`); its trial (T8 ECO2) passed `rtl` and cut the flow's setup TNS from -86 to -63.7 ns, but its recovery figure was not read before the machine was shut down.
 - Band placement (run T9, `runs/t9_band_trials.rst`): putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route along the row, and is off in the flow. The setup miss above stays open; wider gaps in row B or a split along x were not tried.
 - `flow/sync_top/post_cts.tcl` gives `remove_buffers` the names of chained rebuffer cells; in run T9b it removed 59 buffers for four names. Not yet mended.
-- Run T10, the rebuild of the top with the current flow on a new machine (the partition rebuilt first, with P5's figures): it reproduces T8 through global route (placed -0.39 ns, global route -2.48 ns with no overflow) with the grid fix in, and was in detailed routing when this was written; its ECO stage and the full sign-off run with `--record` are open (`runs/t10_top_rebuild.rst`).
+- Run T10, the rebuild of the top with the current flow on a new machine (the partition rebuilt first, with P5's figures): to GDS it reproduces T8's base figure for figure with the grid fix in (flow's final report -3.90 ns, 0 routing violations). Its ECO stage and the full sign-off run with `--record` are open (`runs/t10_top_rebuild.rst`).
 - Top electrical after the ECO stage: 18 pins over the slew limit and 18 over capacitance at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
 - Top DRC: the main deck finds three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid (T8 ECO full, 49 minutes). `flow/sync_top/post_pdn.tcl` now removes the SRAM strap's via at such places; on T8's floorplan it found those three pairs and left none, but no DRC has run on a layout built with it. The kit's extra rule sets are left out at the top: on the base of T8 four of their six parts reported no marker and two had not ended after three hours.
 - A full sign-off run of the top with `--record`, on the rebuilt database.
