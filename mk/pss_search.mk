@@ -65,3 +65,15 @@ pss_search-clean:
 	    $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_VARIANT) \
 	    $(PSS_SEARCH_WORK)/reports/ihp-sg13g2/pss_search/$(PSS_SEARCH_VARIANT) \
 	    $(PSS_SEARCH_WORK)/objects/ihp-sg13g2/pss_search/$(PSS_SEARCH_VARIANT)
+
+# Self-test of the exact buffer removal that the top's post_cts.tcl uses, on the partition's placed database,
+# which CI builds. It passes only if two named buffers go and a name that matches nothing is refused.
+.PHONY: flow-selftest
+flow-selftest:
+	test -s $(PSS_SEARCH_RESULTS)/3_place.odb
+	ODB=$(PSS_SEARCH_RESULTS)/3_place.odb \
+	LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    openroad -no_splash -no_init -exit tests/flow/remove_named_buffers.tcl >$(PSS_SEARCH_LOGS)/flow_selftest.log 2>&1 \
+	    || { tail -n 20 $(PSS_SEARCH_LOGS)/flow_selftest.log; exit 1; }
+	grep "^remove_named_buffers test" $(PSS_SEARCH_LOGS)/flow_selftest.log
+	grep -q "^remove_named_buffers test: PASS" $(PSS_SEARCH_LOGS)/flow_selftest.log

@@ -22,10 +22,12 @@ proc ::rebuffer_chains {block} {
     return [lsort -unique $chained]
 }
 
+source [file join [file dirname [info script]] ../common/remove_named_buffers.tcl]
+
 set chained [::rebuffer_chains [ord::get_db_block]]
 puts "post_cts: [llength $chained] chained rebuffer cells"
 if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
+    puts "post_cts: [::remove_named_buffers [ord::get_db_block] $chained] buffers removed"
     estimate_parasitics -placement
     repair_timing -setup -skip_buffering -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
