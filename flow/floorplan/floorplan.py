@@ -108,10 +108,14 @@ class Floorplan:
         row_a_boxes = [(x, data_w) for x, _, _ in self.row_a]
         self.soft = []
         self.partial = []
+        # lower_gaps = "wires": the lower row's gaps carry only the wires between the bands and repair buffers
+        lower_wires = plan["sram"].get("lower_gaps", "logic") == "wires"
         for boxes, y, skip in ((row_b_boxes, row_b_y, None), (row_a_boxes, row_a_y, 1)):
             for index, (left, right) in enumerate(zip(boxes, boxes[1:])):
                 gap = [left[0] + left[1] + halo, y, right[0] - halo, y + sram_h]
-                if index == skip or right[0] - left[0] - left[1] > plan["sram"]["channel_width"]:
+                if y == row_b_y and lower_wires:
+                    self.soft.append(gap)
+                elif index == skip or right[0] - left[0] - left[1] > plan["sram"]["channel_width"]:
                     self.partial.append(gap)
                 else:
                     self.soft.append(gap)
