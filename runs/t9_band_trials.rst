@@ -41,8 +41,8 @@ the last trial stays in ``flow/sync_top/band_modules.tcl`` and runs only with
        bands (1,134 against 1,521); south: ``trk_loop``, ``trk_cand``,
        ``rpt_mux``, ``sched_hyp``, ``bc_spine``, the rest north
      - placed setup 0.00 ns (T8: -0.39 ns); after the tree -0.15 ns; the
-       flow's rebuffer-chain removal then took out 59 buffers for four names
-       (-6.54 ns, repaired to -3.48 ns, TNS -22.13 ns); global route overflow
+       flow's rebuffer-chain removal of four names (the tool's message said 59
+       buffers; see below) left -6.54 ns, repaired to -3.48 ns, TNS -22.13 ns; global route overflow
        40,000 to 60,000 along row B (y 840 to 960 um, x 4,000 to 5,200 and
        near 6,000 um) and over the partitions, not converging; stopped
 
@@ -53,6 +53,11 @@ gaps in row B (a floorplan change that moves the SRAMs) or a split along x.
 Neither was tried.
 
 Found on the way: ``flow/sync_top/post_cts.tcl`` removes rebuffer chains by
-name, and in run T9b ``remove_buffers`` took out 59 buffers where four names
-were given. That is open in the flow: the names must be checked to match
-exactly the cells meant before the call.
+name, and in run T9b ``remove_buffers`` reported 59 buffers removed where four
+names were given. Mended at ``5aa2149``: ``remove_buffers`` reads names as
+patterns and, where none matches, removes every buffer it can (4,207 on the
+partition's placed database for one unknown name), so the flow now looks each
+name up exactly and checks the cell count (``make flow-selftest``). In trial
+T11 the message said 54 for eight names while the cell count fell by exactly
+eight, so the message is no count of cells, and whether T9b lost more than
+four cells was not measured.
