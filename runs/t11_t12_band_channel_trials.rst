@@ -1,5 +1,5 @@
-T11: band placement with the lower row's gaps kept for wires (dropped)
-=====================================================================
+T11, T12: band placement with the lower row's gaps kept for wires (dropped)
+==========================================================================
 
 Aim: test the diagnosis of run T9 (``runs/t9_band_trials.rst``), that the
 band split overflowed because the nets between the bands had to cross SRAM
@@ -59,9 +59,21 @@ x = 5,600 and 6,400 um rose from 52,000 to 90,000 um2 (about 80% of the
 memory channel there), and the spine east of x = 5,600 um was left empty.
 A band split must balance the area of each band along x, not only in total:
 either a split that follows where the modules already lie (``trk_sss`` south
-at the east end), or a placement that sees the bands from its start. Neither
-was run. The database of this trial is not kept.
+at the east end, trial T12 below), or a placement that sees the bands from
+its start (not run). The database of this trial is not kept.
+
+T12 repeated the trial with run T9a's split (south: ``trk_sss``,
+``trk_cand``, ``rpt_mux``, ``sched_hyp``, ``ingest_requant``, ``bc_spine``;
+the rest north, ``trk_loop`` included) in a variant of its own, mirror only.
+10,804 cells were mirrored; placed WNS -1.92 ns (TNS -27.61 ns); after the
+tree and ``post_cts.tcl`` (8 chained rebuffer cells removed by name) -2.26 ns,
+TNS -50.10 ns. The diagnostic global route (one congestion iteration)
+overflowed 45,307 in total (Metal2 9,905, Metal3 10,661, Metal4 18,152,
+Metal5 6,589), this time mostly between x = 4,000 and 4,800 um in row B and
+the spine; elsewhere row B's crossings routed with little overflow. The
+placed density there was not read; in T11 the same kind of hot spot came from
+the mirror's local density. The database is not kept.
 
 The plan key ``lower_gaps`` stays in ``flow/floorplan/floorplan.py``
-(default ``"logic"``, as in every other run) so that this trial can be run
+(default ``"logic"``, as in every other run) so that these trials can be run
 again.
