@@ -273,3 +273,25 @@ was not measured in that run.
      - 0 after detailed route
      - 59,415 cells, 1.057 mm2 (as T8)
      - ``t10_top_rebuild.rst``
+   * - T10 ECO
+     - ``sync_top``
+     - ``6baa1f1``, rebuilt from the committed files with ``make all`` (partition again as P5)
+     - ECO stage (reset tree kept) to GDS, full sign-off with ``--record``
+     - -3.72 at the flow's final report; sign-off -4.423 slow, +0.133 typical, +2.164 fast; recovery +0.436
+     - -63.70 at the flow's final report
+     - +0.180, +0.104, +0.034 in sign-off
+     - 0
+     - 0 after detailed route; sign-off's main deck clean (TV1.b gone)
+     - SIGNOFF FAIL: drc (pending row matching nothing, removed), lvs and levels (rebuilt partition not yet judged); 59,841 cells
+     - ``t10_top_rebuild.rst``
+   * - T11, T12
+     - ``sync_top``
+     - ``5aa2149`` with ``lower_gaps = "wires"`` and ``band_modules.tcl``, 6 threads
+     - global route (diagnostic, one congestion iteration), dropped
+     - -1.17 (T11), -1.92 (T12) placed; -4.67 (T11), -2.26 (T12) after the tree
+     - -10.77 (T11), -27.61 (T12) placed
+     -
+     - 97,210 (T11), 45,307 (T12), each at one hot spot
+     -
+     - row B's gaps kept for wires carry the crossings; the mirror piles cells up
+     - ``t11_t12_band_channel_trials.rst``

@@ -43,7 +43,74 @@ T9 is off.
 
 The rebuild reproduces run T8's base database figure for figure, on an idle
 machine in about an hour (T8 took three on a loaded one): the grid fix moves
-no cell. Not yet run on it: the ECO stage (with the reset tree kept), and the
-full sign-off run with ``--record``, whose DRC is to show whether the three
-TV1.b markers are gone. Until then the standing sign-off figures of the top
-are those of run T8 and its ECO.
+no cell.
+
+In a later session the build folder was lost again, and ``make all`` rebuilt
+both levels from the committed files at ``6baa1f1``: the partition in about
+50 minutes with P5's figures (47,349 cells, 696,613 um2, setup +0.42 ns in the
+flow), the top to GDS with the figures above (final -3.90 ns, -71.85 ns), and
+the ECO stage below, 3 hours in all on an otherwise idle machine (trials T11
+and T12 ran beside it on 6 threads from the top's placement on).
+
+ECO stage
+---------
+
+``make sync_top-eco`` (variant ``eco``, reset tree kept) read sign-off's
+extraction of the base (setup -4.63 ns, hold -0.35 ns, TNS -104.91 ns in its
+session). It left the reset tree's 6,043 nets and 313 buffers alone; design
+repair inserted 99 buffers and resized 27 cells on 195 nets; setup repair
+resized 221 cells and reached -3.88 ns; hold repair inserted 255 delay cells
+(0.100 ns worst in its own estimate): 560 cells new or changed. Every net was
+routed again from global routes, with three rounds of antenna repair, to 0
+violations. The flow's final report: setup -3.72 ns, TNS -63.70 ns, hold
++0.035 ns; 59,841 cells besides fill.
+
+Full sign-off
+-------------
+
+``signoff run signoff/sync_top.toml -j 8 --record`` on the ECO database
+(48 minutes, DRC 40 of them):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sync_top (not signed off): 24 passed; failed: drc, lvs, levels;
+   open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+- ``drc``: the main deck found nothing; the group failed only because the
+  pending row for the three TV1.b markers of run T8 matched nothing, so the
+  power grid fix (``flow/sync_top/post_pdn.tcl``) removed them. The row was
+  removed.
+- ``lvs`` (12 of 13) and ``levels``: the partition's GDS, rebuilt in this
+  session, had not yet been judged by a sign-off run of its own.
+- ``rtl`` passed on this ECO's netlist.
+- ``slack``, ``electrical``, ``clocks``: open on their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func``, corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - reset recovery (ns)
+   * - slow
+     - -4.423 (127 of 16,197 endpoints, ``u_trk_sss/magnitude_im[3]`` to
+       ``square_im[20]``)
+     - +0.180
+     - +0.436
+   * - typical
+     - +0.133
+     - +0.104
+     - +3.048
+   * - fast
+     - +2.164
+     - +0.034
+     - +3.424
+
+``shift`` meets setup by 22.18 ns or more and hold by the same figures as
+``func``. Electrical: 16 pins over the slew limit at slow (worst 4.009 ns
+against 2.507 ns in the rotator of ``trk_sss``), 19 over capacitance at slow,
+9 at typical and 2 at fast (worst 542.3 fF against 300 fF on a long-wire
+buffer); fanout met. One register clock pin at 150.46 ps against 150 ps at
+typical. Keeping the reset tree cost nothing elsewhere: against T8's first
+ECO, recovery went from -1.364 ns to +0.436 ns and setup at slow is the same
+(-4.423 against -4.421 ns).

@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top is routed to GDS with no routing violation and passes LVS, IR, grid, antenna, the function and logic groups and most of the timing checks (run T8). After its ECO stage it meets hold at every corner and setup at typical, but misses setup by 4.42 ns and reset recovery by 1.36 ns at the slow corner, and a few slew and capacitance limits. Its full sign-off run (T8 ECO full) says SIGNOFF FAIL: beside those misses, three TopVia1 DRC markers, the `rtl` group on that ECO's netlist, and no recorded row. The flow has since changed (grid fix for the TopVia1 markers, an ECO that keeps the reset tree), and the top has been rebuilt with it to GDS (run T10, the same figures as T8's base); its ECO stage and sign-off have not run yet. The misses are listed below and in `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top, rebuilt from the committed files with `make all` (run T10, `6baa1f1`), is routed to GDS with no routing violation; after its ECO stage it meets hold and reset recovery at every corner and setup at typical and fast, and sign-off's main DRC deck finds nothing. It misses setup by 4.42 ns at the slow corner (127 endpoints in the tracker), 16 slew and 19 capacitance limits, and one clock pin by 0.46 ps. Its full sign-off run with `--record` (T10 ECO) says SIGNOFF FAIL: beside those misses, which stand in `signoff/pending`, `drc` failed only on a pending row that matched nothing (since removed), and `lvs` and `levels` because the partition's rebuilt GDS had not yet been judged by a run of its own.
 
 ## Targets and measured figures
 
@@ -14,20 +14,20 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 |---|---|---|---|
 | clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.39 ns in `func` | T8, `4e27b72` |
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
-| | | top -4.421 ns in sign-off at slow in `func` on 126 endpoints, +0.123 ns at typical, reset recovery -1.364 ns at slow (not met); -4.629 ns on 207 with recovery met before the ECO stage | T8 ECO, `db5cf59` |
-| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.159, +0.108 and +0.054 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T8 ECO |
+| | | top -4.423 ns in sign-off at slow in `func` on 127 endpoints (not met), +0.133 ns at typical, +2.164 ns at fast, reset recovery +0.436 ns at slow; -4.629 ns on 207 before the ECO stage (T8) | T10 ECO, `6baa1f1` |
+| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T10 ECO |
 | flat timing of both levels | no negative slack, every mode and corner | before the ECO stage: `func` slow setup -3.899 ns (124 endpoints), typical -0.004 ns (1), hold -0.346 / -0.206 / -0.139 ns at slow / typical / fast; paths across the partition ports meet setup (0.523 ns) and hold (0.226 ns) everywhere, with -0.768 to +0.692 ns between capture and launch clock there at slow | T8, P5 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 36,962 logic cells, 4,680 flops at synthesis; 47,349 cells and 696,613 um2 routed | P5 |
-| top size | 30,000 cells planned | 34,922 cells at synthesis; 59,415 routed besides fill (7,543 flops), 1.057 mm2 | T8 |
+| top size | 30,000 cells planned | 34,922 cells at synthesis; 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
 | top regions | at most 52%, and the memory channel routes globally with no overflow | spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4% at placement; global route with no overflow | T8 |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top 18 pins over the slew limit and 18 over capacitance at slow after the ECO stage, fanout met (67, 30, 9 before it; T7: 159, 94, 9) | P5, T8 ECO |
-| clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 160.5 ps (T7: 35 pins, 312 ps) | P5, T8 ECO |
-| LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage | P5, T8, T8 ECO |
-| DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds 3 TV1.b markers (TopVia1 0.1 um apart at the east edge of `u_hfb_sram8`), the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T8 ECO full |
+| slew, capacitance, fanout | the library's limits | partition met; top 16 pins over the slew limit at slow and 19, 9 and 2 over capacitance at slow, typical and fast after the ECO stage, fanout met (T8 before it: 67, 30, 9) | P5, T10 ECO |
+| clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 150.46 ps (T8 ECO: 160.5 ps; T7: 35 pins, 312 ps) | P5, T10 ECO |
+| LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); on T10 ECO 12 of 13 items pass and the partition's item waits for the partition's own run on its rebuilt GDS | P5, T8, T8 ECO, T10 ECO |
+| DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 with the bench of `939c5a3` | `939c5a3` |
@@ -42,6 +42,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | level | run | verdict | failing items |
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
+| `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
 | `sync_top` | T8 ECO full, `555b538` with `[decks] extra_rules = false` (variant `eco`) | SIGNOFF FAIL: 25 passed; failed: rtl, drc, record; open: slack, clocks, electrical | `drc`: 3 TV1.b; `rtl`: 78 registers and 126 macro inputs reported as differing on that ECO's netlist (the second ECO trial passes `rtl`); `record`: no `sync_top` row in `runs/signoff.csv` (the run was not made with `--record`); slack, clocks and electrical as below |
 | `sync_top` | T8 ECO2, `555b538` with the reset tree kept (variant `eco2`) | partial (`--only slack,electrical,clocks,lvs,routing,antenna,equiv,rtl`): `rtl` passed; the other groups had not reported when the machine was shut down | not read |
@@ -54,14 +55,11 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`).
 
 Open:
-- Top setup (run T8): -4.421 ns at slow on 126 endpoints after the ECO stage (-4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). No repair on the routed database can remove that. The next pass confines each of these modules to one side of the row (placement regions) and measures the gain at global route.
-- Reset recovery after the ECO stage: -1.364 ns at slow on 98 endpoints (met before it). The ECO's design repair split the fanout of the reset net's buffers with `sg13g2_buf_1` cells sized against unrouted estimates. The ECO now keeps the reset tree out of its repairs (`ECO_KEEP_RESET_TREE`); its trial (T8 ECO2) passed `rtl` and cut the flow's setup TNS from -86 to -63.7 ns, but its recovery figure was not read before the machine was shut down.
-- Band placement (run T9, `runs/t9_band_trials.rst`): putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route along the row, and is off in the flow. The setup miss above stays open; wider gaps in row B or a split along x were not tried.
-- `flow/sync_top/post_cts.tcl` gives `remove_buffers` the names of chained rebuffer cells; in run T9b it removed 59 buffers for four names. Not yet mended.
-- Run T10, the rebuild of the top with the current flow on a new machine (the partition rebuilt first, with P5's figures): to GDS it reproduces T8's base figure for figure with the grid fix in (flow's final report -3.90 ns, 0 routing violations). Its ECO stage and the full sign-off run with `--record` are open (`runs/t10_top_rebuild.rst`).
-- Top electrical after the ECO stage: 18 pins over the slew limit and 18 over capacitance at slow, and one register clock pin at 160.5 ps against 150 ps at typical.
-- Top DRC: the main deck finds three TopVia1 spacing markers (TV1.b) at the east edge of `u_hfb_sram8` (x = 5,411 um), where the SRAM's macro grid meets the core grid (T8 ECO full, 49 minutes). `flow/sync_top/post_pdn.tcl` now removes the SRAM strap's via at such places; on T8's floorplan it found those three pairs and left none, but no DRC has run on a layout built with it. The kit's extra rule sets are left out at the top: on the base of T8 four of their six parts reported no marker and two had not ended after three hours.
-- A full sign-off run of the top with `--record`, on the rebuilt database.
+- Top setup: -4.423 ns at slow on 127 endpoints after the ECO stage (T10 ECO; -4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). Global route gives no vertical track over an SRAM, so every such net must pass one of the row's five gaps or its ends; no repair on the routed database can remove that.
+- Band placement: putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route (T9, `runs/t9_band_trials.rst`). With the row's gaps kept for wires (T11, T12, `runs/t11_t12_band_channel_trials.rst`) the crossings route, but the band mirror piles cells up at one place along the strip (overflow 97,210 and 45,307 after one congestion iteration). A split balanced along x, or a placement that sees the bands from its start, is the next step; the flow places without bands.
+- Top electrical after the ECO stage: 16 pins over the slew limit at slow (the rotator of `trk_sss`) and 19, 9 and 2 over capacitance at slow, typical and fast (long-wire buffers of the flow's repair), and one register clock pin at 150.46 ps against 150 ps at typical.
+- Top `lvs` and `levels`: the partition was rebuilt in this run's session with P5's figures, but its new GDS has not yet been through a sign-off run of its own, so the top's run cannot take the partition as clean. A partition run and a top run after it close both.
+- `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
@@ -73,7 +71,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs the Python packages and runs `make ci` |
-| `make ci` | lock, model tests, generated files, lint, bench, coverage and mutants, partition placement and views, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
+| `make ci` | lock, model tests, generated files, lint, bench, coverage and mutants, partition placement and views, the flow's self-test, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
@@ -82,6 +80,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from their final netlists and SPEF, every mode and corner, and its self-test |
+| `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
 | `make check-floorplan`, `make check-floorplan-plan` | the floorplan, utilization, pin, layer and scan check on the placed top, or on the partition and the generator's plan |
 | `make cases` | regenerates the PSS reference table and the test cases |
 
