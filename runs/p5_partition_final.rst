@@ -188,3 +188,16 @@ otherwise idle, in 37 minutes (detailed route 27). It gave the same database
 figures as P5: 47,349 cells, 696,613 um2, 258 diodes, 0 routing violations,
 setup +0.42 ns and TNS 0 in the flow's final report. Sign-off was not run
 again on it.
+
+Rebuilt again, and signed off
+-----------------------------
+
+In the next session the build was lost once more, and ``make all`` at
+``6baa1f1`` rebuilt the partition with the same figures (47,349 cells,
+696,613 um2, setup +0.42 ns in the flow). ``signoff run
+signoff/pss_search.toml -j 8`` on that GDS (21 minutes) gave SIGNOFF
+PASS: 28 passed (frozen, macros, rebuilt, levels, goals and faults not
+applicable), setup +0.0995 ns at slow, hold +0.0081 ns at fast, 862 DRC rules
+with no marker, LVS clean, IR passed, and its ``record`` group within 2% of
+the row in ``runs/signoff.csv``. That run is what the top's ``lvs`` and
+``levels`` groups read.

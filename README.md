@@ -42,6 +42,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | level | run | verdict | failing items |
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
+| `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
 | `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
 | `sync_top` | T8 ECO full, `555b538` with `[decks] extra_rules = false` (variant `eco`) | SIGNOFF FAIL: 25 passed; failed: rtl, drc, record; open: slack, clocks, electrical | `drc`: 3 TV1.b; `rtl`: 78 registers and 126 macro inputs reported as differing on that ECO's netlist (the second ECO trial passes `rtl`); `record`: no `sync_top` row in `runs/signoff.csv` (the run was not made with `--record`); slack, clocks and electrical as below |
