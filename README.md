@@ -2,9 +2,9 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T8](runs/sync_top_final_t8.png)
+![Routed sync_top, run T10 after its ECO stage](runs/sync_top_final_t10_eco.png)
 
-Routed `sync_top` (run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
+Routed `sync_top` (run T10 after its ECO stage, drawn from its database by `scripts/layout_png.py`; the same placement as run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
 The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top, rebuilt from the committed files with `make all` (run T10, `6baa1f1`), is routed to GDS with no routing violation; after its ECO stage it meets hold and reset recovery at every corner and setup at typical and fast, and sign-off's main DRC deck finds nothing. It misses setup by 4.42 ns at the slow corner (127 endpoints in the tracker), 16 slew and 19 capacitance limits, and one clock pin by 0.46 ps. Its full sign-off run with `--record` (T10 ECO) says SIGNOFF FAIL: beside those misses, which stand in `signoff/pending`, `drc` failed only on a pending row that matched nothing (since removed), and `lvs` and `levels` because the partition's rebuilt GDS had not yet been judged by a run of its own.
 
