@@ -24,7 +24,7 @@ sync_top,hold_slack_ns,0.033869
 sync_top,hypotheses_per_half_frame,830.27
 sync_top,max_delays_ns,7.233
 sync_top,period_ns,7.233
-sync_top,power_mw,65.2821
+sync_top,power_mw,250.052
 sync_top,setup_slack_ns,-4.42307
 sync_top,synth_cells,38862
 sync_top,timed_endpoints,36232

@@ -114,3 +114,42 @@ buffer); fanout met. One register clock pin at 150.46 ps against 150 ps at
 typical. Keeping the reset tree cost nothing elsewhere: against T8's first
 ECO, recovery went from -1.364 ns to +0.436 ns and setup at slow is the same
 (-4.423 against -4.421 ns).
+
+Flat timing
+-----------
+
+``make flat-sta`` on the ECO database and the rebuilt partition (each level's
+final netlist and the flow's SPEF, one mode and corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ns), failing
+     - hold WNS (ns)
+     - crossing paths at the partition ports, setup and hold (ns)
+     - capture minus launch latency there (ns)
+   * - ``func``, slow
+     - -3.716, 95
+     - +0.056
+     - 0.633, 0.730
+     - -0.774 to 0.682
+   * - ``func``, typical
+     - +0.133, 0
+     - +0.024
+     - 3.015, 0.398
+     - -0.495 to 0.501
+   * - ``func``, fast
+     - +2.127, 0
+     - +0.005
+     - 4.386, 0.217
+     - -0.394 to 0.393
+   * - ``shift``, each corner
+     - 22.857 or more, 0
+     - as in ``func``
+     - 33.400 or more, 0.217 or more
+     -
+
+No endpoint is unconstrained and every net is annotated. The script fails on
+``func`` slow only. Its setup figure is the flow's (-3.72 ns), 0.7 ns better
+than sign-off's own extraction (-4.423 ns).

@@ -16,7 +16,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
 | | | top -4.423 ns in sign-off at slow in `func` on 127 endpoints (not met), +0.133 ns at typical, +2.164 ns at fast, reset recovery +0.436 ns at slow; -4.629 ns on 207 before the ECO stage (T8) | T10 ECO, `6baa1f1` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T10 ECO |
-| flat timing of both levels | no negative slack, every mode and corner | before the ECO stage: `func` slow setup -3.899 ns (124 endpoints), typical -0.004 ns (1), hold -0.346 / -0.206 / -0.139 ns at slow / typical / fast; paths across the partition ports meet setup (0.523 ns) and hold (0.226 ns) everywhere, with -0.768 to +0.692 ns between capture and launch clock there at slow | T8, P5 |
+| flat timing of both levels | no negative slack, every mode and corner | after the ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 36,962 logic cells, 4,680 flops at synthesis; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 34,922 cells at synthesis; 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
