@@ -153,3 +153,13 @@ final netlist and the flow's SPEF, one mode and corner a session):
 No endpoint is unconstrained and every net is annotated. The script fails on
 ``func`` slow only. Its setup figure is the flow's (-3.72 ns), 0.7 ns better
 than sign-off's own extraction (-4.423 ns).
+
+Netlist checks
+--------------
+
+On the ECO database and the rebuilt partition, ``make netver-scan`` shifted
+every chain (four of 1,170 flops in the partition; 20 at the top's ports, 16
+of 1,170 and four of 1,885 or 1,886), ``make netver-xprop-final`` saw no X or
+Z on ``fe_ready``, ``rpt_valid`` and ``corr_valid`` in 604 cycles from reset,
+and ``make netver-latency`` found four stages on all 320 SRAM-to-partition
+paths.

@@ -31,9 +31,9 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 with the bench of `939c5a3` | `939c5a3` |
-| broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, P5 |
-| scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, P5 |
-| four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, P5 |
+| broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
+| scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, T10 ECO, P5 |
+| four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, T10 ECO, P5 |
 
 Figures marked with a run are described in `runs/`. Placement figures are taken with ideal clocks. Sign-off timing uses its own extraction at each corner, read one corner a session.
 
