@@ -282,7 +282,7 @@ was not measured in that run.
      - +0.180, +0.104, +0.034 in sign-off
      - 0
      - 0 after detailed route; sign-off's main deck clean (TV1.b gone)
-     - SIGNOFF FAIL: drc (pending row matching nothing, removed), lvs and levels (rebuilt partition not yet judged); 59,841 cells
+     - first run SIGNOFF FAIL: drc (pending row matching nothing, removed), lvs and levels (rebuilt partition not yet judged); second run, after the partition's, SIGNOFF OPEN (27 passed, only pending rows open); 59,841 cells
      - ``t10_top_rebuild.rst``
    * - T11, T12
      - ``sync_top``

@@ -85,6 +85,21 @@ Full sign-off
 - ``rtl`` passed on this ECO's netlist.
 - ``slack``, ``electrical``, ``clocks``: open on their pending rows.
 
+After the partition's own run on its rebuilt GDS passed
+(``runs/p5_partition_final.rst``) and the TV1.b row was removed, the same
+command ran again on the same database (49 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN sync_top (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, faults, record
+
+``drc`` (3 of 3), ``lvs`` (12 of 12) and ``levels`` now pass; every figure
+below is the same in both runs. ``power`` now counts each partition with the
+46.19 mW of its own run: 250.05 mW in all, where the first run, with no
+partition run to read, had 65.28 mW for the top's own cells. The recorded row
+in ``runs/signoff.csv`` is the second run's.
+
 .. list-table::
    :header-rows: 1
 

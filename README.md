@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` (run T10 after its ECO stage, drawn from its database by `scripts/layout_png.py`; the same placement as run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top, rebuilt from the committed files with `make all` (run T10, `6baa1f1`), is routed to GDS with no routing violation; after its ECO stage it meets hold and reset recovery at every corner and setup at typical and fast, and sign-off's main DRC deck finds nothing. It misses setup by 4.42 ns at the slow corner (127 endpoints in the tracker), 16 slew and 19 capacitance limits, and one clock pin by 0.46 ps. Its full sign-off run with `--record` (T10 ECO) says SIGNOFF FAIL: beside those misses, which stand in `signoff/pending`, `drc` failed only on a pending row that matched nothing (since removed), and `lvs` and `levels` because the partition's rebuilt GDS had not yet been judged by a run of its own.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top, rebuilt from the committed files with `make all` (run T10, `6baa1f1`), is routed to GDS with no routing violation; after its ECO stage it meets hold and reset recovery at every corner and setup at typical and fast, and sign-off's main DRC deck finds nothing. It misses setup by 4.42 ns at the slow corner (127 endpoints in the tracker), 16 slew and 19 capacitance limits, and one clock pin by 0.46 ps. Its full sign-off run with `--record`, after the partition's own run on its rebuilt GDS, says **SIGNOFF OPEN** (T10 ECO, second run): 27 groups pass, DRC and LVS included, and everything that fails stands on a row of `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -26,7 +26,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
 | slew, capacitance, fanout | the library's limits | partition met; top 16 pins over the slew limit at slow and 19, 9 and 2 over capacitance at slow, typical and fast after the ECO stage, fanout met (T8 before it: 67, 30, 9) | P5, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 150.46 ps (T8 ECO: 160.5 ps; T7: 35 pins, 312 ps) | P5, T10 ECO |
-| LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); on T10 ECO 12 of 13 items pass and the partition's item waits for the partition's own run on its rebuilt GDS | P5, T8, T8 ECO, T10 ECO |
+| LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
@@ -43,7 +43,8 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
-| `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
+| `sync_top` | T10 ECO, second full run with `--record`, after the partition's run on its rebuilt GDS | SIGNOFF OPEN: 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -4.423 ns at slow in `func` (127 endpoints); 16 slew and 19 / 9 / 2 capacitance pins; one clock pin at 150.46 ps. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, lvs, rtl, mutants, drc, levels, goals |
+| `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), first full run with `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
 | `sync_top` | T8 ECO full, `555b538` with `[decks] extra_rules = false` (variant `eco`) | SIGNOFF FAIL: 25 passed; failed: rtl, drc, record; open: slack, clocks, electrical | `drc`: 3 TV1.b; `rtl`: 78 registers and 126 macro inputs reported as differing on that ECO's netlist (the second ECO trial passes `rtl`); `record`: no `sync_top` row in `runs/signoff.csv` (the run was not made with `--record`); slack, clocks and electrical as below |
 | `sync_top` | T8 ECO2, `555b538` with the reset tree kept (variant `eco2`) | partial (`--only slack,electrical,clocks,lvs,routing,antenna,equiv,rtl`): `rtl` passed; the other groups had not reported when the machine was shut down | not read |
@@ -59,7 +60,6 @@ Open:
 - Top setup: -4.423 ns at slow on 127 endpoints after the ECO stage (T10 ECO; -4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). Global route gives no vertical track over an SRAM, so every such net must pass one of the row's five gaps or its ends; no repair on the routed database can remove that.
 - Band placement: putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route (T9, `runs/t9_band_trials.rst`). With the row's gaps kept for wires (T11, T12, `runs/t11_t12_band_channel_trials.rst`) the crossings route, but the band mirror piles cells up at one place along the strip (overflow 97,210 and 45,307 after one congestion iteration). A split balanced along x, or a placement that sees the bands from its start, is the next step; the flow places without bands.
 - Top electrical after the ECO stage: 16 pins over the slew limit at slow (the rotator of `trk_sss`) and 19, 9 and 2 over capacitance at slow, typical and fast (long-wire buffers of the flow's repair), and one register clock pin at 150.46 ps against 150 ps at typical.
-- Top `lvs` and `levels`: the partition was rebuilt in this run's session with P5's figures, but its new GDS has not yet been through a sign-off run of its own, so the top's run cannot take the partition as clean. A partition run and a top run after it close both.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
