@@ -87,7 +87,7 @@ Full sign-off
 
 After the partition's own run on its rebuilt GDS passed
 (``runs/p5_partition_final.rst``) and the TV1.b row was removed, the same
-command ran again on the same database (49 minutes):
+command ran again on the same database (20 minutes, DRC 19 of them):
 
 .. code-block:: text
 
