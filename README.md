@@ -28,7 +28,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 150.46 ps (T8 ECO: 160.5 ps; T7: 35 pins, 312 ps) | P5, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
-| static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top sign-off `ir` passes | P5, T8 |
+| static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 with the bench of `939c5a3` | `939c5a3` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
