@@ -195,7 +195,7 @@ and what covers it.
      - A 70% budget at ``rst_n`` and ``peak_ready`` left too little inside the partition for their fan-out (run P1, -0.55 ns).
      - minor
      - 50% at ``rst_n`` and 60% at ``peak_ready``, both driven by one top flop near the centre.
-     - run P2; flat timing not yet run
+     - run P2; flat timing (``make flat-sta``, run T10 after its ECO stage): the paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) at every corner
    * - A4
      - With the synchronized reset low from power-up and no falling edge, the lane flags in ``pss_ref`` and the shadow and working-set registers in ``cfg_regs`` sat behind shut clock gates and kept random values, which shifted the first round's peak words (bench runs from random starts).
      - serious
