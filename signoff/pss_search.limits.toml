@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline fixed at RTL freeze: 1,615.68 x 680.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 1099400

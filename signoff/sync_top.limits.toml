@@ -61,3 +61,8 @@ load_ff = 10
 figure = "hypotheses_per_half_frame"
 value = "4 * 691200 / bench_round_cycles"
 min = 800
+
+# outline fixed at RTL freeze: 6,624.96 x 1,247.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 8264000
