@@ -1,0 +1,120 @@
+{
+  "top": "pss_search",
+  "files": [
+    "build/eco/src/rtl/sync_pkg.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/rotator.sv",
+    "build/eco/src/rtl/pss_ref_table.sv",
+    "build/eco/src/rtl/pss_ref.sv",
+    "build/eco/src/rtl/corr_lanes.sv",
+    "build/eco/src/rtl/energy_comb.sv",
+    "build/eco/src/rtl/peak_top4.sv",
+    "build/eco/src/rtl/peak_port.sv",
+    "build/eco/src/rtl/pss_search.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.233,
+      "target_ns": 7.233
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sync_top_tb",
+    "files": [
+      "build/eco/src/rtl/reset_sync.sv",
+      "build/eco/src/rtl/ingest_parser.sv",
+      "build/eco/src/rtl/ingest_agc.sv",
+      "build/eco/src/rtl/ingest_requant.sv",
+      "build/eco/src/rtl/cfg_regs.sv",
+      "build/eco/src/rtl/sram_256x64.sv",
+      "build/eco/src/rtl/hfb_ctrl.sv",
+      "build/eco/src/rtl/bc_spine.sv",
+      "build/eco/src/rtl/sched_ephem.sv",
+      "build/eco/src/rtl/sched_hyp.sv",
+      "build/eco/src/rtl/sram_256x48.sv",
+      "build/eco/src/rtl/trk_cand.sv",
+      "build/eco/src/rtl/trk_sss.sv",
+      "build/eco/src/rtl/trk_loop.sv",
+      "build/eco/src/rtl/rpt_mux.sv",
+      "build/eco/src/rtl/sync_top.sv",
+      "build/eco/src/tb/sync_ref_pkg.sv",
+      "build/eco/src/tb/sync_model_pkg.sv",
+      "build/eco/src/tb/sync_stim_pkg.sv",
+      "build/eco/src/tb/fe_driver.sv",
+      "build/eco/src/tb/rpt_sink.sv",
+      "build/eco/src/tb/sync_top_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "build/eco/src/tests/cases/doppler_fe.hex",
+      "build/eco/src/tests/cases/doppler_params.hex",
+      "build/eco/src/tests/cases/doppler_peaks.hex",
+      "build/eco/src/tests/cases/frame_slip_fe.hex",
+      "build/eco/src/tests/cases/frame_slip_params.hex",
+      "build/eco/src/tests/cases/frame_slip_peaks.hex",
+      "build/eco/src/tests/cases/frame_slip_readbacks.hex",
+      "build/eco/src/tests/cases/framing_fe.hex",
+      "build/eco/src/tests/cases/framing_params.hex",
+      "build/eco/src/tests/cases/framing_readbacks.hex",
+      "build/eco/src/tests/cases/gain_step_fe.hex",
+      "build/eco/src/tests/cases/gain_step_params.hex",
+      "build/eco/src/tests/cases/gain_step_peaks.hex",
+      "build/eco/src/tests/cases/strong_cell_fe.hex",
+      "build/eco/src/tests/cases/strong_cell_params.hex",
+      "build/eco/src/tests/cases/strong_cell_peaks.hex",
+      "build/eco/src/tests/cases/window_edge_fe.hex",
+      "build/eco/src/tests/cases/window_edge_params.hex",
+      "build/eco/src/tests/cases/window_edge_peaks.hex",
+      "build/eco/src/tests/cases/workload_fe.hex",
+      "build/eco/src/tests/cases/workload_params.hex",
+      "build/eco/src/tests/cases/workload_peaks.hex",
+      "build/eco/src/tests/cases/wrap_fe.hex",
+      "build/eco/src/tests/cases/wrap_params.hex",
+      "build/eco/src/tests/cases/wrap_peaks.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=window_edge",
+      "+test=report_stall",
+      "+test=framing",
+      "+test=config_timing",
+      "+test=reset",
+      "+test=acquire",
+      "+test=table",
+      "+test=random",
+      "+test=slip",
+      "+test=wrap",
+      "+test=confirm"
+    ],
+    "seconds": 36,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_search0"
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pss_search/config.mk",
+    "sdc": [
+      "constraints/pss_search.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
