@@ -44,6 +44,7 @@ layout() {
     step pss_search_place make pss_search-place NUM_CORES="$jobs"
     step pss_search_views make pss_search-views PSS_SEARCH_ABSTRACT_SOURCE=3_place
     step flow_selftest make flow-selftest
+    step eco_compare_selftest make pss_search-eco-compare-selftest
     step pss_search_early signoff_only build/ci/early-pss_search signoff/pss_search.toml \
         --early build/pss_search/results/ihp-sg13g2/pss_search/base/3_place.odb
     step sync_top_synth make sync_top-synth NUM_CORES="$jobs"
@@ -61,7 +62,7 @@ passed=0
 failed=0
 failures=()
 for name in lock model cases lint bench floorplan_selftest \
-    pss_search_place pss_search_views flow_selftest pss_search_early sync_top_synth sync_top_early floorplan; do
+    pss_search_place pss_search_views flow_selftest eco_compare_selftest pss_search_early sync_top_synth sync_top_early floorplan; do
     read -r verdict seconds <"$log_dir/$name.result" 2>/dev/null || verdict="FAIL" seconds="?"
     printf '%-20s %-4s %5s s\n' "$name" "$verdict" "$seconds"
     if [ "$verdict" = pass ]; then
