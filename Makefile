@@ -6,6 +6,7 @@ include mk/sync_top.mk
 include mk/netver.mk
 include mk/flat_sta.mk
 include mk/eco_rtl.mk
+include mk/pss_search_eco.mk
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

@@ -8,7 +8,9 @@ COMMON_DIR := $(PROJECT_ROOT)/flow/common
 export NUM_CORES ?= 6
 
 # synthesis
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+# The ECO stage synthesises the changed RTL from a folder of its own (mk/pss_search_eco.mk).
+PSS_SEARCH_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(PSS_SEARCH_RTL)/, \
     sync_pkg.sv clock_gate.sv rotator.sv pss_ref_table.sv pss_ref.sv \
     corr_lanes.sv energy_comb.sv peak_top4.sv peak_port.sv pss_search.sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pss_search.sdc

@@ -1,0 +1,207 @@
+# Procedures of the partition's ECO stage (eco_patch.tcl): a snapshot of cells and nets, legalisation of the
+# new and changed cells alone, timing repair held to the changed paths, and routing of the touched nets.
+
+proc ::eco_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        dict set nets [$net getName] $pins
+    }
+    return [list $cells $nets]
+}
+
+# Cells that were there before and keep their master are locked, so that only new and resized cells move,
+# except that cells within nudge_um of a new cell may make room for it. Cells on clock nets and antenna diodes
+# stay locked even then, so that the clock tree keeps its places.
+proc ::eco_legalize {block cells_before new_cells nudge_um} {
+    set unit [$block getDbUnitsPerMicron]
+    set reach [expr {int($nudge_um * $unit)}]
+    set near [dict create]
+    if {$reach > 0} {
+        foreach cell $new_cells {
+            lassign [$cell getLocation] x y
+            dict lappend near [expr {$x / $reach}],[expr {$y / $reach}] [list $x $y]
+        }
+    }
+    set locked {}
+    set nudged 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && ![::eco_may_nudge $inst $near $reach]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } else {
+            incr nudged
+        }
+    }
+    puts "eco_legalize: [llength $locked] cells locked, $nudged free to move"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc ::eco_may_nudge {inst near reach} {
+    if {$reach == 0 || [string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $reach}]
+    set row [expr {$y / $reach}]
+    set close 0
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {$column + $dx}],[expr {$row + $dy}]
+            if {![dict exists $near $key]} {
+                continue
+            }
+            foreach point [dict get $near $key] {
+                lassign $point new_x new_y
+                if {abs($new_x - $x) <= $reach && abs($new_y - $y) <= $reach} {
+                    set close 1
+                }
+            }
+        }
+    }
+    return [expr {$close && ![::eco_on_clock $inst]}]
+}
+
+proc ::eco_on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Wires go from every net whose pins changed, or whose cells are new, moved or resized. Returns the counts.
+proc ::eco_unroute_touched {block cells_before nets_before} {
+    lassign [::eco_snapshot $block] cells_after nets_after
+    set touched_cells {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            dict set touched_cells $name 1
+        }
+    }
+    set removed 0
+    foreach name [dict keys $cells_before] {
+        if {![dict exists $cells_after $name]} {
+            incr removed
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+    }
+    return [list [dict size $touched_cells] $removed $rerouted]
+}
+
+# Antennas are repaired on the global routes first, because each repair after detailed routing costs another
+# routing pass.
+proc ::eco_detailed_route {label} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
+    if {![design_is_routed]} {
+        error "$label: the design has unrouted nets"
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "$label: $violations detailed-route violations remain"
+    }
+}
+
+# The changed paths run through the new cells: their fan-in from the registers that feed them and their
+# fan-out to the registers they reach. Every other cell and net is dont_touch, and so is every cell on a clock
+# net, so that the repair keeps to those paths and leaves the clock tree as built. Returns what it held.
+proc ::eco_hold_unchanged {block new_cells} {
+    set pins [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]]]
+    set changed [dict create]
+    # Timing and the database escape brackets in names differently, so names are compared without them.
+    foreach cell [concat [get_fanin -to $pins -flat -only_cells] [get_fanout -from $pins -flat -only_cells]] {
+        dict set changed [string map {\\ ""} [get_full_name $cell]] 1
+    }
+    foreach cell $new_cells {
+        dict set changed [string map {\\ ""} [$cell getName]] 1
+    }
+    set held {}
+    set free_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed [string map {\\ ""} [$inst getName]]] && ![::eco_on_clock $inst]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set free_nets [[$iterm getNet] getName] 1
+                }
+            }
+        } elseif {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    set cells [llength $held]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "eco_hold_unchanged: [dict size $changed] cells on the changed paths; $cells cells and\
+        [expr {[llength $held] - $cells}] nets held"
+    return $held
+}
+
+proc ::eco_release {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+proc ::eco_report_paths {label new_cells} {
+    set outputs [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]] -filter "direction == output"]
+    puts "eco_report_paths: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_checks -path_delay max -through $outputs -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -through $outputs -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,125 @@
+# included by the main Makefile: include mk/pss_search_eco.mk
+
+# ECO stage of the partition: the saturating sum of energy_comb patched into the frozen routed database, in a
+# variant of its own. The changed RTL is read from PSS_SEARCH_ECO_RTL (make eco-src writes it) and synthesised
+# by the frozen flow, which gives sign-off's files.synth.
+PSS_SEARCH_ECO_RTL ?= $(CURDIR)/build/eco/src/rtl
+PSS_SEARCH_ECO_VARIANT ?= eco
+PSS_SEARCH_ECO_CORES ?= 4
+PSS_SEARCH_ECO_RESULTS = $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT)
+PSS_SEARCH_ECO_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT)
+PSS_SEARCH_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT))
+PSS_SEARCH_ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PSS_SEARCH_ECO_FILES = $(wildcard flow/pss_search/eco_*) mk/pss_search_eco.mk flow/pss_search/config.mk \
+    constraints/pss_search.sdc signoff/pss_search_eco.toml \
+    $(addprefix $(PSS_SEARCH_ECO_RTL)/, sync_pkg.sv clock_gate.sv rotator.sv pss_ref_table.sv pss_ref.sv \
+        corr_lanes.sv energy_comb.sv peak_top4.sv peak_port.sv pss_search.sv) \
+    $(PSS_SEARCH_RESULTS)/6_final.odb $(PSS_SEARCH_RESULTS)/6_final.sdc
+PSS_SEARCH_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_VARIANT) \
+    --folders $(PSS_SEARCH_ECO_FOLDERS) -- $(PSS_SEARCH_ECO_FILES)
+
+# Yosys's ABC hangs where TMPDIR is long.
+PSS_SEARCH_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_ECO_VARIANT) \
+    NUM_CORES=$(PSS_SEARCH_ECO_CORES) PSS_SEARCH_RTL=$(PSS_SEARCH_ECO_RTL)
+
+# settings by step
+# patch: cells within this distance of a new cell may move to make room for it
+PSS_SEARCH_ECO_NUDGE_UM ?= 10
+# energy_saturate: ABC's delay target
+PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
+# repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
+PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap
+PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.1
+PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
+
+.PHONY: pss_search-eco pss_search-eco-run pss_search-eco-views pss_search-eco-compare pss_search-eco-compare-selftest
+
+pss_search-eco:
+	@if $(PSS_SEARCH_ECO_STAMP:--stamp=current --stamp) && test -s $(PSS_SEARCH_ECO_RESULTS)/6_final.gds; then \
+	    echo "pss_search-eco: kept"; \
+	else \
+	    $(MAKE) pss_search-eco-run; \
+	fi
+
+pss_search-eco-run:
+	@test -s $(PSS_SEARCH_ECO_RTL)/energy_comb.sv || { echo "pss_search-eco: no $(PSS_SEARCH_ECO_RTL)/energy_comb.sv, run make eco-src"; exit 1; }
+	test -s $(PSS_SEARCH_RESULTS)/6_final.odb
+	$(PSS_SEARCH_ECO_STAMP:--stamp=sync --stamp)
+	$(PSS_SEARCH_ECO_ORFS) synth
+	mkdir -p $(PSS_SEARCH_ECO_FOLDERS)
+	cp $(PSS_SEARCH_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/eco_in.odb
+	cp $(PSS_SEARCH_RESULTS)/6_final.sdc $(PSS_SEARCH_ECO_RESULTS)/eco_in.sdc
+	openroad -python -no_splash -no_init -exit flow/pss_search/eco_taps.py --odb $(PSS_SEARCH_ECO_RESULTS)/eco_in.odb \
+	    --liberty $(PSS_SEARCH_ECO_LIBERTY) --out $(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl
+	$(PSS_SEARCH_ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-q -l $(PSS_SEARCH_ECO_LOGS)/5_4_eco_saturate.log -c $(CURDIR)/flow/pss_search/eco_synth.tcl" \
+	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
+	    ECO_SATURATE_DELAY_PS=$(PSS_SEARCH_ECO_SATURATE_DELAY_PS) >/dev/null
+	$(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
+	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
+	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)"
+	grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log
+	$(PSS_SEARCH_ECO_ORFS) do-6_report
+	$(PSS_SEARCH_ECO_ORFS) do-gds
+	cp $(PSS_SEARCH_ECO_RESULTS)/6_1_fill.sdc $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc
+	ls -l $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.gds
+	$(PSS_SEARCH_ECO_STAMP:--stamp=save --stamp)
+
+# The partition's views for the top, from the ECO database, one corner a session as in pss_search-views. The
+# top's floorplan reads the LEF, so it must equal the frozen one.
+PSS_SEARCH_ECO_VIEW_FILES = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+    pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
+
+pss_search-eco-views:
+	test -s $(PSS_SEARCH_ECO_RESULTS)/6_final.odb
+	rm -f $(PSS_SEARCH_ECO_VIEW_FILES)
+	for view in lef slow typ fast; do \
+	    echo "pss_search-eco-views: $$view"; \
+	    DESIGN_NAME=pss_search VIEW=$$view VIEW_SOURCE=$(PSS_SEARCH_ECO_RESULTS)/6_final \
+	    VIEW_DIR=$(PSS_SEARCH_ECO_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -no_init -exit flow/common/write_views.tcl >$(PSS_SEARCH_ECO_LOGS)/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(PSS_SEARCH_ECO_LOGS)/views_$$view.log; exit 1; }; \
+	done
+	ls -l $(PSS_SEARCH_ECO_VIEW_FILES)
+	@diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef >/dev/null \
+	    || { echo "pss_search-eco-views: the ECO's LEF differs from the frozen one"; \
+	         diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef | head -n 20; exit 1; }
+	@echo "pss_search-eco-views: the LEF equals the frozen one"
+
+# outline, pins and placement of the ECO database against the frozen one
+PSS_SEARCH_ECO_COMPARE = openroad -python -no_splash -no_init -exit scripts/eco_compare.py
+
+pss_search-eco-compare:
+	status=0; \
+	$(PSS_SEARCH_ECO_COMPARE) --frozen $(PSS_SEARCH_RESULTS)/6_final.odb --eco $(PSS_SEARCH_ECO_RESULTS)/6_final.odb \
+	    >$(PSS_SEARCH_ECO_RESULTS)/eco_compare.txt 2>&1 || status=$$?; \
+	cat $(PSS_SEARCH_ECO_RESULTS)/eco_compare.txt; \
+	exit $$status
+
+# The comparison must pass on a database against itself and fail, on the check named, on a copy with one pin
+# moved, one with 6% of the cells moved and one with a taller die. An unreadable database (exit 2) is no catch.
+# It runs on the partition's placed database, which CI builds.
+PSS_SEARCH_ECO_SELFTEST = $(PSS_SEARCH_WORK)/eco_compare_selftest
+PSS_SEARCH_ECO_SELFTEST_ODB ?= $(PSS_SEARCH_RESULTS)/3_place.odb
+
+pss_search-eco-compare-selftest:
+	test -s $(PSS_SEARCH_ECO_SELFTEST_ODB)
+	rm -rf $(PSS_SEARCH_ECO_SELFTEST)
+	mkdir -p $(PSS_SEARCH_ECO_SELFTEST)
+	openroad -python -no_splash -no_init -exit tests/flow/eco_compare_cases.py \
+	    --odb $(PSS_SEARCH_ECO_SELFTEST_ODB) --out $(PSS_SEARCH_ECO_SELFTEST)
+	$(PSS_SEARCH_ECO_COMPARE) --frozen $(PSS_SEARCH_ECO_SELFTEST_ODB) --eco $(PSS_SEARCH_ECO_SELFTEST_ODB) \
+	    >$(PSS_SEARCH_ECO_SELFTEST)/same.log 2>&1 \
+	    || { cat $(PSS_SEARCH_ECO_SELFTEST)/same.log; echo "pss_search-eco-compare-selftest: a database failed against itself"; exit 1; }
+	for bad in pin_moved:pins cells_moved:placement outline:outline; do \
+	    case=$${bad%%:*}; check=$${bad##*:}; \
+	    $(PSS_SEARCH_ECO_COMPARE) --frozen $(PSS_SEARCH_ECO_SELFTEST_ODB) --eco $(PSS_SEARCH_ECO_SELFTEST)/$$case.odb \
+	        >$(PSS_SEARCH_ECO_SELFTEST)/$$case.log 2>&1; status=$$?; \
+	    grep "^FAIL" $(PSS_SEARCH_ECO_SELFTEST)/$$case.log; \
+	    if [ $$status -ne 1 ] || ! grep -q "^FAIL $$check:" $(PSS_SEARCH_ECO_SELFTEST)/$$case.log; then \
+	        cat $(PSS_SEARCH_ECO_SELFTEST)/$$case.log; \
+	        echo "pss_search-eco-compare-selftest: $$case gave exit $$status, not a failure of $$check"; exit 1; \
+	    fi; \
+	done
+	@echo "pss_search-eco-compare-selftest: the bad cases failed as expected"
