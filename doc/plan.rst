@@ -366,6 +366,56 @@ cuts closer than 0.42 um after the grid is built, removes the strap's via
 is the rail's only one there), and stops the flow if a pair is left. On the
 floorplan of run T8 it found those three pairs and no other.
 
+Partition ECO
+-------------
+
+A change after the RTL freeze reaches the partition as an ECO on its frozen
+routed database, ``6_final`` of the base variant that run P5 signed off, in a
+variant of its own (``make pss_search-eco``, variant ``eco``). The top places
+the four copies from the frozen abstract, so an ECO keeps the outline, every
+pin and the clock tree, and at least 95% of the frozen cells keep their
+place. If closure changes the frozen database, the ECO is run again from it
+with no edit, because it looks up no name that synthesis made.
+
+The first ECO makes the non-coherent sum of ``energy_comb`` saturate at its
+largest value. The register file entries and ``sum_value`` of each PSS take
+``update``, which equals the sum whenever ``first_k`` is low, so the
+saturating value is ``update`` ORed with ``saturate``, the carry out of the
+old sum plus the energy while ``first_k`` is low. The stage runs these steps:
+
+1. The changed RTL, which ``make eco-src`` writes to ``build/eco/src``, is
+   synthesized by the frozen flow. Sign-off proves the patched layout
+   against that netlist.
+2. ``flow/pss_search/eco_taps.py`` finds the nets that the patch joins.
+   Registers are found by their RTL names, and the drivers of ``update`` by
+   tracing each register's D pin back through buffers. The old sums have no
+   name after synthesis, so they are found by their function: the fan-in of
+   ``update`` is simulated on 1,024 random register states, and the net that
+   carries the entry ``lane_k`` selects is taken, in either polarity. Lanes
+   24 to 31 read zero in the frozen netlist and in the changed one.
+3. ``energy_saturate`` (``flow/pss_search/eco_saturate.sv``) computes
+   ``saturate`` from those nets with a parallel-prefix carry, which ABC maps
+   with the flow's delay script. Mapped by the default script, the carry
+   rippled through eight gates and arrived after ``update``.
+4. ``flow/pss_search/eco_patch.tcl`` adds those cells, a NOR and an
+   inverter at every driver of ``update``, and a buffer tree for
+   ``saturate``. The new cells are legalized into free sites with one free
+   site on either side, while every frozen cell stays locked. Setup and hold
+   are then repaired from placement estimates by sizing and pin swaps, with
+   every cell and net off the changed paths held, and the touched nets are
+   routed again (incremental global route after ``pin_access``, then
+   detailed route).
+5. The flow's final report and GDS follow. ``make pss_search-eco-views``
+   writes the views for the top and fails if the LEF differs from the frozen
+   one, and ``make pss_search-eco-compare`` compares the outline, the pins
+   and the placement with the frozen database.
+
+Copying the fan-in cones of the changed registers from the resynthesized
+netlist was not taken. Those cones hold the multiplexers of all 54 sum bits,
+the adders and the buffer trees of ``update``: in run E2, 3,733 frozen cells
+lay on the paths through the patch (7.9% of the partition), and a copy that
+replaced most of them would leave fewer than 95% of the cells in place.
+
 Test
 ----
 

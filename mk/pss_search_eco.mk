@@ -5,7 +5,7 @@
 # by the frozen flow, which gives sign-off's files.synth.
 PSS_SEARCH_ECO_RTL ?= $(CURDIR)/build/eco/src/rtl
 PSS_SEARCH_ECO_VARIANT ?= eco
-PSS_SEARCH_ECO_CORES ?= 4
+PSS_SEARCH_ECO_CORES ?= 6
 PSS_SEARCH_ECO_RESULTS = $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT)
 PSS_SEARCH_ECO_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT)
 PSS_SEARCH_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_VARIANT))
@@ -24,14 +24,19 @@ PSS_SEARCH_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(PSS_SEARCH_ECO_CORES) PSS_SEARCH_RTL=$(PSS_SEARCH_ECO_RTL)
 
 # settings by step
-# patch: cells within this distance of a new cell may move to make room for it
-PSS_SEARCH_ECO_NUDGE_UM ?= 10
+# placement: cells within this distance of a new cell may move to make room for it, and new cells keep this many
+# free sites on either side. With 10 um, 800 frozen cells moved and 1,743 nets were routed again, and detailed
+# routing stalled at 7 Metal2 violations after 30 iterations (run E2, first try); with none, 630 nets.
+PSS_SEARCH_ECO_NUDGE_UM ?= 0
+PSS_SEARCH_ECO_PADDING_SITES ?= 1
 # energy_saturate: ABC's delay target
 PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap
 PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.1
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
+# routing: detailed-route iterations of each pass
+PSS_SEARCH_ECO_ROUTE_ITERATIONS ?= 20
 
 .PHONY: pss_search-eco pss_search-eco-run pss_search-eco-views pss_search-eco-compare pss_search-eco-compare-selftest
 
@@ -57,8 +62,9 @@ pss_search-eco-run:
 	    ECO_SATURATE_DELAY_PS=$(PSS_SEARCH_ECO_SATURATE_DELAY_PS) >/dev/null
 	$(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
-	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)"
+	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
+	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS)
 	grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log
 	$(PSS_SEARCH_ECO_ORFS) do-6_report
 	$(PSS_SEARCH_ECO_ORFS) do-gds

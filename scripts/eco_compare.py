@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--bin-um", type=float, default=25.0, help="bin size for the density around added cells")
     args = parser.parse_args()
 
+    print(f"eco_compare.py: {args.eco} against {args.frozen}")
     _, frozen = load(args.frozen)
     _, eco = load(args.eco)
     failures = []

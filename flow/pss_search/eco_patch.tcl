@@ -245,7 +245,7 @@ puts "eco_patch: $touched cells new or changed, $removed removed, $rerouted nets
 # them its guides missed some pins' access points, and detailed routing stopped with DRT-1231.
 pin_access
 global_route -end_incremental
-::eco_detailed_route eco_patch
+::eco_detailed_route $block eco_patch
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -45,7 +45,11 @@ proc ::eco_legalize {block cells_before new_cells nudge_um} {
         }
     }
     puts "eco_legalize: [llength $locked] cells locked, $nudged free to move"
+    # New cells keep a site free on either side, for their pins' access from Metal2.
+    set padded [get_cells [lmap cell $new_cells { $cell getName }]]
+    set_placement_padding -instances $padded -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
     detailed_placement
+    set_placement_padding -instances $padded -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -129,25 +133,88 @@ proc ::eco_unroute_touched {block cells_before nets_before} {
 }
 
 # Antennas are repaired on the global routes first, because each repair after detailed routing costs another
-# routing pass.
-proc ::eco_detailed_route {label} {
+# routing pass. Detailed routing of the touched nets alone converged slowly and stalled at a few Metal2
+# markers, so each pass stops after ECO_ROUTE_ITERATIONS, and the nets at the markers that are left, and every
+# net of a cell under them, lose their wires and are routed again, up to three times.
+proc ::eco_detailed_route {block label} {
     repair_antennas -iterations 5
     check_placement -verbose
 
-    set route_args [list -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -verbose 1]
+    set report $::env(REPORTS_DIR)/${label}_route_drc.rpt
+    set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
     detailed_route {*}$route_args
+    for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
+        global_route -start_incremental
+        set nets [::eco_unroute_markers $block $report]
+        puts "$label: [detailed_route_num_drvs] markers left, $nets nets routed again (round $round)"
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas
         detailed_route {*}$route_args
     }
     check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
+
+    # A failed route is kept for inspection before the stage stops.
+    set violations [detailed_route_num_drvs]
+    if {![design_is_routed] || $violations > 0} {
+        write_db $::env(RESULTS_DIR)/${label}_failed.odb
+    }
     if {![design_is_routed]} {
         error "$label: the design has unrouted nets"
     }
-    set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "$label: $violations detailed-route violations remain"
     }
+}
+
+proc ::eco_unroute_markers {block report} {
+    set unit [$block getDbUnitsPerMicron]
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {whole name} [regexp -all -inline {net:(\S+)} $sources] {
+            dict set names $name 1
+        }
+    }
+    set named $names
+    # cells within 2 um of a marker
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        set left [expr {($x1 - 2) * $unit}]
+        set bottom [expr {($y1 - 2) * $unit}]
+        set right [expr {($x2 + 2) * $unit}]
+        set top [expr {($y2 + 2) * $unit}]
+        foreach inst [$block getInsts] {
+            set bounds [$inst getBBox]
+            if {[$bounds xMax] < $left || [$bounds xMin] > $right || [$bounds yMax] < $bottom || [$bounds yMin] > $top} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set names [$net getName] 1
+                }
+            }
+        }
+    }
+    # A clock net is routed again only if a marker names it. In run E2 a resized mux gate of energy_comb had
+    # its pins under a leaf of a write clock, whose wider spacing no route of the gate's own nets could meet.
+    set count 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && ![dict exists $named $name])} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
 }
 
 # The changed paths run through the new cells: their fan-in from the registers that feed them and their

@@ -77,6 +77,9 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
 | `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing again, in the variant `eco` that sign-off reads |
+| `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
+| `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its LEF must equal the frozen one), and its outline, pins and placement against the frozen database |
+| `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
 | `make signoff` | `make all`, then `signoff run` in full at both levels and the project's own checks (outside CI, some hours) |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
