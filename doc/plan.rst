@@ -234,87 +234,81 @@ Floorplan
 ---------
 
 The die is a strip between the front end (north) and the modem control
-fabric (south). From south to north it holds these bands:
+fabric (south), 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1). The partitions
+fill its south part, the SRAMs stand in two rows above them, and the top's
+logic lies in one central column that no SRAM row cuts.
 
 .. list-table::
    :header-rows: 1
 
-   * - band
+   * - region
      - contents
-     - height
+     - size
    * - partition row
-     - ``u_search0`` to ``u_search3`` in R0, pins north, plain channels of 40 um between them
-     - one partition
-   * - spine
-     - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
-     - 140 um
+     - ``u_search0`` to ``u_search3`` in R0, pins north, plain channels of
+       40 um between them and a 46.56 um centre channel for the south ports
+     - 680.40 um high
+   * - end channels
+     - wires from the centre to the pins of ``u_search0`` and ``u_search3``,
+       and repair buffers only
+     - 50 um between the partitions and row B's halos, under row B's groups
    * - SRAM row B
-     - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
+     - four ``sram_256x64`` of banks 6 to 9 (MX, pins north into the memory
+       channel), two at each end of the core
      - 118.78 um and 10 um halos
    * - memory channel
-     - read capture registers with their byte select, write data and bank control
-     - 120 um
+     - read capture registers with their byte select, write data and bank
+       control
+     - 211 um above row B's groups, and the whole width under row A
+   * - centre column
+     - scheduler, tracking, report, configuration, ingest, broadcast and
+       seed repeaters, and the centre of the sample chain
+     - 3,391 x 410 um between row B's groups, from the partitions to row A
    * - SRAM row A
-     - five ``sram_256x64`` of the first half (R0, pins south), and a gap at the centre for ingest and the north pins
+     - six ``sram_256x64`` of banks 0 to 5 (R0, pins south), three at each
+       end, and the ``sram_256x48`` table (R0, pins south) beside the
+       ingest gap
      - 118.78 um and 10 um halos
+   * - ingest gap
+     - ingest logic under the north pins
+     - 1,165 um wide in row A
 
-The report and scan ports leave through the 40 um channel between
-``u_search1`` and ``u_search2``, which carries wires only. Gaps between row B's
-macros carry the replay path and the seed bus to the spine. The top routes
-Metal1 to Metal5 and never over a partition, and TopMetal1 and TopMetal2 carry
-power over the whole die.
+Neighbouring SRAMs of a row stand 20 um apart, so only their halos lie
+between them. SRAMs block Metal1 to Metal4, the top's Metal5 runs
+horizontally and TopMetal1 carries power, so no signal crosses an SRAM row
+except between its macros. Global placement does not see that wall. In runs
+T8 to T12, with five macros in each row and gaps of 394 um, it spread the
+tracker over both sides of row B, and the router took each net between the
+two sides round the SRAMs (1.4 mm for pins 170 um apart, -4.6 ns of setup
+at sign-off in run T8). Putting each module on one side after placement
+(runs T9, T11 and T12) only piled the cells at the row's gaps. Packing
+row B's macros to its ends (run T13a) left the spine under them open to
+logic, and the placer still spread ``trk_sss`` over both sides of the west
+group. So row B's groups stand directly over a wire channel, the memory
+channel takes the freed height at the ends, and every cell of the top lies
+either in the centre column or in the memory channel, which join without a
+wall. The only nets that cross an SRAM row are the wires between the centre
+and the two outer partitions, which run along the end channels, and nets from
+those partitions' pins to logic above row B (``make row-crossings`` lists them
+with their slack).
 
-The outline follows from the utilization rules and from the bands' wiring.
-A partition is sized from its synthesized area after the scan swap at 58%, at
-about 2.4:1, which gives 1,615.68 x 680.40 um. The partition row then sets
-the core width: four partitions, three plain channels of 40 um and the
-centre channel give 6,589.44 um of core. The top's logic is 0.788 mm2 at
-synthesis, and 0.946 mm2 with 20% for the clock tree and repair. At 52% that
-needs 1.819 mm2 of free core, which would leave 438.5 um above the
-partitions. The band stack needs more, because the memory channel must carry
-the pins of both SRAM rows (its global route did not converge at 60 um, run
-T6) and the spine must hold the partitions' interface logic (62% at 100 um
-and 56% at 130 um before its share of global placement was capped):
+The report and scan ports leave through the centre channel between
+``u_search1`` and ``u_search2``, which carries wires only, and the north pins
+sit over the ingest gap. The top routes Metal1 to Metal5 and never over a
+partition, and TopMetal1 and TopMetal2 carry power over the whole die.
 
-.. list-table::
-   :header-rows: 1
-
-   * - band
-     - height
-   * - spine
-     - 140 um, global placement capped at 75% of it
-   * - SRAM row B
-     - 118.78 um
-   * - memory channel
-     - 120 um
-   * - SRAM row A
-     - 118.78 um
-   * - halos of 10 um on both sides of each row, and rounding to whole rows of 3.78 um
-     - 31.64 um
-
-The bands take 529.2 um above the partitions, so the die is 6,624.96 x
-1,247.4 um (8.264 mm2, 5.31:1), and the top's regions hold 30% to 44% of their
-free area at placement (run T7). ``flow/floorplan/outline.py`` recomputes
-these figures from the synthesized and placed areas
-(``make sync_top-outline``).
-
-Global placement sees no wall in SRAM row B: it spread the tracker's modules
-over the spine and the memory channel, and the router then took each net
-between the two sides round the SRAMs' ends (1.4 mm for pins 170 um apart,
-and -4.6 ns of setup at sign-off in run T8). Run T9 tried to put every large
-module in one band, the south band (the spine and the gaps of row B) or the
-north band (the memory channel and the gaps of row A), as listed under
-``[bands.modules]`` in ``flow/floorplan/plan.toml`` (the split with the fewest
-nets between the bands, 1,134 against 1,521, of those that keep each band
-between 0.38 and 0.48 mm2 of run T8's placed cells).
-``flow/sync_top/band_modules.tcl`` mirrors each cell that lies in the other
-band into its own after global placement. Placed, setup met (0.00 ns against
--0.39 ns in run T8), but the bands' edges at row B then carried every net
-between the bands, and global route overflowed by 40,000 to 60,000 and did
-not converge. The placer's own regions did not serve either (GPL-0301: each
-region counted the row-less area of the whole core against its own). The
-script stays in the repository for that record and runs only with
-``SYNC_TOP_BANDS=1``; the flow places as in run T8 (``runs/t9_band_trials.rst``).
+The outline follows from the utilization rules. A partition is sized from its
+synthesized area after the scan swap at 58%, at about 2.4:1, which gives
+1,615.68 x 680.40 um. The partition row then sets the core width: four
+partitions, two plain channels of 40 um and the centre channel give
+6,589.44 um of core. The top's logic is 0.788 mm2 at synthesis, and
+0.946 mm2 with 20% for the clock tree and repair. The height above the
+partitions is 529.2 um, which holds two SRAM rows with their halos and a
+memory channel of at least 120 um (its global route did not converge at
+60 um, run T6), and was fixed at RTL freeze. The top's cells then fill 36% of
+the free core at placement, 42% of the centre column and 38% of the memory
+channel (run T13c). ``flow/floorplan/outline.py`` recomputes the area figures
+from the synthesized and placed areas (``make sync_top-outline``).
 
 Partition port budgets
 ----------------------

@@ -107,6 +107,15 @@ sync_top-outline:
 	python3 flow/floorplan/outline.py --partition-lef $(PSS_SEARCH_VIEWS)/pss_search.lef \
 	    --floorplan-log $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)/2_2_floorplan_macro.log
 
+# nets between the two sides of sram row b that do not pass through its bay, with the slack of any that is
+# not between registers (ROW_STAGE 3_place, 4_cts or 5_1_grt of SYNC_TOP_VARIANT)
+ROW_STAGE ?= 3_place
+.PHONY: row-crossings
+row-crossings:
+	$(SYNC_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/row_crossings.tcl RUN_LOG_NAME_STEM=row_crossings_$(ROW_STAGE) \
+	    ROW_DB=$(ROW_STAGE).odb ROW_SDC=$(ROW_STAGE).sdc ROW_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)/floorplan.json
+	grep -q "^row_crossings: .* nets, " $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_VARIANT)/row_crossings_$(ROW_STAGE).log
+
 # partition checks
 PARTITION_CHECK_ARGS = --partition-odb $(PSS_SEARCH_RESULTS)/3_place.odb \
     --partition-floorplan $(PSS_SEARCH_RESULTS)/2_1_floorplan.odb --partition-config $(PSS_SEARCH_CONFIG)

@@ -292,12 +292,16 @@ def check_top(report, top, plan):
     report.check("sram_orientation", not bad,
                  f"row a {plan['sram']['row_a']}, row b {plan['sram']['row_b']}, table {plan['sram']['table_orientation']}"
                  if not bad else f"wrong: {bad}")
+    table_row = "row_a" if "table" in plan["sram"]["row_a_west"] + plan["sram"]["row_a_east"] else "row_b"
     bad = [m.name for m in row_a if m.pin_side != "south"]
     bad += [m.name for m in row_b if m.pin_side != "north"]
     bad += [m.name for m in table if m.pin_side != "south"]
-    report.check("sram_pin_edges", not bad, "both rows face the memory channel, the table faces the spine"
+    facing = "the table faces the memory channel" if table_row == "row_a" else "the table faces the spine"
+    report.check("sram_pin_edges", not bad, f"both rows face the memory channel, {facing}"
                  if not bad else f"facing away: {bad}")
-    report.check("table_row", abs(table[0].box[1] - row_b[0].box[1]) < TOLERANCE, "table in row b")
+    planned_row = row_a if table_row == "row_a" else row_b
+    report.check("table_row", abs(table[0].box[1] - planned_row[0].box[1]) < TOLERANCE,
+                 f"table in {table_row.replace('_', ' ')}")
 
     # keep-outs
     missing = []
@@ -329,33 +333,50 @@ def check_top(report, top, plan):
     else:
         report.check("plain_channels", False, "fewer than four partitions")
 
-    ordered = sorted(row_b + table, key=lambda m: m.box[0])
-    row_b_box = [ordered[0].box[0], row_b[0].box[1], max(m.box[2] for m in ordered), row_b[0].box[3]]
-    row_a_box = [row_a[0].box[0], row_a[0].box[1], max(m.box[2] for m in row_a), row_a[0].box[3]]
+    row_b_all = sorted(row_b + (table if table_row == "row_b" else []), key=lambda m: m.box[0])
+    row_a_all = sorted(row_a + (table if table_row == "row_a" else []), key=lambda m: m.box[0])
+    row_b_box = [row_b_all[0].box[0], row_b[0].box[1], row_b_all[-1].box[2], row_b[0].box[3]]
+    row_a_box = [row_a_all[0].box[0], row_a[0].box[1], row_a_all[-1].box[2], row_a[0].box[3]]
     partition_top = max(b[3] for b in part_boxes) if part_boxes else top.core[1]
-    spine = row_b_box[1] - partition_top - halo
+    end_channel = row_b_box[1] - partition_top - halo
     memory = row_a_box[1] - row_b_box[3] - 2 * halo
-    target = plan["bands"]["spine"]
-    report.check("spine", target - TOLERANCE <= spine <= target + row + TOLERANCE, f"{spine:.2f} um, {target} planned")
+    target = plan["bands"]["end_channel"]
+    report.check("end_channel", target - TOLERANCE <= end_channel <= target + row + TOLERANCE,
+                 f"{end_channel:.2f} um between the partitions and row b's halos, {target} planned")
     target = plan["bands"]["memory_channel"]
-    report.check("memory_channel", target - TOLERANCE <= memory <= target + row + TOLERANCE,
-                 f"{memory:.2f} um, {target} planned")
-    gaps = [right.box[0] - left.box[2] for left, right in zip(ordered, ordered[1:])]
-    report.check("row_b_gaps", min(gaps) >= plan["sram"]["row_gap"] - TOLERANCE,
-                 f"narrowest {min(gaps):.2f} um, at least {plan['sram']['row_gap']}")
+    report.check("memory_channel", memory >= target - TOLERANCE, f"{memory:.2f} um at the ends, at least {target}")
+
+    # both rows packed toward the core's ends, with only the halos between neighbours
+    site = plan["grid"]["site"][0]
+    loose = []
+    gaps = {}
+    for name, macros in (("row a", row_a_all), ("row b", row_b_all)):
+        gaps[name] = [[left.box[2], left.box[1], right.box[0], left.box[3]] for left, right in zip(macros, macros[1:])]
+        widths = sorted(box[2] - box[0] for box in gaps[name])
+        loose += [f"{name} {width:.2f} um" for width in widths[:-1]
+                  if not 2 * halo - TOLERANCE <= width <= 2 * halo + site + TOLERANCE]
+        ends = [macros[0].box[0] - top.core[0], top.core[2] - macros[-1].box[2]]
+        loose += [f"{name} end {end:.2f} um" for end in ends if end > site + TOLERANCE]
+    report.check("sram_packing", not loose, f"neighbours {2 * halo:.0f} um apart, rows flush with the core's ends"
+                 if not loose else f"off plan: {loose[:4]}")
+    bay = max(gaps["row b"], key=lambda box: box[2] - box[0])
+    report.check("bay", bay[2] - bay[0] >= plan["sram"]["bay"] - TOLERANCE,
+                 f"{bay[2] - bay[0]:.2f} um between row b's groups, at least {plan['sram']['bay']}")
+    ends = [[top.core[0], partition_top, bay[0], row_b_box[1]], [bay[2], partition_top, top.core[2], row_b_box[1]]]
+    bad = [box for box in ends if union_area(top.soft, box) < area(box) * 0.99]
+    report.check("end_channels", not bad, "soft blockages between the partitions and row b's groups" if not bad
+                 else f"{len(bad)} end channels open to logic")
 
     # utilization
     if top.cells is None:
         report.skip("utilization_top", "the top is not placed, so only the partition's utilization is judged")
     else:
-        gaps_a = [[left.box[2], row_a_box[1], right.box[0], row_a_box[3]] for left, right in zip(row_a, row_a[1:])]
-        ingest = max(gaps_a, key=lambda box: box[2] - box[0])
-        gaps_b = [[left.box[2], row_b_box[1], right.box[0], row_b_box[3]] for left, right in zip(ordered, ordered[1:])]
+        ingest = max(gaps["row a"], key=lambda box: box[2] - box[0])
         regions = {
-            "spine": [[top.core[0], partition_top, top.core[2], row_b_box[1]]],
-            "memory_channel": [[top.core[0], row_b_box[3], top.core[2], row_a_box[1]]],
+            "centre": [[bay[0], partition_top, bay[2], row_a_box[1]]],
+            "memory_channel": [[top.core[0], row_b_box[3], bay[0], row_a_box[1]],
+                               [bay[2], row_b_box[3], top.core[2], row_a_box[1]]],
             "ingest_gap": [[ingest[0], ingest[1], ingest[2], top.core[3]]],
-            "row_gaps": [box for box in gaps_a if box is not ingest] + gaps_b,
         }
         for index, box in enumerate(channels):
             regions[("channel_01", "centre_channel", "channel_23")[index] if len(channels) == 3 else f"channel_{index}"] = [box]

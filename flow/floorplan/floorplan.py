@@ -56,29 +56,45 @@ class Floorplan:
         plain = down(plan["partition"]["plain_channel"], site_x)
         centre = up(max(plan["partition"]["centre_channel"], pin_span + halo), site_x)
 
-        # partition row sets the width, unless row b needs more for its gaps
-        core_w = 4 * part_w + 2 * plain + centre
-        row_b = [data_w, data_w, table_w, data_w, data_w, data_w]
-        gap = max((core_w - sum(row_b)) / (len(row_b) - 1), plan["sram"]["row_gap"])
-        gap = down(gap, site_x) if down(gap, site_x) >= plan["sram"]["row_gap"] else up(gap, site_x)
-        x = margin_x
-        slots = []
-        for width in row_b:
-            slots.append(up(x, site_x))
-            x = slots[-1] + width + gap
-        core_w = up(max(core_w, slots[-1] + row_b[-1] - margin_x), site_x)
+        # Each sram row is packed toward the core's two ends, with only the halos between neighbours. Row b
+        # then opens into one bay between its groups, which joins the partitions' pins and the memory channel.
+        core_w = round(plan["core"]["die"][0] - 2 * margin_x, 3)
+        if core_w < 4 * part_w + 2 * plain + centre:
+            raise SystemExit(f"floorplan: the partition row does not fit the core, {core_w} um wide")
+        widths = {"data": data_w, "table": table_w}
+        pitch = 2 * halo
+        rows = {}
+        for name in ("row_a", "row_b"):
+            west, east = plan["sram"][f"{name}_west"], plan["sram"][f"{name}_east"]
+            slots = []
+            x = margin_x
+            for kind in west:
+                slots.append((kind, up(x, site_x)))
+                x = slots[-1][1] + widths[kind] + pitch
+            x = margin_x + core_w
+            for kind in reversed(east):
+                x = down(x - widths[kind], site_x)
+                slots.append((kind, x))
+                x -= pitch
+            slots.sort(key=lambda slot: slot[1])
+            for (kind, left), (_, right) in zip(slots, slots[1:]):
+                if left + widths[kind] + pitch > right + 1e-6:
+                    raise SystemExit(f"floorplan: {name} does not fit the core, {core_w} um wide")
+            rows[name] = slots
 
-        # bands, south to north
-        self.core = [margin_x, margin_y, 0.0, 0.0]
+        # bands, south to north: row a stands at the top of the core, and row b's groups over a wire channel
+        # above the partitions, so that the memory channel grows at the ends and the centre is one column
+        self.core = [margin_x, margin_y, round(margin_x + core_w, 3), round(plan["core"]["die"][1] - margin_y, 3)]
+        self.die = [0.0, 0.0] + list(plan["core"]["die"])
         part_y = margin_y
         spine_y = part_y + part_h
-        row_b_y = up(spine_y + plan["bands"]["spine"] + halo, row)
-        channel_y = row_b_y + sram_h + halo
-        row_a_y = channel_y + plan["bands"]["memory_channel"] + halo
-        core_top = up(row_a_y + sram_h - margin_y, row) + margin_y
-        row_a_y = round(core_top - sram_h, 3)
-        self.core[2:] = [round(margin_x + core_w, 3), round(core_top, 3)]
-        self.die = [0.0, 0.0, round(self.core[2] + margin_x, 3), round(self.core[3] + margin_y, 3)]
+        row_b_y = up(spine_y + plan["bands"]["end_channel"] + halo - margin_y, row) + margin_y
+        row_a_y = round(self.core[3] - sram_h, 3)
+        core_top = self.core[3]
+        channel = row_a_y - halo - (row_b_y + sram_h + halo)
+        if channel < plan["bands"]["memory_channel"]:
+            raise SystemExit(f"floorplan: the memory channel at the ends is {channel:.2f} um, "
+                             f"{plan['bands']['memory_channel']} planned")
 
         # partitions, west to east
         xs = [margin_x, margin_x + part_w + plain]
@@ -91,12 +107,20 @@ class Floorplan:
             "channel_23": [xs[2] + part_w, part_y, xs[3], spine_y],
         }
 
-        # row b holds two data macros, the table and three data macros, and row a stands over the data macros
-        slots[-1] = round(self.core[2] - data_w, 3)
-        data_slots = slots[:2] + slots[3:]
-        self.row_a = [(x, row_a_y, plan["sram"]["row_a"]) for x in data_slots]
-        self.row_b = [(x, row_b_y, plan["sram"]["row_b"]) for x in data_slots]
-        self.table = (slots[2], row_b_y, plan["sram"]["table_orientation"])
+        # data srams in bank order, row a west to east and then row b, and the table where the plan puts it
+        orient = {"row_a": plan["sram"]["row_a"], "row_b": plan["sram"]["row_b"]}
+        y_of = {"row_a": row_a_y, "row_b": row_b_y}
+        self.row_a, self.row_b, tables = [], [], []
+        for name in ("row_a", "row_b"):
+            for kind, x in rows[name]:
+                if kind == "table":
+                    tables.append((round(x, 3), y_of[name], plan["sram"]["table_orientation"]))
+                else:
+                    getattr(self, name).append((round(x, 3), y_of[name], orient[name]))
+        if len(tables) != 1 or len(self.row_a) + len(self.row_b) != 10:
+            raise SystemExit("floorplan: the rows must hold ten data srams and one table")
+        self.table = tables[0]
+        self.table_row = "row_a" if self.table[1] == row_a_y else "row_b"
         self.sizes = {"data": data_size, "table": table_size, "partition": partition_size}
 
         # hard keep-outs around every sram, soft ones over narrow row gaps and the partition channels
@@ -104,38 +128,40 @@ class Floorplan:
         for x, y, _ in self.row_a + self.row_b + [self.table]:
             width = table_w if (x, y) == self.table[:2] else data_w
             self.halos.append(self.clip([x - halo, y - halo, x + width + halo, y + sram_h + halo]))
-        row_b_boxes = sorted([(x, data_w) for x, _, _ in self.row_b] + [(self.table[0], table_w)])
-        row_a_boxes = [(x, data_w) for x, _, _ in self.row_a]
         self.soft = []
         self.partial = []
-        # lower_gaps = "wires": the lower row's gaps carry only the wires between the bands and repair buffers
-        lower_wires = plan["sram"].get("lower_gaps", "logic") == "wires"
-        for boxes, y, skip in ((row_b_boxes, row_b_y, None), (row_a_boxes, row_a_y, 1)):
-            for index, (left, right) in enumerate(zip(boxes, boxes[1:])):
-                gap = [left[0] + left[1] + halo, y, right[0] - halo, y + sram_h]
-                if y == row_b_y and lower_wires:
-                    self.soft.append(gap)
-                elif index == skip or right[0] - left[0] - left[1] > plan["sram"]["channel_width"]:
+        gaps = {}
+        for name, y in (("row_b", row_b_y), ("row_a", row_a_y)):
+            boxes = [(x, widths[kind]) for kind, x in rows[name]]
+            gaps[name] = [[left[0] + left[1] + halo, y, right[0] - halo, y + sram_h]
+                          for left, right in zip(boxes, boxes[1:])]
+            widest = max(gaps[name], key=lambda box: box[2] - box[0])
+            for gap in gaps[name]:
+                if name == "row_b" and gap is widest:
+                    continue
+                if gap[2] - gap[0] > plan["sram"]["channel_width"]:
                     self.partial.append(gap)
                 else:
                     self.soft.append(gap)
         self.partial = [[round(v, 3) for v in box] for box in self.partial]
-        self.soft += list(self.channels.values())
-        self.soft = [[round(v, 3) for v in box] for box in self.soft if box[2] > box[0]]
 
+        # Below row b's groups the spine is a wire channel to the partitions' pins, so no logic lies behind
+        # an sram from the memory channel.
+        bay = max(gaps["row_b"], key=lambda box: box[2] - box[0])
+        self.end_channels = [[self.core[0], spine_y, bay[0], row_b_y], [bay[2], spine_y, self.core[2], row_b_y]]
+        self.soft += self.end_channels
+        self.soft += list(self.channels.values())
+        self.soft = [[round(v, 3) for v in box] for box in self.soft if box[2] - box[0] >= site_x]
+
+        # the centre column joins the partitions' pins, row b's bay, the memory channel and the ingest gap
+        ingest = max(gaps["row_a"], key=lambda box: box[2] - box[0])
         self.regions = {
-            "spine": [self.core[0], spine_y, self.core[2], row_b_y],
-            "memory_channel": [self.core[0], row_b_y + sram_h, self.core[2], row_a_y],
-            "ingest_gap": [data_slots[1] + data_w, row_a_y, data_slots[2], core_top],
+            "centre": [bay[0], spine_y, bay[2], row_a_y],
+            "channel_west": [self.core[0], row_b_y + sram_h, bay[0], row_a_y],
+            "channel_east": [bay[2], row_b_y + sram_h, self.core[2], row_a_y],
+            "ingest_gap": [ingest[0], row_a_y, ingest[2], core_top],
         }
         self.regions.update(self.channels)
-        # placement bands for whole modules (flow/sync_top/band_modules.tcl): the south band is the spine and
-        # the lower row's gaps, the north band the memory channel and the upper row's gaps
-        self.band_edges = {"spine_top": round(row_b_y, 3), "channel_top": round(row_a_y, 3)}
-        self.bands = {
-            "south": [round(v, 3) for v in (self.core[0], spine_y, self.core[2], row_b_y + sram_h)],
-            "north": [round(v, 3) for v in (self.core[0], row_b_y + sram_h, self.core[2], core_top)],
-        }
         self.regions = {name: [round(v, 3) for v in box] for name, box in self.regions.items()}
 
         # north pins over the ingest gap, south pins in the centre channel, on alternate vertical layers
@@ -203,7 +229,7 @@ class Floorplan:
                   f"expect $data_rams {len(self.row_a) + len(self.row_b)} {data}"]
         for index, (x, y, orient) in enumerate(self.row_a + self.row_b):
             lines.append(f"place_fixed [lindex $data_rams {index}] {x} {y} {orient}")
-        lines += ["", "# candidate table, pins toward the spine",
+        lines += ["", "# candidate table",
                   f"set table_rams [instances_of {table}]",
                   f"expect $table_rams 1 {table}",
                   f"place_fixed [lindex $table_rams 0] {self.table[0]} {self.table[1]} {self.table[2]}"]
@@ -267,28 +293,15 @@ class Floorplan:
         lines += [f"create_blockage -region {{{' '.join(map(str, box))}}}" for box in self.halos]
         lines += ["", "# row gaps and partition channels carry wires and repair buffers only"]
         lines += [f"create_blockage -soft -region {{{' '.join(map(str, box))}}}" for box in self.soft]
-        lines += ["", "# Wide gaps in the sram rows draw logic from both bands, so the placer gets less of them."]
+        lines += ["", "# The ingest gap draws logic from the channel, so the placer gets less of it."]
         density = round(100 * self.plan["sram"]["gap_density"])
         lines += [f"create_blockage -region {{{' '.join(map(str, box))}}} -max_density {density}" for box in self.partial]
-        lines += ["", "# The partitions' pins draw their interface logic into the spine, so it is capped as well."]
-        density = round(100 * self.plan["bands"]["spine_density"])
-        lines += [f"create_blockage -region {{{' '.join(map(str, self.regions['spine']))}}} -max_density {density}"]
-        return "\n".join(lines + [""])
-
-    def bands_tcl(self):
-        lines = ["# generated by flow/floorplan/floorplan.py, do not edit",
-                 "# bands for whole modules, read by flow/sync_top/band_modules.tcl"]
-        boxes = " ".join(f"{name} {{{' '.join(map(str, box))}}}" for name, box in self.bands.items())
-        modules = " ".join(f"{name} {{{' '.join(self.plan['bands']['modules'][name])}}}" for name in self.bands)
-        edges = " ".join(f"{name} {value}" for name, value in self.band_edges.items())
-        lines += [f"set ::band_boxes {{{boxes}}}", f"set ::band_edges {{{edges}}}",
-                  f"set ::band_modules {{{modules}}}"]
         return "\n".join(lines + [""])
 
     def summary(self):
         return {"die": self.die, "core": self.core, "partitions": self.partitions, "row_a": self.row_a,
                 "row_b": self.row_b, "table": self.table, "halos": self.halos, "soft": self.soft, "partial": self.partial,
-                "regions": self.regions, "bands": self.bands, "sizes": self.sizes,
+                "regions": self.regions, "end_channels": self.end_channels, "sizes": self.sizes,
                 "pins": [{"name": n, "layer": l, "x": x, "edge": e} for n, l, x, _, e in self.pins]}
 
 
@@ -307,17 +320,21 @@ def main():
         lef_size(SRAM_LEF.format(plan["sram"]["table"]), plan["sram"]["table"]),
     )
 
+    # The flow's floorplan step depends on these files by date, so an unchanged file keeps its date.
+    def write(name, text):
+        path = out / name
+        if not path.is_file() or path.read_text() != text:
+            path.write_text(text)
+
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "floorplan.tcl").write_text(floorplan.tcl())
-    (out / "keepouts.tcl").write_text(floorplan.keepouts())
-    (out / "bands.tcl").write_text(floorplan.bands_tcl())
-    (out / "floorplan.json").write_text(json.dumps(floorplan.summary(), indent=1) + "\n")
+    write("floorplan.tcl", floorplan.tcl())
+    write("keepouts.tcl", floorplan.keepouts())
+    write("floorplan.json", json.dumps(floorplan.summary(), indent=1) + "\n")
     die, core = floorplan.die, floorplan.core
-    (out / "floorplan.mk").write_text(
-        "# generated by flow/floorplan/floorplan.py, do not edit\n"
-        f"export DIE_AREA = {' '.join(map(str, die))}\n"
-        f"export CORE_AREA = {' '.join(map(str, core))}\n")
+    write("floorplan.mk", "# generated by flow/floorplan/floorplan.py, do not edit\n"
+          f"export DIE_AREA = {' '.join(map(str, die))}\n"
+          f"export CORE_AREA = {' '.join(map(str, core))}\n")
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     for name, box in floorplan.regions.items():
         print(f"  {name:15s} {box[2] - box[0]:8.2f} x {box[3] - box[1]:7.2f} at {box[0]:.2f} {box[1]:.2f}")

@@ -59,8 +59,8 @@ source $root/flow/common/ihp_tracks.tcl
 source $out/floorplan/floorplan.tcl
 source $out/floorplan/keepouts.tcl
 
-# a buffer and the scan flops in the spine, two buffers in the ingest gap
-lassign [dict get $plan regions spine] x0 y0
+# a buffer and the scan flops in the centre column, two buffers in the ingest gap
+lassign [dict get $plan regions centre] x0 y0
 place_cell u_rpt_valid [expr {$x0 + 100.32}] [expr {$y0 + 3.78}]
 for {set index 16} {$index < 20} {incr index} {
     place_cell u_flop$index [expr {$x0 + 200.16 + 24.0 * $index}] [expr {$y0 + 7.56}]
