@@ -5,6 +5,8 @@ include mk/pss_search.mk
 include mk/sync_top.mk
 include mk/netver.mk
 include mk/flat_sta.mk
+include mk/handoff.mk
+include mk/clock_report.mk
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

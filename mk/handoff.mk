@@ -1,0 +1,123 @@
+# included by the main Makefile: include mk/handoff.mk
+
+PYTHON ?= python3
+
+# sign-off's extraction of each signed-off level, at every corner, with the netlist and the constraints as read
+EXTRACTION ?= $(CURDIR)/build/extraction
+EXTRACTION_JOBS ?= 2
+EXTRACTION_PASSED = $(PYTHON) -c 'import json, sys; \
+    sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")'
+
+$(EXTRACTION)/sync_top.done: $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_RESULTS)/pss_search_slow.lib
+	rm -f $@
+	signoff run signoff/sync_top.toml --only parasitics -j $(EXTRACTION_JOBS) -D variant=$(SYNC_TOP_ECO_VARIANT) \
+	    --out $(EXTRACTION)/sync_top
+	$(EXTRACTION_PASSED) $(EXTRACTION)/sync_top/report.json
+	touch $@
+
+$(EXTRACTION)/pss_search.done: $(PSS_SEARCH_RESULTS)/6_final.odb
+	rm -f $@
+	signoff run signoff/pss_search.toml --only parasitics -j $(EXTRACTION_JOBS) --out $(EXTRACTION)/pss_search
+	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search/report.json
+	touch $@
+
+PSS_SEARCH_ECO_RESULTS ?= $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/eco
+PSS_SEARCH_ECO_SIGNOFF ?= signoff/pss_search_eco.toml
+
+$(EXTRACTION)/pss_search_eco.done: $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SIGNOFF)
+	rm -f $@
+	signoff run $(PSS_SEARCH_ECO_SIGNOFF) --only parasitics -j $(EXTRACTION_JOBS) --out $(EXTRACTION)/pss_search_eco
+	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search_eco/report.json
+	touch $@
+
+# hand-off
+# HANDOFF_ECO = 1 adds the partition's ECO variant beside the frozen partition. Note that the top's GDS still
+# holds the frozen partition, because the top has not been merged with the ECO.
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_ECO ?= 0
+HANDOFF_MANIFEST = scripts/handoff/manifest.txt
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift
+HANDOFF_LEVELS = sync_top pss_search $(if $(filter 1,$(HANDOFF_ECO)),pss_search_eco)
+HANDOFF_ECO_INPUTS = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+    6_final.odb 6_final.gds pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib) \
+    $(PSS_SEARCH_ECO_SIGNOFF)
+
+ifeq ($(HANDOFF_ECO),1)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+HANDOFF_ECO_MISSING = $(foreach file,$(HANDOFF_ECO_INPUTS),$(if $(wildcard $(file)),,$(file)))
+ifneq ($(strip $(HANDOFF_ECO_MISSING)),)
+$(error handoff: HANDOFF_ECO=1, but the partition's ECO is missing: $(HANDOFF_ECO_MISSING))
+endif
+endif
+endif
+
+.PHONY: handoff handoff-check handoff-selftest
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc)
+	cp $(SYNC_TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top.gds
+	cp $(PSS_SEARCH_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search.gds
+	cp $(PSS_SEARCH_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search.lef
+	for corner in slow typ fast; do \
+	    cp $(PSS_SEARCH_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_$$corner.lib || exit 1; \
+	done
+	if [ "$(HANDOFF_ECO)" = 1 ]; then \
+	    cp $(PSS_SEARCH_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search_eco.gds && \
+	    cp $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef || exit 1; \
+	    for corner in slow typ fast; do \
+	        cp $(PSS_SEARCH_ECO_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \
+	    done; \
+	fi
+	for level in $(HANDOFF_LEVELS); do \
+	    cp $(EXTRACTION)/$$level/layout/final.v $(HANDOFF)/verilog/$$level.v || exit 1; \
+	    cp $(EXTRACTION)/$$level/layout/final.pg.v $(HANDOFF)/verilog/$$level.pg.v || exit 1; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        cp $(EXTRACTION)/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; \
+	        for mode in $(HANDOFF_MODES); do \
+	            cp $(EXTRACTION)/$$level/timing/$$mode/$$corner/effective.sdc \
+	                $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc || exit 1; \
+	        done; \
+	    done; \
+	done
+	$(MAKE) handoff-check
+
+handoff-check:
+	$(PYTHON) scripts/handoff/check_manifest.py --manifest $(HANDOFF_MANIFEST) --root $(HANDOFF) \
+	    $(if $(filter 1,$(HANDOFF_ECO)),--eco) --sums $(HANDOFF)/SHA256SUMS
+
+# The good sample must pass, each bad one fail on its own tag, and a hand-off that asks for a missing ECO must
+# stop before it copies anything.
+HANDOFF_SELFTEST = $(CURDIR)/build/handoff-selftest
+HANDOFF_CHECK_CASE = $(PYTHON) scripts/handoff/check_manifest.py --manifest $(HANDOFF_MANIFEST)
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	$(PYTHON) tests/handoff/make_sample.py --manifest $(HANDOFF_MANIFEST) --out $(HANDOFF_SELFTEST)/good
+	$(PYTHON) tests/handoff/make_sample.py --manifest $(HANDOFF_MANIFEST) --eco --out $(HANDOFF_SELFTEST)/good_eco
+	$(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/good
+	$(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/good_eco --eco
+	for case in missing empty content; do \
+	    cp -r $(HANDOFF_SELFTEST)/good $(HANDOFF_SELFTEST)/$$case || exit 1; \
+	done
+	rm $(HANDOFF_SELFTEST)/missing/spef/pss_search_typ_1p20V_25C.spef
+	: >$(HANDOFF_SELFTEST)/empty/sdc/sync_top_shift_fast_1p32V_m40C.sdc
+	sed -i 's/^MACRO .*/# no macro/' $(HANDOFF_SELFTEST)/content/lef/pss_search.lef
+	for case in missing empty content; do \
+	    if $(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/$$case >$(HANDOFF_SELFTEST)/$$case.log 2>&1; then \
+	        echo "handoff-selftest: the $$case case passed"; exit 1; fi; \
+	done
+	if $(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/good --eco >$(HANDOFF_SELFTEST)/no_eco.log 2>&1; then \
+	    echo "handoff-selftest: the hand-off without its ECO passed"; exit 1; fi
+	if $(MAKE) --no-print-directory -n handoff HANDOFF_ECO=1 PSS_SEARCH_ECO_RESULTS=$(HANDOFF_SELFTEST)/none \
+	    >$(HANDOFF_SELFTEST)/make_eco.log 2>&1; then \
+	    echo "handoff-selftest: make handoff went on without the ECO"; exit 1; fi
+	grep -h -m 2 "^FAIL\|partition's ECO is missing" $(HANDOFF_SELFTEST)/*.log
+	grep -q "^FAIL missing: spef/pss_search_typ_1p20V_25C.spef" $(HANDOFF_SELFTEST)/missing.log
+	grep -q "^FAIL empty: sdc/sync_top_shift_fast_1p32V_m40C.sdc" $(HANDOFF_SELFTEST)/empty.log
+	grep -q "^FAIL content: lef/pss_search.lef" $(HANDOFF_SELFTEST)/content.log
+	grep -q "^FAIL missing: gds/pss_search_eco.gds" $(HANDOFF_SELFTEST)/no_eco.log
+	grep -q "partition's ECO is missing" $(HANDOFF_SELFTEST)/make_eco.log
+	@echo "handoff-selftest: the bad cases failed as expected"
