@@ -40,24 +40,36 @@ def liberty_files(corner, srams):
     return [platform / f"sg13g2_stdcell_{cells}.lib"] + [sram_dir / f"{sram}_{memories}.lib" for sram in srams]
 
 
+def groups_of(text, keyword, name=None):
+    """The bodies of the Liberty groups 'keyword (name) { ... }' at any depth of text."""
+    label = r"[^)]*" if name is None else rf"\s*\"?{re.escape(name)}\"?\s*"
+    for match in re.finditer(rf"\b{keyword}\s*\({label}\)\s*\{{", text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        yield text[match.end():index - 1]
+
+
 def view_latency(liberty, cell, pin):
     """The (min, max) clock tree path of the pin in a Liberty view, in ns, taken as the mean of rise and fall."""
-    text = liberty.read_text()
-    body = re.search(rf"\bcell\s*\(\s*\"?{re.escape(cell)}\"?\s*\)(.*)", text, re.S)
-    if not body:
+    cells = list(groups_of(liberty.read_text(), "cell", cell))
+    if not cells:
         raise ParseError(f"no cell {cell} in {liberty}")
-    block = re.search(rf"\bpin\s*\(\s*\"?{re.escape(pin)}\"?\s*\)\s*\{{(.*?)\n    \}}", body.group(1), re.S)
-    if not block:
+    pins = list(groups_of(cells[0], "pin", pin))
+    if not pins:
         raise ParseError(f"no pin {pin} of {cell} in {liberty}")
     latency = {}
+    for arc in groups_of(pins[0], "timing"):
+        kind = re.search(r"timing_type\s*:\s*\"?(\w+)", arc)
+        if kind and kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
+            values = re.findall(r"values\s*\(\s*\"([-\d.eE+]+)\"\s*\)", arc)
+            if len(values) != 2:
+                raise ParseError(f"{liberty.name}: {kind.group(1)} at {cell}/{pin} has {len(values)} values")
+            latency[kind.group(1)[:3]] = sum(float(value) for value in values) / 2
     for side in ("min", "max"):
-        arc = re.search(rf"timing_type\s*:\s*{side}_clock_tree_path\s*;(.*?)\n      \}}", block.group(1), re.S)
-        if not arc:
+        if side not in latency:
             raise ParseError(f"{liberty.name} gives no {side}_clock_tree_path at {cell}/{pin}")
-        values = re.findall(r"values\s*\(\s*\"([-\d.eE+]+)\"\s*\)", arc.group(1))
-        if len(values) != 2:
-            raise ParseError(f"{liberty.name}: {side}_clock_tree_path at {cell}/{pin} has {len(values)} values")
-        latency[side] = sum(float(value) for value in values) / 2
     return latency["min"], latency["max"]
 
 

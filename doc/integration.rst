@@ -1,0 +1,516 @@
+Sandflat-SYNC integration
+=========================
+
+Sandflat-SYNC (``sync_top``) is the NR-NTN downlink sync searcher of the
+repeater chip, built in IHP SG13G2 for one clock of 138.24 MHz. The top holds
+ten 256 x 64 SRAMs of the half-frame buffer, the 256 x 48 candidate table and
+four hardened copies of the search partition ``pss_search`` (``u_search0`` to
+``u_search3``, west to east). This manual gives what an integrator of either
+level needs: outline, pins, layers, power, clock, reset, scan and the timing
+budgets at the ports. The formats behind each port are in the Sandflat-SYNC
+interface document and the derivations in the specification.
+
+The partition is described as signed off in run P5. Its outline, pins,
+layers and keep-outs are fixed. The top is described from run T10 after its
+ECO stage, the database that the latest top sign-off and flat timing read.
+The top's floorplan is being redesigned (the lower SRAM row packed toward its
+two ends to open a central bay), so every figure of the top's floorplan below
+is marked T10 and will change with that work. Clock figures come from run C1
+(``runs/c1_clock_report.rst``).
+
+Deliverables
+------------
+
+``make handoff`` writes the hand-off into ``build/handoff/`` from the
+databases that sign-off reads (the top's variant ``eco`` and the partition's
+``base``). Netlists, SPEF and constraints come from sign-off's own extraction
+of each level (``signoff run ... --only parasitics``), so they match the
+timing that sign-off reports. The target fails when a file of
+``scripts/handoff/manifest.txt`` is missing, empty or not of its kind, and
+writes ``SHA256SUMS`` beside the files when all are present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds/``
+     - ``sync_top.gds`` (the partitions and SRAMs merged in), ``pss_search.gds``
+   * - ``lef/``
+     - ``pss_search.lef``, the partition's abstract
+   * - ``lib/``
+     - ``pss_search_slow.lib``, ``pss_search_typ.lib``, ``pss_search_fast.lib``
+   * - ``verilog/``
+     - ``LEVEL.v`` and ``LEVEL.pg.v`` (with supply pins) for ``sync_top`` and ``pss_search``
+   * - ``spef/``
+     - ``LEVEL_CORNER.spef`` at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``sdc/``
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift``, as sign-off read them
+
+Each SDC is written out with its port budgets already referred to a register
+clock pin near the mean arrival of that corner, so the files differ by corner
+only in that pin. The committed sources are ``constraints/sync_top.sdc`` and
+``constraints/pss_search.sdc``, which compute the pin in the session.
+
+``make handoff HANDOFF_ECO=1`` adds the partition's ECO (variant ``eco``) as
+``pss_search_eco`` files beside the frozen ones. It stops before copying
+anything when that variant or ``signoff/pss_search_eco.toml`` is missing.
+
+Partition outline and pins
+--------------------------
+
+``pss_search`` is a block of 1,615.68 x 680.40 um, placed in R0. Every signal
+pin lies on the north edge on Metal4, 0.20 um wide and 0.72 um deep, in
+the order of the data flow. The supply pins are the Metal5 straps (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - width
+     - x of the pins (um)
+   * - ``rst_n``
+     - in
+     - 1
+     - 36.38
+   * - ``bc_valid``, ``bc_first``, ``bc_last``
+     - in
+     - 1 each
+     - 65.18, 93.98, 122.78
+   * - ``bc_data``
+     - in
+     - 8
+     - 236.06 to 249.70
+   * - ``seed_valid``
+     - in
+     - 1
+     - 276.38
+   * - ``seed_data``
+     - in
+     - 40
+     - 474.14 to 549.22
+   * - ``clk``
+     - in
+     - 1
+     - 867.74
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - 894.62, 923.42
+   * - ``scan_in``
+     - in
+     - 4
+     - 944.54 to 950.50
+   * - ``scan_out``
+     - out
+     - 4
+     - 1,069.34 to 1,075.30
+   * - ``peak_ready``
+     - in
+     - 1
+     - 1,109.66
+   * - ``peak_valid``
+     - out
+     - 1
+     - 1,138.46
+   * - ``peak_data``
+     - out
+     - 32
+     - 1,422.62 to 1,482.34
+
+Every input except ``peak_ready`` goes straight into a flop, and every output
+comes straight from one. ``peak_ready`` only enables the load of the peak
+output register.
+
+Layers and keep-outs
+--------------------
+
+The partition routes its signals on Metal2 to Metal4 and uses Metal5 only for
+its supply straps. Its abstract obstructs Metal1 to Metal5 over the whole
+block, so the top must not route any signal over a partition. TopMetal1 and
+TopMetal2 carry the top's power grid over the whole die, partitions included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - inside ``pss_search``
+     - top, outside the partitions
+     - top, over a partition
+   * - Metal1
+     - cell rails
+     - cell rails
+     - not used
+   * - Metal2 to Metal4
+     - signals, Metal4 straps and pins
+     - signals
+     - not used
+   * - Metal5
+     - supply straps and pins
+     - signals, SRAM supply straps
+     - not used
+   * - TopMetal1, TopMetal2
+     - not used
+     - power grid and ring
+     - power grid, with vias down to the partition's Metal5 straps
+
+In run T10 the partitions stand in one row along the south edge of the top's
+core (y = 18.90 um), with 39.84 um plain channels between ``u_search0`` and
+``u_search1`` and between ``u_search2`` and ``u_search3``, and a 46.56 um
+centre channel between ``u_search1`` and ``u_search2`` that carries the
+wires of the top's south pins. The channels are soft placement blockages,
+which only the top's repair buffers may use, and every SRAM has a hard halo
+of 10 um.
+
+.. list-table:: Partition origins in run T10
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+   * - ``u_search0``
+     - 17.76
+   * - ``u_search1``
+     - 1,673.28
+   * - ``u_search2``
+     - 3,335.52
+   * - ``u_search3``
+     - 4,991.04
+
+Top outline and pins
+--------------------
+
+In run T10 the die is 6,624.96 x 1,247.40 um (8.264 mm2), which is also the
+bound on the die area fixed at RTL freeze. The signal pins are 0.20 x 1.00 um,
+alternately on Metal2 and Metal4 at 0.48 um steps (0.96 um on each layer).
+The supply pins ``VDD`` and ``VSS`` are the TopMetal2 stripes.
+
+.. list-table:: Top pins in run T10, west to east
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - x (um)
+   * - north
+     - ``corr_data[47:0]``, ``corr_valid``, ``clk``, ``rst_n``, ``fe_valid``, ``fe_data[31:0]``, ``fe_ready``
+     - 2,693.28 to 2,733.60
+   * - south
+     - ``rpt_valid``, ``rpt_data[31:0]``, ``rpt_ready``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 3,294.24 to 3,330.24
+
+Power
+-----
+
+The 3% static IR drop allowed from the chip's supply to any cell is split
+into 1.5% in the top, from its TopMetal2 pins to every cell, SRAM and
+partition pin, and 1.5% inside a partition, from its Metal5 pins. The drops
+of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - supply pins
+   * - ``pss_search``
+     - Metal1 rails (0.44 um), vertical Metal4 straps of 1.0 um every 25.2 um, horizontal Metal5 straps of 2.0 um every 30.24 um (offset 7.56 um)
+     - the Metal5 straps, ``VDD`` (22) and ``VSS`` (23)
+   * - ``sync_top``
+     - Metal1 rails, TopMetal1 stripes of 4.0 um every 45.6 um, TopMetal2 stripes of 4.0 um every 48.0 um, a TopMetal1 and TopMetal2 ring of 5.0 um; Metal5 straps of 2.0 um every 12.6 um over each SRAM's Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+     - the TopMetal2 stripes
+
+The top reaches each partition's Metal5 straps with vias from the TopMetal1
+stripes that cross them, so the partition is fed along the length of every
+strap.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - ``pss_search``
+     - 1.5%
+     - 0.056% on ``VSS`` (0.669 mV), 0.051% on ``VDD`` (0.616 mV), at the workload's 46.2 mW
+     - P5
+   * - ``sync_top``
+     - 1.5%
+     - 0.172% (2.07 mV), ideal supplies at the pins, each partition counted at 46.19 mW, 250.05 mW in all
+     - T10 ECO
+
+Clock
+-----
+
+The only clock is ``clk``, at 138.24 MHz (7.233 ns) in the mode ``func`` and
+25 MHz (40 ns) in the mode ``shift``. The eleven SRAM clock pins and the four
+partition ``clk`` pins are sinks of the top's tree. Each partition has a tree
+of its own, and the top reaches its ``clk`` pin early by about that tree's
+latency, taken from the partition's timing view (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``), so that the partitions' registers are
+clocked with the top's.
+
+The figures below are the insertion delay from the ``clk`` port to each pin
+at the rising edge, with sign-off's extraction of each level and no on-chip
+variation derate (``make clock-report``, run C1 on T10 ECO and P5). Skew is
+the latest arrival less the earliest.
+
+.. list-table:: Top registers and SRAM clock pins (ns)
+   :header-rows: 1
+
+   * - corner
+     - top registers (7,543): min, median, max
+     - skew
+     - SRAM clock pins (11): min, median, max
+     - skew
+   * - slow
+     - 3.269, 4.089, 5.185
+     - 1.916
+     - 3.861, 4.729, 5.095
+     - 1.235
+   * - typical
+     - 2.070, 2.623, 3.367
+     - 1.298
+     - 2.447, 3.028, 3.237
+     - 0.790
+   * - fast
+     - 1.393, 1.814, 2.358
+     - 0.964
+     - 1.679, 2.094, 2.219
+     - 0.540
+
+The offset that the top gives a partition is the median of the top's
+registers less the arrival at the partition's ``clk`` pin. The partition's
+own tree latency is measured in the partition alone, from its ``clk`` port
+to its 4,680 registers, and read from its view.
+
+.. list-table:: Partition clock pins (ns, run C1)
+   :header-rows: 1
+
+   * - corner
+     - arrival at ``clk``, ``u_search0`` to ``u_search3``
+     - offset given
+     - view, min to max
+     - own tree: min, median, max (skew)
+   * - slow
+     - 2.120, 2.198, 2.020, 2.225
+     - 1.969, 1.891, 2.069, 1.863
+     - 1.395 to 1.965
+     - 1.428, 1.788, 2.054 (0.625)
+   * - typical
+     - 1.389, 1.385, 1.303, 1.434
+     - 1.234, 1.239, 1.321, 1.189
+     - 0.901 to 1.261
+     - 0.896, 1.127, 1.270 (0.374)
+   * - fast
+     - 0.962, 0.940, 0.889, 0.987
+     - 0.851, 0.874, 0.925, 0.827
+     - 0.617 to 0.852
+     - 0.601, 0.763, 0.827 (0.226)
+
+The offsets lie within 0.11 ns of the view's maximum path, and above the
+own tree's median by 0.07 to 0.28 ns at slow. Timed flat (the top's netlist
+with the four partitions' netlists and each level's SPEF), each partition's
+registers therefore reach their median a little before the top's:
+
+.. list-table:: Partition registers timed flat, median less the top registers' median (ns, run C1)
+   :header-rows: 1
+
+   * - corner
+     - ``u_search0``
+     - ``u_search1``
+     - ``u_search2``
+     - ``u_search3``
+   * - slow
+     - -0.135
+     - -0.076
+     - -0.237
+     - -0.028
+   * - typical
+     - -0.087
+     - -0.100
+     - -0.174
+     - -0.040
+   * - fast
+     - -0.081
+     - -0.107
+     - -0.155
+     - -0.056
+
+Every partition register lies within the top's own spread (3.492 to 4.327 ns
+at slow, against 3.269 to 5.185 ns). The earliest and latest registers of
+the whole design are top registers. Port budgets at both levels count from
+the mean clock arrival of the level's registers, so the top's spread is what
+its port paths see.
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released through
+the two-stage synchronizer ``reset_sync`` at the top, so the logic leaves reset
+on the second rising edge of ``clk`` after ``rst_n`` rises. The partitions
+take the synchronized reset at their ``rst_n`` pins, where it reaches about
+800 asynchronous resets. With ``test_mode`` high the synchronizer is
+bypassed and ``rst_n`` drives every flop directly. In ``func`` the path from
+``rst_n`` is bounded to one period, and the synchronized reset tree met
+recovery by 0.436 ns at slow in sign-off (T10 ECO).
+
+A reset clears the configuration, empties the half-frame buffer and takes the
+correction in force as zero. The candidate table is cleared in the 256 cycles
+after the reset ends, while ``peak_ready`` is low at every partition. The
+clock gates of the configuration registers and of the partitions' lane flags
+are open while the reset is asserted, so those registers leave reset with
+their reset values even when ``rst_n`` was low from power-up.
+
+.. list-table:: Ports during and after reset
+   :header-rows: 1
+
+   * - port
+     - in reset
+     - after the synchronized release
+   * - ``fe_ready``
+     - low
+     - rises in the first cycle after the release
+   * - ``corr_valid``, ``corr_data``
+     - low, zero
+     - low until the first confirmed candidate, which needs all five configuration groups
+   * - ``rpt_valid``, ``rpt_data``
+     - low, zero
+     - low until the first report (a readback, or the status report of the first half-frame)
+   * - ``scan_out``
+     - the last flop of each chain
+     - no function outside ``shift``
+   * - partition ``bc_valid``, ``bc_first``, ``bc_last``, ``seed_valid``
+     - low (top flops with reset)
+     - low until the first round
+   * - partition ``bc_data``, ``seed_data``
+     - not reset, qualified by their valid
+     -
+   * - partition ``peak_ready``
+     - low
+     - low for the 256 cycles of the table clear
+   * - partition ``peak_valid``, ``peak_data``
+     - low, zero
+     - low until a round's peaks are sent
+
+Scan
+----
+
+Every flop is a scan flop, and ``scan_en`` is the test enable of every clock
+gate. The top's 20 scan ports carry each partition's four chains and four
+chains of the top's own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops a chain
+   * - ``u_search0`` to ``u_search3``, four each
+     - ``scan_in`` and ``scan_out`` bits 4k to 4k+3 for partition k, through the partition's ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - 1,170
+   * - the top's own
+     - bits 16 to 19, on the south edge
+     - 1,885 or 1,886 (T10 ECO)
+
+A load takes the longest chain's 1,886 cycles, 75.4 us at 25 MHz. Every chain
+shifted in the netlist check of run T10 ECO and P5 (``make netver-scan``).
+Sign-off times two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - port budgets
+   * - ``func``
+     - 7.233 ns
+     - 0
+     - 0
+     - see below
+   * - ``shift``
+     - 40 ns
+     - 1
+     - 1
+     - 10 ns on every top input and output
+
+In ``shift`` the top met setup by 22.18 ns or more and hold as in ``func``
+(T10 ECO).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers, with
+a 5% derate on cells and nets, 0.22 ns of setup and 0.05 ns of hold
+uncertainty. Minimum delays are zero on every port. Inputs are driven by
+``sg13g2_buf_2`` and outputs load 10 fF.
+
+.. list-table:: ``sync_top`` in ``func``, delay outside the block (ns)
+   :header-rows: 1
+
+   * - ports
+     - input
+     - output
+   * - ``fe_valid``, ``fe_data``, ``fe_ready``
+     - 2.9
+     - 2.9
+   * - ``corr_valid``, ``corr_data``
+     -
+     - 3.3
+   * - ``rpt_ready``, ``rpt_valid``, ``rpt_data``
+     - 3.6
+     - 3.6
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 2.9
+     -
+   * - ``scan_out``
+     -
+     - 3.6
+
+The partition's budgets hold at the nearest and the farthest copy alike. The
+top gets the share of the period given below, and the partition the rest
+less the setup uncertainty.
+
+.. list-table:: ``pss_search``, both modes
+   :header-rows: 1
+
+   * - pins
+     - outside (top)
+     - inside (partition)
+   * - every input and output except the two below
+     - 70% (5.063 ns at 7.233 ns)
+     - 1.95 ns to or from the pin flop
+   * - ``peak_ready``
+     - 60% (4.340 ns)
+     - 2.67 ns to the load enable of the peak register
+   * - ``rst_n``
+     - 50% (3.617 ns)
+     - 3.40 ns to the asynchronous resets
+
+Timed flat, the paths across the partition pins met setup by 0.633 ns and
+hold by 0.217 ns at every corner (``make flat-sta``, T10 ECO and P5).
+
+ECO of the partition
+--------------------
+
+The partition's non-coherent energy sum (``energy_comb``, 18 bits) saturates
+at its largest value instead of wrapping. The change is made as an ECO on the
+signed-off partition, as its variant ``eco``. No run of the ECO exists yet,
+so this section gives no figures. Its cells, timing, views and sign-off
+verdict will be added here from its runs.
+
+Open items
+----------
+
+- The top misses setup at slow by 4.423 ns on 127 endpoints in the tracker
+  (T10 ECO), and has 16 pins over the slew limit at slow, 19, 9 and 2 over the
+  capacitance limit at slow, typical and fast, and one register clock pin at
+  150.46 ps against 150 ps at typical. Its sign-off verdict is OPEN.
+- The top's floorplan is being redesigned, so its outline figures, pin
+  positions, partition origins and clock figures above are those of run T10.
+- The top's GDS holds the frozen partition. A hand-off with the partition's
+  ECO gives its GDS apart, and the top is not merged with it.
+- The partition's timing views come from the flow's extraction, not from
+  sign-off's, and the clock figures of run C1 were taken without derates.
