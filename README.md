@@ -54,7 +54,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions only). From here on, changes come as ECOs on the layout.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). The top's tree spreads its registers over 1.92 ns at slow (1.30 ns at typical, nominal) and reaches the partitions' pins 1.86 to 2.07 ns ahead of their median, close to the partitions' own trees (1.40 to 1.97 ns at slow in their views), so the partitions' registers sit 0.03 to 0.24 ns before that median (run C1, `doc/integration.rst`).
 
 Open:
 - Top setup: -4.423 ns at slow on 127 endpoints after the ECO stage (T10 ECO; -4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). Global route gives no vertical track over an SRAM, so every such net must pass one of the row's five gaps or its ends; no repair on the routed database can remove that.
@@ -62,7 +62,6 @@ Open:
 - Top electrical after the ECO stage: 16 pins over the slew limit at slow (the rotator of `trk_sss`) and 19, 9 and 2 over capacitance at slow, typical and fast (long-wire buffers of the flow's repair), and one register clock pin at 150.46 ps against 150 ps at typical.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
-- The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
@@ -81,6 +80,8 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from their final netlists and SPEF, every mode and corner, and its self-test |
+| `make clock-report`, `make clock-report-selftest` | clock insertion delay and skew at the top's registers, SRAM and partition clock pins, the partition alone and flat, at every corner from sign-off's extraction, and its self-test |
+| `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
 | `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
 | `make check-floorplan`, `make check-floorplan-plan` | the floorplan, utilization, pin, layer and scan check on the placed top, or on the partition and the generator's plan |
 | `make cases` | regenerates the PSS reference table and the test cases |
