@@ -5,10 +5,9 @@ Sandflat-SYNC (``sync_top``) is the NR-NTN downlink sync searcher of the
 repeater chip, built in IHP SG13G2 for one clock of 138.24 MHz. The top holds
 ten 256 x 64 SRAMs of the half-frame buffer, the 256 x 48 candidate table and
 four hardened copies of the search partition ``pss_search`` (``u_search0`` to
-``u_search3``, west to east). This manual gives what an integrator of either
-level needs: outline, pins, layers, power, clock, reset, scan and the timing
-budgets at the ports. The formats behind each port are in the Sandflat-SYNC
-interface document and the derivations in the specification.
+``u_search3``, west to east). The formats behind each port are in the
+Sandflat-SYNC interface document, and the derivation of the sizes and margins
+is in the specification.
 
 The partition is described as signed off in run P5. Its outline, pins,
 layers and keep-outs are fixed. The top is described from run T10 after its
