@@ -206,3 +206,8 @@ and what covers it.
      - serious
      - Three sample registers, one for each group of columns, ORed by the spine repeaters in the next cycle, so the broadcast stays at four cycles.
      - bench assertions in ``bc_spine`` (every search read reaches every partition's input register after four edges) and ``make netver-latency`` (four register stages on all 320 SRAM-to-partition paths)
+   * - A6
+     - A system simulation of a strong nearby cell reported the partition's 18-bit lane sum wrapping. From requantized samples the sum reaches at most 50,176, and the strongest cell that the front end can deliver peaks at 49,404 on the frozen RTL (run E1).
+     - minor
+     - The sum saturates at 2^18 - 1, as an ECO patch applied to a copy of the frozen sources (plan, Saturating-sum ECO). The peak list, peak port and candidate table are unchanged.
+     - ``energy_comb`` unit bench (fails on the frozen RTL, passes on the patched one); ``strong_cell`` run (passes on both); ``make eco-bench``

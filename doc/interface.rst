@@ -498,9 +498,9 @@ Lane k of PSS p, at pass sample c with t = c - k in 0 to 127, adds
 rI a' + rQ b' to its real part and rQ a' - rI b' to its imaginary part, where
 a' and b' are +1 or -1. At t = 31, 63, 95 and 127 the segment energy
 E = (re^2 + im^2) >> 6 is added to the lane's non-coherent sum S (18 bits,
-starting from zero each pass, wrapping at 2^18) and the lane restarts from
-zero. The final S is the sum of offset o = p x ``OFFSETS`` + k. Offsets of 512
-and above are ignored.
+starting from zero each pass) and the lane restarts from zero. The final S is
+the sum of offset o = p x ``OFFSETS`` + k. Offsets of 512 and above are
+ignored. How S behaves at its top is given under Sum range and saturation.
 
 Peaks
 ~~~~~
@@ -533,6 +533,78 @@ active seed is loaded from it at the first ``bc_first`` after reset or after a
 pass with ``bc_last``, so a seed never changes a round in progress.
 ``peak_valid`` and ``peak_data`` come from flops, and ``peak_ready`` only
 enables their load.
+
+Sum range and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A requantized sample has I and Q within +-7, and the rotated sample then has
+rI^2 + rQ^2 <= 392 at every angle. A lane adds that sample times a reference
+chip of magnitude sqrt(2), so one chip moves the lane by at most 28, a
+segment reaches a magnitude of at most 32 x 28 = 896, E at most
+896^2 >> 6 = 12,544, and S at most 4 x 12,544 = 50,176. A PSS that fills the
+requantizer at every chip with no rotation left over reaches that bound. It
+is 19% of the 18-bit range, so S cannot reach 2^18 on any stream that the
+front end can send, and neither can the SSS sum, which ``trk_sss`` forms from
+the same samples in the same way.
+
+S saturates at its largest value, 2^18 - 1 = 262,143. This is a change to
+the frozen RTL (``13bbb5e``), which wraps S at 2^18, and is made by the
+saturating-sum ECO (``eco/saturating_sum.patch``). Nothing after the sum
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - frozen RTL
+     - with the ECO
+   * - S after each later segment
+     - (S + E) mod 2^18
+     - min(S + E, 2^18 - 1)
+   * - S after the first segment
+     - E (at most 2^17 - 1)
+     - E
+   * - peak word bits 17:0, peak report words 3 to 18
+     - S
+     - S, 0x3FFFF when saturated
+   * - local maxima, ranking, candidate table
+     - as above
+     - as above, on the saturated value
+
+A saturated peak carries no mark of its own. It is the value 0x3FFFF in bits
+17:0 of ``peak_data`` and of its peak report word. Saturated sums follow the
+rules for equal sums. Along a run of saturated offsets of one PSS only the
+lowest offset is a local maximum, since every later one fails
+S(o) > S(o-1). Equal sums are ranked by lowest offset and then by lowest PSS
+index, which is the tie rule of the frozen design's peak list.
+
+The candidate table needs no change. The scaled energy G = (S x 4^s) >> 6 of a
+saturated peak is below 2^22 at every shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - G of S = 262,143
+     - 4,095
+     - 16,383
+     - 65,535
+     - 262,143
+     - 1,048,572
+     - 4,194,288
+
+``trk_cand`` forms score - (score >> 3) + G in 25 bits. With a score of at
+most 2^24 - 1 that is at most 16,777,215 - 2,097,151 + 4,194,288 =
+18,874,352, below 2^25, so the adder never carries out, and its bit 24
+saturates the score at 2^24 - 1. The threshold and score comparisons take
+stored values with no arithmetic. Repeated saturated peaks on one key at
+s = 5 reach a score of 2^24 - 1 at the sixth update and stay there.
 
 Candidate table
 ---------------

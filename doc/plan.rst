@@ -187,7 +187,8 @@ asynchronous reset load, the nets above it up to the first driver that is not
 a buffer, and those buffers).
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
-layout.
+layout. The one functional change since, the saturating lane sum, is
+described under Saturating-sum ECO.
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
 the top four of its own of about 1,860, so the top's ports carry 20 chains,
@@ -384,3 +385,105 @@ report rules. ``scripts/gen_cases.py`` writes the input streams and expected
 words of the testbench's scenarios to ``tests/cases/``. The testbench
 ``tb/sync_top_tb.sv`` is self-checking and has one run for each case of the
 design review.
+
+Saturating-sum ECO
+------------------
+
+The ECO makes each lane's non-coherent sum saturate at 2^18 - 1 instead of
+wrapping at 2^18 (interface document, section Sum range and saturation). It
+was raised from a system simulation in which a strong nearby cell wrapped the
+sum. The RTL's widths do not allow that: with samples requantized to +-7 a
+lane sum reaches at most 50,176, and the strongest cell that the front end
+can deliver (clipped at +-127, searched at shift 0, with 254 of the 256 I and
+Q values of its PSS at +-7 on the sign reference) peaks at 49,404 and is reported and ranked correctly by
+the frozen RTL (run E1). The saturating adder therefore acts only on segment
+values that the lanes cannot form, and the bench at the top cannot show a
+difference between the two RTLs. Only the unit bench of ``energy_comb``,
+which drives segment values up to the unit's own input bound of 32 x 54,
+makes the frozen sum wrap.
+
+The frozen RTL, bench and scripts stay unchanged, so ``make`` still builds the
+frozen database. The ECO's RTL, model and tests form one patch, which is
+applied to a copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``eco/saturating_sum.patch``
+     - the changed files below, made with ``git diff``
+   * - ``rtl/energy_comb.sv`` (patched)
+     - a 19-bit sum of the stored sum and the energy, with all ones when bit 18 is set
+   * - ``model/search.py`` (patched)
+     - option ``saturate`` of ``lane_sums``, ``round_sums`` and ``search_round``; the default wraps, as the frozen bench expects
+   * - ``tb/sync_ref_pkg.sv`` (patched)
+     - the bench model's partition sums saturate, its SSS sum still wraps as ``trk_sss`` does
+   * - ``tb/sync_top_eco_tests.svh`` (new), ``tb/sync_top_tb.sv`` (patched)
+     - the ``strong_cell`` run, and four lines that include and start it
+   * - ``scripts/gen_cases.py`` (patched), ``tests/cases/strong_cell_*.hex`` (new, generated)
+     - the strong-cell case
+   * - ``tests/model/test_saturation.py`` (new)
+     - both sum rules, the bound of 50,176, saturated ties and the table's gain and score
+   * - ``tests/unit/pss_search/energy_comb.py``, ``energy_comb_tb.cpp`` (new)
+     - unit bench of ``energy_comb`` against the saturating rule
+   * - ``mk/eco_rtl.mk``
+     - the targets below
+   * - ``designs/sync_top_eco.json``, ``designs/pss_search_eco.json``
+     - the top and the partition with the copy's sources and the twelve frozen bench runs
+   * - ``designs/sync_top_eco_strong.json``, ``designs/sync_top_eco_frozen.json``
+     - the strong-cell run alone, on the patched RTL and on a copy of the frozen RTL
+   * - ``signoff/sync_top_eco_rtl.toml``, ``signoff/pss_search_eco_rtl.toml``
+     - sign-off of the function groups, with the locked limits of each level unchanged
+
+The patch touches ``rtl/energy_comb.sv``, ``model/search.py``,
+``scripts/gen_cases.py``, ``tb/sync_ref_pkg.sv`` and ``tb/sync_top_tb.sv``, and
+adds the other files. It leaves ``tb/sync_top_tests.svh`` and the partition's
+unit bench alone. ``tests/unit/pss_search/model.py`` still wraps, which agrees
+with the patched RTL on every stimulus that the partition's ports can carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - passes when
+   * - ``make eco-src``
+     - copies ``rtl``, ``tb``, ``tests``, ``model`` and ``scripts`` to ``build/eco/src`` and applies the patch with ``git apply``, which refuses a hunk that does not match exactly
+     - the patch applies
+   * - ``make eco-model-test``
+     - the copy's model tests, including that its committed cases are current
+     - all pass
+   * - ``make eco-unit``
+     - the partition's unit bench and the ``energy_comb`` bench on the copy's RTL
+     - both print ``UNIT PASS``
+   * - ``make eco-unit-frozen``
+     - the ``energy_comb`` bench on the frozen RTL
+     - the bench fails on its limit cases
+   * - ``make eco-bench``
+     - ``signoff run signoff/sync_top_eco_rtl.toml --only lock,design,bench``, once with the twelve frozen runs and once (``-D rtl=eco_strong``) with the strong-cell run, because one bench holds at most twelve runs
+     - both runs pass
+   * - ``make eco-bench-frozen``
+     - the strong-cell run on a copy of the frozen RTL (``-D rtl=eco_frozen``), judged by ``scripts/check_expected_failure.py``
+     - the run fails on a peak word
+   * - ``make eco-bench-frozen-selftest``
+     - the same with a sum planted in the copy that wraps at 2^15
+     - the run fails on a peak word
+   * - ``make eco-function``
+     - bench, coverage and mutants of the patched partition at its own level
+     - the sign-off verdict is PARTIAL
+
+Every design file names the copy's sources, so ``make eco-src`` (a
+prerequisite of each target) must run before ``signoff`` is called on them
+directly. The strong-cell run enters coverage and mutants as an
+``[[extra_bench]]`` of both configurations. ``make eco-bench-frozen`` fails on
+the frozen RTL as it stands, for the reason above, and is not a CI step.
+
+The strong-cell case holds three half-frames and a tail. A cell at window
+offset 300, with its SSS, is clipped at +-127 and has no Doppler against the
+hypothesis at i = 0. A weak serving cell (level 3) lies at offset 60. The AGC
+target is the largest half-frame power, so half-frames 1 and 2 are searched at
+shift 0, and half-frame 0 at the reset shift of 2, at which the clipped cell
+still requantizes to +-7. Only the two Q values of the chips whose Q is
+exactly zero fall short of 7 at shift 0. ``scripts/gen_cases.py`` checks that
+the listed rounds are the same under both sum rules.
