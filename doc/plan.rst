@@ -451,6 +451,12 @@ with the patched RTL on every stimulus that the partition's ports can carry.
    * - ``make eco-src``
      - copies ``rtl``, ``tb``, ``tests``, ``model`` and ``scripts`` to ``build/eco/src`` and applies the patch with ``git apply``, which refuses a hunk that does not match exactly
      - the patch applies
+   * - ``make eco-src-selftest``
+     - applies the patch to a copy whose ``energy_comb.sv`` differs in one context line
+     - the patch is refused
+   * - ``make eco-lint``
+     - the lint of ``make lint`` on the copy's RTL
+     - no error, and Yosys's check finds nothing
    * - ``make eco-model-test``
      - the copy's model tests, including that its committed cases are current
      - all pass

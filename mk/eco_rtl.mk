@@ -5,7 +5,7 @@ ECO_SRC := build/eco/src
 ECO_OUT := build/eco
 ECO_JOBS ?= 2
 
-.PHONY: eco-src eco-model-test eco-unit eco-unit-frozen eco-bench eco-bench-frozen eco-bench-frozen-selftest \
+.PHONY: eco-src eco-src-selftest eco-lint eco-model-test eco-unit eco-unit-frozen eco-bench eco-bench-frozen eco-bench-frozen-selftest \
     eco-function
 
 # Outside a git repository git apply works as patch does, but with no fuzz, so a hunk that no longer matches
@@ -15,6 +15,26 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests model scripts $(ECO_SRC)/
 	cd $(ECO_SRC) && git apply --verbose $(CURDIR)/$(ECO_PATCH)
+
+# a copy whose energy_comb.sv differs in one context line must refuse the patch
+eco-src-selftest:
+	rm -rf $(ECO_OUT)/src-selftest
+	mkdir -p $(ECO_OUT)/src-selftest
+	cp -r rtl tb tests model scripts $(ECO_OUT)/src-selftest/
+	sed -i "s/non-coherent sum, wraps at SUM_WIDTH bits/non-coherent sum/" $(ECO_OUT)/src-selftest/rtl/energy_comb.sv
+	cd $(ECO_OUT)/src-selftest && if git apply $(CURDIR)/$(ECO_PATCH); then \
+	    echo "eco-src-selftest: the patch applied to a changed energy_comb.sv"; exit 1; \
+	fi
+	rm -rf $(ECO_OUT)/src-selftest
+	echo "eco-src-selftest: a changed energy_comb.sv refuses the patch, as expected"
+
+# the main lint on the copy's RTL
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top_eco.json'))['files']))")
+
+eco-lint: eco-src
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module sync_top \
+	    tests/unit/sync_top/lint.vlt $(ECO_RTL) $(SRAM_MODELS) tests/unit/sync_top/sg13g2_slgcp_1.v
+	yosys -q -p "read_liberty -lib $(LINT_LIBS); read_slang $(ECO_RTL); hierarchy -top sync_top; proc; check -assert"
 
 eco-model-test: eco-src
 	cd $(ECO_SRC) && $(abspath $(PYTHON)) -m pytest tests/model -q
