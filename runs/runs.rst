@@ -295,3 +295,14 @@ was not measured in that run.
      -
      - row B's gaps kept for wires carry the crossings; the mirror piles cells up
      - ``t11_t12_band_channel_trials.rst``
+   * - E1
+     - ``sync_top`` bench and ``pss_search`` function checks, frozen and saturating-sum ECO RTL
+     - ``f083665`` (patch of ``5cf7779``)
+     - RTL simulation, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - strong-cell run passes on both RTLs (largest sum 49,404 of 262,143); ``energy_comb`` unit bench fails on the frozen RTL and passes on the ECO; partition 100% lines, 99.4% branches, 26 of 30 and 17 of 20
+     - ``e1_saturation_bench.rst``
