@@ -37,7 +37,7 @@ eco-lint: eco-src
 	yosys -q -p "read_liberty -lib $(LINT_LIBS); read_slang $(ECO_RTL); hierarchy -top sync_top; proc; check -assert"
 
 eco-model-test: eco-src
-	cd $(ECO_SRC) && $(abspath $(PYTHON)) -m pytest tests/model -q
+	cd $(ECO_SRC) && $(if $(findstring /,$(PYTHON)),$(abspath $(PYTHON)),$(PYTHON)) -m pytest tests/model -q
 
 eco-unit: eco-src
 	$(PYTHON) $(ECO_SRC)/tests/unit/pss_search/run.py --rtl $(ECO_SRC)/rtl --out $(ECO_OUT)/unit/pss_search
