@@ -17,7 +17,9 @@ form from requantized samples. The saturating adder works there, and it
 changes nothing that the partition's ports can show.
 
 All runs were made on ``f083665`` (the patch is that of ``5cf7779``,
-unchanged since), with two threads.
+unchanged since), with two threads. ``a79435c`` then changed two comments in
+the patch, and ``make eco-model-test``, ``make eco-bench`` and
+``make eco-bench-frozen`` were run again on it with the same lines.
 
 .. list-table::
    :header-rows: 1
