@@ -9,12 +9,15 @@ ECO_JOBS ?= 2
     eco-function
 
 # Outside a git repository git apply works as patch does, but with no fuzz, so a hunk that no longer matches
-# the frozen files stops here.
+# the frozen files stops here. Inside a checkout whose build folder is a plain folder, git apply would find the
+# checkout and skip every path outside the current folder without an error, so the search stops at build/eco.
+ECO_APPLY = GIT_CEILING_DIRECTORIES=$(abspath $(ECO_OUT)) git apply
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests model scripts $(ECO_SRC)/
-	cd $(ECO_SRC) && git apply --verbose $(CURDIR)/$(ECO_PATCH)
+	cd $(ECO_SRC) && $(ECO_APPLY) --verbose $(CURDIR)/$(ECO_PATCH)
+	grep -q "saturat" $(ECO_SRC)/rtl/energy_comb.sv
 
 # a copy whose energy_comb.sv differs in one context line must refuse the patch
 eco-src-selftest:
@@ -22,7 +25,7 @@ eco-src-selftest:
 	mkdir -p $(ECO_OUT)/src-selftest
 	cp -r rtl tb tests model scripts $(ECO_OUT)/src-selftest/
 	sed -i "s/non-coherent sum, wraps at SUM_WIDTH bits/non-coherent sum/" $(ECO_OUT)/src-selftest/rtl/energy_comb.sv
-	cd $(ECO_OUT)/src-selftest && if git apply $(CURDIR)/$(ECO_PATCH); then \
+	cd $(ECO_OUT)/src-selftest && if $(ECO_APPLY) $(CURDIR)/$(ECO_PATCH); then \
 	    echo "eco-src-selftest: the patch applied to a changed energy_comb.sv"; exit 1; \
 	fi
 	rm -rf $(ECO_OUT)/src-selftest

@@ -38,6 +38,8 @@ checks() {
     step lint make lint
     step bench signoff_only build/ci/signoff-bench signoff/sync_top.toml --only lock,design,bench,coverage,mutants
     step floorplan_selftest make check-floorplan-selftest
+    step eco_rtl make eco-src-selftest eco-model-test eco-unit eco-unit-frozen PYTHON="$PYTHON"
+    step handoff_selftest make handoff-selftest
 }
 
 layout() {
@@ -60,7 +62,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in lock model cases lint bench floorplan_selftest \
+for name in lock model cases lint bench floorplan_selftest eco_rtl handoff_selftest \
     pss_search_place pss_search_views flow_selftest pss_search_early sync_top_synth sync_top_early floorplan; do
     read -r verdict seconds <"$log_dir/$name.result" 2>/dev/null || verdict="FAIL" seconds="?"
     printf '%-20s %-4s %5s s\n' "$name" "$verdict" "$seconds"

@@ -1,0 +1,105 @@
+T13: a central logic column that no SRAM row cuts
+===================================================
+
+Runs T8 to T12 kept five data SRAMs in each row with gaps of 394 um. Global
+placement does not see that an SRAM blocks Metal1 to Metal4, so it spread the
+tracker over both sides of row B, and the router took those nets round the
+macros (T10 after its ECO stage: -4.423 ns at sign-off, worst path
+``u_trk_sss`` ``magnitude_im`` to ``square_im``). T13 changes the floorplan
+instead of moving cells after placement. T13c ran the flow inputs committed in
+``42f8a3a``; T13a and T13b ran earlier, uncommitted states of the same
+generator. All ran on 8 threads with the partition views of run P5.
+
+T13a: rows packed toward the ends
+---------------------------------
+
+Row A took six data SRAMs and the table beside the ingest gap, row B four
+data SRAMs, two at each end, so that row B opened into a bay of 3,411 um.
+The spine under row B's groups stayed open to logic. Global placement put
+``trk_sss`` 57% in the spine under the west group and 34% in the memory
+channel above it, and ``trk_loop`` 44% in the same part of the spine. The wall
+had only moved to the row's ends, and the run was stopped after global
+placement.
+
+T13b: the spine's ends closed
+-----------------------------
+
+The spine under row B's groups became a soft blockage. The top's cells then
+had 1.79 mm2 of free core for 0.86 mm2 of cells, and global placement ended
+at an overflow of 0.22 against its 0.10 target::
+
+   [WARNING GPL-0324] Divergence detected between reported values.
+   [WARNING GPL-0999] Revert to iter: 1286 overflow: 0.224
+
+The closed spine wasted 0.45 mm2, so the run was stopped there.
+
+T13c: row B's groups over a wire channel
+----------------------------------------
+
+Row B's groups moved down to stand over a 50 um channel above ``u_search0``
+and ``u_search3``, which carries the wires to those partitions' pins and
+repair buffers only (soft blockages). The memory channel takes the freed
+height at the ends (211 um), and the centre is one column of 3,391 x 410 um
+from the partitions' pins to row A. Every top cell lies in the centre column,
+the memory channel or the ingest gap, which join without a wall.
+
+Placement, by module (share of each module's cell area, after global
+placement of T13c):
+
+.. code-block:: text
+
+   module                      um2   centre, below row B top   centre, above   ingest   channel west   channel east
+   u_trk_sss                 75232    0.4                        9.0             1.7      88.9           0.0
+   u_trk_loop                78652   29.7                       56.1             0.5      13.6           0.0
+   u_trk_cand                85881   16.6                       61.1             0.1       0.0          21.9
+   u_rpt_mux                142951   60.8                       39.2             0.0       0.0           0.0
+   u_cfg_regs                93538   11.7                       70.0            17.8       0.5           0.0
+   u_sched_hyp               68441   84.3                       14.0             0.0       0.0           1.7
+   u_hfb_ctrl               158560   15.7                       14.7             0.0      24.9          44.7
+
+``make check-floorplan`` on the placed top: centre column 42.3% of
+1.3748 mm2, memory channel 38.2% of 0.6711 mm2, ingest gap 25.4% (limit 52%);
+no cell in the end channels.
+
+Global route, with the flow's repair after it (``5_1_grt.log``)::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          2408698        861977           35.79%             0 /  0 /  0
+   [INFO RSZ-0094] Found 120 endpoints with setup violations.
+          0* | ... |   -1.004 |  -8.6 |  -39.3 |  120 | u_trk_cand/u_table/u_macro/A_DIN[18]
+       final | ... |    0.001 |   0.0 |    0.0 |    0 | u_hfb_ctrl/g_bank\[3\].captured\[8\]$_DFF_P_/D
+   [INFO FLW-0009] Clock clk slack 0.001
+
+.. list-table:: Global route, slow corner, global-route parasitics
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - setup before repair
+     - setup after repair
+   * - T8 (five SRAMs a row)
+     - 0
+     -
+     - -0.39 placed; -4.63 at sign-off after routing
+   * - T11, T12 (band mirror)
+     - 97,210 and 45,307
+     -
+     - not reached
+   * - T13c
+     - 0
+     - -1.004 ns, 120 endpoints
+     - +0.001 ns
+
+``make row-crossings ROW_STAGE=5_1_grt`` lists the nets that still have a
+driver and a load on the two sides of row B outside the centre column. Of
+56,770 nets, 71 driver-load pairs do, on 37 nets. One starts and ends at a
+register (``u_bc_spine`` east seed strobe into ``u_search3``). The other 36
+start at a register and end at logic: 29 are the peak port of ``u_search3``
+into ``trk_cand`` cells that global placement put in the memory channel above
+row B's east group (placement-estimate slack +0.85 to +3.35 ns), six are
+repair buffers on the broadcast bus and ``rst_n`` of ``u_search0`` (+3.5 ns
+and more), and one is a scan path (+0.005 ns, timed in ``func`` by the flow
+only). Slack here is a placement estimate.
+
+Not judged at this stage: clock slew, electrical limits and hold at
+sign-off's extraction, which follow after detailed routing.
