@@ -65,7 +65,9 @@ class Floorplan:
         pitch = 2 * halo
         rows = {}
         for name in ("row_a", "row_b"):
-            west, east = plan["sram"][f"{name}_west"], plan["sram"][f"{name}_east"]
+            # a slot holds the table or the number of a data bank
+            west = ["data" if slot != "table" else slot for slot in plan["sram"][f"{name}_west"]]
+            east = ["data" if slot != "table" else slot for slot in plan["sram"][f"{name}_east"]]
             slots = []
             x = margin_x
             for kind in west:
@@ -107,18 +109,22 @@ class Floorplan:
             "channel_23": [xs[2] + part_w, part_y, xs[3], spine_y],
         }
 
-        # data srams in bank order, row a west to east and then row b, and the table where the plan puts it
+        # data srams by bank number, and the table, where the plan puts them
         orient = {"row_a": plan["sram"]["row_a"], "row_b": plan["sram"]["row_b"]}
         y_of = {"row_a": row_a_y, "row_b": row_b_y}
         self.row_a, self.row_b, tables = [], [], []
+        self.banks = {}
         for name in ("row_a", "row_b"):
-            for kind, x in rows[name]:
+            slots = plan["sram"][f"{name}_west"] + plan["sram"][f"{name}_east"]
+            for slot, (kind, x) in zip(slots, rows[name]):
                 if kind == "table":
                     tables.append((round(x, 3), y_of[name], plan["sram"]["table_orientation"]))
                 else:
-                    getattr(self, name).append((round(x, 3), y_of[name], orient[name]))
-        if len(tables) != 1 or len(self.row_a) + len(self.row_b) != 10:
-            raise SystemExit("floorplan: the rows must hold ten data srams and one table")
+                    place = (round(x, 3), y_of[name], orient[name])
+                    getattr(self, name).append(place)
+                    self.banks[int(slot)] = place
+        if len(tables) != 1 or sorted(self.banks) != list(range(10)):
+            raise SystemExit("floorplan: the rows must hold data banks 0 to 9 once each and one table")
         self.table = tables[0]
         self.table_row = "row_a" if self.table[1] == row_a_y else "row_b"
         self.sizes = {"data": data_size, "table": table_size, "partition": partition_size}
@@ -224,11 +230,11 @@ class Floorplan:
                       "}",
                       f"place_fixed $inst {x} {y} {orient}"]
 
-        lines += ["", "# data srams in bank order, the first half in row a and the second in row b",
+        lines += ["", "# data srams by bank number",
                   f"set data_rams [instances_of {data}]",
                   f"expect $data_rams {len(self.row_a) + len(self.row_b)} {data}"]
-        for index, (x, y, orient) in enumerate(self.row_a + self.row_b):
-            lines.append(f"place_fixed [lindex $data_rams {index}] {x} {y} {orient}")
+        for bank, (x, y, orient) in sorted(self.banks.items()):
+            lines.append(f"place_fixed [lindex $data_rams {bank}] {x} {y} {orient}")
         lines += ["", "# candidate table",
                   f"set table_rams [instances_of {table}]",
                   f"expect $table_rams 1 {table}",
@@ -301,7 +307,8 @@ class Floorplan:
     def summary(self):
         return {"die": self.die, "core": self.core, "partitions": self.partitions, "row_a": self.row_a,
                 "row_b": self.row_b, "table": self.table, "halos": self.halos, "soft": self.soft, "partial": self.partial,
-                "regions": self.regions, "end_channels": self.end_channels, "sizes": self.sizes,
+                "regions": self.regions, "end_channels": self.end_channels,
+                "banks": {str(bank): place for bank, place in sorted(self.banks.items())}, "sizes": self.sizes,
                 "pins": [{"name": n, "layer": l, "x": x, "edge": e} for n, l, x, _, e in self.pins]}
 
 
