@@ -211,3 +211,141 @@ and what covers it.
      - minor
      - The sum saturates at 2^18 - 1, as an ECO patch applied to a copy of the frozen sources (plan, Saturating-sum ECO). The peak list, peak port and candidate table are unchanged.
      - ``energy_comb`` unit bench (fails on the frozen RTL, passes on the patched one); ``strong_cell`` run (passes on both); ``make eco-bench``
+
+Closure review
+--------------
+
+A reading of the repository after run T10's ECO stage, with the findings
+below. Each names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - V1
+     - SRAM row B cut the top's logic in two, and global placement spread the tracker over both sides, so the router took nets 1.4 mm round the SRAMs for pins 170 um apart (T10 ECO: -4.423 ns at sign-off, ``u_trk_sss`` ``magnitude_im`` to ``square_im``). Moving cells after placement piled them at the row's gaps (T9, T11, T12).
+     - serious
+     - New floorplan: both SRAM rows packed toward the core's ends, row B's groups over a wire channel above the outer partitions, and all top logic in one centre column joined to the memory channel (plan, Floorplan). Reviewed by a reader with only the requirements, the plan and the floorplan (findings F1 to F13 below).
+     - runs T13 and T14 (``runs/t13_centre_column.rst``); ``make row-crossings``; sign-off of T14
+   * - V2
+     - The top's slew and capacitance misses were the long wires of the detours and the buffers that repair put on them.
+     - serious
+     - Removed at the cause by V1. The flow's repair margins (20% slew and capacitance at the slow corner) are unchanged.
+     - sign-off ``electrical`` of T14
+   * - V3
+     - The clock tree reached 150.46 ps at typical against 150 ps.
+     - minor
+     - Leaves of at most six sinks in the tree and in the split after it, against eight before (plan, Clocks, reset and modes).
+     - sign-off ``clocks`` of T14
+   * - V4
+     - Nothing measured or stated the offset given to the partitions' clock pins or bounded the spread of the top's tree.
+     - minor
+     - ``make clock-report`` measures insertion delay and skew at the top's registers, the SRAM clock pins, each partition pin and flat at the partitions' registers, and the plan states the intended offset.
+     - run C1 (T10 ECO and P5); ``make clock-report`` on T14
+   * - V5
+     - The partition keeps +0.0081 ns of hold at the fast corner and flat timing +0.005 ns, so a change that lands in the partition could lose it.
+     - minor
+     - The partition is not changed for the top's closure. Its port budgets and its own hold margin are those of P5.
+     - flat timing (``make flat-sta``) on T14
+   * - V6
+     - The plan's band table said row B's pins face south, but MX puts them north toward the channel.
+     - editorial
+     - Band table rewritten with the new floorplan, pictures redrawn from the new database.
+     - plan, Floorplan; ``make check-floorplan`` (``sram_pin_edges``)
+   * - V7
+     - Nine mutants survived (seven in the partition, two at the top).
+     - minor
+     - Sharper tests where a port or report can see the difference; the rest listed with the reason.
+     - run M4
+   * - V8
+     - The README gave cell counts at synthesis that differ from sign-off's ``synth_cells``.
+     - editorial
+     - The README gives sign-off's figure and says what the other count leaves out.
+     - README, targets
+
+Floorplan review
+----------------
+
+The new floorplan (run T13c) was read by a reviewer who had only the
+requirements, the plan and the generated floorplan with a placement picture.
+Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - F1
+     - Banks in order along row A and then row B put bank 5 at the east end of row A, 4.2 to 5 mm from its column group's sample register at the west (columns are banks c and c + 5, grouped west 0-1, centre 2, east 3-4).
+     - serious
+     - SRAM slots named by bank: each column's banks stacked at the ends, column 2 at the centre column's edges (run T14).
+     - run T14; ``make netver-latency``
+   * - F2
+     - The centre channel is 46.56 um, above a 40 um limit for channels between partitions.
+     - none
+     - Not a fault: the 40 um limit is for the plain channels between partitions 0 and 1 and between 2 and 3 (39.84 um). The centre channel carries the 76 south ports.
+     - ``make check-floorplan`` (``plain_channels``, ``centre_channel``)
+   * - F3
+     - Global placement can still put logic in the memory channel above row B that connects to an outer partition's pins, and such nets go round row B's groups.
+     - minor
+     - Listed with their slack by ``make row-crossings``; in T13c they are ``u_search3``'s peak port into ``trk_cand`` cells and repair buffers, each starting at a register.
+     - ``make row-crossings`` on T14; sign-off ``slack``
+   * - F4
+     - ``rst_n`` and ``peak_ready`` of the farthest partition lie about 2.5 to 3.3 mm from one top flop, which at 1.3 ns/mm would exceed the 3.62 ns budget of ``rst_n``.
+     - minor
+     - Not changed: the paths are buffered, and the budgets are judged by flat timing.
+     - flat timing on T14 (paths across the partition ports)
+   * - F5
+     - No keep-out along the partitions' pin edges under the centre column.
+     - minor
+     - Not changed: the same edges routed with no violation in runs T8 and T10.
+     - sign-off ``routing`` of T14
+   * - F6
+     - Nothing keeps top routing off the partitions.
+     - none
+     - Not a fault: the floorplan script puts obstructions on Metal1 to Metal4 below each partition's pin strip and on Metal5 between its supply pins.
+     - ``make check-floorplan`` (``partition_obstructions``)
+   * - F7
+     - The ingest gap's placement cap of 65% is above the 52% rule.
+     - minor
+     - Not changed: the cap steers global placement, and the final share is judged by the utilization check (25.4% in T13c).
+     - ``make check-floorplan`` (``utilization_ingest_gap``)
+   * - F8
+     - The plan said the outline follows from the utilization rules, but at 52% the height above the partitions would be 473.9 um, not 529.2 um.
+     - editorial
+     - The plan states that the outline was fixed at RTL freeze from the first floorplan's band stack.
+     - plan, Floorplan
+   * - F9
+     - The plan's area figures used different stages without saying so.
+     - editorial
+     - Each figure names its stage and what it is a share of.
+     - plan, Floorplan
+   * - F10
+     - ``clk`` enters 305 um west of the die centre.
+     - minor
+     - Not changed: the north pins are centred over the ingest gap, and the tree balances its branches.
+     - ``make clock-report`` on T14
+   * - F11
+     - The grid's via fix was validated on run T8's floorplan only, and the top's IR drop was not derived for the new one.
+     - minor
+     - Judged by sign-off on the new layout.
+     - sign-off ``drc``, ``grid`` and ``ir`` of T14
+   * - F12
+     - The plan's top chain length (1,860) did not match the top's flop count at placement.
+     - editorial
+     - The plan gives the stitched chains' length from the 7,543 scan flops.
+     - ``make netver-scan-top``
+   * - F13
+     - Smaller mismatches between the plan's text and the generated floorplan (end channel height, the place of stage 3, which nets cross an SRAM row).
+     - editorial
+     - Plan corrected.
+     - plan, Floorplan and Broadcast and seeds

@@ -93,7 +93,7 @@ SRAM read edge at every partition:
    * - 3
      - spine repeater, west and east copies, after the OR of the three
        sample registers
-     - spine, above partitions 0-1 and 2-3
+     - lower part of the centre column
    * - 4
      - partition input register
      - inside each partition at its north edge
@@ -191,8 +191,9 @@ layout. The one functional change since, the saturating lane sum, is
 described under Saturating-sum ECO.
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
-the top four of its own of about 1,860, so the top's ports carry 20 chains,
-and a load takes the longest chain's 1,861 cycles (74 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
+the top four of its own, which the stitch balances over the top's 7,543 scan
+flops at placement (about 1,886 each), so the top's ports carry 20 chains,
+and a load takes the longest chain's cycles (about 75 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
 behind ``clock_gate``, with ``scan_en`` as their test enable.
 
 Sizes
@@ -252,10 +253,11 @@ logic lies in one central column that no SRAM row cuts.
    * - end channels
      - wires from the centre to the pins of ``u_search0`` and ``u_search3``,
        and repair buffers only
-     - 50 um between the partitions and row B's halos, under row B's groups
+     - 50 um between the partitions and row B's halos (60.5 um to the
+       macros), under row B's groups
    * - SRAM row B
-     - four ``sram_256x64`` of banks 6 to 9 (MX, pins north into the memory
-       channel), two at each end of the core
+     - four ``sram_256x64`` (MX, pins north into the memory channel), banks
+       5 and 6 at the west end and 8 and 9 at the east end
      - 118.78 um and 10 um halos
    * - memory channel
      - read capture registers with their byte select, write data and bank
@@ -266,9 +268,9 @@ logic lies in one central column that no SRAM row cuts.
        seed repeaters, and the centre of the sample chain
      - 3,391 x 410 um between row B's groups, from the partitions to row A
    * - SRAM row A
-     - six ``sram_256x64`` of banks 0 to 5 (R0, pins south), three at each
-       end, and the ``sram_256x48`` table (R0, pins south) beside the
-       ingest gap
+     - six ``sram_256x64`` (R0, pins south), banks 0, 1 and 2 at the west
+       end and 7, 3 and 4 at the east end, and the ``sram_256x48`` table
+       (R0, pins south) between the ingest gap and bank 7
      - 118.78 um and 10 um halos
    * - ingest gap
      - ingest logic under the north pins
@@ -287,29 +289,41 @@ row B's macros to its ends (run T13a) left the spine under them open to
 logic, and the placer still spread ``trk_sss`` over both sides of the west
 group. So row B's groups stand directly over a wire channel, the memory
 channel takes the freed height at the ends, and every cell of the top lies
-either in the centre column or in the memory channel, which join without a
-wall. The only nets that cross an SRAM row are the wires between the centre
-and the two outer partitions, which run along the end channels, and nets from
-those partitions' pins to logic above row B (``make row-crossings`` lists them
-with their slack).
+in the centre column, the memory channel or the ingest gap, which join
+without a wall. The wires between the centre and the two outer partitions run
+along the end channels, under row B. The only nets that cross an SRAM row are
+those from the outer partitions' pins to logic that global placement put in
+the memory channel above row B (``make row-crossings`` lists them with their
+slack).
 
 The report and scan ports leave through the centre channel between
 ``u_search1`` and ``u_search2``, which carries wires only, and the north pins
 sit over the ingest gap. The top routes Metal1 to Metal5 and never over a
 partition, and TopMetal1 and TopMetal2 carry power over the whole die.
 
-The outline follows from the utilization rules. A partition is sized from its
-synthesized area after the scan swap at 58%, at about 2.4:1, which gives
-1,615.68 x 680.40 um. The partition row then sets the core width: four
-partitions, two plain channels of 40 um and the centre channel give
-6,589.44 um of core. The top's logic is 0.788 mm2 at synthesis, and
-0.946 mm2 with 20% for the clock tree and repair. The height above the
-partitions is 529.2 um, which holds two SRAM rows with their halos and a
-memory channel of at least 120 um (its global route did not converge at
-60 um, run T6), and was fixed at RTL freeze. The top's cells then fill 36% of
-the free core at placement, 42% of the centre column and 38% of the memory
-channel (run T13c). ``flow/floorplan/outline.py`` recomputes the area figures
-from the synthesized and placed areas (``make sync_top-outline``).
+A column of the half-frame buffer is banks c and c + 5, which share one write
+data register, and the sample registers take the columns in groups (west 0 and
+1, centre 2, east 3 and 4). Columns 0, 1, 3 and 4 stand with one bank over the
+other at the ends, and column 2 takes the two slots of row A at the edges of
+the centre column, so that each group's banks lie on one side. With the banks
+in order along row A and then row B (run T13c), bank 5 stood at the east end
+of row A, 4.2 to 5 mm from its group's register at the west.
+
+The outline was fixed at RTL freeze from the band stack of the first
+floorplan, not from the 52% rule alone. A partition is sized from its
+synthesized area after the scan swap at 58% of its outline at about 2.4:1
+(56.7% with the grid's rounding), which gives 1,615.68 x 680.40 um. The
+partition row then sets the core width: four partitions, two plain channels
+of 39.84 um and a centre channel of 46.56 um for the 76 south ports give
+6,589.44 um of core. The top's logic was 0.788 mm2 after the scan swap, and
+0.946 mm2 with 20% for the clock tree and repair. At 52% that would leave
+473.9 um above the partitions, but the first floorplan's spine, two SRAM rows
+and 120 um memory channel needed 529.2 um, and that height was kept. The
+present floorplan uses the same height. The top's cells fill 36% of the free
+core at placement (the end channels and the partition channels included), and
+42% of the centre column and 38% of the memory channel (run T13c).
+``flow/floorplan/outline.py`` recomputes the area figures from the
+synthesized and placed areas (``make sync_top-outline``).
 
 Partition port budgets
 ----------------------

@@ -49,6 +49,7 @@ export MAKE_TRACKS = $(COMMON_DIR)/ihp_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # removes the sram straps' vias that stand too close to a core rail's stack where a stripe straddles an sram edge
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
