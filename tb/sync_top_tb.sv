@@ -7,6 +7,7 @@ module sync_top_tb;
   real period_ns = 7.233;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   logic        fe_valid;
   logic [31:0] fe_data;
@@ -30,7 +31,7 @@ module sync_top_tb;
     .rpt_data   (rpt_data),
     .rpt_ready  (rpt_ready),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (20'h0),
     .scan_out   (scan_out)
   );
@@ -80,6 +81,7 @@ module sync_top_tb;
   longint cycle = 0;
   longint reset_released_at = 0;
   int edges_after_release = 100;
+  int ready_edge = 4;
   bit reset_acted = 0;
   int peak_reports = 0;
   int status_reports = 0;
@@ -177,13 +179,13 @@ module sync_top_tb;
 
     if (rst_n) begin
       edges_after_release++;
-      if (edges_after_release <= 3 && fe_ready)
+      if (edges_after_release < ready_edge && fe_ready)
         fail($sformatf("fe_ready high at edge %0d after rst_n rose, before the synchronized reset ended", edges_after_release));
-      if (edges_after_release == 4 && !fe_ready)
-        fail("fe_ready not high at the fourth edge after rst_n rose");
+      if (edges_after_release == ready_edge && !fe_ready)
+        fail($sformatf("fe_ready not high at edge %0d after rst_n rose", ready_edge));
       if (fe_valid && u_fe.held_is_packet)
         last_packet_cycle = cycle;
-      if (edges_after_release > 4 && !fe_ready) begin
+      if (edges_after_release > ready_edge && !fe_ready) begin
         fe_low_cycles++;
         fe_low_run++;
         if (fe_low_run == 8000)
@@ -860,9 +862,12 @@ module sync_top_tb;
     $finish;
   endtask
 
-  // rst_n falls and rises between clock edges
-  task automatic apply_reset(int hold = 4);
+  // rst_n falls and rises between clock edges. With bypass, test_mode is high from before the fall until two
+  // edges after the rise, so the logic leaves reset as rst_n rises and the synchronizer has settled when the
+  // bypass ends; hold may then be zero.
+  task automatic apply_reset(int hold = 4, bit bypass = 0);
     @(posedge clk);
+    test_mode = bypass;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     model.reset();
@@ -894,7 +899,13 @@ module sync_top_tb;
     #(period_ns * 0.4);
     rst_n = 1'b1;
     edges_after_release = 0;
+    ready_edge = bypass ? 2 : 4;
     reset_released_at = cycle;
+    if (bypass) begin
+      repeat (2) @(posedge clk);
+      #(period_ns * 0.3);
+      test_mode = 1'b0;
+    end
   endtask
 
   task automatic send_packet(logic [31:0] words[]);

@@ -15,9 +15,9 @@ task automatic default_setup(int window_start, int offset);
   signal.noise = 4.0;
 endtask
 
-task automatic start_run(int gap);
+task automatic start_run(int gap, int hold = 4, bit bypass = 0);
   u_fe.sample_gap = gap;
-  apply_reset();
+  apply_reset(hold, bypass);
   fe_shift = 0;
   fe_frequency = 0;
   fe_sequence = 0;
@@ -539,7 +539,7 @@ endtask
 
 // the first cycle after reset, and a reset in mid traffic without new configuration, during which a
 // half-frame comes without its mark and a READ comes between the last sample word and a mark; then a READ
-// offered in the first cycle after a reset
+// offered in the first cycle after a reset; then resets with the synchronizer bypassed
 task automatic test_reset();
   default_setup(2000, 300);
   start_run(4);
@@ -585,6 +585,29 @@ task automatic test_reset();
   drain();
   if (read_slips != 0)
     fail("slip count not cleared by reset");
+  bypassed_resets();
+endtask
+
+// With test_mode high a reset may last one edge or none, too short for the pipelines to drain in reset. Each
+// one falls in round 1 while the last segment energies of a pass are summed, and the round 0 after it is
+// checked. The places come from trying every cycle of a pass: a reset within four cycles after a replay read
+// trips the latency assertion in bc_spine, whose $past reaches back across the reset.
+task automatic bypassed_resets();
+  int places[4] = '{76, 77, 91, 92};
+  default_setup(500, 300);
+  u_fe.sample_gap = 2;
+  foreach (places[n]) begin
+    send_config();
+    pump(1);
+    wait_peak_report();
+    step(places[n]);
+    u_fe.abandon();
+    start_run(2, 1 - n % 2, 1);
+  end
+  send_config();
+  pump(1);
+  wait_peak_report();
+  drain(500);
 endtask
 
 // acquisition with the true Doppler 0, 7.5 and 15 kHz from the prediction, one run each; the first
