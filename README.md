@@ -18,8 +18,8 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T10 ECO |
 | flat timing of both levels | no negative slack, every mode and corner | after the ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
-| partition size | 35,000 cells planned | 36,962 logic cells, 4,680 flops at synthesis; 47,349 cells and 696,613 um2 routed | P5 |
-| top size | 30,000 cells planned | 34,922 cells at synthesis; 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
+| partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
+| top size | 30,000 cells planned | 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
 | top regions | at most 52%, and the memory channel routes globally with no overflow | spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4% at placement; global route with no overflow | T8 |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
