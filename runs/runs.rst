@@ -295,3 +295,14 @@ was not measured in that run.
      -
      - row B's gaps kept for wires carry the crossings; the mirror piles cells up
      - ``t11_t12_band_channel_trials.rst``
+   * - M4
+     - ``sync_top`` and ``pss_search`` mutants
+     - ``8aed119`` before, ``d01e391`` bench
+     - mutants and coverage at both levels
+     -
+     -
+     -
+     -
+     -
+     - top 29 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 caught
+     - ``m4_mutants.rst``

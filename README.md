@@ -30,7 +30,7 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
 | coverage | 90% of lines and branches | 99.05% lines, 97.81% branches at the top in CI; the partition's own run 100% and 100% | `ff14c11`, P5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 with the bench of `939c5a3` | `939c5a3` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | M4, `d01e391` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
 | scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, T10 ECO, P5 |
 | four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, T10 ECO, P5 |
@@ -61,7 +61,7 @@ Open:
 - Band placement: putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route (T9, `runs/t9_band_trials.rst`). With the row's gaps kept for wires (T11, T12, `runs/t11_t12_band_channel_trials.rst`) the crossings route, but the band mirror piles cells up at one place along the strip (overflow 97,210 and 45,307 after one congestion iteration). A split balanced along x, or a placement that sees the bands from its start, is the next step; the flow places without bands.
 - Top electrical after the ECO stage: 16 pins over the slew limit at slow (the rotator of `trk_sss`) and 19, 9 and 2 over capacitance at slow, typical and fast (long-wire buffers of the flow's repair), and one register clock pin at 150.46 ps against 150 ps at typical.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
-- Seven partition mutants survive with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed, list shifts after the list is empty, a pass flag read at an even cycle distance, and a lost reset and an energy-valid flag that clear within the two reset edges. Two top mutants survive (run M3): a scan request one cycle early and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound.
+- Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
 - The top's clock tree puts 1.5 ns between its earliest and latest register, and the partitions' pins about 1 ns ahead of the top's registers to allow for the partitions' own trees (about 2.1 ns at slow in the routed partition's views).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
