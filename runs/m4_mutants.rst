@@ -162,6 +162,11 @@ of single unchanged runs differed by up to 78% between them, so the check's
 16.7 s) measures the load more than the change. The added cycles are 2.5% of
 the bench.
 
-Not checked: gatesim has not run with the new ``reset`` run. The survivors'
-arguments rest on the RTL and on traces of the bench's runs, not on a proof.
-The copied bench and its scans are not kept in the repository.
+Sign-off's ``gatesim`` ran with the changed bench on the netlists of the
+partition's P5 rebuild and of run T10 ECO, and passed 24 of 24 at each level
+(658 s and 259 s), the ``reset`` run included from three random starts and all
+ones.
+
+Not checked: the survivors' arguments rest on the RTL and on traces of the
+bench's runs, not on a proof. The copied bench and its scans are not kept in
+the repository.
