@@ -306,3 +306,14 @@ was not measured in that run.
      -
      - strong-cell run passes on both RTLs (largest sum 49,404 of 262,143); ``energy_comb`` unit bench fails on the frozen RTL and passes on the ECO; partition 100% lines, 99.4% branches, 26 of 30 and 17 of 20
      - ``e1_saturation_bench.rst``
+   * - M4
+     - ``sync_top`` and ``pss_search`` mutants
+     - ``8aed119`` before, ``d01e391`` bench
+     - mutants and coverage at both levels
+     -
+     -
+     -
+     -
+     -
+     - top 29 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 caught
+     - ``m4_mutants.rst``
