@@ -103,3 +103,62 @@ only). Slack here is a placement estimate.
 
 Not judged at this stage: clock slew, electrical limits and hold at
 sign-off's extraction, which follow after detailed routing.
+
+T13c routed, and its final report
+---------------------------------
+
+Detailed routing of T13c ended with no violation, but the flow's final report
+stopped on the power grid::
+
+   [WARNING PSM-0038] Unconnected shape on net VSS at (1608.960um, 1114.880um) - (1624.320um, 1115.320um), layer: Metal1.
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+``cut_rows`` leaves rows of about 15 um in the 20 um between neighbouring
+SRAMs. No cell can stand there, since the halos cover them, and their VSS
+rails meet no TopMetal1 stripe (45.6 um pitch). From T15 on,
+``flow/sync_top/post_tapcell.tcl`` removes every row under 20 um (226 rows).
+
+T14 and T15: SRAM slots by bank
+-------------------------------
+
+A reviewer who had only the requirements, the plan and T13c's floorplan found
+that banks in order along row A and then row B put bank 5 at the east end of
+row A, 4.2 to 5 mm from its column group's sample register at the west
+(finding F1 in the design review). A column is banks c and c + 5, which share
+one write data register, and the sample registers take the columns in groups
+(west 0 and 1, centre 2, east 3 and 4). In T14 the plan names each slot's
+bank, so that columns 0, 1, 3 and 4 stand one bank over the other at the ends
+and column 2 takes row A's two slots at the centre column's edges. T14 was
+stopped in detailed routing once T13c's final report had failed, and T15 is
+T14 with the short rows removed (the same placement, since no cell could use
+those rows).
+
+.. list-table:: Global route, slow corner, global-route parasitics
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - setup before repair
+     - setup after repair
+     - crossings of row B (pairs, nets, nets not between registers)
+   * - T13c
+     - 0
+     - -1.004 ns, 120 endpoints
+     - +0.001 ns
+     - 71, 37, 36
+   * - T14
+     - 0
+     - -0.662 ns, 90 endpoints
+     - -0.033 ns, 1 endpoint (``u_sched_ephem`` ``delay_step[23]``)
+     - 18, 10, 10
+   * - T15
+     - 0
+     -
+     - -0.027 ns
+     -
+
+In T14 the crossings of row B are two ``u_bc_spine`` east copies into
+``u_search3`` (register to register), its scan output, and repair and fan-out
+buffers on nets of the outer partitions (placement-estimate slack +0.19 ns on
+the scan path, which the flow times in ``func``, and +1.4 ns or more on the
+others).

@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T10 after its ECO stage](runs/sync_top_final_t10_eco.png)
+![Placed sync_top, run T13c](runs/sync_top_place_t13c.png)
 
-Routed `sync_top` (run T10 after its ECO stage, drawn from its database by `scripts/layout_png.py`; the same placement as run T8): ten 256 x 64 SRAMs of the half-frame buffer (red) in two rows facing the 120 um memory channel, the 256 x 48 candidate table (yellow), the four routed partitions of run P5 (blue) to the south, and the top's logic coloured by module. The partition alone is in `runs/pss_search_final.png`.
+Placed `sync_top` in the new floorplan (run T13c, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. Run T15 has the same floorplan with the SRAMs placed by bank. The routed T10 of the earlier floorplan is in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top, rebuilt from the committed files with `make all` (run T10, `6baa1f1`), is routed to GDS with no routing violation; after its ECO stage it meets hold and reset recovery at every corner and setup at typical and fast, and sign-off's main DRC deck finds nothing. It misses setup by 4.42 ns at the slow corner (127 endpoints in the tracker), 16 slew and 19 capacitance limits, and one clock pin by 0.46 ps. Its full sign-off run with `--record`, after the partition's own run on its rebuilt GDS, says **SIGNOFF OPEN** (T10 ECO, second run): 27 groups pass, DRC and LVS included, and everything that fails stands on a row of `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's last sign-off verdict is **SIGNOFF OPEN** on run T10 after its ECO stage (27 groups pass, DRC and LVS included; setup -4.42 ns at slow, 16 slew and 19 capacitance pins, one clock pin 0.46 ps over its limit, all on rows of `signoff/pending`). That floorplan cut the top's logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs. The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. At global route with global-route parasitics it has no overflow and setup within 0.03 ns of the period after the flow's repair (T15: -0.027 ns; T10 at the same stage could not see its detours), but it has not yet been through detailed routing, the ECO stage and sign-off.
 
 ## Targets and measured figures
 
@@ -15,13 +15,14 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | clock `clk` | 7.233 ns (138.24 MHz), setup at slow 1.08 V 125 C with 5% OCV and 0.22 ns uncertainty; placed WNS no worse than -0.36 ns | partition placed +0.08 ns (P2, `d6c821c`); top placed -0.39 ns in `func` | T8, `4e27b72` |
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
 | | | top -4.423 ns in sign-off at slow in `func` on 127 endpoints (not met), +0.133 ns at typical, +2.164 ns at fast, reset recovery +0.436 ns at slow; -4.629 ns on 207 before the ECO stage (T8) | T10 ECO, `6baa1f1` |
+| | | new floorplan at global route after the flow's repair (global-route parasitics, slow): -0.027 ns, 0 overflow; T14 -0.033 ns on one endpoint; T13c +0.001 ns | T15 `9b08d6e`, T14 `7661f42`, T13c `42f8a3a` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T10 ECO |
 | flat timing of both levels | no negative slack, every mode and corner | after the ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
-| top regions | at most 52%, and the memory channel routes globally with no overflow | spine 31.5%, memory channel 45.9%, ingest gap 36.2%, row gaps 33.4% at placement; global route with no overflow | T8 |
+| top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
 | slew, capacitance, fanout | the library's limits | partition met; top 16 pins over the slew limit at slow and 19, 9 and 2 over capacitance at slow, typical and fast after the ECO stage, fanout met (T8 before it: 67, 30, 9) | P5, T10 ECO |
@@ -57,11 +58,13 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). The top's tree spreads its registers over 1.92 ns at slow (1.30 ns at typical, nominal) and reaches the partitions' pins 1.86 to 2.07 ns ahead of their median, close to the partitions' own trees (1.40 to 1.97 ns at slow in their views), so the partitions' registers sit 0.03 to 0.24 ns before that median (run C1, `doc/integration.rst`).
 
 Open:
-- Top setup: -4.423 ns at slow on 127 endpoints after the ECO stage (T10 ECO; -4.629 ns before it). The worst paths lie in the tracker (`trk_sss`, `trk_loop`, `trk_cand`), whose cells the placer spreads on both sides of the lower SRAM row, so that nets between them are routed round the SRAMs' ends (about 1.4 mm for pins 170 um apart). Global route gives no vertical track over an SRAM, so every such net must pass one of the row's five gaps or its ends; no repair on the routed database can remove that.
-- Band placement: putting each tracker module on one side of SRAM row B met setup at placement but overflowed global route (T9, `runs/t9_band_trials.rst`). With the row's gaps kept for wires (T11, T12, `runs/t11_t12_band_channel_trials.rst`) the crossings route, but the band mirror piles cells up at one place along the strip (overflow 97,210 and 45,307 after one congestion iteration). A split balanced along x, or a placement that sees the bands from its start, is the next step; the flow places without bands.
-- Top electrical after the ECO stage: 16 pins over the slew limit at slow (the rotator of `trk_sss`) and 19, 9 and 2 over capacitance at slow, typical and fast (long-wire buffers of the flow's repair), and one register clock pin at 150.46 ps against 150 ps at typical.
+- Top sign-off on the new floorplan: run T15 was in detailed routing when this was written; its ECO stage, sign-off, flat timing, netlist checks and clock report have not run. Until they do, the top's recorded verdict is T10's (setup -4.423 ns at slow on 127 endpoints, 16 slew and 19 / 9 / 2 capacitance pins, one clock pin at 150.46 ps), whose cause the new floorplan removes at global route.
+- Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
+- Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
+- The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO, its sign-off, the top with the ECO partition's views, flat timing with it, the hand-off with the ECO and release 1.0 are not done.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
@@ -83,6 +86,8 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make clock-report`, `make clock-report-selftest` | clock insertion delay and skew at the top's registers, SRAM and partition clock pins, the partition alone and flat, at every corner from sign-off's extraction, and its self-test |
 | `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
 | `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
+| `make row-crossings ROW_STAGE=5_1_grt` | nets with a driver and a load on the two sides of SRAM row B outside the centre column, with the slack of any that is not between registers |
+| `make eco-src`, `eco-unit`, `eco-unit-frozen`, `eco-bench`, `eco-function` | the late change: the patch of `eco/` applied to a copy in `build/eco/src`, its unit benches on the patched and the frozen `energy_comb`, the top bench with the patched partition, and the partition's bench, coverage and mutants |
 | `make check-floorplan`, `make check-floorplan-plan` | the floorplan, utilization, pin, layer and scan check on the placed top, or on the partition and the generator's plan |
 | `make cases` | regenerates the PSS reference table and the test cases |
 
