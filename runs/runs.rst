@@ -317,3 +317,47 @@ was not measured in that run.
      -
      - top 29 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 caught
      - ``m4_mutants.rst``
+   * - T13a, T13b
+     - ``sync_top``
+     - uncommitted states of the generator before ``42f8a3a``, 8 threads
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - T13a: ``trk_sss`` 57% in the spine under row B's west group and 34% in the channel above it; T13b: global placement ended at an overflow of 0.22
+     - ``t13_centre_column.rst``
+   * - T13c
+     - ``sync_top``
+     - ``42f8a3a``, 8 threads
+     - detailed route; final report stopped on PSM-0069 (VSS rails in rows between packed SRAMs)
+     - -0.65 placed; -1.004 at global route before repair, +0.001 after it
+     - -3.66 placed
+     -
+     - 0
+     - 0 after detailed route
+     - centre column 42.3%, memory channel 38.2% at placement; 71 pairs on 37 nets cross row B
+     - ``t13_centre_column.rst``
+   * - T14
+     - ``sync_top``
+     - ``7661f42``, 6 threads
+     - global route, stopped in detailed route
+     - -0.662 at global route before repair, -0.033 after it (1 endpoint)
+     -
+     -
+     - 0
+     -
+     - SRAM slots by bank; 18 pairs on 10 nets cross row B
+     - ``t13_centre_column.rst``
+   * - T15
+     - ``sync_top``
+     - ``9b08d6e``, 8 threads
+     - detailed route, still at one violation after 25 optimization iterations when recorded
+     - -0.16 placed; -0.027 at global route after repair
+     - -0.65 placed
+     -
+     - 0
+     - 1 at iteration 25
+     - T14 with the rows under 20 um removed (226)
+     - ``t13_centre_column.rst``
