@@ -162,3 +162,57 @@ In T14 the crossings of row B are two ``u_bc_spine`` east copies into
 buffers on nets of the outer partitions (placement-estimate slack +0.19 ns on
 the scan path, which the flow times in ``func``, and +1.4 ns or more on the
 others).
+
+T15 routed, and sign-off before its ECO stage
+---------------------------------------------
+
+Detailed routing of T15 took 64 minutes on 8 threads and ended with no
+violation. The flow's antenna round then put in 79 diodes for 55 nets and
+routed them again with no violation, and the final report passed the grid
+check (static IR drop 0.37% and 0.38% of VDD and VSS). Its final timing at
+the slow corner was -0.31 ns (TNS -0.93 ns).
+
+``signoff run signoff/sync_top.toml -D variant=base`` on T15 (the base
+variant, since the ECO stage has not run on it), excerpt::
+
+   OPEN  slack        35 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.79141 ns (at least 0), u_hfb_ctrl/g_bank[7].captured[50]$_DFF_P_/Q to u_hfb_ctrl/replay_parts[10]$_DFF_P_/D; 40 of 16197 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.098489 ns (at least 0), u_trk_cand/mem_clear$_DFF_PN0_/Q to u_trk_cand/u_table/u_macro/A_DIN[30]; 3 of 16197 endpoints miss
+           fail hold/shift/slow_1p08V_125C: -0.11654 ns (at least 0), u_hfb_ctrl/g_bank[2].port_address[2]$_DFF_P_/Q to u_hfb_ctrl/g_bank[2].captured[5]$_DFF_P_/SCD; 7 of 16197 endpoints miss
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 16 pins over; worst u_cfg_regs/g_stage[4].u_stage_gate/u_icg/GATE 4.185 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_hfb_ctrl/_4051_/Y 348.1 fF (at most 300)
+   FAIL  clocks       10 of 11 items passed
+           fail pending/slew/*: nothing fails under the pending row sync_top:clocks:slew/*: remove the row
+
+The run read ``signoff/pending`` as it stood for T10, so the clock row's
+failure only says that T15 meets clock slew (leaves of six sinks), and the
+row was removed. ``make check-floorplan`` on T15's placement passes (33 of
+33): centre column 44.2%, memory channel 29.2%, ingest gap 31.0%.
+
+.. list-table:: Sign-off at the slow corner in ``func``
+   :header-rows: 1
+
+   * - run
+     - setup
+     - endpoints missing
+     - slew and capacitance pins at slow
+     - clock slew at typical
+   * - T10 before its ECO stage (old floorplan)
+     - -4.629 ns
+     - 207
+     -
+     -
+   * - T10 after its ECO stage (old floorplan)
+     - -4.423 ns
+     - 127
+     - 16 and 19
+     - 150.46 ps, one pin over
+   * - T15 before its ECO stage
+     - -0.791 ns
+     - 40
+     - 16 and 5
+     - met
+
+Not run on T15: the ECO stage, a full sign-off with ``--record`` on its
+result, flat timing, the netlist checks and the clock report.

@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Placed sync_top, run T13c](runs/sync_top_place_t13c.png)
+![Routed sync_top, run T15](runs/sync_top_final_t15.png)
 
-Placed `sync_top` in the new floorplan (run T13c, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. Run T15 has the same floorplan with the SRAMs placed by bank. The routed T10 of the earlier floorplan is in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` in the new floorplan (run T15, before its ECO stage, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. The placed T13c is in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's last sign-off verdict is **SIGNOFF OPEN** on run T10 after its ECO stage (27 groups pass, DRC and LVS included; setup -4.42 ns at slow, 16 slew and 19 capacitance pins, one clock pin 0.46 ps over its limit, all on rows of `signoff/pending`). That floorplan cut the top's logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs. The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. At global route with global-route parasitics it has no overflow and setup within 0.03 ns of the period after the flow's repair (T15: -0.027 ns; T10 at the same stage could not see its detours), but it has not yet been through detailed routing, the ECO stage and sign-off.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -16,7 +16,8 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | | signed off with no negative slack | partition +0.100 ns in sign-off at slow in `func` (met) | P5, `8d323cf` |
 | | | top -4.423 ns in sign-off at slow in `func` on 127 endpoints (not met), +0.133 ns at typical, +2.164 ns at fast, reset recovery +0.436 ns at slow; -4.629 ns on 207 before the ECO stage (T8) | T10 ECO, `6baa1f1` |
 | | | new floorplan at global route after the flow's repair (global-route parasitics, slow): -0.027 ns, 0 overflow; T14 -0.033 ns on one endpoint; T13c +0.001 ns | T15 `9b08d6e`, T14 `7661f42`, T13c `42f8a3a` |
-| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it | P5, T10 ECO |
+| | | new floorplan routed, before its ECO stage: flow's final report -0.31 ns; sign-off -0.791 ns at slow in `func` on 40 of 16,197 endpoints (worst `u_hfb_ctrl` bank 7 capture to `replay_parts`), typical and fast met | T15, `9b08d6e` |
+| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
 | flat timing of both levels | no negative slack, every mode and corner | after the ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
@@ -25,8 +26,8 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top 16 pins over the slew limit at slow and 19, 9 and 2 over capacitance at slow, typical and fast after the ECO stage, fanout met (T8 before it: 67, 30, 9) | P5, T10 ECO |
-| clock slew | 150 ps at typical | partition 94 ps; top one register clock pin at 150.46 ps (T8 ECO: 160.5 ps; T7: 35 pins, 312 ps) | P5, T10 ECO |
+| slew, capacitance, fanout | the library's limits | partition met; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T15, T10 ECO |
+| clock slew | 150 ps at typical | partition 94 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
@@ -58,7 +59,7 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). The top's tree spreads its registers over 1.92 ns at slow (1.30 ns at typical, nominal) and reaches the partitions' pins 1.86 to 2.07 ns ahead of their median, close to the partitions' own trees (1.40 to 1.97 ns at slow in their views), so the partitions' registers sit 0.03 to 0.24 ns before that median (run C1, `doc/integration.rst`).
 
 Open:
-- Top sign-off on the new floorplan: run T15 was in detailed routing when this was written; its ECO stage, sign-off, flat timing, netlist checks and clock report have not run. Until they do, the top's recorded verdict is T10's (setup -4.423 ns at slow on 127 endpoints, 16 slew and 19 / 9 / 2 capacitance pins, one clock pin at 150.46 ps), whose cause the new floorplan removes at global route.
+- Top sign-off on the new floorplan: T15 is routed and its sign-off before the ECO stage misses setup by 0.791 ns at slow (40 endpoints), hold by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins (`signoff/pending`). Its ECO stage (`make sync_top-eco`), a full sign-off with `--record` on the ECO variant, flat timing, the netlist checks and the clock report on T15 have not run. The top's recorded verdict in `runs/signoff.csv` is still T10's (SIGNOFF OPEN).
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
