@@ -231,27 +231,27 @@ below. Each names the run or check that covers it.
      - SRAM row B cut the top's logic in two, and global placement spread the tracker over both sides, so the router took nets 1.4 mm round the SRAMs for pins 170 um apart (T10 ECO: -4.423 ns at sign-off, ``u_trk_sss`` ``magnitude_im`` to ``square_im``). Moving cells after placement piled them at the row's gaps (T9, T11, T12).
      - serious
      - New floorplan: both SRAM rows packed toward the core's ends, row B's groups over a wire channel above the outer partitions, and all top logic in one centre column joined to the memory channel (plan, Floorplan). Reviewed by a reader with only the requirements, the plan and the floorplan (findings F1 to F13 below).
-     - runs T13 and T14 (``runs/t13_centre_column.rst``); ``make row-crossings``; sign-off of T14
+     - runs T13 to T15 (``runs/t13_centre_column.rst``); ``make row-crossings``; sign-off of T15 before its ECO stage: setup -0.791 ns at slow against -4.423 ns
    * - V2
      - The top's slew and capacitance misses were the long wires of the detours and the buffers that repair put on them.
      - serious
      - Removed at the cause by V1. The flow's repair margins (20% slew and capacitance at the slow corner) are unchanged.
-     - sign-off ``electrical`` of T14
+     - sign-off ``electrical`` of T15 (16 slew, 5 capacitance pins before its ECO stage)
    * - V3
      - The clock tree reached 150.46 ps at typical against 150 ps.
      - minor
      - Leaves of at most six sinks in the tree and in the split after it, against eight before (plan, Clocks, reset and modes).
-     - sign-off ``clocks`` of T14
+     - sign-off ``clocks`` of T15 (clock slew met)
    * - V4
      - Nothing measured or stated the offset given to the partitions' clock pins or bounded the spread of the top's tree.
      - minor
      - ``make clock-report`` measures insertion delay and skew at the top's registers, the SRAM clock pins, each partition pin and flat at the partitions' registers, and the plan states the intended offset.
-     - run C1 (T10 ECO and P5); ``make clock-report`` on T14
+     - run C1 (T10 ECO and P5); ``make clock-report`` on T15 (not run yet)
    * - V5
      - The partition keeps +0.0081 ns of hold at the fast corner and flat timing +0.005 ns, so a change that lands in the partition could lose it.
      - minor
      - The partition is not changed for the top's closure. Its port budgets and its own hold margin are those of P5.
-     - flat timing (``make flat-sta``) on T14
+     - flat timing (``make flat-sta``) on T15 (not run yet)
    * - V6
      - The plan's band table said row B's pins face south, but MX puts them north toward the channel.
      - editorial
@@ -288,7 +288,7 @@ Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
      - Banks in order along row A and then row B put bank 5 at the east end of row A, 4.2 to 5 mm from its column group's sample register at the west (columns are banks c and c + 5, grouped west 0-1, centre 2, east 3-4).
      - serious
      - SRAM slots named by bank: each column's banks stacked at the ends, column 2 at the centre column's edges (run T14).
-     - run T14; ``make netver-latency``
+     - runs T14 and T15; ``make netver-latency`` on T15 not run yet
    * - F2
      - The centre channel is 46.56 um, above a 40 um limit for channels between partitions.
      - none
@@ -298,17 +298,17 @@ Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
      - Global placement can still put logic in the memory channel above row B that connects to an outer partition's pins, and such nets go round row B's groups.
      - minor
      - Listed with their slack by ``make row-crossings``; in T13c they are ``u_search3``'s peak port into ``trk_cand`` cells and repair buffers, each starting at a register.
-     - ``make row-crossings`` on T14; sign-off ``slack``
+     - ``make row-crossings`` on T14 (18 pairs on 10 nets); sign-off ``slack`` of T15
    * - F4
      - ``rst_n`` and ``peak_ready`` of the farthest partition lie about 2.5 to 3.3 mm from one top flop, which at 1.3 ns/mm would exceed the 3.62 ns budget of ``rst_n``.
      - minor
      - Not changed: the paths are buffered, and the budgets are judged by flat timing.
-     - flat timing on T14 (paths across the partition ports)
+     - flat timing on T15 (not run yet)
    * - F5
      - No keep-out along the partitions' pin edges under the centre column.
      - minor
      - Not changed: the same edges routed with no violation in runs T8 and T10.
-     - sign-off ``routing`` of T14
+     - sign-off ``routing`` of T15 (passes)
    * - F6
      - Nothing keeps top routing off the partitions.
      - none
@@ -333,12 +333,12 @@ Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
      - ``clk`` enters 305 um west of the die centre.
      - minor
      - Not changed: the north pins are centred over the ingest gap, and the tree balances its branches.
-     - ``make clock-report`` on T14
+     - ``make clock-report`` on T15 (not run yet)
    * - F11
      - The grid's via fix was validated on run T8's floorplan only, and the top's IR drop was not derived for the new one.
      - minor
      - Judged by sign-off on the new layout.
-     - sign-off ``drc``, ``grid`` and ``ir`` of T14
+     - sign-off ``grid`` of T15 (passes); ``drc`` and ``ir`` of T15 in its run
    * - F12
      - The plan's top chain length (1,860) did not match the top's flop count at placement.
      - editorial
