@@ -338,7 +338,7 @@ Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
      - The grid's via fix was validated on run T8's floorplan only, and the top's IR drop was not derived for the new one.
      - minor
      - Judged by sign-off on the new layout.
-     - sign-off ``grid`` of T15 (passes); ``drc`` and ``ir`` of T15 in its run
+     - sign-off ``grid`` of T15 (passes); ``drc`` and ``ir`` of T15 (both pass)
    * - F12
      - The plan's top chain length (1,860) did not match the top's flop count at placement.
      - editorial

@@ -185,7 +185,12 @@ variant, since the ECO stage has not run on it), excerpt::
    FAIL  clocks       10 of 11 items passed
            fail pending/slew/*: nothing fails under the pending row sync_top:clocks:slew/*: remove the row
 
-The run read ``signoff/pending`` as it stood for T10, so the clock row's
+The run ended ``SIGNOFF FAIL sync_top (not signed off): 27 passed; failed:
+clocks, record; open: slack, electrical`` after 20 minutes on 10 threads.
+DRC (main deck), LVS (12 of 12), antenna, routing, grid and IR drop pass.
+``record`` fails because T15's figures differ from T10's row in
+``runs/signoff.csv``, which this run did not replace. The run read
+``signoff/pending`` as it stood for T10, so the clock row's
 failure only says that T15 meets clock slew (leaves of six sinks), and the
 row was removed. ``make check-floorplan`` on T15's placement passes (33 of
 33): centre column 44.2%, memory channel 29.2%, ingest gap 31.0%.

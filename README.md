@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` in the new floorplan (run T15, before its ECO stage, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. The placed T13c is in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
+The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew; DRC, LVS, antenna, routing, grid and IR drop pass. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -45,6 +45,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
+| `sync_top` | T15 before its ECO stage (new floorplan, `9b08d6e`, variant `base`), full run without `--record`, read against T10's pending rows | SIGNOFF FAIL: 27 passed; failed: clocks, record; open: slack, electrical | `clocks`: only the T10 pending row for clock slew, under which nothing fails any more (removed); `record`: T15's figures differ from T10's recorded row (setup -0.791 against -4.423 ns, wire length 5.04 against 6.24 m); `slack` and `electrical` as in `signoff/pending`. Passed: lock, design, size, bench, structure, antenna, crossings, placement, equiv, grid, coverage, parasitics, corners, constrained, exceptions, sdc, gatesim, macros, routing, power, ir, rtl, mutants, lvs (12 of 12), drc, levels, goals |
 | `sync_top` | T10 ECO, second full run with `--record`, after the partition's run on its rebuilt GDS | SIGNOFF OPEN: 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -4.423 ns at slow in `func` (127 endpoints); 16 slew and 19 / 9 / 2 capacitance pins; one clock pin at 150.46 ps. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, lvs, rtl, mutants, drc, levels, goals |
 | `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), first full run with `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
 | `sync_top` | T8, `4e27b72` (base variant, before the ECO stage) | no verdict yet: the run's `drc` had not finished when this was written | `slack`, `electrical` and `clocks` by the run's own timing reports (see `signoff/pending`); `macros` on a pending row left from run T7, since removed. Passed: lock, design, size, structure, crossings, antenna, placement, coverage, bench, parasitics, equiv, corners, power, grid, exceptions, constrained, sdc, gatesim, routing, ir, mutants, lvs, rtl |
