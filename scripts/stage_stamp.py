@@ -20,7 +20,8 @@ def digest(files):
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stage_stamp: no input {name}")
-        hasher.update(str(path).encode() + b"\0")
+        # The name counts from the checkout, so that a checkout laid anew elsewhere keeps its results.
+        hasher.update(os.path.relpath(os.path.abspath(path)).encode() + b"\0")
         hasher.update(path.read_bytes())
     return hasher.hexdigest()
 
