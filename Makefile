@@ -5,6 +5,8 @@ include mk/pss_search.mk
 include mk/sync_top.mk
 include mk/netver.mk
 include mk/flat_sta.mk
+include mk/handoff.mk
+include mk/clock_report.mk
 include mk/eco_rtl.mk
 include mk/pss_search_eco.mk
 

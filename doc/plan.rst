@@ -93,7 +93,7 @@ SRAM read edge at every partition:
    * - 3
      - spine repeater, west and east copies, after the OR of the three
        sample registers
-     - spine, above partitions 0-1 and 2-3
+     - lower part of the centre column
    * - 4
      - partition input register
      - inside each partition at its north edge
@@ -187,11 +187,13 @@ asynchronous reset load, the nets above it up to the first driver that is not
 a buffer, and those buffers).
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
-layout.
+layout. The one functional change since, the saturating lane sum, is
+described under Saturating-sum ECO.
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
-the top four of its own of about 1,860, so the top's ports carry 20 chains,
-and a load takes the longest chain's 1,861 cycles (74 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
+the top four of its own, which the stitch balances over the top's 7,543 scan
+flops at placement (about 1,886 each), so the top's ports carry 20 chains,
+and a load takes the longest chain's cycles (about 75 us at 25 MHz). Clock gates are ``sg13g2_slgcp_1`` cells
 behind ``clock_gate``, with ``scan_en`` as their test enable.
 
 Sizes
@@ -234,87 +236,94 @@ Floorplan
 ---------
 
 The die is a strip between the front end (north) and the modem control
-fabric (south). From south to north it holds these bands:
+fabric (south), 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1). The partitions
+fill its south part, the SRAMs stand in two rows above them, and the top's
+logic lies in one central column that no SRAM row cuts.
 
 .. list-table::
    :header-rows: 1
 
-   * - band
+   * - region
      - contents
-     - height
+     - size
    * - partition row
-     - ``u_search0`` to ``u_search3`` in R0, pins north, plain channels of 40 um between them
-     - one partition
-   * - spine
-     - broadcast and seed repeaters west and east, peak collection, scheduler, tracking
-     - 140 um
+     - ``u_search0`` to ``u_search3`` in R0, pins north, plain channels of
+       40 um between them and a 46.56 um centre channel for the south ports
+     - 680.40 um high
+   * - end channels
+     - wires from the centre to the pins of ``u_search0`` and ``u_search3``,
+       and repair buffers only
+     - 50 um between the partitions and row B's halos (60.5 um to the
+       macros), under row B's groups
    * - SRAM row B
-     - five ``sram_256x64`` of the second half (MX, pins south toward the channel) and the ``sram_256x48`` table
+     - four ``sram_256x64`` (MX, pins north into the memory channel), banks
+       5 and 6 at the west end and 8 and 9 at the east end
      - 118.78 um and 10 um halos
    * - memory channel
-     - read capture registers with their byte select, write data and bank control
-     - 120 um
+     - read capture registers with their byte select, write data and bank
+       control
+     - 211 um above row B's groups, and the whole width under row A
+   * - centre column
+     - scheduler, tracking, report, configuration, ingest, broadcast and
+       seed repeaters, and the centre of the sample chain
+     - 3,391 x 410 um between row B's groups, from the partitions to row A
    * - SRAM row A
-     - five ``sram_256x64`` of the first half (R0, pins south), and a gap at the centre for ingest and the north pins
+     - six ``sram_256x64`` (R0, pins south), banks 0, 1 and 2 at the west
+       end and 7, 3 and 4 at the east end, and the ``sram_256x48`` table
+       (R0, pins south) between the ingest gap and bank 7
      - 118.78 um and 10 um halos
+   * - ingest gap
+     - ingest logic under the north pins
+     - 1,165 um wide in row A
 
-The report and scan ports leave through the 40 um channel between
-``u_search1`` and ``u_search2``, which carries wires only. Gaps between row B's
-macros carry the replay path and the seed bus to the spine. The top routes
-Metal1 to Metal5 and never over a partition, and TopMetal1 and TopMetal2 carry
-power over the whole die.
+Neighbouring SRAMs of a row stand 20 um apart, so only their halos lie
+between them. SRAMs block Metal1 to Metal4, the top's Metal5 runs
+horizontally and TopMetal1 carries power, so no signal crosses an SRAM row
+except between its macros. Global placement does not see that wall. In runs
+T8 to T12, with five macros in each row and gaps of 394 um, it spread the
+tracker over both sides of row B, and the router took each net between the
+two sides round the SRAMs (1.4 mm for pins 170 um apart, -4.6 ns of setup
+at sign-off in run T8). Putting each module on one side after placement
+(runs T9, T11 and T12) only piled the cells at the row's gaps. Packing
+row B's macros to its ends (run T13a) left the spine under them open to
+logic, and the placer still spread ``trk_sss`` over both sides of the west
+group. So row B's groups stand directly over a wire channel, the memory
+channel takes the freed height at the ends, and every cell of the top lies
+in the centre column, the memory channel or the ingest gap, which join
+without a wall. The wires between the centre and the two outer partitions run
+along the end channels, under row B. The only nets that cross an SRAM row are
+those from the outer partitions' pins to logic that global placement put in
+the memory channel above row B (``make row-crossings`` lists them with their
+slack).
 
-The outline follows from the utilization rules and from the bands' wiring.
-A partition is sized from its synthesized area after the scan swap at 58%, at
-about 2.4:1, which gives 1,615.68 x 680.40 um. The partition row then sets
-the core width: four partitions, three plain channels of 40 um and the
-centre channel give 6,589.44 um of core. The top's logic is 0.788 mm2 at
-synthesis, and 0.946 mm2 with 20% for the clock tree and repair. At 52% that
-needs 1.819 mm2 of free core, which would leave 438.5 um above the
-partitions. The band stack needs more, because the memory channel must carry
-the pins of both SRAM rows (its global route did not converge at 60 um, run
-T6) and the spine must hold the partitions' interface logic (62% at 100 um
-and 56% at 130 um before its share of global placement was capped):
+The report and scan ports leave through the centre channel between
+``u_search1`` and ``u_search2``, which carries wires only, and the north pins
+sit over the ingest gap. The top routes Metal1 to Metal5 and never over a
+partition, and TopMetal1 and TopMetal2 carry power over the whole die.
 
-.. list-table::
-   :header-rows: 1
+A column of the half-frame buffer is banks c and c + 5, which share one write
+data register, and the sample registers take the columns in groups (west 0 and
+1, centre 2, east 3 and 4). Columns 0, 1, 3 and 4 stand with one bank over the
+other at the ends, and column 2 takes the two slots of row A at the edges of
+the centre column, so that each group's banks lie on one side. With the banks
+in order along row A and then row B (run T13c), bank 5 stood at the east end
+of row A, 4.2 to 5 mm from its group's register at the west.
 
-   * - band
-     - height
-   * - spine
-     - 140 um, global placement capped at 75% of it
-   * - SRAM row B
-     - 118.78 um
-   * - memory channel
-     - 120 um
-   * - SRAM row A
-     - 118.78 um
-   * - halos of 10 um on both sides of each row, and rounding to whole rows of 3.78 um
-     - 31.64 um
-
-The bands take 529.2 um above the partitions, so the die is 6,624.96 x
-1,247.4 um (8.264 mm2, 5.31:1), and the top's regions hold 30% to 44% of their
-free area at placement (run T7). ``flow/floorplan/outline.py`` recomputes
-these figures from the synthesized and placed areas
-(``make sync_top-outline``).
-
-Global placement sees no wall in SRAM row B: it spread the tracker's modules
-over the spine and the memory channel, and the router then took each net
-between the two sides round the SRAMs' ends (1.4 mm for pins 170 um apart,
-and -4.6 ns of setup at sign-off in run T8). Run T9 tried to put every large
-module in one band, the south band (the spine and the gaps of row B) or the
-north band (the memory channel and the gaps of row A), as listed under
-``[bands.modules]`` in ``flow/floorplan/plan.toml`` (the split with the fewest
-nets between the bands, 1,134 against 1,521, of those that keep each band
-between 0.38 and 0.48 mm2 of run T8's placed cells).
-``flow/sync_top/band_modules.tcl`` mirrors each cell that lies in the other
-band into its own after global placement. Placed, setup met (0.00 ns against
--0.39 ns in run T8), but the bands' edges at row B then carried every net
-between the bands, and global route overflowed by 40,000 to 60,000 and did
-not converge. The placer's own regions did not serve either (GPL-0301: each
-region counted the row-less area of the whole core against its own). The
-script stays in the repository for that record and runs only with
-``SYNC_TOP_BANDS=1``; the flow places as in run T8 (``runs/t9_band_trials.rst``).
+The outline was fixed at RTL freeze from the band stack of the first
+floorplan, not from the 52% rule alone. A partition is sized from its
+synthesized area after the scan swap at 58% of its outline at about 2.4:1
+(56.7% with the grid's rounding), which gives 1,615.68 x 680.40 um. The
+partition row then sets the core width: four partitions, two plain channels
+of 39.84 um and a centre channel of 46.56 um for the 76 south ports give
+6,589.44 um of core. The top's logic was 0.788 mm2 after the scan swap, and
+0.946 mm2 with 20% for the clock tree and repair. At 52% that would leave
+473.9 um above the partitions, but the first floorplan's spine, two SRAM rows
+and 120 um memory channel needed 529.2 um, and that height was kept. The
+present floorplan uses the same height. The top's cells fill 36% of the free
+core at placement (the end channels and the partition channels included), and
+42% of the centre column and 38% of the memory channel (run T13c).
+``flow/floorplan/outline.py`` recomputes the area figures from the
+synthesized and placed areas (``make sync_top-outline``).
 
 Partition port budgets
 ----------------------
@@ -434,3 +443,111 @@ report rules. ``scripts/gen_cases.py`` writes the input streams and expected
 words of the testbench's scenarios to ``tests/cases/``. The testbench
 ``tb/sync_top_tb.sv`` is self-checking and has one run for each case of the
 design review.
+
+Saturating-sum ECO
+------------------
+
+The ECO makes each lane's non-coherent sum saturate at 2^18 - 1 instead of
+wrapping at 2^18 (interface document, section Sum range and saturation). It
+was raised from a system simulation in which a strong nearby cell wrapped the
+sum. The RTL's widths do not allow that: with samples requantized to +-7 a
+lane sum reaches at most 50,176, and the strongest cell that the front end
+can deliver (clipped at +-127, searched at shift 0, with 254 of the 256 I and
+Q values of its PSS at +-7 on the sign reference) peaks at 49,404 and is reported and ranked correctly by
+the frozen RTL (run E1). The saturating adder therefore acts only on segment
+values that the lanes cannot form, and the bench at the top cannot show a
+difference between the two RTLs. Only the unit bench of ``energy_comb``,
+which drives segment values up to the unit's own input bound of 32 x 54,
+makes the frozen sum wrap.
+
+The frozen RTL, bench and scripts stay unchanged, so ``make`` still builds the
+frozen database. The ECO's RTL, model and tests form one patch, which is
+applied to a copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``eco/saturating_sum.patch``
+     - the changed files below, made with ``git diff``
+   * - ``rtl/energy_comb.sv`` (patched)
+     - a 19-bit sum of the stored sum and the energy, with all ones when bit 18 is set
+   * - ``model/search.py`` (patched)
+     - option ``saturate`` of ``lane_sums``, ``round_sums`` and ``search_round``; the default wraps, as the frozen bench expects
+   * - ``tb/sync_ref_pkg.sv`` (patched)
+     - the bench model's partition sums saturate, its SSS sum still wraps as ``trk_sss`` does
+   * - ``tb/sync_top_eco_tests.svh`` (new), ``tb/sync_top_tb.sv`` (patched)
+     - the ``strong_cell`` run, and four lines that include and start it
+   * - ``scripts/gen_cases.py`` (patched), ``tests/cases/strong_cell_*.hex`` (new, generated)
+     - the strong-cell case
+   * - ``tests/model/test_saturation.py`` (new)
+     - both sum rules, the bound of 50,176, saturated ties and the table's gain and score
+   * - ``tests/unit/pss_search/energy_comb.py``, ``energy_comb_tb.cpp`` (new)
+     - unit bench of ``energy_comb`` against the saturating rule
+   * - ``mk/eco_rtl.mk``
+     - the targets below
+   * - ``designs/sync_top_eco.json``, ``designs/pss_search_eco.json``
+     - the top and the partition with the copy's sources and the twelve frozen bench runs
+   * - ``designs/sync_top_eco_strong.json``, ``designs/sync_top_eco_frozen.json``
+     - the strong-cell run alone, on the patched RTL and on a copy of the frozen RTL
+   * - ``signoff/sync_top_eco_rtl.toml``, ``signoff/pss_search_eco_rtl.toml``
+     - sign-off of the function groups, with the locked limits of each level unchanged
+
+The patch touches ``rtl/energy_comb.sv``, ``model/search.py``,
+``scripts/gen_cases.py``, ``tb/sync_ref_pkg.sv`` and ``tb/sync_top_tb.sv``, and
+adds the other files. It leaves ``tb/sync_top_tests.svh`` and the partition's
+unit bench alone. ``tests/unit/pss_search/model.py`` still wraps, which agrees
+with the patched RTL on every stimulus that the partition's ports can carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+     - passes when
+   * - ``make eco-src``
+     - copies ``rtl``, ``tb``, ``tests``, ``model`` and ``scripts`` to ``build/eco/src`` and applies the patch with ``git apply``, which refuses a hunk that does not match exactly
+     - the patch applies
+   * - ``make eco-src-selftest``
+     - applies the patch to a copy whose ``energy_comb.sv`` differs in one context line
+     - the patch is refused
+   * - ``make eco-lint``
+     - the lint of ``make lint`` on the copy's RTL
+     - no error, and Yosys's check finds nothing
+   * - ``make eco-model-test``
+     - the copy's model tests, including that its committed cases are current
+     - all pass
+   * - ``make eco-unit``
+     - the partition's unit bench and the ``energy_comb`` bench on the copy's RTL
+     - both print ``UNIT PASS``
+   * - ``make eco-unit-frozen``
+     - the ``energy_comb`` bench on the frozen RTL
+     - the bench fails on its limit cases
+   * - ``make eco-bench``
+     - ``signoff run signoff/sync_top_eco_rtl.toml --only lock,design,bench``, once with the twelve frozen runs and once (``-D rtl=eco_strong``) with the strong-cell run, because one bench holds at most twelve runs
+     - both runs pass
+   * - ``make eco-bench-frozen``
+     - the strong-cell run on a copy of the frozen RTL (``-D rtl=eco_frozen``), judged by ``scripts/check_expected_failure.py``
+     - the run fails on a peak word
+   * - ``make eco-bench-frozen-selftest``
+     - the same with a sum planted in the copy that wraps at 2^15
+     - the run fails on a peak word
+   * - ``make eco-function``
+     - bench, coverage and mutants of the patched partition at its own level
+     - the sign-off verdict is PARTIAL
+
+Every design file names the copy's sources, so ``make eco-src`` (a
+prerequisite of each target) must run before ``signoff`` is called on them
+directly. The strong-cell run enters coverage and mutants as an
+``[[extra_bench]]`` of both configurations. ``make eco-bench-frozen`` fails on
+the frozen RTL as it stands, for the reason above, and is not a CI step.
+
+The strong-cell case holds three half-frames and a tail. A cell at window
+offset 300, with its SSS, is clipped at +-127 and has no Doppler against the
+hypothesis at i = 0. A weak serving cell (level 3) lies at offset 60. The AGC
+target is the largest half-frame power, so half-frames 1 and 2 are searched at
+shift 0, and half-frame 0 at the reset shift of 2, at which the clipped cell
+still requantizes to +-7. Only the two Q values of the chips whose Q is
+exactly zero fall short of 7 at shift 0. ``scripts/gen_cases.py`` checks that
+the listed rounds are the same under both sum rules.
