@@ -9,6 +9,7 @@ include mk/handoff.mk
 include mk/clock_report.mk
 include mk/eco_rtl.mk
 include mk/pss_search_eco.mk
+include mk/sync_top_pss_eco.mk
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
@@ -16,24 +17,34 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 
 .PHONY: all test ci lint cases cases-check model-test bench unit signoff
 
-# every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage
+# every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage;
+# then the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
 all:
 	$(MAKE) pss_search-final
 	$(MAKE) pss_search-views
 	$(MAKE) sync_top-final
 	$(MAKE) sync_top-eco
+	$(MAKE) eco-src
+	$(MAKE) pss_search-eco
+	$(MAKE) sync_top-pss-eco
 
-# Every level rebuilt to GDS, the sign-off command in full at both levels, then the project's own checks.
-# It runs outside CI, for a few hours. Each step runs even when an earlier one fails, and the target fails
-# if any did.
+# Every level rebuilt to GDS, the sign-off command in full at both levels, for the frozen design and with the
+# ECO, then the project's own checks. It runs outside CI, for some hours. Each step runs even when an earlier
+# one fails, and the target fails if any did. Each partition runs before the top that reads its report.
 SIGNOFF_JOBS ?= 8
+FLAT_STA_ECO = FLAT_STA_TOP_RESULTS=$(SYNC_TOP_PSS_ECO_RESULTS) FLAT_STA_PARTITION_RESULTS=$(PSS_SEARCH_ECO_RESULTS) \
+    FLAT_STA_OUT=$(CURDIR)/build/flatsta_eco
 signoff: all
 	status=0; \
 	signoff run signoff/pss_search.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search || status=1; \
 	signoff run signoff/sync_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top || status=1; \
-	for check in check-floorplan netver-scan netver-xprop-final netver-latency flat-sta; do \
+	signoff run signoff/pss_search_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search_eco || status=1; \
+	signoff run signoff/sync_top_pss_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top_pss_eco || status=1; \
+	for check in check-floorplan netver-scan netver-xprop-final netver-latency flat-sta \
+	    pss_search-eco-compare sync_top-pss-eco-compare; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
+	$(MAKE) flat-sta $(FLAT_STA_ECO) || status=1; \
 	exit $$status
 
 # the test command that CI runs

@@ -35,8 +35,12 @@ PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap
 PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.1
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
-# routing: detailed-route iterations of each pass
+# routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
+# detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the
+# markers left before it falls back to 'all' (eco_procs.tcl says why 'all' is the default)
+PSS_SEARCH_ECO_REROUTE ?= all
 PSS_SEARCH_ECO_ROUTE_ITERATIONS ?= 20
+PSS_SEARCH_ECO_MARKER_ROUNDS ?= 1
 
 .PHONY: pss_search-eco pss_search-eco-run pss_search-eco-views pss_search-eco-compare pss_search-eco-compare-selftest
 
@@ -64,7 +68,8 @@ pss_search-eco-run:
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
-	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS)
+	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS) ECO_REROUTE=$(PSS_SEARCH_ECO_REROUTE) \
+	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS)
 	grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log
 	$(PSS_SEARCH_ECO_ORFS) do-6_report
 	$(PSS_SEARCH_ECO_ORFS) do-gds

@@ -133,21 +133,58 @@ proc ::eco_unroute_touched {block cells_before nets_before} {
 }
 
 # Antennas are repaired on the global routes first, because each repair after detailed routing costs another
-# routing pass. Detailed routing of the touched nets alone converged slowly and stalled at a few Metal2
-# markers, so each pass stops after ECO_ROUTE_ITERATIONS, and the nets at the markers that are left, and every
-# net of a cell under them, lose their wires and are routed again, up to three times.
+# routing pass. ECO_REROUTE chooses how the patch is routed:
+#   touched: only the nets whose pins changed, in passes of ECO_ROUTE_ITERATIONS, then up to
+#            ECO_MARKER_ROUNDS rounds in which the nets at the markers left lose their wires; if markers
+#            still remain, the whole block is routed again as for 'all'.
+#   all:     every signal and clock wire is destroyed, the block is routed globally again with the
+#            partition's layer adjustments, and detailed routing runs to the end from those guides.
+# Runs E2 to E6 routed the touched nets alone; each stalled at two to seven Metal2 markers between a
+# write-clock leaf of energy_comb (non-default spacing) and the nets of cells beside it, for hours.
 proc ::eco_detailed_route {block label} {
-    repair_antennas -iterations 5
-    check_placement -verbose
-
     set report $::env(REPORTS_DIR)/${label}_route_drc.rpt
-    set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-    detailed_route {*}$route_args
-    for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
-        global_route -start_incremental
-        set nets [::eco_unroute_markers $block $report]
-        puts "$label: [detailed_route_num_drvs] markers left, $nets nets routed again (round $round)"
-        global_route -end_incremental
+    set mode $::env(ECO_REROUTE)
+    if {$mode ni {touched all}} {
+        error "$label: ECO_REROUTE is '$mode', not touched or all"
+    }
+    if {$mode eq "touched"} {
+        repair_antennas -iterations 5
+        check_placement -verbose
+        set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+        detailed_route {*}$route_args
+        for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS) && [detailed_route_num_drvs] > 0} {incr round} {
+            global_route -start_incremental
+            set nets [::eco_unroute_markers $block $report]
+            puts "$label: [detailed_route_num_drvs] markers left, $nets nets routed again (round $round)"
+            global_route -end_incremental
+            detailed_route {*}$route_args
+        }
+        if {[detailed_route_num_drvs] > 0} {
+            puts "$label: [detailed_route_num_drvs] markers left after the touched nets; the block is routed again"
+            set mode all
+        }
+    }
+    if {$mode eq "all"} {
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+        puts "$label: the wires of $count nets destroyed; global and detailed routing of the whole block"
+        set_global_routing_layer_adjustment Metal2 0.65
+        set_global_routing_layer_adjustment Metal3 0.15
+        set_global_routing_layer_adjustment Metal4 0.15
+        set_routing_layers -signal Metal2-Metal4
+        global_route -congestion_iterations 30 -verbose
+        repair_antennas -iterations 5
+        check_placement -verbose
+        set route_args [list -output_drc $report -verbose 1]
         detailed_route {*}$route_args
     }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

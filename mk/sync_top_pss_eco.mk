@@ -1,0 +1,59 @@
+# included by the main Makefile: include mk/sync_top_pss_eco.mk
+
+# The top with the partition's ECO. The ECO keeps the partition's LEF, so the routed top of the top's own ECO
+# stage (variant eco) needs no new floorplan or route. This stage reads it with the ECO partition's Liberty and
+# GDS, repairs against sign-off's extraction only what then fails (flow/common/eco_repair.tcl, with no margin
+# beyond sign-off's and with no port buffers added), routes again only the nets that the repair touched, and
+# runs the flow's final report and GDS step, which merges the ECO partition's GDS, in a variant of its own.
+# signoff/sync_top_pss_eco.toml reads it.
+SYNC_TOP_PSS_ECO_VARIANT ?= pss_eco
+SYNC_TOP_PSS_ECO_RESULTS = $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_PSS_ECO_VARIANT)
+SYNC_TOP_PSS_ECO_LOGS = $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_PSS_ECO_VARIANT)
+SYNC_TOP_PSS_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_PSS_ECO_VARIANT))
+SYNC_TOP_PSS_ECO_RC = $(SYNC_TOP_WORK)/pss_eco_parasitics
+SYNC_TOP_PSS_ECO_SETUP_MARGIN ?= 0
+# touched: only the nets whose pins the repair changed lose their wires; all: every wire, as in the top's own ECO
+SYNC_TOP_PSS_ECO_REROUTE ?= touched
+SYNC_TOP_PSS_ECO_VIEWS = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+    pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib 6_final.gds)
+SYNC_TOP_PSS_ECO_INPUTS = flow/common/eco_repair.tcl flow/sync_top/config.mk constraints/sync_top.sdc \
+    mk/sync_top_pss_eco.mk signoff/sync_top.toml \
+    $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_VIEWS)
+SYNC_TOP_PSS_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_PSS_ECO_VARIANT) \
+    --folders $(SYNC_TOP_PSS_ECO_FOLDERS) -- $(SYNC_TOP_PSS_ECO_INPUTS)
+SYNC_TOP_PSS_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_PSS_ECO_VARIANT) \
+    PSS_SEARCH_VIEWS=$(PSS_SEARCH_ECO_RESULTS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
+
+.PHONY: sync_top-pss-eco sync_top-pss-eco-run sync_top-pss-eco-compare
+
+sync_top-pss-eco: sync_top-eco pss_search-eco
+	$(MAKE) pss_search-eco-views
+	@if $(SYNC_TOP_PSS_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds; then \
+	    echo "sync_top-pss-eco: kept"; \
+	else \
+	    $(MAKE) sync_top-pss-eco-run; \
+	fi
+
+sync_top-pss-eco-run:
+	$(SYNC_TOP_PSS_ECO_STAMP:--stamp=sync --stamp)
+	signoff run signoff/sync_top.toml --only parasitics -D variant=$(SYNC_TOP_ECO_VARIANT) --out $(SYNC_TOP_PSS_ECO_RC)
+	mkdir -p $(SYNC_TOP_PSS_ECO_FOLDERS)
+	cp $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.odb
+	cp $(SYNC_TOP_ECO_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.sdc
+	$(SYNC_TOP_PSS_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SPEF="slow $(SYNC_TOP_PSS_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_PSS_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
+	    ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_REROUTE=$(SYNC_TOP_PSS_ECO_REROUTE) ECO_KEEP_RESET_TREE=1
+	grep -q "^eco_repair: done" $(SYNC_TOP_PSS_ECO_LOGS)/5_4_eco.log
+	$(SYNC_TOP_PSS_ECO_ORFS) do-6_report
+	$(SYNC_TOP_PSS_ECO_ORFS) do-gds
+	ls -l $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds
+	$(SYNC_TOP_PSS_ECO_STAMP:--stamp=save --stamp)
+
+# outline, pins and placement of the top with the partition's ECO against the top that sign-off passed
+sync_top-pss-eco-compare:
+	status=0; \
+	$(PSS_SEARCH_ECO_COMPARE) --frozen $(SYNC_TOP_ECO_RESULTS)/6_final.odb --eco $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb \
+	    >$(SYNC_TOP_PSS_ECO_RESULTS)/eco_compare.txt 2>&1 || status=$$?; \
+	cat $(SYNC_TOP_PSS_ECO_RESULTS)/eco_compare.txt; \
+	exit $$status
