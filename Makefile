@@ -1,15 +1,16 @@
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
+# handoff.mk names results of the others in its rules' prerequisites, so it comes after them
 include mk/pss_search.mk
 include mk/sync_top.mk
+include mk/pss_search_eco.mk
+include mk/sync_top_pss_eco.mk
 include mk/netver.mk
 include mk/flat_sta.mk
 include mk/handoff.mk
 include mk/clock_report.mk
 include mk/eco_rtl.mk
-include mk/pss_search_eco.mk
-include mk/sync_top_pss_eco.mk
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \

@@ -30,18 +30,26 @@ $(EXTRACTION)/pss_search_eco.done: $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_S
 	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search_eco/report.json
 	touch $@
 
+SYNC_TOP_PSS_ECO_SIGNOFF ?= signoff/sync_top_pss_eco.toml
+
+$(EXTRACTION)/sync_top_pss_eco.done: $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_SIGNOFF)
+	rm -f $@
+	signoff run $(SYNC_TOP_PSS_ECO_SIGNOFF) --only parasitics -j $(EXTRACTION_JOBS) --out $(EXTRACTION)/sync_top_pss_eco
+	$(EXTRACTION_PASSED) $(EXTRACTION)/sync_top_pss_eco/report.json
+	touch $@
+
 # hand-off
-# HANDOFF_ECO = 1 adds the partition's ECO variant beside the frozen partition. Note that the top's GDS still
-# holds the frozen partition, because the top has not been merged with the ECO.
+# HANDOFF_ECO = 1 adds the partition's ECO variant beside the frozen partition, and the top built with it
+# (sync_top_pss_eco: its GDS holds the ECO partition) beside the top with the frozen partition.
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_ECO ?= 0
 HANDOFF_MANIFEST = scripts/handoff/manifest.txt
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
-HANDOFF_LEVELS = sync_top pss_search $(if $(filter 1,$(HANDOFF_ECO)),pss_search_eco)
+HANDOFF_LEVELS = sync_top pss_search $(if $(filter 1,$(HANDOFF_ECO)),pss_search_eco sync_top_pss_eco)
 HANDOFF_ECO_INPUTS = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
     6_final.odb 6_final.gds pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib) \
-    $(PSS_SEARCH_ECO_SIGNOFF)
+    $(PSS_SEARCH_ECO_SIGNOFF) $(addprefix $(SYNC_TOP_PSS_ECO_RESULTS)/, 6_final.odb 6_final.gds) $(SYNC_TOP_PSS_ECO_SIGNOFF)
 
 ifeq ($(HANDOFF_ECO),1)
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
@@ -65,6 +73,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
 	done
 	if [ "$(HANDOFF_ECO)" = 1 ]; then \
 	    cp $(PSS_SEARCH_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search_eco.gds && \
+	    cp $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top_pss_eco.gds && \
 	    cp $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef || exit 1; \
 	    for corner in slow typ fast; do \
 	        cp $(PSS_SEARCH_ECO_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \

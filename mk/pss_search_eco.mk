@@ -134,3 +134,19 @@ pss_search-eco-compare-selftest:
 	    fi; \
 	done
 	@echo "pss_search-eco-compare-selftest: the bad cases failed as expected"
+
+# Worst paths into each module's registers, frozen and with the ECO, each from its own sign-off extraction
+# (run the two sign-offs first). The ECO should change only u_energy's paths and those it feeds.
+PSS_SEARCH_MODULES = u_rotator u_reference u_lanes u_energy u_peaks u_port
+PSS_SEARCH_ECO_PATHS = $(CURDIR)/build/eco_paths
+
+.PHONY: pss_search-eco-paths
+pss_search-eco-paths:
+	mkdir -p $(PSS_SEARCH_ECO_PATHS)
+	ODB=$(PSS_SEARCH_RESULTS)/6_final.odb SPEF_DIR=$(CURDIR)/build/signoff/pss_search/parasitics \
+	    MODULES="$(PSS_SEARCH_MODULES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_splash -exit scripts/module_paths.tcl >$(PSS_SEARCH_ECO_PATHS)/frozen.txt 2>&1
+	ODB=$(PSS_SEARCH_ECO_RESULTS)/6_final.odb SPEF_DIR=$(CURDIR)/build/signoff/pss_search_eco/parasitics \
+	    MODULES="$(PSS_SEARCH_MODULES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    openroad -no_splash -exit scripts/module_paths.tcl >$(PSS_SEARCH_ECO_PATHS)/eco.txt 2>&1
+	grep -h -A3 "^module_paths:" $(PSS_SEARCH_ECO_PATHS)/frozen.txt $(PSS_SEARCH_ECO_PATHS)/eco.txt | grep -v "^--"
