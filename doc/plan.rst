@@ -411,9 +411,13 @@ old sum plus the energy while ``first_k`` is low. The stage runs these steps:
    ``saturate``. The new cells are legalized into free sites with one free
    site on either side, while every frozen cell stays locked. Setup and hold
    are then repaired from placement estimates by sizing and pin swaps, with
-   every cell and net off the changed paths held, and the touched nets are
-   routed again (incremental global route after ``pin_access``, then
-   detailed route).
+   every cell and net off the changed paths held. The block is then routed
+   again: every signal and clock wire is destroyed, global routing runs with
+   the partition's layer adjustments, and detailed routing runs to the end
+   from its guides. Routing only the touched nets (``ECO_REROUTE=touched``)
+   stalled in runs E2 to E6 at two to seven Metal2 markers beside a
+   write-clock leaf of ``energy_comb``, whose non-default spacing the
+   neighbouring cells' nets could not meet without moving the leaf.
 5. The flow's final report and GDS follow. ``make pss_search-eco-views``
    writes the views for the top and fails if the LEF differs from the frozen
    one, and ``make pss_search-eco-compare`` compares the outline, the pins
