@@ -414,10 +414,11 @@ old sum plus the energy while ``first_k`` is low. The stage runs these steps:
    every cell and net off the changed paths held. The block is then routed
    again: every signal and clock wire is destroyed, global routing runs with
    the partition's layer adjustments, and detailed routing runs to the end
-   from its guides. Routing only the touched nets (``ECO_REROUTE=touched``)
-   stalled in runs E2 to E6 at two to seven Metal2 markers beside a
-   write-clock leaf of ``energy_comb``, whose non-default spacing the
-   neighbouring cells' nets could not meet without moving the leaf.
+   from its guides. Runs E2 to E6 meant to route only the touched nets
+   (``ECO_REROUTE=touched``), but the incremental global route after
+   ``pin_access`` leaves no net with a wire, so each pass, capped at 20
+   iterations, was a whole-block detailed route; each stalled at two to
+   seven Metal2 markers beside a write-clock leaf of ``energy_comb``.
 5. The flow's final report and GDS follow. ``make pss_search-eco-views``
    writes the views for the top and fails if the LEF differs from the frozen
    one, and ``make pss_search-eco-compare`` compares the outline, the pins

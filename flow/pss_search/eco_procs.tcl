@@ -139,8 +139,11 @@ proc ::eco_unroute_touched {block cells_before nets_before} {
 #            still remain, the whole block is routed again as for 'all'.
 #   all:     every signal and clock wire is destroyed, the block is routed globally again with the
 #            partition's layer adjustments, and detailed routing runs to the end from those guides.
-# Runs E2 to E6 routed the touched nets alone; each stalled at two to seven Metal2 markers between a
-# write-clock leaf of energy_comb (non-default spacing) and the nets of cells beside it, for hours.
+# Runs E2 to E6 meant to route the touched nets alone, and each stalled at two to seven Metal2 markers
+# between a write-clock leaf of energy_comb (non-default spacing) and the nets of cells beside it, for hours.
+# In fact they routed every net: global_route -end_incremental after pin_access leaves no net with a wire
+# (46,756 of 46,757 nets have wires on the frozen database, none afterwards; without pin_access all keep
+# them), so each capped pass was a whole-block detailed route. 'all' routes the block to the end instead.
 proc ::eco_detailed_route {block label} {
     set report $::env(REPORTS_DIR)/${label}_route_drc.rpt
     set mode $::env(ECO_REROUTE)
