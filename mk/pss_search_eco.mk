@@ -29,6 +29,8 @@ PSS_SEARCH_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
 # routing stalled at 7 Metal2 violations after 30 iterations (run E2, first try); with none, 630 nets.
 PSS_SEARCH_ECO_NUDGE_UM ?= 0
 PSS_SEARCH_ECO_PADDING_SITES ?= 1
+# repair: frozen cells within this distance of a clock-tree buffer are not resized (eco_procs.tcl says why)
+PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM ?= 2
 # energy_saturate: ABC's delay target
 PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
@@ -69,7 +71,7 @@ pss_search-eco-run:
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
 	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS) ECO_REROUTE=$(PSS_SEARCH_ECO_REROUTE) \
-	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS)
+	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS) ECO_CLOCK_KEEPOFF_UM=$(PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM)
 	grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log
 	$(PSS_SEARCH_ECO_ORFS) do-6_report
 	$(PSS_SEARCH_ECO_ORFS) do-gds

@@ -45,8 +45,16 @@ proc ::eco_legalize {block cells_before new_cells nudge_um} {
         }
     }
     puts "eco_legalize: [llength $locked] cells locked, $nudged free to move"
-    # New cells keep a site free on either side, for their pins' access from Metal2.
-    set padded [get_cells [lmap cell $new_cells { $cell getName }]]
+    # New cells, and frozen cells that are resized or may move, keep a site free on either side, for their
+    # pins' access from Metal2. In run E7 the padding of new cells alone left four markers that detailed
+    # routing did not clear in iterations 16 to 27.
+    set free_names [lmap cell $new_cells { $cell getName }]
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend free_names [$inst getName]
+        }
+    }
+    set padded [get_cells $free_names]
     set_placement_padding -instances $padded -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
     detailed_placement
     set_placement_padding -instances $padded -left 0 -right 0
@@ -168,6 +176,8 @@ proc ::eco_detailed_route {block label} {
         }
     }
     if {$mode eq "all"} {
+        # the placed patch before routing, for inspection of a route that does not end clean
+        write_db $::env(RESULTS_DIR)/${label}_before_route.odb
         set count 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} {
@@ -187,7 +197,7 @@ proc ::eco_detailed_route {block label} {
         global_route -congestion_iterations 30 -verbose
         repair_antennas -iterations 5
         check_placement -verbose
-        set route_args [list -output_drc $report -verbose 1]
+        set route_args [list -output_drc $report -verbose 1 -drc_report_iter_step 4]
         detailed_route {*}$route_args
     }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
@@ -270,10 +280,57 @@ proc ::eco_hold_unchanged {block new_cells} {
     foreach cell $new_cells {
         dict set changed [string map {\\ ""} [$cell getName]] 1
     }
+    # Cells within ECO_CLOCK_KEEPOFF_UM of a clock-tree buffer are held too: in run E2 a resized mux gate of
+    # energy_comb had its pins under a write-clock leaf, whose non-default spacing no route of the gate's
+    # own nets could meet.
+    set unit [$block getDbUnitsPerMicron]
+    set keepoff [expr {int($::env(ECO_CLOCK_KEEPOFF_UM) * $unit)}]
+    set bin [expr {20 * $unit}]
+    set clock_cells [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set box [$inst getBBox]
+                dict lappend clock_cells [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                break
+            }
+        }
+    }
+    set new_names [dict create]
+    foreach cell $new_cells {
+        dict set new_names [$cell getName] 1
+    }
+    set beside_clock 0
     set held {}
     set free_nets [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $changed [string map {\\ ""} [$inst getName]]] && ![::eco_on_clock $inst]} {
+        set free [expr {[dict exists $changed [string map {\\ ""} [$inst getName]]] && ![::eco_on_clock $inst]}]
+        if {$free && ![dict exists $new_names [$inst getName]] && $keepoff > 0} {
+            set box [$inst getBBox]
+            set bx [expr {[$box xMin] / $bin}]
+            set by [expr {[$box yMin] / $bin}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [expr {$bx + $dx}],[expr {$by + $dy}]
+                    if {![dict exists $clock_cells $key]} {
+                        continue
+                    }
+                    foreach other [dict get $clock_cells $key] {
+                        lassign $other x1 y1 x2 y2
+                        if {[$box xMax] + $keepoff > $x1 && [$box xMin] - $keepoff < $x2 &&
+                            [$box yMax] + $keepoff > $y1 && [$box yMin] - $keepoff < $y2} {
+                            set free 0
+                        }
+                    }
+                }
+            }
+            if {!$free} {
+                incr beside_clock
+            }
+        }
+        if {$free} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL"} {
                     dict set free_nets [[$iterm getNet] getName] 1
@@ -291,8 +348,8 @@ proc ::eco_hold_unchanged {block new_cells} {
             lappend held $net
         }
     }
-    puts "eco_hold_unchanged: [dict size $changed] cells on the changed paths; $cells cells and\
-        [expr {[llength $held] - $cells}] nets held"
+    puts "eco_hold_unchanged: [dict size $changed] cells on the changed paths, $beside_clock of them held beside\
+        the clock tree; $cells cells and [expr {[llength $held] - $cells}] nets held"
     return $held
 }
 
