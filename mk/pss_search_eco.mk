@@ -44,7 +44,7 @@ PSS_SEARCH_ECO_REROUTE ?= all
 PSS_SEARCH_ECO_ROUTE_ITERATIONS ?= 20
 PSS_SEARCH_ECO_MARKER_ROUNDS ?= 1
 
-.PHONY: pss_search-eco pss_search-eco-run pss_search-eco-views pss_search-eco-compare pss_search-eco-compare-selftest
+.PHONY: pss_search-eco pss_search-eco-run pss_search-eco-finish pss_search-eco-views pss_search-eco-compare pss_search-eco-compare-selftest
 
 pss_search-eco:
 	@if $(PSS_SEARCH_ECO_STAMP:--stamp=current --stamp) && test -s $(PSS_SEARCH_ECO_RESULTS)/6_final.gds; then \
@@ -66,13 +66,25 @@ pss_search-eco-run:
 	$(PSS_SEARCH_ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-q -l $(PSS_SEARCH_ECO_LOGS)/5_4_eco_saturate.log -c $(CURDIR)/flow/pss_search/eco_synth.tcl" \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
 	    ECO_SATURATE_DELAY_PS=$(PSS_SEARCH_ECO_SATURATE_DELAY_PS) >/dev/null
+	rm -f $(PSS_SEARCH_ECO_RESULTS)/eco_patch_failed.odb
 	$(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
 	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS) ECO_REROUTE=$(PSS_SEARCH_ECO_REROUTE) \
-	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS) ECO_CLOCK_KEEPOFF_UM=$(PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM)
-	grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log
+	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS) ECO_CLOCK_KEEPOFF_UM=$(PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM) \
+	    || test -s $(PSS_SEARCH_ECO_RESULTS)/eco_patch_failed.odb
+	$(MAKE) pss_search-eco-finish
+
+# The rest of the ECO stage. A route that eco_patch.tcl left with markers (eco_patch_failed.odb) goes through
+# eco_reroute.tcl first, which relaxes only the clock nets that the markers name.
+pss_search-eco-finish:
+	if test -s $(PSS_SEARCH_ECO_RESULTS)/eco_patch_failed.odb; then \
+	    $(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_eco_reroute \
+	        && grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_6_eco_reroute.log; \
+	else \
+	    grep -q "^eco_patch: done" $(PSS_SEARCH_ECO_LOGS)/5_5_eco_patch.log; \
+	fi
 	$(PSS_SEARCH_ECO_ORFS) do-6_report
 	$(PSS_SEARCH_ECO_ORFS) do-gds
 	cp $(PSS_SEARCH_ECO_RESULTS)/6_1_fill.sdc $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc
