@@ -154,15 +154,27 @@ TopMetal2 carry the top's power grid over the whole die, partitions included.
      - power grid and ring
      - power grid, with vias down to the partition's Metal5 straps
 
-In run T10 the partitions stand in one row along the south edge of the top's
-core (y = 18.90 um), with 39.84 um plain channels between ``u_search0`` and
-``u_search1`` and between ``u_search2`` and ``u_search3``, and a 46.56 um
-centre channel between ``u_search1`` and ``u_search2`` that carries the
-wires of the top's south pins. The channels are soft placement blockages,
-which only the top's repair buffers may use, and every SRAM has a hard halo
-of 10 um.
+The floorplan below is that of run T15 (``flow/floorplan``), which every
+later top run keeps. The partitions stand in one row along the south edge of
+the top's core (y = 18.90 um), with 39.84 um channels between ``u_search0``
+and ``u_search1`` and between ``u_search2`` and ``u_search3``, and a 46.56 um
+centre channel between ``u_search1`` and ``u_search2`` that carries the wires
+of the top's south pins. These channels are soft placement blockages, which
+only the top's repair buffers may use.
 
-.. list-table:: Partition origins in run T10
+The ten 256 x 64 SRAMs of the half-frame buffer stand in two rows packed
+toward the core's ends: row A along the north edge (three at each end, R0,
+pins south), row B above the two outer partitions (two at each end, MX, pins
+north toward the memory channel above it). The 256 x 48 candidate table
+stands in row A beside the ingest gap (x = 2,421.20 to 3,586.64 um), which
+leads from the north pins into the core. Between row B's groups the centre of
+the die is one logic column (x = 1,616.72 to 5,007.92 um, y = 699.30 to
+1,109.72 um) that joins the memory channels under row A at both ends and the
+ingest gap, and no SRAM row cuts it. The strips under row B's groups
+(y = 699.30 to 759.78 um) are kept free of cells as wire channels. Every SRAM
+has a hard halo of 10 um.
+
+.. list-table:: Partition origins, run T15
    :header-rows: 1
 
    * - instance
@@ -179,12 +191,12 @@ of 10 um.
 Top outline and pins
 --------------------
 
-In run T10 the die is 6,624.96 x 1,247.40 um (8.264 mm2), which is also the
-bound on the die area fixed at RTL freeze. The signal pins are 0.20 x 1.00 um,
-alternately on Metal2 and Metal4 at 0.48 um steps (0.96 um on each layer).
-The supply pins ``VDD`` and ``VSS`` are the TopMetal2 stripes.
+The die is 6,624.96 x 1,247.40 um (8.264 mm2), which is also the bound on the
+die area fixed at RTL freeze. The signal pins are 0.20 x 1.00 um, alternately
+on Metal2 and Metal4 at 0.48 um steps (0.96 um on each layer). The supply
+pins ``VDD`` and ``VSS`` are the TopMetal2 stripes.
 
-.. list-table:: Top pins in run T10, west to east
+.. list-table:: Top pins, run T15, west to east
    :header-rows: 1
 
    * - edge
@@ -192,7 +204,7 @@ The supply pins ``VDD`` and ``VSS`` are the TopMetal2 stripes.
      - x (um)
    * - north
      - ``corr_data[47:0]``, ``corr_valid``, ``clk``, ``rst_n``, ``fe_valid``, ``fe_data[31:0]``, ``fe_ready``
-     - 2,693.28 to 2,733.60
+     - 2,984.16 to 3,024.48
    * - south
      - ``rpt_valid``, ``rpt_data[31:0]``, ``rpt_ready``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - 3,294.24 to 3,330.24

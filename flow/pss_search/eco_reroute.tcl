@@ -1,5 +1,5 @@
 # Second routing stage of the partition ECO, run only when eco_patch.tcl's detailed route ended with markers
-# (it then writes eco_patch_failed.odb and stops). In runs E6 to E8 every marker left stood between a clock net
+# (it then writes eco_patch_failed.odb and stops). In runs E6 and E8 every marker left stood between a clock net
 # with the tree's non-default rule (wider spacing) and a pin or wire beside it, in the register files of
 # energy_comb, and detailed routing did not clear them in its later iterations. This stage drops the
 # non-default rule from the clock nets that the markers name, and only those, removes the wires of every net
