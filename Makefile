@@ -16,27 +16,31 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: all test ci lint cases cases-check model-test bench unit signoff
+.PHONY: all all-eco test ci lint cases cases-check model-test bench unit signoff
 
-# every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage;
-# then the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
+# every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage
 all:
 	$(MAKE) pss_search-final
 	$(MAKE) pss_search-views
 	$(MAKE) sync_top-final
 	$(MAKE) sync_top-eco
+
+# the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
+all-eco: all
 	$(MAKE) eco-src
 	$(MAKE) pss_search-eco
 	$(MAKE) sync_top-pss-eco
 
 # Every level rebuilt to GDS, the sign-off command in full at both levels, for the frozen design and with the
 # ECO, then the project's own checks. It runs outside CI, for some hours. Each step runs even when an earlier
-# one fails, and the target fails if any did. Each partition runs before the top that reads its report.
+# one fails, and the target fails if any did. Each partition runs before the top that reads its report, and a
+# failed ECO build does not stop the frozen design's sign-off.
 SIGNOFF_JOBS ?= 8
 FLAT_STA_ECO = FLAT_STA_TOP_RESULTS=$(SYNC_TOP_PSS_ECO_RESULTS) FLAT_STA_PARTITION_RESULTS=$(PSS_SEARCH_ECO_RESULTS) \
     FLAT_STA_OUT=$(CURDIR)/build/flatsta_eco
 signoff: all
 	status=0; \
+	$(MAKE) all-eco || status=1; \
 	signoff run signoff/pss_search.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search || status=1; \
 	signoff run signoff/sync_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top || status=1; \
 	signoff run signoff/pss_search_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search_eco || status=1; \

@@ -10,12 +10,12 @@ Sandflat-SYNC interface document, and the derivation of the sizes and margins
 is in the specification.
 
 The partition is described as signed off in run P5. Its outline, pins,
-layers and keep-outs are fixed. The top is described from run T10 after its
-ECO stage, the database that the latest top sign-off and flat timing read.
-The top's floorplan is being redesigned (the lower SRAM row packed toward its
-two ends to open a central bay), so every figure of the top's floorplan below
-is marked T10 and will change with that work. Clock figures come from run C1
-(``runs/c1_clock_report.rst``).
+layers and keep-outs are fixed. The top's floorplan is that of run T15 (the
+SRAM rows packed toward the core's ends around one central logic column),
+which its later runs keep. Figures measured only on the earlier floorplan's
+run T10 are marked T10: the clock figures of run C1
+(``runs/c1_clock_report.rst``), the top's IR drop, scan lengths and shift
+slack.
 
 Deliverables
 ------------
@@ -52,8 +52,10 @@ only in that pin. The committed sources are ``constraints/sync_top.sdc`` and
 ``constraints/pss_search.sdc``, which compute the pin in the session.
 
 ``make handoff HANDOFF_ECO=1`` adds the partition's ECO (variant ``eco``) as
-``pss_search_eco`` files beside the frozen ones. It stops before copying
-anything when that variant or ``signoff/pss_search_eco.toml`` is missing.
+``pss_search_eco`` files beside the frozen ones, and the top built with it
+(variant ``pss_eco``, whose GDS holds the ECO partition) as
+``sync_top_pss_eco`` files. It stops before copying anything when either
+variant or its sign-off configuration is missing.
 
 Partition outline and pins
 --------------------------
@@ -508,20 +510,35 @@ ECO of the partition
 
 The partition's non-coherent energy sum (``energy_comb``, 18 bits) saturates
 at its largest value instead of wrapping. The change is made as an ECO on the
-signed-off partition, as its variant ``eco``. No run of the ECO exists yet,
-so this section gives no figures. Its cells, timing, views and sign-off
-verdict will be added here from its runs.
+signed-off partition, as its variant ``eco`` (``make pss_search-eco``): the
+patch's cells are placed into free sites with every frozen cell locked, the
+changed paths are repaired from placement estimates, and the whole block is
+routed again (plan, Saturating-sum ECO).
+
+Its latest run, E8 (``runs/e2_partition_eco.rst``), routed with no
+violation and kept the outline and all 100 pins (``make
+pss_search-eco-compare``: 99.76% of the frozen cells in place, 477 cells
+added, 67 resized, 115 moved). It is not a partition that the top can take:
+its abstract's obstruction reaches 0.48 um further west than the frozen
+one on Metal1 to Metal5, which ``make pss_search-eco-views`` refuses, and
+the flow's final report gives -0.04 ns of setup at slow. No ECO partition
+has a sign-off verdict at the top, and the top has not been built with it,
+so the hand-off's ``HANDOFF_ECO=1`` files do not exist yet.
 
 Open items
 ----------
 
-- The top misses setup at slow by 4.423 ns on 127 endpoints in the tracker
-  (T10 ECO), and has 16 pins over the slew limit at slow, 19, 9 and 2 over the
-  capacitance limit at slow, typical and fast, and one register clock pin at
-  150.46 ps against 150 ps at typical. Its sign-off verdict is OPEN.
-- The top's floorplan is being redesigned, so its outline figures, pin
-  positions, partition origins and clock figures above are those of run T10.
-- The top's GDS holds the frozen partition. A hand-off with the partition's
-  ECO gives its GDS apart, and the top is not merged with it.
+- The top misses setup at slow by 0.791 ns on 40 endpoints in sign-off of
+  run T15 before its ECO stage, with hold short by up to 0.12 ns on a few
+  endpoints, 16 pins over the slew limit and 5 and 2 over the capacitance
+  limit at slow and typical; clock slew is met. Its ECO stage, which
+  repaired against sign-off's extraction to an estimated -0.135 ns, had not
+  finished routing when this was written. Its sign-off verdict is not PASS
+  (``signoff/pending``).
+- The clock figures above are those of run C1 on T10, the earlier
+  floorplan, and the static IR drop and shift slack of the top are T10's
+  too; ``make clock-report`` and flat timing have not run on T15.
 - The partition's timing views come from the flow's extraction, not from
   sign-off's, and the clock figures of run C1 were taken without derates.
+- The partition ECO must keep its routing inside the frozen abstract's
+  obstruction before the top can read its views.

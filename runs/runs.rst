@@ -353,11 +353,55 @@ was not measured in that run.
    * - T15
      - ``sync_top``
      - ``9b08d6e``, 8 threads
-     - detailed route, still at one violation after 25 optimization iterations when recorded
-     - -0.16 placed; -0.027 at global route after repair
-     - -0.65 placed
-     -
+     - GDS and sign-off before its ECO stage
+     - -0.16 placed; -0.027 at global route after repair; -0.31 in the flow's final report; sign-off -0.791
+     - -0.65 placed; -0.93 in the flow's final report
+     - sign-off -0.099 at fast, -0.117 at slow in ``shift``
      - 0
-     - 1 at iteration 25
-     - T14 with the rows under 20 um removed (226)
+     - 0 after detailed route; main deck clean
+     - T14 with the rows under 20 um removed (226); sign-off FAIL (clocks and record on T10's rows), open slack and electrical
      - ``t13_centre_column.rst``
+   * - T15 rebuilt, ECO stage
+     - ``sync_top``
+     - ``cab0bdf``, 8 threads
+     - ECO stage's detailed route, not ended (15 violations at iteration 43)
+     - the same as T15 to the final report; ECO repair against sign-off's extraction -0.791 to -0.135 (estimate, 23 endpoints)
+     - -4.91 to -0.9 (estimate)
+     - -0.117 to +0.071 in the repair
+     - 0
+     - 15 at iteration 43 of the ECO route
+     - 36 repair and 149 hold buffers, 14 cells sized; the worst driver could not be buffered
+     - ``t13_centre_column.rst``
+   * - E2 to E6
+     - ``pss_search`` ECO
+     - the ECO branch before ``bb5e812``, 6 threads
+     - detailed route, stopped
+     - E6: -1.84 before repair, +0.09 after (placement estimates)
+     -
+     - E6: +0.02
+     -
+     - 2 to 7 Metal2 markers beside write-clock trunks
+     - each capped pass was a whole-block route: the incremental global route after ``pin_access`` left no wires
+     - ``e2_partition_eco.rst``
+   * - E7
+     - ``pss_search`` ECO
+     - ``6fbc2d0``, 6 threads
+     - detailed route of the whole block, stopped at iteration 27
+     - -1.84 before repair, +0.09 after
+     -
+     - +0.02
+     -
+     - 4 from iteration 16 to 27
+     - 358 cells added, 72 frozen cells resized
+     - ``e2_partition_eco.rst``
+   * - E8
+     - ``pss_search`` ECO
+     - ``53b3db4``, 6 threads
+     - GDS; views refused (LEF obstruction 0.48 um wider)
+     - +0.01 after repair (estimates); -0.04 in the flow's final report
+     - -0.09 in the flow's final report
+     - +0.02 after repair
+     - 0
+     - 0 at iteration 53, then 39 + 1 diodes, 0
+     - 477 cells added, 67 resized, 115 moved; 99.76% of frozen cells kept; density near the patch 65.0% (64.5% frozen)
+     - ``e2_partition_eco.rst``

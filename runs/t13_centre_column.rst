@@ -219,5 +219,42 @@ row was removed. ``make check-floorplan`` on T15's placement passes (33 of
      - 16 and 5
      - met
 
-Not run on T15: the ECO stage, a full sign-off with ``--record`` on its
-result, flat timing, the netlist checks and the clock report.
+T15 rebuilt, and its ECO stage
+------------------------------
+
+The build folder was lost with a machine. ``make pss_search-final
+pss_search-views`` and then ``make sync_top-eco`` at ``cab0bdf`` (8 threads,
+beside the partition ECO's run E8 on 6) rebuilt the partition with P5's
+figures and the top with T15's: setup -0.03 ns at global route, detailed
+route with no violation, two antenna rounds, and -0.31 ns (TNS -0.93 ns) in
+the flow's final report, as before. The partition's sign-off on the rebuilt
+GDS (``signoff run signoff/pss_search.toml -j 3``) gave ``SIGNOFF PASS
+pss_search: 29 passed``, with the recorded figures (setup +0.0995 ns, hold
++0.0081 ns).
+
+The top's ECO stage (``flow/common/eco_repair.tcl``, sign-off's extraction
+of T15 at slow and fast) then read:
+
+.. code-block:: text
+
+   eco_repair: before
+   worst slack max -0.79
+   worst slack min -0.12
+   tns max -4.91
+   [INFO RSZ-0036] Found 39 capacitance violations.    (28 slew, 5 fanout)
+   [INFO RSZ-0038] Inserted 36 buffers in 61 nets.
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_hfb_ctrl/g_bank\[7\].captured\[50\]$_DFF_P_/Q
+       final |       0 |      14 |        0 |      0 |     6 |    +0.0% |   -0.135 |        0.0 |       -0.9 |     23 | u_trk_cand/read_q\[15\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 149 hold buffers.
+   eco_repair: 212 cells new or changed, 0 removed, 58460 nets to route again
+
+Repair against sign-off's extraction took the worst setup path from -0.791
+to -0.135 ns (23 endpoints, worst now the candidate table's read data into
+``u_trk_cand`` ``read_q``), with sizing and pin swaps only, and removed the
+hold misses (+0.071 ns at the end of hold repair). It could not buffer the
+worst path's driver (``captured[50]``, 363 fF). Its detailed route of the
+whole top stood at 15 violations from about iteration 20 to 43 and ended
+with none at iteration 44. The figures above rest on the slow
+corner's extraction of T15 with the repair's own placement estimates for the
+new buffers, so they are estimates of what sign-off would find.

@@ -1,0 +1,183 @@
+E2 to E7: the saturating-sum ECO on the frozen partition
+========================================================
+
+Aim: the saturating sum of ``energy_comb`` (plan, Saturating-sum ECO) patched
+into P5's routed ``pss_search`` by ``make pss_search-eco``, with the ports,
+pins, outline and clock tree unchanged and at least 95% of the frozen cells in
+place, then signed off as its own level and read by the top.
+
+Runs E2 to E6: routing that did not end
+---------------------------------------
+
+Runs E2 to E6 were made in earlier sessions on the branch that holds the ECO
+flow. Their logs were lost with those machines; what is below is what the
+flow's comments and the plan kept of them.
+
+- E2 (first try) let frozen cells within 10 um of a new cell move: 800 moved
+  and 1,743 nets were to be routed again, and detailed routing stalled at 7
+  Metal2 violations after 30 iterations. A later try of E2 resized a mux
+  gate of ``energy_comb`` whose pins lay under a leaf of a write clock, and
+  the markers stood between that leaf (non-default spacing) and the gate's
+  nets. In E2, 3,733 frozen cells lay on the paths through the patch (7.9%
+  of the partition), which is why the fan-in cones were not copied.
+- E3 to E6 locked every frozen cell (no nudge) and kept one free site on
+  either side of each new cell. Each stalled, for hours, at two to seven
+  Metal2 markers beside the same kind of write-clock leaf.
+
+E6, the last of them, added 358 cells (184 of ``energy_saturate``, 54 OR
+gates), locked 47,349, and went from -1.84 ns to +0.09 ns of setup
+(placement estimates, slow) in two rounds of sizing and pin swaps, with hold
+at +0.02 ns. 630 nets were to be routed again. Its first detailed-route pass
+stopped at 7 Metal2 markers (5 spacing, 2 short), all between
+``clknet_1_0_0_u_energy/gen_file[15].write_clk`` and the nets
+``u_energy/_05754_`` and ``u_energy/net14196``, near (179.4 to 180.0,
+133.5 to 139.3) um. A round that removed the wires of 24 nets at the markers
+went from 77 to 18 violations in its first iterations before the machine
+stopped.
+
+Cause
+-----
+
+On the frozen database (P5 rebuilt, ``6_final.odb``), 46,756 of its 46,757
+signal nets have wires. In one OpenROAD session the count stays 46,756 after
+``remove_fillers``, ``global_route -start_incremental``,
+``estimate_parasitics -placement`` and ``pin_access``, and falls to 0 at
+``global_route -end_incremental`` after ``pin_access``; without
+``pin_access`` the incremental route keeps every wire. The ECO stage had put
+``pin_access`` before ``-end_incremental`` against DRT-1231 (a pin with no
+access point in the guides). So each pass of runs E2 to E6, capped at 20 or
+30 iterations for an ECO of 630 nets, was in fact a detailed route of the
+whole block, which P5 needed 64 iterations and 27 to 80 minutes to finish.
+The markers beside the clock leaf were where such a capped route ended.
+
+Fix: ``ECO_REROUTE = all`` (the default since ``bb5e812``) destroys every
+wire, routes the block globally again with the partition's layer adjustments
+(Metal2 0.65, Metal3 and Metal4 0.15) and runs detailed routing to the end.
+The mode ``touched`` is kept, with its marker rounds and a fall-back to
+``all``.
+
+E7 and E8: the whole block routed again
+---------------------------------------
+
+Both ran ``make pss_search-eco`` on 6 threads while the top's run T15 used
+8, from P5 rebuilt on this machine (47,349 cells, setup +0.42 ns in the
+flow's final report, the same figures as P5). The patch is the same in both:
+358 cells added (184 of ``energy_saturate``, 54 OR gates), every frozen cell
+locked for the first legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - repair (placement estimates, slow / fast)
+     - detailed route
+   * - E7
+     - ``6fbc2d0`` (``bb5e812`` with comments changed)
+     - setup -1.84 ns before, -0.00 after one round, +0.09 ns after two; hold +0.02 ns; 72 frozen cells resized, 630 nets touched
+     - whole block from new global routes: 4 markers from iteration 16 to 27, then stopped by hand; no marker report was written
+   * - E8
+     - ``53b3db4``
+     - resized and movable cells padded like new ones, and 530 cells beside clock buffers held: setup -0.05 ns after one round, +0.01 ns after two; hold +0.02 ns; 67 frozen cells free to move, 634 nets touched
+     - whole block: 38 markers at iteration 8, 15 at 12, 3 from iteration 14 on
+
+E8's marker reports (every fourth iteration) name, at iteration 12, three
+Metal2 spacing markers, each between the clock net
+``clknet_1_0_0_u_energy/gen_file[13].write_clk``, which carries the tree's
+non-default rule ``CTS_NDR_4``, and a neighbour: the output of the frozen
+flop ``gen_file[15].entry[28]`` at (198.8, 144.6) um, and the net
+``_06078_`` at (199.6, 159.8) um. In the 4 um around the first marker the
+ECO placed one new buffer (in the row below), reconnected one frozen buffer
+to the patch without moving it, and moved one frozen buffer away; the flop
+and the clock net's cells stand where P5 put them. As in E6, the router could not meet the wider
+spacing of a trunk-level clock net beside dense register-file pins once the
+block was routed from guides other than P5's. 129 clock nets of the
+partition carry that rule.
+
+E8's route went on, with two or three markers, to iteration 53, where it
+ended with none. Routed from guides other than P5's, the block needed 53
+iterations, against which the capped passes of E2 to E6 had no chance.
+
+``eco_reroute.tcl`` (``470f2c1``) was written while E8 still stood at three
+markers, for a route that ``eco_patch.tcl`` leaves with markers: it drops
+the non-default rule from the clock nets that the markers name and from no
+other, removes the wires of every net that a marker names, and routes again
+from the saved guides, and it stops if a marker names no such clock net or if
+markers remain. ``make pss_search-eco`` runs it only after a route with
+markers, so E8 did not run it, and it has not run yet.
+
+E8's result
+-----------
+
+After the route, two antenna rounds put in 39 and 1 diodes and routed again
+with no violation, and the flow's final report and GDS followed. The stage
+took 2 hours 40 minutes (09:19 to 11:59) on 6 threads beside T15.
+
+.. code-block:: text
+
+   finish report_worst_slack: worst slack max -0.04      (flow's extraction, slow)
+   finish report_tns:         tns max -0.09
+   PASS outline: die 1615.68 x 680.40 um and core unchanged
+   PASS pins: 100 pins with the same direction, layer, shape and place
+   PASS placement: 47,234 of 47,349 frozen cells keep their place (99.76%, at least 95%)
+   cells: 477 added, 0 removed, 67 resized, 115 moved
+   added cells span 1383.4 x 635.0 um: cell density there 64.5% frozen, 65.0% after the ECO
+   240 bins of 25 um hold added cells: mean density 70.8% frozen, 73.8% after, fullest 96.8% and 97.8%
+   eco_compare: PASS
+
+``make pss_search-eco-views`` then failed, as it should where the abstract
+changes::
+
+   pss_search-eco-views: the ECO's LEF differs from the frozen one
+   <      RECT  3.695 0.275 1611.025 680.4 ;
+   >      RECT  3.215 0.275 1611.025 680.4 ;
+
+The obstruction of every layer, Metal1 to Metal5, reaches 0.48 um (one
+Metal2 track) further west than the frozen one, so the routed top, which
+may route in that strip beside each partition, could short to the ECO's
+shapes there. E8 is therefore not a partition that the top can take: the
+whole-block route must keep within the frozen obstruction. The next run
+needs routing blockages on every layer outside the frozen obstruction (here
+the strip x < 3.695 um) before the global route, and the flow's final
+report's -0.04 ns, against P5's +0.42 ns in the same report, needs repair
+with margin. The frozen cells kept (99.76%) and the density near the patch
+(65.0% against 64.5%) meet the plan.
+
+``signoff run signoff/pss_search_eco.toml -j 4 --record`` was started on
+E8 for the level's own verdict; see below.
+
+The run (``53b3db4`` with later changes to scripts that the run does not
+read, 4 jobs, about 30 minutes) ended::
+
+   FAIL  frozen       4 of 5 items passed
+           fail clock_tree: 2 changes: clkbuf_leaf_168_clk_regs (was sg13g2_buf_8 ... at 1381.92 226.8 MX,
+                is sg13g2_buf_8 ... at 1384.8 226.8 MX), port_skew_buf17008 (...)
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_energy/first_k$_DFF_P_/Q 10 (at most 8)
+           (the same pin in every mode and corner)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.36329 ns (at least 0), u_energy/lane_k[0]$_DFF_P_/Q to
+                u_energy/gen_file[21].entry[4]$_DFF_P_/D; 285 of 9388 endpoints miss, by 28.04 ns in all
+   SIGNOFF FAIL pss_search_eco (not signed off): 26 passed; failed: frozen, slack, electrical;
+           not applicable: macros, rebuilt, levels, faults, record
+
+Passed: lock, design, size, structure, equiv, placement, antenna, routing,
+lvs, grid, crossings, bench, parasitics, corners, power, rtl, ir,
+exceptions, constrained, clocks, sdc, drc, coverage, gatesim, mutants and
+goals (frozen cells kept 99.76%). Hold at fast is +0.0077 ns (P5: +0.0081).
+Sign-off counts 39,757 synthesis cells and 701,625 um2 of cells.
+
+What each failure says, and what the next run needs:
+
+- ``slack``: the changed paths, from ``lane_k`` through the old sum's
+  multiplexer, ``energy_saturate`` and the OR into the register files, miss
+  by 0.363 ns in sign-off where the repair's placement estimates gave
+  +0.01 ns. The whole-block route costs these paths more than the estimate
+  allows. The repair needs sign-off's extraction of the routed patch (as
+  the top's ECO stage does) or a margin of about 0.4 ns.
+- ``frozen``: two clock-tree buffers moved by 2.88 um in a legalization.
+  Clock-tree cells must stay locked in every legalization, and the check
+  that they do belongs in the stage.
+- ``electrical``: the patch's taps put 10 loads on ``first_k``; the patch
+  must buffer it.
+- The abstract's obstruction (above) must stay the frozen one.

@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` in the new floorplan (run T15, before its ECO stage, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. The placed T13c is in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew; DRC, LVS, antenna, routing, grid and IR drop pass. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
+The design is **not signed off** (top SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 23 endpoints, one slew and three capacitance pins). The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew; DRC, LVS, antenna, routing, grid and IR drop pass. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -17,8 +17,9 @@ The design is **not signed off**. The partition `pss_search` gives SIGNOFF PASS 
 | | | top -4.423 ns in sign-off at slow in `func` on 127 endpoints (not met), +0.133 ns at typical, +2.164 ns at fast, reset recovery +0.436 ns at slow; -4.629 ns on 207 before the ECO stage (T8) | T10 ECO, `6baa1f1` |
 | | | new floorplan at global route after the flow's repair (global-route parasitics, slow): -0.027 ns, 0 overflow; T14 -0.033 ns on one endpoint; T13c +0.001 ns | T15 `9b08d6e`, T14 `7661f42`, T13c `42f8a3a` |
 | | | new floorplan routed, before its ECO stage: flow's final report -0.31 ns; sign-off -0.791 ns at slow in `func` on 40 of 16,197 endpoints (worst `u_hfb_ctrl` bank 7 capture to `replay_parts`), typical and fast met | T15, `9b08d6e` |
+| | | new floorplan after its ECO stage: sign-off -0.719 ns at slow in `func` on 23 endpoints (not met), typical and fast met; flow final report -0.13 ns | T15 ECO, `cab0bdf` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | after the ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
+| flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage (`cab0bdf`, flow's SPEF): `func` slow setup -0.127 ns on 9 endpoints and `shift` hold -0.024 / -0.037 / -0.074 ns on 2 endpoints at slow / typical / fast (not met); `func` hold +0.056 / +0.024 / +0.005 ns; partition port crossings setup +0.313 ns, hold +0.211 ns. T10 after its ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
@@ -44,7 +45,10 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | level | run | verdict | failing items |
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
+| `pss_search` | P5 rebuilt on a new machine with `make pss_search-final pss_search-views` at `cab0bdf`, `signoff run -j 3` | SIGNOFF PASS (29 passed, record included; frozen, macros, rebuilt, levels, faults not applicable; setup +0.0995 ns, hold +0.0081 ns, 39,749 synthesis cells, as recorded) | none |
+| `pss_search` ECO | E8 (`53b3db4`, variant `eco`) | SIGNOFF FAIL: 26 passed; failed: frozen, slack, electrical | setup -0.363 ns at slow on 285 endpoints (the changed paths, `lane_k` to the register files); two clock-tree buffers moved 2.88 um; `first_k` drives 10 loads (at most 8); its views refused (LEF obstruction 0.48 um wider). Passed among others: equiv, drc, lvs, routing, antenna, goals (99.76% of frozen cells kept), hold +0.0077 ns |
 | `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
+| `sync_top` | T15 after its ECO stage, rebuilt at `cab0bdf` (variant `eco`), full run with `--record` (`1ca1fb9`) | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -0.719 ns at slow in `func` (23 endpoints, worst `u_hfb_ctrl` `g_bank[2].select_lane[6]` to `replay_parts[8]`); 1 slew pin at slow and typical, 3 and 1 capacitance pins at slow and typical. Hold +0.048 ns. Passed: lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, antenna, grid, exceptions, clocks, constrained, sdc, power, coverage, routing, ir, macros, lvs, gatesim, rtl, mutants, drc, levels, goals |
 | `sync_top` | T15 before its ECO stage (new floorplan, `9b08d6e`, variant `base`), full run without `--record`, read against T10's pending rows | SIGNOFF FAIL: 27 passed; failed: clocks, record; open: slack, electrical | `clocks`: only the T10 pending row for clock slew, under which nothing fails any more (removed); `record`: T15's figures differ from T10's recorded row (setup -0.791 against -4.423 ns, wire length 5.04 against 6.24 m); `slack` and `electrical` as in `signoff/pending`. Passed: lock, design, size, bench, structure, antenna, crossings, placement, equiv, grid, coverage, parasitics, corners, constrained, exceptions, sdc, gatesim, macros, routing, power, ir, rtl, mutants, lvs (12 of 12), drc, levels, goals |
 | `sync_top` | T10 ECO, second full run with `--record`, after the partition's run on its rebuilt GDS | SIGNOFF OPEN: 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -4.423 ns at slow in `func` (127 endpoints); 16 slew and 19 / 9 / 2 capacitance pins; one clock pin at 150.46 ps. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, lvs, rtl, mutants, drc, levels, goals |
 | `sync_top` | T10 ECO, `6baa1f1` rebuilt with `make all` (variant `eco`), first full run with `--record` | SIGNOFF FAIL: 24 passed; failed: drc, lvs, levels; open: slack, clocks, electrical | `drc`: only the pending row for T8's TV1.b markers, which matched nothing and was removed; `lvs` (inside `pss_search`) and `levels`: the partition's rebuilt GDS not yet judged by a run of its own; slack, clocks and electrical as in `signoff/pending`. Passed: lock, design, size, bench, structure, crossings, equiv, placement, parasitics, corners, antenna, coverage, grid, constrained, exceptions, sdc, gatesim, power, macros, routing, ir, rtl, mutants, goals |
@@ -60,13 +64,13 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). The top's tree spreads its registers over 1.92 ns at slow (1.30 ns at typical, nominal) and reaches the partitions' pins 1.86 to 2.07 ns ahead of their median, close to the partitions' own trees (1.40 to 1.97 ns at slow in their views), so the partitions' registers sit 0.03 to 0.24 ns before that median (run C1, `doc/integration.rst`).
 
 Open:
-- Top sign-off on the new floorplan: T15 is routed and its sign-off before the ECO stage misses setup by 0.791 ns at slow (40 endpoints), hold by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins (`signoff/pending`). Its ECO stage (`make sync_top-eco`), a full sign-off with `--record` on the ECO variant, flat timing, the netlist checks and the clock report on T15 have not run. The top's recorded verdict in `runs/signoff.csv` is still T10's (SIGNOFF OPEN).
+- Top sign-off on the new floorplan: T15, rebuilt at `cab0bdf` with its ECO stage (`make sync_top-eco`), gives SIGNOFF OPEN with `--record` (28 passed): setup -0.719 ns at slow in `func` on 23 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), 1 slew pin (the candidate table's `A_DIN[33]`) and 3 capacitance pins (worst 385.7 fF), all on `signoff/pending`; hold and clock slew are met, DRC, LVS, antenna, routing, grid and IR drop pass. Flat timing (`make flat-sta`, flow's SPEF) misses `func` slow setup by 0.127 ns on 9 endpoints and `shift` hold by up to 0.074 ns on 2 endpoints. After the new floorplan (T13 to T15), the bank order (T14) and the ECO stage, the miss stays at this figure; it is limited by the long wires from the bank capture registers to the replay multiplexer, which the ECO's repair could not buffer (`runs/t13_centre_column.rst`). The clock report, netlist checks (scan, four-state reset, broadcast latency) and `check-floorplan` ran and pass on it; their figures are not yet entered in `doc/integration.rst`, which still gives T10's clock figures.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
-- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO, its sign-off, the top with the ECO partition's views, flat timing with it, the hand-off with the ECO and release 1.0 are not done.
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`make pss_search-eco`, runs E2 to E8, `runs/e2_partition_eco.rst`): runs E2 to E6 never finished routing, because the incremental global route after `pin_access` left no wires and each capped pass was a whole-block route; E7 and E8 route the whole block to the end. E8 routed with no violation and keeps the outline, every pin and 99.76% of the frozen cells (`make pss_search-eco-compare`, 477 cells added), but its abstract's obstruction reaches 0.48 um further west than the frozen one, which `make pss_search-eco-views` refuses, and its sign-off fails: setup -0.363 ns at slow on the changed paths (the repair's placement estimate gave +0.01 ns), two clock-tree buffers moved, and `first_k` drives 10 loads. The next run must keep the route inside the frozen obstruction, keep clock-tree cells locked, buffer `first_k`, and repair against sign-off's extraction of the routed patch. The ECO's second routing stage (`eco_reroute.tcl`, for a route left with markers on clock nets with the tree's non-default rule) has not run. Not done: an ECO partition that the top can take, the top with it (`make sync_top-pss-eco`, `signoff/sync_top_pss_eco.toml`, written and not run), flat timing with it, the hand-off with the ECO and release 1.0, which needs one `make signoff` from a clean checkout (some six hours).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
@@ -80,16 +84,18 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
+| `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
+| `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
 | `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing again, in the variant `eco` that sign-off reads |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
 | `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its LEF must equal the frozen one), and its outline, pins and placement against the frozen database |
 | `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
-| `make signoff` | `make all`, then `signoff run` in full at both levels and the project's own checks (outside CI, some hours) |
+| `make signoff` | `make all` and `make all-eco`, then `signoff run` in full at both levels for the frozen design and with the ECO, and the project's own checks (outside CI, some hours) |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from their final netlists and SPEF, every mode and corner, and its self-test |
 | `make clock-report`, `make clock-report-selftest` | clock insertion delay and skew at the top's registers, SRAM and partition clock pins, the partition alone and flat, at every corner from sign-off's extraction, and its self-test |
-| `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
+| `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO and the top built with it), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
 | `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
 | `make row-crossings ROW_STAGE=5_1_grt` | nets with a driver and a load on the two sides of SRAM row B outside the centre column, with the slack of any that is not between registers |
 | `make eco-src`, `eco-unit`, `eco-unit-frozen`, `eco-bench`, `eco-function` | the late change: the patch of `eco/` applied to a copy in `build/eco/src`, its unit benches on the patched and the frozen `energy_comb`, the top bench with the patched partition, and the partition's bench, coverage and mutants |
