@@ -364,12 +364,12 @@ was not measured in that run.
    * - T15 rebuilt, ECO stage
      - ``sync_top``
      - ``cab0bdf``, 8 threads
-     - ECO stage's detailed route, not ended (15 violations at iteration 43)
-     - the same as T15 to the final report; ECO repair against sign-off's extraction -0.791 to -0.135 (estimate, 23 endpoints)
+     - GDS after the ECO stage, sign-off with ``--record``: SIGNOFF OPEN
+     - the same as T15 to the final report; ECO repair -0.791 to -0.135 (estimate); -0.13 final report; sign-off -0.719 (23 endpoints); flat -0.127
      - -4.91 to -0.9 (estimate)
      - -0.117 to +0.071 in the repair
      - 0
-     - 15 at iteration 43 of the ECO route
+     - 0 at iteration 44 of the ECO route
      - 36 repair and 149 hold buffers, 14 cells sized; the worst driver could not be buffered
      - ``t13_centre_column.rst``
    * - E2 to E6

@@ -258,3 +258,22 @@ whole top stood at 15 violations from about iteration 20 to 43 and ended
 with none at iteration 44. The figures above rest on the slow
 corner's extraction of T15 with the repair's own placement estimates for the
 new buffers, so they are estimates of what sign-off would find.
+
+After the ECO stage's route, its final report gave -0.13 ns (TNS -0.46 ns).
+``signoff run signoff/sync_top.toml -j 6 --record`` (variant ``eco``)
+ended ``SIGNOFF OPEN sync_top (not signed off): 28 passed; open: slack,
+electrical``, with setup -0.71937 ns at slow in ``func`` on 23 of 16,197
+endpoints (``u_hfb_ctrl/g_bank[2].select_lane[6]`` to ``replay_parts[8]``),
+hold +0.048 ns, one slew pin (``u_trk_cand/u_table/u_macro/A_DIN[33]``,
+0.835 ns against 0.595 ns at slow) and three capacitance pins (worst
+``wire32746`` 385.7 fF). ``make flat-sta`` on the flow's SPEF of both levels
+gave ``func`` slow setup -0.127 ns on 9 endpoints and ``shift`` hold -0.024,
+-0.037 and -0.074 ns on 2 endpoints at slow, typical and fast; the paths
+across the partition pins met (setup +0.313 ns, hold +0.211 ns). The two
+extractions differ by 0.6 ns on the worst path, which was not analysed
+further. ``make netver-scan``, ``netver-xprop-final``, ``netver-latency``,
+``check-floorplan``, ``clock-report`` and ``row-crossings ROW_STAGE=5_1_grt``
+passed on it; their figures are in the build folder and not yet in the
+documents. The top's worst paths are the bank capture registers of
+``u_hfb_ctrl`` into the replay multiplexer, long wires whose drivers the
+repair could not buffer.
