@@ -29,13 +29,19 @@ PSS_SEARCH_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
 # routing stalled at 7 Metal2 violations after 30 iterations (run E2, first try); with none, 630 nets.
 PSS_SEARCH_ECO_NUDGE_UM ?= 0
 PSS_SEARCH_ECO_PADDING_SITES ?= 1
-# repair: frozen cells within this distance of a clock-tree buffer are not resized (eco_procs.tcl says why)
-PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM ?= 2
+# repair: frozen cells within this distance of a clock-tree buffer are not resized (eco_procs.tcl says why).
+# Run E8 held 531 of the 4,091 cells on the changed paths so, among them the buf_1 cells of the register-file
+# select tree and at the write data (place13252, place13253, place14304, place14313), which its sign-off's worst
+# path crossed. The keep-off was set against the markers of runs E2 to E6, which routed in capped passes; with
+# the whole block routed to the end (ECO_REROUTE = all) it is off.
+PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM ?= 0
 # energy_saturate: ABC's delay target
 PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
-PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap
-PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.1
+PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
+# The repair reads placement estimates. On run E8's worst path they gave +0.013 ns where sign-off's extraction
+# of the routed patch gave -0.363 ns (0.376 ns apart), so the repair aims that much above the limit.
+PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.45
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
 # routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
 # detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the

@@ -14,8 +14,14 @@ set prefix u_energy/eco_
 set pss_count 3
 set sum_width 18
 
+# the frozen bounding box, which the abstract obstructs, before anything changes
+set ::eco_frozen_bbox [::eco_bbox $block]
+set channel [open $::env(RESULTS_DIR)/eco_frozen_bbox.txt w]
+puts $channel $::eco_frozen_bbox
+close $channel
 remove_fillers
 lassign [::eco_snapshot $block] cells_before nets_before
+set ::eco_cells_before $cells_before
 global_route -start_incremental
 
 proc find_net {name} {
@@ -97,7 +103,21 @@ set netlist [read $channel]
 close $channel
 # Each old sum reaches energy_saturate through a buffer beside its driver, so that the frozen adder sees one
 # more input pin there and none of the wire to the new cells.
-set ports [dict create first_k [find_net $eco_first_k]]
+# first_k drives seven loads in the frozen netlist; energy_saturate's three more broke the fanout limit of 8
+# in run E8's sign-off, so they hang on a buffer beside the register.
+set first_k_net [find_net $eco_first_k]
+set first_k_buffered [add_net "first_k_buffered"]
+set first_k_buffer [add_cell sg13g2_buf_2 "first_k_buffer" [dict create A $first_k_net X $first_k_buffered]]
+foreach iterm [$first_k_net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne $first_k_buffer} {
+        $first_k_buffer setLocation {*}[[$iterm getInst] getLocation]
+        $first_k_buffer setPlacementStatus PLACED
+    }
+}
+if {[$first_k_buffer getPlacementStatus] ne "PLACED"} {
+    error "eco_patch: $eco_first_k has no placed driver"
+}
+set ports [dict create first_k $first_k_buffered]
 dict for {pss bits} $eco_old_sums {
     dict for {bit tap} $bits {
         set out [add_net "old_sum_${pss}_$bit"]

@@ -62,6 +62,84 @@ proc ::eco_legalize {block cells_before new_cells nudge_um} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    ::eco_check_clock_cells $block $cells_before eco_legalize
+}
+
+# Every frozen cell on a clock net must keep its master, place and orientation. Sign-off's frozen clock_tree
+# check failed run E8 on two clock buffers that moved by 2.88 um; they were in place before routing and had
+# moved after it, when repair_antennas legalised its diodes with every cell free.
+proc ::eco_check_clock_cells {block cells_before label} {
+    set checked 0
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || ![::eco_on_clock $inst]} {
+            continue
+        }
+        incr checked
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$now ne [dict get $cells_before $name]} {
+            lappend moved "$name ([dict get $cells_before $name] -> $now)"
+        }
+    }
+    if {$checked == 0} {
+        error "$label: no frozen cell on a clock net was found to check"
+    }
+    if {[llength $moved] > 0} {
+        error "$label: [llength $moved] of $checked frozen cells on clock nets changed: [lrange $moved 0 9]"
+    }
+    puts "$label: all $checked frozen cells on clock nets kept their master and place"
+}
+
+# repair_antennas legalises its diodes with the detailed placer, which moves any cell that is free. Every
+# placed cell is locked around it, so that only the diodes find places.
+proc ::eco_repair_antennas {block cells_before label args} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas {*}$args
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    ::eco_check_clock_cells $block $cells_before $label
+}
+
+# The partition's abstract (write_abstract_lef -bloat_occupied_layers) obstructs the block's bounding box on
+# every layer that it uses, and the top's floorplan reads that LEF, so the ECO must not widen it. Run E8's
+# whole-block route put a Metal2 wire at x = 3.36 um, west of every frozen shape (3.695 um), and its LEF
+# differed. While the patch is routed, the die area is the frozen bounding box, which both routers keep to, and
+# the die is set back before the database is written. Routing obstructions cannot serve: the block's bounding
+# box grows with each one and does not shrink when it is destroyed.
+proc ::eco_bbox {block} {
+    set box [$block getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc ::eco_fence_routing {block frozen_bbox} {
+    set die [$block getDieArea]
+    set die_area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    lassign $frozen_bbox fx1 fy1 fx2 fy2
+    if {$fx1 < [lindex $die_area 0] || $fy1 < [lindex $die_area 1] || $fx2 > [lindex $die_area 2] || $fy2 > [lindex $die_area 3]} {
+        error "eco_fence_routing: the frozen bounding box $frozen_bbox is not inside the die $die_area"
+    }
+    $block setDieArea [odb::Rect eco_fence $fx1 $fy1 $fx2 $fy2]
+    puts "eco_fence_routing: die area $die_area held at the frozen bounding box $frozen_bbox while routing"
+    return $die_area
+}
+
+proc ::eco_unfence_routing {block die_area frozen_bbox label} {
+    $block setDieArea [odb::Rect eco_die {*}$die_area]
+    set now [::eco_bbox $block]
+    if {$now ne $frozen_bbox} {
+        puts "$label: the bounding box is $now, the frozen one $frozen_bbox (the abstract will differ)"
+    } else {
+        puts "$label: the bounding box equals the frozen one, $frozen_bbox"
+    }
 }
 
 proc ::eco_may_nudge {inst near reach} {
@@ -158,8 +236,11 @@ proc ::eco_detailed_route {block label} {
     if {$mode ni {touched all}} {
         error "$label: ECO_REROUTE is '$mode', not touched or all"
     }
+    # the placed patch before routing, for inspection of a route that does not end clean
+    write_db $::env(RESULTS_DIR)/${label}_before_route.odb
+    set die_area [::eco_fence_routing $block $::eco_frozen_bbox]
     if {$mode eq "touched"} {
-        repair_antennas -iterations 5
+        ::eco_repair_antennas $block $::eco_cells_before $label -iterations 5
         check_placement -verbose
         set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
         detailed_route {*}$route_args
@@ -176,8 +257,6 @@ proc ::eco_detailed_route {block label} {
         }
     }
     if {$mode eq "all"} {
-        # the placed patch before routing, for inspection of a route that does not end clean
-        write_db $::env(RESULTS_DIR)/${label}_before_route.odb
         set count 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} {
@@ -195,16 +274,16 @@ proc ::eco_detailed_route {block label} {
         set_global_routing_layer_adjustment Metal4 0.15
         set_routing_layers -signal Metal2-Metal4
         global_route -congestion_iterations 30 -verbose
-        repair_antennas -iterations 5
-        check_placement -verbose
+        ::eco_repair_antennas $block $::eco_cells_before $label -iterations 5
         set route_args [list -output_drc $report -verbose 1 -drc_report_iter_step 4]
         detailed_route {*}$route_args
     }
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
+        ::eco_repair_antennas $block $::eco_cells_before $label
         detailed_route {*}$route_args
     }
     check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
+    ::eco_unfence_routing $block $die_area $::eco_frozen_bbox $label
 
     # A failed route is kept for inspection before the stage stops.
     set violations [detailed_route_num_drvs]

@@ -8,7 +8,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_patch_failed.odb eco_in.sdc
+source [file join [file dirname [info script]] eco_procs.tcl]
 set block [ord::get_db_block]
+# the frozen bounding box that eco_patch.tcl wrote, and the frozen cells, for the fence and the clock check
+set channel [open $::env(RESULTS_DIR)/eco_frozen_bbox.txt]
+set ::eco_frozen_bbox [string trim [read $channel]]
+close $channel
+if {[llength $::eco_frozen_bbox] != 4} {
+    error "eco_reroute: eco_frozen_bbox.txt holds '$::eco_frozen_bbox', not four numbers"
+}
+set ::eco_cells_before [dict create]
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(RESULTS_DIR)/eco_in.odb
+foreach inst [[[$frozen_db getChip] getBlock] getInsts] {
+    dict set ::eco_cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+odb::dbDatabase_destroy $frozen_db
 
 set report $::env(REPORTS_DIR)/eco_patch_route_drc.rpt
 if {![file exists $report]} {
@@ -52,12 +67,14 @@ if {[llength $relaxed] == 0} {
 }
 puts "eco_reroute: $markers markers on [dict size $names] nets; [llength $relaxed] clock nets relaxed, $cleared wires removed"
 
+set die_area [::eco_fence_routing $block $::eco_frozen_bbox]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    ::eco_repair_antennas $block $::eco_cells_before eco_reroute
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_reroute_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_reroute_antennas.log
+::eco_unfence_routing $block $die_area $::eco_frozen_bbox eco_reroute
 set violations [detailed_route_num_drvs]
 if {![design_is_routed] || $violations > 0} {
     write_db $::env(RESULTS_DIR)/eco_reroute_failed.odb
