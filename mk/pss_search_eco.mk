@@ -40,8 +40,11 @@ PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
 # The repair reads placement estimates. On run E8's worst path they gave +0.013 ns where sign-off's extraction
-# of the routed patch gave -0.363 ns (0.376 ns apart), so the repair aims that much above the limit.
-PSS_SEARCH_ECO_SETUP_MARGIN ?= 0.45
+# of the routed patch gave -0.363 ns (0.376 ns apart), so the registers that the changed paths reach get
+# ECO_ENDPOINT_MARGIN more setup uncertainty in the repair. A margin on every endpoint (run E9, 0.45 ns) held
+# the repair at a frozen path that it may not change (eco_patch.tcl).
+PSS_SEARCH_ECO_SETUP_MARGIN ?= 0
+PSS_SEARCH_ECO_ENDPOINT_MARGIN ?= 0.45
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
 # routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
 # detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the
@@ -76,6 +79,7 @@ pss_search-eco-run:
 	$(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
+	    ECO_ENDPOINT_MARGIN=$(PSS_SEARCH_ECO_ENDPOINT_MARGIN) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
 	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS) ECO_REROUTE=$(PSS_SEARCH_ECO_REROUTE) \
 	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS) ECO_CLOCK_KEEPOFF_UM=$(PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM) \

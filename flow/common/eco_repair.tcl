@@ -101,6 +101,52 @@ if {[info exists ::env(ECO_KEEP_RESET_TREE)] && $::env(ECO_KEEP_RESET_TREE)} {
     puts "eco_repair: reset tree kept, [dict size $keep_nets] nets and [dict size $keep_cells] buffers"
 }
 
+# With ECO_SCOPE_INSTS (the top with the partition's ECO), only the cells on paths through those instances'
+# pins, their fan-in up to the registers that launch and their fan-out up to the registers that capture, may
+# change (cells on clock nets excepted); every other cell and net is held, so that the top changes only where the partition's new timing
+# requires it. Open misses elsewhere stay as they were.
+set scope_held {}
+if {[info exists ::env(ECO_SCOPE_INSTS)] && [string trim $::env(ECO_SCOPE_INSTS)] ne ""} {
+    set scope_pins {}
+    foreach name $::env(ECO_SCOPE_INSTS) {
+        if {[$block findInst $name] eq "NULL"} {
+            error "eco_repair: ECO_SCOPE_INSTS names $name, which the database does not hold"
+        }
+        lappend scope_pins {*}[get_pins -of_objects [get_cells $name]]
+    }
+    set in_scope [dict create]
+    foreach cell [concat [get_fanin -to $scope_pins -flat -only_cells] [get_fanout -from $scope_pins -flat -only_cells]] {
+        dict set in_scope [string map {\\ ""} [get_full_name $cell]] 1
+    }
+    set free_nets [dict create]
+    foreach inst [$block getInsts] {
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set on_clock 1
+            }
+        }
+        if {!$on_clock && [dict exists $in_scope [string map {\\ ""} [$inst getName]]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set free_nets [[$iterm getNet] getName] 1
+                }
+            }
+        } elseif {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend scope_held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend scope_held $net
+        }
+    }
+    puts "eco_repair: scope $::env(ECO_SCOPE_INSTS): [dict size $in_scope] cells on paths through their pins;\
+        [llength $scope_held] cells and nets held"
+}
+
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -110,6 +156,10 @@ if {[info exists keep_nets]} {
     foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
     foreach name [dict keys $keep_cells] { [$block findInst $name] setDoNotTouch 0 }
 }
+foreach object $scope_held {
+    $object setDoNotTouch 0
+}
+::eco_report "after repair"
 
 # only new and changed cells move
 set locked {}
@@ -174,23 +224,29 @@ global_route -end_incremental
 
 # Antennas are repaired on the global routes first, because each repair after detailed routing costs another
 # routing pass (a trial ECO on run T7 took three passes of 20 to 40 minutes).
-repair_antennas -iterations 5
-check_placement -verbose
+# With nothing touched there is nothing to route: the routed database is kept as it was read.
+if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
+    repair_antennas -iterations 5
+    check_placement -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+        lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
     detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    set violations [detailed_route_num_drvs]
+} else {
+    puts "eco_repair: no cell or net changed; no routing"
+    set violations 0
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco_repair: the design has unrouted nets"
 }
-set violations [detailed_route_num_drvs]
 if {$violations > 0} {
     error "eco_repair: $violations detailed-route violations remain"
 }

@@ -241,6 +241,34 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The repair reads placement estimates, which on run E8's worst path gave +0.013 ns where sign-off's extraction
+# of the routed patch gave -0.363 ns. The registers that the changed paths reach therefore get
+# ECO_ENDPOINT_MARGIN more setup uncertainty during the repair, and no other endpoint does: with the margin on
+# every endpoint (run E9), repair_timing spent its passes on a frozen clock-gate enable in u_reference that it
+# was not allowed to change, and the changed paths ended at +0.16 ns in the estimate.
+set channel [open $::env(BLOCK_SDC)]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $sdc_text -> base_uncertainty]} {
+    error "eco_patch: no setup uncertainty in $::env(BLOCK_SDC)"
+}
+set new_outputs [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]] -filter "direction == output"]
+set margin_clock_pins {}
+foreach endpoint [get_fanout -from $new_outputs -flat -endpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    if {[llength $clock_pin] == 0} {
+        error "eco_patch: endpoint [get_full_name $endpoint] has no CLK pin"
+    }
+    lappend margin_clock_pins {*}$clock_pin
+}
+set margin_clock_pins [lsort -unique $margin_clock_pins]
+if {[llength $margin_clock_pins] == 0} {
+    error "eco_patch: the new cells reach no register"
+}
+set_clock_uncertainty -setup [expr {$base_uncertainty + $::env(ECO_ENDPOINT_MARGIN)}] $margin_clock_pins
+puts "eco_patch: $::env(ECO_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $margin_clock_pins] registers\
+    on the changed paths (the reports below include it)"
 ::eco_report_paths "before repair" $new_cells
 foreach moves $::env(ECO_REPAIR_ROUNDS) {
     set held [::eco_hold_unchanged $block $new_cells]
