@@ -13,9 +13,8 @@ The partition is described as signed off in run P5. Its outline, pins,
 layers and keep-outs are fixed. The top's floorplan is that of run T15 (the
 SRAM rows packed toward the core's ends around one central logic column),
 which its later runs keep. Figures measured only on the earlier floorplan's
-run T10 are marked T10: the clock figures of run C1
-(``runs/c1_clock_report.rst``), the top's IR drop, scan lengths and shift
-slack.
+run T10 are marked T10: the top's IR drop, scan lengths and shift slack. The
+clock figures are those of run C2 on T15 (``runs/c2_clock_report.rst``).
 
 Deliverables
 ------------
@@ -265,10 +264,12 @@ clocked with the top's.
 
 The figures below are the insertion delay from the ``clk`` port to each pin
 at the rising edge, with sign-off's extraction of each level and no on-chip
-variation derate (``make clock-report``, run C1 on T10 ECO and P5). Skew is
-the latest arrival less the earliest.
+variation derate (``make clock-report``, run C2 on T15 after its ECO stage,
+with the partition of run P5 rebuilt at ``cab0bdf``). Skew is the latest
+arrival less the earliest. Run C1 measured the earlier floorplan (T10 ECO) and
+is kept in ``runs/c1_clock_report.rst``.
 
-.. list-table:: Top registers and SRAM clock pins (ns)
+.. list-table:: Top registers and SRAM clock pins (ns, run C2)
    :header-rows: 1
 
    * - corner
@@ -277,27 +278,27 @@ the latest arrival less the earliest.
      - SRAM clock pins (11): min, median, max
      - skew
    * - slow
-     - 3.269, 4.089, 5.185
-     - 1.916
-     - 3.861, 4.729, 5.095
-     - 1.235
+     - 3.887, 4.289, 4.860
+     - 0.973
+     - 4.181, 4.583, 5.051
+     - 0.870
    * - typical
-     - 2.070, 2.623, 3.367
-     - 1.298
-     - 2.447, 3.028, 3.237
-     - 0.790
+     - 2.513, 2.736, 3.080
+     - 0.567
+     - 2.675, 2.884, 3.164
+     - 0.489
    * - fast
-     - 1.393, 1.814, 2.358
-     - 0.964
-     - 1.679, 2.094, 2.219
-     - 0.540
+     - 1.742, 1.897, 2.104
+     - 0.362
+     - 1.858, 1.977, 2.155
+     - 0.297
 
 The offset that the top gives a partition is the median of the top's
 registers less the arrival at the partition's ``clk`` pin. The partition's
 own tree latency is measured in the partition alone, from its ``clk`` port
 to its 4,680 registers, and read from its view.
 
-.. list-table:: Partition clock pins (ns, run C1)
+.. list-table:: Partition clock pins (ns, run C2)
    :header-rows: 1
 
    * - corner
@@ -306,27 +307,28 @@ to its 4,680 registers, and read from its view.
      - view, min to max
      - own tree: min, median, max (skew)
    * - slow
-     - 2.120, 2.198, 2.020, 2.225
-     - 1.969, 1.891, 2.069, 1.863
+     - 2.124, 2.061, 1.993, 2.000
+     - 2.165, 2.227, 2.296, 2.289
      - 1.395 to 1.965
      - 1.428, 1.788, 2.054 (0.625)
    * - typical
-     - 1.389, 1.385, 1.303, 1.434
-     - 1.234, 1.239, 1.321, 1.189
+     - 1.361, 1.328, 1.298, 1.290
+     - 1.375, 1.408, 1.438, 1.446
      - 0.901 to 1.261
      - 0.896, 1.127, 1.270 (0.374)
    * - fast
-     - 0.962, 0.940, 0.889, 0.987
-     - 0.851, 0.874, 0.925, 0.827
+     - 0.934, 0.915, 0.894, 0.888
+     - 0.963, 0.982, 1.002, 1.009
      - 0.617 to 0.852
      - 0.601, 0.763, 0.827 (0.226)
 
-The offsets lie within 0.11 ns of the view's maximum path, and above the
-own tree's median by 0.07 to 0.28 ns at slow. Timed flat (the top's netlist
-with the four partitions' netlists and each level's SPEF), each partition's
-registers therefore reach their median a little before the top's:
+On T15 the offsets exceed the view's maximum path by 0.20 to 0.33 ns at slow
+(0.11 to 0.19 ns at typical, 0.11 to 0.16 ns at fast), and the own tree's
+median by 0.38 to 0.51 ns at slow. Timed flat (the top's netlist with the four
+partitions' netlists and each level's SPEF), each partition's registers
+therefore reach their median before the top's:
 
-.. list-table:: Partition registers timed flat, median less the top registers' median (ns, run C1)
+.. list-table:: Partition registers timed flat, median less the top registers' median (ns, run C2)
    :header-rows: 1
 
    * - corner
@@ -335,26 +337,28 @@ registers therefore reach their median a little before the top's:
      - ``u_search2``
      - ``u_search3``
    * - slow
-     - -0.135
-     - -0.076
-     - -0.237
-     - -0.028
+     - -0.333
+     - -0.395
+     - -0.464
+     - -0.462
    * - typical
-     - -0.087
-     - -0.100
-     - -0.174
-     - -0.040
+     - -0.229
+     - -0.261
+     - -0.291
+     - -0.300
    * - fast
-     - -0.081
-     - -0.107
-     - -0.155
-     - -0.056
+     - -0.193
+     - -0.212
+     - -0.233
+     - -0.236
 
-Every partition register lies within the top's own spread (3.492 to 4.327 ns
-at slow, against 3.269 to 5.185 ns). The earliest and latest registers of
-the whole design are top registers. Port budgets at both levels count from
-the mean clock arrival of the level's registers, so the top's spread is what
-its port paths see.
+At slow the partitions' registers span 3.465 to 4.221 ns flat, against 3.887
+to 4.860 ns for the top's: the earliest partition registers come 0.42 ns
+before the earliest top register, and the latest registers of the design are
+top registers. Port budgets at both levels count from the mean clock arrival of
+the level's registers, so the top's spread is what its port paths see; the
+partition port crossings timed flat on T15 ECO meet setup by 0.313 ns and
+hold by 0.211 ns (``make flat-sta``).
 
 Reset
 -----
@@ -502,8 +506,9 @@ less the setup uncertainty.
      - 50% (3.617 ns)
      - 3.40 ns to the asynchronous resets
 
-Timed flat, the paths across the partition pins met setup by 0.633 ns and
-hold by 0.217 ns at every corner (``make flat-sta``, T10 ECO and P5).
+Timed flat, the paths across the partition pins met setup by 0.313 ns and
+hold by 0.211 ns at every corner (``make flat-sta`` on T15 after its ECO
+stage, with P5 rebuilt; on T10 ECO they met by 0.633 ns and 0.217 ns).
 
 ECO of the partition
 --------------------
@@ -528,17 +533,21 @@ so the hand-off's ``HANDOFF_ECO=1`` files do not exist yet.
 Open items
 ----------
 
-- The top misses setup at slow by 0.791 ns on 40 endpoints in sign-off of
-  run T15 before its ECO stage, with hold short by up to 0.12 ns on a few
-  endpoints, 16 pins over the slew limit and 5 and 2 over the capacitance
-  limit at slow and typical; clock slew is met. Its ECO stage, which
-  repaired against sign-off's extraction to an estimated -0.135 ns, had not
-  finished routing when this was written. Its sign-off verdict is not PASS
-  (``signoff/pending``).
-- The clock figures above are those of run C1 on T10, the earlier
-  floorplan, and the static IR drop and shift slack of the top are T10's
-  too; ``make clock-report`` and flat timing have not run on T15.
+- The top's sign-off of T15 after its ECO stage is SIGNOFF OPEN: setup at
+  slow misses by 0.719 ns on 23 of 16,197 endpoints (bank capture to the
+  replay multiplexer in ``u_hfb_ctrl``), one pin is over the slew limit
+  (the candidate table's ``A_DIN[33]``) and three and one over the
+  capacitance limit at slow and typical (``signoff/pending``). Typical and
+  fast setup, hold and clock slew are met.
+- Flat timing of T15 ECO with P5 (the flow's SPEF of each level) misses
+  setup at slow in ``func`` by 0.127 ns on 9 endpoints and hold in
+  ``shift`` by up to 0.074 ns on 2 endpoints. Sign-off's extraction gives
+  the top's worst path 0.6 ns more delay than the flow's; the difference has
+  not been analysed.
+- The static IR drop and shift slack of the top are those of T10, the
+  earlier floorplan.
 - The partition's timing views come from the flow's extraction, not from
-  sign-off's, and the clock figures of run C1 were taken without derates.
+  sign-off's, and the clock figures of runs C1 and C2 were taken without
+  derates.
 - The partition ECO must keep its routing inside the frozen abstract's
   obstruction before the top can read its views.

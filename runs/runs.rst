@@ -372,6 +372,17 @@ was not measured in that run.
      - 0 at iteration 44 of the ECO route
      - 36 repair and 149 hold buffers, 14 cells sized; the worst driver could not be buffered
      - ``t13_centre_column.rst``
+   * - C2
+     - ``sync_top`` and ``pss_search``
+     - T15 ECO and P5 rebuilt at ``cab0bdf``
+     - ``make clock-report``
+     -
+     -
+     -
+     -
+     -
+     - top registers 3.887 to 4.860 ns at slow (skew 0.973), partition pins 1.993 to 2.124 ns, offsets 0.20 to 0.33 ns over the views' tree
+     - ``c2_clock_report.rst``
    * - E2 to E6
      - ``pss_search`` ECO
      - the ECO branch before ``bb5e812``, 6 threads

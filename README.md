@@ -2,9 +2,9 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T15](runs/sync_top_final_t15.png)
+![Routed sync_top, run T15 after its ECO stage](runs/sync_top_final_t15_eco.png)
 
-Routed `sync_top` in the new floorplan (run T15, before its ECO stage, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. The placed T13c is in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` in the new floorplan (run T15 after its ECO stage, rebuilt at `cab0bdf`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T15 before its ECO stage is in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
 The design is **not signed off** (top SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 23 endpoints, one slew and three capacitance pins). The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew; DRC, LVS, antenna, routing, grid and IR drop pass. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
 
