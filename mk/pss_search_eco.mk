@@ -35,8 +35,11 @@ PSS_SEARCH_ECO_PADDING_SITES ?= 1
 # path crossed. The keep-off was set against the markers of runs E2 to E6, which routed in capped passes; with
 # the whole block routed to the end (ECO_REROUTE = all) it is off.
 PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM ?= 0
-# energy_saturate: ABC's delay target
+# energy_saturate: ABC's delay target, and cells that it may not use. In runs E8 and E10 the worst path went
+# through a sg13g2_nand4_1 (0.51 ns at slow) and a sg13g2_nor4_2 (0.49 ns) of energy_saturate, which have no
+# larger size for the repair to choose; ABC's mapper does not see the wires that they drive.
 PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
+PSS_SEARCH_ECO_SATURATE_DONT_USE ?= sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
 # The repair reads placement estimates. On run E8's worst path they gave +0.013 ns where sign-off's extraction
@@ -74,7 +77,7 @@ pss_search-eco-run:
 	    --liberty $(PSS_SEARCH_ECO_LIBERTY) --out $(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl
 	$(PSS_SEARCH_ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-q -l $(PSS_SEARCH_ECO_LOGS)/5_4_eco_saturate.log -c $(CURDIR)/flow/pss_search/eco_synth.tcl" \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
-	    ECO_SATURATE_DELAY_PS=$(PSS_SEARCH_ECO_SATURATE_DELAY_PS) >/dev/null
+	    ECO_SATURATE_DELAY_PS=$(PSS_SEARCH_ECO_SATURATE_DELAY_PS) ECO_SATURATE_DONT_USE="$(PSS_SEARCH_ECO_SATURATE_DONT_USE)" >/dev/null
 	rm -f $(PSS_SEARCH_ECO_RESULTS)/eco_patch_failed.odb
 	$(PSS_SEARCH_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pss_search/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_eco_patch \
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \

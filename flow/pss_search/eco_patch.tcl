@@ -256,7 +256,12 @@ if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $sdc_text -> base_
 set new_outputs [get_pins -of_objects [get_cells [lmap cell $new_cells { $cell getName }]] -filter "direction == output"]
 set margin_clock_pins {}
 foreach endpoint [get_fanout -from $new_outputs -flat -endpoints_only] {
-    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    set cell [get_cells -of_objects $endpoint]
+    # antenna diodes end nets without being timing endpoints
+    if {[string match sg13g2_antennanp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
     if {[llength $clock_pin] == 0} {
         error "eco_patch: endpoint [get_full_name $endpoint] has no CLK pin"
     }

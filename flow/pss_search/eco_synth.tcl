@@ -16,7 +16,7 @@ yosys synth -flatten -top energy_saturate
 # The default script turned the prefix tree back into a ripple of eight gates.
 set liberty [lindex $::env(LIB_FILES) 0]
 set dont_use {}
-foreach cell $::env(DONT_USE_CELLS) {
+foreach cell [concat $::env(DONT_USE_CELLS) $::env(ECO_SATURATE_DONT_USE)] {
     lappend dont_use -dont_use $cell
 }
 yosys abc -liberty $liberty -D $::env(ECO_SATURATE_DELAY_PS) -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$dont_use
