@@ -28,7 +28,7 @@ all:
 # the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
 all-eco: all
 	$(MAKE) eco-src
-	$(MAKE) pss_search-eco
+	$(MAKE) pss_search-eco-sr
 	$(MAKE) sync_top-pss-eco
 
 # Every level rebuilt to GDS, the sign-off command in full at both levels, for the frozen design and with the
@@ -36,7 +36,7 @@ all-eco: all
 # one fails, and the target fails if any did. Each partition runs before the top that reads its report, and a
 # failed ECO build does not stop the frozen design's sign-off.
 SIGNOFF_JOBS ?= 8
-FLAT_STA_ECO = FLAT_STA_TOP_RESULTS=$(SYNC_TOP_PSS_ECO_RESULTS) FLAT_STA_PARTITION_RESULTS=$(PSS_SEARCH_ECO_RESULTS) \
+FLAT_STA_ECO = FLAT_STA_TOP_RESULTS=$(SYNC_TOP_PSS_ECO_RESULTS) FLAT_STA_PARTITION_RESULTS=$(PSS_SEARCH_ECO_FINAL_RESULTS) \
     FLAT_STA_OUT=$(CURDIR)/build/flatsta_eco
 signoff: all
 	status=0; \

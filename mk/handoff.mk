@@ -21,10 +21,10 @@ $(EXTRACTION)/pss_search.done: $(PSS_SEARCH_RESULTS)/6_final.odb
 	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search/report.json
 	touch $@
 
-PSS_SEARCH_ECO_RESULTS ?= $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/eco
+PSS_SEARCH_ECO_FINAL_RESULTS ?= $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/eco_sr
 PSS_SEARCH_ECO_SIGNOFF ?= signoff/pss_search_eco.toml
 
-$(EXTRACTION)/pss_search_eco.done: $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SIGNOFF)
+$(EXTRACTION)/pss_search_eco.done: $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SIGNOFF)
 	rm -f $@
 	signoff run $(PSS_SEARCH_ECO_SIGNOFF) --only parasitics -j $(EXTRACTION_JOBS) --out $(EXTRACTION)/pss_search_eco
 	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search_eco/report.json
@@ -47,7 +47,7 @@ HANDOFF_MANIFEST = scripts/handoff/manifest.txt
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = sync_top pss_search $(if $(filter 1,$(HANDOFF_ECO)),pss_search_eco sync_top_pss_eco)
-HANDOFF_ECO_INPUTS = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+HANDOFF_ECO_INPUTS = $(addprefix $(PSS_SEARCH_ECO_FINAL_RESULTS)/, \
     6_final.odb 6_final.gds pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib) \
     $(PSS_SEARCH_ECO_SIGNOFF) $(addprefix $(SYNC_TOP_PSS_ECO_RESULTS)/, 6_final.odb 6_final.gds) $(SYNC_TOP_PSS_ECO_SIGNOFF)
 
@@ -72,11 +72,11 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
 	    cp $(PSS_SEARCH_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_$$corner.lib || exit 1; \
 	done
 	if [ "$(HANDOFF_ECO)" = 1 ]; then \
-	    cp $(PSS_SEARCH_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search_eco.gds && \
+	    cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search_eco.gds && \
 	    cp $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top_pss_eco.gds && \
-	    cp $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef || exit 1; \
+	    cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef || exit 1; \
 	    for corner in slow typ fast; do \
-	        cp $(PSS_SEARCH_ECO_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \
+	        cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \
 	    done; \
 	fi
 	for level in $(HANDOFF_LEVELS); do \
@@ -120,7 +120,7 @@ handoff-selftest:
 	done
 	if $(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/good --eco >$(HANDOFF_SELFTEST)/no_eco.log 2>&1; then \
 	    echo "handoff-selftest: the hand-off without its ECO passed"; exit 1; fi
-	if $(MAKE) --no-print-directory -n handoff HANDOFF_ECO=1 PSS_SEARCH_ECO_RESULTS=$(HANDOFF_SELFTEST)/none \
+	if $(MAKE) --no-print-directory -n handoff HANDOFF_ECO=1 PSS_SEARCH_ECO_FINAL_RESULTS=$(HANDOFF_SELFTEST)/none \
 	    >$(HANDOFF_SELFTEST)/make_eco.log 2>&1; then \
 	    echo "handoff-selftest: make handoff went on without the ECO"; exit 1; fi
 	grep -h -m 2 "^FAIL\|partition's ECO is missing" $(HANDOFF_SELFTEST)/*.log

@@ -104,25 +104,75 @@ pss_search-eco-finish:
 	ls -l $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.gds
 	$(PSS_SEARCH_ECO_STAMP:--stamp=save --stamp)
 
+# Second step of the ECO stage: the routed patch (variant PSS_SEARCH_ECO_VARIANT) is extracted by sign-off and
+# repaired against that extraction (flow/common/eco_repair.tcl, as the top's ECO stage), only on the paths
+# through the cells that the patch added (ECO_SCOPE_FILE), and only the nets that the repair touched are routed
+# again. The repair of the first step reads placement estimates, which on run E8's worst path were 0.376 ns
+# kinder than sign-off. Its result, the variant PSS_SEARCH_ECO_FINAL_VARIANT, is the ECO partition that the
+# views, the comparison, sign-off and the top read.
+PSS_SEARCH_ECO_FINAL_VARIANT ?= $(PSS_SEARCH_ECO_VARIANT)_sr
+PSS_SEARCH_ECO_FINAL_RESULTS = $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT)
+PSS_SEARCH_ECO_FINAL_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT)
+PSS_SEARCH_ECO_FINAL_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT))
+PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
+PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
+PSS_SEARCH_ECO_SR_REROUTE ?= touched
+PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_FINAL_VARIANT) \
+    --folders $(PSS_SEARCH_ECO_FINAL_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
+    signoff/pss_search_eco.toml $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc \
+    $(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
+PSS_SEARCH_ECO_SR_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_ECO_FINAL_VARIANT) \
+    NUM_CORES=$(PSS_SEARCH_ECO_CORES) PSS_SEARCH_RTL=$(PSS_SEARCH_ECO_RTL)
+
+.PHONY: pss_search-eco-sr pss_search-eco-sr-run
+
+pss_search-eco-sr: pss_search-eco
+	@if $(PSS_SEARCH_ECO_SR_STAMP:--stamp=current --stamp) && test -s $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds; then \
+	    echo "pss_search-eco-sr: kept"; \
+	else \
+	    $(MAKE) pss_search-eco-sr-run; \
+	fi
+
+pss_search-eco-sr-run:
+	test -s $(PSS_SEARCH_ECO_RESULTS)/6_final.odb
+	test -s $(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
+	$(PSS_SEARCH_ECO_SR_STAMP:--stamp=sync --stamp)
+	signoff run signoff/pss_search_eco.toml --only parasitics -D final=$(PSS_SEARCH_ECO_VARIANT) \
+	    -D variant=$(PSS_SEARCH_ECO_VARIANT) --out $(PSS_SEARCH_ECO_RC)
+	mkdir -p $(PSS_SEARCH_ECO_FINAL_FOLDERS)
+	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_in.odb
+	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_in.sdc
+	$(PSS_SEARCH_ECO_SR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff_repair \
+	    ECO_SPEF="slow $(PSS_SEARCH_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(PSS_SEARCH_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
+	    ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SR_SETUP_MARGIN) ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) \
+	    ECO_SCOPE_FILE=$(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
+	grep -q "^eco_repair: done" $(PSS_SEARCH_ECO_FINAL_LOGS)/5_7_eco_signoff_repair.log
+	$(PSS_SEARCH_ECO_SR_ORFS) do-6_report
+	$(PSS_SEARCH_ECO_SR_ORFS) do-gds
+	cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_1_fill.sdc $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.sdc
+	ls -l $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds
+	$(PSS_SEARCH_ECO_SR_STAMP:--stamp=save --stamp)
+
 # The partition's views for the top, from the ECO database, one corner a session as in pss_search-views. The
 # top's floorplan reads the LEF, so it must equal the frozen one.
-PSS_SEARCH_ECO_VIEW_FILES = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+PSS_SEARCH_ECO_VIEW_FILES = $(addprefix $(PSS_SEARCH_ECO_FINAL_RESULTS)/, \
     pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
 
 pss_search-eco-views:
-	test -s $(PSS_SEARCH_ECO_RESULTS)/6_final.odb
+	test -s $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb
 	rm -f $(PSS_SEARCH_ECO_VIEW_FILES)
 	for view in lef slow typ fast; do \
 	    echo "pss_search-eco-views: $$view"; \
-	    DESIGN_NAME=pss_search VIEW=$$view VIEW_SOURCE=$(PSS_SEARCH_ECO_RESULTS)/6_final \
-	    VIEW_DIR=$(PSS_SEARCH_ECO_RESULTS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_splash -no_init -exit flow/common/write_views.tcl >$(PSS_SEARCH_ECO_LOGS)/views_$$view.log 2>&1 \
-	    || { tail -n 20 $(PSS_SEARCH_ECO_LOGS)/views_$$view.log; exit 1; }; \
+	    DESIGN_NAME=pss_search VIEW=$$view VIEW_SOURCE=$(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final \
+	    VIEW_DIR=$(PSS_SEARCH_ECO_FINAL_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_splash -no_init -exit flow/common/write_views.tcl >$(PSS_SEARCH_ECO_FINAL_LOGS)/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(PSS_SEARCH_ECO_FINAL_LOGS)/views_$$view.log; exit 1; }; \
 	done
 	ls -l $(PSS_SEARCH_ECO_VIEW_FILES)
-	@diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef >/dev/null \
+	@diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef >/dev/null \
 	    || { echo "pss_search-eco-views: the ECO's LEF differs from the frozen one"; \
-	         diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_RESULTS)/pss_search.lef | head -n 20; exit 1; }
+	         diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef | head -n 20; exit 1; }
 	@echo "pss_search-eco-views: the LEF equals the frozen one"
 
 # outline, pins and placement of the ECO database against the frozen one
@@ -130,9 +180,9 @@ PSS_SEARCH_ECO_COMPARE = openroad -python -no_splash -no_init -exit scripts/eco_
 
 pss_search-eco-compare:
 	status=0; \
-	$(PSS_SEARCH_ECO_COMPARE) --frozen $(PSS_SEARCH_RESULTS)/6_final.odb --eco $(PSS_SEARCH_ECO_RESULTS)/6_final.odb \
-	    >$(PSS_SEARCH_ECO_RESULTS)/eco_compare.txt 2>&1 || status=$$?; \
-	cat $(PSS_SEARCH_ECO_RESULTS)/eco_compare.txt; \
+	$(PSS_SEARCH_ECO_COMPARE) --frozen $(PSS_SEARCH_RESULTS)/6_final.odb --eco $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb \
+	    >$(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_compare.txt 2>&1 || status=$$?; \
+	cat $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_compare.txt; \
 	exit $$status
 
 # The comparison must pass on a database against itself and fail, on the check named, on a copy with one pin
@@ -173,7 +223,7 @@ pss_search-eco-paths:
 	ODB=$(PSS_SEARCH_RESULTS)/6_final.odb SPEF_DIR=$(CURDIR)/build/signoff/pss_search/parasitics \
 	    MODULES="$(PSS_SEARCH_MODULES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -no_splash -exit scripts/module_paths.tcl >$(PSS_SEARCH_ECO_PATHS)/frozen.txt 2>&1
-	ODB=$(PSS_SEARCH_ECO_RESULTS)/6_final.odb SPEF_DIR=$(CURDIR)/build/signoff/pss_search_eco/parasitics \
+	ODB=$(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb SPEF_DIR=$(CURDIR)/build/signoff/pss_search_eco/parasitics \
 	    MODULES="$(PSS_SEARCH_MODULES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    openroad -no_splash -exit scripts/module_paths.tcl >$(PSS_SEARCH_ECO_PATHS)/eco.txt 2>&1
 	grep -h -A3 "^module_paths:" $(PSS_SEARCH_ECO_PATHS)/frozen.txt $(PSS_SEARCH_ECO_PATHS)/eco.txt | grep -v "^--"

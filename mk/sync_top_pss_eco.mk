@@ -17,7 +17,7 @@ SYNC_TOP_PSS_ECO_SETUP_MARGIN ?= 0
 SYNC_TOP_PSS_ECO_SCOPE ?= u_search0 u_search1 u_search2 u_search3
 # touched: only the nets whose pins the repair changed lose their wires; all: every wire, as in the top's own ECO
 SYNC_TOP_PSS_ECO_REROUTE ?= touched
-SYNC_TOP_PSS_ECO_VIEWS = $(addprefix $(PSS_SEARCH_ECO_RESULTS)/, \
+SYNC_TOP_PSS_ECO_VIEWS = $(addprefix $(PSS_SEARCH_ECO_FINAL_RESULTS)/, \
     pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib 6_final.gds)
 SYNC_TOP_PSS_ECO_INPUTS = flow/common/eco_repair.tcl flow/sync_top/config.mk constraints/sync_top.sdc \
     mk/sync_top_pss_eco.mk signoff/sync_top.toml \
@@ -26,11 +26,11 @@ SYNC_TOP_PSS_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)
     --folders $(SYNC_TOP_PSS_ECO_FOLDERS) -- $(SYNC_TOP_PSS_ECO_INPUTS)
 SYNC_TOP_PSS_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_PSS_ECO_VARIANT) \
-    PSS_SEARCH_VIEWS=$(PSS_SEARCH_ECO_RESULTS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
+    PSS_SEARCH_VIEWS=$(PSS_SEARCH_ECO_FINAL_RESULTS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
 
 .PHONY: sync_top-pss-eco sync_top-pss-eco-run sync_top-pss-eco-compare
 
-sync_top-pss-eco: sync_top-eco pss_search-eco
+sync_top-pss-eco: sync_top-eco pss_search-eco-sr
 	$(MAKE) pss_search-eco-views
 	@if $(SYNC_TOP_PSS_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds; then \
 	    echo "sync_top-pss-eco: kept"; \

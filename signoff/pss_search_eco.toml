@@ -3,7 +3,10 @@ design = "designs/pss_search_eco.json"
 
 [vars]
 work = "build/pss_search"
+# the patch (make pss_search-eco), whose synthesis is the changed RTL's, and the ECO partition after its repair
+# against this configuration's own extraction (make pss_search-eco-sr), which the layout groups read
 variant = "eco"
+final = "eco_sr"
 
 [[mode]]
 name = "func"
@@ -16,8 +19,8 @@ sdc = ["constraints/pss_search.sdc"]
 # files.synth is the changed RTL synthesised by the frozen flow, which equiv proves the patched layout against.
 [files]
 synth = "$work/results/ihp-sg13g2/pss_search/$variant/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/pss_search/$variant/6_final.odb"
-gds = "$work/results/ihp-sg13g2/pss_search/$variant/6_final.gds"
+odb = "$work/results/ihp-sg13g2/pss_search/$final/6_final.odb"
+gds = "$work/results/ihp-sg13g2/pss_search/$final/6_final.gds"
 
 # The top places the four copies from the frozen abstract, so the ECO keeps its ports, pins and outline, and it
 # keeps the clock tree too. Cells near the patch may move, so placement is measured by the project's own

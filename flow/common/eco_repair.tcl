@@ -105,14 +105,28 @@ if {[info exists ::env(ECO_KEEP_RESET_TREE)] && $::env(ECO_KEEP_RESET_TREE)} {
 # pins, their fan-in up to the registers that launch and their fan-out up to the registers that capture, may
 # change (cells on clock nets excepted); every other cell and net is held, so that the top changes only where the partition's new timing
 # requires it. Open misses elsewhere stay as they were.
+# ECO_SCOPE_FILE names such instances one a line (the partition's ECO: the cells that its patch added).
 set scope_held {}
-if {[info exists ::env(ECO_SCOPE_INSTS)] && [string trim $::env(ECO_SCOPE_INSTS)] ne ""} {
+set scope_names {}
+if {[info exists ::env(ECO_SCOPE_INSTS)]} {
+    lappend scope_names {*}$::env(ECO_SCOPE_INSTS)
+}
+if {[info exists ::env(ECO_SCOPE_FILE)] && $::env(ECO_SCOPE_FILE) ne ""} {
+    set channel [open $::env(ECO_SCOPE_FILE)]
+    set listed [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[llength $listed] == 0} {
+        error "eco_repair: $::env(ECO_SCOPE_FILE) names no instance"
+    }
+    lappend scope_names {*}$listed
+}
+if {[llength $scope_names] > 0} {
     set scope_pins {}
-    foreach name $::env(ECO_SCOPE_INSTS) {
+    foreach name $scope_names {
         if {[$block findInst $name] eq "NULL"} {
             error "eco_repair: ECO_SCOPE_INSTS names $name, which the database does not hold"
         }
-        lappend scope_pins {*}[get_pins -of_objects [get_cells $name]]
+        lappend scope_pins {*}[get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]]
     }
     set in_scope [dict create]
     foreach cell [concat [get_fanin -to $scope_pins -flat -only_cells] [get_fanout -from $scope_pins -flat -only_cells]] {
@@ -143,8 +157,8 @@ if {[info exists ::env(ECO_SCOPE_INSTS)] && [string trim $::env(ECO_SCOPE_INSTS)
             lappend scope_held $net
         }
     }
-    puts "eco_repair: scope $::env(ECO_SCOPE_INSTS): [dict size $in_scope] cells on paths through their pins;\
-        [llength $scope_held] cells and nets held"
+    puts "eco_repair: scope of [llength $scope_names] instances: [dict size $in_scope] cells on paths through\
+        their pins; [llength $scope_held] cells and nets held"
 }
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
@@ -224,10 +238,26 @@ global_route -end_incremental
 
 # Antennas are repaired on the global routes first, because each repair after detailed routing costs another
 # routing pass (a trial ECO on run T7 took three passes of 20 to 40 minutes).
+# repair_antennas legalises its diodes with the detailed placer, which moves any cell that is free: in the
+# partition's ECO run E8 it moved two clock-tree buffers. Every placed cell is locked around it.
+proc ::eco_locked_repair_antennas {block args} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_antennas {*}$args
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
 # With nothing touched there is nothing to route: the routed database is kept as it was read.
 if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
-    repair_antennas -iterations 5
-    check_placement -verbose
+    ::eco_locked_repair_antennas $block -iterations 5
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -235,7 +265,7 @@ if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
     }
     detailed_route {*}$route_args
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
+        ::eco_locked_repair_antennas $block
         detailed_route {*}$route_args
     }
     set violations [detailed_route_num_drvs]
