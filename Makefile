@@ -7,8 +7,8 @@ include mk/sync_top.mk
 include mk/pss_search_eco.mk
 include mk/sync_top_pss_eco.mk
 include mk/netver.mk
-include mk/flat_sta.mk
 include mk/handoff.mk
+include mk/flat_sta.mk
 include mk/clock_report.mk
 include mk/eco_rtl.mk
 
@@ -36,8 +36,12 @@ all-eco: all
 # one fails, and the target fails if any did. Each partition runs before the top that reads its report, and a
 # failed ECO build does not stop the frozen design's sign-off.
 SIGNOFF_JOBS ?= 8
-FLAT_STA_ECO = FLAT_STA_TOP_RESULTS=$(SYNC_TOP_PSS_ECO_RESULTS) FLAT_STA_PARTITION_RESULTS=$(PSS_SEARCH_ECO_FINAL_RESULTS) \
+FLAT_STA_ECO = FLAT_STA_TOP_NETLIST=$(EXTRACTION)/sync_top_pss_eco/layout/final.v \
+    FLAT_STA_TOP_SPEF='$(EXTRACTION)/sync_top_pss_eco/parasitics/{pvt}.spef' \
+    FLAT_STA_PARTITION_NETLIST=$(EXTRACTION)/pss_search_eco/layout/final.v \
+    FLAT_STA_PARTITION_SPEF='$(EXTRACTION)/pss_search_eco/parasitics/{pvt}.spef' \
     FLAT_STA_OUT=$(CURDIR)/build/flatsta_eco
+
 signoff: all
 	status=0; \
 	$(MAKE) all-eco || status=1; \

@@ -181,3 +181,79 @@ What each failure says, and what the next run needs:
 - ``electrical``: the patch's taps put 10 loads on ``first_k``; the patch
   must buffer it.
 - The abstract's obstruction (above) must stay the frozen one.
+
+E9 to E11: fixes for E8's four failures
+---------------------------------------
+
+Each of E8's failures was traced before the next run:
+
+- The two clock buffers were in place in E8's ``eco_patch_before_route.odb``
+  and had moved in its ``6_final.odb``. Nothing but ``repair_antennas``
+  places cells after that point, and it legalises its 40 diodes with every
+  cell free. The stage now locks every placed cell around each antenna
+  repair and checks after every placement step that each of the 6,385
+  frozen cells on a clock net keeps its master and place
+  (``::eco_check_clock_cells``, which stops the stage otherwise).
+- The abstract's obstruction is the block's bounding box (``dbBlock
+  getBBox``: 3.695, 0.275 to 1611.025, 680.4 um frozen). E8's whole-block
+  route put ``net16454`` on Metal2 at x = 3.36 um. While the patch is routed
+  the die area is now set to the frozen bounding box, and set back before
+  the database is written. Routing obstructions were tried first and
+  rejected: the bounding box grows with each one and does not shrink when
+  it is destroyed.
+- ``first_k`` drives 7 loads in the frozen netlist. ``energy_saturate``'s
+  three now hang on one ``sg13g2_buf_2`` beside the register.
+- The repair's margin. E8's repair gave the worst path +0.013 ns in
+  placement estimates against -0.363 ns in sign-off. E8's sign-off path
+  runs through ``sg13g2_buf_1`` cells of the register-file select tree and
+  at the write data (``place14304``, ``place14313``, ``place13252``,
+  ``place13253``) that the clock keep-off of 2 um held, and through a
+  ``sg13g2_nand4_1`` and a ``sg13g2_nor4_2`` of ``energy_saturate`` (0.51 and
+  0.49 ns at slow), which have no larger size.
+
+``tests/flow/eco_clock_check.tcl`` exercises the clock check and the die
+fence on P5's database. The clock check passes there and fails once one
+clock buffer (``clkload197``) is moved by one site; the fence leaves the die
+area and bounding box as they were.
+
+The three runs differ only in the repair (each 6 threads, in parallel):
+
+.. list-table:: Repair of the changed paths, worst setup slack in placement estimates at slow (ns)
+   :header-rows: 1
+
+   * - run
+     - commit
+     - settings
+     - before repair
+     - round 1
+     - round 2
+     - round 3
+   * - E9
+     - ``9b57c31``
+     - setup margin 0.45 ns on every endpoint, clock keep-off off
+     - -1.58
+     - +0.14
+     - +0.31
+     - +0.16
+   * - E10
+     - ``417bd5a``
+     - 0.45 ns more setup uncertainty at the 1,350 registers that the patch reaches, margin 0 elsewhere
+     - -1.58
+     - +0.14
+     - +0.35
+     - +0.25
+   * - E11
+     - ``80249f9``
+     - as E10, with ``energy_saturate`` mapped without 4-input NAND and NOR cells
+     - -1.45
+     - +0.18
+     - +0.05
+     - +0.18
+
+In E9 every pass of ``repair_timing`` stood at the clock-gate enable
+``u_reference/u_shift_gate/u_icg/GATE`` (a frozen path at +0.36 ns in the
+estimates, which the repair may not change) and its slack stayed there for
+over 100 iterations. E9 was stopped during detailed routing once E10's
+first round showed the cause. The third round of E10 and E11 lost slack
+against the second, in the legalisation that follows each round. The
+slacks above are net of the 0.45 ns margin.

@@ -166,8 +166,10 @@ def run_session(mode, corner, args, inputs, out):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     liberty = liberty_files(corner, args.sram)
-    top_spef = Path(str(inputs["top_spef"]).replace("{corner}", corner))
-    partition_spef = Path(str(inputs["partition_spef"]).replace("{corner}", corner)) if args.partition else None
+    pvt = CORNERS[corner][0]
+    top_spef = Path(str(inputs["top_spef"]).replace("{corner}", corner).replace("{pvt}", pvt))
+    partition_spef = (Path(str(inputs["partition_spef"]).replace("{corner}", corner).replace("{pvt}", pvt))
+                      if args.partition else None)
 
     needed = liberty + inputs["netlists"] + [top_spef, args.sdc, SCRIPT]
     if partition_spef:
@@ -286,11 +288,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="sync_top")
     parser.add_argument("--top-netlist", type=Path)
-    parser.add_argument("--top-spef", type=Path, help="may hold {corner}")
+    parser.add_argument("--top-spef", type=Path, help="may hold {corner} or {pvt}")
     parser.add_argument("--top-odb", type=Path, help="where it exists, the netlist is written from it")
     parser.add_argument("--partition", default="pss_search", help="empty for a design without partitions")
     parser.add_argument("--partition-netlist", type=Path)
-    parser.add_argument("--partition-spef", type=Path, help="may hold {corner}")
+    parser.add_argument("--partition-spef", type=Path, help="may hold {corner} or {pvt}")
     parser.add_argument("--partition-odb", type=Path)
     parser.add_argument("--instances", nargs="+", default=[f"u_search{index}" for index in range(4)])
     parser.add_argument("--sram", nargs="*", default=["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"])

@@ -1,0 +1,80 @@
+G1: sign-off's and the flow's timing of T15 ECO
+===============================================
+
+Sign-off gives T15 after its ECO stage -0.719 ns of setup at slow in
+``func``, and the flow's final report -0.127 ns, on the same path
+(``u_hfb_ctrl/g_bank[2].select_lane[6]$_SDFF_PN0_`` to
+``u_hfb_ctrl/replay_parts[8]$_DFF_P_``). The difference was traced in
+OpenSTA (inside OpenROAD, one thread, about 25 s a session) on
+``eco/6_final.odb`` with the slow Liberty of the cells, both SRAMs and the
+partition, propagated clocks, and each pair of SDC and SPEF below.
+
+.. list-table:: Worst setup slack of the path at slow (ns)
+   :header-rows: 1
+
+   * - SDC
+     - SPEF
+     - slack
+   * - the flow's (``6_1_fill.sdc``)
+     - the flow's ``6_final.spef``
+     - -0.1268
+   * - the flow's
+     - sign-off's ``slow_1p08V_125C.spef``
+     - -0.7194
+   * - the flow's
+     - the flow's SPEF with ``*C_UNIT 1.12 PF``
+     - -0.7194
+   * - sign-off's ``effective.sdc``
+     - the flow's SPEF
+     - -0.1268
+
+Cause
+-----
+
+Both files come from the same OpenRCX extraction with the same rules (the
+platform's ``rcx_patterns.rules`` is the kit's). Once the escaped net names
+are written alike, they differ only in ``*DATE``, ``*DIVIDER`` and
+``*C_UNIT``, which is ``1.12 PF`` in sign-off's slow file and ``1 PF`` in
+the flow's. Every capacitance is therefore 12% higher at sign-off's slow
+corner, and every resistance is equal. The flow's estimates take the 1.12
+through ``set_layer_rc`` (``flow/common/ihp_signoff_rc.tcl``), but only
+``estimate_parasitics`` reads those. The flow's final report extracts with
+the rules file and reads the unscaled SPEF. Both SDCs hold the 5% derate and
+0.22 ns of uncertainty.
+
+.. list-table:: Parts of the 0.593 ns on the path (the flow's SPEF against sign-off's)
+   :header-rows: 1
+
+   * - part
+     - slack (ns)
+   * - cell delay from the higher load on each driver
+     - -0.420
+   * - cell delay from slower input slews
+     - -0.111
+   * - wire delay
+     - -0.041
+   * - setup time at ``replay_parts[8]/D`` from its slower slew
+     - -0.016
+   * - clock (launch +0.077, capture +0.070, pessimism removal +0.003)
+     - -0.005
+
+Without the derate the gap is 0.561 ns. The largest stages are
+``fanout32756`` (0.124 ns, its load going from 284 to 316 fF), ``_3515_``,
+``_3514_`` and ``place22138``.
+
+Consequences
+------------
+
+- The flow's final report and ``make flat-sta`` with the flow's SPEF read
+  slow-corner setup 12% of wire capacitance kinder than sign-off. Flat
+  timing now reads sign-off's extraction of each level and the netlists
+  that it wrote (``mk/flat_sta.mk``), as the clock report already did.
+- The top's ECO stage repairs against sign-off's extraction, so it was not
+  misled. The partition ECO's first repair uses estimates with the 1.12.
+
+Not done: the fast and typical corners, hold and the mode ``shift`` were not
+compared. With ``eco/6_final.odb`` as the netlist, sign-off's SPEF leaves
+1,246 drivers unannotated against 270 with the flow's (some clock nets under
+``u_rpt_mux`` are written without the escape), none of them on this path;
+the flat timing above reads sign-off's own netlist instead, which matches
+its SPEF.
