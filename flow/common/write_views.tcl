@@ -42,12 +42,30 @@ read_db $source.odb
 read_sdc $source.sdc
 source $platform/setRC.tcl
 
+# Sign-off extracts once with the kit's rules and writes the slow corner's SPEF with *C_UNIT 1.12 PF and the
+# fast corner's with 0.88 PF (as flow/common/ihp_signoff_rc.tcl says). The flow's SPEF has 1 PF, so a view
+# written from it gave the partition's slow paths 12% less capacitance than sign-off and flat timing: the
+# crossing from u_search0's peak_valid into the top met in the top's sign-off and missed by 0.223 ns flat
+# (runs/g1_extraction_gap.rst). Each view reads a copy with its corner's unit.
+set capacitance_units {slow 1.12 typ 1 fast 0.88}
 regexp {^(\d)} [file tail $source] -> stage
 if {$stage >= 6} {
     if {![file exists $source.spef]} {
         error "write_views: no $source.spef"
     }
-    read_spef $source.spef
+    set channel [open $source.spef]
+    set spef [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT [dict get $capacitance_units $view] PF" spef] != 1} {
+        error "write_views: $source.spef has no line '*C_UNIT 1 PF'"
+    }
+    set scaled $out/${design}_$view.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel $spef
+    close $channel
+    unset spef
+    read_spef $scaled
+    file delete $scaled
 } else {
     estimate_parasitics -placement
 }
