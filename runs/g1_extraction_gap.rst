@@ -72,9 +72,63 @@ Consequences
 - The top's ECO stage repairs against sign-off's extraction, so it was not
   misled. The partition ECO's first repair uses estimates with the 1.12.
 
+Flat timing with sign-off's extraction
+--------------------------------------
+
+``make flat-sta`` (``e27ae50``, 3 jobs) on T15 ECO and P5 with sign-off's
+netlist and SPEF of each level at each corner, every net annotated:
+
+.. list-table:: Flat timing of T15 ECO and P5 (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (failing endpoints)
+     - hold (failing endpoints)
+     - crossings setup, hold
+     - with the flow's SPEF: setup, hold
+   * - ``func`` slow
+     - -0.719 (36)
+     - +0.044
+     - -0.223, +0.761
+     - -0.127 (9), +0.056
+   * - ``func`` typical
+     - +1.512
+     - +0.024
+     - +2.838, +0.384
+     - met, +0.024
+   * - ``func`` fast
+     - +2.180
+     - +0.008
+     - +4.375, +0.154
+     - met, +0.005
+   * - ``shift`` typical
+     - +25.695
+     - -0.037 (2)
+     -
+     - met, -0.037 (2)
+   * - ``shift`` fast
+     - +27.174
+     - -0.109 (2)
+     -
+     - met, -0.074 (2)
+
+``shift`` at slow meets (hold +0.044 ns, where the flow's SPEF gave -0.024).
+The worst crossing at slow is new: ``u_search0/u_port/peak_valid`` to
+``u_trk_cand/report_peak_word[1]`` misses setup by 0.223 ns flat, where the
+top's sign-off, which reads the partition's view, found it met. The view was
+written from the flow's SPEF with the kit's capacitance at every corner.
+Since ``9328a9f`` ``write_views.tcl`` gives the slow and fast views
+sign-off's capacitance unit of their corner (1.12 and 0.88 PF), and the
+frozen partition's views were written again so. Its pin capacitance at
+``peak_valid`` went from 12.9 to 14.2 fF at slow, and its clock-to-output
+from 1.296 to 1.324 ns in the first table entry. The typical view is
+unchanged. ``signoff run signoff/sync_top.toml --only slack`` on T15 ECO
+with the new views then found 25 endpoints short at slow (23 before), the
+crossing among them at -0.178 ns from ``u_search0``; the worst path and hold
+(+0.048 ns) are unchanged.
+
 Not done: the fast and typical corners, hold and the mode ``shift`` were not
 compared. With ``eco/6_final.odb`` as the netlist, sign-off's SPEF leaves
 1,246 drivers unannotated against 270 with the flow's (some clock nets under
 ``u_rpt_mux`` are written without the escape), none of them on this path;
-the flat timing above reads sign-off's own netlist instead, which matches
-its SPEF.
+flat timing reads sign-off's own netlist instead, which matches its SPEF.
