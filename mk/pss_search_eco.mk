@@ -155,13 +155,15 @@ pss_search-eco-sr-run:
 	$(PSS_SEARCH_ECO_SR_STAMP:--stamp=save --stamp)
 
 # The partition's views for the top, from the ECO database, one corner a session as in pss_search-views. The
-# top's floorplan reads the LEF, so it must equal the frozen one.
+# top's floorplan and route read the frozen LEF, so the ECO's own abstract (pss_search_eco_abstract.lef) must
+# have the same pins and fit inside the frozen obstruction, and the frozen LEF is then delivered unchanged. Run
+# E11's route kept 0.96 um further from the west edge than the frozen one, so its abstract is narrower.
 PSS_SEARCH_ECO_VIEW_FILES = $(addprefix $(PSS_SEARCH_ECO_FINAL_RESULTS)/, \
     pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
 
 pss_search-eco-views:
 	test -s $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb
-	rm -f $(PSS_SEARCH_ECO_VIEW_FILES)
+	rm -f $(PSS_SEARCH_ECO_VIEW_FILES) $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_eco_abstract.lef
 	for view in lef slow typ fast; do \
 	    echo "pss_search-eco-views: $$view"; \
 	    DESIGN_NAME=pss_search VIEW=$$view VIEW_SOURCE=$(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final \
@@ -169,11 +171,34 @@ pss_search-eco-views:
 	    openroad -no_splash -no_init -exit flow/common/write_views.tcl >$(PSS_SEARCH_ECO_FINAL_LOGS)/views_$$view.log 2>&1 \
 	    || { tail -n 20 $(PSS_SEARCH_ECO_FINAL_LOGS)/views_$$view.log; exit 1; }; \
 	done
+	mv $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_eco_abstract.lef
+	$(PYTHON) scripts/lef_within.py --frozen $(PSS_SEARCH_RESULTS)/pss_search.lef \
+	    --eco $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_eco_abstract.lef
+	cp $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef
 	ls -l $(PSS_SEARCH_ECO_VIEW_FILES)
-	@diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef >/dev/null \
-	    || { echo "pss_search-eco-views: the ECO's LEF differs from the frozen one"; \
-	         diff $(PSS_SEARCH_RESULTS)/pss_search.lef $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef | head -n 20; exit 1; }
-	@echo "pss_search-eco-views: the LEF equals the frozen one"
+
+# The fit check must pass on the frozen LEF against itself and on a narrower obstruction, and fail on E8's
+# obstruction (0.48 um wider to the west) and on a pin moved to another layer.
+PSS_SEARCH_LEF_SELFTEST = $(PSS_SEARCH_WORK)/lef_within_selftest
+
+.PHONY: pss_search-lef-within-selftest
+pss_search-lef-within-selftest:
+	test -s $(PSS_SEARCH_RESULTS)/pss_search.lef
+	rm -rf $(PSS_SEARCH_LEF_SELFTEST)
+	mkdir -p $(PSS_SEARCH_LEF_SELFTEST)
+	lef=$(PSS_SEARCH_RESULTS)/pss_search.lef; out=$(PSS_SEARCH_LEF_SELFTEST); \
+	obs=$$(awk '/^ *OBS/ {f = 1} f && /RECT/ {print $$2; exit}' $$lef); \
+	wide=$$(awk -v x=$$obs 'BEGIN {printf "%.3f", x - 0.48}'); narrow=$$(awk -v x=$$obs 'BEGIN {printf "%.3f", x + 0.96}'); \
+	sed "s/RECT  $$obs /RECT  $$wide /" $$lef >$$out/wide.lef; \
+	sed "s/RECT  $$obs /RECT  $$narrow /" $$lef >$$out/narrow.lef; \
+	sed '0,/LAYER Metal4 ;/s//LAYER Metal3 ;/' $$lef >$$out/pin_layer.lef; \
+	$(PYTHON) scripts/lef_within.py --frozen $$lef --eco $$lef || exit 1; \
+	$(PYTHON) scripts/lef_within.py --frozen $$lef --eco $$out/narrow.lef || exit 1; \
+	for bad in wide pin_layer; do \
+	    $(PYTHON) scripts/lef_within.py --frozen $$lef --eco $$out/$$bad.lef; status=$$?; \
+	    test $$status -eq 1 || { echo "pss_search-lef-within-selftest: $$bad gave exit $$status, not 1"; exit 1; }; \
+	done
+	@echo "pss_search-lef-within-selftest: the bad cases failed as expected"
 
 # outline, pins and placement of the ECO database against the frozen one
 PSS_SEARCH_ECO_COMPARE = openroad -python -no_splash -no_init -exit scripts/eco_compare.py

@@ -146,7 +146,8 @@ if {[llength $scope_names] > 0} {
                     dict set free_nets [[$iterm getNet] getName] 1
                 }
             }
-        } elseif {![$inst isDoNotTouch]} {
+        } elseif {![$inst isDoNotTouch] && ![string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
+            # antenna diodes are only loads; held, they stop any buffer on their nets (RSZ-3006)
             $inst setDoNotTouch 1
             lappend scope_held $inst
         }
