@@ -116,6 +116,7 @@ PSS_SEARCH_ECO_FINAL_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_
 PSS_SEARCH_ECO_FINAL_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT))
 PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
 PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
+PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
 PSS_SEARCH_ECO_SR_REROUTE ?= touched
 PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_FINAL_VARIANT) \
     --folders $(PSS_SEARCH_ECO_FINAL_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
@@ -145,7 +146,8 @@ pss_search-eco-sr-run:
 	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_in.sdc
 	$(PSS_SEARCH_ECO_SR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff_repair \
 	    ECO_SPEF="slow $(PSS_SEARCH_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(PSS_SEARCH_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
-	    ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SR_SETUP_MARGIN) ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) \
+	    ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SR_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_SR_HOLD_MARGIN) \
+	    ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) \
 	    ECO_SCOPE_FILE=$(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
 	grep -q "^eco_repair: done" $(PSS_SEARCH_ECO_FINAL_LOGS)/5_7_eco_signoff_repair.log
 	$(PSS_SEARCH_ECO_SR_ORFS) do-6_report

@@ -166,7 +166,17 @@ set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the partition's ECO keeps its frozen hold
+# paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations. Where the repair
+# cannot buffer a held driver (RSZ-3009 on run E11), the stage goes on and sign-off judges hold.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+if {[sta::worst_slack_cmd min] < $hold_margin} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+        puts "eco_repair: hold repair stopped: $message"
+    }
+} else {
+    puts "eco_repair: hold slack [sta::worst_slack_cmd min] ns, at least $hold_margin ns; no hold repair"
+}
 if {[info exists keep_nets]} {
     foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
     foreach name [dict keys $keep_cells] { [$block findInst $name] setDoNotTouch 0 }
