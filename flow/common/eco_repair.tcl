@@ -170,12 +170,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 # paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations. Where the repair
 # cannot buffer a held driver (RSZ-3009 on run E11), the stage goes on and sign-off judges hold.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
-if {[sta::worst_slack_cmd min] < $hold_margin} {
+set hold_slack [sta::format_time [sta::worst_slack_cmd min] 4]
+if {$hold_slack < $hold_margin} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
         puts "eco_repair: hold repair stopped: $message"
     }
 } else {
-    puts "eco_repair: hold slack [sta::worst_slack_cmd min] ns, at least $hold_margin ns; no hold repair"
+    puts "eco_repair: hold slack $hold_slack ns, at least $hold_margin ns; no hold repair"
 }
 if {[info exists keep_nets]} {
     foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
