@@ -117,7 +117,9 @@ PSS_SEARCH_ECO_FINAL_FOLDERS = $(foreach kind,results logs reports objects,$(PSS
 PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
 PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
 PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
-PSS_SEARCH_ECO_SR_REROUTE ?= touched
+# routing only the touched nets stopped on run E11 with DRT-1231 (no access point) at u_energy/_13190_/A1, as on
+# the top's run T8, so every wire goes and the block is routed again from the guides
+PSS_SEARCH_ECO_SR_REROUTE ?= all
 PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_FINAL_VARIANT) \
     --folders $(PSS_SEARCH_ECO_FINAL_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
     signoff/pss_search_eco.toml $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc \
