@@ -257,3 +257,68 @@ over 100 iterations. E9 was stopped during detailed routing once E10's
 first round showed the cause. The third round of E10 and E11 lost slack
 against the second, in the legalisation that follows each round. The
 slacks above are net of the 0.45 ns margin.
+
+E10 and E11 both routed with no violation (E10 in 2 hours 20 minutes to
+GDS, E11 in 1 hour 45 minutes, 6 threads each beside the other), and each
+checked its 6,385 clock cells after every placement and antenna step. Each
+route kept to the die held at the frozen box and ended narrower than it:
+the bounding box starts at x = 4.655 um against the frozen 3.695 um, and is
+equal on the other three sides.
+
+.. list-table:: E10 and E11 after routing (flow's final report with the flow's SPEF, ``make pss_search-eco-compare``'s script)
+   :header-rows: 1
+
+   * - run
+     - setup at slow
+     - hold
+     - diodes
+     - added, resized, moved
+     - frozen cells kept
+     - density near the patch
+   * - E10
+     - +0.162 ns
+     - +0.006 ns
+     - 75, 1, 36
+     - 471, 181, 168
+     - 99.65%
+     - 65.3% (64.8% frozen)
+   * - E11
+     - +0.125 ns
+     - +0.012 ns
+     - 77, 1, 1
+     - 466, 142, 129
+     - 99.73%
+     - 65.2% (64.6% frozen)
+
+The flow's final report reads the SPEF at the kit's capacitance, and
+sign-off at 1.12 times it at slow (run G1). With sign-off's extraction, E11
+has -0.13 ns of setup at slow (TNS -0.32 ns on 7 endpoints) and +0.005 ns
+of hold, against E8's -0.363 ns on 285 endpoints.
+
+The abstract now fits the frozen one instead of equalling it. The top reads
+the frozen LEF, so ``make pss_search-eco-views`` writes the ECO's own
+abstract beside it, checks with ``scripts/lef_within.py`` that its pins
+equal the frozen ones and that every obstruction lies inside the frozen
+obstruction, and delivers the frozen LEF. E11's abstract passes. The check
+fails on E8's obstruction and on a pin moved to another layer
+(``make pss_search-lef-within-selftest``).
+
+Second step on E11: repair against sign-off's extraction
+--------------------------------------------------------
+
+``make pss_search-eco-sr`` extracts the routed patch with sign-off's own
+configuration and repairs it with ``flow/common/eco_repair.tcl`` on the
+paths through the patch's 352 cells (4,085 cells in scope, every other cell
+and net held), into the variant ``eco_sr``. Three tries on E11:
+
+- Antenna diodes held as out of scope stopped ``repair_design`` with
+  RSZ-3006 on ``u_energy/_06036_``. Diodes are now left free.
+- With the flow's hold margin of 0.05 ns, every frozen hold path counted as
+  a violation (49 endpoints), and the repair stopped with RSZ-3009 on a
+  held register output. The step now uses a hold margin of 0 and repairs
+  hold only below it. Setup went from -0.131 to +0.029 ns with two cells
+  sized up and seven pin swaps.
+- Routing only the 24 touched nets stopped with DRT-1231 (no access point)
+  at ``u_energy/_13190_/A1`` in the first iteration, as on the top's run
+  T8. The step now destroys every wire and routes the block again from the
+  guides.
