@@ -416,3 +416,47 @@ was not measured in that run.
      - 0 at iteration 53, then 39 + 1 diodes, 0
      - 477 cells added, 67 resized, 115 moved; 99.76% of frozen cells kept; density near the patch 65.0% (64.5% frozen)
      - ``e2_partition_eco.rst``
+   * - E9
+     - ``pss_search`` ECO
+     - ``9b57c31``, 6 threads
+     - detailed route, stopped
+     - +0.16 after repair (estimates; margin 0.45 ns on every endpoint)
+     -
+     - +0.02
+     -
+     -
+     - the repair stood at a frozen clock-gate enable it may not change
+     - ``e2_partition_eco.rst``
+   * - E10
+     - ``pss_search`` ECO
+     - ``417bd5a``, 6 threads
+     - GDS
+     - +0.25 after repair (estimates, net of the 0.45 ns endpoint margin); +0.162 in the flow's final report
+     - 0.00
+     - +0.006
+     - 0
+     - 0; 75, 1 and 36 diodes
+     - 471 added, 181 resized, 168 moved; 99.65% kept
+     - ``e2_partition_eco.rst``
+   * - E11
+     - ``pss_search`` ECO
+     - ``80249f9``, 6 threads
+     - GDS; its abstract fits the frozen one
+     - +0.18 after repair (estimates); +0.125 in the flow's final report; -0.131 with sign-off's extraction
+     - -0.32 with sign-off's extraction
+     - +0.012 (flow), +0.005 (sign-off's extraction)
+     - 0
+     - 0; 77, 1 and 1 diodes
+     - 466 added, 142 resized, 129 moved; 99.73% kept; density near the patch 65.2% (64.6% frozen)
+     - ``e2_partition_eco.rst``
+   * - G1
+     - ``sync_top`` and ``pss_search``
+     - T15 ECO and P5 at ``cab0bdf``, flat timing at ``e27ae50``
+     - timing analysis
+     - flat -0.719 (36 endpoints) with sign-off's extraction, -0.127 with the flow's; crossings -0.223
+     -
+     - flat ``shift`` -0.109 at fast
+     -
+     -
+     - sign-off's slow SPEF has 1.12 times the flow's capacitance
+     - ``g1_extraction_gap.rst``
