@@ -19,7 +19,7 @@ The design is **not signed off** (top SIGNOFF OPEN after T15's ECO stage: setup 
 | | | new floorplan routed, before its ECO stage: flow's final report -0.31 ns; sign-off -0.791 ns at slow in `func` on 40 of 16,197 endpoints (worst `u_hfb_ctrl` bank 7 capture to `replay_parts`), typical and fast met | T15, `9b08d6e` |
 | | | new floorplan after its ECO stage: sign-off -0.719 ns at slow in `func` on 23 endpoints (not met), typical and fast met; flow final report -0.13 ns | T15 ECO, `cab0bdf` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage (`cab0bdf`, flow's SPEF): `func` slow setup -0.127 ns on 9 endpoints and `shift` hold -0.024 / -0.037 / -0.074 ns on 2 endpoints at slow / typical / fast (not met); `func` hold +0.056 / +0.024 / +0.005 ns; partition port crossings setup +0.313 ns, hold +0.211 ns. T10 after its ECO stage: `func` slow setup -3.716 ns (95 endpoints, not met), every other mode and corner met; hold +0.056 / +0.024 / +0.005 ns at slow / typical / fast; paths across the partition ports meet setup (0.633 ns) and hold (0.217 ns) everywhere, with -0.774 to +0.682 ns between capture and launch clock there at slow; no endpoint unconstrained, every net annotated (flow's SPEF of each level) | T10 ECO, P5 rebuilt |
+| flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns | G1 |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
@@ -61,7 +61,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions only). From here on, changes come as ECOs on the layout.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). The top's tree spreads its registers over 1.92 ns at slow (1.30 ns at typical, nominal) and reaches the partitions' pins 1.86 to 2.07 ns ahead of their median, close to the partitions' own trees (1.40 to 1.97 ns at slow in their views), so the partitions' registers sit 0.03 to 0.24 ns before that median (run C1, `doc/integration.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
 - Top sign-off on the new floorplan: T15, rebuilt at `cab0bdf` with its ECO stage (`make sync_top-eco`), gives SIGNOFF OPEN with `--record` (28 passed): setup -0.719 ns at slow in `func` on 23 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), 1 slew pin (the candidate table's `A_DIN[33]`) and 3 capacitance pins (worst 385.7 fF), all on `signoff/pending`; hold and clock slew are met, DRC, LVS, antenna, routing, grid and IR drop pass. Flat timing (`make flat-sta`, flow's SPEF) misses `func` slow setup by 0.127 ns on 9 endpoints and `shift` hold by up to 0.074 ns on 2 endpoints. After the new floorplan (T13 to T15), the bank order (T14) and the ECO stage, the miss stays at this figure; it is limited by the long wires from the bank capture registers to the replay multiplexer, which the ECO's repair could not buffer (`runs/t13_centre_column.rst`). The clock report, netlist checks (scan, four-state reset, broadcast latency) and `check-floorplan` ran and pass on it; their figures are not yet entered in `doc/integration.rst`, which still gives T10's clock figures.
@@ -84,16 +84,18 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
-| `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
+| `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO in two steps (`pss_search-eco`, `pss_search-eco-sr`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
 | `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing again, in the variant `eco` that sign-off reads |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
-| `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its LEF must equal the frozen one), and its outline, pins and placement against the frozen database |
+| `make pss_search-eco-sr` | the ECO's second step: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing again, in the variant `eco_sr` that sign-off, the views and the top read |
+| `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its own abstract must have the frozen pins and fit the frozen obstruction, and the frozen LEF is delivered), and its outline, pins and placement against the frozen database |
+| `make pss_search-lef-within-selftest` | the abstract fit check on the frozen LEF: itself and a narrower obstruction pass, a wider one and a pin on another layer fail |
 | `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
 | `make signoff` | `make all` and `make all-eco`, then `signoff run` in full at both levels for the frozen design and with the ECO, and the project's own checks (outside CI, some hours) |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
-| `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from their final netlists and SPEF, every mode and corner, and its self-test |
+| `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from sign-off's netlist and extraction of each at each corner, every mode and corner, and its self-test |
 | `make clock-report`, `make clock-report-selftest` | clock insertion delay and skew at the top's registers, SRAM and partition clock pins, the partition alone and flat, at every corner from sign-off's extraction, and its self-test |
 | `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO and the top built with it), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
 | `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
