@@ -322,3 +322,23 @@ and net held), into the variant ``eco_sr``. Three tries on E11:
   at ``u_energy/_13190_/A1`` in the first iteration, as on the top's run
   T8. The step now destroys every wire and routes the block again from the
   guides.
+
+E11's patch, signed off before its second step (``signoff run
+signoff/pss_search_eco.toml -j 4 -D final=eco``, 37 minutes beside the
+second step's route)::
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_energy/first_j$_DFF_P_/Q 327.8 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.17001 ns (at least 0), u_energy/lane_k[0]$_DFF_P_/Q to
+                u_energy/gen_file[21].entry[28]$_DFF_P_/D; 8 of 9388 endpoints miss, by 0.5317 ns in all
+   FAIL  record       16 of 17 items passed
+           fail setup_slack_ns: -0.17001, recorded as -0.36329 (within 0.145)
+   SIGNOFF FAIL pss_search_eco (not signed off): 27 passed; failed: slack, electrical, record
+
+``frozen`` now passes (ports, pins, pin order, outline and clock tree), and so
+do equiv, drc, lvs, routing, antenna, goals (99.728% of frozen cells kept),
+bench, coverage, mutants and gatesim. Hold is +0.012 ns. ``record`` compares
+with E8's row, since this run was made without ``--record``. The whole-block
+route lengthened the wire of ``first_j``, a frozen register that the patch
+does not touch, to 327.8 fF.
