@@ -515,20 +515,49 @@ ECO of the partition
 
 The partition's non-coherent energy sum (``energy_comb``, 18 bits) saturates
 at its largest value instead of wrapping. The change is made as an ECO on the
-signed-off partition, as its variant ``eco`` (``make pss_search-eco``): the
-patch's cells are placed into free sites with every frozen cell locked, the
-changed paths are repaired from placement estimates, and the whole block is
-routed again (plan, Saturating-sum ECO).
+signed-off partition in two steps (plan, Saturating-sum ECO). The first
+(``make pss_search-eco``, variant ``eco``) places the patch's cells into
+free sites with every frozen cell locked, repairs the changed paths from
+placement estimates and routes the whole block again. The second (``make
+pss_search-eco-sr``, variant ``eco_sr``) repairs the result against
+sign-off's own extraction on the paths through the patch's cells only, and
+routes again. The top reads ``eco_sr``.
 
-Its latest run, E8 (``runs/e2_partition_eco.rst``), routed with no
-violation and kept the outline and all 100 pins (``make
-pss_search-eco-compare``: 99.76% of the frozen cells in place, 477 cells
-added, 67 resized, 115 moved). It is not a partition that the top can take:
-its abstract's obstruction reaches 0.48 um further west than the frozen
-one on Metal1 to Metal5, which ``make pss_search-eco-views`` refuses, and
-the flow's final report gives -0.04 ns of setup at slow. No ECO partition
-has a sign-off verdict at the top, and the top has not been built with it,
-so the hand-off's ``HANDOFF_ECO=1`` files do not exist yet.
+For the integrator the ECO changes only the partition's Liberty views and
+GDS. The outline, the 100 pins and the LEF stay exactly as frozen. While the
+ECO routes, the die is held at the frozen abstract's obstruction, so the
+ECO's own abstract lies inside the frozen one (run E11: 0.96 um narrower on
+the west edge, the other edges equal), and ``make pss_search-eco-views``
+delivers the frozen LEF after checking that fit. Every clock-tree cell keeps
+its master and place.
+
+.. list-table:: ECO partition, run E11 (``runs/e2_partition_eco.rst``)
+   :header-rows: 1
+
+   * - figure
+     - frozen (P5)
+     - E11 after the first step
+   * - cells added, resized, moved
+     -
+     - 466, 142, 129
+   * - frozen cells in place
+     -
+     - 99.73%
+   * - cell density near the patch
+     - 64.6%
+     - 65.2%
+   * - setup at slow, sign-off
+     - +0.0995 ns
+     - -0.170 ns on 8 endpoints (``lane_k`` to the register files)
+   * - hold at fast, sign-off
+     - +0.0081 ns
+     - +0.012 ns
+   * - capacitance
+     - met
+     - ``first_j`` 327.8 fF (300 fF limit)
+
+The top has not been built or signed off with the ECO partition, so the
+hand-off's ``HANDOFF_ECO=1`` files do not exist yet.
 
 Open items
 ----------
@@ -549,5 +578,5 @@ Open items
 - The partition's timing views come from the flow's extraction, not from
   sign-off's, and the clock figures of runs C1 and C2 were taken without
   derates.
-- The partition ECO must keep its routing inside the frozen abstract's
-  obstruction before the top can read its views.
+- The partition ECO misses setup at slow and one capacitance limit (see
+  above), and the top has not been built with it.
