@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` in the new floorplan (run T15 after its ECO stage, rebuilt at `cab0bdf`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T15 before its ECO stage is in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off** (top SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 23 endpoints, one slew and three capacitance pins). The partition `pss_search` gives SIGNOFF PASS (run P5). The top's earlier floorplan cut its logic in two with the lower SRAM row, and the router took the tracker's nets round the SRAMs (T10 after its ECO stage: setup -4.423 ns at slow). The new floorplan (runs T13 to T15, `runs/t13_centre_column.rst`) puts all of the top's logic in one centre column joined to the memory channel. Run T15 routed it with no violation and no antenna violation, and sign-off on T15 before its ECO stage finds setup -0.791 ns at slow on 40 endpoints (typical and fast met), hold short by up to 0.12 ns on a few endpoints, 16 slew and 5 capacitance pins, and meets clock slew; DRC, LVS, antenna, routing, grid and IR drop pass. The ECO stage, which repairs exactly these against sign-off's extraction, has not run on T15, so T15 has no full verdict yet; its misses stand on `signoff/pending`.
+The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E11), but its sign-off fails on setup (-0.170 ns before its second step) and one capacitance pin, and the top has not been built with it. Release 1.0 has not been made.
 
 ## Targets and measured figures
 
@@ -46,6 +46,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt on a new machine with `make pss_search-final pss_search-views` at `cab0bdf`, `signoff run -j 3` | SIGNOFF PASS (29 passed, record included; frozen, macros, rebuilt, levels, faults not applicable; setup +0.0995 ns, hold +0.0081 ns, 39,749 synthesis cells, as recorded) | none |
+| `pss_search` ECO | E11 (`80249f9`, variant `eco`, before the second step), `signoff run -j 4 -D final=eco` without `--record` | SIGNOFF FAIL: 27 passed; failed: slack, electrical, record | setup -0.170 ns at slow on 8 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[28]`); `first_j` drives 327.8 fF (at most 300) after the whole-block route; `record` compares with E8's row. Passed among others: frozen (clock tree kept), equiv, drc, lvs, routing, antenna, goals (99.728% kept), gatesim, mutants; hold +0.012 ns |
 | `pss_search` ECO | E8 (`53b3db4`, variant `eco`) | SIGNOFF FAIL: 26 passed; failed: frozen, slack, electrical | setup -0.363 ns at slow on 285 endpoints (the changed paths, `lane_k` to the register files); two clock-tree buffers moved 2.88 um; `first_k` drives 10 loads (at most 8); its views refused (LEF obstruction 0.48 um wider). Passed among others: equiv, drc, lvs, routing, antenna, goals (99.76% of frozen cells kept), hold +0.0077 ns |
 | `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
 | `sync_top` | T15 after its ECO stage, rebuilt at `cab0bdf` (variant `eco`), full run with `--record` (`1ca1fb9`) | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -0.719 ns at slow in `func` (23 endpoints, worst `u_hfb_ctrl` `g_bank[2].select_lane[6]` to `replay_parts[8]`); 1 slew pin at slow and typical, 3 and 1 capacitance pins at slow and typical. Hold +0.048 ns. Passed: lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, antenna, grid, exceptions, clocks, constrained, sdc, power, coverage, routing, ir, macros, lvs, gatesim, rtl, mutants, drc, levels, goals |
