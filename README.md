@@ -65,13 +65,13 @@ RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions onl
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- Top sign-off on the new floorplan: T15, rebuilt at `cab0bdf` with its ECO stage (`make sync_top-eco`), gives SIGNOFF OPEN with `--record` (28 passed): setup -0.719 ns at slow in `func` on 23 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), 1 slew pin (the candidate table's `A_DIN[33]`) and 3 capacitance pins (worst 385.7 fF), all on `signoff/pending`; hold and clock slew are met, DRC, LVS, antenna, routing, grid and IR drop pass. Flat timing (`make flat-sta`, flow's SPEF) misses `func` slow setup by 0.127 ns on 9 endpoints and `shift` hold by up to 0.074 ns on 2 endpoints. After the new floorplan (T13 to T15), the bank order (T14) and the ECO stage, the miss stays at this figure; it is limited by the long wires from the bank capture registers to the replay multiplexer, which the ECO's repair could not buffer (`runs/t13_centre_column.rst`). The clock report, netlist checks (scan, four-state reset, broadcast latency) and `check-floorplan` ran and pass on it; their figures are not yet entered in `doc/integration.rst`, which still gives T10's clock figures.
+- Top sign-off on the new floorplan: T15, rebuilt at `cab0bdf` with its ECO stage (`make sync_top-eco`), gives SIGNOFF OPEN with `--record` (28 passed): setup -0.719 ns at slow in `func` on 23 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), 1 slew pin (the candidate table's `A_DIN[33]`) and 3 capacitance pins (worst 385.7 fF), all on `signoff/pending`; hold and clock slew are met, DRC, LVS, antenna, routing, grid and IR drop pass. Flat timing with sign-off's extraction (run G1) misses `func` slow setup by 0.719 ns on 36 endpoints, the `u_search0` `peak_valid` crossing by 0.223 ns, and `shift` hold by up to 0.109 ns on 2 endpoints (the reset synchronizer's removal from `rst_n`). After the new floorplan (T13 to T15), the bank order (T14) and the ECO stage, the miss stays at this figure; it is limited by the long wires from the bank capture registers to the replay multiplexer, which the ECO's repair could not buffer (`runs/t13_centre_column.rst`). The clock report (run C2), netlist checks (scan, four-state reset, broadcast latency) and `check-floorplan` ran and pass on it; `doc/integration.rst` gives C2's clock figures.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
-- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`make pss_search-eco`, runs E2 to E8, `runs/e2_partition_eco.rst`): runs E2 to E6 never finished routing, because the incremental global route after `pin_access` left no wires and each capped pass was a whole-block route; E7 and E8 route the whole block to the end. E8 routed with no violation and keeps the outline, every pin and 99.76% of the frozen cells (`make pss_search-eco-compare`, 477 cells added), but its abstract's obstruction reaches 0.48 um further west than the frozen one, which `make pss_search-eco-views` refuses, and its sign-off fails: setup -0.363 ns at slow on the changed paths (the repair's placement estimate gave +0.01 ns), two clock-tree buffers moved, and `first_k` drives 10 loads. The next run must keep the route inside the frozen obstruction, keep clock-tree cells locked, buffer `first_k`, and repair against sign-off's extraction of the routed patch. The ECO's second routing stage (`eco_reroute.tcl`, for a route left with markers on clock nets with the tree's non-default rule) has not run. Not done: an ECO partition that the top can take, the top with it (`make sync_top-pss-eco`, `signoff/sync_top_pss_eco.toml`, written and not run), flat timing with it, the hand-off with the ECO and release 1.0, which needs one `make signoff` from a clean checkout (some six hours).
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`): E8's four failures were traced and fixed in runs E9 to E11. The route is held inside the frozen abstract (the die is set to the frozen bounding box while routing), every cell is locked around antenna repair and each clock cell is checked after every placement step, `first_k`'s new loads are buffered, and the repair's setup margin sits only at the registers that the patch reaches. E11 routed clean, keeps the frozen pins, LEF fit and clock tree, and its sign-off passes frozen, equiv, DRC and LVS, but fails setup by 0.170 ns on 8 endpoints and one capacitance pin (`first_j`, 327.8 fF). A second step (`make pss_search-eco-sr`) repairs against sign-off's extraction on the patch's paths; its first two tries stopped in the repair (RSZ-3006, RSZ-3009) and its third in a touched-net route (DRT-1231), and it now routes the whole block again. Not done: an ECO partition that passes sign-off, the top with it (`make sync_top-pss-eco`, scoped to paths through the partitions' pins, written and not run), flat timing with it, the hand-off with the ECO, `make pss_search-eco-paths`, and release 1.0, which needs one `make signoff` from a clean checkout (some six hours).
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
