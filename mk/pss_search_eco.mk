@@ -117,9 +117,12 @@ PSS_SEARCH_ECO_FINAL_FOLDERS = $(foreach kind,results logs reports objects,$(PSS
 PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
 PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
 PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
-# routing only the touched nets stopped on run E11 with DRT-1231 (no access point) at u_energy/_13190_/A1, as on
-# the top's run T8, so every wire goes and the block is routed again from the guides
-PSS_SEARCH_ECO_SR_REROUTE ?= all
+# Routing only the touched nets stopped on run E11 with DRT-1231 (no access point) at u_energy/_13190_/A1, as on
+# the top's run T8. Routing the whole block again from the guides lost the repair (E11 second step: -0.318 ns in
+# sign-off against +0.03 ns in the repair), so the touched nets and those of the cells within
+# PSS_SEARCH_ECO_SR_NEIGHBOUR_UM of them are routed again.
+PSS_SEARCH_ECO_SR_REROUTE ?= touched
+PSS_SEARCH_ECO_SR_NEIGHBOUR_UM ?= 10
 PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_FINAL_VARIANT) \
     --folders $(PSS_SEARCH_ECO_FINAL_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
     signoff/pss_search_eco.toml $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc \
@@ -149,7 +152,7 @@ pss_search-eco-sr-run:
 	$(PSS_SEARCH_ECO_SR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff_repair \
 	    ECO_SPEF="slow $(PSS_SEARCH_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(PSS_SEARCH_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
 	    ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SR_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_SR_HOLD_MARGIN) \
-	    ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) \
+	    ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) ECO_NEIGHBOUR_UM=$(PSS_SEARCH_ECO_SR_NEIGHBOUR_UM) \
 	    ECO_SCOPE_FILE=$(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
 	grep -q "^eco_repair: done" $(PSS_SEARCH_ECO_FINAL_LOGS)/5_7_eco_signoff_repair.log
 	$(PSS_SEARCH_ECO_SR_ORFS) do-6_report

@@ -245,6 +245,40 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
+# ECO_NEIGHBOUR_UM: the nets of every cell within that distance of a new or changed cell lose their wires too.
+# Routing only the touched nets stopped on run E11's second step with DRT-1231 (no access point) at a pin of a
+# cell beside them, whose own wires blocked the access that the changed cells had taken.
+if {!$reroute_all && [info exists ::env(ECO_NEIGHBOUR_UM)] && $::env(ECO_NEIGHBOUR_UM) > 0} {
+    set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach name [dict keys $touched_cells] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr rerouted
+                        incr neighbours
+                    }
+                }
+                break
+            }
+        }
+    }
+    puts "eco_repair: $neighbours nets of cells within $::env(ECO_NEIGHBOUR_UM) um of them lose their wires too"
+}
 puts "eco_repair: [dict size $touched_cells] cells new or changed, $removed removed, $rerouted nets to route again"
 global_route -end_incremental
 
