@@ -28,7 +28,7 @@ all:
 # the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
 all-eco: all
 	$(MAKE) eco-src
-	$(MAKE) pss_search-eco-sr
+	$(MAKE) pss_search-eco
 	$(MAKE) sync_top-pss-eco
 
 # Every level rebuilt to GDS, the sign-off command in full at both levels, for the frozen design and with the

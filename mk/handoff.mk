@@ -21,7 +21,7 @@ $(EXTRACTION)/pss_search.done: $(PSS_SEARCH_RESULTS)/6_final.odb
 	$(EXTRACTION_PASSED) $(EXTRACTION)/pss_search/report.json
 	touch $@
 
-PSS_SEARCH_ECO_FINAL_RESULTS ?= $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/eco_sr
+PSS_SEARCH_ECO_FINAL_RESULTS ?= $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/eco
 PSS_SEARCH_ECO_SIGNOFF ?= signoff/pss_search_eco.toml
 
 $(EXTRACTION)/pss_search_eco.done: $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SIGNOFF)

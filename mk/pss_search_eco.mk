@@ -104,16 +104,20 @@ pss_search-eco-finish:
 	ls -l $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.gds
 	$(PSS_SEARCH_ECO_STAMP:--stamp=save --stamp)
 
-# Second step of the ECO stage: the routed patch (variant PSS_SEARCH_ECO_VARIANT) is extracted by sign-off and
-# repaired against that extraction (flow/common/eco_repair.tcl, as the top's ECO stage), only on the paths
-# through the cells that the patch added (ECO_SCOPE_FILE), and only the nets that the repair touched are routed
-# again. The repair of the first step reads placement estimates, which on run E8's worst path were 0.376 ns
-# kinder than sign-off. Its result, the variant PSS_SEARCH_ECO_FINAL_VARIANT, is the ECO partition that the
-# views, the comparison, sign-off and the top read.
-PSS_SEARCH_ECO_FINAL_VARIANT ?= $(PSS_SEARCH_ECO_VARIANT)_sr
+# Optional second step (make pss_search-eco-sr, variant PSS_SEARCH_ECO_SR_VARIANT): the routed patch is extracted
+# by sign-off and repaired against that extraction (flow/common/eco_repair.tcl, as the top's ECO stage) on the
+# paths through the patch's cells only (ECO_SCOPE_FILE), then routed again. It is not part of the ECO: on run
+# E11 the repair reached +0.03 ns, but routing only the touched nets stopped with DRT-1231 at pins of untouched
+# cells, and routing the whole block again gave -0.318 ns in sign-off against the patch's -0.170 ns
+# (runs/e2_partition_eco.rst). The ECO partition that the views, the comparison, sign-off and the top read is
+# PSS_SEARCH_ECO_FINAL_VARIANT, the patch itself unless set otherwise.
+PSS_SEARCH_ECO_SR_VARIANT ?= $(PSS_SEARCH_ECO_VARIANT)_sr
+PSS_SEARCH_ECO_SR_RESULTS = $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_SR_VARIANT)
+PSS_SEARCH_ECO_SR_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_SR_VARIANT)
+PSS_SEARCH_ECO_SR_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_SR_VARIANT))
+PSS_SEARCH_ECO_FINAL_VARIANT ?= $(PSS_SEARCH_ECO_VARIANT)
 PSS_SEARCH_ECO_FINAL_RESULTS = $(PSS_SEARCH_WORK)/results/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT)
 PSS_SEARCH_ECO_FINAL_LOGS = $(PSS_SEARCH_WORK)/logs/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT)
-PSS_SEARCH_ECO_FINAL_FOLDERS = $(foreach kind,results logs reports objects,$(PSS_SEARCH_WORK)/$(kind)/ihp-sg13g2/pss_search/$(PSS_SEARCH_ECO_FINAL_VARIANT))
 PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
 PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
 PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
@@ -123,18 +127,18 @@ PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
 # PSS_SEARCH_ECO_SR_NEIGHBOUR_UM of them are routed again.
 PSS_SEARCH_ECO_SR_REROUTE ?= touched
 PSS_SEARCH_ECO_SR_NEIGHBOUR_UM ?= 10
-PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_FINAL_VARIANT) \
-    --folders $(PSS_SEARCH_ECO_FINAL_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
+PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_SR_VARIANT) \
+    --folders $(PSS_SEARCH_ECO_SR_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
     signoff/pss_search_eco.toml $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc \
     $(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
 PSS_SEARCH_ECO_SR_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_ECO_FINAL_VARIANT) \
+    DESIGN_CONFIG=$(PSS_SEARCH_CONFIG) WORK_HOME=$(PSS_SEARCH_WORK) FLOW_VARIANT=$(PSS_SEARCH_ECO_SR_VARIANT) \
     NUM_CORES=$(PSS_SEARCH_ECO_CORES) PSS_SEARCH_RTL=$(PSS_SEARCH_ECO_RTL)
 
 .PHONY: pss_search-eco-sr pss_search-eco-sr-run
 
 pss_search-eco-sr: pss_search-eco
-	@if $(PSS_SEARCH_ECO_SR_STAMP:--stamp=current --stamp) && test -s $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds; then \
+	@if $(PSS_SEARCH_ECO_SR_STAMP:--stamp=current --stamp) && test -s $(PSS_SEARCH_ECO_SR_RESULTS)/6_final.gds; then \
 	    echo "pss_search-eco-sr: kept"; \
 	else \
 	    $(MAKE) pss_search-eco-sr-run; \
@@ -146,19 +150,19 @@ pss_search-eco-sr-run:
 	$(PSS_SEARCH_ECO_SR_STAMP:--stamp=sync --stamp)
 	signoff run signoff/pss_search_eco.toml --only parasitics -D final=$(PSS_SEARCH_ECO_VARIANT) \
 	    -D variant=$(PSS_SEARCH_ECO_VARIANT) --out $(PSS_SEARCH_ECO_RC)
-	mkdir -p $(PSS_SEARCH_ECO_FINAL_FOLDERS)
-	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_in.odb
-	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc $(PSS_SEARCH_ECO_FINAL_RESULTS)/eco_in.sdc
+	mkdir -p $(PSS_SEARCH_ECO_SR_FOLDERS)
+	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SR_RESULTS)/eco_in.odb
+	cp $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc $(PSS_SEARCH_ECO_SR_RESULTS)/eco_in.sdc
 	$(PSS_SEARCH_ECO_SR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_signoff_repair \
 	    ECO_SPEF="slow $(PSS_SEARCH_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(PSS_SEARCH_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
 	    ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SR_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_SR_HOLD_MARGIN) \
 	    ECO_REROUTE=$(PSS_SEARCH_ECO_SR_REROUTE) ECO_NEIGHBOUR_UM=$(PSS_SEARCH_ECO_SR_NEIGHBOUR_UM) \
 	    ECO_SCOPE_FILE=$(PSS_SEARCH_ECO_RESULTS)/eco_cells.txt
-	grep -q "^eco_repair: done" $(PSS_SEARCH_ECO_FINAL_LOGS)/5_7_eco_signoff_repair.log
+	grep -q "^eco_repair: done" $(PSS_SEARCH_ECO_SR_LOGS)/5_7_eco_signoff_repair.log
 	$(PSS_SEARCH_ECO_SR_ORFS) do-6_report
 	$(PSS_SEARCH_ECO_SR_ORFS) do-gds
-	cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_1_fill.sdc $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.sdc
-	ls -l $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds
+	cp $(PSS_SEARCH_ECO_SR_RESULTS)/6_1_fill.sdc $(PSS_SEARCH_ECO_SR_RESULTS)/6_final.sdc
+	ls -l $(PSS_SEARCH_ECO_SR_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_SR_RESULTS)/6_final.gds
 	$(PSS_SEARCH_ECO_SR_STAMP:--stamp=save --stamp)
 
 # The partition's views for the top, from the ECO database, one corner a session as in pss_search-views. The

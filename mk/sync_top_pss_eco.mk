@@ -30,7 +30,7 @@ SYNC_TOP_PSS_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: sync_top-pss-eco sync_top-pss-eco-run sync_top-pss-eco-compare
 
-sync_top-pss-eco: sync_top-eco pss_search-eco-sr
+sync_top-pss-eco: sync_top-eco pss_search-eco
 	$(MAKE) pss_search-eco-views
 	@if $(SYNC_TOP_PSS_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds; then \
 	    echo "sync_top-pss-eco: kept"; \

@@ -3,10 +3,10 @@ design = "designs/pss_search_eco.json"
 
 [vars]
 work = "build/pss_search"
-# the patch (make pss_search-eco), whose synthesis is the changed RTL's, and the ECO partition after its repair
-# against this configuration's own extraction (make pss_search-eco-sr), which the layout groups read
+# the patch (make pss_search-eco), whose synthesis is the changed RTL's, and the database that the layout groups
+# read: the patch itself, or with -D final=VARIANT the optional second step (make pss_search-eco-sr)
 variant = "eco"
-final = "eco_sr"
+final = "eco"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,7 @@ work = "build/sync_top"
 # the variant of make sync_top-pss-eco, made from the variant eco of the top's own ECO stage
 variant = "pss_eco"
 start = "eco"
-partition = "build/pss_search/results/ihp-sg13g2/pss_search/eco_sr"
+partition = "build/pss_search/results/ihp-sg13g2/pss_search/eco"
 
 [[mode]]
 name = "func"

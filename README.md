@@ -85,11 +85,11 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
-| `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO in two steps (`pss_search-eco`, `pss_search-eco-sr`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
+| `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
 | `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing again, in the variant `eco` that sign-off reads |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
-| `make pss_search-eco-sr` | the ECO's second step: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing again, in the variant `eco_sr` that sign-off, the views and the top read |
+| `make pss_search-eco-sr` | an optional second ECO step, not part of `make all-eco`: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing again, in the variant `eco_sr` (on E11 it did not improve the patch) |
 | `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its own abstract must have the frozen pins and fit the frozen obstruction, and the frozen LEF is delivered), and its outline, pins and placement against the frozen database |
 | `make pss_search-lef-within-selftest` | the abstract fit check on the frozen LEF: itself and a narrower obstruction pass, a wider one and a pin on another layer fail |
 | `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
