@@ -342,3 +342,25 @@ bench, coverage, mutants and gatesim. Hold is +0.012 ns. ``record`` compares
 with E8's row, since this run was made without ``--record``. The whole-block
 route lengthened the wire of ``first_j``, a frozen register that the patch
 does not touch, to 327.8 fF.
+
+The whole-block route of the second step ended clean (4, 1 and 23 diodes),
+and its result was signed off with ``--record`` until the slack group
+reported, then stopped::
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_energy/first_j$_DFF_P_/Q 310 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.31849 ns (at least 0), u_energy/lane_k[1]$_DFF_P_/Q to
+                u_energy/gen_file[21].entry[53]$_DFF_P_/D; 32 of 9388 endpoints miss, by 5.462 ns in all
+
+A new route of every net makes new wires, so the extraction that the repair
+used no longer holds: +0.03 ns in the repair became -0.318 ns, worse than
+the patch it started from. A fourth try routed only the 24 touched nets and
+the 211 nets of the cells within 10 um of them
+(``ECO_NEIGHBOUR_UM``), and stopped with DRT-1231 at
+``u_rotator/out_first$_DFF_PN0_/SCD`` and ``u_energy/_14191_/A1``, pins of
+cells that the repair did not touch, far from the changed cells for the
+first. The second step is therefore left out of the ECO (``make
+pss_search-eco-sr`` stays as an optional step in the variant ``eco_sr``),
+and the ECO partition is E11's patch itself: its views pass the fit check
+and it is signed off with ``--record`` below.
