@@ -515,13 +515,13 @@ ECO of the partition
 
 The partition's non-coherent energy sum (``energy_comb``, 18 bits) saturates
 at its largest value instead of wrapping. The change is made as an ECO on the
-signed-off partition in two steps (plan, Saturating-sum ECO). The first
-(``make pss_search-eco``, variant ``eco``) places the patch's cells into
-free sites with every frozen cell locked, repairs the changed paths from
-placement estimates and routes the whole block again. The second (``make
-pss_search-eco-sr``, variant ``eco_sr``) repairs the result against
-sign-off's own extraction on the paths through the patch's cells only, and
-routes again. The top reads ``eco_sr``.
+signed-off partition (``make pss_search-eco``, variant ``eco``; plan,
+Saturating-sum ECO). The patch's cells are placed into free sites with every
+frozen cell locked, the changed paths are repaired from placement estimates
+with 0.45 ns of extra setup margin at the registers they reach, and the
+whole block is routed again. A second step that repairs against sign-off's
+extraction (``make pss_search-eco-sr``) did not keep its repair through
+routing and is not part of the ECO.
 
 For the integrator the ECO changes only the partition's Liberty views and
 GDS. The outline, the 100 pins and the LEF stay exactly as frozen. While the
