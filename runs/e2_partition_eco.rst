@@ -364,3 +364,15 @@ first. The second step is therefore left out of the ECO (``make
 pss_search-eco-sr`` stays as an optional step in the variant ``eco_sr``),
 and the ECO partition is E11's patch itself: its views pass the fit check
 and it is signed off with ``--record`` below.
+
+E11's pin and placement comparison (``make pss_search-eco-compare``, scripts at ``e196dcb``) and view fit::
+
+   eco_compare.py: build/pss_search/results/ihp-sg13g2/pss_search/eco/6_final.odb against build/pss_search/results/ihp-sg13g2/pss_search/base/6_final.odb
+   PASS outline: die 1615.68 x 680.40 um and core unchanged
+   PASS pins: 100 pins with the same direction, layer, shape and place
+   PASS placement: 47,220 of 47,349 frozen cells keep their place (99.73%, at least 95%)
+   cells: 466 added, 0 removed, 142 resized, 129 moved
+   added cells span 1405.4 x 646.4 um: cell density there 64.6% frozen, 65.2% after the ECO
+   239 bins of 25 um hold added cells: mean density 71.1% frozen, 74.5% after, fullest 96.8% and 98.0%
+   eco_compare: PASS
+   lef_within: PASS pins equal, 5 obstruction rectangles inside the frozen abstract's
