@@ -429,3 +429,20 @@ the cell density beside the patch is 65.2% against 64.6% (the region's
 target is 58% at the floorplan, 64.5% after routing in P5). The other
 modules move by up to 0.09 ns either way, since the whole block was routed
 again.
+
+E11's sign-off (``signoff run signoff/pss_search_eco.toml -j 8 --record``
+at ``cf05d95``, 36 minutes) gives the figures of its earlier run and writes
+the row ``pss_search_eco`` of ``runs/signoff.csv``::
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_energy/first_j$_DFF_P_/Q 327.8 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.17001 ns (at least 0), u_energy/lane_k[0]$_DFF_P_/Q to
+                u_energy/gen_file[21].entry[28]$_DFF_P_/D; 8 of 9388 endpoints miss, by 0.5317 ns in all
+   SIGNOFF FAIL pss_search_eco (not signed off): 27 passed; failed: slack, electrical;
+           not applicable: macros, rebuilt, levels, faults, record
+
+Still open for the ECO partition: setup at slow on the changed paths
+(0.170 ns on 8 endpoints), ``first_j``'s capacitance after the whole-block
+route, and a way to route a repair against sign-off's extraction without
+routing the block again.

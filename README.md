@@ -46,7 +46,8 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 |---|---|---|---|
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt on a new machine with `make pss_search-final pss_search-views` at `cab0bdf`, `signoff run -j 3` | SIGNOFF PASS (29 passed, record included; frozen, macros, rebuilt, levels, faults not applicable; setup +0.0995 ns, hold +0.0081 ns, 39,749 synthesis cells, as recorded) | none |
-| `pss_search` ECO | E11 (`80249f9`, variant `eco`, before the second step), `signoff run -j 4 -D final=eco` without `--record` | SIGNOFF FAIL: 27 passed; failed: slack, electrical, record | setup -0.170 ns at slow on 8 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[28]`); `first_j` drives 327.8 fF (at most 300) after the whole-block route; `record` compares with E8's row. Passed among others: frozen (clock tree kept), equiv, drc, lvs, routing, antenna, goals (99.728% kept), gatesim, mutants; hold +0.012 ns |
+| `pss_search` ECO | E11 (`80249f9`, variant `eco`), full run with `--record` at `cf05d95`, `-j 8` | SIGNOFF FAIL: 27 passed; failed: slack, electrical; not applicable: macros, rebuilt, levels, faults, record | setup -0.170 ns at slow on 8 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[28]`); `first_j` drives 327.8 fF (at most 300) after the whole-block route. Passed: lock, design, size, structure, equiv, frozen (ports, pins, order, outline, clock tree), grid, crossings, parasitics, corners, placement, antenna, exceptions, constrained, clocks, sdc, power, lvs, rtl, bench, ir, coverage, routing, drc, gatesim, mutants, goals (99.728% kept); hold +0.012 ns |
+| `pss_search` ECO | E11's optional second step (variant `eco_sr`), stopped after the slack group | FAIL on slack and electrical | setup -0.318 ns on 32 endpoints after its whole-block route; `first_j` 310 fF |
 | `pss_search` ECO | E8 (`53b3db4`, variant `eco`) | SIGNOFF FAIL: 26 passed; failed: frozen, slack, electrical | setup -0.363 ns at slow on 285 endpoints (the changed paths, `lane_k` to the register files); two clock-tree buffers moved 2.88 um; `first_k` drives 10 loads (at most 8); its views refused (LEF obstruction 0.48 um wider). Passed among others: equiv, drc, lvs, routing, antenna, goals (99.76% of frozen cells kept), hold +0.0077 ns |
 | `pss_search` | P5 rebuilt with `make all` at `6baa1f1` | SIGNOFF PASS (28 passed; the same not applicable; setup +0.0995 ns, hold +0.0081 ns) | none |
 | `sync_top` | T15 after its ECO stage, rebuilt at `cab0bdf` (variant `eco`), full run with `--record` (`1ca1fb9`) | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | only pending rows: setup -0.719 ns at slow in `func` (23 endpoints, worst `u_hfb_ctrl` `g_bank[2].select_lane[6]` to `replay_parts[8]`); 1 slew pin at slow and typical, 3 and 1 capacitance pins at slow and typical. Hold +0.048 ns. Passed: lock, design, size, structure, equiv, crossings, placement, parasitics, corners, bench, antenna, grid, exceptions, clocks, constrained, sdc, power, coverage, routing, ir, macros, lvs, gatesim, rtl, mutants, drc, levels, goals |
