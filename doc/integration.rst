@@ -536,7 +536,7 @@ its master and place.
 
    * - figure
      - frozen (P5)
-     - E11 after the first step
+     - E11
    * - cells added, resized, moved
      -
      - 466, 142, 129
@@ -563,20 +563,23 @@ Open items
 ----------
 
 - The top's sign-off of T15 after its ECO stage is SIGNOFF OPEN: setup at
-  slow misses by 0.719 ns on 23 of 16,197 endpoints (bank capture to the
-  replay multiplexer in ``u_hfb_ctrl``), one pin is over the slew limit
+  slow misses by 0.719 ns on 25 of 16,197 endpoints (bank capture to the
+  replay multiplexer in ``u_hfb_ctrl``, and the crossing from ``u_search0``'s
+  ``peak_valid`` into ``u_trk_cand`` at -0.178 ns, seen since the partition's
+  views carry sign-off's capacitance at slow), one pin is over the slew limit
   (the candidate table's ``A_DIN[33]``) and three and one over the
   capacitance limit at slow and typical (``signoff/pending``). Typical and
   fast setup, hold and clock slew are met.
-- Flat timing of T15 ECO with P5 (the flow's SPEF of each level) misses
-  setup at slow in ``func`` by 0.127 ns on 9 endpoints and hold in
-  ``shift`` by up to 0.074 ns on 2 endpoints. Sign-off's extraction gives
-  the top's worst path 0.6 ns more delay than the flow's; the difference has
-  not been analysed.
+- Flat timing of T15 ECO with P5 (sign-off's extraction of each level, run
+  G1) misses setup at slow in ``func`` by 0.719 ns on 36 endpoints, the
+  ``peak_valid`` crossing by 0.223 ns, and hold in ``shift`` by up to
+  0.109 ns at fast on 2 endpoints (removal of the reset synchronizer from
+  ``rst_n``).
 - The static IR drop and shift slack of the top are those of T10, the
   earlier floorplan.
-- The partition's timing views come from the flow's extraction, not from
-  sign-off's, and the clock figures of runs C1 and C2 were taken without
+- The partition's timing views come from the flow's extraction scaled to
+  sign-off's capacitance unit of each corner, not from sign-off's own
+  extraction, and the clock figures of runs C1 and C2 were taken without
   derates.
 - The partition ECO misses setup at slow and one capacitance limit (see
   above), and the top has not been built with it.
