@@ -49,6 +49,12 @@ PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
 PSS_SEARCH_ECO_SETUP_MARGIN ?= 0
 PSS_SEARCH_ECO_ENDPOINT_MARGIN ?= 0.45
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
+# repair on the whole block's new global routes before detailed routing ('all' only; eco_procs.tcl,
+# ::eco_grt_repair): rounds of repair_timing on the changed paths, their endpoint margin, and the capacitance
+# above which repair_design buffers or sizes any net (sign-off allows 300 fF)
+PSS_SEARCH_ECO_GRT_ROUNDS ?= sizeup,swap sizeup,swap
+PSS_SEARCH_ECO_GRT_ENDPOINT_MARGIN ?= 0.1
+PSS_SEARCH_ECO_GRT_MAX_CAP_PF ?= 0.28
 # routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
 # detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the
 # markers left before it falls back to 'all' (eco_procs.tcl says why 'all' is the default)
@@ -84,6 +90,8 @@ pss_search-eco-run:
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
 	    ECO_ENDPOINT_MARGIN=$(PSS_SEARCH_ECO_ENDPOINT_MARGIN) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
+	    ECO_GRT_ROUNDS="$(PSS_SEARCH_ECO_GRT_ROUNDS)" ECO_GRT_ENDPOINT_MARGIN=$(PSS_SEARCH_ECO_GRT_ENDPOINT_MARGIN) \
+	    ECO_GRT_MAX_CAP_PF=$(PSS_SEARCH_ECO_GRT_MAX_CAP_PF) \
 	    ECO_ROUTE_ITERATIONS=$(PSS_SEARCH_ECO_ROUTE_ITERATIONS) ECO_REROUTE=$(PSS_SEARCH_ECO_REROUTE) \
 	    ECO_MARKER_ROUNDS=$(PSS_SEARCH_ECO_MARKER_ROUNDS) ECO_CLOCK_KEEPOFF_UM=$(PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM) \
 	    || test -s $(PSS_SEARCH_ECO_RESULTS)/eco_patch_failed.odb

@@ -271,6 +271,9 @@ set margin_clock_pins [lsort -unique $margin_clock_pins]
 if {[llength $margin_clock_pins] == 0} {
     error "eco_patch: the new cells reach no register"
 }
+set ::eco_base_uncertainty $base_uncertainty
+set ::eco_margin_clock_pins $margin_clock_pins
+set ::eco_new_cells $new_cells
 set_clock_uncertainty -setup [expr {$base_uncertainty + $::env(ECO_ENDPOINT_MARGIN)}] $margin_clock_pins
 puts "eco_patch: $::env(ECO_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $margin_clock_pins] registers\
     on the changed paths (the reports below include it)"

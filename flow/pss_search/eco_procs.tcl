@@ -274,6 +274,7 @@ proc ::eco_detailed_route {block label} {
         set_global_routing_layer_adjustment Metal4 0.15
         set_routing_layers -signal Metal2-Metal4
         global_route -congestion_iterations 30 -verbose
+        ::eco_grt_repair $block $label
         ::eco_repair_antennas $block $::eco_cells_before $label -iterations 5
         set route_args [list -output_drc $report -verbose 1 -drc_report_iter_step 4]
         detailed_route {*}$route_args
@@ -296,6 +297,54 @@ proc ::eco_detailed_route {block label} {
     if {$violations > 0} {
         error "$label: $violations detailed-route violations remain"
     }
+}
+
+# Repair on the block's new global routes, before detailed routing ('all' only). Run E11's repair read placement
+# estimates: its changed paths ended at +0.18 ns there (net of a 0.45 ns endpoint margin), and sign-off's
+# extraction of the routed block gave -0.170 ns on 8 endpoints, and 327.8 fF at first_j, a frozen register
+# output whose wire the whole-block route had lengthened. On the frozen partition (run P5) the global-route
+# estimate was 0.04 ns below sign-off's slack, the placement estimate 0.19 ns above it. So the global routes are
+# estimated (with sign-off's capacitance scale, ihp_signoff_rc.tcl), capacitance and slew are repaired on any
+# net over ECO_GRT_MAX_CAP_PF (sign-off allows 300 fF), and setup and hold on the changed paths alone, with
+# ECO_GRT_ENDPOINT_MARGIN more setup uncertainty at the registers that the patch reaches. The changed nets are
+# routed globally again after each legalisation, as the flow's own global-route stage does.
+proc ::eco_grt_repair {block label} {
+    if {$::env(ECO_GRT_ROUNDS) eq ""} {
+        puts "$label: no repair on the global routes (ECO_GRT_ROUNDS is empty)"
+        return
+    }
+    estimate_parasitics -global_routing
+    set_clock_uncertainty -setup [expr {$::eco_base_uncertainty + $::env(ECO_GRT_ENDPOINT_MARGIN)}] $::eco_margin_clock_pins
+    puts "$label: $::env(ECO_GRT_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $::eco_margin_clock_pins]\
+        registers on the changed paths while repairing on global routes (the reports below include it)"
+    ::eco_report_paths "global route, before repair" $::eco_new_cells
+    set_max_capacitance $::env(ECO_GRT_MAX_CAP_PF) [current_design]
+    set before [llength [$block getInsts]]
+    repair_design -verbose
+    puts "$label: repair_design on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
+    ::eco_grt_legalize $block
+    foreach moves $::env(ECO_GRT_ROUNDS) {
+        set held [::eco_hold_unchanged $block $::eco_new_cells]
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $moves -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        ::eco_release $held
+        ::eco_grt_legalize $block
+        ::eco_report_paths "global route, after repair ($moves)" $::eco_new_cells
+    }
+}
+
+# legalises the new and changed cells and routes their nets globally again
+proc ::eco_grt_legalize {block} {
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::eco_cells_before [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    global_route -start_incremental
+    ::eco_legalize $block $::eco_cells_before $added $::env(ECO_NUDGE_UM)
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_grt_repair_congestion.rpt
+    estimate_parasitics -global_routing
 }
 
 proc ::eco_unroute_markers {block report} {
