@@ -32,29 +32,27 @@ all-eco: all
 	$(MAKE) sync_top-pss-eco
 
 # Every level rebuilt to GDS, the sign-off command in full at both levels, for the frozen design and with the
-# ECO, then the project's own checks. It runs outside CI, for some hours. Each step runs even when an earlier
-# one fails, and the target fails if any did. Each partition runs before the top that reads its report, and a
-# failed ECO build does not stop the frozen design's sign-off.
-SIGNOFF_JOBS ?= 8
+# ECO, then the project's own checks, in parallel where one result does not need another (scripts/signoff_all.sh
+# gives the order). It runs outside CI, for some hours. A step whose inputs failed is skipped, a failed ECO does
+# not stop the frozen design's sign-off, and the target fails if any step failed or was skipped. make release
+# does the same with the sign-off command's release bars (--release), where nothing may stay open.
+SIGNOFF_JOBS ?= 4
 FLAT_STA_ECO = FLAT_STA_TOP_NETLIST=$(EXTRACTION)/sync_top_pss_eco/layout/final.v \
     FLAT_STA_TOP_SPEF='$(EXTRACTION)/sync_top_pss_eco/parasitics/{pvt}.spef' \
     FLAT_STA_PARTITION_NETLIST=$(EXTRACTION)/pss_search_eco/layout/final.v \
     FLAT_STA_PARTITION_SPEF='$(EXTRACTION)/pss_search_eco/parasitics/{pvt}.spef' \
     FLAT_STA_OUT=$(CURDIR)/build/flatsta_eco
 
-signoff: all
-	status=0; \
-	$(MAKE) all-eco || status=1; \
-	signoff run signoff/pss_search.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search || status=1; \
-	signoff run signoff/sync_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top || status=1; \
-	signoff run signoff/pss_search_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/pss_search_eco || status=1; \
-	signoff run signoff/sync_top_pss_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/sync_top_pss_eco || status=1; \
-	for check in check-floorplan netver-scan netver-xprop-final netver-latency flat-sta \
-	    pss_search-eco-compare sync_top-pss-eco-compare; do \
-	    $(MAKE) $$check || status=1; \
-	done; \
-	$(MAKE) flat-sta $(FLAT_STA_ECO) || status=1; \
-	exit $$status
+.PHONY: release flat-sta-eco
+signoff:
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+
+release:
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RELEASE=1 scripts/signoff_all.sh
+
+# flat timing of the top with the partition's ECO
+flat-sta-eco:
+	$(MAKE) flat-sta $(FLAT_STA_ECO)
 
 # the test command that CI runs
 test ci:

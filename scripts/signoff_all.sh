@@ -1,0 +1,114 @@
+#!/bin/bash
+# make signoff: every level rebuilt to GDS, the sign-off command in full at both levels for the frozen design and
+# with the ECO, and the project's own checks, in parallel where one result does not need the other:
+#
+#   1. the frozen partition and its views (the top and the ECO both read them)
+#   2. the frozen top and its ECO stage | the ECO partition and its views | sign-off of the frozen partition
+#   3. sign-off of the frozen top and its checks (after the top) | sign-off of the ECO partition and its
+#      comparison (after the ECO) | the top with the ECO partition (after both), then its sign-off, comparison
+#      and flat timing
+#
+# Each step's output goes to build/signoff-all/STEP.log, and this script prints one line as each step starts
+# and ends. A step whose inputs failed is skipped and counts as failed. The script fails if any step failed or
+# was skipped. SIGNOFF_JOBS is each sign-off run's -j (up to three run at once), SIGNOFF_RELEASE=1 runs the
+# sign-off command with --release, and SIGNOFF_RECORD=1 with --record.
+set -u
+cd "$(dirname "$0")/.."
+MAKE=${MAKE:-make}
+JOBS=${SIGNOFF_JOBS:-4}
+LOG=build/signoff-all
+FLAGS=()
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && FLAGS+=(--release)
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && FLAGS+=(--record)
+rm -rf "$LOG"
+mkdir -p "$LOG"
+
+# step NAME COMMAND...: runs COMMAND into LOG/NAME.log and leaves its exit status in LOG/NAME.rc
+step() {
+    local name=$1
+    shift
+    echo "signoff-all: $(date -u +%H:%M) start $name"
+    "$@" >"$LOG/$name.log" 2>&1
+    local rc=$?
+    echo $rc >"$LOG/$name.rc"
+    if [ $rc = 0 ]; then
+        echo "signoff-all: $(date -u +%H:%M) pass $name"
+    else
+        echo "signoff-all: $(date -u +%H:%M) FAIL $name (exit $rc, $LOG/$name.log)"
+    fi
+    return $rc
+}
+
+skip() {
+    echo "signoff-all: skip $1: $2"
+    echo skipped >"$LOG/$1.rc"
+}
+
+# signoff_level NAME: the sign-off command in full on signoff/NAME.toml; its verdict line goes to the log's end
+signoff_level() {
+    signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1"
+}
+
+frozen_checks() {
+    local status=0 check
+    for check in check-floorplan netver-scan netver-xprop-final netver-latency flat-sta; do
+        step "$check" $MAKE "$check" || status=1
+    done
+    return $status
+}
+
+eco_top() {
+    step sync_top-pss-eco $MAKE sync_top-pss-eco || return 1
+    step signoff-sync_top_pss_eco signoff_level sync_top_pss_eco &
+    { step sync_top-pss-eco-compare $MAKE sync_top-pss-eco-compare
+      step flat-sta-eco $MAKE flat-sta-eco; } &
+    wait
+}
+
+# 1. the frozen partition
+if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE pss_search-views; then
+    # 2.
+    { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco; } &
+    top=$!
+    { step eco-src $MAKE eco-src && step pss_search-eco $MAKE pss_search-eco \
+        && step pss_search-eco-views $MAKE pss_search-eco-views; } &
+    eco=$!
+    step signoff-pss_search signoff_level pss_search &
+    # 3.
+    wait $top
+    top_rc=$?
+    if [ $top_rc = 0 ]; then
+        step signoff-sync_top signoff_level sync_top &
+        frozen_checks &
+    else
+        skip signoff-sync_top "the top was not built"
+        skip frozen-checks "the top was not built"
+    fi
+    wait $eco
+    eco_rc=$?
+    if [ $eco_rc = 0 ]; then
+        step signoff-pss_search_eco signoff_level pss_search_eco &
+        step pss_search-eco-compare $MAKE pss_search-eco-compare &
+    else
+        skip signoff-pss_search_eco "the ECO partition was not built"
+        skip pss_search-eco-compare "the ECO partition was not built"
+    fi
+    if [ $top_rc = 0 ] && [ $eco_rc = 0 ]; then
+        eco_top &
+    else
+        skip sync_top-pss-eco "the top or the ECO partition was not built"
+    fi
+    wait
+else
+    skip everything-else "the frozen partition was not built"
+fi
+
+failed=$(grep -L '^0$' "$LOG"/*.rc | sed "s|$LOG/||; s|\.rc$||" | tr '\n' ' ')
+for log in "$LOG"/signoff-*.log; do
+    [ -e "$log" ] && echo "$(basename "$log" .log): $(grep -h '^SIGNOFF ' "$log" | tail -1)"
+done
+if [ -n "$failed" ]; then
+    echo "signoff-all: failed or skipped: $failed"
+    exit 1
+fi
+echo "signoff-all: every step passed"

@@ -94,7 +94,9 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its own abstract must have the frozen pins and fit the frozen obstruction, and the frozen LEF is delivered), and its outline, pins and placement against the frozen database |
 | `make pss_search-lef-within-selftest` | the abstract fit check on the frozen LEF: itself and a narrower obstruction pass, a wider one and a pin on another layer fail |
 | `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
-| `make signoff` | `make all` and `make all-eco`, then `signoff run` in full at both levels for the frozen design and with the ECO, and the project's own checks (outside CI, some hours) |
+| `make signoff` | every level rebuilt, the ECO included, `signoff run` in full at both levels for the frozen design and with the ECO, and the project's own checks, in parallel where one result does not need another (`scripts/signoff_all.sh`; logs in `build/signoff-all/`; outside CI, some hours) |
+| `make release` | `make signoff` with the sign-off command's release bars (`--release`), where nothing may stay open |
+| `make flat-sta-eco` | flat timing of the top with the partition's ECO, from sign-off's extraction of both ECO levels |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from sign-off's netlist and extraction of each at each corner, every mode and corner, and its self-test |
