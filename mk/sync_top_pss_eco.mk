@@ -2,8 +2,9 @@
 
 # The top with the partition's ECO. The ECO keeps the partition's LEF, so the routed top of the top's own ECO
 # stage (variant eco) needs no new floorplan or route. This stage reads it with the ECO partition's Liberty and
-# GDS, repairs against sign-off's extraction only what then fails on paths through the partitions' pins
-# (flow/common/eco_repair.tcl, with no margin beyond sign-off's and with no port buffers added), routes again
+# GDS, repairs against sign-off's extraction only what then fails on paths through the partitions' pins and only
+# by the slack lost against the same database read with the frozen views (flow/common/eco_repair.tcl,
+# ECO_FROZEN_SLACKS; with no margin beyond sign-off's and with no port buffers added), routes again
 # only the nets that the repair touched (none, if nothing failed there), and
 # runs the flow's final report and GDS step, which merges the ECO partition's GDS, in a variant of its own.
 # signoff/sync_top_pss_eco.toml reads it.
@@ -13,6 +14,8 @@ SYNC_TOP_PSS_ECO_LOGS = $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_PSS
 SYNC_TOP_PSS_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_PSS_ECO_VARIANT))
 SYNC_TOP_PSS_ECO_RC = $(SYNC_TOP_WORK)/pss_eco_parasitics
 SYNC_TOP_PSS_ECO_SETUP_MARGIN ?= 0
+# hold is repaired only below this slack: the frozen top's hold paths stand as sign-off passed them
+SYNC_TOP_PSS_ECO_HOLD_MARGIN ?= 0
 # the repair may change only cells on paths through these instances' pins (eco_repair.tcl, ECO_SCOPE_INSTS)
 SYNC_TOP_PSS_ECO_SCOPE ?= u_search0 u_search1 u_search2 u_search3
 # touched: only the nets whose pins the repair changed lose their wires; all: every wire, as in the top's own ECO
@@ -27,6 +30,11 @@ SYNC_TOP_PSS_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)
 SYNC_TOP_PSS_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_PSS_ECO_VARIANT) \
     PSS_SEARCH_VIEWS=$(PSS_SEARCH_ECO_FINAL_RESULTS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
+# the same database and extraction read with the frozen partition's views, for the misses that the top had
+SYNC_TOP_PSS_ECO_FROZEN_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_PSS_ECO_VARIANT) \
+    PSS_SEARCH_VIEWS=$(PSS_SEARCH_VIEWS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
+SYNC_TOP_PSS_ECO_SPEF = slow $(SYNC_TOP_PSS_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_PSS_ECO_RC)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: sync_top-pss-eco sync_top-pss-eco-run sync_top-pss-eco-compare
 
@@ -44,10 +52,16 @@ sync_top-pss-eco-run:
 	mkdir -p $(SYNC_TOP_PSS_ECO_FOLDERS)
 	cp $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.odb
 	cp $(SYNC_TOP_ECO_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.sdc
+	rm -f $(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
+	$(SYNC_TOP_PSS_ECO_FROZEN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_3_eco_frozen \
+	    ECO_SPEF="$(SYNC_TOP_PSS_ECO_SPEF)" ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_KEEP_RESET_TREE=1 \
+	    ECO_SCOPE_INSTS="$(SYNC_TOP_PSS_ECO_SCOPE)" ECO_FROZEN_SLACKS_OUT=$(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
+	test -s $(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
 	$(SYNC_TOP_PSS_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_SPEF="slow $(SYNC_TOP_PSS_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_PSS_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
-	    ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_REROUTE=$(SYNC_TOP_PSS_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
-	    ECO_SCOPE_INSTS="$(SYNC_TOP_PSS_ECO_SCOPE)"
+	    ECO_SPEF="$(SYNC_TOP_PSS_ECO_SPEF)" \
+	    ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_PSS_ECO_HOLD_MARGIN) \
+	    ECO_REROUTE=$(SYNC_TOP_PSS_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
+	    ECO_SCOPE_INSTS="$(SYNC_TOP_PSS_ECO_SCOPE)" ECO_FROZEN_SLACKS=$(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
 	grep -q "^eco_repair: done" $(SYNC_TOP_PSS_ECO_LOGS)/5_4_eco.log
 	$(SYNC_TOP_PSS_ECO_ORFS) do-6_report
 	$(SYNC_TOP_PSS_ECO_ORFS) do-gds

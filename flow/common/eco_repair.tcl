@@ -162,9 +162,109 @@ if {[llength $scope_names] > 0} {
         their pins; [llength $scope_held] cells and nets held"
 }
 
+# The top with the partition's ECO repairs only what the partition's new timing loses, not the misses that the
+# top already had with the frozen partition, which stay open as they were.
+# ECO_FROZEN_SLACKS_OUT: a session with the frozen partition's views (on the same database and extraction) writes
+# each register or macro clock pin that captures a setup miss, with the worst slack there, and the counts of
+# slew and capacitance violations, then stops without changing anything.
+# ECO_FROZEN_SLACKS: the session with the ECO's views reads that file. Each such clock pin gets its frozen slack
+# as less setup uncertainty, so that the repair sees there only the slack lost against the frozen top, and
+# repair_design runs only if the ECO's views give more slew or capacitance violations than the frozen ones.
+proc ::eco_base_setup_uncertainty {} {
+    set channel [open $::env(BLOCK_SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $text -> base]} {
+        error "eco_repair: no setup uncertainty in $::env(BLOCK_SDC)"
+    }
+    return $base
+}
+# a pin by its name as a report prints it, with or without escapes
+proc ::eco_sta_pin {name} {
+    return [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+}
+set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[info exists ::env(ECO_FROZEN_SLACKS_OUT)] && $::env(ECO_FROZEN_SLACKS_OUT) ne ""} {
+    set report $::env(REPORTS_DIR)/eco_frozen_setup_ends.rpt
+    report_checks -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -format end \
+        -digits 4 > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set worst [dict create]
+    set ends 0
+    foreach line $lines {
+        if {![regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> endpoint kind required arrival slack]} {
+            if {[regexp {VIOLATED} $line]} {
+                error "eco_repair: unparsed line in $report: $line"
+            }
+            continue
+        }
+        incr ends
+        if {$kind in {input output inout}} {
+            puts "eco_repair: warning: the setup miss at port $endpoint ($slack ns) has no clock pin to carry it over;\
+                the repair may work on it"
+            continue
+        }
+        set pin [::eco_sta_pin $endpoint]
+        if {[llength $pin] != 1} {
+            error "eco_repair: the endpoint $endpoint names [llength $pin] pins"
+        }
+        set clock_pin ""
+        foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+            set iterm [sta::sta_to_db_pin $other]
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_pin [string map {\\ ""} [get_full_name $other]]
+            }
+        }
+        if {$clock_pin eq ""} {
+            error "eco_repair: the endpoint $endpoint has no pin on a clock net"
+        }
+        if {![dict exists $worst $clock_pin] || $slack < [dict get $worst $clock_pin]} {
+            dict set worst $clock_pin $slack
+        }
+    }
+    set channel [open $::env(ECO_FROZEN_SLACKS_OUT) w]
+    puts $channel "electrical $electrical_count"
+    dict for {pin slack} $worst {
+        puts $channel "$pin $slack"
+    }
+    close $channel
+    puts "eco_repair: frozen views: $ends setup endpoints miss, at [dict size $worst] clock pins;\
+        $electrical_count slew and capacitance violations; written to $::env(ECO_FROZEN_SLACKS_OUT)"
+    exit
+}
+set run_repair_design 1
+if {[info exists ::env(ECO_FROZEN_SLACKS)] && $::env(ECO_FROZEN_SLACKS) ne ""} {
+    set channel [open $::env(ECO_FROZEN_SLACKS)]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {![regexp {^electrical ([0-9]+)$} [lindex $lines 0] -> frozen_electrical]} {
+        error "eco_repair: $::env(ECO_FROZEN_SLACKS) does not start with the electrical count"
+    }
+    set base [::eco_base_setup_uncertainty]
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> pin slack]} {
+            error "eco_repair: unparsed line in $::env(ECO_FROZEN_SLACKS): $line"
+        }
+        # 0.1 ps more, since the report rounds to 4 digits
+        set_clock_uncertainty -setup [expr {$base + $slack - 0.0001}] [::eco_sta_pin $pin]
+    }
+    puts "eco_repair: [expr {[llength $lines] - 1}] clock pins carry their frozen setup miss as less uncertainty"
+    if {$electrical_count <= $frozen_electrical} {
+        set run_repair_design 0
+        puts "eco_repair: $electrical_count slew and capacitance violations, $frozen_electrical with the frozen views;\
+            no repair_design"
+    }
+    ::eco_report "with the frozen misses carried over"
+}
+
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if {$run_repair_design} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 # ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the partition's ECO keeps its frozen hold
 # paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations. Where the repair
