@@ -304,8 +304,8 @@ proc ::eco_detailed_route {block label} {
 # extraction of the routed block gave -0.170 ns on 8 endpoints, and 327.8 fF at first_j, a frozen register
 # output whose wire the whole-block route had lengthened. On the frozen partition (run P5) the global-route
 # estimate was 0.04 ns below sign-off's slack, the placement estimate 0.19 ns above it. So the global routes are
-# estimated (with sign-off's capacitance scale, ihp_signoff_rc.tcl), capacitance and slew are repaired on any
-# net over ECO_GRT_MAX_CAP_PF (sign-off allows 300 fF), and setup and hold on the changed paths alone, with
+# estimated (with sign-off's capacitance scale, ihp_signoff_rc.tcl), capacitance is repaired on the nets over
+# ECO_GRT_MAX_CAP_PF alone (sign-off allows 300 fF), and setup and hold on the changed paths alone, with
 # ECO_GRT_ENDPOINT_MARGIN more setup uncertainty at the registers that the patch reaches. The changed nets are
 # routed globally again after each legalisation, as the flow's own global-route stage does.
 proc ::eco_grt_repair {block label} {
@@ -318,11 +318,7 @@ proc ::eco_grt_repair {block label} {
     puts "$label: $::env(ECO_GRT_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $::eco_margin_clock_pins]\
         registers on the changed paths while repairing on global routes (the reports below include it)"
     ::eco_report_paths "global route, before repair" $::eco_new_cells
-    set_max_capacitance $::env(ECO_GRT_MAX_CAP_PF) [current_design]
-    set before [llength [$block getInsts]]
-    repair_design -verbose
-    puts "$label: repair_design on the global routes added [expr {[llength [$block getInsts]] - $before}] cells"
-    ::eco_grt_legalize $block
+    ::eco_repair_capacitance $block $label $::env(ECO_GRT_MAX_CAP_PF)
     foreach moves $::env(ECO_GRT_ROUNDS) {
         set held [::eco_hold_unchanged $block $::eco_new_cells]
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $moves -verbose
@@ -331,6 +327,82 @@ proc ::eco_grt_repair {block label} {
         ::eco_grt_legalize $block
         ::eco_report_paths "global route, after repair ($moves)" $::eco_new_cells
     }
+}
+
+# Capacitance over limit_pf is repaired on those nets alone: their drivers and loads are free and every other
+# cell and net is held (a held load stops any buffer on its net, RSZ-3006). A first try (run E12, killed) ran repair_design on the whole block: it buffered 66 nets
+# of the frozen partition for fanout (9 or 10 loads against 8), which sign-off does not judge, and after their
+# legalisation the changed paths went from -0.27 to -0.88 ns in the global-route estimate.
+proc ::eco_repair_capacitance {block label limit_pf} {
+    set_max_capacitance $limit_pf [current_design]
+    set report $::env(REPORTS_DIR)/${label}_grt_capacitance.rpt
+    report_check_types -max_capacitance -violators -digits 4 > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set free [dict create]
+    set free_nets [dict create]
+    set count 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit cap slack]} {
+            if {[regexp {VIOLATED} $line]} {
+                error "$label: unparsed line in $report: $line"
+            }
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+        if {[llength $pin] != 1} {
+            puts "$label: warning: $name drives $cap pF (at most $limit_pf pF) and is not a cell pin; not repaired"
+            continue
+        }
+        incr count
+        puts "$label: $name drives $cap pF (at most $limit_pf pF on the global routes)"
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        dict set free_nets [$net getName] 1
+        foreach other [$net getITerms] {
+            dict set free [[$other getInst] getName] 1
+        }
+    }
+    if {$count == 0} {
+        puts "$label: no pin over $limit_pf pF on the global routes"
+        return
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $free [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    set before [llength [$block getInsts]]
+    repair_design -verbose
+    ::eco_release $held
+    # A frozen register or clock-tree cell keeps its master (::eco_check_clock_cells): a resize of one is undone,
+    # and the buffers that the repair put on its net stay.
+    set db [ord::get_db]
+    set undone 0
+    foreach name [dict keys $free] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [::eco_on_clock $inst] && [dict exists $::eco_cells_before $name]} {
+            set master [lindex [dict get $::eco_cells_before $name] 0]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [$db findMaster $master]
+                incr undone
+            }
+        }
+    }
+    puts "$label: $undone resizes of cells on clock nets undone"
+    puts "$label: $count pins over $limit_pf pF; repair_design on their nets added\
+        [expr {[llength [$block getInsts]] - $before}] cells"
+    ::eco_grt_legalize $block
+    report_check_types -max_capacitance -violators
 }
 
 # legalises the new and changed cells and routes their nets globally again
