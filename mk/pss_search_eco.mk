@@ -39,7 +39,10 @@ PSS_SEARCH_ECO_CLOCK_KEEPOFF_UM ?= 0
 # through a sg13g2_nand4_1 (0.51 ns at slow) and a sg13g2_nor4_2 (0.49 ns) of energy_saturate, which have no
 # larger size for the repair to choose; ABC's mapper does not see the wires that they drive.
 PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
-PSS_SEARCH_ECO_SATURATE_DONT_USE ?= sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2
+# Run E12's second try had a sg13g2_a221oi_1 (0.57 ns) and a sg13g2_nand3_1 (0.62 ns) on its worst path, with no
+# larger size either; complex gates that come only in size 1 are left out too.
+PSS_SEARCH_ECO_SATURATE_DONT_USE ?= sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2 sg13g2_a221oi_1 sg13g2_a22oi_1 \
+    sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_o21ai_1 sg13g2_nor3_1
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
 # The repair reads placement estimates. On run E8's worst path they gave +0.013 ns where sign-off's extraction
@@ -50,11 +53,14 @@ PSS_SEARCH_ECO_SETUP_MARGIN ?= 0
 PSS_SEARCH_ECO_ENDPOINT_MARGIN ?= 0.45
 PSS_SEARCH_ECO_HOLD_MARGIN ?= 0.05
 # repair on the whole block's new global routes before detailed routing ('all' only; eco_procs.tcl,
-# ::eco_grt_repair): rounds of repair_timing on the changed paths, their endpoint margin, and the capacitance
-# above which repair_design buffers or sizes any net (sign-off allows 300 fF)
-PSS_SEARCH_ECO_GRT_ROUNDS ?= sizeup,swap sizeup,swap
+# ::eco_grt_repair): rounds of repair_timing on the changed paths (none: in both tries of run E12 they lost slack,
+# -0.27 to -0.88 and -0.60 to -1.01 ns in the global-route estimate, after each round's legalisation), their
+# endpoint margin, and the capacitance on the global routes above which a net is repaired. Sign-off allows
+# 300 fF. On E12's second try the global routes read 280 to 301 fF on 26 frozen nets that sign-off passes at
+# P5 (worst 275.9 fF there), and E11's first_j, 327.8 fF in sign-off, lies above 320.
+PSS_SEARCH_ECO_GRT_ROUNDS ?=
 PSS_SEARCH_ECO_GRT_ENDPOINT_MARGIN ?= 0.1
-PSS_SEARCH_ECO_GRT_MAX_CAP_PF ?= 0.28
+PSS_SEARCH_ECO_GRT_MAX_CAP_PF ?= 0.32
 # routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
 # detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the
 # markers left before it falls back to 'all' (eco_procs.tcl says why 'all' is the default)

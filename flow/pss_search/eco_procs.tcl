@@ -309,16 +309,19 @@ proc ::eco_detailed_route {block label} {
 # ECO_GRT_ENDPOINT_MARGIN more setup uncertainty at the registers that the patch reaches. The changed nets are
 # routed globally again after each legalisation, as the flow's own global-route stage does.
 proc ::eco_grt_repair {block label} {
-    if {$::env(ECO_GRT_ROUNDS) eq ""} {
-        puts "$label: no repair on the global routes (ECO_GRT_ROUNDS is empty)"
+    if {$::env(ECO_GRT_ROUNDS) eq "" && $::env(ECO_GRT_MAX_CAP_PF) eq ""} {
+        puts "$label: no repair on the global routes (ECO_GRT_ROUNDS and ECO_GRT_MAX_CAP_PF are empty)"
         return
     }
     estimate_parasitics -global_routing
     set_clock_uncertainty -setup [expr {$::eco_base_uncertainty + $::env(ECO_GRT_ENDPOINT_MARGIN)}] $::eco_margin_clock_pins
     puts "$label: $::env(ECO_GRT_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $::eco_margin_clock_pins]\
-        registers on the changed paths while repairing on global routes (the reports below include it)"
+        registers on the changed paths on global routes (the reports below include it)"
     ::eco_report_paths "global route, before repair" $::eco_new_cells
-    ::eco_repair_capacitance $block $label $::env(ECO_GRT_MAX_CAP_PF)
+    if {$::env(ECO_GRT_MAX_CAP_PF) ne ""} {
+        ::eco_repair_capacitance $block $label $::env(ECO_GRT_MAX_CAP_PF)
+        ::eco_report_paths "global route, after the capacitance repair" $::eco_new_cells
+    }
     foreach moves $::env(ECO_GRT_ROUNDS) {
         set held [::eco_hold_unchanged $block $::eco_new_cells]
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $moves -verbose
