@@ -446,3 +446,80 @@ Still open for the ECO partition: setup at slow on the changed paths
 (0.170 ns on 8 endpoints), ``first_j``'s capacitance after the whole-block
 route, and a way to route a repair against sign-off's extraction without
 routing the block again.
+
+E12: repair on the global routes, and the patch mapped without weak gates
+-------------------------------------------------------------------------
+
+The partition was rebuilt from the committed files on a new machine (``make
+pss_search-final pss_search-views`` at ``dccb021``, 6 threads, 65 minutes):
+setup +0.42 ns and TNS 0 in the flow's final report, as P5.
+
+E11's repair read placement estimates, which put its changed paths at
++0.18 ns (net of the 0.45 ns endpoint margin) where sign-off's extraction of
+the routed block gave -0.170 ns. E12 adds a repair on the whole block's new
+global routes, after the placement rounds and before detailed routing
+(``::eco_grt_repair`` in ``flow/pss_search/eco_procs.tcl``), estimated with
+sign-off's capacitance scale. Three tries, 6 threads each, beside the top's
+rebuild:
+
+.. list-table:: Worst setup slack at slow on the changed paths (ns)
+   :header-rows: 1
+
+   * - try
+     - commit
+     - settings
+     - placement rounds (0.45 ns margin)
+     - global routes, before (0.1 ns margin)
+     - after the global-route repair
+   * - 1
+     - ``09e7f7c``
+     - ``repair_design`` on the whole block over 0.28 pF, then two sizing rounds
+     - -0.40, -0.27
+     - -0.27
+     - -0.88, -0.78
+   * - 2
+     - ``958bbd1``
+     - capacitance repaired on the nets over 0.28 pF alone, then two sizing rounds
+     - as try 1
+     - -0.27
+     - -0.60, -1.01
+   * - 3
+     - ``735fbe5``
+     - ``energy_saturate`` mapped without the complex gates that come only in size 1; no sizing round on the global routes; capacitance repaired on the nets over 0.32 pF alone
+     - -0.01 (three rounds)
+     - -0.49
+     - -0.49 (8 nets over 0.32 pF, 9 buffers)
+
+In try 1, ``repair_design`` buffered 66 nets of the frozen partition for
+fanout (9 or 10 loads against the Liberty's 8, which sign-off does not judge
+and P5 passed with), and in both tries each sizing round's legalisation and
+new global routes lost slack, so tries 1 and 2 were stopped at the start of
+detailed routing. Try 2's worst path ran through ``energy_saturate``'s
+``sg13g2_a221oi_1`` (0.57 ns) and ``sg13g2_nand3_1`` (0.62 ns), which have no
+larger size; try 3 maps ``energy_saturate`` without the complex gates that
+come only in size 1 (194 cells, ABC's own delay estimate 1.09 ns against its
+target of 0.5 ns).
+
+The global-route estimate of the changed paths lies well below the
+placement estimate: 0.35 ns in try 1 and 0.83 ns in try 3 (placement +0.44 ns
+without the margin, global routes -0.39 ns). In try 3 the worst path on the
+global routes no longer runs through the patch: it is the frozen adder of
+``u_energy``, where the whole-block global route gave the net of
+``_14179_`` (a frozen ``sg13g2_nand4_1``) 57 fF and 0.91 ns. On the frozen
+block's own route the same path met; each new route of the whole block
+brings such detours on frozen paths that the ECO's repair does not see in
+placement estimates and may not change.
+
+Try 3 (variant ``eco``, ``735fbe5``) routed with no violation and no antenna
+violation in 1 hour 29 minutes (6 threads, beside the top's rebuild). The
+flow's final report gives setup 0.00 ns at slow (the flow's SPEF, at the
+kit's capacitance). ``make pss_search-eco-compare`` and the view fit::
+
+   PASS outline: die 1615.68 x 680.40 um and core unchanged
+   PASS pins: 100 pins with the same direction, layer, shape and place
+   PASS placement: 47,235 of 47,349 frozen cells keep their place (99.76%, at least 95%)
+   cells: 478 added, 0 removed, 121 resized, 114 moved
+   added cells span 1286.9 x 638.8 um: cell density there 64.2% frozen, 64.8% after the ECO
+   234 bins of 25 um hold added cells: mean density 71.2% frozen, 74.6% after, fullest 99.1% and 98.8%
+   eco_compare: PASS
+   lef_within: PASS pins equal, 5 obstruction rectangles inside the frozen abstract's
