@@ -146,8 +146,11 @@ if {[llength $scope_names] > 0} {
                     dict set free_nets [[$iterm getNet] getName] 1
                 }
             }
-        } elseif {![$inst isDoNotTouch] && ![string match sg13g2_antennanp* [[$inst getMaster] getName]]} {
-            # antenna diodes are only loads; held, they stop any buffer on their nets (RSZ-3006)
+        } elseif {![$inst isDoNotTouch] && ![string match sg13g2_antennanp* [[$inst getMaster] getName]] \
+            && ![[$inst getMaster] isBlock]} {
+            # Antenna diodes are only loads; held, they stop any buffer on their nets (RSZ-3006). So do the
+            # partitions and SRAMs, which no repair can change: a buffer before u_search0/seed_data[12] stopped
+            # the first try of the top with the ECO partition.
             $inst setDoNotTouch 1
             lappend scope_held $inst
         }
