@@ -523,3 +523,33 @@ kit's capacitance). ``make pss_search-eco-compare`` and the view fit::
    234 bins of 25 um hold added cells: mean density 71.2% frozen, 74.6% after, fullest 99.1% and 98.8%
    eco_compare: PASS
    lef_within: PASS pins equal, 5 obstruction rectangles inside the frozen abstract's
+
+Try 3 signed off (``signoff run signoff/pss_search_eco.toml -j 6 --record``
+at ``735fbe5``, 36 minutes beside the top's ECO stage; row ``pss_search_eco``
+of ``runs/signoff.csv`` replaced)::
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.23466 ns (at least 0), u_energy/lane_k[1]$_DFF_P_/Q to
+                u_energy/sum_value[41]$_DFF_P_/D; 45 of 9388 endpoints miss, by 5.337 ns in all
+   SIGNOFF FAIL pss_search_eco (not signed off): 28 passed; failed: slack;
+           not applicable: macros, rebuilt, levels, faults, record
+
+The capacitance repair on the global routes cleared the electrical group
+(E11's ``first_j`` at 327.8 fF), and frozen, equiv, DRC, LVS, routing,
+antenna, goals (99.76% of frozen cells kept), bench, coverage, mutants and
+gatesim pass; hold is +0.017 ns. Setup is worse than E11's (-0.170 ns on 8
+endpoints). Sign-off's worst path is the one that the global-route estimate
+named: from ``lane_k[1]`` through the frozen register-file select tree and
+adder, where the frozen ``sg13g2_nand4_1`` ``_14179_`` drives 67.9 fF
+(1.07 ns) and the frozen ``place13211`` (``sg13g2_buf_2``) 240.5 fF
+(0.59 ns, 0.83 ns of slew at the register), to ``sum_value[41]``. Both are
+wires of frozen nets that the whole-block route made longer; the patch's own
+cells on it are the OR gate at ``update`` (0.27 ns).
+
+Next step for the ECO partition: route only the nets that the patch and the
+repair touched, keeping every frozen wire, so that the frozen paths keep the
+timing that P5 signed off. The touched-net route of E2 to E6 routed every net
+(``global_route -end_incremental`` after ``pin_access`` leaves no wire), and
+without ``pin_access`` detailed routing stopped with DRT-1231; neither has
+been solved.
