@@ -16,6 +16,11 @@ SYNC_TOP_PSS_ECO_RC = $(SYNC_TOP_WORK)/pss_eco_parasitics
 SYNC_TOP_PSS_ECO_SETUP_MARGIN ?= 0
 # hold is repaired only below this slack: the frozen top's hold paths stand as sign-off passed them
 SYNC_TOP_PSS_ECO_HOLD_MARGIN ?= 0
+# Slew and capacitance are not repaired (1 to repair them on the paths through the partitions' pins when the
+# ECO's views add violations). On run T16 with E12 the ECO's views added violations, repair_design put 16 buffers
+# on such paths (frozen misses among them), and the route of their 32 nets stood at 2,838 markers after three
+# iterations, since the other nets keep their wires; the whole top routed again takes over an hour.
+SYNC_TOP_PSS_ECO_REPAIR_DESIGN ?= 0
 # the repair may change only cells on paths through these instances' pins (eco_repair.tcl, ECO_SCOPE_INSTS)
 SYNC_TOP_PSS_ECO_SCOPE ?= u_search0 u_search1 u_search2 u_search3
 # touched: only the nets whose pins the repair changed lose their wires; all: every wire, as in the top's own ECO
@@ -60,6 +65,7 @@ sync_top-pss-eco-run:
 	$(SYNC_TOP_PSS_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF="$(SYNC_TOP_PSS_ECO_SPEF)" \
 	    ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_PSS_ECO_HOLD_MARGIN) \
+	    ECO_REPAIR_DESIGN=$(SYNC_TOP_PSS_ECO_REPAIR_DESIGN) \
 	    ECO_REROUTE=$(SYNC_TOP_PSS_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
 	    ECO_SCOPE_INSTS="$(SYNC_TOP_PSS_ECO_SCOPE)" ECO_FROZEN_SLACKS=$(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
 	grep -q "^eco_repair: done" $(SYNC_TOP_PSS_ECO_LOGS)/5_4_eco.log

@@ -238,7 +238,11 @@ if {[info exists ::env(ECO_FROZEN_SLACKS_OUT)] && $::env(ECO_FROZEN_SLACKS_OUT) 
         $electrical_count slew and capacitance violations; written to $::env(ECO_FROZEN_SLACKS_OUT)"
     exit
 }
-set run_repair_design 1
+# ECO_REPAIR_DESIGN = 0: no repair_design at all
+set run_repair_design [expr {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)}]
+if {!$run_repair_design} {
+    puts "eco_repair: no repair_design (ECO_REPAIR_DESIGN is 0)"
+}
 if {[info exists ::env(ECO_FROZEN_SLACKS)] && $::env(ECO_FROZEN_SLACKS) ne ""} {
     set channel [open $::env(ECO_FROZEN_SLACKS)]
     set lines [split [string trim [read $channel]] "\n"]
@@ -255,7 +259,7 @@ if {[info exists ::env(ECO_FROZEN_SLACKS)] && $::env(ECO_FROZEN_SLACKS) ne ""} {
         set_clock_uncertainty -setup [expr {$base + $slack - 0.0001}] [::eco_sta_pin $pin]
     }
     puts "eco_repair: [expr {[llength $lines] - 1}] clock pins carry their frozen setup miss as less uncertainty"
-    if {$electrical_count <= $frozen_electrical} {
+    if {$run_repair_design && $electrical_count <= $frozen_electrical} {
         set run_repair_design 0
         puts "eco_repair: $electrical_count slew and capacitance violations, $frozen_electrical with the frozen views;\
             no repair_design"
