@@ -460,3 +460,25 @@ was not measured in that run.
      -
      - sign-off's slow SPEF has 1.12 times the flow's capacitance
      - ``g1_extraction_gap.rst``
+   * - E12
+     - ``pss_search`` ECO
+     - try 3 at ``735fbe5``, 6 threads (tries 1 and 2 at ``09e7f7c`` and ``958bbd1`` stopped before detailed routing)
+     - GDS; its abstract fits the frozen one
+     - -0.01 after the placement rounds (net of the 0.45 ns margin), -0.49 on the global routes (net of 0.1 ns); 0.00 in the flow's final report; -0.235 (45 endpoints) in sign-off
+     - -5.337 in sign-off
+     - +0.017 (sign-off)
+     - 0
+     - 0 and 0 antenna violations
+     - 478 added, 121 resized, 114 moved; 99.76% kept; density near the patch 64.8% (64.2% frozen)
+     - ``e2_partition_eco.rst``
+   * - T16
+     - ``sync_top``
+     - T15's flow rebuilt on a new machine at ``735fbe5``, 8 threads; its ECO stage stopped in detailed routing; the top with the ECO partition (E12) from its base variant
+     - GDS (base variant and ``pss_eco``)
+     - -0.04 in the flow's final report; -0.4495 (6 endpoints) in sign-off of the base variant
+     - -0.04 (flow)
+     - -0.0017 at fast on 1 endpoint (sign-off)
+     - 0
+     - 0
+     - with the ECO partition: 0 cells added, resized or moved
+     - ``t16_top_rebuild.rst``

@@ -4,9 +4,9 @@
 #
 #   1. the frozen partition and its views (the top and the ECO both read them)
 #   2. the frozen top and its ECO stage | the ECO partition and its views | sign-off of the frozen partition
-#   3. sign-off of the frozen top and its checks (after the top) | sign-off of the ECO partition and its
-#      comparison (after the ECO) | the top with the ECO partition (after both), then its sign-off, comparison
-#      and flat timing
+#   3. sign-off of the frozen top (after the top and the partition's run) and its checks | sign-off of the ECO
+#      partition and its comparison (after the ECO) | the top with the ECO partition (after both), then its
+#      sign-off (after the ECO partition's run and the frozen top's), comparison and flat timing
 #
 # Each step's output goes to build/signoff-all/STEP.log, and this script prints one line as each step starts
 # and ends. A step whose inputs failed is skipped and counts as failed. The script fails if any step failed or
@@ -44,9 +44,22 @@ skip() {
     echo skipped >"$LOG/$1.rc"
 }
 
-# signoff_level NAME: the sign-off command in full on signoff/NAME.toml; its verdict line goes to the log's end
+# signoff_level NAME: the sign-off command in full on signoff/NAME.toml; its verdict line goes to the log's end.
+# The top's runs take one at a time (a lock): each needs over 16 GB during drc, and two of them beside the
+# other steps ran a 48 GB machine out of memory.
 signoff_level() {
-    signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1"
+    case $1 in
+        sync_top*) flock "$LOG/top.lock" signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1" ;;
+        *) signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1" ;;
+    esac
+}
+
+# await NAME: waits until step NAME has ended. The top's lvs reads the partition's own sign-off of the GDS that
+# it merges, so each top run waits for its partition's run.
+await() {
+    while [ ! -e "$LOG/$1.rc" ]; do
+        sleep 20
+    done
 }
 
 frozen_checks() {
@@ -59,7 +72,7 @@ frozen_checks() {
 
 eco_top() {
     step sync_top-pss-eco $MAKE sync_top-pss-eco || return 1
-    step signoff-sync_top_pss_eco signoff_level sync_top_pss_eco &
+    { await signoff-pss_search_eco; step signoff-sync_top_pss_eco signoff_level sync_top_pss_eco; } &
     { step sync_top-pss-eco-compare $MAKE sync_top-pss-eco-compare
       step flat-sta-eco $MAKE flat-sta-eco; } &
     wait
@@ -78,7 +91,7 @@ if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE p
     wait $top
     top_rc=$?
     if [ $top_rc = 0 ]; then
-        step signoff-sync_top signoff_level sync_top &
+        { await signoff-pss_search; step signoff-sync_top signoff_level sync_top; } &
         frozen_checks &
     else
         skip signoff-sync_top "the top was not built"

@@ -1,0 +1,92 @@
+T16: the top rebuilt, and the top with the ECO partition
+=========================================================
+
+The build folder was lost with a machine. ``make pss_search-final
+pss_search-views`` and then ``make sync_top-final`` rebuilt both levels from
+the committed files (the top's inputs as at ``dccb021``; 6 threads for the
+partition, 8 for the top). The partition gave P5's figures again (setup
++0.42 ns, TNS 0 in the flow's final report). The top did not give T15's:
+since ``9328a9f`` the partition's timing views carry sign-off's capacitance
+unit at each corner, so the top's flow repairs against different partition
+timing than T15 did. This rebuild is therefore a run of its own, T16.
+
+Base variant
+------------
+
+Synthesis to GDS took 1 hour 50 minutes on 8 threads, beside the partition's
+ECO runs. The flow's final report gives setup -0.04 ns (TNS -0.04 ns) at slow,
+against -0.31 ns for T15's base variant.
+
+``signoff run signoff/sync_top.toml -j 6 -D variant=base`` (``735fbe5``) was
+stopped after 47 minutes, during ``drc``, because the machine ran short of
+memory for the ECO top's run below. Groups that had reported::
+
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 30 pins over; worst u_cfg_regs/g_stage[5].u_stage_gate/u_icg/GATE
+                3.483 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_hfb_ctrl/_4051_/Y 317.4 fF (at most 300),
+                hold31986/X 315.3 fF
+           (the same in shift)
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.4495 ns (at least 0), u_hfb_ctrl/g_bank[7].select_lane[4]$_SDFF_PN0_/Q
+                to u_hfb_ctrl/replay_parts[13]$_DFF_P_/D; 6 of 16197 endpoints miss, by 0.7008 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.001721 ns (at least 0), u_cfg_regs/g_stage[4].g_wide.stored[8]$_DFF_P_/Q
+                to u_cfg_regs/ephemeris[104]$_DFF_PN0_/D; 1 of 16197 endpoints miss
+           fail hold/shift/fast_1p32V_m40C: -0.001733 ns, the same path
+   ERROR lvs          12 of 13 items passed
+           error inside/pss_search: nothing shows that this macro is clean: give its SPICE as netlist, or give
+                its gds and sign that off first
+
+Passed: lock, design, size, structure, bench, equiv, placement, crossings,
+antenna, parasitics, corners, coverage, grid, constrained, clocks,
+exceptions, sdc, power, gatesim, routing, macros, ir, mutants, rtl. Not
+reported: drc, levels, goals, record. ``lvs`` needs the partition's own run on
+its rebuilt GDS in ``build/signoff/pss_search`` first, which had not been made
+when the top's run started. The base variant is not the top's final
+database: the ECO stage repairs slew, capacitance, setup and hold against
+sign-off's extraction.
+
+The top's ECO stage
+-------------------
+
+``make sync_top-eco`` read sign-off's extraction of the base (setup -0.45 ns,
+hold -0.00 ns in its session), repaired 178 cells to -0.02 ns and routed the
+whole top again. Detailed routing reached no violation after 16 iterations
+(1 hour 30 minutes, one iteration alone over 40 minutes on one thread); the
+antenna check then found 29 nets, and the route after their repair was at its
+second iteration when the stage was stopped, at 1 hour 38 minutes, to free
+memory for the sign-off below. The top's final database of this build
+therefore does not exist yet.
+
+The top with the ECO partition
+------------------------------
+
+The top with the ECO partition (run E12's third try) was built from T16's
+base variant, since its ECO stage had not finished::
+
+   make sync_top-pss-eco-run SYNC_TOP_ECO_VARIANT=base
+
+The stage reads sign-off's extraction of the base twice, in two sessions:
+first with the frozen partition's views, which gave 8 register clock pins
+capturing setup misses and 34 slew and capacitance violations; then with the
+ECO partition's views, where each of those clock pins carries its frozen miss
+as less uncertainty. With the ECO's views nothing failed setup on a path
+through the partitions' pins: the partition's ECO changes no port timing
+that the top needs repaired. Hold missed by 2 ps at one endpoint outside the
+paths through the partitions (the same as the base's sign-off), which the
+scoped repair may not change. A first try repaired slew and capacitance on
+the paths through the partitions' pins as well (16 buffers, since the ECO's
+views added violations among many that the frozen top already had); its
+touched-net route stood at 2,838 markers after three iterations and was
+stopped, and slew and capacitance repair is now off in this stage
+(``SYNC_TOP_PSS_ECO_REPAIR_DESIGN``). The second try changed no cell and
+routed nothing; the flow's final report and GDS step merged the ECO
+partition's GDS.
+
+``make sync_top-pss-eco-compare SYNC_TOP_ECO_VARIANT=base``::
+
+   PASS outline: die 6624.96 x 1247.40 um and core unchanged
+   PASS pins: 163 pins with the same direction, layer, shape and place
+   PASS placement: 58,025 of 58,025 frozen cells keep their place (100.00%, at least 95%)
+   cells: 0 added, 0 removed, 0 resized, 0 moved
+   eco_compare: PASS
