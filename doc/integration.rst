@@ -518,46 +518,56 @@ at its largest value instead of wrapping. The change is made as an ECO on the
 signed-off partition (``make pss_search-eco``, variant ``eco``; plan,
 Saturating-sum ECO). The patch's cells are placed into free sites with every
 frozen cell locked, the changed paths are repaired from placement estimates
-with 0.45 ns of extra setup margin at the registers they reach, and the
-whole block is routed again. A second step that repairs against sign-off's
-extraction (``make pss_search-eco-sr``) did not keep its repair through
-routing and is not part of the ECO.
+with 0.45 ns of extra setup margin at the registers they reach, the whole
+block is routed again globally, nets over 320 fF on those global routes are
+repaired, and the block is routed in detail.
 
 For the integrator the ECO changes only the partition's Liberty views and
 GDS. The outline, the 100 pins and the LEF stay exactly as frozen. While the
 ECO routes, the die is held at the frozen abstract's obstruction, so the
-ECO's own abstract lies inside the frozen one (run E11: 0.96 um narrower on
-the west edge, the other edges equal), and ``make pss_search-eco-views``
-delivers the frozen LEF after checking that fit. Every clock-tree cell keeps
-its master and place.
+ECO's own abstract lies inside the frozen one (0.96 um narrower on the west
+edge, the other edges equal), and ``make pss_search-eco-views`` delivers the
+frozen LEF after checking that fit. Every clock-tree cell keeps its master
+and place.
 
-.. list-table:: ECO partition, run E11 (``runs/e2_partition_eco.rst``)
+.. list-table:: ECO partition, runs E11 and E12 (``runs/e2_partition_eco.rst``)
    :header-rows: 1
 
    * - figure
      - frozen (P5)
      - E11
+     - E12 (the ECO partition)
    * - cells added, resized, moved
      -
      - 466, 142, 129
+     - 478, 121, 114
    * - frozen cells in place
      -
      - 99.73%
+     - 99.76%
    * - cell density near the patch
-     - 64.6%
+     - 64.6% (E12's span: 64.2%)
      - 65.2%
+     - 64.8%
    * - setup at slow, sign-off
      - +0.0995 ns
-     - -0.170 ns on 8 endpoints (``lane_k`` to the register files)
+     - -0.170 ns on 8 endpoints
+     - -0.235 ns on 45 endpoints (frozen adder wires lengthened by the route)
    * - hold at fast, sign-off
      - +0.0081 ns
      - +0.012 ns
+     - +0.017 ns
    * - capacitance
      - met
      - ``first_j`` 327.8 fF (300 fF limit)
+     - met
 
-The top has not been built or signed off with the ECO partition, so the
-hand-off's ``HANDOFF_ECO=1`` files do not exist yet.
+The top with the ECO partition (``make sync_top-pss-eco``, variant
+``pss_eco``) reads the routed top with the frozen partition's views and then
+with the ECO's, and repairs only setup slack that the ECO loses on paths
+through the partitions' pins. With E12 it lost none, so no cell of the top
+changed (run T16, built from the top's base variant; ``runs/t16_top_rebuild.rst``):
+the ECO needs nothing from the top but the new Liberty and GDS. {INTTPE}
 
 Open items
 ----------
@@ -581,5 +591,7 @@ Open items
   sign-off's capacitance unit of each corner, not from sign-off's own
   extraction, and the clock figures of runs C1 and C2 were taken without
   derates.
-- The partition ECO misses setup at slow and one capacitance limit (see
-  above), and the top has not been built with it.
+- The partition ECO misses setup at slow by 0.235 ns (see above). The top
+  rebuilt on a new machine (T16) differs from T15 and its ECO stage has not
+  finished; the top with the ECO partition was built from T16's base
+  variant.

@@ -90,3 +90,30 @@ partition's GDS.
    PASS placement: 58,025 of 58,025 frozen cells keep their place (100.00%, at least 95%)
    cells: 0 added, 0 removed, 0 resized, 0 moved
    eco_compare: PASS
+
+Flat timing with the ECO
+------------------------
+
+``make flat-sta-eco`` (``735fbe5``, 3 jobs): T16 with the ECO partition
+(variant ``pss_eco``) and E12, each level from sign-off's netlist and
+extraction at each corner, every net annotated, no endpoint unconstrained.
+Summary (``scripts/flat_sta.py``'s ``summary.csv``, ns)::
+
+   mode  corner  setup WNS  TNS      failing  hold WNS  failing  crossing setup  crossing hold
+   func  slow    -0.4495    -19.069  222      +0.0069   0        -0.1047         +0.8667
+   func  typ     +1.4168     0       0        +0.0148   0        +2.626          +0.4317
+   func  fast    +2.1985     0       0        -0.0017   1        +4.1821         +0.1914
+   shift slow    +22.4986    0       0        +0.0070   0        +33.0748        +0.8669
+   shift typ     +25.3214    0       0        +0.0148   0        +35.8718        +0.4316
+   shift fast    +26.9335    0       0        -0.0541   3        +37.4495        +0.1913
+
+The worst setup path is the top's own (``u_hfb_ctrl`` bank capture to the
+replay multiplexer, as in the top's sign-off). Of the 40 worst setup
+endpoints reported, 39 lie inside the four partitions: the ECO partition's
+setup miss (E12, -0.235 ns) counts once in each copy. The worst crossing at
+slow is the recovery of ``u_search2``'s ``u_reference`` registers from
+``u_reset_sync`` (-0.105 ns); the ``peak_valid`` crossing into
+``u_trk_cand`` meets by 0.308 ns in T16. Hold misses: ``u_cfg_regs``
+``ephemeris[104]`` at fast (2 ps, as in the top's sign-off) and, in
+``shift`` at fast, the reset synchronizer's removal from ``rst_n`` (-0.054 ns
+on 3 endpoints).
