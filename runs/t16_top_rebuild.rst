@@ -117,3 +117,31 @@ slow is the recovery of ``u_search2``'s ``u_reference`` registers from
 ``ephemeris[104]`` at fast (2 ps, as in the top's sign-off) and, in
 ``shift`` at fast, the reset synchronizer's removal from ``rst_n`` (-0.054 ns
 on 3 endpoints).
+
+Flat timing of the frozen design, and the partition's own run
+--------------------------------------------------------------
+
+``make flat-sta SYNC_TOP_ECO_VARIANT=base`` (``735fbe5``): T16's base with the
+rebuilt P5, every net annotated::
+
+   mode  corner  setup WNS  TNS     failing  hold WNS  failing  crossing setup  crossing hold
+   func  slow    -0.450     -1.533  25       +0.007    0        -0.094          +0.875
+   func  typ     +1.425      0      0        +0.015    0        +2.678          +0.436
+   func  fast    +2.192      0      0        -0.002    1        +4.226          +0.194
+   shift slow    +22.520     0      0        +0.007    0        +33.004         +0.875
+   shift typ     +25.370     0      0        +0.015    0        +35.831         +0.436
+   shift fast    +26.973     0      0        -0.060    3        +37.425         +0.194
+
+With the ECO partition the top's own worst path and the hold misses stay;
+the failing endpoints grow from 25 to 222 (the ECO partition's own setup miss
+in each of the four copies) and the worst crossing moves from -0.094 to
+-0.105 ns (a partition's reset recovery from ``u_reset_sync``).
+
+``signoff run signoff/pss_search.toml -j 4`` on the rebuilt partition GDS
+(``735fbe5``, 46 minutes beside the other runs): ``SIGNOFF PASS pss_search:
+29 passed; not applicable: frozen, macros, rebuilt, levels, faults``.
+
+``make handoff HANDOFF_ECO=1 SYNC_TOP_ECO_VARIANT=base`` wrote the hand-off
+of both levels, frozen and with the ECO, from these databases (the top's
+from T16's base variant, since its ECO stage had not finished): ``handoff:
+56 files, 1158.1 MB, as the manifest lists``.
