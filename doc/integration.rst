@@ -567,7 +567,10 @@ The top with the ECO partition (``make sync_top-pss-eco``, variant
 with the ECO's, and repairs only setup slack that the ECO loses on paths
 through the partitions' pins. With E12 it lost none, so no cell of the top
 changed (run T16, built from the top's base variant; ``runs/t16_top_rebuild.rst``):
-the ECO needs nothing from the top but the new Liberty and GDS. {INTTPE}
+the ECO needs nothing from the top but the new Liberty and GDS. Its sign-off fails on the top's own setup, hold and slew misses, on
+one capacitance pin that the ECO partition's views add (``place25969``,
+616.7 fF against 600 fF, not repaired by this stage), and because the ECO
+partition's own run fails; LVS, DRC and the frozen checks pass.
 
 Open items
 ----------

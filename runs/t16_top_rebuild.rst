@@ -145,3 +145,35 @@ in each of the four copies) and the worst crossing moves from -0.094 to
 of both levels, frozen and with the ECO, from these databases (the top's
 from T16's base variant, since its ECO stage had not finished): ``handoff:
 56 files, 1158.1 MB, as the manifest lists``.
+
+Sign-off of the top with the ECO partition
+------------------------------------------
+
+``signoff run signoff/sync_top_pss_eco.toml -j 5 -D start=base --record``
+(``735fbe5``; 36 minutes; a first start beside the base's run was killed by
+the kernel for memory), which writes the rows ``sync_top_pss_eco`` of
+``runs/signoff.csv``::
+
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 30 pins over; worst u_cfg_regs/g_stage[5].u_stage_gate/u_icg/GATE 3.483 ns
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_hfb_ctrl/_4051_/Y 317.4 fF (at most 300),
+                place25969/X 616.7 fF (at most 600)
+   FAIL  slack        39 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.4495 ns, u_hfb_ctrl/g_bank[7].select_lane[4] to replay_parts[13];
+                6 of 16197 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.001721 ns, u_cfg_regs ... to ephemeris[104]; 1 endpoint
+   FAIL  levels       0 of 1 items passed
+           fail pss_search: build/signoff/pss_search_eco/report.json says FAIL
+   SIGNOFF FAIL sync_top_pss_eco (not signed off): 28 passed; failed: slack, electrical, levels;
+           not applicable: rebuilt, faults, record
+
+Passed: lock, design, size, structure, equiv, bench, crossings, antenna,
+grid, placement, parasitics, corners, frozen (ports, pins, order, outline,
+clock tree, logic), coverage, power, routing, exceptions, constrained,
+clocks, sdc, gatesim, macros, ir, lvs, drc, rtl, mutants, goals. Slack and
+the slew pins are those of T16's base variant; they fail here rather than
+stay open because ``signoff/pending`` names ``sync_top``. The capacitance pin
+``place25969`` (616.7 fF against its 600 fF limit) is one more than the
+base's two: the ECO partition's views change the load on that net, and this
+stage leaves slew and capacitance unrepaired (see above). ``levels`` fails
+because the ECO partition's own run fails on setup.

@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T15 after its ECO stage](runs/sync_top_final_t15_eco.png)
+![Routed sync_top with the ECO partition, run T16](runs/sync_top_final_t16_pss_eco.png)
 
-Routed `sync_top` in the new floorplan (run T15 after its ECO stage, rebuilt at `cab0bdf`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions of run P5 (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T15 before its ECO stage is in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` with the ECO partition (run T16, variant `pss_eco`, `735fbe5`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue; E12's ECO inside), and the top's logic coloured by module in one centre column joined to the memory channel. T15 after its ECO stage is in `runs/sync_top_final_t15_eco.png`, before it in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E12, the third of its tries), but its sign-off fails on setup (-0.235 ns on 45 endpoints, frozen adder wires that the ECO's whole-block route lengthened); its capacitance now passes. The top rebuilt on a new machine (run T16) and built with the ECO partition needed no change for it (every cell kept); {TPE} Release 1.0 has not been made.
+The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E12, the third of its tries), but its sign-off fails on setup (-0.235 ns on 45 endpoints, frozen adder wires that the ECO's whole-block route lengthened); its capacitance now passes. The top rebuilt on a new machine (run T16) and built with the ECO partition needed no change for it (every cell kept); its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add, and because the partition's own run fails (`levels`); LVS and DRC pass. Release 1.0 has not been made.
 
 ## Targets and measured figures
 
@@ -49,7 +49,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt on a new machine with `make pss_search-final pss_search-views` at `cab0bdf`, `signoff run -j 3` | SIGNOFF PASS (29 passed, record included; frozen, macros, rebuilt, levels, faults not applicable; setup +0.0995 ns, hold +0.0081 ns, 39,749 synthesis cells, as recorded) | none |
 | `pss_search` ECO | E12 try 3 (`735fbe5`, variant `eco`), full run with `--record`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.235 ns at slow on 45 of 9,388 endpoints (`lane_k[1]` through the frozen register-file select tree and adder to `sum_value[41]`; the frozen `_14179_` drives 67.9 fF and `place13211` 240.5 fF after the whole-block route). Passed: electrical (E11's `first_j` repaired on the global routes), frozen, equiv, drc, lvs, routing, antenna, goals (99.76% kept), bench, coverage, mutants, gatesim and the rest; hold +0.017 ns |
-| `sync_top` ECO partition | T16 base with E12 (`make sync_top-pss-eco-run SYNC_TOP_ECO_VARIANT=base`, variant `pss_eco`), full run with `--record`, `-D start=base`, `-j 5` | {TPEV} | {TPEF} |
+| `sync_top` ECO partition | T16 base with E12 (`make sync_top-pss-eco-run SYNC_TOP_ECO_VARIANT=base`, variant `pss_eco`), full run with `--record`, `-D start=base`, `-j 5` | SIGNOFF FAIL: 28 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults, record | slack and electrical as T16's base (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns on 1, 30 slew pins), plus a third capacitance pin, `place25969` at 616.7 fF (at most 600), which this stage did not repair (`runs/t16_top_rebuild.rst`); `levels`: the ECO partition's run fails. The pending rows name `sync_top`, so here these items fail rather than stay open. Passed: lock, design, size, structure, equiv, bench, crossings, antenna, grid, placement, parasitics, corners, frozen, coverage, power, routing, exceptions, constrained, clocks, sdc, gatesim, macros, ir, lvs, drc, rtl, mutants, goals |
 | `sync_top` | T16 base (`735fbe5`, `-D variant=base`), stopped during `drc` for memory | no verdict: 24 passed; open: slack, electrical; error: lvs (the partition's own run on its rebuilt GDS was not yet made); drc, levels, goals and record not reported | setup -0.4495 ns at slow on 6 endpoints (`u_hfb_ctrl`), hold -0.0017 ns at fast on 1 (`u_cfg_regs` `ephemeris[104]`), 30 slew and 2 capacitance pins at slow: the base variant before the top's ECO stage (`runs/t16_top_rebuild.rst`) |
 | `pss_search` ECO | E11 (`80249f9`, variant `eco`), full run with `--record` at `cf05d95`, `-j 8` | SIGNOFF FAIL: 27 passed; failed: slack, electrical; not applicable: macros, rebuilt, levels, faults, record | setup -0.170 ns at slow on 8 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[28]`); `first_j` drives 327.8 fF (at most 300) after the whole-block route. Passed: lock, design, size, structure, equiv, frozen (ports, pins, order, outline, clock tree), grid, crossings, parasitics, corners, placement, antenna, exceptions, constrained, clocks, sdc, power, lvs, rtl, bench, ir, coverage, routing, drc, gatesim, mutants, goals (99.728% kept); hold +0.012 ns |
 | `pss_search` ECO | E11's optional second step (variant `eco_sr`), stopped after the slack group | FAIL on slack and electrical | setup -0.318 ns on 32 endpoints after its whole-block route; `first_j` 310 fF |
@@ -78,7 +78,7 @@ Open:
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
 - Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`): the route is held inside the frozen abstract, every cell is locked around antenna repair and each clock cell is checked after every placement step, and the repair's setup margin sits only at the registers that the patch reaches. Run E12 added a repair on the whole block's global routes before detailed routing: its sizing rounds lost slack in both tries that used them, and its capacitance repair on the nets over 320 fF alone cleared E11's `first_j`. E12's third try (with `energy_saturate` mapped without the complex gates that come only in size 1) routed clean, passes the pin and placement comparison (99.76% kept) and the view fit, and fails sign-off only on setup: -0.235 ns on 45 endpoints, through frozen adder wires that the whole-block route lengthened. Next: route only the nets that the patch touches, keeping the frozen wires (neither of the two ways tried so far works: `pin_access` before the incremental global route leaves no wire on any net, and without it detailed routing stops with DRT-1231).
-- The top with the ECO partition (`make sync_top-pss-eco`): it reads the same routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 nothing needed repair, and no cell changed (run T16, from the top's base variant because T16's own ECO stage was stopped unfinished for memory). {TPEO}
+- The top with the ECO partition (`make sync_top-pss-eco`): it reads the same routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 nothing needed repair, and no cell changed (run T16, from the top's base variant because T16's own ECO stage was stopped unfinished for memory). Its sign-off (`--record`, row `sync_top_pss_eco` of `runs/signoff.csv`) is SIGNOFF FAIL on slack, electrical and levels, with LVS, DRC, frozen and the rest passing; flat timing with the ECO (`make flat-sta-eco`) misses `func` slow setup by 0.450 ns (the top's own path; 222 endpoints with the ECO partition's miss in each copy) and `shift` hold at fast by 0.054 ns. The ECO partition's views add one capacitance pin at the top (`place25969`, 616.7 fF against 600), left unrepaired.
 - Run T16 (the top rebuilt on a new machine, `runs/t16_top_rebuild.rst`) differs from T15, because the partition's views now carry sign-off's capacitance: base variant -0.4495 ns at slow on 6 endpoints in sign-off. Its ECO stage and its full sign-off were stopped for memory and are to be run again; the recorded verdict of the frozen top stays T15's.
 - Release 1.0 has not been made. `make signoff` now runs its steps in parallel where one does not need another (`scripts/signoff_all.sh`, tried with stand-in commands only) and `make release` adds the release bars; one run from a clean checkout takes some five hours on this machine (partition 65 minutes, top 1 hour 50 minutes, the top's ECO stage over 1 hour 40 minutes, sign-off 40 to 50 minutes a level, with the partition's ECO beside the top). The sign-off runs of the top need at least 16 GB each during `drc`; more than two at once ran the machine out of memory.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
