@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` with the ECO partition (run T16, variant `pss_eco`, `735fbe5`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue; E12's ECO inside), and the top's logic coloured by module in one centre column joined to the memory channel. T15 after its ECO stage is in `runs/sync_top_final_t15_eco.png`, before it in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E12, the third of its tries), but its sign-off fails on setup (-0.235 ns on 45 endpoints, frozen adder wires that the ECO's whole-block route lengthened); its capacitance now passes. The top rebuilt on a new machine (run T16) and built with the ECO partition needed no change for it (every cell kept); its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add, and because the partition's own run fails (`levels`); LVS and DRC pass. Release 1.0 has not been made.
+The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E12, the third of its tries), but its sign-off fails on setup (-0.235 ns on 45 endpoints, frozen adder wires that the ECO's whole-block route lengthened); its capacitance now passes. The top rebuilt on a new machine (run T16) and built with the ECO partition: its scoped repair found no setup slack lost to the ECO and changed no cell; its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add, and because the partition's own run fails (`levels`); LVS and DRC pass. Release 1.0 has not been made.
 
 ## Targets and measured figures
 
@@ -21,7 +21,7 @@ The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO sta
 | | | T15's flow rebuilt with the partition views at sign-off's capacitance, base variant: sign-off -0.4495 ns at slow in `func` on 6 endpoints (not met), flow final report -0.04 ns; its ECO stage not finished | T16, `735fbe5` |
 | | | partition with the saturating-sum ECO: sign-off -0.235 ns at slow on 45 of 9,388 endpoints (not met; E11 -0.170 ns on 8) | E12, `735fbe5` |
 | hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns | G1 |
+| flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T8, T10 ECO |
