@@ -19,11 +19,11 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 .PHONY: all all-eco test ci lint cases cases-check model-test bench unit signoff
 
 # every level from synthesis to GDS, the partition first, since the top reads its views, and the top's ECO stage
+# when it holds the top's final database (SYNC_TOP_FINAL_VARIANT, mk/sync_top.mk)
 all:
 	$(MAKE) pss_search-final
 	$(MAKE) pss_search-views
-	$(MAKE) sync_top-final
-	$(MAKE) sync_top-eco
+	$(MAKE) $(SYNC_TOP_FINAL_TARGET)
 
 # the late change: the changed RTL, the partition's ECO on its frozen database, and the top with it
 all-eco: all
@@ -45,10 +45,11 @@ FLAT_STA_ECO = FLAT_STA_TOP_NETLIST=$(EXTRACTION)/sync_top_pss_eco/layout/final.
 
 .PHONY: release flat-sta-eco
 signoff:
-	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SYNC_TOP_FINAL_VARIANT=$(SYNC_TOP_FINAL_VARIANT) scripts/signoff_all.sh
 
 release:
-	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RELEASE=1 scripts/signoff_all.sh
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SYNC_TOP_FINAL_VARIANT=$(SYNC_TOP_FINAL_VARIANT) SIGNOFF_RELEASE=1 \
+	    scripts/signoff_all.sh
 
 # flat timing of the top with the partition's ECO
 flat-sta-eco:

@@ -8,9 +8,9 @@ EXTRACTION_JOBS ?= 2
 EXTRACTION_PASSED = $(PYTHON) -c 'import json, sys; \
     sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")'
 
-$(EXTRACTION)/sync_top.done: $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_RESULTS)/pss_search_slow.lib
+$(EXTRACTION)/sync_top.done: $(SYNC_TOP_FINAL_RESULTS)/6_final.odb $(PSS_SEARCH_RESULTS)/pss_search_slow.lib
 	rm -f $@
-	signoff run signoff/sync_top.toml --only parasitics -j $(EXTRACTION_JOBS) -D variant=$(SYNC_TOP_ECO_VARIANT) \
+	signoff run signoff/sync_top.toml --only parasitics -j $(EXTRACTION_JOBS) -D variant=$(SYNC_TOP_FINAL_VARIANT) \
 	    --out $(EXTRACTION)/sync_top
 	$(EXTRACTION_PASSED) $(EXTRACTION)/sync_top/report.json
 	touch $@
@@ -65,7 +65,7 @@ endif
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc)
-	cp $(SYNC_TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top.gds
+	cp $(SYNC_TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top.gds
 	cp $(PSS_SEARCH_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search.gds
 	cp $(PSS_SEARCH_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search.lef
 	for corner in slow typ fast; do \

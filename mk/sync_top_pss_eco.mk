@@ -1,7 +1,7 @@
 # included by the main Makefile: include mk/sync_top_pss_eco.mk
 
-# The top with the partition's ECO. The ECO keeps the partition's LEF, so the routed top of the top's own ECO
-# stage (variant eco) needs no new floorplan or route. This stage reads it with the ECO partition's Liberty and
+# The top with the partition's ECO. The ECO keeps the partition's LEF, so the top's final routed database
+# (variant SYNC_TOP_FINAL_VARIANT, mk/sync_top.mk) needs no new floorplan or route. This stage reads it with the ECO partition's Liberty and
 # GDS, repairs against sign-off's extraction only what then fails on paths through the partitions' pins and only
 # by the slack lost against the same database read with the frozen views (flow/common/eco_repair.tcl,
 # ECO_FROZEN_SLACKS; with no margin beyond sign-off's and with no port buffers added), routes again
@@ -29,7 +29,7 @@ SYNC_TOP_PSS_ECO_VIEWS = $(addprefix $(PSS_SEARCH_ECO_FINAL_RESULTS)/, \
     pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib 6_final.gds)
 SYNC_TOP_PSS_ECO_INPUTS = flow/common/eco_repair.tcl flow/sync_top/config.mk constraints/sync_top.sdc \
     mk/sync_top_pss_eco.mk signoff/sync_top.toml \
-    $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_VIEWS)
+    $(SYNC_TOP_FINAL_RESULTS)/6_final.odb $(SYNC_TOP_FINAL_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_VIEWS)
 SYNC_TOP_PSS_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_PSS_ECO_VARIANT) \
     --folders $(SYNC_TOP_PSS_ECO_FOLDERS) -- $(SYNC_TOP_PSS_ECO_INPUTS)
 SYNC_TOP_PSS_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -43,7 +43,7 @@ SYNC_TOP_PSS_ECO_SPEF = slow $(SYNC_TOP_PSS_ECO_RC)/parasitics/slow_1p08V_125C.s
 
 .PHONY: sync_top-pss-eco sync_top-pss-eco-run sync_top-pss-eco-compare
 
-sync_top-pss-eco: sync_top-eco pss_search-eco
+sync_top-pss-eco: $(SYNC_TOP_FINAL_TARGET) pss_search-eco
 	$(MAKE) pss_search-eco-views
 	@if $(SYNC_TOP_PSS_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds; then \
 	    echo "sync_top-pss-eco: kept"; \
@@ -53,10 +53,10 @@ sync_top-pss-eco: sync_top-eco pss_search-eco
 
 sync_top-pss-eco-run:
 	$(SYNC_TOP_PSS_ECO_STAMP:--stamp=sync --stamp)
-	signoff run signoff/sync_top.toml --only parasitics -D variant=$(SYNC_TOP_ECO_VARIANT) --out $(SYNC_TOP_PSS_ECO_RC)
+	signoff run signoff/sync_top.toml --only parasitics -D variant=$(SYNC_TOP_FINAL_VARIANT) --out $(SYNC_TOP_PSS_ECO_RC)
 	mkdir -p $(SYNC_TOP_PSS_ECO_FOLDERS)
-	cp $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.odb
-	cp $(SYNC_TOP_ECO_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.sdc
+	cp $(SYNC_TOP_FINAL_RESULTS)/6_final.odb $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.odb
+	cp $(SYNC_TOP_FINAL_RESULTS)/6_final.sdc $(SYNC_TOP_PSS_ECO_RESULTS)/eco_in.sdc
 	rm -f $(SYNC_TOP_PSS_ECO_RESULTS)/eco_frozen_slacks.txt
 	$(SYNC_TOP_PSS_ECO_FROZEN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_3_eco_frozen \
 	    ECO_SPEF="$(SYNC_TOP_PSS_ECO_SPEF)" ECO_SETUP_MARGIN=$(SYNC_TOP_PSS_ECO_SETUP_MARGIN) ECO_KEEP_RESET_TREE=1 \
@@ -77,7 +77,7 @@ sync_top-pss-eco-run:
 # outline, pins and placement of the top with the partition's ECO against the top that sign-off passed
 sync_top-pss-eco-compare:
 	status=0; \
-	$(PSS_SEARCH_ECO_COMPARE) --frozen $(SYNC_TOP_ECO_RESULTS)/6_final.odb --eco $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb \
+	$(PSS_SEARCH_ECO_COMPARE) --frozen $(SYNC_TOP_FINAL_RESULTS)/6_final.odb --eco $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb \
 	    >$(SYNC_TOP_PSS_ECO_RESULTS)/eco_compare.txt 2>&1 || status=$$?; \
 	cat $(SYNC_TOP_PSS_ECO_RESULTS)/eco_compare.txt; \
 	exit $$status

@@ -3,7 +3,8 @@
 # with the ECO, and the project's own checks, in parallel where one result does not need the other:
 #
 #   1. the frozen partition and its views (the top and the ECO both read them)
-#   2. the frozen top and its ECO stage | the ECO partition and its views | sign-off of the frozen partition
+#   2. the frozen top (and its ECO stage when SYNC_TOP_FINAL_VARIANT names it; the flow's base, by default)
+#      | the ECO partition and its views | sign-off of the frozen partition
 #   3. sign-off of the frozen top (after the top and the partition's run) and its checks | sign-off of the ECO
 #      partition and its comparison (after the ECO) | the top with the ECO partition (after both), then its
 #      sign-off (after the ECO partition's run and the frozen top's), comparison and flat timing
@@ -11,11 +12,13 @@
 # Each step's output goes to build/signoff-all/STEP.log, and this script prints one line as each step starts
 # and ends. A step whose inputs failed is skipped and counts as failed. The script fails if any step failed or
 # was skipped. SIGNOFF_JOBS is each sign-off run's -j (up to three run at once), SIGNOFF_RELEASE=1 runs the
-# sign-off command with --release, and SIGNOFF_RECORD=1 with --record.
+# sign-off command with --release, and SIGNOFF_RECORD=1 with --record. SYNC_TOP_FINAL_VARIANT (mk/sync_top.mk)
+# names the variant that holds the top's final database; the sign-off runs of the top read it.
 set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 JOBS=${SIGNOFF_JOBS:-4}
+TOP_VARIANT=${SYNC_TOP_FINAL_VARIANT:-base}
 LOG=build/signoff-all
 FLAGS=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && FLAGS+=(--release)
@@ -49,7 +52,10 @@ skip() {
 # other steps ran a 48 GB machine out of memory.
 signoff_level() {
     case $1 in
-        sync_top*) flock "$LOG/top.lock" signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1" ;;
+        sync_top) flock "$LOG/top.lock" signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" -D variant="$TOP_VARIANT" \
+            --out "build/signoff/$1" ;;
+        sync_top*) flock "$LOG/top.lock" signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" -D start="$TOP_VARIANT" \
+            --out "build/signoff/$1" ;;
         *) signoff run "signoff/$1.toml" -j "$JOBS" "${FLAGS[@]}" --out "build/signoff/$1" ;;
     esac
 }
@@ -81,7 +87,11 @@ eco_top() {
 # 1. the frozen partition
 if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE pss_search-views; then
     # 2.
-    { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco; } &
+    if [ "$TOP_VARIANT" = base ]; then
+        step sync_top-final $MAKE sync_top-final &
+    else
+        { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco; } &
+    fi
     top=$!
     { step eco-src $MAKE eco-src && step pss_search-eco $MAKE pss_search-eco \
         && step pss_search-eco-views $MAKE pss_search-eco-views; } &

@@ -4,8 +4,9 @@ patience = 4
 
 [vars]
 work = "build/sync_top"
-# the ECO stage's variant holds the final database (mk/sync_top.mk, sync_top-eco)
-variant = "eco"
+# the variant that holds the top's final database, the same as SYNC_TOP_FINAL_VARIANT in mk/sync_top.mk: the
+# flow's base since run T16 (eco after make sync_top-eco)
+variant = "base"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/base"
 
 [[mode]]

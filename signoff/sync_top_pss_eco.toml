@@ -7,9 +7,10 @@ patience = 4
 
 [vars]
 work = "build/sync_top"
-# the variant of make sync_top-pss-eco, made from the variant eco of the top's own ECO stage
+# the variant of make sync_top-pss-eco, made from the top's final database (SYNC_TOP_FINAL_VARIANT, base since
+# run T16)
 variant = "pss_eco"
-start = "eco"
+start = "base"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/eco"
 
 [[mode]]
