@@ -35,12 +35,12 @@ sync_top,core_area_um2,7.97059e+06
 sync_top,die_area_um2,8.26398e+06
 sync_top,excepted_endpoints,4
 sync_top,exceptions,6
-sync_top,hold_slack_ns,0.048085
+sync_top,hold_slack_ns,-0.001733
 sync_top,hypotheses_per_half_frame,830.27
 sync_top,max_delays_ns,7.233
 sync_top,period_ns,7.233
 sync_top,power_mw,254.013
-sync_top,setup_slack_ns,-0.719373
+sync_top,setup_slack_ns,-0.449504
 sync_top,synth_cells,38862
 sync_top,timed_endpoints,36232
 sync_top,wire_length_um,5.04306e+06

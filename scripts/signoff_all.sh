@@ -23,6 +23,13 @@ LOG=build/signoff-all
 FLAGS=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && FLAGS+=(--release)
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && FLAGS+=(--record)
+# The sign-off command compares a release's figures with runs/signoff.csv and refuses to write the record in
+# the same run (SIGNOFF ERROR, exit 2), which would only show once each level's build had finished.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ] && [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    echo "signoff-all: SIGNOFF_RELEASE=1 and SIGNOFF_RECORD=1 together: a release compares with the record," \
+        "record in a run of its own" >&2
+    exit 2
+fi
 rm -rf "$LOG"
 mkdir -p "$LOG"
 
