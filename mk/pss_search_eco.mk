@@ -63,8 +63,11 @@ PSS_SEARCH_ECO_GRT_ENDPOINT_MARGIN ?= 0.1
 PSS_SEARCH_ECO_GRT_MAX_CAP_PF ?= 0.32
 # routing: 'all' routes the whole block again from new global routes, 'touched' only the changed nets, with
 # detailed-route passes of PSS_SEARCH_ECO_ROUTE_ITERATIONS and PSS_SEARCH_ECO_MARKER_ROUNDS rounds at the
-# markers left before it falls back to 'all' (eco_procs.tcl says why 'all' is the default)
-PSS_SEARCH_ECO_REROUTE ?= all
+# markers left before it falls back to 'all'. 'all' was the default up to run E12: its whole-block route
+# lengthened frozen wires on the changed paths (E12: -0.235 ns in sign-off). 'touched' keeps every other wire
+# since run E13 (eco_procs.tcl, ::eco_guides_with_access); on E13's first placed patch its detailed route of
+# 771 nets ended clean after 5 iterations.
+PSS_SEARCH_ECO_REROUTE ?= touched
 PSS_SEARCH_ECO_ROUTE_ITERATIONS ?= 20
 PSS_SEARCH_ECO_MARKER_ROUNDS ?= 1
 

@@ -297,10 +297,19 @@ foreach moves $::env(ECO_REPAIR_ROUNDS) {
 # routing of the touched nets
 lassign [::eco_unroute_touched $block $cells_before $nets_before] touched removed rerouted
 puts "eco_patch: $touched cells new or changed, $removed removed, $rerouted nets to route again"
-# The global router takes the detailed router's access points only if they are computed first. Without
-# them its guides missed some pins' access points, and detailed routing stopped with DRT-1231.
-pin_access
-global_route -end_incremental
+# 'all': the global router takes the detailed router's access points only if they are computed first. Without
+# them its guides missed some pins' access points, and detailed routing stopped with DRT-1231. But
+# global_route -end_incremental after pin_access leaves no net with a wire, so 'touched' ends the incremental
+# global route first, which keeps every untouched net's wire, then computes the access points and routes the
+# unwired nets globally again with them.
+if {$::env(ECO_REROUTE) eq "touched"} {
+    global_route -end_incremental
+    puts "eco_patch: [::eco_guides_with_access $block] unwired nets routed globally again with the access points"
+} else {
+    pin_access
+    global_route -end_incremental
+}
+puts "eco_patch: [::eco_wired_nets $block] signal nets with wires before detailed routing"
 ::eco_detailed_route $block eco_patch
 
 filler_placement $::env(FILL_CELLS)

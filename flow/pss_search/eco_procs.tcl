@@ -177,6 +177,45 @@ proc ::eco_on_clock {inst} {
     return 0
 }
 
+# the number of signal and clock nets that have a wire
+proc ::eco_wired_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Global routes with the detailed router's access points for the nets that have no wire, keeping every other
+# net's wire. The incremental global route that the patch ran has ended without access points (had pin_access
+# run inside it, its end would have taken the wire from every net), so its guides may miss a pin's access
+# point, and detailed routing stops with DRT-1231 (run E13's first try: five frozen a22oi_1 A1 pins on nets
+# whose driver the repair resized). The access points are computed now, and each unwired net is routed
+# globally again in a second incremental route, marked by disconnecting and reconnecting one of its pins.
+# Returns the number of nets so routed.
+proc ::eco_guides_with_access {block} {
+    pin_access
+    global_route -start_incremental
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr count
+    }
+    global_route -end_incremental
+    return $count
+}
+
 # Wires go from every net whose pins changed, or whose cells are new, moved or resized. Returns the counts.
 proc ::eco_unroute_touched {block cells_before nets_before} {
     lassign [::eco_snapshot $block] cells_after nets_after
@@ -229,7 +268,10 @@ proc ::eco_unroute_touched {block cells_before nets_before} {
 # between a write-clock leaf of energy_comb (non-default spacing) and the nets of cells beside it, for hours.
 # In fact they routed every net: global_route -end_incremental after pin_access leaves no net with a wire
 # (46,756 of 46,757 nets have wires on the frozen database, none afterwards; without pin_access all keep
-# them), so each capped pass was a whole-block detailed route. 'all' routes the block to the end instead.
+# them), so each capped pass was a whole-block detailed route. Runs E8 to E12 routed the whole block to the
+# end ('all'), which lengthened frozen wires on the changed paths. Since run E13, 'touched' ends the incremental
+# global route before pin_access and routes the unwired nets globally again with the access points
+# (eco_patch.tcl, ::eco_guides_with_access), so that only they are routed and every other wire is kept.
 proc ::eco_detailed_route {block label} {
     set report $::env(REPORTS_DIR)/${label}_route_drc.rpt
     set mode $::env(ECO_REROUTE)
@@ -238,9 +280,17 @@ proc ::eco_detailed_route {block label} {
     }
     # the placed patch before routing, for inspection of a route that does not end clean
     write_db $::env(RESULTS_DIR)/${label}_before_route.odb
-    set die_area [::eco_fence_routing $block $::eco_frozen_bbox]
+    # The touched nets are routed on the die as it is: their guides were made on its global-route grid, and
+    # the fence below moves that grid's origin by the frozen bounding box's offset (3.695 um), after which the
+    # guides missed access points and detailed routing stopped with DRT-1231 (run E13's second try). The
+    # abstract fit check (make pss_search-eco-views) fails if a touched net's wire leaves the frozen box.
+    set die [$block getDieArea]
+    set die_area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     if {$mode eq "touched"} {
-        ::eco_repair_antennas $block $::eco_cells_before $label -iterations 5
+        # No antenna repair before the route here: with the untouched nets' wires in place, repair_antennas
+        # reads detailed routing and left global-route wires on the unwired nets (753 of 771 on run E13's
+        # patch), on which detailed routing stopped with DRT-1231. The rounds after detailed routing repair
+        # antennas.
         check_placement -verbose
         set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
         detailed_route {*}$route_args
@@ -257,6 +307,7 @@ proc ::eco_detailed_route {block label} {
         }
     }
     if {$mode eq "all"} {
+        set die_area [::eco_fence_routing $block $::eco_frozen_bbox]
         set count 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} {
