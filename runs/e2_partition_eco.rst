@@ -553,3 +553,72 @@ timing that P5 signed off. The touched-net route of E2 to E6 routed every net
 (``global_route -end_incremental`` after ``pin_access`` leaves no wire), and
 without ``pin_access`` detailed routing stopped with DRT-1231; neither has
 been solved.
+
+E13: only the touched nets routed, every other wire kept
+--------------------------------------------------------
+
+E13 routes only the nets that the patch and its repair touched and keeps
+every other wire of the frozen partition (``ECO_REROUTE = touched``, the
+default since ``b69b10e``). Three causes had kept the touched-net route
+from working; each was found on a copy of the database before the next try:
+
+1. ``global_route -end_incremental`` after ``pin_access`` takes the wire
+   from every net. The incremental global route of the patch now ends first,
+   which keeps 46,354 wires (every net but the 745 touched ones and the 26
+   new ones), and ``pin_access`` runs after it.
+2. The guides of that route were made without access points and missed some
+   (DRT-1231 on five frozen ``sg13g2_a22oi_1`` A1 pins whose nets' drivers
+   the repair had resized). A second incremental global route, after
+   ``pin_access``, routes the 771 unwired nets again with them
+   (``::eco_guides_with_access``; each net is marked by disconnecting and
+   reconnecting one of its pins).
+3. In the stage itself the same pins failed again. On a copy of the stage's
+   database before routing, ``detailed_route`` alone ran clean, so two steps
+   between were tried. Without the fence (the die held at the frozen
+   bounding box moves the global-route grid by 3.695 um), the pins still
+   failed. ``repair_antennas`` before the route reads detailed routing when
+   wires exist, and left global-route wires on 753 of the 771 unwired nets;
+   with it before the route the copy failed with DRT-1231, and with the
+   access-point guides made after it only 18 nets were left unwired. The
+   touched route therefore runs without the fence and without the antenna
+   repair before it; antennas are repaired in the rounds after detailed
+   routing, and the abstract fit check still fails if a wire leaves the
+   frozen bounding box.
+
+Run (``b69b10e``, 4 threads, beside the release build): the placement and
+the repair are E12's third try (369 cells added, the changed paths at
+-0.01 ns net of the 0.45 ns margin after three rounds). 745 nets lost their
+wires and 771 were routed; detailed routing went 3,688, 1,731, 1,649, 65 and
+0 markers in five iterations (about 20 minutes), one antenna diode was added
+and routed in two more, and the bounding box equals the frozen one. No net
+needed the capacitance repair on global routes of E12 (that repair belongs to
+the whole-block route). The flow's final report gives setup +0.12 ns at slow
+(E12: 0.00 ns). ``make pss_search-eco-views pss_search-eco-compare``::
+
+   PASS outline: die 1615.68 x 680.40 um and core unchanged
+   PASS pins: 100 pins with the same direction, layer, shape and place
+   PASS placement: 47,235 of 47,349 frozen cells keep their place (99.76%, at least 95%)
+   cells: 370 added, 0 removed, 121 resized, 114 moved
+   added cells span 687.8 x 370.4 um: cell density there 71.0% frozen, 72.7% after the ECO
+   158 bins of 25 um hold added cells: mean density 76.0% frozen, 80.5% after, fullest 99.1% and 98.8%
+   eco_compare: PASS
+   lef_within: PASS pins equal, 5 obstruction rectangles inside the frozen abstract's
+
+E13 signed off (``signoff run signoff/pss_search_eco.toml -j 4 --record`` at
+``b69b10e``, 40 minutes beside the release build; row ``pss_search_eco`` of
+``runs/signoff.csv`` replaced)::
+
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.15493 ns (at least 0), u_energy/lane_k[0]$_DFF_P_/Q to
+                u_energy/gen_file[21].entry[4]$_DFF_P_/D; 65 of 9388 endpoints miss, by 3.944 ns in all
+   SIGNOFF FAIL pss_search_eco (not signed off): 28 passed; failed: slack;
+           not applicable: macros, rebuilt, levels, faults, record
+
+Everything else passes, electrical, frozen (with the clock tree), equiv, DRC,
+LVS, routing, antenna and goals (99.759% kept) among them; hold +0.0089 ns.
+The worst setup slack is 0.080 ns better than E12's and TNS 3.944 against
+5.337 ns, but 65 endpoints miss against 45. The worst path is now a changed
+path of the patch itself (``lane_k`` through the register-file select to the
+register files), not a frozen wire, so the remaining miss is the gap between
+the placement estimate that the repair reads (+0.44 ns without its margin) and
+sign-off's extraction of the routed patch.

@@ -15,19 +15,19 @@ pss_search,timed_endpoints,20412
 pss_search,wire_length_um,2.19748e+06
 pss_search_eco,bench_cycles,82656
 pss_search_eco,bench_round_cycles,3330
-pss_search_eco,cell_area_um2,701919
+pss_search_eco,cell_area_um2,701217
 pss_search_eco,core_area_um2,1.08063e+06
 pss_search_eco,die_area_um2,1.09931e+06
 pss_search_eco,excepted_endpoints,0
 pss_search_eco,exceptions,4
-pss_search_eco,frozen_cells_kept_pct,99.7597
-pss_search_eco,hold_slack_ns,0.017256
+pss_search_eco,frozen_cells_kept_pct,99.7592
+pss_search_eco,hold_slack_ns,0.008912
 pss_search_eco,period_ns,7.233
-pss_search_eco,power_mw,46.358
-pss_search_eco,setup_slack_ns,-0.234659
+pss_search_eco,power_mw,46.3329
+pss_search_eco,setup_slack_ns,-0.154932
 pss_search_eco,synth_cells,39757
 pss_search_eco,timed_endpoints,20412
-pss_search_eco,wire_length_um,2.23722e+06
+pss_search_eco,wire_length_um,2.23652e+06
 sync_top,bench_cycles,82656
 sync_top,bench_round_cycles,3330
 sync_top,cell_area_um2,1.04419e+06

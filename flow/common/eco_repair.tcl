@@ -388,6 +388,27 @@ if {!$reroute_all && [info exists ::env(ECO_NEIGHBOUR_UM)] && $::env(ECO_NEIGHBO
 }
 puts "eco_repair: [dict size $touched_cells] cells new or changed, $removed removed, $rerouted nets to route again"
 global_route -end_incremental
+# Touched nets only: the guides of the incremental route above were made without the detailed router's access
+# points and may miss some (DRT-1231; runs T8 and E11), and pin_access inside an incremental route takes every
+# net's wire. So pin_access runs after it, and a second incremental route routes each unwired net again with
+# the access points, the net marked by disconnecting and reconnecting one of its pins (as the partition's ECO
+# stage does since run E13, flow/pss_search/eco_procs.tcl).
+if {!$reroute_all && $rerouted > 0} {
+    pin_access
+    global_route -start_incremental
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr unwired
+    }
+    global_route -end_incremental
+    puts "eco_repair: $unwired unwired nets routed globally again with the access points"
+}
 
 # Antennas are repaired on the global routes first, because each repair after detailed routing costs another
 # routing pass (a trial ECO on run T7 took three passes of 20 to 40 minutes).
@@ -410,7 +431,12 @@ proc ::eco_locked_repair_antennas {block args} {
 
 # With nothing touched there is nothing to route: the routed database is kept as it was read.
 if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
-    ::eco_locked_repair_antennas $block -iterations 5
+    # With the untouched nets' wires in place, repair_antennas reads detailed routing and leaves global-route
+    # wires on the unwired nets, on which detailed routing stops with DRT-1231 (run E13), so touched routes
+    # get their antennas repaired only after detailed routing.
+    if {$reroute_all} {
+        ::eco_locked_repair_antennas $block -iterations 5
+    }
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
     if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
