@@ -20,8 +20,8 @@ Deliverables
 ------------
 
 ``make handoff`` writes the hand-off into ``build/handoff/`` from the
-databases that sign-off reads (the top's variant ``eco`` and the partition's
-``base``). Netlists, SPEF and constraints come from sign-off's own extraction
+databases that sign-off reads (the top's variant ``base``, the flow's own
+result since run T16, and the partition's ``base``). Netlists, SPEF and constraints come from sign-off's own extraction
 of each level (``signoff run ... --only parasitics``), so they match the
 timing that sign-off reports. The target fails when a file of
 ``scripts/handoff/manifest.txt`` is missing, empty or not of its kind, and
@@ -518,55 +518,65 @@ at its largest value instead of wrapping. The change is made as an ECO on the
 signed-off partition (``make pss_search-eco``, variant ``eco``; plan,
 Saturating-sum ECO). The patch's cells are placed into free sites with every
 frozen cell locked, the changed paths are repaired from placement estimates
-with 0.45 ns of extra setup margin at the registers they reach, the whole
-block is routed again globally, nets over 320 fF on those global routes are
-repaired, and the block is routed in detail.
+with 0.45 ns of extra setup margin at the registers they reach, and only
+the nets that the patch and the repair touched are routed again; every other
+wire of the frozen partition is kept (since run E13; up to E12 the whole
+block was routed again, which lengthened frozen wires on the changed
+paths).
 
 For the integrator the ECO changes only the partition's Liberty views and
 GDS. The outline, the 100 pins and the LEF stay exactly as frozen. While the
-ECO routes, the die is held at the frozen abstract's obstruction, so the
-ECO's own abstract lies inside the frozen one (0.96 um narrower on the west
-edge, the other edges equal), and ``make pss_search-eco-views`` delivers the
-frozen LEF after checking that fit. Every clock-tree cell keeps its master
+ECO routes, no wire may leave the frozen abstract's obstruction: ``make
+pss_search-eco-views`` checks that the ECO's own abstract lies inside the
+frozen one (in E13 its bounding box equals the frozen one) and then delivers
+the frozen LEF. Every clock-tree cell keeps its master
 and place.
 
-.. list-table:: ECO partition, runs E11 and E12 (``runs/e2_partition_eco.rst``)
+.. list-table:: ECO partition, runs E11 to E13 (``runs/e2_partition_eco.rst``)
    :header-rows: 1
 
    * - figure
      - frozen (P5)
      - E11
-     - E12 (the ECO partition)
+     - E12 (in release 1.0)
+     - E13 (touched nets only)
    * - cells added, resized, moved
      -
      - 466, 142, 129
      - 478, 121, 114
+     - 370, 121, 114
    * - frozen cells in place
      -
      - 99.73%
+     - 99.76%
      - 99.76%
    * - cell density near the patch
      - 64.6% (E12's span: 64.2%)
      - 65.2%
      - 64.8%
+     - 72.7% over E13's narrower span (71.0% frozen)
    * - setup at slow, sign-off
      - +0.0995 ns
      - -0.170 ns on 8 endpoints
      - -0.235 ns on 45 endpoints (frozen adder wires lengthened by the route)
+     - -0.155 ns on 65 endpoints (the patch's own paths)
    * - hold at fast, sign-off
      - +0.0081 ns
      - +0.012 ns
      - +0.017 ns
+     - +0.0089 ns
    * - capacitance
      - met
      - ``first_j`` 327.8 fF (300 fF limit)
+     - met
      - met
 
 The top with the ECO partition (``make sync_top-pss-eco``, variant
 ``pss_eco``) reads the routed top with the frozen partition's views and then
 with the ECO's, and repairs only setup slack that the ECO loses on paths
 through the partitions' pins. With E12 it lost none, so no cell of the top
-changed (run T16, built from the top's base variant; ``runs/t16_top_rebuild.rst``):
+changed (run T16, built from the top's base variant; ``runs/t16_top_rebuild.rst``;
+the same with E13's views, not signed off):
 the ECO needs nothing from the top but the new Liberty and GDS. Its sign-off fails on the top's own setup, hold and slew misses, on
 one capacitance pin that the ECO partition's views add (``place25969``,
 616.7 fF against 600 fF, not repaired by this stage), and because the ECO
@@ -575,14 +585,20 @@ partition's own run fails; LVS, DRC and the frozen checks pass.
 Open items
 ----------
 
-- The top's sign-off of T15 after its ECO stage is SIGNOFF OPEN: setup at
-  slow misses by 0.719 ns on 25 of 16,197 endpoints (bank capture to the
-  replay multiplexer in ``u_hfb_ctrl``, and the crossing from ``u_search0``'s
-  ``peak_valid`` into ``u_trk_cand`` at -0.178 ns, seen since the partition's
-  views carry sign-off's capacitance at slow), one pin is over the slew limit
-  (the candidate table's ``A_DIN[33]``) and three and one over the
-  capacitance limit at slow and typical (``signoff/pending``). Typical and
-  fast setup, hold and clock slew are met.
+- Release 1.0 (``f1e89d0``, ``runs/r1_release.rst``): the partition gives
+  SIGNOFF PASS; the top (T16, the flow's base variant) fails on setup at slow
+  by 0.4495 ns on 6 of 16,197 endpoints (bank capture to the replay
+  multiplexer in ``u_hfb_ctrl``), on hold at fast by 0.0017 ns on one
+  endpoint (``u_cfg_regs``), on 30 slew pins (clock-gate enables in
+  ``cfg_regs``) and 2 capacitance pins; the ECO partition fails on setup
+  (E12, -0.235 ns on 45 endpoints) and the top with it on the top's items and
+  on ``levels``. Flat timing of the release misses ``func`` slow setup by
+  0.450 ns, the partitions' reset-recovery crossing by 0.094 ns (0.105 ns
+  with the ECO) and ``shift`` hold at fast by 0.060 ns on the reset
+  synchronizer's removal from ``rst_n``.
+- The top's sign-off of T15 after its ECO stage was SIGNOFF OPEN with
+  -0.719 ns on 23 endpoints, one slew pin and three and one capacitance pins
+  (``runs/t13_centre_column.rst``); T16's ECO stage did not finish.
 - Flat timing of T15 ECO with P5 (sign-off's extraction of each level, run
   G1) misses setup at slow in ``func`` by 0.719 ns on 36 endpoints, the
   ``peak_valid`` crossing by 0.223 ns, and hold in ``shift`` by up to
@@ -594,7 +610,6 @@ Open items
   sign-off's capacitance unit of each corner, not from sign-off's own
   extraction, and the clock figures of runs C1 and C2 were taken without
   derates.
-- The partition ECO misses setup at slow by 0.235 ns (see above). The top
-  rebuilt on a new machine (T16) differs from T15 and its ECO stage has not
-  finished; the top with the ECO partition was built from T16's base
-  variant.
+- The partition ECO misses setup at slow: E12 (in release 1.0) by 0.235 ns,
+  E13 (only the touched nets routed, now the default) by 0.155 ns. E13 has
+  not been through the top's sign-off or flat timing.

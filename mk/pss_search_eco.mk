@@ -125,7 +125,8 @@ pss_search-eco-finish:
 # by sign-off and repaired against that extraction (flow/common/eco_repair.tcl, as the top's ECO stage) on the
 # paths through the patch's cells only (ECO_SCOPE_FILE), then routed again. It is not part of the ECO: on run
 # E11 the repair reached +0.03 ns, but routing only the touched nets stopped with DRT-1231 at pins of untouched
-# cells, and routing the whole block again gave -0.318 ns in sign-off against the patch's -0.170 ns
+# cells, and routing the whole block again gave -0.318 ns in sign-off against the patch's -0.170 ns; on E13 the
+# touched-net route worked (47 nets), but sign-off read -0.189 ns against the patch's -0.155 ns
 # (runs/e2_partition_eco.rst). The ECO partition that the views, the comparison, sign-off and the top read is
 # PSS_SEARCH_ECO_FINAL_VARIANT, the patch itself unless set otherwise.
 PSS_SEARCH_ECO_SR_VARIANT ?= $(PSS_SEARCH_ECO_VARIANT)_sr
@@ -139,11 +140,11 @@ PSS_SEARCH_ECO_RC = $(PSS_SEARCH_WORK)/$(PSS_SEARCH_ECO_VARIANT)_parasitics
 PSS_SEARCH_ECO_SR_SETUP_MARGIN ?= 0.03
 PSS_SEARCH_ECO_SR_HOLD_MARGIN ?= 0
 # Routing only the touched nets stopped on run E11 with DRT-1231 (no access point) at u_energy/_13190_/A1, as on
-# the top's run T8. Routing the whole block again from the guides lost the repair (E11 second step: -0.318 ns in
-# sign-off against +0.03 ns in the repair), so the touched nets and those of the cells within
-# PSS_SEARCH_ECO_SR_NEIGHBOUR_UM of them are routed again.
+# the top's run T8; the nets of cells within PSS_SEARCH_ECO_SR_NEIGHBOUR_UM of the touched ones were then routed
+# again too. Since E13 the touched route gets guides with the access points (eco_repair.tcl), and E13's second
+# step routed its 47 touched nets with no neighbour and no DRT-1231.
 PSS_SEARCH_ECO_SR_REROUTE ?= touched
-PSS_SEARCH_ECO_SR_NEIGHBOUR_UM ?= 10
+PSS_SEARCH_ECO_SR_NEIGHBOUR_UM ?= 0
 PSS_SEARCH_ECO_SR_STAMP = python3 scripts/stage_stamp.py --stamp $(PSS_SEARCH_WORK)/stamps/$(PSS_SEARCH_ECO_SR_VARIANT) \
     --folders $(PSS_SEARCH_ECO_SR_FOLDERS) -- flow/common/eco_repair.tcl mk/pss_search_eco.mk \
     signoff/pss_search_eco.toml $(PSS_SEARCH_ECO_RESULTS)/6_final.odb $(PSS_SEARCH_ECO_RESULTS)/6_final.sdc \

@@ -622,3 +622,32 @@ path of the patch itself (``lane_k`` through the register-file select to the
 register files), not a frozen wire, so the remaining miss is the gap between
 the placement estimate that the repair reads (+0.44 ns without its margin) and
 sign-off's extraction of the routed patch.
+
+E13, second step: repair against sign-off's extraction (E13 sr)
+---------------------------------------------------------------
+
+``make pss_search-eco-sr-run PSS_SEARCH_ECO_CORES=4
+PSS_SEARCH_ECO_SR_NEIGHBOUR_UM=0`` (inputs as at ``4f1470a``; variant
+``eco_sr``) read sign-off's extraction of E13 in ``flow/common/eco_repair.tcl``
+and repaired the paths through the patch's cells against it: -0.12 ns before
+(TNS -2.04 ns), +0.03 ns after with its 0.03 ns margin, 12 cells new or
+changed. The touched-net route of that script now has the same access-point
+guides as the ECO stage and no antenna repair before it; with no neighbour
+nets unrouted (E11's workaround for DRT-1231), 47 nets were routed in five
+iterations (765, 599, 591, 12, 0 markers) with no DRT-1231. The flow's final
+report gives +0.07 ns. ``make pss_search-eco-views pss_search-eco-compare
+PSS_SEARCH_ECO_FINAL_VARIANT=eco_sr``: the view fit passes; 99.75% of the
+frozen cells kept (372 added, 126 resized, 118 moved).
+
+Sign-off (``signoff run signoff/pss_search_eco.toml -D final=eco_sr -j 2``)::
+
+   fail setup/func/slow_1p08V_125C: -0.18858 ns (at least 0), u_energy/lane_k[0]$_DFF_P_/Q to
+        u_energy/gen_file[17].entry[17]$_DFF_P_/D; 84 of 9388 endpoints miss, by 4.851 ns in all
+   SIGNOFF FAIL pss_search_eco (not signed off): 28 passed; failed: slack;
+           not applicable: macros, rebuilt, levels, faults, record
+
+Every other group passes, DRC, LVS, frozen, equiv and mutants among them.
+Its ``--record`` figures were not kept: ``runs/signoff.csv`` holds E13's. The repair's own reading of sign-off's extraction (-0.12 ns before it) was
+0.035 ns better than sign-off's (-0.155 ns), and after the 47 nets' new
+wires sign-off reads 0.22 ns less than the repair's +0.03 ns, so the second
+step loses slack here as on E11. The ECO partition stays E13.

@@ -482,3 +482,36 @@ was not measured in that run.
      - 0
      - with the ECO partition: 0 cells added, resized or moved
      - ``t16_top_rebuild.rst``
+   * - E13
+     - ``pss_search`` ECO
+     - ``b69b10e``, 4 threads; placement and repair as E12's third try, only the touched nets routed
+     - GDS; its bounding box equals the frozen one
+     - +0.12 in the flow's final report; -0.155 (65 endpoints) in sign-off
+     - -3.944 in sign-off
+     - +0.0089 (sign-off)
+     - 0
+     - 0 and 0 antenna violations
+     - 370 added, 121 resized, 114 moved; 99.76% kept
+     - ``e2_partition_eco.rst``
+   * - E13 sr
+     - ``pss_search`` ECO
+     - inputs as at ``4f1470a``, 4 threads: E13 repaired against sign-off's extraction, 47 touched nets routed (variant ``eco_sr``)
+     - GDS; view fit passes
+     - +0.03 in the repair against sign-off's extraction; -0.189 (84 endpoints) in sign-off
+     - -4.851 in sign-off
+     - +0.0090 (sign-off)
+     - 0
+     - 0
+     - 372 added, 126 resized, 118 moved; 99.75% kept
+     - ``e2_partition_eco.rst``
+   * - R1
+     - both, with the ECO
+     - ``make release`` on a clean checkout of ``f305810``, sign-off with ``--release`` at ``f1e89d0``
+     - release 1.0: every level to GDS, sign-off at four levels, hand-off
+     - top -0.4495 (6 endpoints), partition +0.0995, ECO partition -0.235 (45)
+     - top -0.70, ECO partition -5.337
+     - top -0.0017 at fast (1 endpoint)
+     - 0
+     - 0 at every level
+     - as T16, P5 and E12
+     - ``r1_release.rst``

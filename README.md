@@ -6,7 +6,20 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` with the ECO partition (run T16, variant `pss_eco`, `735fbe5`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue; E12's ECO inside), and the top's logic coloured by module in one centre column joined to the memory channel. T15 after its ECO stage is in `runs/sync_top_final_t15_eco.png`, before it in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO stage: setup -0.719 ns at slow on 25 endpoints (the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`, and since the partition's views carry sign-off's capacitance at slow also the `u_search0` `peak_valid` crossing at -0.178 ns), one slew and three capacitance pins. The partition `pss_search` gives SIGNOFF PASS (run P5). Flat timing with sign-off's extraction agrees with the top's sign-off (-0.719 ns) and adds a shift-mode hold miss on the reset synchronizer's removal (-0.109 ns at fast); with the flow's own SPEF it had read -0.127 ns, because that SPEF has 1/1.12 of sign-off's capacitance at slow (run G1). The late change (saturating energy sum) is routed as a partition ECO that keeps the frozen pins, LEF and clock tree (run E12, the third of its tries), but its sign-off fails on setup (-0.235 ns on 45 endpoints, frozen adder wires that the ECO's whole-block route lengthened); its capacitance now passes. The top rebuilt on a new machine (run T16) and built with the ECO partition: its scoped repair found no setup slack lost to the ECO and changed no cell; its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add, and because the partition's own run fails (`levels`); LVS and DRC pass. Release 1.0 has not been made.
+The design is **not signed off**. Release 1.0 is commit `f1e89d0` (see below): the partition `pss_search` is signed off (SIGNOFF PASS); the top `sync_top` fails sign-off on setup at slow (-0.4495 ns on 6 of 16,197 endpoints, the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`), hold at fast (-0.0017 ns on one endpoint), 30 slew and 2 capacitance pins; the partition with the late change (saturating energy sum, run E12 in the release) fails on setup at slow (-0.235 ns on 45 endpoints), and the top with it fails on the same items as the top and on `levels`. LVS, DRC, antenna, routing, IR drop, equivalence, the bench, coverage and mutants pass at every level. After the release, run E13 routes the partition's ECO on the touched nets alone and keeps every frozen wire: its sign-off fails on setup only, by 0.155 ns on 65 endpoints (`runs/e2_partition_eco.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit `f1e89d0`. Its layouts were built by `make release` on a clean checkout of `f305810` in an empty build folder (02:49 to 05:49 on 2026-12-24, 15 cores): both levels from RTL to GDS, the partition's ECO (E12's settings, whole-block route) and its views, the top with the ECO partition, the pin and placement comparisons, the netlist checks and flat timing. That run passed `SIGNOFF_RECORD=1` beside the release bars, which the sign-off command refuses (`SIGNOFF ERROR: CI and releases compare figures with the record`), so its four sign-off steps did not run; `make signoff` now stops at once on that pair. The checkout then moved to `f1e89d0`, which differs from `f305810` only in `runs/signoff.csv` (the top's slack figures of T16's base variant, recorded with `--only slack --record`) and in that script, so every stage's inputs are the same, and `signoff run --release` was run at each level on those layouts:
+
+| level | database | `signoff run --release` verdict | failing items |
+|---|---|---|---|
+| `pss_search` | frozen partition (P5's flow, rebuilt) | SIGNOFF PASS: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults | none; setup +0.0995 ns, hold +0.0081 ns, record passes |
+| `sync_top` | T16, the flow's base variant | SIGNOFF FAIL: 29 passed; failed: slack, electrical; not applicable: frozen, rebuilt, faults | setup -0.4495 ns at slow in `func` on 6 of 16,197 endpoints (`u_hfb_ctrl` `g_bank[7].select_lane[4]` to `replay_parts[13]`); hold -0.0017 ns at fast on 1 (`u_cfg_regs` `ephemeris[104]`); 30 slew pins at slow (worst the `u_cfg_regs` stage clock-gate enable, 3.483 ns against 2.507 ns) and 2 capacitance pins (317.4 and 315.3 fF against 300). The release bars leave nothing open, so these pending rows fail. Passed: lock, design, size, structure, equiv, crossings, coverage, placement, grid, bench, antenna, power, parasitics, corners, routing, ir, constrained, clocks, exceptions, sdc, lvs, macros, gatesim, drc, rtl, mutants, levels, goals, record |
+| `pss_search_eco` | partition ECO as E12 (whole-block route) | SIGNOFF FAIL: 29 passed; failed: slack; not applicable: macros, rebuilt, levels, faults | setup -0.23466 ns at slow on 45 of 9,388 endpoints (`lane_k[1]` to `sum_value[41]`), as E12; hold +0.017 ns; record passes |
+| `sync_top_pss_eco` | T16 base with that ECO partition | SIGNOFF FAIL: 29 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults | slack and slew as the top's; 3 capacitance pins, the top's two and `place25969` at 616.7 fF (at most 600), which the ECO partition's views add; `levels`: the ECO partition's run fails. Passed among others: frozen, equiv, lvs, drc, ir, gatesim, mutants, goals, record |
+
+Other steps of that build: the frozen partition, its views and the top to GDS; `eco-src`, `pss_search-eco`, `pss_search-eco-views`, `sync_top-pss-eco`; `pss_search-eco-compare` PASS (99.76% kept; 478 added, 121 resized, 114 moved); `sync_top-pss-eco-compare` PASS (100% kept, no cell changed); `check-floorplan`, `netver-scan`, `netver-xprop-final` and `netver-latency` pass. Flat timing fails as the sign-off does: frozen (`make flat-sta`) `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `func` fast hold -0.002 ns on 1, `shift` fast hold -0.060 ns on 3; with the ECO (`make flat-sta-eco`) -0.450 ns on 222 endpoints (the ECO partition's miss in each copy), crossings -0.105 ns, `shift` fast hold -0.054 ns. `make handoff HANDOFF_ECO=1` in that checkout: 56 files, 1158.1 MB, the manifest check passes. The top's own ECO stage (`make sync_top-eco`) is not in the release: on T16 its whole-top route had not finished after 1 hour 38 minutes, so the top's final database is the flow's base variant (`SYNC_TOP_FINAL_VARIANT`, `mk/sync_top.mk`). Run record: `runs/r1_release.rst`.
 
 ## Targets and measured figures
 
@@ -20,7 +33,9 @@ The design is **not signed off**. The top gives SIGNOFF OPEN after T15's ECO sta
 | | | new floorplan after its ECO stage: sign-off -0.719 ns at slow in `func` on 23 endpoints (not met), typical and fast met; flow final report -0.13 ns | T15 ECO, `cab0bdf` |
 | | | T15's flow rebuilt with the partition views at sign-off's capacitance, base variant: sign-off -0.4495 ns at slow in `func` on 6 endpoints (not met), flow final report -0.04 ns; its ECO stage not finished | T16, `735fbe5` |
 | | | partition with the saturating-sum ECO: sign-off -0.235 ns at slow on 45 of 9,388 endpoints (not met; E11 -0.170 ns on 8) | E12, `735fbe5` |
-| hold | 0.05 ns uncertainty, every corner | partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
+| | | partition ECO with only the touched nets routed, every frozen wire kept: sign-off -0.155 ns at slow on 65 of 9,388 endpoints (not met); its second step repaired against sign-off's extraction: -0.189 ns on 84 (not met) | E13 `b69b10e`, E13 sr `4f1470a` |
+| | | release 1.0: the top (T16 base) -0.4495 ns on 6 endpoints, the partition +0.0995 ns, the ECO partition (as E12) -0.235 ns | R1, `f1e89d0` |
+| hold | 0.05 ns uncertainty, every corner | release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
 | flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
@@ -46,6 +61,9 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
+| all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
+| `pss_search` ECO | E13 (`b69b10e`, variant `eco`, only the touched nets routed), full run with `--record`, `-j 4` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.155 ns at slow on 65 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[4]`, a changed path); hold +0.0089 ns. Passed: electrical, frozen, equiv, drc, lvs, routing, antenna, goals (99.759% kept) and the rest |
+| `pss_search` ECO | E13 sr (inputs as at `4f1470a`, variant `eco_sr`), full run with `--record`, `-j 2` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.189 ns at slow on 84 endpoints (`lane_k[0]` to `gen_file[17].entry[17]`), worse than E13, so E13 stays the ECO partition and the record keeps E13's figures |
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
 | `pss_search` | P5 rebuilt on a new machine with `make pss_search-final pss_search-views` at `cab0bdf`, `signoff run -j 3` | SIGNOFF PASS (29 passed, record included; frozen, macros, rebuilt, levels, faults not applicable; setup +0.0995 ns, hold +0.0081 ns, 39,749 synthesis cells, as recorded) | none |
 | `pss_search` ECO | E12 try 3 (`735fbe5`, variant `eco`), full run with `--record`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.235 ns at slow on 45 of 9,388 endpoints (`lane_k[1]` through the frozen register-file select tree and adder to `sum_value[41]`; the frozen `_14179_` drives 67.9 fF and `place13211` 240.5 fF after the whole-block route). Passed: electrical (E11's `first_j` repaired on the global routes), frozen, equiv, drc, lvs, routing, antenna, goals (99.76% kept), bench, coverage, mutants, gatesim and the rest; hold +0.017 ns |
@@ -68,19 +86,18 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions only). From here on, changes come as ECOs on the layout.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), and release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- Top sign-off on the new floorplan: T15, rebuilt at `cab0bdf` with its ECO stage (`make sync_top-eco`), gives SIGNOFF OPEN with `--record` (28 passed): setup -0.719 ns at slow in `func` on 23 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), 1 slew pin (the candidate table's `A_DIN[33]`) and 3 capacitance pins (worst 385.7 fF), all on `signoff/pending`; hold and clock slew are met, DRC, LVS, antenna, routing, grid and IR drop pass. Flat timing with sign-off's extraction (run G1) misses `func` slow setup by 0.719 ns on 36 endpoints, the `u_search0` `peak_valid` crossing by 0.223 ns, and `shift` hold by up to 0.109 ns on 2 endpoints (the reset synchronizer's removal from `rst_n`). After the new floorplan (T13 to T15), the bank order (T14) and the ECO stage, the miss stays at this figure; it is limited by the long wires from the bank capture registers to the replay multiplexer, which the ECO's repair could not buffer (`runs/t13_centre_column.rst`). The clock report (run C2), netlist checks (scan, four-state reset, broadcast latency) and `check-floorplan` ran and pass on it; `doc/integration.rst` gives C2's clock figures.
+- The top's sign-off (release 1.0, T16's base variant): setup -0.4495 ns at slow in `func` on 6 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), hold -0.0017 ns at fast on one `u_cfg_regs` endpoint, 30 slew pins (clock-gate enables in `cfg_regs`) and 2 capacitance pins; both rows are in `signoff/pending`, which the release bars do not allow. The top's ECO stage (`make sync_top-eco`), which repairs these against sign-off's extraction, is not in the final database: on T16 its whole-top route did not finish in 1 hour 38 minutes. Its touched-net route (`flow/common/eco_repair.tcl`) now has the access-point guides that made the partition's touched route work (E13), but the top's stage still routes the whole top (`ECO_REROUTE=all`) and has not been run with them. T15 after its ECO stage gave SIGNOFF OPEN with -0.719 ns on 23 endpoints and 1 slew pin (`runs/t13_centre_column.rst`). Flat timing of the release: `func` slow setup -0.450 ns on 25 endpoints, a partition's reset recovery crossing at -0.094 ns, `shift` hold at fast -0.060 ns on 3 endpoints (the reset synchronizer's removal from `rst_n`).
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
-- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`): the route is held inside the frozen abstract, every cell is locked around antenna repair and each clock cell is checked after every placement step, and the repair's setup margin sits only at the registers that the patch reaches. Run E12 added a repair on the whole block's global routes before detailed routing: its sizing rounds lost slack in both tries that used them, and its capacitance repair on the nets over 320 fF alone cleared E11's `first_j`. E12's third try (with `energy_saturate` mapped without the complex gates that come only in size 1) routed clean, passes the pin and placement comparison (99.76% kept) and the view fit, and fails sign-off only on setup: -0.235 ns on 45 endpoints, through frozen adder wires that the whole-block route lengthened. Next: route only the nets that the patch touches, keeping the frozen wires (neither of the two ways tried so far works: `pin_access` before the incremental global route leaves no wire on any net, and without it detailed routing stops with DRT-1231).
-- The top with the ECO partition (`make sync_top-pss-eco`): it reads the same routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 nothing needed repair, and no cell changed (run T16, from the top's base variant because T16's own ECO stage was stopped unfinished for memory). Its sign-off (`--record`, row `sync_top_pss_eco` of `runs/signoff.csv`) is SIGNOFF FAIL on slack, electrical and levels, with LVS, DRC, frozen and the rest passing; flat timing with the ECO (`make flat-sta-eco`) misses `func` slow setup by 0.450 ns (the top's own path; 222 endpoints with the ECO partition's miss in each copy) and `shift` hold at fast by 0.054 ns. The ECO partition's views add one capacitance pin at the top (`place25969`, 616.7 fF against 600), left unrepaired.
-- Run T16 (the top rebuilt on a new machine, `runs/t16_top_rebuild.rst`) differs from T15, because the partition's views now carry sign-off's capacitance: base variant -0.4495 ns at slow on 6 endpoints in sign-off. Its ECO stage and its full sign-off were stopped for memory and are to be run again; the recorded verdict of the frozen top stays T15's.
-- Release 1.0 has not been made. `make signoff` now runs its steps in parallel where one does not need another (`scripts/signoff_all.sh`, tried with stand-in commands only) and `make release` adds the release bars; one run from a clean checkout takes some five hours on this machine (partition 65 minutes, top 1 hour 50 minutes, the top's ECO stage over 1 hour 40 minutes, sign-off 40 to 50 minutes a level, with the partition's ECO beside the top). The sign-off runs of the top need at least 16 GB each during `drc`; more than two at once ran the machine out of memory.
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. E13 has not been through the top's sign-off or flat timing; the top's stage with its views changed no cell (`make sync_top-pss-eco-run`, not signed off).
+- The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 and with E13 nothing needed repair and no cell changed. In release 1.0 its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add (`place25969`, 616.7 fF against 600, left unrepaired), and on `levels` (the ECO partition's run fails).
+- Release 1.0 did not come from one uninterrupted `make release`: its build ran `make release` with `SIGNOFF_RECORD=1`, which the sign-off command refuses, and the four `signoff run --release` were run by hand in the same checkout after a record-only commit (`runs/r1_release.rst`). `make signoff` with the fixed script has not been run end to end.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
 ## Using the repository
@@ -93,17 +110,17 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make ci` | lock, model tests, generated files, lint, bench, coverage and mutants, partition placement and views, the flow's self-test, top synthesis, early sign-off at both levels, floorplan check and its self-test (about 17 minutes on 4 cores) |
 | `make bench` | `signoff run signoff/sync_top.toml --only lock,design,bench` |
 | `make unit` | the unit benches of the partition, the tracking units and the top |
-| `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, `sync_top-eco`); stages are kept while the content of their inputs is unchanged |
+| `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, and `sync_top-eco` only when `SYNC_TOP_FINAL_VARIANT=eco`); stages are kept while the content of their inputs is unchanged |
 | `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
-| `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing again, in the variant `eco` that sign-off reads |
-| `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
-| `make pss_search-eco-sr` | an optional second ECO step, not part of `make all-eco`: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing again, in the variant `eco_sr` (on E11 it did not improve the patch) |
+| `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing the whole top again, in the variant `eco`; not the final database since T16 (`SYNC_TOP_FINAL_VARIANT=eco` makes it so, with `-D variant=eco` for sign-off) |
+| `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, only the touched nets routed again (`PSS_SEARCH_ECO_REROUTE=touched`, since E13), in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
+| `make pss_search-eco-sr` | an optional second ECO step, not part of `make all-eco`: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing the touched nets again, in the variant `eco_sr` (on E11 and E13 it did not improve the patch; sign-off reads it with `-D final=eco_sr`) |
 | `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its own abstract must have the frozen pins and fit the frozen obstruction, and the frozen LEF is delivered), and its outline, pins and placement against the frozen database |
 | `make pss_search-lef-within-selftest` | the abstract fit check on the frozen LEF: itself and a narrower obstruction pass, a wider one and a pin on another layer fail |
 | `make pss_search-eco-compare-selftest` | the comparison on bad copies of the partition's placed database: a moved pin, 6% of the cells moved and a taller die must each fail |
 | `make signoff` | every level rebuilt, the ECO included, `signoff run` in full at both levels for the frozen design and with the ECO, and the project's own checks, in parallel where one result does not need another (`scripts/signoff_all.sh`; logs in `build/signoff-all/`; outside CI, some hours) |
-| `make release` | `make signoff` with the sign-off command's release bars (`--release`), where nothing may stay open |
+| `make release` | `make signoff` with the sign-off command's release bars (`--release`), where nothing may stay open; it compares with `runs/signoff.csv` and refuses `SIGNOFF_RECORD=1` |
 | `make flat-sta-eco` | flat timing of the top with the partition's ECO, from sign-off's extraction of both ECO levels |
 | `make pss_search-place`, `make pss_search-views`, `make sync_top-place` | synthesis through detailed placement of each level, and the partition's abstract and timing views that the top reads |
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
