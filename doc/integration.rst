@@ -576,11 +576,11 @@ The top with the ECO partition (``make sync_top-pss-eco``, variant
 with the ECO's, and repairs only setup slack that the ECO loses on paths
 through the partitions' pins. With E12 it lost none, so no cell of the top
 changed (run T16, built from the top's base variant; ``runs/t16_top_rebuild.rst``;
-the same with E13's views, not signed off):
+the same with E13's views):
 the ECO needs nothing from the top but the new Liberty and GDS. Its sign-off fails on the top's own setup, hold and slew misses, on
-one capacitance pin that the ECO partition's views add (``place25969``,
-616.7 fF against 600 fF, not repaired by this stage), and because the ECO
-partition's own run fails; LVS, DRC and the frozen checks pass.
+one capacitance pin that E12's views add (``place25969``, 616.7 fF against
+600 fF, not repaired by this stage; E13's views add none), and because the
+ECO partition's own run fails; LVS, DRC and the frozen checks pass.
 
 Open items
 ----------
@@ -611,5 +611,7 @@ Open items
   extraction, and the clock figures of runs C1 and C2 were taken without
   derates.
 - The partition ECO misses setup at slow: E12 (in release 1.0) by 0.235 ns,
-  E13 (only the touched nets routed, now the default) by 0.155 ns. E13 has
-  not been through the top's sign-off or flat timing.
+  E13 (only the touched nets routed, now the default) by 0.155 ns. With
+  E13's views the top adds no capacitance pin, and its sign-off and flat
+  timing fail only on the top's own misses (flat ``func`` slow -0.450 ns on
+  209 endpoints, ``shift`` fast hold -0.057 ns).

@@ -651,3 +651,37 @@ Its ``--record`` figures were not kept: ``runs/signoff.csv`` holds E13's. The re
 0.035 ns better than sign-off's (-0.155 ns), and after the 47 nets' new
 wires sign-off reads 0.22 ns less than the repair's +0.03 ns, so the second
 step loses slack here as on E11. The ECO partition stays E13.
+
+E13 at the top
+--------------
+
+``make sync_top-pss-eco-run`` on T16's base variant with E13's views (at
+``b69b10e``, before the touched-route change of ``eco_repair.tcl``): with the
+frozen views 8 setup misses at 8 clock pins were carried over, and with
+E13's views nothing on a path through the partitions' pins failed beyond
+them, so no cell changed and nothing was routed.
+
+Its sign-off (``signoff run signoff/sync_top_pss_eco.toml -j 6 -D start=base
+--record`` at ``9792789``, 32 minutes)::
+
+   FAIL  electrical   15 of 19 items passed   (the top's 30 slew and 2 capacitance pins)
+   FAIL  slack        39 of 42 items passed   (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns on 1: the top's)
+   FAIL  levels       0 of 1 items passed     (E13's own run fails)
+   SIGNOFF FAIL sync_top_pss_eco (not signed off): 28 passed; failed: slack, electrical, levels;
+           not applicable: rebuilt, faults, record
+
+With E13's views the top has no capacitance pin beyond its own two: E12's
+views had added ``place25969`` at 616.7 fF. LVS, DRC, frozen, equiv, IR,
+gatesim and mutants pass. The record's ``sync_top_pss_eco`` rows now hold
+these figures (only the power moved, 253.34 against 253.44 mW).
+
+``make flat-sta-eco`` (T16 with E13, sign-off's extraction of both levels)::
+
+   func  slow  setup -0.450 ns, TNS -10.887 ns on 209 endpoints (E12: -19.069 on 222)
+               crossing setup -0.089 ns, hold +0.877 ns
+   func  typ   setup +1.421 ns, hold +0.015 ns
+   func  fast  setup +2.195 ns, hold -0.002 ns on 1 endpoint
+   shift fast  hold -0.057 ns on 3 endpoints (the reset synchronizer's removal), slow and typical met
+
+The worst path is the top's own; the partition's miss counts in each of the
+four copies.

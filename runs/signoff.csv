@@ -55,7 +55,7 @@ sync_top_pss_eco,hold_slack_ns,-0.001733
 sync_top_pss_eco,hypotheses_per_half_frame,830.27
 sync_top_pss_eco,max_delays_ns,7.233
 sync_top_pss_eco,period_ns,7.233
-sync_top_pss_eco,power_mw,253.438
+sync_top_pss_eco,power_mw,253.336
 sync_top_pss_eco,setup_slack_ns,-0.449504
 sync_top_pss_eco,synth_cells,38862
 sync_top_pss_eco,timed_endpoints,36232

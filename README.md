@@ -62,6 +62,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | level | run | verdict | failing items |
 |---|---|---|---|
 | all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
+| `sync_top` ECO partition | T16 base with E13 (`make sync_top-pss-eco-run`, variant `pss_eco`), full run with `--record` at `9792789`, `-D start=base`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults, record | the top's own misses (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns, 30 slew and 2 capacitance pins); no capacitance pin added by E13's views; `levels`: E13's run fails. Flat with E13 (`make flat-sta-eco`): `func` slow -0.450 ns on 209 endpoints, crossings -0.089 ns, `shift` fast hold -0.057 ns |
 | `pss_search` ECO | E13 (`b69b10e`, variant `eco`, only the touched nets routed), full run with `--record`, `-j 4` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.155 ns at slow on 65 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[4]`, a changed path); hold +0.0089 ns. Passed: electrical, frozen, equiv, drc, lvs, routing, antenna, goals (99.759% kept) and the rest |
 | `pss_search` ECO | E13 sr (inputs as at `4f1470a`, variant `eco_sr`), full run with `--record`, `-j 2` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.189 ns at slow on 84 endpoints (`lane_k[0]` to `gen_file[17].entry[17]`), worse than E13, so E13 stays the ECO partition and the record keeps E13's figures |
 | `pss_search` | P5, `8d323cf` | SIGNOFF PASS (28 passed; frozen, macros, rebuilt, levels, goals, faults not applicable) | none |
@@ -95,8 +96,8 @@ Open:
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Such a reset must not fall within four cycles after a replay read, because the latency assertion in `bc_spine` then looks back across it and fails. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
-- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. E13 has not been through the top's sign-off or flat timing; the top's stage with its views changed no cell (`make sync_top-pss-eco-run`, not signed off).
-- The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 and with E13 nothing needed repair and no cell changed. In release 1.0 its sign-off fails on the top's own misses, on one capacitance pin that the ECO partition's views add (`place25969`, 616.7 fF against 600, left unrepaired), and on `levels` (the ECO partition's run fails).
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. At the top, E13 needs no change (the top's stage with its views changed no cell) and adds no capacitance pin; the top's sign-off with it fails only on the top's own misses and on `levels`, and flat timing with it misses by the top's -0.450 ns (`runs/e2_partition_eco.rst`, E13 at the top).
+- The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 and with E13 nothing needed repair and no cell changed. In release 1.0 (with E12) its sign-off fails on the top's own misses, on one capacitance pin that E12's views add (`place25969`, 616.7 fF against 600, left unrepaired; E13's views add none), and on `levels` (the ECO partition's run fails).
 - Release 1.0 did not come from one uninterrupted `make release`: its build ran `make release` with `SIGNOFF_RECORD=1`, which the sign-off command refuses, and the four `signoff run --release` were run by hand in the same checkout after a record-only commit (`runs/r1_release.rst`). `make signoff` with the fixed script has not been run end to end.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
