@@ -79,6 +79,12 @@ SYNC_TOP_FINAL_TARGET = $(if $(filter $(SYNC_TOP_VARIANT),$(SYNC_TOP_FINAL_VARIA
 SYNC_TOP_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT))
 SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
 SYNC_TOP_ECO_SETUP_MARGIN ?= 0.05
+# Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
+# the flow's estimates, missed by 1.7 ps at fast in sign-off.
+SYNC_TOP_ECO_HOLD_MARGIN ?= 0.03
+# touched: only the nets whose cells changed lose their wires, with the access-point guides that made the
+# partition's touched route work (run E13); all: every wire goes (T16: not finished after 1 hour 38 minutes).
+SYNC_TOP_ECO_REROUTE ?= touched
 SYNC_TOP_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_ECO_VARIANT) \
     --folders $(SYNC_TOP_ECO_FOLDERS) -- $(SYNC_TOP_INPUTS) flow/common/eco_repair.tcl mk/sync_top.mk \
     $(SYNC_TOP_RESULTS)/6_final.odb
@@ -103,7 +109,8 @@ sync_top-eco-run:
 	cp $(SYNC_TOP_RESULTS)/6_final.sdc $(SYNC_TOP_ECO_RESULTS)/eco_in.sdc
 	$(SYNC_TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
-	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_PORT_BUFFERS=1 ECO_REROUTE=all ECO_KEEP_RESET_TREE=1
+	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_ECO_HOLD_MARGIN) \
+	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report
 	$(SYNC_TOP_ECO_ORFS) do-gds

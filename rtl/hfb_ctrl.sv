@@ -40,7 +40,7 @@ module hfb_ctrl
   output logic                          replay_first,
   output logic                          replay_last,
   output logic                          replay_sss,
-  output logic [2:0][2*SAMPLE_WIDTH-1:0] replay_parts
+  output logic [3:0][2*SAMPLE_WIDTH-1:0] replay_parts
 );
 
   localparam logic [INDEX_WIDTH-1:0] FRAME_END = INDEX_WIDTH'(HALF_FRAME_SAMPLES);
@@ -584,15 +584,17 @@ module hfb_ctrl
 
   // select stage
   // The ten banks span the die, too far for one cycle to a single register at the center. Each sample
-  // register takes only its own columns (west 0-1, center 2, east 3-4), and the spine repeaters OR the
-  // three in the next cycle, which keeps the broadcast at four cycles.
+  // register takes only banks beside it: west (columns 0-1 of both rows), east (columns 3-4 of both rows),
+  // and the center column's two banks each a register of its own, since they stand at either edge of the
+  // center column, about 1.8 mm apart (run T16: every worst path ended in a register that took both). The
+  // spine ORs the four parts in the next cycle, which keeps the broadcast at four cycles.
   localparam int WEST_COLUMNS = HALF_BANKS / 2;
 
   logic select_valid;
   logic select_first;
   logic select_last;
   logic select_sss;
-  logic [2:0][2*SAMPLE_WIDTH-1:0] selected;
+  logic [3:0][2*SAMPLE_WIDTH-1:0] selected;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,8 +615,10 @@ module hfb_ctrl
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank % HALF_BANKS < WEST_COLUMNS) begin
         selected[0] = selected[0] | bank_sample[bank];
-      end else if (bank % HALF_BANKS == WEST_COLUMNS) begin
+      end else if (bank == WEST_COLUMNS) begin
         selected[1] = selected[1] | bank_sample[bank];
+      end else if (bank == HALF_BANKS + WEST_COLUMNS) begin
+        selected[3] = selected[3] | bank_sample[bank];
       end else begin
         selected[2] = selected[2] | bank_sample[bank];
       end

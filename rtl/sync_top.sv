@@ -223,7 +223,7 @@ module sync_top
   logic replay_first;
   logic replay_last;
   logic replay_sss;
-  logic [2:0][2*SAMPLE_WIDTH-1:0] replay_parts;
+  logic [3:0][2*SAMPLE_WIDTH-1:0] replay_parts;
   logic [2*SAMPLE_WIDTH-1:0] replay_data;
 
   hfb_ctrl u_hfb_ctrl (
@@ -270,7 +270,7 @@ module sync_top
   );
 
   // at most one part holds a sample
-  assign replay_data = replay_parts[0] | replay_parts[1] | replay_parts[2];
+  assign replay_data = replay_parts[0] | replay_parts[1] | replay_parts[2] | replay_parts[3];
 
   // half 0 in banks 0 to 4, half 1 in banks 5 to 9
   sram_256x64 u_hfb_sram0 (

@@ -5,9 +5,10 @@
 #   1. the frozen partition and its views (the top and the ECO both read them)
 #   2. the frozen top (and its ECO stage when SYNC_TOP_FINAL_VARIANT names it; the flow's base, by default)
 #      | the ECO partition and its views | sign-off of the frozen partition
-#   3. sign-off of the frozen top (after the top and the partition's run) and its checks | sign-off of the ECO
-#      partition and its comparison (after the ECO) | the top with the ECO partition (after both), then its
-#      sign-off (after the ECO partition's run and the frozen top's), comparison and flat timing
+#      sign-off of the ECO partition and its comparison start as soon as the ECO partition's views exist
+#   3. sign-off of the frozen top (after the top and the partition's run) and its checks | the top with the ECO
+#      partition (after the top and the ECO partition's views), then its sign-off (after the ECO partition's run
+#      and the frozen top's), comparison and flat timing
 #
 # Each step's output goes to build/signoff-all/STEP.log, and this script prints one line as each step starts
 # and ends. A step whose inputs failed is skipped and counts as failed. The script fails if any step failed or
@@ -91,6 +92,23 @@ eco_top() {
     wait
 }
 
+# The ECO partition and its views, then at once its sign-off and comparison, which need nothing else (in
+# release 1.0's order they waited 54 minutes for the top's build). LOG/eco-built.status says whether the views
+# exist, for the top with the ECO partition.
+eco_build() {
+    if step eco-src $MAKE eco-src && step pss_search-eco $MAKE pss_search-eco \
+        && step pss_search-eco-views $MAKE pss_search-eco-views; then
+        echo 0 >"$LOG/eco-built.status"
+        step signoff-pss_search_eco signoff_level pss_search_eco &
+        step pss_search-eco-compare $MAKE pss_search-eco-compare &
+        wait
+    else
+        echo 1 >"$LOG/eco-built.status"
+        skip signoff-pss_search_eco "the ECO partition was not built"
+        skip pss_search-eco-compare "the ECO partition was not built"
+    fi
+}
+
 # 1. the frozen partition
 if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE pss_search-views; then
     # 2.
@@ -100,9 +118,7 @@ if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE p
         { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco; } &
     fi
     top=$!
-    { step eco-src $MAKE eco-src && step pss_search-eco $MAKE pss_search-eco \
-        && step pss_search-eco-views $MAKE pss_search-eco-views; } &
-    eco=$!
+    eco_build &
     step signoff-pss_search signoff_level pss_search &
     # 3.
     wait $top
@@ -114,15 +130,10 @@ if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE p
         skip signoff-sync_top "the top was not built"
         skip frozen-checks "the top was not built"
     fi
-    wait $eco
-    eco_rc=$?
-    if [ $eco_rc = 0 ]; then
-        step signoff-pss_search_eco signoff_level pss_search_eco &
-        step pss_search-eco-compare $MAKE pss_search-eco-compare &
-    else
-        skip signoff-pss_search_eco "the ECO partition was not built"
-        skip pss_search-eco-compare "the ECO partition was not built"
-    fi
+    while [ ! -e "$LOG/eco-built.status" ]; do
+        sleep 20
+    done
+    eco_rc=$(cat "$LOG/eco-built.status")
     if [ $top_rc = 0 ] && [ $eco_rc = 0 ]; then
         eco_top &
     else

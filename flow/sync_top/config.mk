@@ -84,7 +84,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Ahead of the repair after the tree: clock nets over the fanout of 8 or spread over more than 300 um get a
 # buffer for each group of sinks, and ports that meet logic directly get a buffer (run T7 missed both).
-export CTS_ADJUST_TCL = $(COMMON_DIR)/split_clock_nets.tcl $(COMMON_DIR)/buffer_open_ports.tcl
+# The tree builder moves each clock gate toward its sinks and leaves the cell that drives its enable behind;
+# place_gate_enables.tcl moves that cell beside its gate again, ahead of the repair, as in the partition. In
+# T16 the stage gates of cfg_regs were left with enables of up to 3.48 ns of slew against 2.507 ns.
+export CTS_ADJUST_TCL = $(COMMON_DIR)/split_clock_nets.tcl $(COMMON_DIR)/buffer_open_ports.tcl \
+    $(COMMON_DIR)/place_gate_enables.tcl
 export CLOCK_SPLIT_SPAN = 200
 export CLOCK_SPLIT_FANOUT = 6
 # With 0.05 ns, sign-off still found hold misses of up to 0.091 ns at the fast corner (run T7).
@@ -102,3 +106,8 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 # Decap cells break Metal1 spacing (M1.b) here.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final report
+# The final figures on sign-off's extraction: each corner reads the flow's SPEF with its own capacitance
+# unit (1.12 at slow, 0.88 at fast), in reports/.../6_signoff_rc.rpt.
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_signoff_rc.tcl
