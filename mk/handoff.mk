@@ -44,6 +44,8 @@ $(EXTRACTION)/sync_top_pss_eco.done: $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.odb $(S
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_ECO ?= 0
 HANDOFF_MANIFEST = scripts/handoff/manifest.txt
+# sign-off's runs, whose constraints as read give the port budgets
+HANDOFF_SIGNOFF ?= $(CURDIR)/build/signoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift
 HANDOFF_LEVELS = sync_top pss_search $(if $(filter 1,$(HANDOFF_ECO)),pss_search_eco sync_top_pss_eco)
@@ -79,6 +81,22 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
 	        cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \
 	    done; \
 	fi
+	mkdir -p $(HANDOFF)/timing
+	$(PYTHON) scripts/handoff/budgets.py --top-timing $(HANDOFF_SIGNOFF)/sync_top/timing \
+	    --partition-timing $(HANDOFF_SIGNOFF)/pss_search/timing --top-netlist $(EXTRACTION)/sync_top/layout/final.v \
+	    --out $(HANDOFF)/timing/budgets.csv
+	for flat in flat $(if $(filter 1,$(HANDOFF_ECO)),flat_eco); do \
+	    run=$(CURDIR)/build/flatsta/run; test $$flat = flat_eco && run=$(CURDIR)/build/flatsta_eco/run; \
+	    for table in summary crossing arrival; do \
+	        cp $$run/$$table.csv $(HANDOFF)/timing/$${flat}_$$table.csv || exit 1; \
+	    done; \
+	    for mode in $(HANDOFF_MODES); do \
+	        for corner in slow typ fast; do \
+	            cat $$run/$${mode}_$$corner/setup.rpt $$run/$${mode}_$$corner/hold.rpt \
+	                $$run/$${mode}_$$corner/crossing.rpt >$(HANDOFF)/timing/$${flat}_$${mode}_$$corner.rpt || exit 1; \
+	        done; \
+	    done; \
+	done
 	for level in $(HANDOFF_LEVELS); do \
 	    cp $(EXTRACTION)/$$level/layout/final.v $(HANDOFF)/verilog/$$level.v || exit 1; \
 	    cp $(EXTRACTION)/$$level/layout/final.pg.v $(HANDOFF)/verilog/$$level.pg.v || exit 1; \
@@ -123,10 +141,26 @@ handoff-selftest:
 	if $(MAKE) --no-print-directory -n handoff HANDOFF_ECO=1 PSS_SEARCH_ECO_FINAL_RESULTS=$(HANDOFF_SELFTEST)/none \
 	    >$(HANDOFF_SELFTEST)/make_eco.log 2>&1; then \
 	    echo "handoff-selftest: make handoff went on without the ECO"; exit 1; fi
+	$(PYTHON) scripts/handoff/budgets.py --top-timing tests/handoff/budgets/top --modes func \
+	    --partition-timing tests/handoff/budgets/partition --top-netlist tests/handoff/budgets/top.v \
+	    --out $(HANDOFF_SELFTEST)/budgets/good.csv
+	test "$$(grep -c ',u_search[01],' $(HANDOFF_SELFTEST)/budgets/good.csv)" = 4
+	cp -r tests/handoff/budgets/partition $(HANDOFF_SELFTEST)/budgets/garbled
+	sed -i 's/-max -add_delay/-max/' $(HANDOFF_SELFTEST)/budgets/garbled/func/slow_1p08V_125C/effective.sdc
+	if $(PYTHON) scripts/handoff/budgets.py --top-timing tests/handoff/budgets/top --modes func \
+	    --partition-timing $(HANDOFF_SELFTEST)/budgets/garbled --top-netlist tests/handoff/budgets/top.v \
+	    --out $(HANDOFF_SELFTEST)/budgets/garbled.csv >$(HANDOFF_SELFTEST)/budgets.log 2>&1; then \
+	    echo "handoff-selftest: a garbled budget line passed"; exit 1; fi
+	cp -r $(HANDOFF_SELFTEST)/good $(HANDOFF_SELFTEST)/table
+	echo "setup,hold" >$(HANDOFF_SELFTEST)/table/timing/flat_summary.csv
+	if $(HANDOFF_CHECK_CASE) --root $(HANDOFF_SELFTEST)/table >$(HANDOFF_SELFTEST)/table.log 2>&1; then \
+	    echo "handoff-selftest: a flat summary without its header passed"; exit 1; fi
 	grep -h -m 2 "^FAIL\|partition's ECO is missing" $(HANDOFF_SELFTEST)/*.log
 	grep -q "^FAIL missing: spef/pss_search_typ_1p20V_25C.spef" $(HANDOFF_SELFTEST)/missing.log
 	grep -q "^FAIL empty: sdc/sync_top_shift_fast_1p32V_m40C.sdc" $(HANDOFF_SELFTEST)/empty.log
 	grep -q "^FAIL content: lef/pss_search.lef" $(HANDOFF_SELFTEST)/content.log
 	grep -q "^FAIL missing: gds/pss_search_eco.gds" $(HANDOFF_SELFTEST)/no_eco.log
 	grep -q "partition's ECO is missing" $(HANDOFF_SELFTEST)/make_eco.log
+	grep -q "^FAIL budgets: .*unparsed line" $(HANDOFF_SELFTEST)/budgets.log
+	grep -q "^FAIL content: timing/flat_summary.csv" $(HANDOFF_SELFTEST)/table.log
 	@echo "handoff-selftest: the bad cases failed as expected"

@@ -17,6 +17,9 @@ KINDS = {
     "verilog": lambda head: re.search(rb"^\s*module\s+\S+", head, re.M) is not None,
     "spef": lambda head: head.startswith(b"*SPEF"),
     "sdc": lambda head: re.search(rb"^\s*create_clock\s", head, re.M) is not None,
+    "budgets": lambda head: head.startswith(b"level,instance,pin,direction,mode,period_ns,"),
+    "csv": lambda head: re.match(rb"^mode,corner,[a-z_,]+\r?\n", head) is not None,
+    "report": lambda head: re.search(rb"^Startpoint: |^No paths found", head, re.M) is not None,
 }
 
 

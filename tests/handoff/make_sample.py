@@ -11,6 +11,9 @@ SAMPLES = {
     "verilog": b"module sample (clk);\n  input clk;\nendmodule\n",
     "spef": b'*SPEF "ieee 1481-1999"\n*DESIGN "sample"\n',
     "sdc": b"create_clock -name clk -period 7.233 [get_ports {clk}]\n",
+    "budgets": b"level,instance,pin,direction,mode,period_ns,outside_max_ns\nsync_top,,rst_n,input,func,7.233,2.9\n",
+    "csv": b"mode,corner,setup_wns_ns\nfunc,slow,0.1\n",
+    "report": b"Startpoint: a (rising edge-triggered flip-flop clocked by clk)\n",
 }
 
 
