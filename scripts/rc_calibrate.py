@@ -1,10 +1,9 @@
-"""Fits the flow's layer parasitics to the routed extraction and times the estimate against sign-off."""
+"""Fits the flow's layer parasitics to the extraction of a routed level and times the estimate against it."""
 
 import argparse
 import csv
 import math
 import os
-import re
 import shutil
 import statistics
 import subprocess
@@ -38,13 +37,32 @@ foreach corner {slow fast} {
 }
 read_db $::env(RC_ODB)
 read_sdc $::env(RC_SDC)
+set channel [open $::env(RC_RESULTS) w]
 
 # parasitics
 if {$::env(RC_MODEL) eq "extraction"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RC_SPEF_[string toupper $corner])
     }
-    report_parasitic_annotation
+
+    # The tree's dummy loads and unused ports drive nothing and have no parasitics; only drivers with a load count.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    foreach line [split [sta::redirect_string_end] \n] {
+        set pin [sta::find_pin [string trim $line]]
+        if {[string match "Found*" $line] || $pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            set other [$connected next]
+            if {[$other is_leaf] && [$other is_load]} {
+                puts $channel "unannotated\t[get_full_name $pin]"
+                break
+            }
+        }
+        $connected finish
+    }
 } else {
     source $::env(RC_TCL)
     estimate_parasitics -global_routing
@@ -52,7 +70,6 @@ if {$::env(RC_MODEL) eq "extraction"} {
 set_propagated_clock [all_clocks]
 
 # endpoints
-set channel [open $::env(RC_RESULTS) w]
 foreach {check corner min_max} {setup slow max hold fast min} {
     puts $channel "worst\t$check\t[sta::worst_slack -corner $corner -$min_max]"
     foreach path_end [find_timing_paths -corner $corner -path_delay $min_max -group_path_count 10000000 \
@@ -100,91 +117,87 @@ def bare(name):
 
 
 def spef_units(path):
-    """The resistance unit in ohm; the capacitance unit must be the flow's 1 PF."""
-    capacitance = resistance = None
+    """The resistance unit in ohm; the capacitance unit must be the flow's 1 PF and pin capacitance left out."""
+    header = {}
     with open(path, errors="replace") as handle:
         for line in handle:
             if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
                 break
-            if line.startswith("*C_UNIT"):
-                capacitance = line.split()
-            elif line.startswith("*R_UNIT"):
-                resistance = line.split()
-    if capacitance != ["*C_UNIT", "1", "PF"]:
-        raise Stop(f"{path} has no line '*C_UNIT 1 PF' (found {' '.join(capacitance or ['none'])}); the corner "
-                   "scales 1.12 and 0.88 apply to the flow's unscaled SPEF only")
+            if line.startswith("*"):
+                header[line.split(None, 1)[0]] = line.split()
+    if header.get("*C_UNIT") != ["*C_UNIT", "1", "PF"]:
+        raise Stop(f"{path} has no line '*C_UNIT 1 PF' (found {' '.join(header.get('*C_UNIT', ['none']))}); the "
+                   "corner scales 1.12 and 0.88 apply to the flow's unscaled SPEF only")
+    flow = " ".join(header.get("*DESIGN_FLOW", []))
+    if '"PIN_CAP' in flow and '"PIN_CAP NONE"' not in flow:
+        raise Stop(f"{path} counts pin capacitance in its nets; the fit takes the wire only")
+    resistance = header.get("*R_UNIT", [])
     scales = {"OHM": 1.0, "KOHM": 1000.0}
-    if resistance is None or len(resistance) != 3 or resistance[2] not in scales:
+    if len(resistance) != 3 or resistance[2] not in scales:
         raise Stop(f"{path} has no '*R_UNIT' line in OHM or KOHM")
     return float(resistance[1]) * scales[resistance[2]]
 
 
 def read_spef(path, resistance_unit):
-    """Per net: total capacitance of the D_NET line, sum of its *CAP entries, coupling part of those, sum of RES."""
+    """Per net: the D_NET total and the sum of the CAP entries (ground and coupling) in pF, the RES sum in ohm."""
     names = {}
     nets = {}
     section = None
     with open(path, errors="replace") as handle:
-        for line in handle:
-            if line.startswith("*"):
-                word = line.split(None, 1)[0]
-                if word == "*NAME_MAP":
-                    section = "names"
-                elif word == "*D_NET":
+        for number, line in enumerate(handle, 1):
+            try:
+                if line.startswith("*"):
+                    word = line.split(None, 1)[0]
+                    if word == "*NAME_MAP":
+                        section = "names"
+                    elif word == "*D_NET":
+                        fields = line.split()
+                        name = bare(names.get(fields[1], fields[1]))
+                        net = [float(fields[2]), 0.0, 0.0]
+                        section = None
+                    elif word == "*CAP":
+                        section = "cap"
+                    elif word == "*RES":
+                        section = "res"
+                    elif word == "*END":
+                        nets[name] = net
+                        section = None
+                    elif section == "names" and word[1:].isdigit():
+                        names[word] = line.split(None, 1)[1].strip()
+                    elif section != "names":
+                        section = None
+                elif section == "cap":
                     fields = line.split()
-                    name = bare(names.get(fields[1], fields[1]))
-                    net = [float(fields[2]), 0.0, 0.0, 0.0]
-                    section = None
-                elif word == "*CAP":
-                    section = "cap"
-                elif word == "*RES":
-                    section = "res"
-                elif word == "*END":
-                    nets[name] = net
-                    section = None
-                elif section == "names" and word[1:].isdigit():
-                    names[word] = line.split(None, 1)[1].strip()
-                elif section != "names":
-                    section = None
-            elif section == "cap":
-                fields = line.split()
-                if fields:
-                    value = float(fields[-1])
-                    net[1] += value
-                    if len(fields) == 4:
-                        net[2] += value
-            elif section == "res":
-                fields = line.split()
-                if fields:
-                    net[3] += float(fields[-1]) * resistance_unit
+                    if fields:
+                        net[1] += float(fields[-1])
+                elif section == "res":
+                    fields = line.split()
+                    if fields:
+                        net[2] += float(fields[-1]) * resistance_unit
+            except (ValueError, IndexError):
+                raise Stop(f"{path}, line {number}: cannot read '{line.strip()[:100]}'") from None
     return nets
 
 
-def is_driver(direction):
-    return direction in ("OUTPUT", "INOUT")
-
-
-def connections(net):
-    """(drivers, loads) of a net; an input port drives the net and an output port loads it."""
+def has_driver_and_load(net):
+    """An input port drives its net and an output port loads it."""
     drivers = loads = 0
     for iterm in net.getITerms():
         direction = iterm.getIoType()
-        drivers += is_driver(direction)
+        drivers += direction in ("OUTPUT", "INOUT")
         loads += direction in ("INPUT", "INOUT")
     for bterm in net.getBTerms():
         direction = bterm.getIoType()
         drivers += direction in ("INPUT", "INOUT")
-        loads += is_driver(direction)
-    return drivers, loads
+        loads += direction in ("OUTPUT", "INOUT")
+    return drivers > 0 and loads > 0
 
 
 def routed_geometry(block):
-    """Per net name: wire length per routing layer in um and via count per cut layer, from the dbWire paths."""
+    """Per net: centre-line wire length per layer in um and vias per cut layer, from the dbWire paths."""
     dbu = block.getDbUnitsPerMicron()
     decoder = odb.dbWireDecoder()
     starts = {odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE}
-    points = {odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT}
-    vias = {odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA}
     geometry = {}
     for net in block.getNets():
         wire = net.getWire()
@@ -200,27 +213,26 @@ def routed_geometry(block):
                 break
             if opcode in starts:
                 previous = None
-            elif opcode in points:
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
                 x, y = decoder.getPoint()[:2] if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
                 if previous is not None:
                     lengths[decoder.getLayer().getName()] += abs(x - previous[0]) + abs(y - previous[1])
                 previous = (x, y)
-            elif opcode in vias:
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
                 via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
                 cuts[via.getBottomLayer().getUpperLayer().getName()] += 1
-        geometry[net.getName()] = ({layer: length / dbu for layer, length in lengths.items()}, cuts,
-                                   wire.getLength() / dbu)
+        geometry[net.getName()] = ({layer: length / dbu for layer, length in lengths.items()}, cuts)
     return geometry
 
 
-def pin_layers(master_term):
+def top_pin_layer(master_term):
     levels = [box.getTechLayer().getRoutingLevel() for pin in master_term.getMPins() for box in pin.getGeometry()
               if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
     return max(levels) if levels else 1
 
 
 def estimate_geometry(block):
-    """Per net name: the global-route estimate's wire length per layer in um and via count per cut layer.
+    """Per net: the global-route estimate's wire length per layer in um and vias per cut layer.
 
     Each guide holds one segment of the router. A wire guide n gcells long is n - 1 steps between gcell centres,
     as the router rebuilds it from the database; steps that overlapping guides repeat count once. A via guide
@@ -238,8 +250,8 @@ def estimate_geometry(block):
     origin_x, origin_y = grid.getGridX()[0], grid.getGridY()[0]
     tile = grid.getGridX()[1] - origin_x
     if grid.getGridY()[1] - origin_y != tile:
-        raise Stop("gcells are not square")
-    layer_of_pin = {}
+        raise Stop("the gcells are not square")
+    pin_layers = {}
     geometry = {}
     for net in block.getNets():
         guides = net.getGuides()
@@ -271,12 +283,13 @@ def estimate_geometry(block):
         for _, _, level in via_steps:
             cuts[tech.findRoutingLayer(level).getUpperLayer().getName()] += 1
 
+        # pin stubs
         pins = []
         for iterm in net.getITerms():
             master_term = iterm.getMTerm()
-            if master_term not in layer_of_pin:
-                layer_of_pin[master_term] = pin_layers(master_term)
-            pins.append((iterm.getBBox(), layer_of_pin[master_term]))
+            if master_term not in pin_layers:
+                pin_layers[master_term] = top_pin_layer(master_term)
+            pins.append((iterm.getBBox(), pin_layers[master_term]))
         for bterm in net.getBTerms():
             boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes() if box.getTechLayer() is not None]
             if boxes:
@@ -298,7 +311,7 @@ def estimate_geometry(block):
 
 
 def nonnegative_fit(matrix, target):
-    """Least squares with every coefficient at zero or above, solved exactly over the subsets of columns."""
+    """Least squares with no coefficient below zero, solved exactly over the subsets of columns."""
     columns = matrix.shape[1]
     best = (math.inf, numpy.zeros(columns))
     for mask in range(1, 1 << columns):
@@ -321,19 +334,16 @@ def r_squared(fitted, target):
 
 def quantile(values, fraction):
     ordered = sorted(values)
-    if not ordered:
-        return math.nan
-    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
+    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))] if ordered else math.nan
 
 
 def current_figures(rc_tcl, env, scratch):
-    """The layer, via and wire figures that the estimate file sets at the slow corner, in kohm and pF per um."""
+    """The slow corner's figures of the estimate file, in kohm/um, pF/um and kohm, capacitance back at 1 PF."""
     script = scratch / "read_rc.tcl"
     script.write_text(READ_RC)
     results = scratch / "rc_figures.txt"
     run = subprocess.run([shutil.which("openroad"), "-no_splash", "-no_init", "-exit", str(script)],
-                         env=dict(env, RC_TCL=str(rc_tcl), RC_RESULTS=str(results)),
-                         capture_output=True, text=True)
+                         env=dict(env, RC_TCL=str(rc_tcl), RC_RESULTS=str(results)), capture_output=True, text=True)
     if run.returncode or not results.is_file():
         raise Stop(f"sourcing {rc_tcl} failed: {(run.stdout + run.stderr).strip()[-400:]}")
     figures = {}
@@ -353,9 +363,12 @@ def current_figures(rc_tcl, env, scratch):
         if options.get("-corner", "slow") != "slow":
             continue
         entry = figures.setdefault(key, {})
-        for name in ("resistance", "capacitance"):
-            if f"-{name}" in options:
-                entry[name] = float(options[f"-{name}"])
+        if "-resistance" in options:
+            entry["resistance"] = float(options["-resistance"])
+        if "-capacitance" in options:
+            entry["capacitance"] = float(options["-capacitance"]) / CORNERS["slow"][2]
+    if not any(key[0] == "layer" for key in figures):
+        raise Stop(f"{rc_tcl} sets no layer figures")
     return figures
 
 
@@ -385,6 +398,7 @@ def start_session(model, odb_path, env, scratch, threads, rc_tcl=None, spefs=Non
 
 
 def finish_session(session):
+    """Worst slack and each endpoint's (slack, data path delay) in ns, by check; drivers without parasitics."""
     model, process, results, log = session
     code = process.wait()
     log.close()
@@ -394,13 +408,16 @@ def finish_session(session):
         raise Stop(f"the {model} timing session failed ({code}): {' | '.join(tail)} (see {log.name})")
     worst = {}
     endpoints = defaultdict(dict)
+    unannotated = []
     for line in text.splitlines():
         fields = line.split("\t")
         if fields[0] == "worst":
             worst[fields[1]] = float(fields[2])
         elif fields[0] == "endpoint":
             endpoints[fields[1]][fields[2]] = (float(fields[3]), float(fields[4]))
-    return worst, endpoints
+        elif fields[0] == "unannotated":
+            unannotated.append(fields[1])
+    return worst, endpoints, unannotated
 
 
 def liberty_lists(args):
@@ -413,6 +430,236 @@ def liberty_lists(args):
         lists[corner] = ([platform / "lib" / f"{cells}.lib"] + [sram_dir / f"{sram}_{memories}.lib" for sram in SRAMS]
                          + [Path(path) for path in extra])
     return platform, lists
+
+
+def calibrate(names, routed, estimated, spef_nets, method):
+    """Fits the routed layers to the extraction and carries the fit over to the estimate's lengths."""
+    layers = [layer for layer in ROUTING_LAYERS if any(routed[name][0].get(layer, 0) for name in names)]
+    estimate_layers = [layer for layer in ROUTING_LAYERS if any(estimated[name][0].get(layer, 0) for name in names)]
+    groups = list(dict.fromkeys(VIA_GROUPS[cut] for cut in CUT_LAYERS
+                                if any(routed[name][1].get(cut) for name in names)))
+    estimate_groups = list(dict.fromkeys(VIA_GROUPS[cut] for cut in CUT_LAYERS
+                                         if any(estimated[name][1].get(cut) for name in names)))
+    lengths = numpy.array([[routed[name][0].get(layer, 0.0) for layer in layers] for name in names])
+    vias = numpy.array([[sum(count for cut, count in routed[name][1].items() if VIA_GROUPS[cut] == group)
+                         for group in groups] for name in names], dtype=float)
+    estimate_lengths = numpy.array([[estimated[name][0].get(layer, 0.0) for layer in estimate_layers]
+                                    for name in names])
+    estimate_vias = numpy.array([[sum(count for cut, count in estimated[name][1].items() if VIA_GROUPS[cut] == group)
+                                  for group in estimate_groups] for name in names], dtype=float)
+    capacitance = numpy.array([spef_nets[bare(name)][1] for name in names])
+    resistance = numpy.array([spef_nets[bare(name)][2] for name in names])
+    result = {"layers": layers, "estimate_layers": estimate_layers, "groups": groups, "lengths": lengths,
+              "capacitance": capacitance, "resistance": resistance,
+              "totals": numpy.array([spef_nets[bare(name)][0] for name in names])}
+
+    # routed fit
+    result["cap_per_um"] = nonnegative_fit(lengths, capacitance)
+    result["cap_fitted"] = lengths @ result["cap_per_um"]
+    both = numpy.hstack([lengths, vias])
+    fit = nonnegative_fit(both, resistance)
+    result["res_per_um"], result["res_per_via"] = fit[:len(layers)] / 1000.0, fit[len(layers):] / 1000.0
+    result["res_fitted"] = both @ fit
+
+    # detour
+    routed_total = {layer: float(lengths[:, index].sum()) for index, layer in enumerate(layers)}
+    estimate_total = {layer: float(estimate_lengths[:, index].sum()) for index, layer in enumerate(estimate_layers)}
+    result["detour"] = {layer: routed_total[layer] / estimate_total[layer] for layer in layers
+                        if layer in estimate_total}
+    net_detours = defaultdict(list)
+    for row, name in enumerate(names):
+        for index, layer in enumerate(layers):
+            if estimated[name][0].get(layer, 0.0) > 1.0:
+                net_detours[layer].append(lengths[row, index] / estimated[name][0][layer])
+        if estimate_lengths[row].sum() > 1.0:
+            net_detours["all"].append(lengths[row].sum() / estimate_lengths[row].sum())
+    result["net_detours"] = net_detours
+
+    # A routed layer that the estimate has no wire on (Metal1, below the lowest routing layer, where the
+    # estimate draws none) is charged to the next layer up that it has, which carries the pin stubs.
+    charged = {layer: next((above for above in ROUTING_LAYERS[ROUTING_LAYERS.index(layer):]
+                            if above in estimate_total), None) for layer in layers}
+    uncharged = [layer for layer, target in charged.items() if target is None]
+    if uncharged:
+        raise Stop(f"the estimate has no wire on {' '.join(uncharged)} or above, where the routed nets have")
+    by_detour = {}
+    for layer in estimate_layers:
+        sources = [source for source in layers if charged[source] == layer]
+        if sources:
+            by_detour[layer] = tuple(sum(per_um[layers.index(source)] * routed_total[source] for source in sources)
+                                     / estimate_total[layer]
+                                     for per_um in (result["res_per_um"], result["cap_per_um"]))
+    routed_cuts = Counter()
+    estimate_cuts = Counter()
+    for name in names:
+        routed_cuts.update(routed[name][1])
+        estimate_cuts.update(estimated[name][1])
+    via_by_detour = {cut: result["res_per_via"][groups.index(VIA_GROUPS[cut])] * routed_cuts[cut] / estimate_cuts[cut]
+                     for cut in CUT_LAYERS if VIA_GROUPS[cut] in groups and routed_cuts[cut] and estimate_cuts[cut]}
+
+    # direct fit on the estimate's lengths
+    direct_cap = nonnegative_fit(estimate_lengths, capacitance)
+    direct_res = nonnegative_fit(numpy.hstack([estimate_lengths, estimate_vias]), resistance) / 1000.0
+    by_fit = {layer: (direct_res[index], direct_cap[index]) for index, layer in enumerate(estimate_layers)}
+    via_by_fit = {cut: direct_res[len(estimate_layers) + estimate_groups.index(VIA_GROUPS[cut])]
+                  for cut in CUT_LAYERS if estimate_cuts[cut] and VIA_GROUPS[cut] in estimate_groups}
+
+    result.update(routed_cuts=routed_cuts, estimate_cuts=estimate_cuts, estimate_lengths=estimate_lengths,
+                  by_detour=by_detour, by_fit=by_fit, via_by_detour=via_by_detour, via_by_fit=via_by_fit)
+    result["calibrated"], result["vias"] = (by_detour, via_by_detour) if method == "detour" else (by_fit, via_by_fit)
+    return result
+
+
+def write_estimate_file(path, fit, current, sources, wires):
+    calibrated = fit["calibrated"]
+    lines = [f"# fitted on {sources['final']} and {sources['spef']} ({sources['nets']} nets),",
+             f"# estimate lengths from {sources['grt']}, {sources['method']}"]
+    kept = ([layer for layer in ROUTING_LAYERS if layer not in calibrated and ("layer", layer) in current]
+            + [cut for cut in CUT_LAYERS if cut not in fit["vias"] and ("via", cut) in current])
+    if kept:
+        lines.append(f"# {' '.join(kept)} keep the figures of {sources['rc_tcl']}, for want of wire or vias there")
+    lines += ["source $::env(PLATFORM_DIR)/setRC.tcl", "", "set layers {"]
+    for layer in ROUTING_LAYERS:
+        if layer in calibrated:
+            resistance, capacitance = calibrated[layer]
+        elif ("layer", layer) in current:
+            resistance, capacitance = (current[("layer", layer)][name] for name in ("resistance", "capacitance"))
+        else:
+            continue
+        lines.append(f"    {layer} {resistance:.5E} {max(capacitance, 1e-10):.5E}")
+    lines += ["}", "set vias {"]
+    for cut in CUT_LAYERS:
+        if cut in fit["vias"]:
+            lines.append(f"    {cut} {fit['vias'][cut]:.5E}")
+        elif ("via", cut) in current:
+            lines.append(f"    {cut} {current[('via', cut)]['resistance']:.5E}")
+    lines += ["}",
+              "foreach {corner scale} {slow 1.12 fast 0.88} {",
+              "    foreach {layer resistance capacitance} $layers {",
+              "        set_layer_rc -corner $corner -layer $layer -resistance $resistance \\",
+              "            -capacitance [expr {$capacitance * $scale}]",
+              "    }"]
+    for kind in ("signal", "clock"):
+        resistance, capacitance = wires[kind]
+        lines.append(f"    set_wire_rc -corner $corner -{kind} -resistance {resistance:.5E} "
+                     f"-capacitance [expr {{{capacitance:.5E} * $scale}}]")
+    lines += ["    foreach {via resistance} $vias {",
+              "        set_layer_rc -corner $corner -via $via -resistance $resistance",
+              "    }",
+              "}"]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def describe_fit(fit, current):
+    capacitance, lengths = fit["capacitance"], fit["lengths"]
+    layers = fit["layers"]
+    lines = []
+    quantities = (("capacitance", 1, "pF/um at 1 PF (the file sets 1.12 times at slow and 0.88 times at fast)",
+                   fit["cap_per_um"], fit["cap_fitted"], capacitance),
+                  ("resistance", 0, "kohm/um and kohm a via", fit["res_per_um"], fit["res_fitted"], fit["resistance"]))
+    for quantity, index, units, per_um, fitted, extracted in quantities:
+        lines += [f"{quantity}, {units}",
+                  f"  routed fit R^2 {r_squared(fitted, extracted):.4f}, "
+                  f"fitted/extracted {fitted.sum() / extracted.sum():.4f}",
+                  "  layer       current  routed fit  detour  by detour  direct fit"]
+        for layer in ROUTING_LAYERS:
+            if layer in layers or layer in fit["estimate_layers"]:
+                lines.append(f"  {layer:<9} {current.get(('layer', layer), {}).get(quantity, math.nan):9.3e} "
+                             f"{per_um[layers.index(layer)] if layer in layers else math.nan:11.3e} "
+                             f"{fit['detour'].get(layer, math.nan):7.3f} "
+                             f"{fit['by_detour'].get(layer, (math.nan, math.nan))[index]:10.3e} "
+                             f"{fit['by_fit'].get(layer, (math.nan, math.nan))[index]:11.3e}")
+        lines.append("")
+    lines.pop()
+    for cut in CUT_LAYERS:
+        routed_count, estimate_count = fit["routed_cuts"][cut], fit["estimate_cuts"][cut]
+        if not routed_count and not estimate_count:
+            continue
+        group = VIA_GROUPS[cut]
+        lines.append(f"  {cut:<9} {current.get(('via', cut), {}).get('resistance', math.nan):9.3e} "
+                     f"{fit['res_per_via'][fit['groups'].index(group)] if group in fit['groups'] else math.nan:11.3e} "
+                     f"{routed_count / estimate_count if estimate_count else math.nan:7.3f} "
+                     f"{fit['via_by_detour'].get(cut, math.nan):10.3e} {fit['via_by_fit'].get(cut, math.nan):11.3e}"
+                     f"   {routed_count} routed, {estimate_count} estimated")
+
+    lines += ["", "detour, routed over estimated length of a net (the estimate's guide steps and pin stubs)",
+              "  layer        nets  median  90th pct  sum over nets"]
+    for layer in ROUTING_LAYERS + ["all"]:
+        values = fit["net_detours"].get(layer)
+        if values:
+            total = (fit["detour"].get(layer) if layer != "all"
+                     else lengths.sum() / fit["estimate_lengths"].sum())
+            lines.append(f"  {layer:<9} {len(values):7d} {statistics.median(values):7.3f} "
+                         f"{quantile(values, 0.9):9.3f} {total:14.3f}")
+
+    lines += ["", "routed fit against extraction by routed length, fitted minus extracted capacitance",
+              "  length um        nets  extracted pF  mean %   rms %"]
+    total_length = lengths.sum(axis=1)
+    for low, high in zip(LENGTH_BINS, LENGTH_BINS[1:]):
+        chosen = (total_length >= low) & (total_length < high)
+        if chosen.any():
+            extracted = numpy.maximum(capacitance[chosen], 1e-9)
+            relative = (fit["cap_fitted"][chosen] - extracted) / extracted * 100
+            lines.append(f"  {low:>5}-{high:<8} {int(chosen.sum()):7d} {capacitance[chosen].mean():12.3e} "
+                         f"{relative.mean():7.2f} {math.sqrt((relative ** 2).mean()):7.2f}")
+
+    lines += ["", "estimate against extraction by estimated length, estimated over extracted wire capacitance",
+              "  length um        nets   current  by detour  direct fit"]
+    estimate_lengths = fit["estimate_lengths"]
+    models = {"current": [current.get(("layer", layer), {}).get("capacitance", 0.0)
+                          for layer in fit["estimate_layers"]],
+              "detour": [fit["by_detour"][layer][1] for layer in fit["estimate_layers"]],
+              "direct": [fit["by_fit"][layer][1] for layer in fit["estimate_layers"]]}
+    estimates = {model: estimate_lengths @ numpy.array(values) for model, values in models.items()}
+    total_estimate = estimate_lengths.sum(axis=1)
+    for low, high in zip(LENGTH_BINS, LENGTH_BINS[1:]):
+        chosen = (total_estimate >= low) & (total_estimate < high)
+        if chosen.any():
+            ratios = [estimates[model][chosen].sum() / capacitance[chosen].sum() for model in models]
+            lines.append(f"  {low:>5}-{high:<8} {int(chosen.sum()):7d} {ratios[0]:9.3f} {ratios[1]:10.3f} "
+                         f"{ratios[2]:11.3f}")
+    return lines
+
+
+def correlate(results, endpoint_count, out):
+    lines = ["", "timing in ns, propagated clocks; a difference is the estimate's slack minus the extraction's",
+             f"  check      model          worst  worst {endpoint_count}: mean diff  max diff  "
+             "bias % of path delay"]
+    with open(out / "correlation.csv", "w", newline="") as handle:
+        table = csv.writer(handle)
+        table.writerow(["check", "rank", "endpoint", "extraction_slack_ns", "current_slack_ns",
+                        "calibrated_slack_ns", "current_minus_extraction_ns", "calibrated_minus_extraction_ns",
+                        "extraction_path_delay_ns"])
+        for check, corner in (("setup", "slow"), ("hold", "fast")):
+            extraction = results["extraction"][1][check]
+            worst = sorted(extraction.items(), key=lambda item: item[1][0])[:endpoint_count]
+            for rank, (endpoint, (slack, delay)) in enumerate(worst, 1):
+                found = [results[model][1][check].get(endpoint) for model in ("current", "calibrated")]
+                table.writerow([check, rank, endpoint, f"{slack:.4f}"]
+                               + [f"{value[0]:.4f}" if value else "" for value in found]
+                               + [f"{value[0] - slack:.4f}" if value else "" for value in found]
+                               + [f"{delay:.4f}"])
+            lines.append(f"  {check:<5} {corner:<4} extraction {results['extraction'][0][check]:9.4f}")
+            for model in ("current", "calibrated"):
+                pairs = [(results[model][1][check][endpoint][0] - slack, delay)
+                         for endpoint, (slack, delay) in worst if endpoint in results[model][1][check]]
+                if not pairs:
+                    lines.append(f"  {check:<5} {corner:<4} {model:<10} {results[model][0][check]:9.4f}  "
+                                 "no common endpoints")
+                    continue
+                differences = [difference for difference, _ in pairs]
+                delays = sum(delay for _, delay in pairs)
+                lines.append(f"  {check:<5} {corner:<4} {model:<10} {results[model][0][check]:9.4f} "
+                             f"{statistics.mean(differences):19.4f} {max(differences, key=abs):9.4f} "
+                             f"{sum(differences) / delays * 100 if delays > 0 else math.nan:10.2f}"
+                             f"   ({len(pairs)} of {len(worst)} endpoints)")
+            for model in ("current", "calibrated"):
+                differences = [results[model][1][check][endpoint][0] - slack
+                               for endpoint, (slack, _) in extraction.items() if endpoint in results[model][1][check]]
+                lines.append(f"  {check:<5} {corner:<4} {model:<10} every endpoint: mean diff "
+                             f"{statistics.mean(differences):.4f}, deviation {statistics.pstdev(differences):.4f} "
+                             f"({len(differences)} endpoints)")
+    return lines
 
 
 def selftest(args):
@@ -443,19 +690,22 @@ def main(argv):
     parser.add_argument("--grt-odb", type=Path, required=True, help="5_1_grt.odb")
     parser.add_argument("--final-odb", type=Path, required=True, help="6_final.odb")
     parser.add_argument("--spef", type=Path, required=True, help="6_final.spef, at *C_UNIT 1 PF")
-    parser.add_argument("--rc-tcl", type=Path, required=True, help="the estimate file, e.g. flow/common/ihp_signoff_rc.tcl")
+    parser.add_argument("--rc-tcl", type=Path, required=True, help="the estimate file, flow/common/ihp_signoff_rc.tcl")
     parser.add_argument("--sdc", type=Path, required=True, help="6_final.sdc")
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--lib-slow", nargs="*", default=[], help="further slow Liberty, e.g. a partition's view")
+    parser.add_argument("--lib-slow", nargs="*", default=[], help="more slow Liberty, e.g. a partition's view")
     parser.add_argument("--lib-fast", nargs="*", default=[])
+    parser.add_argument("--method", choices=["detour", "direct"], default="detour",
+                        help="detour: routed fit times routed over estimated length; direct: fit on estimated length")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--endpoints", type=int, default=100)
-    parser.add_argument("--max-missing", type=int, default=10, help="fitted nets that the SPEF may lack")
+    parser.add_argument("--max-missing", type=int, default=10,
+                        help="routed signal nets that the SPEF may lack, and loaded drivers the timer may find bare")
     parser.add_argument("--min-nets", type=int, default=1000)
     parser.add_argument("--no-timing", action="store_true", help="fit and write the file only")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args(argv)
-    args.out = args.out.resolve()
+    args.out = Path(os.path.abspath(args.out))
     started = time.time()
 
     if args.selftest:
@@ -470,290 +720,119 @@ def main(argv):
     args.out.mkdir(parents=True, exist_ok=True)
     scratch = args.out / "work"
     scratch.mkdir(exist_ok=True)
-    env = dict(os.environ, PLATFORM_DIR=str(platform), RC_SDC=str(args.sdc.resolve()),
+    env = dict(os.environ, PLATFORM_DIR=str(platform), RC_SDC=os.path.abspath(args.sdc),
                RC_LIBERTY_SLOW=" ".join(str(path) for path in liberty["slow"]),
                RC_LIBERTY_FAST=" ".join(str(path) for path in liberty["fast"]))
-    current = current_figures(args.rc_tcl.resolve(), env, scratch)
+    current = current_figures(os.path.abspath(args.rc_tcl), env, scratch)
 
-    # The extraction and the current estimate are timed while the fit runs; the calibrated estimate follows it.
-    sessions = []
+    # The extraction and the current estimate are timed during the fit, and the calibrated estimate after it.
+    sessions = {}
+    spefs = {}
     if not args.no_timing:
-        spefs = {}
         for corner, (_, _, scale) in CORNERS.items():
             spefs[corner] = scratch / f"6_final_{corner}.spef"
             write_scaled_spef(args.spef, spefs[corner], scale)
-        sessions.append(start_session("extraction", args.final_odb.resolve(), env, scratch, max(1, args.threads // 2),
-                                      spefs=spefs))
-        sessions.append(start_session("current", args.grt_odb.resolve(), env, scratch,
-                                      max(1, args.threads - args.threads // 2 - 1), rc_tcl=args.rc_tcl.resolve()))
+        share = max(1, args.threads // 2)
+        sessions["extraction"] = start_session("extraction", os.path.abspath(args.final_odb), env, scratch, share,
+                                               spefs=spefs)
+        sessions["current"] = start_session("current", os.path.abspath(args.grt_odb), env, scratch,
+                                            max(1, args.threads - share - 1), rc_tcl=os.path.abspath(args.rc_tcl))
 
-    # routed and estimated geometry
+    # geometry
     final_db = odb.dbDatabase.create()
     odb.read_db(final_db, str(args.final_odb))
     final_block = final_db.getChip().getBlock()
     routed = routed_geometry(final_block)
-    eligible = {}
-    for net in final_block.getNets():
-        if net.getSigType() not in ("SIGNAL",) or net.getName() not in routed:
-            continue
-        drivers, loads = connections(net)
-        if drivers and loads:
-            eligible[net.getName()] = net.getSigType()
-    clock_routed = {net.getName() for net in final_block.getNets() if net.getSigType() == "CLOCK"}
+    eligible = [net.getName() for net in final_block.getNets()
+                if net.getSigType() == "SIGNAL" and net.getName() in routed and has_driver_and_load(net)]
+    clock_count = sum(net.getSigType() == "CLOCK" for net in final_block.getNets())
     grt_db = odb.dbDatabase.create()
     odb.read_db(grt_db, str(args.grt_odb))
-    estimated = estimate_geometry(grt_db.getChip().getBlock())
-    clock_nets = {net.getName() for net in grt_db.getChip().getBlock().getNets() if net.getSigType() == "CLOCK"}
+    grt_block = grt_db.getChip().getBlock()
+    estimated = estimate_geometry(grt_block)
+    clock_nets = [net.getName() for net in grt_block.getNets() if net.getSigType() == "CLOCK"]
     geometry_time = time.time() - started
 
     # extraction
     spef_nets = read_spef(args.spef, resistance_unit)
-    spef_by_name = {bare(name): values for name, values in spef_nets.items()}
-    missing = sorted(name for name in eligible if bare(name) not in spef_by_name)
+    missing = sorted(name for name in eligible if bare(name) not in spef_nets)
     if len(missing) > args.max_missing:
         raise Stop(f"{len(missing)} routed signal nets are not in {args.spef} (at most {args.max_missing}): "
                    f"{' '.join(missing[:10])}")
-    no_guides = sorted(name for name in eligible if name not in estimated)
-    names = sorted(name for name in eligible if bare(name) in spef_by_name and name in estimated)
+    no_guides = [name for name in eligible if name not in estimated]
+    names = sorted(name for name in eligible if bare(name) in spef_nets and name in estimated)
     if len(names) < args.min_nets:
         raise Stop(f"only {len(names)} nets to fit (at least {args.min_nets})")
-    totals = numpy.array([spef_by_name[bare(name)][0] for name in names])
-    sums = numpy.array([spef_by_name[bare(name)][1] for name in names])
-    pin_part = totals - sums
-    parse_time = time.time() - started - geometry_time
+    spef_time = time.time() - started - geometry_time
 
     # fit
-    layers = [layer for layer in ROUTING_LAYERS if any(routed[name][0].get(layer, 0) for name in names)]
-    via_groups = sorted({VIA_GROUPS[cut] for name in names for cut in routed[name][1]},
-                        key=lambda group: list(VIA_GROUPS.values()).index(group))
-    lengths = numpy.array([[routed[name][0].get(layer, 0.0) for layer in layers] for name in names])
-    via_counts = numpy.array([[sum(count for cut, count in routed[name][1].items() if VIA_GROUPS[cut] == group)
-                               for group in via_groups] for name in names], dtype=float)
-    wire_cap = sums
-    wire_res = numpy.array([spef_by_name[bare(name)][3] for name in names])
-    cap_per_um = nonnegative_fit(lengths, wire_cap)
-    res_fit = nonnegative_fit(numpy.hstack([lengths, via_counts]), wire_res)
-    res_per_um, res_per_via = res_fit[:len(layers)], res_fit[len(layers):]
-    cap_fitted = lengths @ cap_per_um
-    res_fitted = numpy.hstack([lengths, via_counts]) @ res_fit
-
-    # detour
-    routed_total = {layer: float(lengths[:, index].sum()) for index, layer in enumerate(layers)}
-    estimate_total = {layer: sum(estimated[name][0].get(layer, 0.0) for name in names) for layer in ROUTING_LAYERS}
-    detour = {layer: routed_total[layer] / estimate_total[layer] for layer in layers if estimate_total[layer] > 0}
-    net_detours = defaultdict(list)
-    for row, name in enumerate(names):
-        for index, layer in enumerate(layers):
-            if estimated[name][0].get(layer, 0.0) > 1.0:
-                net_detours[layer].append(lengths[row, index] / estimated[name][0][layer])
-        estimate_length = sum(estimated[name][0].values())
-        if estimate_length > 1.0:
-            net_detours["all"].append(lengths[row].sum() / estimate_length)
-
-    # A routed layer that the estimate has no wire on (Metal1, below the lowest routing layer, where the
-    # estimate draws no wire) is charged to the next layer up that it has, which carries the pin stubs.
-    charged = {}
-    for layer in layers:
-        target = next((above for above in ROUTING_LAYERS[ROUTING_LAYERS.index(layer):] if estimate_total[above] > 0),
-                      None)
-        if target is None:
-            raise Stop(f"the estimate has no wire on {layer} or above, where the routed nets have")
-        charged[layer] = target
-    calibrated = {}
-    for layer in ROUTING_LAYERS:
-        sources = [source for source in layers if charged[source] == layer]
-        if not sources:
-            continue
-        capacitance = sum(cap_per_um[layers.index(source)] * routed_total[source] for source in sources)
-        resistance = sum(res_per_um[layers.index(source)] * routed_total[source] for source in sources)
-        calibrated[layer] = (resistance / estimate_total[layer] / 1000.0, capacitance / estimate_total[layer])
-
-    routed_cuts = Counter()
-    estimate_cuts = Counter()
-    for name in names:
-        routed_cuts.update(routed[name][1])
-        estimate_cuts.update(estimated[name][1])
-    via_resistance = {}
-    for cut in CUT_LAYERS:
-        group = VIA_GROUPS[cut]
-        if group in via_groups and estimate_cuts[cut] > 0 and routed_cuts[cut] > 0:
-            via_resistance[cut] = res_per_via[via_groups.index(group)] * routed_cuts[cut] / estimate_cuts[cut] / 1000.0
-
-    def averaged(nets, kind):
+    fit = calibrate(names, routed, estimated, spef_nets, args.method)
+    wires = {}
+    for kind, nets in (("signal", names), ("clock", clock_nets)):
         weights = Counter()
         for name in nets:
             weights.update(estimated.get(name, ({}, None))[0])
-        weight = sum(weights[layer] for layer in calibrated)
-        if weight == 0:
-            return current[("wire", kind)]["resistance"], current[("wire", kind)]["capacitance"] / CORNERS["slow"][2]
-        return (sum(calibrated[layer][0] * weights[layer] for layer in calibrated) / weight,
-                sum(calibrated[layer][1] * weights[layer] for layer in calibrated) / weight)
-
-    signal_wire = averaged(names, "signal")
-    clock_wire = averaged(clock_nets, "clock")
-
-    # calibrated estimate file
-    calibrated_tcl = args.out / "rc_calibrated.tcl"
-    fitted_layers = set(calibrated)
-    lines = [f"# fitted on {args.final_odb.resolve()} and {args.spef.resolve()}, {len(names)} nets,",
-             f"# detours against {args.grt_odb.resolve()}"]
-    kept = [layer for layer in ROUTING_LAYERS if layer not in fitted_layers and ("layer", layer) in current]
-    if kept:
-        lines.append(f"# {' '.join(kept)} keep the figures of {args.rc_tcl.name}: the design has no estimated wire there")
-    lines += ["source $::env(PLATFORM_DIR)/setRC.tcl", "", "set layers {"]
-    for layer in ROUTING_LAYERS:
-        if layer in calibrated:
-            resistance, capacitance = calibrated[layer]
-        elif ("layer", layer) in current:
-            resistance = current[("layer", layer)]["resistance"]
-            capacitance = current[("layer", layer)]["capacitance"] / CORNERS["slow"][2]
+        total = sum(weights[layer] for layer in fit["calibrated"])
+        if total:
+            wires[kind] = tuple(sum(figures[index] * weights[layer] for layer, figures in fit["calibrated"].items())
+                                / total for index in (0, 1))
         else:
-            continue
-        lines.append(f"    {layer} {resistance:.5E} {max(capacitance, 1e-10):.5E}")
-    lines.append("}")
-    lines.append("set vias {")
-    for cut in CUT_LAYERS:
-        if cut in via_resistance:
-            lines.append(f"    {cut} {via_resistance[cut]:.5E}")
-        elif ("via", cut) in current:
-            lines.append(f"    {cut} {current[('via', cut)]['resistance']:.5E}")
-    lines.append("}")
-    lines += ["foreach {corner scale} {slow 1.12 fast 0.88} {",
-              "    foreach {layer resistance capacitance} $layers {",
-              "        set_layer_rc -corner $corner -layer $layer -resistance $resistance \\",
-              "            -capacitance [expr {$capacitance * $scale}]",
-              "    }",
-              f"    set_wire_rc -corner $corner -signal -resistance {signal_wire[0]:.5E} "
-              f"-capacitance [expr {{{signal_wire[1]:.5E} * $scale}}]",
-              f"    set_wire_rc -corner $corner -clock -resistance {clock_wire[0]:.5E} "
-              f"-capacitance [expr {{{clock_wire[1]:.5E} * $scale}}]",
-              "    foreach {via resistance} $vias {",
-              "        set_layer_rc -corner $corner -via $via -resistance $resistance",
-              "    }",
-              "}"]
-    calibrated_tcl.write_text("\n".join(lines) + "\n")
-    fit_time = time.time() - started - geometry_time - parse_time
+            wires[kind] = (current[("wire", kind)]["resistance"], current[("wire", kind)]["capacitance"])
+    calibrated_tcl = args.out / "rc_calibrated.tcl"
+    method = ("routed fit times detour" if args.method == "detour" else "direct fit on estimated lengths")
+    write_estimate_file(calibrated_tcl, fit, current,
+                        {"final": os.path.abspath(args.final_odb), "spef": os.path.abspath(args.spef),
+                         "grt": os.path.abspath(args.grt_odb), "rc_tcl": args.rc_tcl.name, "nets": len(names),
+                         "method": method}, wires)
+    fit_time = time.time() - started - geometry_time - spef_time
 
-    # per net table
-    estimate_matrix = numpy.array([[estimated[name][0].get(layer, 0.0) for layer in ROUTING_LAYERS]
-                                   for name in names])
-    direct = nonnegative_fit(estimate_matrix[:, [ROUTING_LAYERS.index(layer) for layer in calibrated]], wire_cap)
     with open(args.out / "nets.csv", "w", newline="") as handle:
         table = csv.writer(handle)
-        table.writerow(["net"] + [f"routed_{layer}_um" for layer in layers] + [f"vias_{group}" for group in via_groups]
-                       + [f"estimate_{layer}_um" for layer in ROUTING_LAYERS if estimate_total[layer] > 0]
-                       + ["spef_total_pf", "spef_cap_sum_pf", "fitted_cap_pf", "spef_res_ohm", "fitted_res_ohm"])
+        table.writerow(["net"] + [f"routed_{layer}_um" for layer in fit["layers"]]
+                       + [f"vias_{cut}" for cut in CUT_LAYERS if fit["routed_cuts"][cut]]
+                       + [f"estimated_{layer}_um" for layer in fit["estimate_layers"]]
+                       + ["extracted_cap_pf", "fitted_cap_pf", "extracted_res_ohm", "fitted_res_ohm"])
         for row, name in enumerate(names):
-            table.writerow([name] + [f"{value:.3f}" for value in lengths[row]] + [int(value) for value in via_counts[row]]
-                           + [f"{estimated[name][0].get(layer, 0.0):.3f}" for layer in ROUTING_LAYERS
-                              if estimate_total[layer] > 0]
-                           + [f"{totals[row]:.6g}", f"{wire_cap[row]:.6g}", f"{cap_fitted[row]:.6g}",
-                              f"{wire_res[row]:.6g}", f"{res_fitted[row]:.6g}"])
+            table.writerow([name] + [f"{value:.3f}" for value in fit["lengths"][row]]
+                           + [routed[name][1].get(cut, 0) for cut in CUT_LAYERS if fit["routed_cuts"][cut]]
+                           + [f"{value:.3f}" for value in fit["estimate_lengths"][row]]
+                           + [f"{fit['capacitance'][row]:.6g}", f"{fit['cap_fitted'][row]:.6g}",
+                              f"{fit['resistance'][row]:.6g}", f"{fit['res_fitted'][row]:.6g}"])
 
-    summary = [f"rc_calibrate: {len(names)} nets of {args.final_odb} fitted against {args.spef}",
-               f"  left out: {len(missing)} not in the SPEF, {len(no_guides)} without guides in {args.grt_odb.name},"
-               f" {len(clock_routed)} clock nets",
-               f"  D_NET total minus the sum of the net's CAP entries: median {statistics.median(pin_part):.3g} pF, "
-               f"largest {max(pin_part, key=abs):.3g} pF; the fit takes the CAP sum (ground and coupling) as the wire",
-               f"  geometry {geometry_time:.0f} s, SPEF {parse_time:.0f} s, fit {fit_time:.0f} s", "",
-               "capacitance per um (pF/um at 1 PF; the file sets 1.12 times at slow, 0.88 at fast)",
-               f"  R^2 {r_squared(cap_fitted, wire_cap):.4f}, total fitted/extracted {cap_fitted.sum() / wire_cap.sum():.4f}",
-               "  layer      current    routed fit  detour  calibrated  direct fit on estimate lengths"]
-    direct_by_layer = dict(zip(calibrated, direct))
-    for layer in ROUTING_LAYERS:
-        now = current.get(("layer", layer), {}).get("capacitance", math.nan) / CORNERS["slow"][2]
-        fit = cap_per_um[layers.index(layer)] if layer in layers else math.nan
-        summary.append(f"  {layer:<9} {now:10.4e} {fit:11.4e} {detour.get(layer, math.nan):7.3f} "
-                       f"{calibrated.get(layer, (math.nan, math.nan))[1]:11.4e} "
-                       f"{direct_by_layer.get(layer, math.nan):11.4e}")
-    summary += ["", "resistance per um (kohm/um) and per via (kohm)",
-                f"  R^2 {r_squared(res_fitted, wire_res):.4f}, total fitted/extracted {res_fitted.sum() / wire_res.sum():.4f}",
-                "  layer      current    routed fit  detour  calibrated"]
-    for layer in ROUTING_LAYERS:
-        now = current.get(("layer", layer), {}).get("resistance", math.nan)
-        fit = res_per_um[layers.index(layer)] / 1000.0 if layer in layers else math.nan
-        summary.append(f"  {layer:<9} {now:10.4e} {fit:11.4e} {detour.get(layer, math.nan):7.3f} "
-                       f"{calibrated.get(layer, (math.nan, math.nan))[0]:11.4e}")
-    for cut in CUT_LAYERS:
-        if routed_cuts[cut] or estimate_cuts[cut]:
-            group = VIA_GROUPS[cut]
-            fit = res_per_via[via_groups.index(group)] / 1000.0 if group in via_groups else math.nan
-            ratio = routed_cuts[cut] / estimate_cuts[cut] if estimate_cuts[cut] else math.nan
-            summary.append(f"  {cut:<9} {current.get(('via', cut), {}).get('resistance', math.nan):10.4e} "
-                           f"{fit:11.4e} {ratio:7.3f} {via_resistance.get(cut, math.nan):11.4e}"
-                           f"   ({routed_cuts[cut]} routed vias, {estimate_cuts[cut]} in the estimate)")
-    summary += [f"  signal wire {signal_wire[0]:.4e} kohm/um {signal_wire[1]:.4e} pF/um, clock wire "
-                f"{clock_wire[0]:.4e} kohm/um {clock_wire[1]:.4e} pF/um (calibrated layers by estimate length)",
-                "", "detour, routed over estimated length per net (estimate: guide steps and pin stubs)",
-                "  layer      nets     median  90th pct"]
-    for layer in ROUTING_LAYERS + ["all"]:
-        if net_detours.get(layer):
-            summary.append(f"  {layer:<9} {len(net_detours[layer]):6d} {statistics.median(net_detours[layer]):9.3f} "
-                           f"{quantile(net_detours[layer], 0.9):9.3f}")
-    summary += ["", "capacitance residual by routed length (fitted minus extracted)",
-                "  length um       nets  extracted pF  mean %   rms %"]
-    total_length = lengths.sum(axis=1)
-    for low, high in zip(LENGTH_BINS, LENGTH_BINS[1:]):
-        chosen = (total_length >= low) & (total_length < high)
-        if not chosen.any():
-            continue
-        relative = (cap_fitted[chosen] - wire_cap[chosen]) / numpy.maximum(wire_cap[chosen], 1e-9) * 100
-        summary.append(f"  {low:>5}-{high:<7} {int(chosen.sum()):7d} {wire_cap[chosen].mean():12.4e} "
-                       f"{relative.mean():7.2f} {math.sqrt((relative ** 2).mean()):7.2f}")
+    difference = fit["totals"] - fit["capacitance"]
+    summary = [f"rc_calibrate: {len(names)} nets of {args.final_odb} fitted to {args.spef}, "
+               f"estimate from {args.grt_odb}",
+               f"  left out: {len(missing)} nets not in the SPEF, {len(no_guides)} without guides, "
+               f"{clock_count} clock nets",
+               f"  D_NET total less the sum of its CAP entries: median {statistics.median(difference):.2e} pF, "
+               f"largest {max(difference, key=abs):.2e} pF (no pin capacitance in the SPEF)",
+               f"  {calibrated_tcl} by {method}; signal wire {wires['signal'][0]:.3e} kohm/um "
+               f"{wires['signal'][1]:.3e} pF/um, clock wire {wires['clock'][0]:.3e} kohm/um "
+               f"{wires['clock'][1]:.3e} pF/um",
+               ""] + describe_fit(fit, current)
     if missing:
         summary += ["", f"nets not in the SPEF: {' '.join(missing)}"]
 
     # timing
-    if not args.no_timing:
-        sessions.append(start_session("calibrated", args.grt_odb.resolve(), env, scratch, 1, rc_tcl=calibrated_tcl))
-        results = {}
-        for session in sessions:
-            results[session[0]] = finish_session(session)
+    if sessions:
+        results = {"current": finish_session(sessions["current"])}
+        sessions["calibrated"] = start_session("calibrated", os.path.abspath(args.grt_odb), env, scratch,
+                                               max(1, args.threads - max(1, args.threads // 2)), rc_tcl=calibrated_tcl)
+        results["extraction"] = finish_session(sessions["extraction"])
         for spef in spefs.values():
-            spef.unlink(missing_ok=True)
-        summary += ["", f"timing (ns), propagated clocks; difference is the estimate's slack minus the extraction's",
-                    "  check       model        worst   worst-N mean diff  max diff  bias % of path delay"]
-        with open(args.out / "correlation.csv", "w", newline="") as handle:
-            table = csv.writer(handle)
-            table.writerow(["check", "rank", "endpoint", "extraction_slack_ns", "current_slack_ns",
-                            "calibrated_slack_ns", "current_minus_extraction_ns", "calibrated_minus_extraction_ns",
-                            "extraction_path_delay_ns"])
-            for check, corner in (("setup", "slow"), ("hold", "fast")):
-                extraction = results["extraction"][1][check]
-                worst = sorted(extraction.items(), key=lambda item: item[1][0])[:args.endpoints]
-                for rank, (endpoint, (slack, delay)) in enumerate(worst, 1):
-                    row = [check, rank, endpoint, f"{slack:.4f}"]
-                    for model in ("current", "calibrated"):
-                        found = results[model][1][check].get(endpoint)
-                        row.append(f"{found[0]:.4f}" if found else "")
-                    for model in ("current", "calibrated"):
-                        found = results[model][1][check].get(endpoint)
-                        row.append(f"{found[0] - slack:.4f}" if found else "")
-                    table.writerow(row + [f"{delay:.4f}"])
-                summary.append(f"  {check} {corner:<5} extraction {results['extraction'][0][check]:9.4f}")
-                for model in ("current", "calibrated"):
-                    pairs = [(results[model][1][check][endpoint][0] - slack, delay)
-                             for endpoint, (slack, delay) in worst if endpoint in results[model][1][check]]
-                    if not pairs:
-                        summary.append(f"  {check} {corner:<5} {model:<10} {results[model][0][check]:9.4f}   "
-                                       "no common endpoints")
-                        continue
-                    differences = [difference for difference, _ in pairs]
-                    largest = max(differences, key=abs)
-                    bias = [difference / delay * 100 for difference, delay in pairs if delay > 0]
-                    summary.append(f"  {check} {corner:<5} {model:<10} {results[model][0][check]:9.4f} "
-                                   f"{statistics.mean(differences):14.4f} {largest:13.4f} "
-                                   f"{statistics.mean(bias) if bias else math.nan:10.2f}"
-                                   f"   ({len(pairs)} of {len(worst)} endpoints)")
-        annotation = (scratch / "extraction.log").read_text(errors="replace")
-        unannotated = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", annotation)
-        summary.append("  extraction annotation: " + (", ".join(f"{count} {kind}" for count, kind in unannotated)
-                                                      or "complete"))
-    summary.append(f"  run time {time.time() - started:.0f} s")
+            spef.unlink()
+        results["calibrated"] = finish_session(sessions["calibrated"])
+        unannotated = results["extraction"][2]
+        if len(unannotated) > args.max_missing:
+            raise Stop(f"{len(unannotated)} drivers with loads have no parasitics from {args.spef}: "
+                       f"{' '.join(unannotated[:10])}")
+        summary += correlate(results, args.endpoints, args.out)
+        summary.append(f"  drivers with loads and without parasitics in the extraction: {len(unannotated)}")
+    summary.append(f"  run time {time.time() - started:.0f} s: geometry {geometry_time:.0f} s, "
+                   f"SPEF {spef_time:.0f} s, fit {fit_time:.0f} s")
 
     (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
-    print(f"rc_calibrate: {calibrated_tcl}")
 
 
 if __name__ == "__main__":
