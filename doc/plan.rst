@@ -88,10 +88,10 @@ SRAM read edge at every partition:
      - beside each SRAM's pin edge
    * - 2
      - sample registers, each after the byte select and the AND-OR of its
-       own columns (west 0-1, centre 2, east 3-4)
-     - memory channel, one for each group of columns
+       own banks (west columns 0-1, bank 2, bank 7, east columns 3-4)
+     - memory channel, one for each group, beside its banks
    * - 3
-     - spine repeater, west and east copies, after the OR of the three
+     - spine repeater, west and east copies, after the OR of the four
        sample registers
      - lower part of the centre column
    * - 4
@@ -302,10 +302,13 @@ sit over the ingest gap. The top routes Metal1 to Metal5 and never over a
 partition, and TopMetal1 and TopMetal2 carry power over the whole die.
 
 A column of the half-frame buffer is banks c and c + 5, which share one write
-data register, and the sample registers take the columns in groups (west 0 and
-1, centre 2, east 3 and 4). Columns 0, 1, 3 and 4 stand with one bank over the
-other at the ends, and column 2 takes the two slots of row A at the edges of
-the centre column, so that each group's banks lie on one side. With the banks
+data register. Columns 0, 1, 3 and 4 stand with one bank over the other at the
+ends, and column 2 takes the two slots of row A at the edges of the centre
+column. The sample registers take the banks in four groups: west (columns 0
+and 1), east (columns 3 and 4), and banks 2 and 7 each alone, because those two
+stand about 1.8 mm apart and no place of one register is near both. With
+banks 2 and 7 in one register, every worst path of runs T13 to T16 ended
+there (T16: -0.4495 ns in sign-off). With the banks
 in order along row A and then row B (run T13c), bank 5 stood at the east end
 of row A, 4.2 to 5 mm from its group's register at the west.
 
