@@ -43,6 +43,11 @@ PSS_SEARCH_ECO_SATURATE_DELAY_PS ?= 500
 # larger size either; complex gates that come only in size 1 are left out too.
 PSS_SEARCH_ECO_SATURATE_DONT_USE ?= sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2 sg13g2_a221oi_1 sg13g2_a22oi_1 \
     sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_o21ai_1 sg13g2_nor3_1
+# placement: rounds in which each new cell on the failing changed paths (up to this many paths, with the
+# endpoint margin below) is placed between its neighbours on them, ahead of the repair (eco_procs.tcl,
+# ::eco_straighten_paths); 0 rounds is E13's placement
+PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS ?= 3
+PSS_SEARCH_ECO_STRAIGHTEN_PATHS ?= 300
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
 # The repair reads placement estimates. On run E8's worst path they gave +0.013 ns where sign-off's extraction
@@ -98,6 +103,7 @@ pss_search-eco-run:
 	    ECO_TAPS=$(PSS_SEARCH_ECO_RESULTS)/eco_taps.tcl ECO_PATCH_NETLIST=$(PSS_SEARCH_ECO_RESULTS)/eco_saturate.v \
 	    ECO_NUDGE_UM=$(PSS_SEARCH_ECO_NUDGE_UM) ECO_PADDING_SITES=$(PSS_SEARCH_ECO_PADDING_SITES) ECO_SETUP_MARGIN=$(PSS_SEARCH_ECO_SETUP_MARGIN) \
 	    ECO_ENDPOINT_MARGIN=$(PSS_SEARCH_ECO_ENDPOINT_MARGIN) \
+	    ECO_STRAIGHTEN_ROUNDS=$(PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS) ECO_STRAIGHTEN_PATHS=$(PSS_SEARCH_ECO_STRAIGHTEN_PATHS) \
 	    ECO_HOLD_MARGIN=$(PSS_SEARCH_ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS="$(PSS_SEARCH_ECO_REPAIR_ROUNDS)" \
 	    ECO_GRT_ROUNDS="$(PSS_SEARCH_ECO_GRT_ROUNDS)" ECO_GRT_ENDPOINT_MARGIN=$(PSS_SEARCH_ECO_GRT_ENDPOINT_MARGIN) \
 	    ECO_GRT_MAX_CAP_PF=$(PSS_SEARCH_ECO_GRT_MAX_CAP_PF) \

@@ -278,6 +278,17 @@ set_clock_uncertainty -setup [expr {$base_uncertainty + $::env(ECO_ENDPOINT_MARG
 puts "eco_patch: $::env(ECO_ENDPOINT_MARGIN) ns more setup uncertainty at [llength $margin_clock_pins] registers\
     on the changed paths (the reports below include it)"
 ::eco_report_paths "before repair" $new_cells
+
+# straighten the failing changed paths
+for {set round 0} {$round < $::env(ECO_STRAIGHTEN_ROUNDS)} {incr round} {
+    if {[::eco_straighten_paths $block $new_cells $::env(ECO_STRAIGHTEN_PATHS)] == 0} {
+        break
+    }
+    ::eco_legalize $block $cells_before $new_cells $::env(ECO_NUDGE_UM)
+    estimate_parasitics -placement
+    ::eco_report_paths "after straightening, round [expr {$round + 1}]" $new_cells
+}
+
 foreach moves $::env(ECO_REPAIR_ROUNDS) {
     set held [::eco_hold_unchanged $block $new_cells]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $moves -verbose

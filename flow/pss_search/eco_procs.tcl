@@ -623,3 +623,57 @@ proc ::eco_report_paths {label new_cells} {
     report_checks -path_delay min -through $outputs -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Each new cell on a changed path that misses (with the endpoint margin) is placed at the mean of its
+# neighbours along those paths, the cell before it and the cell after it, so that the chain runs straight. The
+# pin-centroid placement above weighs every pin alike, and on run E13 the saturation chain zig-zagged over
+# about 600 um (sign-off's worst path, runs/e2_partition_eco.rst, E14).
+proc ::eco_straighten_paths {block new_cells path_count} {
+    set names [dict create]
+    foreach cell $new_cells {
+        dict set names [$cell getName] $cell
+    }
+    set outputs [get_pins -of_objects [get_cells [dict keys $names]] -filter "direction == output"]
+    sta::redirect_string_begin
+    report_checks -path_delay max -through $outputs -group_path_count $path_count -endpoint_path_count 1 \
+        -slack_max 0 -format full
+    set text [sta::redirect_string_end]
+    set targets [dict create]
+    set paths 0
+    foreach report [lrange [split [string map {"Startpoint:" "\x01"} $text] "\x01"] 1 end] {
+        incr paths
+        set chain {}
+        foreach line [split $report "\n"] {
+            if {[regexp {[\^v] (\S+)/[A-Za-z0-9_]+ \((sg13g2_\w+)\)} $line -> inst_name]} {
+                if {[lindex $chain end] ne $inst_name} {
+                    lappend chain $inst_name
+                }
+            }
+        }
+        for {set index 1} {$index < [llength $chain] - 1} {incr index} {
+            set name [lindex $chain $index]
+            if {![dict exists $names $name]} {
+                continue
+            }
+            foreach neighbour [list [lindex $chain [expr {$index - 1}]] [lindex $chain [expr {$index + 1}]]] {
+                set inst [$block findInst $neighbour]
+                if {$inst ne "NULL"} {
+                    dict lappend targets $name [$inst getLocation]
+                }
+            }
+        }
+    }
+    set moved 0
+    dict for {name places} $targets {
+        set x 0
+        set y 0
+        foreach place $places {
+            incr x [lindex $place 0]
+            incr y [lindex $place 1]
+        }
+        [dict get $names $name] setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+        incr moved
+    }
+    puts "eco_straighten_paths: $paths failing paths, $moved new cells placed between their neighbours on them"
+    return $moved
+}
