@@ -45,8 +45,9 @@ PSS_SEARCH_ECO_SATURATE_DONT_USE ?= sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_nor4_2 s
     sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_o21ai_1 sg13g2_nor3_1
 # placement: rounds in which each new cell on the failing changed paths (up to this many paths, with the
 # endpoint margin below) is placed between its neighbours on them, ahead of the repair (eco_procs.tcl,
-# ::eco_straighten_paths); 0 rounds is E13's placement
-PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS ?= 3
+# ::eco_straighten_paths). Off: in run E14 three rounds cut the changed paths' TNS from -1,687 to -1,280 ns
+# before repair, but the repair then ended at -0.31 ns in its estimate against E13's -0.01 ns.
+PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS ?= 0
 PSS_SEARCH_ECO_STRAIGHTEN_PATHS ?= 300
 # repair, on the changed paths alone: rounds of repair_timing, each a list of moves, with a legalisation after each
 PSS_SEARCH_ECO_REPAIR_ROUNDS ?= sizeup,swap sizeup,swap sizeup,swap
