@@ -80,3 +80,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_adjust.tcl
 export SETUP_SLACK_MARGIN = 0.2
 # Decap cells break Metal1 spacing (M1.b) here.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final report
+# The final figures on sign-off's extraction, each corner with its capacitance unit (6_signoff_rc.rpt). The
+# hook runs after the final database is written, so the layout does not change with it.
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_signoff_rc.tcl
