@@ -685,3 +685,68 @@ these figures (only the power moved, 253.34 against 253.44 mW).
 
 The worst path is the top's own; the partition's miss counts in each of the
 four copies.
+
+E13 rebuilt, and its worst path against the frozen partition
+------------------------------------------------------------
+
+The build folder was lost again, and ``make eco-src pss_search-eco`` rebuilt
+E13 exactly from ``a15515f`` (6 threads): ``make pss_search-eco-compare``
+gave the same figures (99.76% kept; 370 added, 121 resized, 114 moved), and
+``signoff run signoff/pss_search_eco.toml -j 3`` the same slack
+(-0.15493 ns on 65 endpoints, ``lane_k[0]`` to ``gen_file[21].entry[4]``).
+
+The same start and end pins read in both sign-off extractions at slow in
+``func`` (``scripts/path_stages.tcl``; ns)::
+
+                                  frozen (P5)   E13
+   data arrival at entry[4]/D     6.910         8.660
+   data required                  8.452         8.505
+   slack                          +1.541        -0.155
+
+The frozen path runs through the read-select tree and the adder to the sum
+bit, then two ``sg13g2_buf_1`` cells (0.79 ns after a 0.78 ns slew) to the
+register file. E13's worst path leaves the frozen logic at the old sum bit
+(``_13802_/Y``, 5.352 ns) and passes through the patch: a buffer (0.30 ns),
+the saturation detect ``cell280`` ``nor2b_2`` (0.43 ns, 47 fF, 0.38 ns slew),
+``cell281`` (0.29), ``cell283`` ``a21oi_2`` (0.45 ns, 63 fF, 0.43 ns slew),
+``cell292`` (0.25), ``cell319`` ``or4_1`` (0.41), the trunk and group
+buffers (0.19 and 0.18), and the update NOR and inverter (0.17 and 0.18),
+2.90 ns in all, before the register file's two buffers, which the repair had
+sized to ``buf_4`` (0.40 ns). The patch's cells on it zig-zag between x = 80
+and 243 um and y = 83 and 234 um, about 600 um of wire on one path::
+
+   u_energy/_13802_                  sg13g2_nor2b_2  at  85.0  90.7
+   u_energy/eco_old_sum_0_9_buffer   sg13g2_buf_2    at  79.7  83.2
+   u_energy/eco_saturate_cell280     sg13g2_nor2b_2  at 174.2 207.9
+   u_energy/eco_saturate_cell281     sg13g2_nor2_2   at 101.8 132.3
+   u_energy/eco_saturate_cell283     sg13g2_a21oi_2  at 165.1 219.2
+   u_energy/eco_saturate_cell292     sg13g2_a21oi_2  at 215.0 132.3
+   u_energy/eco_saturate_cell319     sg13g2_or4_1    at 243.4 158.8
+   u_energy/eco_saturate_0_trunk_buffer  sg13g2_buf_8  at 233.3 139.9
+   u_energy/eco_update_0_4_4_nor     sg13g2_nor2_2   at 160.3 234.4
+
+The patch's cells are placed at the mean of all their pins, every net alike,
+so a cell that also drives a wide net is pulled off its chain.
+
+E14: the failing chains straightened (stopped at the repair)
+-----------------------------------------------------------
+
+E14 (``0933efd``, ``PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS=3``, 4
+threads, variant ``eco14``) placed each new cell on the 300 worst failing
+changed paths at the mean of its neighbours along them, three rounds with a
+legalisation after each, before the repair (``::eco_straighten_paths``).
+The changed paths' estimate (with the 0.45 ns endpoint margin), ns::
+
+   step                    E13 WNS / TNS       E14 WNS / TNS
+   before repair           -2.32 / -1,687      -2.32 / -1,687
+   straightened, round 3                       -2.14 / -1,280
+   repair round 1          -0.25 / -8.14       -0.34 / -20.42
+   repair round 2          -0.18 / -2.62       -0.27 / -2.06
+   repair round 3          -0.01 / -0.01       -0.31 / -4.43
+
+Straightening took a quarter of the TNS off before the repair, but the
+repair, which only sizes and swaps pins, then ended 0.30 ns worse than on
+E13, so the run was stopped before routing and the step is off by default.
+The cause was not traced further; the legalisation after each round moves the
+straightened cells to free sites near their targets in a block at 71 to 80%
+density, which can undo part of the straightening.
