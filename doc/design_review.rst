@@ -349,3 +349,65 @@ Wire delays in the findings are the reviewer's estimates at 1.3 ns/mm.
      - editorial
      - Plan corrected.
      - plan, Floorplan and Broadcast and seeds
+
+Release 1.1 review
+------------------
+
+Findings read from the repository at ``4647327`` and one ``make signoff`` on a
+clean checkout of it. The last column names the run or test that answers
+each; where that answer is partial, the row says what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - W1
+     - The flow steered by figures that sign-off does not read: its final report read the extraction at 1 PF where sign-off reads 1.12 at slow, and its estimates came from the kit's nominal layer figures.
+     - serious
+     - Both levels' final reports add figures on each corner's scaled extraction (``final_signoff_rc.tcl``). ``scripts/rc_calibrate.py`` fits each layer's resistance and capacitance to the routed extraction, and the top reads the fit (``flow/sync_top/rc_calibrated.tcl``) from T18 on.
+     - ``runs/w1_correlation.rst``: on T17 the estimate's worst setup was 0.21 ns kind (12.5% bias on the worst 100), the fitted one 0.005 ns (-1.7%); Metal5 holds 2.4 times the kit's capacitance
+   * - W2
+     - Every worst path of T13 to T16 ended in the one sample register that took banks 2 and 7, 1.8 mm apart.
+     - serious
+     - Banks 2 and 7 each have their own sample register, and the spine ORs four parts (RTL, ``hfb_ctrl.sv``, ``sync_top.sv``).
+     - locked bench passes (``make bench``, ``a15515f``); T17: no worst path in ``u_hfb_ctrl``, sign-off extraction -0.287 ns at ``u_trk_cand`` ``read_q`` (the candidate table's late clock); mutants and ``netver-latency`` in the T17/T18 record
+   * - W3
+     - The ``cfg_regs`` stage clock-gate enables reached sign-off at 3.48 ns of slew.
+     - serious
+     - Cause: the tree builder moved the gates up to 600 um toward their sinks (T16 rebuilt: 1.0 to 2.9 ns of slew at ``4_cts``), global routing put the enables on Metal5, and repair_design read Metal5 at half its extracted capacitance. The enable drivers now move beside their gates after the tree (``place_gate_enables.tcl``), and the estimates are fitted (W1).
+     - T17 ``4_cts``: the stage enables at 0.45 ns or less; T17's final report on sign-off's extraction: 10 slew and 4 capacitance pins of other nets
+   * - W4
+     - The top's ECO stage routed the whole top and did not finish in 1 h 38 min.
+     - serious
+     - It routes the touched nets only, with the access-point guides of E13, and repairs hold to 0.03 ns on sign-off's extraction.
+     - T17's ECO stage (record of T17 and T18)
+   * - W5
+     - Hold repaired to 0.1 ns on the flow's estimates missed by 1.7 ps in sign-off.
+     - minor
+     - The top's ECO stage repairs hold on sign-off's extraction to 0.03 ns. The partition keeps P5's +0.008 ns at fast.
+     - T17 ECO stage; P5's margin is below the 0.02 ns aim and stays, since the partition is frozen
+   * - W6
+     - Flat timing missed a partition's reset recovery (0.094 ns) and ``shift`` hold at ``u_reset_sync`` (0.060 ns) where each level met.
+     - minor
+     - Read, not changed. Flat, the port budgets count from the mean arrival over all 26,282 registers, partitions' included, which at fast lies 0.24 ns before the top's own mean, so the removal check from ``rst_n`` loses that much. The recovery crossing depends on the skew between the reset synchronizer and each copy's registers (T17: -0.91 to -1.05 ns) and meets by 1.23 ns or more on T17.
+     - ``make flat-sta`` on T17 (``build/flatsta_t17``); ``shift`` hold at fast -0.130 ns on T17, open
+   * - W7
+     - No ECO partition passed setup after four tries.
+     - serious
+     - (a) read: the patch adds 2.90 ns on a zig-zag chain to a path with +1.541 ns. (b) straightening the chains (E14) left the repair 0.30 ns worse and was stopped.
+     - ``runs/e2_partition_eco.rst`` (E13 rebuilt, E14); open
+   * - W8
+     - The hand-off had neither the budgets nor the flat timing report.
+     - minor
+     - ``timing/budgets.csv`` (by level, instance and pin, from sign-off's constraints) and the flat summary, crossings, arrivals and worst paths, frozen and with the ECO, are in the manifest.
+     - ``make handoff-selftest`` (fails on a garbled budget line and on a summary without its header)
+   * - W9
+     - ``make signoff`` held the ECO partition's sign-off back until the top was built.
+     - minor
+     - Each step starts when its own inputs exist (``scripts/signoff_all.sh``).
+     - the script run with stand-in commands; release 1.1 not made
