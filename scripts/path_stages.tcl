@@ -5,7 +5,8 @@
 #   PATH_SPEF     sign-off's parasitics of the corner
 #   PATH_SDC      the level's SDC, read with SIGNOFF_MODE and SIGNOFF_CORNER as sign-off reads it
 #   PATH_MODE, PATH_CORNER
-#   PATH_FROM, PATH_TO  start and end pins; PATH_TO alone takes the worst path to that pin
+#   PATH_FROM, PATH_TO  start and end pins; PATH_TO alone takes the worst path to that pin, and 'worst'
+#                       the worst path of the design
 #   PATH_OUT      report file
 foreach name {PATH_LIBS PATH_ODB PATH_SPEF PATH_SDC PATH_MODE PATH_CORNER PATH_TO PATH_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -35,7 +36,7 @@ set ::env(SIGNOFF_CORNER) $::env(PATH_CORNER)
 read_sdc $::env(PATH_SDC)
 set_propagated_clock [all_clocks]
 
-set endpoints [list -to [get_pins $::env(PATH_TO)]]
+set endpoints [expr {$::env(PATH_TO) eq "worst" ? {} : [list -to [get_pins $::env(PATH_TO)]]}]
 if {[info exists ::env(PATH_FROM)] && $::env(PATH_FROM) ne ""} {
     set endpoints [concat [list -from [get_pins $::env(PATH_FROM)]] $endpoints]
 }
