@@ -93,12 +93,16 @@ export CLOCK_SPLIT_SPAN = 200
 export CLOCK_SPLIT_FANOUT = 6
 # With 0.05 ns, sign-off still found hold misses of up to 0.091 ns at the fast corner (run T7).
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.1 ns at global route, where detailed routing then starts.
+export SETUP_SLACK_MARGIN = 0.1
 
 # estimates
-# Sign-off's capacitance factors and via resistance, so that the repairs aim at sign-off's figures. In run T7
-# the final extraction found 100 slew violations where global route's estimate had left 17, and sign-off 159;
-# repair_design keeps 20% off the slew and capacitance limits for the same reason.
-export LAYER_PARASITICS_FILE = $(COMMON_DIR)/ihp_signoff_rc.tcl
+# Each layer's resistance and capacitance fitted net by net to the extraction of a routed top, detours
+# included, with sign-off's capacitance factors (rc_calibrated.tcl, written by make sync_top-rc-calibrate).
+# With the kit's figures, Metal5 read about half the capacitance that the extraction gives, so the long
+# clock-gate enables that global routing had put on Metal5 left repair_design at 1.0 to 1.8 ns of slew and
+# reached sign-off at 3.48 ns (run T16). repair_design keeps 20% off the slew and capacitance limits.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_calibrated.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
