@@ -506,9 +506,16 @@ less the setup uncertainty.
      - 50% (3.617 ns)
      - 3.40 ns to the asynchronous resets
 
-Timed flat, the paths across the partition pins met setup by 0.313 ns and
-hold by 0.211 ns at every corner (``make flat-sta`` on T15 after its ECO
-stage, with P5 rebuilt; on T10 ECO they met by 0.633 ns and 0.217 ns).
+Timed flat on run T17 with P5 (``make flat-sta``, sign-off's extraction of
+both levels), the paths across the partition pins meet setup by 0.028 ns at
+slow (``u_search0``'s ``peak_data`` into ``u_trk_cand``) and hold by
+0.173 ns at fast, and the partitions' reset recovery from ``u_reset_sync``
+meets by 1.23 ns or more. Release 1.0 (T16) missed that recovery at
+``u_search2`` by 0.094 ns. Read flat, the port budgets count from the mean
+clock arrival over every register, the partitions' included, which lies
+0.24 ns before the top's own mean at fast, so a top port's hold check reads
+that much worse flat than in the top's sign-off (T17: ``shift`` hold at fast
+-0.130 ns from ``rst_n`` to ``u_reset_sync``, not met).
 
 ECO of the partition
 --------------------

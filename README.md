@@ -35,6 +35,9 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | partition with the saturating-sum ECO: sign-off -0.235 ns at slow on 45 of 9,388 endpoints (not met; E11 -0.170 ns on 8) | E12, `735fbe5` |
 | | | partition ECO with only the touched nets routed, every frozen wire kept: sign-off -0.155 ns at slow on 65 of 9,388 endpoints (not met); its second step repaired against sign-off's extraction: -0.189 ns on 84 (not met) | E13 `b69b10e`, E13 sr `4f1470a` |
 | | | release 1.0: the top (T16 base) -0.4495 ns on 6 endpoints, the partition +0.0995 ns, the ECO partition (as E12) -0.235 ns | R1, `f1e89d0` |
+| | | four sample registers and placed enable drivers, flow's final report on sign-off's extraction (scaled SPEF): -0.2867 ns at slow on 27 endpoints (worst the candidate table SRAM's late clock to `read_q`), hold -0.046 ns at fast; not signed off in full | T17, `a15515f` |
+| | | T17's ECO stage with the touched-net route: 52 minutes, final report on sign-off's extraction -0.5567 ns (worse than its repair's -0.28 ns) | T17 ECO, `a15515f` |
+| | | partition ECO with the failing chains straightened before the repair: repair ended at -0.31 ns in its estimate (E13 -0.01 ns), stopped before routing | E14, `0933efd` |
 | hold | 0.05 ns uncertainty, every corner | release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
 | flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
@@ -85,7 +88,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-RTL freeze: the RTL is frozen at `13bbb5e` (the last change added assertions only). From here on, changes come as ECOs on the layout.
+RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). One change since, in the top alone and with a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20, the same two survivors) and `make netver-latency` gives four stages on all 320 paths of T17. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), and release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
@@ -114,7 +117,9 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, and `sync_top-eco` only when `SYNC_TOP_FINAL_VARIANT=eco`); stages are kept while the content of their inputs is unchanged |
 | `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
-| `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it and routing the whole top again, in the variant `eco`; not the final database since T16 (`SYNC_TOP_FINAL_VARIANT=eco` makes it so, with `-D variant=eco` for sign-off) |
+| `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it (hold to 0.03 ns) and routing only the touched nets (`SYNC_TOP_ECO_REROUTE=touched`; `all` routes the whole top), in the variant `eco`; not the final database (`SYNC_TOP_FINAL_VARIANT=eco` makes it so, with `-D variant=eco` for sign-off) |
+| `make sync_top-rc-calibrate` | each layer's resistance and capacitance fitted to the extraction of the routed top (`scripts/rc_calibrate.py`), written to `flow/sync_top/rc_calibrated.tcl`, which the top's estimates read, with the correlation of the estimate's slack against the extraction's (`RC_RUN` names the run in the file's header) |
+| `scripts/path_stages.tcl` | one path on sign-off's layout and extraction, stage by stage, with each cell's place and size and the span of the net it drives (inputs from `PATH_*` variables, run with `openroad -exit`) |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, only the touched nets routed again (`PSS_SEARCH_ECO_REROUTE=touched`, since E13), in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
 | `make pss_search-eco-sr` | an optional second ECO step, not part of `make all-eco`: sign-off's extraction of the routed patch, repair against it on the paths through the patch's cells, and routing the touched nets again, in the variant `eco_sr` (on E11 and E13 it did not improve the patch; sign-off reads it with `-D final=eco_sr`) |
 | `make pss_search-eco-views`, `make pss_search-eco-compare` | the ECO partition's views for the top (its own abstract must have the frozen pins and fit the frozen obstruction, and the frozen LEF is delivered), and its outline, pins and placement against the frozen database |
@@ -127,7 +132,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make netver-scan-partition`, `netver-scan-top`, `netver-xprop`, `netver-latency`, `netver-selftest` | scan shift through every chain, four-state reset simulation of the netlist, broadcast latency in the netlist, and their self-test |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels from sign-off's netlist and extraction of each at each corner, every mode and corner, and its self-test |
 | `make clock-report`, `make clock-report-selftest` | clock insertion delay and skew at the top's registers, SRAM and partition clock pins, the partition alone and flat, at every corner from sign-off's extraction, and its self-test |
-| `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner; `HANDOFF_ECO=1` adds the partition's ECO and the top built with it), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
+| `make handoff`, `make handoff-selftest` | the hand-off of both signed-off levels in `build/handoff/` (GDS, the partition's LEF and Liberty, netlists, SPEF and SDC by mode and corner, the port budgets by instance and pin in `timing/budgets.csv`, and the flat timing report; `HANDOFF_ECO=1` adds the partition's ECO and the top built with it), checked against `scripts/handoff/manifest.txt`, and the check's self-test |
 | `make flow-selftest` | the exact-name buffer removal of the top's `post_cts.tcl`, on the partition's placed database: two named buffers go, an unknown name is refused |
 | `make row-crossings ROW_STAGE=5_1_grt` | nets with a driver and a load on the two sides of SRAM row B outside the centre column, with the slack of any that is not between registers |
 | `make eco-src`, `eco-unit`, `eco-unit-frozen`, `eco-bench`, `eco-function` | the late change: the patch of `eco/` applied to a copy in `build/eco/src`, its unit benches on the patched and the frozen `energy_comb`, the top bench with the patched partition, and the partition's bench, coverage and mutants |
