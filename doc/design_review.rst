@@ -370,27 +370,27 @@ each; where that answer is partial, the row says what is open.
      - The flow steered by figures that sign-off does not read: its final report read the extraction at 1 PF where sign-off reads 1.12 at slow, and its estimates came from the kit's nominal layer figures.
      - serious
      - Both levels' final reports add figures on each corner's scaled extraction (``final_signoff_rc.tcl``). ``scripts/rc_calibrate.py`` fits each layer's resistance and capacitance to the routed extraction, and the top reads the fit (``flow/sync_top/rc_calibrated.tcl``) from T18 on.
-     - ``runs/w1_correlation.rst``: on T17 the estimate's worst setup was 0.21 ns kind (12.5% bias on the worst 100), the fitted one 0.005 ns (-1.7%); Metal5 holds 2.4 times the kit's capacitance
+     - ``runs/w1_correlation.rst``: on T17 the estimate's worst setup was 0.21 ns kind (12.5% bias on the worst 100), the fitted one 0.005 ns (-1.7%); Metal5 holds 2.4 times the kit's capacitance. T18 with the fit: global route +0.117 ns, flow's final report on sign-off's extraction -0.049 ns, sign-off -0.155 ns (one port-fed endpoint)
    * - W2
      - Every worst path of T13 to T16 ended in the one sample register that took banks 2 and 7, 1.8 mm apart.
      - serious
      - Banks 2 and 7 each have their own sample register, and the spine ORs four parts (RTL, ``hfb_ctrl.sv``, ``sync_top.sv``).
-     - locked bench passes (``make bench``, ``a15515f``); T17: no worst path in ``u_hfb_ctrl``, sign-off extraction -0.287 ns at ``u_trk_cand`` ``read_q`` (the candidate table's late clock); mutants and ``netver-latency`` in the T17/T18 record
+     - locked bench passes (``make bench``, ``a15515f``); top mutants pass with the same two survivors; ``make netver-latency`` on T17: four stages on all 320 paths; T16's path read stage by stage and no select-stage path among T17's or T18's worst (``runs/t17_t18_top.rst``)
    * - W3
      - The ``cfg_regs`` stage clock-gate enables reached sign-off at 3.48 ns of slew.
      - serious
      - Cause: the tree builder moved the gates up to 600 um toward their sinks (T16 rebuilt: 1.0 to 2.9 ns of slew at ``4_cts``), global routing put the enables on Metal5, and repair_design read Metal5 at half its extracted capacitance. The enable drivers now move beside their gates after the tree (``place_gate_enables.tcl``), and the estimates are fitted (W1).
-     - T17 ``4_cts``: the stage enables at 0.45 ns or less; T17's final report on sign-off's extraction: 10 slew and 4 capacitance pins of other nets
+     - T17 ``4_cts``: the stage enables at 0.45 ns or less; T18 sign-off: no clock-gate enable over its limit, 7 SRAM data-input slews and 2 SRAM output loads remain (open)
    * - W4
      - The top's ECO stage routed the whole top and did not finish in 1 h 38 min.
      - serious
      - It routes the touched nets only, with the access-point guides of E13, and repairs hold to 0.03 ns on sign-off's extraction.
-     - T17's ECO stage (record of T17 and T18)
+     - T17's ECO stage: 52 minutes, but its routed result 0.27 ns worse than its repair read (``runs/t17_t18_top.rst``); open
    * - W5
      - Hold repaired to 0.1 ns on the flow's estimates missed by 1.7 ps in sign-off.
      - minor
      - The top's ECO stage repairs hold on sign-off's extraction to 0.03 ns. The partition keeps P5's +0.008 ns at fast.
-     - T17 ECO stage; P5's margin is below the 0.02 ns aim and stays, since the partition is frozen
+     - T18 sign-off: hold +0.0385 ns at fast; P5 +0.008 ns at fast, below the 0.02 ns aim, kept since the partition is frozen (open)
    * - W6
      - Flat timing missed a partition's reset recovery (0.094 ns) and ``shift`` hold at ``u_reset_sync`` (0.060 ns) where each level met.
      - minor

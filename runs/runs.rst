@@ -515,3 +515,47 @@ was not measured in that run.
      - 0 at every level
      - as T16, P5 and E12
      - ``r1_release.rst``
+   * - E14
+     - partition ECO
+     - ``0933efd``, ``PSS_SEARCH_ECO_STRAIGHTEN_ROUNDS=3``, 4 threads
+     - failing chains straightened before the repair; stopped before routing
+     - repair estimate -0.31 with the 0.45 margin (E13 -0.01)
+     - -4.43 in the estimate
+     - not read
+     - not routed
+     - not routed
+     - not built
+     - ``e2_partition_eco.rst``
+   * - T17
+     - top
+     - ``a15515f``, 8 threads
+     - four sample registers, enable drivers placed after the tree, final report on sign-off's extraction
+     - -0.2867 on sign-off's extraction (flow's final report; 27 endpoints)
+     - -2.24 unscaled
+     - -0.0463 at fast (8 endpoints)
+     - 0
+     - 0
+     - 10 slew and 4 capacitance pins
+     - ``t17_t18_top.rst``, ``w1_correlation.rst``
+   * - T17 ECO
+     - top
+     - ``a15515f``, ``make sync_top-eco NUM_CORES=6``
+     - touched-net route of the top's ECO stage, 52 minutes
+     - -0.5567 on sign-off's extraction (flow's final report)
+     - not read
+     - -0.0104 at fast (2 endpoints)
+     - 0
+     - 0
+     - 8 slew and 7 capacitance pins
+     - ``t17_t18_top.rst``
+   * - T18
+     - top
+     - ``a14df74`` (top inputs as ``d9edf16``), 8 threads
+     - estimates fitted to T17's extraction, setup margin 0.1 ns at global route
+     - sign-off -0.15523 (1 of 16,213 endpoints, ``scan_in[12]``); flow's final report -0.0494
+     - -0.155
+     - +0.0385 at fast
+     - 0
+     - 0
+     - 7 SRAM input slew and 2 SRAM output capacitance pins
+     - ``t17_t18_top.rst``

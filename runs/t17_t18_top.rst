@@ -124,3 +124,65 @@ and the antenna diodes of the touched route (``ANTENNA_149``, ``ANTENNA_150``)
 and the partitions' pin diodes carry slews of 2.9 ns. The stage is therefore
 not the top's final database, and it was not signed off. The cause of the
 loss between the repair's reading and the routed result was not traced.
+
+T18: fitted estimates
+---------------------
+
+T18 (``a14df74``, equal to ``d9edf16`` in every input of the top, 8 threads,
+in a checkout of its own beside T17's ECO stage) is T17 with the top's
+estimates fitted to T17's extraction (``flow/sync_top/rc_calibrated.tcl``)
+and setup repaired to 0.1 ns at global route (``SETUP_SLACK_MARGIN``).
+Synthesis to GDS took 1 hour 58 minutes, of which detailed routing took 84
+minutes (19 iterations and two antenna rounds).
+
+With the fitted estimates the placement repair found 115 slew and 150
+capacitance violations (413 buffers), and the flow's setup reading moved
+toward sign-off's at every step (ns)::
+
+   step                              T17       T18
+   after detailed placement          +0.02     -0.17
+   after the tree and its repair     -0.21     +0.11
+   global route, after repair        -0.079    +0.117   (T18: 186 buffers for 122 slew and
+                                                          79 capacitance violations, 282 hold buffers)
+   final, sign-off's extraction      -0.2867   -0.0494
+
+T18's final report on sign-off's extraction::
+
+   final_signoff_rc: setup slow worst -0.0494 ns, 1 endpoints below 0
+   final_signoff_rc: hold slow worst 0.1592 ns, 0 endpoints below 0
+   final_signoff_rc: setup fast worst 2.2139 ns, 0 endpoints below 0
+   final_signoff_rc: hold fast worst 0.0385 ns, 0 endpoints below 0
+   final_signoff_rc: 7 slew pins and 2 capacitance pins over their limits
+
+The slew pins are SRAM data inputs of banks 2 and 7 (``A_DIN``, up to
+0.670 ns against the macro's 0.595 ns) and the capacitance pins two SRAM
+outputs (``A_DOUT``, up to 70 fF against 64 fF); no clock-gate enable is
+among them.
+
+Sign-off's timing and electrical groups on T18 (``signoff run
+signoff/sync_top.toml --only parasitics,slack,electrical,clocks -j 8 -D
+variant=base``, in T18's checkout; the other groups were not run)::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   11 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 7 pins over; worst u_hfb_sram2/u_macro/A_DIN[25] 0.6705 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_hfb_sram3/u_macro/A_DOUT[30] 69.77 fF (at most 64)
+           (slew also at typical and fast, 6 pins each; the same in shift)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.15523 ns (at least 0), scan_in[12] to u_search3/scan_in[0];
+                1 of 16213 endpoints miss
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=7.233 setup_slack_ns=-0.15523 hold_slack_ns=0.038509
+
+The one failing endpoint is a scan input fed through to a partition and timed
+in ``func``: the port ``scan_in[12]`` drives 468 fF to its input buffer
+(1.18 ns at the port with sign-off's driving cell), which the flow's report
+did not show (-0.049 ns there, with no driving cell on the port). Every
+register-to-register path meets at slow, and hold meets by 0.0385 ns at fast.
+The SRAM pin limits are the macros' own (0.595 ns input slew, 64 fF output
+load) on the data pins of banks 2, 3 and 7.
+
+Not run on T18: the other sign-off groups (DRC, LVS, equivalence, gate-level
+simulation among them), flat timing, the top's ECO stage and the top with the
+ECO partition. T18 was built outside the main checkout, so the main build
+folder still holds T17.

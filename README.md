@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top with the ECO partition, run T16](runs/sync_top_final_t16_pss_eco.png)
+![Routed sync_top, run T18](runs/sync_top_final_t18.png)
 
-Routed `sync_top` with the ECO partition (run T16, variant `pss_eco`, `735fbe5`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue; E12's ECO inside), and the top's logic coloured by module in one centre column joined to the memory channel. T15 after its ECO stage is in `runs/sync_top_final_t15_eco.png`, before it in `runs/sync_top_final_t15.png`, the placed T13c in `runs/sync_top_place_t13c.png`, the routed T10 of the earlier floorplan in `runs/sync_top_final_t10_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` of run T18 (`a14df74`, base variant, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T16 with the ECO partition is in `runs/sync_top_final_t16_pss_eco.png`, T15 after its ECO stage in `runs/sync_top_final_t15_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. Release 1.0 is commit `f1e89d0` (see below): the partition `pss_search` is signed off (SIGNOFF PASS); the top `sync_top` fails sign-off on setup at slow (-0.4495 ns on 6 of 16,197 endpoints, the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`), hold at fast (-0.0017 ns on one endpoint), 30 slew and 2 capacitance pins; the partition with the late change (saturating energy sum, run E12 in the release) fails on setup at slow (-0.235 ns on 45 endpoints), and the top with it fails on the same items as the top and on `levels`. LVS, DRC, antenna, routing, IR drop, equivalence, the bench, coverage and mutants pass at every level. After the release, run E13 routes the partition's ECO on the touched nets alone and keeps every frozen wire: its sign-off fails on setup only, by 0.155 ns on 65 endpoints (`runs/e2_partition_eco.rst`).
+The design is **not signed off**. Since release 1.0, run T18 (four sample registers in the select stage, enable drivers placed beside their clock gates after the tree, and the top's estimates fitted to the routed extraction) brings the top to one failing endpoint in sign-off's timing, -0.155 ns at slow on a scan input fed through to a partition, with hold +0.0385 ns at fast, 7 SRAM data-input slew pins and 2 SRAM output capacitance pins; only the timing, electrical, parasitics and clock groups were run on it (`runs/t17_t18_top.rst`, `runs/w1_correlation.rst`). T18 is not in a release. Release 1.0 is commit `f1e89d0` (see below): the partition `pss_search` is signed off (SIGNOFF PASS); the top `sync_top` fails sign-off on setup at slow (-0.4495 ns on 6 of 16,197 endpoints, the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`), hold at fast (-0.0017 ns on one endpoint), 30 slew and 2 capacitance pins; the partition with the late change (saturating energy sum, run E12 in the release) fails on setup at slow (-0.235 ns on 45 endpoints), and the top with it fails on the same items as the top and on `levels`. LVS, DRC, antenna, routing, IR drop, equivalence, the bench, coverage and mutants pass at every level. After the release, run E13 routes the partition's ECO on the touched nets alone and keeps every frozen wire: its sign-off fails on setup only, by 0.155 ns on 65 endpoints (`runs/e2_partition_eco.rst`).
 
 ## Release 1.0
 
@@ -37,8 +37,9 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | release 1.0: the top (T16 base) -0.4495 ns on 6 endpoints, the partition +0.0995 ns, the ECO partition (as E12) -0.235 ns | R1, `f1e89d0` |
 | | | four sample registers and placed enable drivers, flow's final report on sign-off's extraction (scaled SPEF): -0.2867 ns at slow on 27 endpoints (worst the candidate table SRAM's late clock to `read_q`), hold -0.046 ns at fast; not signed off in full | T17, `a15515f` |
 | | | T17's ECO stage with the touched-net route: 52 minutes, final report on sign-off's extraction -0.5567 ns (worse than its repair's -0.28 ns) | T17 ECO, `a15515f` |
+| | | fitted estimates (T17's extraction), setup repaired to 0.1 ns at global route (+0.117 ns there): sign-off -0.155 ns at slow in `func` on 1 of 16,213 endpoints (`scan_in[12]` to `u_search3`), every register-to-register path met; flow's final report on sign-off's extraction -0.049 ns; only sign-off's parasitics, slack, electrical and clocks groups run | T18, `a14df74` |
 | | | partition ECO with the failing chains straightened before the repair: repair ended at -0.31 ns in its estimate (E13 -0.01 ns), stopped before routing | E14, `0933efd` |
-| hold | 0.05 ns uncertainty, every corner | release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
+| hold | 0.05 ns uncertainty, every corner | T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
 | flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
@@ -47,7 +48,7 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T15, T10 ECO |
+| slew, capacitance, fanout | the library's limits | partition met; top T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T15, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
@@ -93,7 +94,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), and release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top's sign-off (release 1.0, T16's base variant): setup -0.4495 ns at slow in `func` on 6 endpoints inside `u_hfb_ctrl` (bank capture to `replay_parts`), hold -0.0017 ns at fast on one `u_cfg_regs` endpoint, 30 slew pins (clock-gate enables in `cfg_regs`) and 2 capacitance pins; both rows are in `signoff/pending`, which the release bars do not allow. The top's ECO stage (`make sync_top-eco`), which repairs these against sign-off's extraction, is not in the final database: on T16 its whole-top route did not finish in 1 hour 38 minutes. Its touched-net route (`flow/common/eco_repair.tcl`) now has the access-point guides that made the partition's touched route work (E13), but the top's stage still routes the whole top (`ECO_REROUTE=all`) and has not been run with them. T15 after its ECO stage gave SIGNOFF OPEN with -0.719 ns on 23 endpoints and 1 slew pin (`runs/t13_centre_column.rst`). Flat timing of the release: `func` slow setup -0.450 ns on 25 endpoints, a partition's reset recovery crossing at -0.094 ns, `shift` hold at fast -0.060 ns on 3 endpoints (the reset synchronizer's removal from `rst_n`).
+- The top. Release 1.0 (T16's base) fails on setup (-0.4495 ns, the select stage), hold (-0.0017 ns) and 30 slew and 2 capacitance pins. T18 (not in a release; the top's inputs as at `d9edf16`) fails sign-off's timing on one endpoint only, `scan_in[12]` to `u_search3` at -0.155 ns (the port drives 468 fF to its input buffer), and electrical on 7 SRAM data-input slews and 2 SRAM output loads; its other sign-off groups, flat timing and the top with the ECO partition were not run. The pending rows name T18's figures. The top's ECO stage now routes only the touched nets (52 minutes on T17) but its routed result on T17 was 0.27 ns worse than its repair read, so it stays out of the final database. Flat timing of T17 with P5: setup -0.287 ns (the top's own), the partitions' reset recovery met by 1.23 ns or more, `shift` hold at fast -0.130 ns from `rst_n` to `u_reset_sync`, which reads worse flat than in the top's sign-off because the flat budget reference is the mean over every register, 0.24 ns earlier at fast (`doc/integration.rst`). Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
