@@ -182,7 +182,23 @@ register-to-register path meets at slow, and hold meets by 0.0385 ns at fast.
 The SRAM pin limits are the macros' own (0.595 ns input slew, 64 fF output
 load) on the data pins of banks 2, 3 and 7.
 
-Not run on T18: the other sign-off groups (DRC, LVS, equivalence, gate-level
-simulation among them), flat timing, the top's ECO stage and the top with the
-ECO partition. T18 was built outside the main checkout, so the main build
-folder still holds T17.
+The full run followed in T18's checkout at ``975a297`` (``signoff run
+signoff/sync_top.toml -j 8 -D variant=base``, 26 minutes; that checkout has
+no lock folder beside it, so ``lock`` was not applicable there)::
+
+   SIGNOFF FAIL sync_top (not signed off): 27 passed; failed: record; open: slack, electrical;
+           not applicable: lock, frozen, rebuilt, faults
+   FAIL  record       15 of 18 items passed
+           fail cell_area_um2: 1.0219e+06, recorded as 1.0442e+06 (within 2.09e+04)
+           fail setup_slack_ns: -0.15523, recorded as -0.4495 (within 0.145)
+           fail wire_length_um: 5.2003e+06, recorded as 5.0431e+06 (within 1.01e+05)
+
+DRC, LVS, equivalence, gate-level simulation, mutants, IR drop, routing,
+antenna, crossings, clocks, SDC and exceptions pass. ``record`` fails
+because ``runs/signoff.csv`` still holds T16's figures (release 1.0); T18 was
+not recorded with ``--record``. ``slack`` and ``electrical`` are the pending
+rows above.
+
+Not run on T18: flat timing, the top's ECO stage and the top with the ECO
+partition. T18 was built outside the main checkout, so the main build folder
+still holds T17.

@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` of run T18 (`a14df74`, base variant, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T16 with the ECO partition is in `runs/sync_top_final_t16_pss_eco.png`, T15 after its ECO stage in `runs/sync_top_final_t15_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. Since release 1.0, run T18 (four sample registers in the select stage, enable drivers placed beside their clock gates after the tree, and the top's estimates fitted to the routed extraction) brings the top to one failing endpoint in sign-off's timing, -0.155 ns at slow on a scan input fed through to a partition, with hold +0.0385 ns at fast, 7 SRAM data-input slew pins and 2 SRAM output capacitance pins; only the timing, electrical, parasitics and clock groups were run on it (`runs/t17_t18_top.rst`, `runs/w1_correlation.rst`). T18 is not in a release. Release 1.0 is commit `f1e89d0` (see below): the partition `pss_search` is signed off (SIGNOFF PASS); the top `sync_top` fails sign-off on setup at slow (-0.4495 ns on 6 of 16,197 endpoints, the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`), hold at fast (-0.0017 ns on one endpoint), 30 slew and 2 capacitance pins; the partition with the late change (saturating energy sum, run E12 in the release) fails on setup at slow (-0.235 ns on 45 endpoints), and the top with it fails on the same items as the top and on `levels`. LVS, DRC, antenna, routing, IR drop, equivalence, the bench, coverage and mutants pass at every level. After the release, run E13 routes the partition's ECO on the touched nets alone and keeps every frozen wire: its sign-off fails on setup only, by 0.155 ns on 65 endpoints (`runs/e2_partition_eco.rst`).
+The design is **not signed off**. Since release 1.0, run T18 (four sample registers in the select stage, enable drivers placed beside their clock gates after the tree, and the top's estimates fitted to the routed extraction) brings the top to one failing endpoint in sign-off's timing, -0.155 ns at slow on a scan input fed through to a partition, with hold +0.0385 ns at fast, 7 SRAM data-input slew pins and 2 SRAM output capacitance pins; its full sign-off run gives SIGNOFF FAIL with 27 groups passing (DRC, LVS, equivalence, gate-level simulation and mutants among them), `slack` and `electrical` open on those pending rows, and `record` failing because `runs/signoff.csv` still holds release 1.0's figures (`runs/t17_t18_top.rst`, `runs/w1_correlation.rst`). T18 is not in a release. Release 1.0 is commit `f1e89d0` (see below): the partition `pss_search` is signed off (SIGNOFF PASS); the top `sync_top` fails sign-off on setup at slow (-0.4495 ns on 6 of 16,197 endpoints, the bank-capture to replay-multiplexer wires in `u_hfb_ctrl`), hold at fast (-0.0017 ns on one endpoint), 30 slew and 2 capacitance pins; the partition with the late change (saturating energy sum, run E12 in the release) fails on setup at slow (-0.235 ns on 45 endpoints), and the top with it fails on the same items as the top and on `levels`. LVS, DRC, antenna, routing, IR drop, equivalence, the bench, coverage and mutants pass at every level. After the release, run E13 routes the partition's ECO on the touched nets alone and keeps every frozen wire: its sign-off fails on setup only, by 0.155 ns on 65 endpoints (`runs/e2_partition_eco.rst`).
 
 ## Release 1.0
 
@@ -37,7 +37,7 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | release 1.0: the top (T16 base) -0.4495 ns on 6 endpoints, the partition +0.0995 ns, the ECO partition (as E12) -0.235 ns | R1, `f1e89d0` |
 | | | four sample registers and placed enable drivers, flow's final report on sign-off's extraction (scaled SPEF): -0.2867 ns at slow on 27 endpoints (worst the candidate table SRAM's late clock to `read_q`), hold -0.046 ns at fast; not signed off in full | T17, `a15515f` |
 | | | T17's ECO stage with the touched-net route: 52 minutes, final report on sign-off's extraction -0.5567 ns (worse than its repair's -0.28 ns) | T17 ECO, `a15515f` |
-| | | fitted estimates (T17's extraction), setup repaired to 0.1 ns at global route (+0.117 ns there): sign-off -0.155 ns at slow in `func` on 1 of 16,213 endpoints (`scan_in[12]` to `u_search3`), every register-to-register path met; flow's final report on sign-off's extraction -0.049 ns; only sign-off's parasitics, slack, electrical and clocks groups run | T18, `a14df74` |
+| | | fitted estimates (T17's extraction), setup repaired to 0.1 ns at global route (+0.117 ns there): sign-off -0.155 ns at slow in `func` on 1 of 16,213 endpoints (`scan_in[12]` to `u_search3`), every register-to-register path met; flow's final report on sign-off's extraction -0.049 ns; full sign-off: 27 passed, slack and electrical open, record failed (not recorded) | T18, `a14df74`, sign-off at `975a297` |
 | | | partition ECO with the failing chains straightened before the repair: repair ended at -0.31 ns in its estimate (E13 -0.01 ns), stopped before routing | E14, `0933efd` |
 | hold | 0.05 ns uncertainty, every corner | T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | P5, T10 ECO, T15 |
 | flat timing of both levels | no negative slack, every mode and corner | T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | G1; T16, `735fbe5` |
@@ -94,7 +94,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), and release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. Release 1.0 (T16's base) fails on setup (-0.4495 ns, the select stage), hold (-0.0017 ns) and 30 slew and 2 capacitance pins. T18 (not in a release; the top's inputs as at `d9edf16`) fails sign-off's timing on one endpoint only, `scan_in[12]` to `u_search3` at -0.155 ns (the port drives 468 fF to its input buffer), and electrical on 7 SRAM data-input slews and 2 SRAM output loads; its other sign-off groups, flat timing and the top with the ECO partition were not run. The pending rows name T18's figures. The top's ECO stage now routes only the touched nets (52 minutes on T17) but its routed result on T17 was 0.27 ns worse than its repair read, so it stays out of the final database. Flat timing of T17 with P5: setup -0.287 ns (the top's own), the partitions' reset recovery met by 1.23 ns or more, `shift` hold at fast -0.130 ns from `rst_n` to `u_reset_sync`, which reads worse flat than in the top's sign-off because the flat budget reference is the mean over every register, 0.24 ns earlier at fast (`doc/integration.rst`). Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. Release 1.0 (T16's base) fails on setup (-0.4495 ns, the select stage), hold (-0.0017 ns) and 30 slew and 2 capacitance pins. T18 (not in a release; the top's inputs as at `d9edf16`) fails sign-off's timing on one endpoint only, `scan_in[12]` to `u_search3` at -0.155 ns (the port drives 468 fF to its input buffer), and electrical on 7 SRAM data-input slews and 2 SRAM output loads; its full sign-off passes 27 groups and fails `record` (not recorded with `--record`); flat timing, its ECO stage and the top with the ECO partition were not run. The pending rows name T18's figures. The top's ECO stage now routes only the touched nets (52 minutes on T17) but its routed result on T17 was 0.27 ns worse than its repair read, so it stays out of the final database. Flat timing of T17 with P5: setup -0.287 ns (the top's own), the partitions' reset recovery met by 1.23 ns or more, `shift` hold at fast -0.130 ns from `rst_n` to `u_reset_sync`, which reads worse flat than in the top's sign-off because the flat budget reference is the mean over every register, 0.24 ns earlier at fast (`doc/integration.rst`). Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
