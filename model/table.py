@@ -6,6 +6,7 @@ from .search import unpack_peak
 ENTRIES = 256
 SCORE_LIMIT = (1 << 24) - 1
 RECENT_HALF_FRAMES = 4
+STALE_HALF_FRAMES = 12
 
 
 @dataclass(frozen=True)
@@ -18,6 +19,7 @@ class Entry:
     score: int = 0
     confirmed: bool = False
     half_frame: int = 0
+    stale: bool = False
 
     @property
     def key(self):
@@ -33,6 +35,7 @@ class Entry:
             | (self.rate_index & 0x7F) << 11
             | self.score << 18
             | int(self.confirmed) << 42
+            | int(self.stale) << 43
             | (self.half_frame & 0xF) << 44
         )
 
@@ -47,6 +50,7 @@ class Entry:
             score=word >> 18 & SCORE_LIMIT,
             confirmed=bool(word >> 42 & 1),
             half_frame=word >> 44 & 0xF,
+            stale=bool(word >> 43 & 1),
         )
 
 
@@ -70,7 +74,7 @@ class CandidateTable:
 
         if entry.valid and entry.key == key:
             score = min(entry.score - (entry.score >> 3) + energy, SCORE_LIMIT)
-            self.entries[index] = replace(entry, score=score, half_frame=half_frame & 0xF)
+            self.entries[index] = replace(entry, score=score, half_frame=half_frame & 0xF, stale=False)
         elif not entry.valid or energy > entry.score:
             self.entries[index] = Entry(True, pss, offset & 1, doppler_index, rate_index, energy, False, half_frame & 0xF)
         else:
@@ -82,18 +86,28 @@ class CandidateTable:
         for position, peak in enumerate(result.served):
             self.update(peak, *result.hypotheses[position % len(result.hypotheses)], shift, half_frame, threshold)
 
+    def sweep(self, half_frame):
+        """Half-frame start with the new half-frame count: mark every valid entry that no peak has
+        updated for 12 half-frames or more as stale."""
+        for index, entry in enumerate(self.entries):
+            if entry.valid and (half_frame - entry.half_frame) % 16 >= STALE_HALF_FRAMES:
+                self.entries[index] = replace(entry, stale=True)
+
     def scan(self, half_frame):
-        """Index of the best recent valid entry, the lowest on a tie, or None."""
+        """Index of the best recent valid entry that is not stale, the lowest on a tie, or None."""
         best = None
         for index, entry in enumerate(self.entries):
-            if not entry.valid or (half_frame - entry.half_frame) % 16 >= RECENT_HALF_FRAMES:
+            if not entry.valid or entry.stale or (half_frame - entry.half_frame) % 16 >= RECENT_HALF_FRAMES:
                 continue
             if best is None or entry.score > self.entries[best].score:
                 best = index
         return best
 
-    def confirm(self, index):
-        self.entries[index] = replace(self.entries[index], confirmed=True)
+    def confirm(self, index, key):
+        """Flag write with the key of the entry the scan took; an entry replaced since keeps its flag clear."""
+        entry = self.entries[index]
+        if entry.valid and entry.key == key:
+            self.entries[index] = replace(entry, confirmed=True)
 
     def read(self, index):
         return self.entries[index].word

@@ -106,11 +106,14 @@ class Loop:
         return signed(predicted + (error >> gain_phase), width), signed(rate + (error >> gain_rate), width)
 
 
-def confirm_candidate(table, index, contents, other, start, doppler, rate, search, track, sss_words, loop):
+def confirm_candidate(
+    table, index, contents, other, start, doppler, rate, search, track, sss_words, loop, candidate=None
+):
     """Confirmation pass of table entry index in a replay period with window start, Dp and Rp;
-    search is the period's grid, track and sss_words those of the working set in force.
+    search is the period's grid, track and sss_words those of the working set in force, and
+    candidate the entry as the scan took it, by default the entry as it is now.
     Returns (SSS sum, correction or None), with no sum for a request that is dropped."""
-    entry = table.entries[index]
+    entry = table.entries[index] if candidate is None else candidate
     offset = 2 * index + entry.offset_bit
     seed = search.seed(doppler, rate, entry.doppler_index, entry.rate_index)
     samples = sss_samples(contents, other, start, offset, track.sss_distance)
@@ -119,6 +122,6 @@ def confirm_candidate(table, index, contents, other, start, doppler, rate, searc
     total = sss_sum(samples, sss_words, *seed)
     if total < track.sss_threshold:
         return total, None
-    table.confirm(index)
+    table.confirm(index, entry.key)
     timing, frequency = measurement(offset, entry.doppler_index, search.doppler_spacing)
     return total, loop.confirm(timing, frequency, track.gain_phase, track.gain_rate)

@@ -91,10 +91,23 @@ module bc_spine
   // replay latency
   // The macros and their capture lie outside this module, so these checks reach them by upward names. A search
   // read at one edge must leave both repeaters after the third edge, which each partition takes into its input
-  // register at the fourth, and the two copies must match in every cycle.
+  // register at the fourth, and the two copies must match in every cycle. The check never looks back across a
+  // reset, which clears the repeaters and which, with test_mode high, no edge need sample, so a flag history
+  // with the repeaters' reset stands beside it. Nothing else reads the history, so synthesis removes it.
+  logic [3:0] reset_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_history <= '0;
+    end else begin
+      reset_history <= {reset_history[2:0], 1'b1};
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_latency
     assert property (@(posedge clk) disable iff (!rst_n)
-      !$past(u_hfb_ctrl.sram_read[bank] && !u_hfb_ctrl.slot_sss, 4)
+      !(&reset_history)
+      || !$past(u_hfb_ctrl.sram_read[bank] && !u_hfb_ctrl.slot_sss, 4)
       || west_bc_valid && west_bc_first == $past(u_hfb_ctrl.slot_first, 4)
          && west_bc_data
             == (2 * SAMPLE_WIDTH)'($past(u_hfb_ctrl.sram_read_data[bank], 3) >> (8 * $past(u_hfb_ctrl.access_byte, 3))));

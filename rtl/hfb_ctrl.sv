@@ -263,6 +263,7 @@ module hfb_ctrl
   logic next_done;
   logic open_next;
   logic open_fill;
+  logic restart_close;
   logic close;
 
   // a forward wrap is judged only against a previous half-frame with a period of its own
@@ -271,8 +272,12 @@ module hfb_ctrl
   assign next_done = next_window_end < FRAME_END || tail_written > next_window_end - FRAME_END;
   assign open_next = !period_open && !round_busy && next_pending && next_complete;
   assign open_fill = !period_open && !round_busy && !next_pending && fill_pending && fill_complete;
+  // A slip ends the period whose window the restarted fill writes again: its own half-frame's, or the previous
+  // one's through the tail. The round in progress finishes, and the writes into its window wait for it.
+  assign restart_close = frame_restart && (fill_distance == 2'd0 || (fill_distance == 2'd1 && replay_window_end >= FRAME_END));
+
   // the period closes 64 samples of fill before new data reach the window, in the half-frame before when ws < 64
-  assign close = period_open && ((next_pending && next_complete) || (fill_pending && fill_complete) || (fill_distance == (replay_close_early ? 2'd1 : 2'd2) && own_written > replay_threshold));
+  assign close = period_open && (restart_close || (next_pending && next_complete) || (fill_pending && fill_complete) || (fill_distance == (replay_close_early ? 2'd1 : 2'd2) && own_written > replay_threshold));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -413,8 +413,10 @@ module rpt_mux
   logic [31:0] incoming_word;
   logic [31:0] queue_head;
   logic taken;
+  logic load;
 
-  assign refill = !fetch_valid || rpt_ready;
+  assign load = rpt_ready || !rpt_valid;
+  assign refill = !fetch_valid || load;
   assign bypass = write_valid && write_address == due_pointer;
   assign incoming_valid = bypass || |(filled & due_select);
   assign incoming_word = bypass ? write_data : queue_head;
@@ -455,16 +457,17 @@ module rpt_mux
     end
   end
 
-  // the queue lets go of a word one cycle after the output register takes it, so the room counted at
-  // admission does not depend on the fetch register
+  // The output register also loads while it is empty, so rpt_valid never waits for rpt_ready. The queue lets
+  // go of a word one cycle after the output register takes it, so the room counted at admission does not
+  // depend on the fetch register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
       rpt_data <= '0;
       taken <= 1'b0;
     end else begin
-      taken <= rpt_ready && fetch_valid;
-      if (rpt_ready) begin
+      taken <= load && fetch_valid;
+      if (load) begin
         rpt_valid <= fetch_valid;
         rpt_data <= fetch_word;
       end

@@ -17,7 +17,7 @@ module sched_ephem
   output half_frame_record_t record
 );
 
-  localparam logic signed [24:0] DELAY_MODULUS = 25'(HALF_FRAME_SAMPLES * 1024);
+  localparam logic signed [25:0] DELAY_MODULUS = 26'(HALF_FRAME_SAMPLES * 1024);
   localparam logic signed [15:0] FRAME_SIGNED = 16'(HALF_FRAME_SAMPLES);
   localparam logic [INDEX_WIDTH-1:0] WINDOW_LEAD = INDEX_WIDTH'(WINDOW / 2);
   localparam logic [3:0] FORCE_WAIT = 4'd3;
@@ -27,9 +27,9 @@ module sched_ephem
   logic [23:0] delay_step;
   logic [23:0] doppler;
   logic [15:0] rate;
-  logic signed [24:0] delay_sum;
+  logic signed [25:0] delay_sum;
 
-  assign delay_sum = signed'({1'b0, delay}) + 25'(signed'(delay_step));
+  assign delay_sum = signed'({2'b0, delay}) + 26'(signed'(delay_step));
 
   // Unless a new group came, the shadow holds the one in use and the constant terms are read from it. No
   // reset, because a half-frame with the configuration complete has loaded a group since reset.

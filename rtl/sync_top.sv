@@ -545,6 +545,7 @@ module sync_top
   logic [47:0] cand_entry;
   logic confirm_write;
   logic [7:0] confirm_address;
+  logic [16:0] confirm_key;
   logic table_request;
   logic [7:0] table_address;
   logic table_valid;
@@ -566,6 +567,8 @@ module sync_top
     .round_info        (round_info),
     .peak_threshold    (peak_threshold),
     .half_frame        (replay_record.half_frame),
+    .frame_start       (frame_start),
+    .fill_half_frame   (half_frame[3:0]),
     .scan_start        (scan_start),
     .scan_done         (scan_done),
     .cand_valid        (cand_valid),
@@ -573,6 +576,7 @@ module sync_top
     .cand_entry        (cand_entry),
     .confirm_write     (confirm_write),
     .confirm_address   (confirm_address),
+    .confirm_key       (confirm_key),
     .readback_request  (table_request),
     .readback_address  (table_address),
     .readback_valid    (table_valid),
@@ -601,6 +605,7 @@ module sync_top
     .cand_entry          (cand_entry),
     .confirm_write       (confirm_write),
     .confirm_address     (confirm_address),
+    .confirm_key         (confirm_key),
     .sss_request         (sss_request),
     .sss_offset          (sss_offset),
     .sss_doppler         (sss_doppler),

@@ -9,6 +9,8 @@ module trk_cand
   input  round_info_t [1:0]     round_info,
   input  logic [17:0]           peak_threshold,
   input  logic [15:0]           half_frame,
+  input  logic                  frame_start,
+  input  logic [3:0]            fill_half_frame,
   input  logic                  scan_start,
   output logic                  scan_done,
   output logic                  cand_valid,
@@ -16,6 +18,7 @@ module trk_cand
   output logic [47:0]           cand_entry,
   input  logic                  confirm_write,
   input  logic [7:0]            confirm_address,
+  input  logic [16:0]           confirm_key,
   input  logic                  readback_request,
   input  logic [7:0]            readback_address,
   output logic                  readback_valid,
@@ -28,13 +31,15 @@ module trk_cand
 
   localparam int READBACK_DEPTH = 16;
   localparam int CONFIRMED_BIT = 42;
+  localparam int STALE_BIT = 43;
 
   typedef enum logic [2:0] {
     OP_NONE,
     OP_PEAK,
     OP_CONFIRM,
     OP_READBACK,
-    OP_SCAN
+    OP_SCAN,
+    OP_AGE
   } op_t;
 
   // table clear after reset
@@ -133,6 +138,14 @@ module trk_cand
   // confirmation flag request
   logic confirm_pending;
   logic [7:0] confirm_held;
+  logic [16:0] confirm_key_held;
+
+  // age sweep
+  logic [8:0] sweep_next;
+  logic [3:0] sweep_half_frame;
+  logic sweep_due;
+
+  assign sweep_due = !sweep_next[8];
 
   // scan state
   logic scan_active;
@@ -167,8 +180,8 @@ module trk_cand
   logic write_due;
   logic rmw_read;
 
-  assign write_due = s2_op == OP_PEAK || s2_op == OP_CONFIRM;
-  assign rmw_read = s0_op == OP_PEAK || s0_op == OP_CONFIRM;
+  assign write_due = s2_op == OP_PEAK || s2_op == OP_CONFIRM || s2_op == OP_AGE;
+  assign rmw_read = s0_op == OP_PEAK || s0_op == OP_CONFIRM || s0_op == OP_AGE;
 
   // update, first half: key match and score terms
   logic [47:0] entry;
@@ -188,17 +201,23 @@ module trk_cand
   logic gain_above_read;
   logic gain_above_last;
   logic gain_above;
+  logic aged_read;
+  logic aged_last;
+  logic aged;
 
   assign same_key_read = read_q[0] && read_q[17:1] == s1_key;
   assign same_key_last = last_data[0] && last_data[17:1] == s1_key;
   assign gain_above_read = s1_gain > read_q[41:18];
   assign gain_above_last = s1_gain > last_data[41:18];
+  assign aged_read = read_q[0] && 4'(sweep_half_frame - read_q[47:44]) >= 4'd12;
+  assign aged_last = last_data[0] && 4'(sweep_half_frame - last_data[47:44]) >= 4'd12;
 
   assign entry = forward_hit ? last_data : read_q;
   assign stored_valid = entry[0];
   assign stored_score = entry[41:18];
   assign same_key = forward_hit ? same_key_last : same_key_read;
   assign gain_above = forward_hit ? gain_above_last : gain_above_read;
+  assign aged = forward_hit ? aged_last : aged_read;
   assign score_gain = same_key ? s1_gain : '0;
 
   // score - (score >> 3) + gain, or the plain decay with a zero gain
@@ -210,10 +229,18 @@ module trk_cand
     base = entry;
     keep_score = 1'b0;
     if (s2_op == OP_CONFIRM) begin
-      base[CONFIRMED_BIT] = 1'b1;
+      if (same_key) begin
+        base[CONFIRMED_BIT] = 1'b1;
+      end
+      keep_score = 1'b1;
+    end else if (s2_op == OP_AGE) begin
+      if (aged) begin
+        base[STALE_BIT] = 1'b1;
+      end
       keep_score = 1'b1;
     end else if (same_key) begin
       base[47:44] = s1_half_frame;
+      base[STALE_BIT] = 1'b0;
     end else if (!stored_valid || gain_above) begin
       base = {s1_half_frame, 2'b00, s1_gain, s1_key, 1'b1};
       keep_score = 1'b1;
@@ -259,7 +286,7 @@ module trk_cand
     end
   end
 
-  // slot arbitration: fixed writes, then peak reads, readback, flag, scan
+  // slot arbitration: fixed writes, then peak reads, readback, flag, scan, age
   logic mem_enable;
   logic mem_write;
   logic mem_clear;
@@ -290,6 +317,9 @@ module trk_cand
     end else if (scan_due && plain_allowed) begin
       slot_op = OP_SCAN;
       slot_address = scan_next[7:0];
+    end else if (sweep_due && !phase) begin
+      slot_op = OP_AGE;
+      slot_address = sweep_next[7:0];
     end
   end
 
@@ -328,7 +358,7 @@ module trk_cand
   // forward from the read-modify-write read two slots earlier, whose write lands after this read
   always_ff @(posedge clk) begin
     s0_address <= slot_address;
-    s0_forward <= s1_op == OP_PEAK || s1_op == OP_CONFIRM;
+    s0_forward <= s1_op == OP_PEAK || s1_op == OP_CONFIRM || s1_op == OP_AGE;
     s0_generation <= scan_generation;
     s1_address <= s0_address;
     s1_forward <= s0_forward;
@@ -338,17 +368,22 @@ module trk_cand
     s2_generation <= s1_generation;
   end
 
-  // peak context stays in s1 until the update, because peaks are two cycles apart
+  // Peak context stays in s1 until the update, because read-modify-write reads are two cycles apart. A flag
+  // write carries the candidate's key, so it marks the entry only while the entry still holds that key.
   always_ff @(posedge clk) begin
     if (slot_op == OP_PEAK) begin
       s0_gain <= peak_gain;
-      s0_key <= peak_key;
       s0_half_frame <= peak_half_frame;
+    end
+    if (slot_op == OP_PEAK || slot_op == OP_CONFIRM) begin
+      s0_key <= slot_op == OP_CONFIRM ? confirm_key_held : peak_key;
     end
     if (s0_op == OP_PEAK) begin
       s1_gain <= s0_gain;
-      s1_key <= s0_key;
       s1_half_frame <= s0_half_frame;
+    end
+    if (s0_op == OP_PEAK || s0_op == OP_CONFIRM) begin
+      s1_key <= s0_key;
     end
   end
 
@@ -402,6 +437,7 @@ module trk_cand
     if (!rst_n) begin
       confirm_pending <= 1'b0;
       confirm_held <= '0;
+      confirm_key_held <= '0;
     end else begin
       if (slot_op == OP_CONFIRM) begin
         confirm_pending <= 1'b0;
@@ -409,6 +445,24 @@ module trk_cand
       if (confirm_write) begin
         confirm_pending <= 1'b1;
         confirm_held <= confirm_address;
+        confirm_key_held <= confirm_key;
+      end
+    end
+  end
+
+  // Every half-frame start, each valid entry that no peak has updated for 12 half-frames or more is marked
+  // stale. The 4-bit half-frame field alone would read an entry 16 half-frames old as recent again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_next <= 9'h100;
+      sweep_half_frame <= '0;
+    end else begin
+      if (slot_op == OP_AGE) begin
+        sweep_next <= sweep_next + 9'd1;
+      end
+      if (frame_start) begin
+        sweep_next <= '0;
+        sweep_half_frame <= fill_half_frame;
       end
     end
   end
@@ -442,7 +496,7 @@ module trk_cand
 
   assign scan_result = scan_read && scan_read_generation == scan_generation;
   assign entry_age = scan_half_frame - scan_read_entry[47:44];
-  assign scan_better = scan_read_entry[0] && entry_age < 4'd4
+  assign scan_better = scan_read_entry[0] && !scan_read_entry[STALE_BIT] && entry_age < 4'd4
       && (!cand_valid || scan_read_entry[41:18] > cand_entry[41:18]);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module trk_loop (
   input  logic [47:0] cand_entry,
   output logic        confirm_write,
   output logic [7:0]  confirm_address,
+  output logic [16:0] confirm_key,
   output logic        sss_request,
   output logic [8:0]  sss_offset,
   output logic [23:0] sss_doppler,
@@ -84,6 +85,7 @@ module trk_loop (
       base_doppler <= predicted_doppler;
       base_rate <= predicted_rate;
       confirm_address <= cand_address;
+      confirm_key <= cand_entry[17:1];
       sss_offset <= {cand_address, cand_entry[3]};
     end
     if (state == PRODUCT) begin

@@ -82,8 +82,9 @@ export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Ahead of the repair after the tree: clock nets over the fanout of 8 or spread over more than 300 um get a
-# buffer for each group of sinks, and ports that meet logic directly get a buffer (run T7 missed both).
+# Ahead of the repair after the tree: clock nets over the fanout of 6 or spread over more than 200 um get a
+# buffer for each group of at most six sinks within 200 um, and ports that meet logic directly get a buffer
+# (run T7 missed both).
 # The tree builder moves each clock gate toward its sinks and leaves the cell that drives its enable behind;
 # place_gate_enables.tcl moves that cell beside its gate again, ahead of the repair, as in the partition. In
 # T16 the stage gates of cfg_regs were left with enables of up to 3.48 ns of slew against 2.507 ns.

@@ -45,7 +45,7 @@ from model.search import (  # noqa: E402
     unpack_peak,
 )
 from model.table import SCORE_LIMIT, CandidateTable, Entry  # noqa: E402
-from model.track import Correction, Loop, TrackConfig, measurement  # noqa: E402
+from model.track import Correction, Loop, TrackConfig, confirm_candidate, measurement  # noqa: E402
 
 
 def parse(words):
@@ -259,7 +259,7 @@ def test_table_replace_decay_saturate():
     table.update(peak_word(400, 6, 1, 0, 0), 2, -1, 2, 7, threshold=0)
     assert table.entries[3].score == 469 - 58 and table.entries[3].offset_bit == 1
 
-    table.confirm(3)
+    table.confirm(3, table.entries[3].key)
     table.update(peak_word(2000, 6, 0, 0, 0), 0, 0, 2, 8, threshold=0)
     assert table.entries[3] == Entry(True, 0, 0, 0, 0, 500, False, 8)
 
@@ -296,6 +296,108 @@ def test_table_entry_word():
     entry = Entry(True, 2, 1, -3, 5, 0xABCDEF, True, 0xC)
     assert entry.word == 1 | 2 << 1 | 1 << 3 | 0x7D << 4 | 5 << 11 | 0xABCDEF << 18 | 1 << 42 | 0xC << 44
     assert Entry.from_word(entry.word) == entry
+
+    stale = Entry(True, 1, 0, 0, 0, 7, False, 3, stale=True)
+    assert stale.word == 1 | 1 << 1 | 7 << 18 | 1 << 43 | 3 << 44
+    assert Entry.from_word(stale.word) == stale
+
+
+def test_entry_untouched_for_sixteen_half_frames_is_not_recent():
+    table = CandidateTable()
+    table.update(peak_word(1000, 10, 0, 0, 0), 1, 1, 2, 3, threshold=0)
+    table.update(peak_word(500, 12, 0, 0, 0), 0, 0, 2, 3, threshold=0)
+    for count in range(4, 15):
+        table.sweep(count)
+    assert not table.entries[5].stale and table.scan(4) == 5
+
+    table.sweep(15)
+    assert table.entries[5].stale and table.read(5) >> 43 & 1
+    assert table.entries[6].stale
+
+    # the 4-bit field reads as current again at half-frame 19
+    for count in range(16, 20):
+        table.sweep(count)
+    assert table.scan(19) is None
+
+
+def test_sweep_spares_invalid_and_recent_entries():
+    table = CandidateTable()
+    table.entries[1] = Entry(False, score=9, half_frame=0)
+    table.entries[2] = Entry(True, score=9, half_frame=1)
+    table.entries[3] = Entry(True, score=9, half_frame=0)
+    table.sweep(12)
+    assert [table.entries[index].stale for index in (1, 2, 3)] == [False, False, True]
+
+
+def test_same_key_update_clears_stale():
+    table = CandidateTable()
+    table.update(peak_word(1000, 10, 0, 0, 0), 1, 1, 2, 3, threshold=0)
+    table.sweep(15)
+    assert table.entries[5].stale
+
+    # another key too weak to replace only decays, and the entry stays stale
+    table.update(peak_word(100, 10, 1, 0, 0), 1, 1, 2, 16, threshold=0)
+    assert table.entries[5].stale and table.entries[5].half_frame == 3
+
+    table.update(peak_word(1000, 10, 0, 0, 0), 1, 1, 2, 16, threshold=0)
+    assert not table.entries[5].stale and table.entries[5].half_frame == 0
+    assert table.scan(16) == 5
+
+
+def test_replacement_clears_stale_and_confirmed():
+    table = CandidateTable()
+    table.entries[5] = Entry(True, 1, 0, 1, 1, 100, True, 3, stale=True)
+    table.update(peak_word(1000, 10, 2, 0, 0), 0, 0, 2, 16, threshold=0)
+    assert table.entries[5] == Entry(True, 2, 0, 0, 0, 250, False, 0)
+    assert table.read(5) >> 42 & 3 == 0
+
+
+def test_confirm_on_unchanged_key_sets_confirmed():
+    table = CandidateTable()
+    table.update(peak_word(1000, 10, 1, 0, 0), -2, 3, 2, 7, threshold=0)
+    index = table.scan(7)
+    candidate = table.entries[index]
+    table.update(peak_word(1000, 10, 1, 0, 0), -2, 3, 2, 8, threshold=0)
+    table.confirm(index, candidate.key)
+    assert table.entries[index].confirmed and table.read(index) >> 42 & 1
+
+
+def test_replacement_between_scan_and_confirm_leaves_flag_clear():
+    table = CandidateTable()
+    table.update(peak_word(1000, 10, 1, 0, 0), -2, 3, 2, 7, threshold=0)
+    index = table.scan(7)
+    candidate = table.entries[index]
+    table.update(peak_word(5000, 10, 1, 0, 0), 4, 3, 2, 8, threshold=0)
+    replaced = table.entries[index]
+    table.confirm(index, candidate.key)
+    assert table.entries[index] == replaced and not table.read(index) >> 42 & 1
+
+    # an invalid entry takes no flag either
+    table.entries[index] = Entry(False, *candidate.key)
+    table.confirm(index, candidate.key)
+    assert not table.entries[index].confirmed
+
+
+def test_confirmation_pass_sends_correction_for_a_replaced_entry():
+    search = SearchConfig(doppler_spacing=100, doppler_span=3, rate_span=0, rate_spacing=0, peak_threshold=0)
+    track = TrackConfig.from_words([0, 274])
+    contents = np.zeros((10240, 2), dtype=np.int64)
+    table = CandidateTable()
+    table.update(peak_word(1000, 301, 1, 0, 0), 2, 0, 2, 7, threshold=0)
+    index = table.scan(7)
+    candidate = table.entries[index]
+    table.update(peak_word(5000, 300, 0, 0, 0), -1, 0, 2, 8, threshold=0)
+
+    loop = Loop()
+    total, correction = confirm_candidate(
+        table, index, contents, contents, 1000, 0, 0, search, track, [0] * 16, loop, candidate
+    )
+    assert total == 0 and correction == Correction(*measurement(301, 2, 100), 1)
+    assert not table.entries[index].confirmed
+
+    # without the scanned entry the pass takes the entry as it is now
+    _, correction = confirm_candidate(table, index, contents, contents, 1000, 0, 0, search, track, [0] * 16, loop)
+    assert table.entries[index].confirmed and correction.sequence == 2
 
 
 # loop

@@ -53,6 +53,7 @@ int main(int argc, char** argv) {
 
     while (true) {
         dut->scan_start = 0;
+        dut->frame_start = 0;
         dut->confirm_write = 0;
         dut->readback_request = 0;
 
@@ -81,9 +82,16 @@ int main(int argc, char** argv) {
                 ports[port].push_back(word);
             } else if (!std::strcmp(kind, "scan")) {
                 dut->scan_start = 1;
+            } else if (!std::strcmp(kind, "frame")) {
+                dut->frame_start = 1;
+                dut->fill_half_frame = std::strtoul(arguments, nullptr, 16);
             } else if (!std::strcmp(kind, "confirm")) {
+                unsigned address;
+                unsigned key;
+                std::sscanf(arguments, "%x %x", &address, &key);
                 dut->confirm_write = 1;
-                dut->confirm_address = std::strtoul(arguments, nullptr, 16);
+                dut->confirm_address = address;
+                dut->confirm_key = key;
             } else if (!std::strcmp(kind, "read")) {
                 dut->readback_request = 1;
                 dut->readback_address = std::strtoul(arguments, nullptr, 16);

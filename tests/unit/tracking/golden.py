@@ -3,6 +3,8 @@
 import math
 
 SCORE_MAX = (1 << 24) - 1
+CONFIRMED = 1 << 42
+STALE = 1 << 43
 
 
 def signed(value, width):
@@ -16,9 +18,9 @@ def wrap(value, width):
 
 # candidate table
 
-def make_entry(valid, pss, offset_bit, doppler_index, rate_index, score, confirmed, half_frame):
+def make_entry(valid, pss, offset_bit, doppler_index, rate_index, score, confirmed, half_frame, stale=0):
     return (valid | pss << 1 | offset_bit << 3 | wrap(doppler_index, 7) << 4 | wrap(rate_index, 7) << 11
-            | score << 18 | confirmed << 42 | (half_frame & 0xF) << 44)
+            | score << 18 | confirmed << 42 | stale << 43 | (half_frame & 0xF) << 44)
 
 
 def entry_key(entry):
@@ -45,17 +47,31 @@ def update_entry(entry, peak_word, doppler_index, rate_index, shift, half_frame)
     decayed = score - (score >> 3)
     if valid and entry_key(entry) == entry_key(new):
         merged = min(decayed + gain, SCORE_MAX)
-        entry = entry & ~(SCORE_MAX << 18) & ~(0xF << 44)
+        entry = entry & ~(SCORE_MAX << 18) & ~STALE & ~(0xF << 44)
         return entry | merged << 18 | (half_frame & 0xF) << 44
     if not valid or gain > score:
         return new
     return entry & ~(SCORE_MAX << 18) | decayed << 18
 
 
+def sweep_entry(entry, half_frame):
+    """Entry after the sweep of the half-frame start with count half_frame."""
+    if entry & 1 and ((half_frame - (entry >> 44)) & 0xF) >= 12:
+        return entry | STALE
+    return entry
+
+
+def confirm_entry(entry, key):
+    """Entry after a flag write for the candidate with this key."""
+    if entry & 1 and entry_key(entry) == key:
+        return entry | CONFIRMED
+    return entry
+
+
 def best_candidate(table, half_frame):
     best = None
     for address, entry in enumerate(table):
-        fresh = ((half_frame - (entry >> 44)) & 0xF) < 4
+        fresh = not entry & STALE and ((half_frame - (entry >> 44)) & 0xF) < 4
         if entry & 1 and fresh and (best is None or entry_score(entry) > entry_score(table[best])):
             best = address
     return best

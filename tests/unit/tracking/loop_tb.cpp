@@ -138,7 +138,7 @@ int main(int argc, char** argv) {
             }
         }
         if (dut->confirm_write) {
-            std::printf("confirm %" PRIu64 " %02x\n", cycle, dut->confirm_address);
+            std::printf("confirm %" PRIu64 " %02x %05x\n", cycle, dut->confirm_address, dut->confirm_key);
         }
         if (dut->corr_valid) {
             std::printf("corr %" PRIu64 " %012" PRIx64 "\n", cycle, (uint64_t)dut->corr_data);

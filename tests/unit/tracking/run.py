@@ -91,6 +91,9 @@ def peak_word(peak_sum, offset, pss, rank, tag):
     return peak_sum | offset << 18 | pss << 27 | rank << 29 | tag << 31
 
 
+SWEEP_CYCLES = 600
+
+
 class CandScenario:
     def __init__(self, rng):
         self.rng = rng
@@ -100,6 +103,7 @@ class CandScenario:
         self.rounds = 0
         self.threshold = 0x00400
         self.confirms = []
+        self.frames = []
         self.scans = []
         self.reads = []
 
@@ -134,9 +138,17 @@ class CandScenario:
         if not superseded:
             self.scans.append((cycle, half_frame, exact))
 
-    def confirm(self, cycle, address):
-        self.events.add(cycle, "confirm", f"{address:02x}")
-        self.confirms.append((cycle, address))
+    def confirm(self, cycle, address, key):
+        self.events.add(cycle, "confirm", f"{address:02x}", f"{key:05x}")
+        self.confirms.append((cycle, address, key))
+
+    def confirm_held(self, cycle, address):
+        """Flag write with the key that the entry holds after the rounds released so far."""
+        self.confirm(cycle, address, golden.entry_key(predicted_table(self, cycle)[address]))
+
+    def frame(self, cycle, half_frame):
+        self.events.add(cycle, "frame", f"{half_frame & 0xF:x}")
+        self.frames.append((cycle, half_frame & 0xF))
 
 
 def random_info(rng, half_frame):
@@ -199,14 +211,14 @@ def cand_scenario(rng):
             scenario.read(cycle + 80, rng.choice(hot))
         cycle += rng.choice([60, 75, 120])
 
-    # quiet scan with stale entries, then flag writes in quiet time
+    # quiet scan with old entries, then flag writes in quiet time
     cycle += 100
     scenario.scan(cycle, 21)
     cycle += 400
     scenario.scan(cycle, 9)
     cycle += 400
-    scenario.confirm(cycle, 77)
-    scenario.confirm(cycle + 40, 128)
+    scenario.confirm_held(cycle, 77)
+    scenario.confirm_held(cycle + 40, 128)
     scenario.read(cycle + 80, 77)
     scenario.read(cycle + 81, 128)
     cycle += 200
@@ -228,7 +240,7 @@ def cand_scenario(rng):
     port_words = [[(rng.randrange(0x500, 0x8000), 2 * rng.choice(hot), 0) for _ in range(4)] for _ in range(4)]
     port_words[3][3] = (0x7777, 2 * 3, 1)
     scenario.release(cycle, info, port_words)
-    scenario.confirm(cycle + 9, 3)
+    scenario.confirm_held(cycle + 9, 3)
     cycle += 200
     info = random_info(rng, 24)
     port_words = [[(rng.randrange(0x500, 0x8000), 2 * rng.choice([0, 4, 200]), 1) for _ in range(4)] for _ in range(4)]
@@ -261,6 +273,9 @@ def cand_scenario(rng):
     scenario.scan(cycle, 25, superseded=True)
     scenario.scan(cycle + 50, 26)
     cycle += 400
+
+    cycle = add_stale_rounds(scenario, cycle)
+    cycle = add_replaced_flag(scenario, cycle)
     for address in range(256):
         scenario.read(cycle + address, address)
     cycle += 400
@@ -269,7 +284,7 @@ def cand_scenario(rng):
 
 
 def predicted_table(scenario, cutoff):
-    """Table after every round released before cutoff, then the flag writes before it."""
+    """Table after every round released so far, then the flag writes before cutoff."""
     table = [0] * 256
     port_words = [[] for _ in range(4)]
     for port, word, info in scenario.words:
@@ -279,9 +294,9 @@ def predicted_table(scenario, cutoff):
             address = (word >> 19) & 0xFF
             table[address] = golden.update_entry(table[address], word, info["i"][port], info["j"][port],
                                                  info["shift"], info["half_frame"])
-    for cycle, address in scenario.confirms:
+    for cycle, address, key in scenario.confirms:
         if cycle < cutoff:
-            table[address] |= 1 << 42
+            table[address] = golden.confirm_entry(table[address], key)
     return table
 
 
@@ -301,6 +316,55 @@ def add_key_round(scenario):
     scenario.read(cycle + 100, keep_address)
     scenario.read(cycle + 101, replace_address)
     scenario.key_reads = (cycle + 100, keep_address, replace_address)
+
+
+def add_stale_rounds(scenario, cycle):
+    """An entry left for 16 half-frames goes stale and the scan passes over it; a same-key peak
+    brings another one back."""
+    aged_address, refreshed_address = 40, 42
+    port_words = [[(0x3FFFF, 2 * aged_address, 2)] * 4 for _ in range(3)] + [[None] * 4]
+    port_words[3][0] = (0x1000, 2 * refreshed_address + 1, 1)
+    info = {"half_frame": 44, "window_start": 3, "shift": 5, "i": [5, 5, 5, 7], "j": [-5, -5, -5, 2]}
+    scenario.release(cycle, info, port_words)
+    cycle += 200
+
+    # one sweep per half-frame start, each left 600 idle cycles
+    for half_frame in range(45, 61):
+        scenario.frame(cycle, half_frame)
+        scenario.read(cycle + SWEEP_CYCLES + 20, aged_address)
+        cycle += SWEEP_CYCLES + 100
+
+    port_words = [[None] * 4 for _ in range(4)]
+    port_words[3][0] = (0x1000, 2 * refreshed_address + 1, 1)
+    scenario.release(cycle, dict(info, half_frame=60, shift=2), port_words)
+    cycle += 200
+    scenario.scan(cycle, 60)
+    scenario.stale_scan = (cycle, 60, aged_address, refreshed_address)
+    return cycle + 700
+
+
+def add_replaced_flag(scenario, cycle):
+    """A flag write whose key has left the entry, and one whose key is still there."""
+    replaced_address, kept_address = 44, 45
+    port_words = [[None] * 4 for _ in range(4)]
+    port_words[0][0] = (0x1000, 2 * replaced_address, 0)
+    port_words[1][0] = (0x1000, 2 * kept_address + 1, 2)
+    info = {"half_frame": 61, "window_start": 4, "shift": 2, "i": [1, -1, 0, 0], "j": [2, -2, 0, 0]}
+    scenario.release(cycle, info, port_words)
+    cycle += 200
+    table = predicted_table(scenario, cycle)
+    keys = golden.entry_key(table[replaced_address]), golden.entry_key(table[kept_address])
+
+    port_words = [[None] * 4 for _ in range(4)]
+    port_words[0][0] = (0x3FFFF, 2 * replaced_address, 1)
+    scenario.release(cycle, dict(info, i=[-3, 0, 0, 0]), port_words)
+    cycle += 200
+    scenario.confirm(cycle, replaced_address, keys[0])
+    scenario.confirm(cycle + 40, kept_address, keys[1])
+    scenario.read(cycle + 80, replaced_address)
+    scenario.read(cycle + 81, kept_address)
+    scenario.replaced_reads = (cycle + 80, replaced_address, keys[0], kept_address)
+    return cycle + 200
 
 
 def confirm_time(cycle, accepts):
@@ -350,18 +414,33 @@ def check_cand(records, scenario, reset_end):
     for (cycle, port, word), (_, (_, info)) in zip(accepts, expected):
         if (word & 0x3FFFF) > scenario.threshold:
             modifications.append((cycle, 0, port, word, info))
-    for cycle, address in scenario.confirms:
-        modifications.append((confirm_time(cycle, accepts), 1, address, None, None))
+    for cycle, address, key in scenario.confirms:
+        modifications.append((confirm_time(cycle, accepts), 1, address, key, None))
+    for cycle, half_frame in scenario.frames:
+        modifications.append((cycle, 2, half_frame, None, None))
     modifications.sort(key=lambda item: (item[0], item[1]))
     for cycle, kind, first, word, info in modifications:
         if kind == 0:
             address = (word >> 19) & 0xFF
             table[address] = golden.update_entry(table[address], word, info["i"][first], info["j"][first],
                                                  info["shift"], info["half_frame"])
-        else:
+            history[address].append((cycle, table[address]))
+        elif kind == 1:
             address = first
-            table[address] |= 1 << 42
-        history[address].append((cycle, table[address]))
+            table[address] = golden.confirm_entry(table[address], word)
+            history[address].append((cycle, table[address]))
+        else:
+            for address in range(256):
+                table[address] = golden.sweep_entry(table[address], first)
+                history[address].append((cycle, table[address]))
+
+    # The sweep is checked as if it took effect at the frame start, so nothing may touch the table
+    # until it has had its idle cycles.
+    busy = ([cycle for cycle, _, _ in accepts] + [cycle for cycle, _ in scenario.reads]
+            + [cycle for cycle, _, _ in scenario.scans] + [cycle for cycle, _, _ in scenario.confirms])
+    for start, _ in scenario.frames:
+        if any(start < cycle <= start + SWEEP_CYCLES for cycle in busy):
+            problems.append(f"sweep from {start} not left idle")
 
     def value_at(address, cycle):
         return [value for time, value in history[address] if time <= cycle][-1]
@@ -383,6 +462,21 @@ def check_cand(records, scenario, reset_end):
     cycle, keep_address, replace_address = scenario.key_reads
     if not value_at(keep_address, cycle) >> 42 & 1 or value_at(replace_address, cycle) >> 42 & 1:
         problems.append("flag round does not test what it should")
+
+    # a flag write for a key that has been replaced leaves the entry unflagged
+    cycle, replaced_address, replaced_key, kept_address = scenario.replaced_reads
+    replaced = value_at(replaced_address, cycle)
+    if golden.entry_key(replaced) == replaced_key or replaced & golden.CONFIRMED:
+        problems.append("replaced-key round does not test what it should")
+    if not value_at(kept_address, cycle) & golden.CONFIRMED:
+        problems.append("kept-key round does not test what it should")
+
+    # the entry aged 16 half-frames would win the scan but for its stale bit
+    cycle, half_frame, aged_address, refreshed_address = scenario.stale_scan
+    snapshot = [value_at(index, cycle) for index in range(256)]
+    unaged = golden.best_candidate([value & ~golden.STALE for value in snapshot], half_frame)
+    if unaged != aged_address or golden.best_candidate(snapshot, half_frame) != refreshed_address:
+        problems.append("stale round does not test what it should")
 
     # scans
     if len(scans) != len(scenario.scans):
@@ -479,7 +573,7 @@ def loop_scenario(rng, count, fast):
 def check_loop(records, plan):
     problems = []
     requests = [(int(r[1]), int(r[2], 16), int(r[3], 16), int(r[4], 16)) for r in records if r[0] == "request"]
-    confirms = [(int(r[1]), int(r[2], 16)) for r in records if r[0] == "confirm"]
+    confirms = [(int(r[1]), int(r[2], 16), int(r[3], 16)) for r in records if r[0] == "confirm"]
     corrections = [(int(r[1]), int(r[2], 16)) for r in records if r[0] == "corr"]
     forces = [(int(r[1]), int(r[2], 16), int(r[3], 16), int(r[4])) for r in records if r[0] == "force"]
     final = [r for r in records if r[0] == "final"]
@@ -497,7 +591,7 @@ def check_loop(records, plan):
         offset = address << 1 | (entry >> 3) & 1
         expected_requests.append((offset, *golden.seed(dp, rp, doppler_index, rate_index, dsp, rsp)))
         if answer:
-            expected_confirms.append(address)
+            expected_confirms.append((address, golden.entry_key(entry)))
             expected_corrections.append(loop.confirm(offset, doppler_index, dsp, k1, k2))
     if [request[1:] for request in requests] != expected_requests:
         problems.append(f"requests differ: {len(requests)} from the model, {len(expected_requests)} expected")
@@ -505,7 +599,7 @@ def check_loop(records, plan):
             if got != want:
                 problems.append(f"request {index}: dut {got}, golden {want}")
                 break
-    if [address for _, address in confirms] != expected_confirms:
+    if [confirm[1:] for confirm in confirms] != expected_confirms:
         problems.append("flag writes differ")
     if [word for _, word in corrections] != expected_corrections:
         problems.append(f"corrections differ: {len(corrections)} sent, {len(expected_corrections)} expected")
