@@ -391,9 +391,12 @@ their reset values even when ``rst_n`` was low from power-up.
    * - ``corr_valid``, ``corr_data``
      - low, zero
      - low until the first confirmed candidate, which needs all five configuration groups
-   * - ``rpt_valid``, ``rpt_data``
-     - low, zero
+   * - ``rpt_valid``
+     - low
      - low until the first report (a readback, or the status report of the first half-frame)
+   * - ``rpt_data``
+     - zero
+     - undefined while ``rpt_valid`` is low
    * - ``scan_out``
      - the last flop of each chain
      - no function outside ``shift``

@@ -27,10 +27,11 @@ drives every flop directly.
 A reset returns every register, counter and queue to the values given below.
 The configuration is lost and must be written again, the half-frame buffer is
 empty, the candidate table is cleared in the 256 cycles after the reset ends,
-and the correction in force is taken as zero. In reset ``fe_ready``,
-``rpt_valid`` and ``corr_valid`` are low. ``fe_ready`` first rises in the
-cycle after the synchronized reset ends, so a word offered in the first cycle
-after reset is taken at the first edge at which ``fe_ready`` is high.
+and the correction in force is taken as zero. A table readback during the
+clear waits for it and reads zero. In reset ``fe_ready``, ``rpt_valid`` and
+``corr_valid`` are low. ``fe_ready`` is high from the third rising edge of
+``clk`` after ``rst_n`` rises (the first with ``test_mode`` high), so a word
+offered from the release is taken at the fourth (the second).
 
 Ports
 -----
@@ -103,8 +104,10 @@ Ports
 come straight from flops. ``fe_valid`` and ``fe_data`` go straight into flops.
 A word moves on either stream exactly at a rising edge at which valid and
 ready are both high. A sender may raise valid at any time and must hold the
-word until it is taken. ``rpt_ready`` only enables the load of the report
-output register, so a receiver may change it in any cycle.
+word until it is taken. ``rpt_valid`` rises once a report word is waiting,
+whatever ``rpt_ready`` is, and ``rpt_ready`` only enables the load of the
+report output register while it holds a word, so a receiver may wait for
+``rpt_valid`` before it raises ``rpt_ready`` and may change it in any cycle.
 
 Front-end stream
 ----------------
@@ -212,7 +215,8 @@ Configuration fields
 ~~~~~~~~~~~~~~~~~~~~
 
 Payload word k of a packet is register k of its group in the register map.
-Bits not named here are stored and read back, and have no other effect.
+Bits not named here are stored and read back within the width that the
+register map gives (SSSREF bits 23:16 read zero), and have no other effect.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +331,15 @@ buffer only from the first frame mark after a reset.
 
 A frame mark that arrives when the current half-frame does not hold exactly
 9,600 samples is a slip. The slip count increments, the half-frame in fill is
-abandoned and restarts at sample 0 in the same buffer half, its power sum
-restarts, and the half in replay keeps its own period. If 9,600 samples arrive
+abandoned and restarts at sample 0 in the same buffer half, and its power sum
+restarts. A slip ends the open replay period whose window the restarted fill
+writes again, which is the period of the half-frame in fill, or that of the
+previous half-frame when its window reaches into the tail. That half-frame gets
+no further period. The round in progress finishes, and only fill writes into
+its window wait for it, so at the real-time rate a slip holds ``fe_ready`` low
+for at most one round (3,322 cycles). Any other open period keeps going, and a
+period that has not opened yet waits until its window is complete again. If
+9,600 samples arrive
 without a mark, the next half-frame starts anyway and the slip count
 increments.
 
@@ -632,7 +643,7 @@ The table holds 256 entries of 48 bits in one SRAM. A peak with sum above
    * - 42
      - confirmed by SSS at least once
    * - 43
-     - zero
+     - stale: no peak has updated the entry for 12 half-frames or more
    * - 47:44
      - half-frame count bits 3:0 of the last update
 
@@ -641,9 +652,9 @@ searched half-frame, so energies of different gains are comparable. The key is
 (PSS index, offset bit 0, i, j).
 
 * Same key in a valid entry: score = score - (score >> 3) + G (saturating),
-  half-frame field updated.
+  half-frame field updated, stale bit clear.
 * Invalid entry, or G > score: the entry is replaced by the new key with
-  score G and the confirmed bit clear.
+  score G and the confirmed and stale bits clear.
 * Otherwise: score = score - (score >> 3).
 
 Peaks are served one every two cycles, round robin over the four ports
@@ -652,17 +663,25 @@ write. A peak that reads an entry whose update is still in flight sees that
 update. After a reset the table is cleared in 256 cycles, during which
 ``peak_ready`` is low at every partition.
 
+At every half-frame start the table is swept once. Each valid entry whose
+half-frame field lies 12 to 15 half-frames behind the new half-frame count
+(modulo 16) gets its stale bit set. The sweep takes a read and a write for
+each entry in slots that no peak, readback, confirmation or scan uses, so it
+takes at least 512 cycles.
+
 SSS confirmation and loop
 -------------------------
 
 Once in each replay period the tracking unit scans the table for the best
-candidate: the valid entry with the largest score whose half-frame field lies
-within the last four half-frames, the lowest entry on a tie. In a half-frame
-whose count is a multiple of the SSB period, the scheduler then inserts one
-confirmation pass between two rounds, once sample ``ws`` + o +
-``sss_distance`` + 127 of the candidate has been written. It replays 128
-samples from ``ws`` + o + ``sss_distance``. A sample past 10,239 is read from
-the other half at the index less 9,600.
+candidate: the valid entry that is not stale, has the largest score and whose
+half-frame field lies within the last four half-frames, the lowest entry on a
+tie. In a replay
+period whose half-frame number is a multiple of the SSB period, the scheduler
+then inserts one confirmation pass between two rounds, once sample ``ws`` + o +
+``sss_distance`` + 127 of the candidate has been written since the last start
+or slip of the half-frame that writes it. It replays 128 samples from
+``ws`` + o + ``sss_distance``. A sample past 10,239 is read from the other
+half at the index less 9,600.
 
 The confirmation pass is rotated as a search pass with the candidate's Doppler
 and rate as seed and p = 0, correlated against the SSS reference in four
@@ -676,7 +695,8 @@ later one computes the predictions Ct + Rt and Cf + Rf, the errors
 Et = Mt - (Ct + Rt) and Ef = Mf - (Cf + Rf), and then
 Ct = Ct + Rt + (Et >> K1), Rt = Rt + (Et >> K2), and likewise for Cf and Rf
 (arithmetic shifts, widths of the correction fields, wrapping). Each
-confirmation sets the entry's confirmed bit and sends a correction.
+confirmation sends a correction, and sets the entry's confirmed bit if the
+entry still holds the candidate's key.
 
 .. list-table:: Correction (``corr_data``)
    :header-rows: 1
@@ -691,7 +711,9 @@ confirmation sets the entry's confirmed bit and sends a correction.
      - sequence number, 1 to 15, then 1 again
 
 The correction is absolute. The front end applies it from its next half-frame
-start and names it in that half-frame's mark.
+start and names it in that half-frame's mark. It drops or repeats samples at
+the start of the half-frame from which a new Ct applies, so every half-frame
+holds 9,600 samples and a correction causes no slip.
 
 Report stream
 -------------
@@ -718,7 +740,7 @@ Reports are packets of 32-bit words: a header, then ``length`` payload words.
      - field
    * - 1
      - 15:0
-     - half-frame count since reset
+     - number of the starting half-frame (0 for the first after reset)
    * - 1
      - 18:16
      - AGC shift of the starting half-frame
@@ -827,8 +849,8 @@ Further rules
   half 0. Rounds are counted from 0 after reset, and a partition's round tag is
   bit 0 of the round count.
 * A packet of unknown type or wrong length still takes its words by index up
-  to its length field, and is then dropped and counted once. Indices are
-  compared modulo 256.
+  to its check word (index ``length`` + 1), and is then dropped and counted
+  once. Indices are compared modulo 256.
 * A slip restarts only the fill. The half-frame keeps its number, shift,
   working set and predictions, sends no new status report, and the correction
   number in the slipping mark is not used. The tail of the previous half is
@@ -839,8 +861,11 @@ Further rules
   working set of half-frame n+1.
 * The hypothesis walk wraps at the grid size, also inside a round.
 * The table's half-frame field holds the searched half-frame, and the scan
-  takes an entry as recent when (n - field) mod 16 < 4, where n is the
-  half-frame of the replay period.
+  takes an entry as recent when it is not stale and (n - field) mod 16 < 4,
+  where n is the half-frame of the replay period. A period's half-frame lags
+  the half-frame count by at most two, so the stale bit is set only on
+  entries at least 10 half-frames old at any later scan, and an entry 16 or
+  more half-frames old is never recent.
 * The confirmation pass uses the period's Dp and Rp with the entry's i and j.
   Samples read from the other half carry that half-frame's own shift.
 * Rt and Rf have the widths of Ct and Cf, and every step wraps.
@@ -852,8 +877,12 @@ Further rules
 * A half-frame's search uses the window start, predictions, shift, grid
   fields and configuration-ready flag fixed at its own start. The peak
   threshold, the TRACK and SSSREF groups and the AGC target come from the
-  working set in force. A half-frame that starts with the configuration
-  incomplete gets no replay period.
+  working set in force. Each TRACK and SSSREF field is read when it is used
+  (the SSB period at the scan's end, ``sss_distance`` at the request, the
+  reference and threshold in the pass, K1 and K2 in the loop update), so a
+  confirmation across a half-frame start may mix two working sets. A
+  half-frame that starts with the configuration incomplete gets no replay
+  period.
 * The table scan of a period starts when the sixteenth peak word of the
   period's first round has been served.
 * A confirmation request is taken only while a period is open, and is dropped
@@ -862,11 +891,18 @@ Further rules
   are written, ahead of the next round.
 * Round count, half-frame count and report sequence number wrap at 16 bits.
   The packet error, slip and drop counts saturate.
-* A report is admitted or dropped in the cycle that it becomes ready: a status
-  report two cycles after the half-frame start, a readback when its data
-  arrive, a peak report at the first served peak word of its round. The
-  readback lost and mismatch flags clear when a status report is made, even
-  one that is dropped.
+* A report is admitted or dropped in the cycle that it becomes ready. A
+  register readback becomes ready in the fourth cycle after the edge that
+  takes the check word of its ``READ``, and a status report in the fourth
+  cycle after the edge that takes the check word of the mark (with no mark,
+  the first sample word of the half-frame). Either is later by any cycles
+  that this word waits in the parser, and a mark or first sample word waits
+  there until the sample words ahead of it are written to the buffer. A
+  table readback becomes ready when its data arrive, and a peak report at the
+  first served peak word of its round. The ports do not show when these two
+  become ready, so their order against another report made within a few
+  cycles is not defined at the ports. The readback lost and mismatch flags
+  clear when a status report is made, even one that is dropped.
 * One ``READ`` is handled at a time. The check word of a second one waits in
   the parser until the first report is in the queue or dropped.
 * Configuration registers and the working set reset to zero.

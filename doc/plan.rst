@@ -166,10 +166,10 @@ its timing view (``max_clock_tree_path`` and ``min_clock_tree_path`` on
 top's registers, so that the partitions' registers are clocked with the top's.
 The eleven SRAM clock pins are sinks of the same tree. The tree's buffers
 stand 400 um apart, because a buffer every 100 um took 0.13 ns each across
-the 6.6 mm strip. After the tree, every clock net that drives more than eight
-sinks, or whose registers, clock gates and macro pins lie more than 300 um
-apart or from their driver, gets one buffer for each group of at most eight
-sinks within 300 um (``flow/common/split_clock_nets.tcl``). Left as built,
+the 6.6 mm strip. After the tree, every clock net that drives more than six
+sinks, or whose registers, clock gates and macro pins lie more than 200 um
+apart or from their driver, gets one buffer for each group of at most six
+sinks within 200 um (``flow/common/split_clock_nets.tcl``). Left as built,
 the root of a small gated tree drove 32 buffers and one leaf of the replay
 clock spread six registers over 1.3 mm.
 
@@ -187,8 +187,15 @@ asynchronous reset load, the nets above it up to the first driver that is not
 a buffer, and those buffers).
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
-layout. The one functional change since, the saturating lane sum, is
-described under Saturating-sum ECO.
+layout. The one functional change to the partition since, the saturating lane
+sum, is described under Saturating-sum ECO. The top's RTL has changed twice
+after the freeze, each time laid out again from synthesis: the select stage
+takes banks 2 and 7 in sample registers of their own (``a15515f``, for
+timing), and six repairs at the ports follow the interface document, which
+states each rule (the end of a period at a slip, ``rpt_valid`` that does not
+wait for ``rpt_ready``, the stale bit of the candidate table, the confirmed
+bit set only on the candidate's key, the delay sum wide enough for every
+step, and the replay latency check, which never looks back across a reset).
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
 the top four of its own, which the stitch balances over the top's 7,543 scan
