@@ -62,23 +62,58 @@ endif
 endif
 endif
 
-.PHONY: handoff handoff-check handoff-selftest
+# the top's abstract and timing views, from its final database, each corner with the macros' views of that corner
+SYNC_TOP_VIEW_SRAMS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/, \
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
+SYNC_TOP_VIEW_SRAM_CORNER = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m55C
+
+# $(1) the top's results folder, $(2) the partition views that the top was built with
+define write_top_views
+	rm -f $(1)/sync_top.lef $(1)/sync_top_slow.lib $(1)/sync_top_typ.lib $(1)/sync_top_fast.lib
+	for view in lef slow typ fast; do \
+	    corner=$$(echo $(SYNC_TOP_VIEW_SRAM_CORNER) | tr ' ' '\n' | sed -n "s/^$$view://p"); \
+	    libs=""; \
+	    if [ $$view != lef ]; then \
+	        libs="$(2)/pss_search_$$view.lib"; \
+	        for sram in $(SYNC_TOP_VIEW_SRAMS); do libs="$$libs $${sram}_$$corner.lib"; done; \
+	    fi; \
+	    echo "write_top_views: $$view of $(1)"; \
+	    DESIGN_NAME=sync_top VIEW=$$view VIEW_SOURCE=$(1)/6_final VIEW_DIR=$(1) VIEW_LIBS="$$libs" \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -exit flow/common/write_views.tcl \
+	        >$(1)/views_$$view.log 2>&1 || { tail -n 20 $(1)/views_$$view.log; exit 1; }; \
+	done
+	ls -l $(1)/sync_top.lef $(1)/sync_top_slow.lib $(1)/sync_top_typ.lib $(1)/sync_top_fast.lib
+endef
+
+.PHONY: handoff handoff-check handoff-selftest sync_top-handoff-views sync_top-pss-eco-handoff-views
+
+sync_top-handoff-views:
+	$(call write_top_views,$(SYNC_TOP_FINAL_RESULTS),$(PSS_SEARCH_RESULTS))
+
+sync_top-pss-eco-handoff-views:
+	$(call write_top_views,$(SYNC_TOP_PSS_ECO_RESULTS),$(PSS_SEARCH_ECO_FINAL_RESULTS))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(EXTRACTION)/$(level).done)
+	$(MAKE) sync_top-handoff-views
+	$(if $(filter 1,$(HANDOFF_ECO)),$(MAKE) sync_top-pss-eco-handoff-views)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib verilog spef sdc)
 	cp $(SYNC_TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top.gds
 	cp $(PSS_SEARCH_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search.gds
 	cp $(PSS_SEARCH_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search.lef
+	cp $(SYNC_TOP_FINAL_RESULTS)/sync_top.lef $(HANDOFF)/lef/sync_top.lef
 	for corner in slow typ fast; do \
 	    cp $(PSS_SEARCH_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_$$corner.lib || exit 1; \
+	    cp $(SYNC_TOP_FINAL_RESULTS)/sync_top_$$corner.lib $(HANDOFF)/lib/sync_top_$$corner.lib || exit 1; \
 	done
 	if [ "$(HANDOFF_ECO)" = 1 ]; then \
 	    cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/6_final.gds $(HANDOFF)/gds/pss_search_eco.gds && \
 	    cp $(SYNC_TOP_PSS_ECO_RESULTS)/6_final.gds $(HANDOFF)/gds/sync_top_pss_eco.gds && \
-	    cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef || exit 1; \
+	    cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search.lef $(HANDOFF)/lef/pss_search_eco.lef && \
+	    cp $(SYNC_TOP_PSS_ECO_RESULTS)/sync_top.lef $(HANDOFF)/lef/sync_top_pss_eco.lef || exit 1; \
 	    for corner in slow typ fast; do \
 	        cp $(PSS_SEARCH_ECO_FINAL_RESULTS)/pss_search_$$corner.lib $(HANDOFF)/lib/pss_search_eco_$$corner.lib || exit 1; \
+	        cp $(SYNC_TOP_PSS_ECO_RESULTS)/sync_top_$$corner.lib $(HANDOFF)/lib/sync_top_pss_eco_$$corner.lib || exit 1; \
 	    done; \
 	fi
 	mkdir -p $(HANDOFF)/timing

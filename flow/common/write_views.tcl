@@ -36,8 +36,16 @@ if {[regexp -line {^set_driving_cell .*get_ports \{?clk\}?\]} $sdc]} {
     error "write_views: $source.sdc drives the clock port"
 }
 
-# timing view
+# timing view, with the macros' views of the same corner for a level that holds macros
 read_liberty $platform/lib/[dict get $cell_libs $view]
+if {[info exists ::env(VIEW_LIBS)]} {
+    foreach lib $::env(VIEW_LIBS) {
+        if {![file exists $lib]} {
+            error "write_views: no $lib"
+        }
+        read_liberty $lib
+    }
+}
 read_db $source.odb
 read_sdc $source.sdc
 source $platform/setRC.tcl
