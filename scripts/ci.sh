@@ -40,6 +40,7 @@ checks() {
     step floorplan_selftest make check-floorplan-selftest
     step eco_rtl make eco-src-selftest eco-model-test eco-unit eco-unit-frozen PYTHON="$PYTHON"
     step handoff_selftest make handoff-selftest
+    step faults make faults faults-before PYTHON="$PYTHON" FAULTS_JOBS="$jobs"
 }
 
 layout() {
@@ -63,7 +64,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in lock model cases lint bench floorplan_selftest eco_rtl handoff_selftest \
+for name in lock model cases lint bench floorplan_selftest eco_rtl handoff_selftest faults \
     pss_search_place pss_search_views flow_selftest eco_compare_selftest pss_search_early sync_top_synth sync_top_early floorplan; do
     read -r verdict seconds <"$log_dir/$name.result" 2>/dev/null || verdict="FAIL" seconds="?"
     printf '%-20s %-4s %5s s\n' "$name" "$verdict" "$seconds"

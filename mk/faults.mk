@@ -1,0 +1,24 @@
+# included by the main Makefile: the port-fault benches of sync_top (tb/faults_*_tb.sv), on the RTL as it is and
+# on the RTL before the port repairs, where every test must fail
+
+FAULTS_OUT ?= $(CURDIR)/build/faults
+FAULTS_JOBS ?= 4
+FAULTS_BEFORE ?= 71fe336
+FAULTS_STREAM_TESTS = slip_own slip_tail report_wait_valid delay_wrap
+FAULTS_TRACK_TESTS = stale_entry confirm_key short_reset short_reset_test
+
+.PHONY: faults faults-before
+
+faults:
+	$(PYTHON) scripts/faults.py --bench stream --out $(FAULTS_OUT)/stream --jobs $(FAULTS_JOBS) $(FAULTS_STREAM_TESTS)
+	$(PYTHON) scripts/faults.py --bench track --out $(FAULTS_OUT)/track --jobs $(FAULTS_JOBS) $(FAULTS_TRACK_TESTS)
+
+# needs the repository's history
+faults-before:
+	rm -rf $(FAULTS_OUT)/before-rtl
+	mkdir -p $(FAULTS_OUT)/before-rtl
+	git archive $(FAULTS_BEFORE) rtl designs | tar -x -C $(FAULTS_OUT)/before-rtl
+	$(PYTHON) scripts/faults.py --bench stream --rtl-root $(FAULTS_OUT)/before-rtl --expect fail \
+	    --out $(FAULTS_OUT)/before-stream --jobs $(FAULTS_JOBS) $(FAULTS_STREAM_TESTS)
+	$(PYTHON) scripts/faults.py --bench track --rtl-root $(FAULTS_OUT)/before-rtl --expect fail \
+	    --out $(FAULTS_OUT)/before-track --jobs $(FAULTS_JOBS) $(FAULTS_TRACK_TESTS)
