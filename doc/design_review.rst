@@ -411,3 +411,61 @@ each; where that answer is partial, the row says what is open.
      - minor
      - Each step starts when its own inputs exist (``scripts/signoff_all.sh``).
      - the script run with stand-in commands; release 1.1 not made
+
+Port review
+-----------
+
+Cases worked through the top's RTL at ``71fe336`` with legal input at the
+ports of ``sync_top``, each against the interface document. All lie in top
+modules. The repairs are one RTL change (``79c6be9``), laid out once as
+run T19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - X1
+     - A slip whose restarted fill wrote the window in replay held the front end off for a round per SRAM word (about 220,000 cycles at the real-time rate), and the rounds mixed samples from before and after the slip.
+     - serious
+     - A slip ends the open period whose window the restarted fill writes again (its own half-frame's, or the previous one's through the tail). The round in progress finishes, and only writes into its window wait for it.
+     - ``faults_stream_tb`` ``slip_own`` and ``slip_tail`` (``make faults``, ``make faults-before``)
+   * - X2
+     - A receiver that waits for ``rpt_valid`` before raising ``rpt_ready`` got no report.
+     - serious
+     - The report output register also loads while empty.
+     - ``report_wait_valid``
+   * - X3
+     - An entry untouched for 16 half-frames read as recent again and took the candidate from the live cell.
+     - serious
+     - A sweep at every half-frame start sets a stale bit (entry bit 43) on entries 12 to 15 half-frames behind the count, and the scan skips stale entries.
+     - ``faults_track_tb`` ``stale_entry``; model tests and the ``trk_cand`` unit bench
+   * - X4
+     - A confirmation set the confirmed bit on a key that had replaced the candidate's.
+     - minor
+     - The flag write carries the candidate's key and sets the bit only on a match.
+     - ``confirm_key``; model tests and the unit bench
+   * - X5
+     - ``delay`` + ``delay_step`` overflowed the 25-bit sum, so the window left the half-frame.
+     - serious
+     - 26-bit sum.
+     - ``delay_wrap``
+   * - X6
+     - A short reset during replay fired the replay latency assertion, with ``test_mode`` low or high.
+     - minor
+     - The check is gated by a reset history, so it never looks back across a reset.
+     - ``short_reset``, ``short_reset_test``
+   * - X7
+     - The hand-off had no abstract or timing view of ``sync_top``.
+     - serious
+     - ``sync_top.lef`` and ``sync_top_{slow,typ,fast}.lib`` are written from the top's final database, and from the top with the ECO partition.
+     - ``make handoff`` and its manifest check
+   * - X8
+     - The comment on the clock-net split gave 8 sinks and 300 um, where the flow sets 6 and 200.
+     - editorial
+     - Comment corrected.
+     - ``flow/sync_top/config.mk``

@@ -1,0 +1,111 @@
+T19: six repairs at the top's ports, laid out once
+==================================================
+
+The top's RTL at ``71fe336`` broke the interface document in six cases, each
+reachable with legal input at the ports of ``sync_top``. All six lie in top
+modules, so the partition, its views and its ECO are unchanged. The repairs
+are ``79c6be9``. The rules they follow are stated in the interface document
+(Ports, Frame mark and corrections in force, Candidate table, SSS
+confirmation and loop, Further rules), and the top was then laid out once
+from synthesis as run T19.
+
+Causes and repairs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - case
+     - cause at ``71fe336``
+     - repair
+   * - slip rewrites the window in replay
+     - ``frame_restart`` cleared the written counts and ``fill_complete`` but
+       left ``period_open`` as it was, so a round followed every round while
+       each fill write into the window waited for the round in progress
+     - a slip closes the open period whose window the restarted fill writes
+       again (``fill_distance`` 0, or 1 with the window reaching the tail);
+       the round in progress finishes (``hfb_ctrl.sv``)
+   * - ``rpt_valid`` waits for ``rpt_ready``
+     - the output register loaded only while ``rpt_ready`` was high
+     - it also loads while empty; the queue still lets go of a word when the
+       output register takes it, so its room is unchanged (``rpt_mux.sv``)
+   * - entry 16 half-frames old reads as recent
+     - the 4-bit difference of field and count wraps
+     - a sweep at every half-frame start sets entry bit 43 (stale) on valid
+       entries 12 to 15 half-frames behind the count; a same-key update
+       clears it and the scan skips stale entries (``trk_cand.sv``)
+   * - confirmed bit on a replacing key
+     - the flag write set bit 42 on whatever the entry held
+     - the flag write carries the candidate's key and sets the bit only on a
+       match (``trk_loop.sv``, ``trk_cand.sv``)
+   * - ``delay`` + ``delay_step`` overflow
+     - a 25-bit signed sum read sums of 2^24 or more as negative
+     - 26-bit sum (``sched_ephem.sv``)
+   * - latency assertion after a short reset
+     - ``disable iff`` covers only cycles with the synchronized reset low, and
+       ``$past(..., 4)`` looked back to a read from before the reset
+     - a four-bit history with the repeaters' reset gates the check, so it
+       never looks back across a reset, also one that no edge samples with
+       ``test_mode`` high (``bc_spine.sv``; synthesis removes the history)
+
+Port-fault benches
+------------------
+
+``make faults`` builds ``tb/faults_stream_tb.sv`` and ``tb/faults_track_tb.sv``
+with Verilator (assertions on) and runs each test on the RTL as it is.
+``make faults-before`` runs the same tests on the RTL at ``71fe336``, where
+each must report its fault. Both are in CI. Figures from ``f548128``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - test
+     - RTL at ``71fe336``
+     - repaired RTL
+   * - ``slip_own`` (``ws`` 100, slip at sample 2,000, 144 cycles a word)
+     - 469 words held, longest wait 3,320 cycles, back-pressure 267,876
+       cycles, 86 peak reports from rounds started after the slip
+     - no word held, back-pressure 0, no round after the slip
+   * - ``slip_tail`` (``ws`` 9,300, slip at sample 500 of the next half-frame)
+     - 245 words held, back-pressure 139,619 cycles, 43 later rounds
+     - 1 word held for 269 cycles (the round in progress), no later round
+   * - ``report_wait_valid`` (receiver raises ready only on valid)
+     - no report leaves
+     - 4 readbacks, 3 status and 5 peak reports, words stable while waiting
+   * - ``delay_wrap`` (``delay`` 9,100, step 7,400 samples x 2^10)
+     - window start 9,460, no report for the next half-frame
+     - window starts 8,844, 6,644, 4,444
+   * - ``stale_entry`` (strong cell for three half-frames, then a weak one)
+     - no correction for the live cell in the periods of 18, 19 and 21
+     - the weak cell confirmed in every period from 7 to 21 that ran a third
+       round (13 of 15)
+   * - ``confirm_key`` (replacement between scan and confirmation)
+     - entry reads ``040021e00045``
+     - ``000021e00045``
+   * - ``short_reset``, ``short_reset_test`` (40 short resets during replay)
+     - latency assertion fails at reset 4 (``test_mode`` 0) and at reset 0
+       (``test_mode`` 1)
+     - no assertion fails; readbacks, status and the first peak report after
+       the last reset are right
+
+Two checks are narrower than the cases that led to them. In
+``stale_entry`` about one period in seven closes during its round 1 at one
+word every two cycles, which drops the confirmation request as the interface
+allows (periods 13 and 20), so the test requires a confirmation only in
+periods that ran a third round. In ``confirm_key`` the noise of the stimulus
+gives the entry ``000021e00045`` (score 2,168) rather than the score 2,173
+named for that case, so the expected entry comes from the table rule fed by
+the bench's own peak reports. ``delay_wrap`` reads the window start from peak
+report word 2, since no port shows the stored delay.
+
+The locked bench passes on the repaired RTL (``make bench``, 15 of 15), and
+so do coverage and mutants (``signoff run signoff/sync_top.toml --only
+lock,design,bench,coverage,mutants``, the same two survivors as before: the
+scan-start condition in ``sched_hyp`` and a read-conflict term in
+``hfb_ctrl``). The reference model and the ``trk_cand`` unit bench follow the
+stale and confirmation rules (54 model tests; unit bench 4 passed). The unit
+bench's ``trk_loop`` part fails with seeds 5 and 6 on mark counts, on the
+repaired RTL and at ``71fe336`` alike; its default seed passes. This is not
+traced.
