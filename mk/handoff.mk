@@ -68,8 +68,16 @@ SYNC_TOP_VIEW_SRAMS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/li
 SYNC_TOP_VIEW_SRAM_CORNER = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m55C
 
 # $(1) the top's results folder, $(2) the partition views that the top was built with
+# The top's constraints give the clock port a driving cell, which write_timing_model would count into every arc
+# of the view, so the views read a copy without it beside links to the final database and extraction.
 define write_top_views
 	rm -f $(1)/sync_top.lef $(1)/sync_top_slow.lib $(1)/sync_top_typ.lib $(1)/sync_top_fast.lib
+	rm -rf $(1)/view_source
+	mkdir -p $(1)/view_source
+	ln -s $(1)/6_final.odb $(1)/view_source/6_final.odb
+	ln -s $(1)/6_final.spef $(1)/view_source/6_final.spef
+	sed -E '/^set_driving_cell .*get_ports \{?clk\}?\]/d' $(1)/6_final.sdc >$(1)/view_source/6_final.sdc
+	test $$(grep -c '^set_driving_cell .*get_ports {\?clk}\?\]' $(1)/6_final.sdc) = 1
 	for view in lef slow typ fast; do \
 	    corner=$$(echo $(SYNC_TOP_VIEW_SRAM_CORNER) | tr ' ' '\n' | sed -n "s/^$$view://p"); \
 	    libs=""; \
@@ -78,7 +86,7 @@ define write_top_views
 	        for sram in $(SYNC_TOP_VIEW_SRAMS); do libs="$$libs $${sram}_$$corner.lib"; done; \
 	    fi; \
 	    echo "write_top_views: $$view of $(1)"; \
-	    DESIGN_NAME=sync_top VIEW=$$view VIEW_SOURCE=$(1)/6_final VIEW_DIR=$(1) VIEW_LIBS="$$libs" \
+	    DESIGN_NAME=sync_top VIEW=$$view VIEW_SOURCE=$(1)/view_source/6_final VIEW_DIR=$(1) VIEW_LIBS="$$libs" \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -exit flow/common/write_views.tcl \
 	        >$(1)/views_$$view.log 2>&1 || { tail -n 20 $(1)/views_$$view.log; exit 1; }; \
 	done
