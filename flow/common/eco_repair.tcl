@@ -182,9 +182,15 @@ proc ::eco_base_setup_uncertainty {} {
     }
     return $base
 }
-# a pin by its name as a report prints it, with or without escapes
+# A pin by its name as a report prints it: a flop's pin with its escaped brackets dropped, a macro's bus pin
+# with real ones.
 proc ::eco_sta_pin {name} {
-    return [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+    set plain [string map {\\ ""} $name]
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $plain]]
+    if {[llength $pins] == 0} {
+        set pins [get_pins -quiet $plain]
+    }
+    return $pins
 }
 set electrical_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[info exists ::env(ECO_FROZEN_SLACKS_OUT)] && $::env(ECO_FROZEN_SLACKS_OUT) ne ""} {
