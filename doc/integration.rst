@@ -35,15 +35,28 @@ writes ``SHA256SUMS`` beside the files when all are present.
    * - ``gds/``
      - ``sync_top.gds`` (the partitions and SRAMs merged in), ``pss_search.gds``
    * - ``lef/``
-     - ``pss_search.lef``, the partition's abstract
+     - ``sync_top.lef`` and ``pss_search.lef``, the abstracts of the block and of the partition
    * - ``lib/``
-     - ``pss_search_slow.lib``, ``pss_search_typ.lib``, ``pss_search_fast.lib``
+     - ``sync_top_CORNER.lib`` and ``pss_search_CORNER.lib`` for the corners ``slow``, ``typ`` and ``fast``
    * - ``verilog/``
      - ``LEVEL.v`` and ``LEVEL.pg.v`` (with supply pins) for ``sync_top`` and ``pss_search``
    * - ``spef/``
      - ``LEVEL_CORNER.spef`` at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - ``sdc/``
      - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift``, as sign-off read them
+
+The top's views are written from its final database by
+``make sync_top-handoff-views``, in one session for each view, so that chip
+integration can place the block as a hard macro and time it hierarchically.
+``sync_top.lef`` gives the 6,624.96 x 1,247.4 um outline, the 161 signal pins
+and the supply pins, with every routing layer that the block uses marked as
+an obstruction over its area. Each ``sync_top_CORNER.lib`` is a timing model
+of the block in ``func`` from the flow's extraction at that corner's
+capacitance, read with the SRAMs' and the partition's views of the same
+corner. It holds the clock tree's insertion delay, and the clock port is
+taken without a driving cell, so the integrator's own clock driver adds to
+it. With ``HANDOFF_ECO=1`` the same views of the top with the ECO partition
+come as ``sync_top_pss_eco.lef`` and ``sync_top_pss_eco_CORNER.lib``.
 
 Each SDC is written out with its port budgets already referred to a register
 clock pin near the mean arrival of that corner, so the files differ by corner
