@@ -69,15 +69,17 @@ SYNC_TOP_VIEW_SRAM_CORNER = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p3
 
 # $(1) the top's results folder, $(2) the partition views that the top was built with
 # The top's constraints give the clock port a driving cell, which write_timing_model would count into every arc
-# of the view, so the views read a copy without it beside links to the final database and extraction.
+# of the view, so the views read a copy without it beside links to the final database and extraction. The top
+# with the ECO partition keeps its constraints in 6_1_fill.sdc, since its final step writes none.
 define write_top_views
 	rm -f $(1)/sync_top.lef $(1)/sync_top_slow.lib $(1)/sync_top_typ.lib $(1)/sync_top_fast.lib
 	rm -rf $(1)/view_source
 	mkdir -p $(1)/view_source
 	ln -s $(1)/6_final.odb $(1)/view_source/6_final.odb
 	ln -s $(1)/6_final.spef $(1)/view_source/6_final.spef
-	sed -E '/^set_driving_cell .*get_ports \{?clk\}?\]/d' $(1)/6_final.sdc >$(1)/view_source/6_final.sdc
-	test $$(grep -c '^set_driving_cell .*get_ports {\?clk}\?\]' $(1)/6_final.sdc) = 1
+	sdc=$(1)/6_final.sdc; test -s $$sdc || sdc=$(1)/6_1_fill.sdc; \
+	sed -E '/^set_driving_cell .*get_ports \{?clk\}?\]/d' $$sdc >$(1)/view_source/6_final.sdc && \
+	test $$(grep -c '^set_driving_cell .*get_ports {\?clk}\?\]' $$sdc) = 1
 	for view in lef slow typ fast; do \
 	    corner=$$(echo $(SYNC_TOP_VIEW_SRAM_CORNER) | tr ' ' '\n' | sed -n "s/^$$view://p"); \
 	    libs=""; \

@@ -559,3 +559,14 @@ was not measured in that run.
      - 0
      - 7 SRAM input slew and 2 SRAM output capacitance pins
      - ``t17_t18_top.rst``
+   * - T19
+     - top
+     - ``f36465f`` (top inputs as ``c728f66``, the port repairs ``79c6be9``), 8 threads
+     - T18's flow on the repaired RTL, synthesis to GDS in 80 minutes
+     - global route -0.27 after repair; sign-off -0.22253 (41 of 16,287 endpoints, the candidate table's read); flow's final report on sign-off's extraction -0.2225
+     - -3.769
+     - +0.0386 at fast
+     - 0
+     - 0
+     - 15 SRAM input slew and 5 SRAM output capacitance pins at slow
+     - ``t19_port_repairs.rst``

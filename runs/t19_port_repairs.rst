@@ -109,3 +109,68 @@ stale and confirmation rules (54 model tests; unit bench 4 passed). The unit
 bench's ``trk_loop`` part fails with seeds 5 and 6 on mark counts, on the
 repaired RTL and at ``71fe336`` alike; its default seed passes. This is not
 traced.
+
+Layout
+------
+
+The partition was rebuilt first (P5's flow, 6 threads, 57 minutes) and
+signed off again: SIGNOFF PASS, 29 passed, setup +0.0995 ns and hold
++0.0081 ns, the figures of P5. T19 is T18's flow on the repaired RTL (top
+inputs as at ``c728f66``, 8 threads). Synthesis to GDS took 80 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18
+     - T19
+   * - setup after the global-route repair
+     - +0.117 ns
+     - -0.27 ns (the candidate table's read)
+   * - flow's final report on sign-off's extraction, setup at slow
+     - -0.0494 ns
+     - -0.2225 ns, 41 endpoints
+   * - sign-off setup at slow in ``func``
+     - -0.15523 ns, 1 endpoint
+     - -0.22253 ns, 41 of 16,287 endpoints
+   * - sign-off hold at fast
+     - +0.0385 ns
+     - +0.0386 ns
+   * - SRAM slew pins at slow / capacitance pins
+     - 7 / 2
+     - 15 / 5
+   * - synthesis cells
+     - not read here
+     - 39,171
+
+Sign-off with ``--record`` at ``f36465f``::
+
+   OPEN  electrical   11 of 19 items passed
+   OPEN  slack        41 of 42 items passed
+   SIGNOFF OPEN sync_top (not signed off): 28 passed; open: slack, electrical;
+   not applicable: frozen, rebuilt, faults, record
+
+Of the 41 setup endpoints, 36 are ``u_trk_cand/read_q`` bits read from the
+candidate table SRAM, whose clock arrives at 5.11 ns through a clock-split
+buffer and a chain of delay buffers, 1.26 ns after ``read_q``'s. The access
+then takes 5.66 ns. This is the path that led T17 (-0.287 ns, 1.09 ns of clock
+lateness) and that T18 met. Four are ``u_sched_ephem/delay_step`` from
+``u_cfg_regs/ephemeris[49]`` (-0.219 ns), the step update of the ephemeris,
+which the repairs did not touch, and one is ``u_cfg_regs/register_data[7]``
+(-0.092 ns). The slew pins are all data inputs of ``u_hfb_sram2`` and
+``u_hfb_sram7``, the two banks of column 2, which stand at the two edges of
+the centre column and share one write-data register. The capacitance pins
+are data outputs of ``u_hfb_sram3`` and ``u_hfb_sram4``. None of these was
+worked on here, since the repairs asked for no other closure work.
+
+Every ``make`` run of a stage that follows the top's final database (here
+``make sync_top-pss-eco``) ran the flow's final report and GDS merge of the
+base variant again, after the stamp check had touched the results in stage
+order. The rewritten ``6_final.odb`` has the same size, and sign-off passed
+LVS and DRC on it, but the re-run was not traced.
+
+The top's views for the hand-off (``make sync_top-handoff-views``) first
+stopped because the top's constraints give the clock port a driving cell. The
+views now read a copy without it. The abstract is 6,624.96 x 1,247.4 um with
+163 pins, and the slow view gives ``rpt_valid`` 4.80 ns from ``clk`` (2.14 ns
+at fast), the tree's insertion delay included.

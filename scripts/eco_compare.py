@@ -140,7 +140,10 @@ def main():
     if added:
         unit = eco.getDbUnitsPerMicron()
         points = [eco.findInst(name).getLocation() for name in added]
-        box = (min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points))
+        # the cells' own boxes, so that cells in one row still span an area
+        bounds = [eco.findInst(name).getBBox() for name in added]
+        box = (min(b.xMin() for b in bounds), min(b.yMin() for b in bounds),
+               max(b.xMax() for b in bounds), max(b.yMax() for b in bounds))
         size = " x ".join(f"{microns(eco, value):.1f}" for value in (box[2] - box[0], box[3] - box[1]))
         print(f"added cells span {size} um: cell density there {density(frozen, box):.1f}% frozen, "
               f"{density(eco, box):.1f}% after the ECO")
