@@ -12,7 +12,8 @@ DELAY = re.compile(
     r"(?: -reference_pin \[get_pins \{(\S+)\}\])? \[get_ports \{(\S+)\}\]$")
 CLOCK = re.compile(r"^create_clock -name (\S+) -period ([0-9.]+) ")
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty -setup ([0-9.]+) ")
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\(\s*$")
+# an instance line, with or without its first pin on it
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\(")
 
 
 def fail(message):
