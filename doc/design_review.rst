@@ -463,7 +463,7 @@ run T19.
      - The hand-off had no abstract or timing view of ``sync_top``.
      - serious
      - ``sync_top.lef`` and ``sync_top_{slow,typ,fast}.lib`` are written from the top's final database, and from the top with the ECO partition.
-     - ``make handoff`` and its manifest check
+     - ``make handoff HANDOFF_ECO=1`` on T19: 83 files, manifest check passes (``runs/t19_port_repairs.rst``)
    * - X8
      - The comment on the clock-net split gave 8 sinks and 300 um, where the flow sets 6 and 200.
      - editorial

@@ -174,3 +174,40 @@ stopped because the top's constraints give the clock port a driving cell. The
 views now read a copy without it. The abstract is 6,624.96 x 1,247.4 um with
 163 pins, and the slow view gives ``rpt_valid`` 4.80 ns from ``clk`` (2.14 ns
 at fast), the tree's insertion delay included.
+
+With the ECO partition
+----------------------
+
+E13 was rebuilt on the rebuilt partition (``make pss_search-eco``, 6
+threads) and gave its recorded figures again: -0.15493 ns on 65 of 9,388
+endpoints, compare PASS (99.76% kept). ``make sync_top-pss-eco`` on T19 first
+stopped in its frozen-view pass: ``u_search3/scan_in[1]``, a partition's bus
+pin, was looked up with escaped brackets and not found. With the lookup
+fixed, the repair added 2 cells and routed 2 nets again (0 violations after
+seven iterations, one antenna round), and the top's comparison then divided
+by zero on two added cells in one row, which it now spans by their boxes
+(PASS, 57,459 of 57,459 cells kept). Its final report on sign-off's
+extraction reads setup -0.2221 ns on 41 endpoints and hold +0.0296 ns at fast.
+
+Sign-off with ``--record`` at ``0ee3b51`` gave SIGNOFF FAIL with 28 groups
+passing. Slack and electrical fail on the top's own items (setup -0.22214 ns,
+the same SRAM pins), and ``levels`` is open because the ECO partition's run is
+open. With a pending row for each item, a run of those groups gives all of
+them open.
+
+Flat timing, sign-off's extraction of both levels (``make flat-sta``,
+``make flat-sta-eco``)::
+
+   frozen    func slow setup -0.2225 (41)   func fast hold -0.043 (7)   shift fast hold -0.077 (9)   crossings +0.349 / +0.058
+   with E13  func slow setup -0.2221 (225)  func fast hold -0.049 (8)   shift fast hold -0.083 (10)  crossings +0.346 / +0.060
+
+Every hold miss starts at a top input port (``fe_data``, ``fe_valid``,
+``scan_in``, ``rpt_ready``, and ``rst_n`` into ``u_reset_sync`` in
+``shift``); the top's own sign-off meets them, since its port budgets count
+from its own registers' mean arrival.
+
+``make handoff HANDOFF_ECO=1`` first stopped because ``budgets.py`` did not
+take an instance line that carries its first pin, as the extraction's
+netlist writes them. With that fixed it wrote 83 files, 1,157.9 MB, and the
+manifest check passed, the top's LEF and three Liberty views among them, and
+the same views of the top with the ECO partition.

@@ -66,6 +66,10 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
+| `sync_top` | T19 (base), full run with `--record` at `f36465f`, `-j 6` | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | setup -0.22253 ns at slow in `func` on 41 of 16,287 endpoints (36 the candidate table's read); slew at all three corners and capacitance at slow in both modes (15 and 5 SRAM pins); each item on its own pending row. Passed: lock, design, size, equiv, structure, crossings, placement, antenna, parasitics, corners, grid, bench, exceptions, clocks, constrained, sdc, coverage, power, gatesim, routing, lvs, macros, ir, drc, mutants, levels, goals |
+| `pss_search` | P5's flow rebuilt (`79c6be9`), full run, `-j 3` | SIGNOFF PASS: 29 passed | none; setup +0.0995 ns, hold +0.0081 ns, record passes |
+| `pss_search_eco` | E13 rebuilt (the same figures), full run at `0ee3b51`, `-j 4` | SIGNOFF OPEN: 29 passed; open: slack | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; record passes (E13's row). The run before that row (`-j 3`) gave SIGNOFF FAIL on the same item |
+| `sync_top_pss_eco` | T19 with E13 (`make sync_top-pss-eco`: 2 cells added, 2 nets routed again, compare PASS with 100% of the top's cells kept), full run with `--record` at `0ee3b51`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: slack, electrical; open: levels, before its rows; a `--only parasitics,slack,electrical,levels` run with the rows gives all four open | the top's own misses (setup -0.22214 ns on 41 endpoints, the same slew and capacitance pins); the ECO partition adds none; `levels`: the ECO partition's run is open. Flat with E13 (`make flat-sta-eco`): `func` slow setup -0.222 ns on 225 endpoints (the top's 41 and the ECO partition's miss in each copy), crossings met (+0.346 ns), `func` fast hold -0.049 ns and `shift` fast hold -0.083 ns from top input ports |
 | all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
 | `sync_top` ECO partition | T16 base with E13 (`make sync_top-pss-eco-run`, variant `pss_eco`), full run with `--record` at `9792789`, `-D start=base`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults, record | the top's own misses (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns, 30 slew and 2 capacitance pins); no capacitance pin added by E13's views; `levels`: E13's run fails. Flat with E13 (`make flat-sta-eco`): `func` slow -0.450 ns on 209 endpoints, crossings -0.089 ns, `shift` fast hold -0.057 ns |
 | `pss_search` ECO | E13 (`b69b10e`, variant `eco`, only the touched nets routed), full run with `--record`, `-j 4` | SIGNOFF FAIL: 28 passed; failed: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.155 ns at slow on 65 of 9,388 endpoints (`lane_k[0]` to `gen_file[21].entry[4]`, a changed path); hold +0.0089 ns. Passed: electrical, frozen, equiv, drc, lvs, routing, antenna, goals (99.759% kept) and the rest |
@@ -101,8 +105,8 @@ Open:
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
 - Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
-- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. At the top, E13 needs no change (the top's stage with its views changed no cell) and adds no capacitance pin; the top's sign-off with it fails only on the top's own misses and on `levels`, and flat timing with it misses by the top's -0.450 ns (`runs/e2_partition_eco.rst`, E13 at the top).
-- The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; with E12 and with E13 nothing needed repair and no cell changed. In release 1.0 (with E12) its sign-off fails on the top's own misses, on one capacitance pin that E12's views add (`place25969`, 616.7 fF against 600, left unrepaired; E13's views add none), and on `levels` (the ECO partition's run fails).
+- Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. At the top, E13 adds no capacitance pin; the top's sign-off with it fails only on the top's own misses and on `levels` (T16 and T19), and flat timing with it misses by the top's own setup and the ECO partition's -0.155 ns in each copy (`runs/e2_partition_eco.rst`, E13 at the top; `runs/t19_port_repairs.rst`).
+- The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; on T16 with E12 and with E13 nothing needed repair and no cell changed, and on T19 with E13 the repair added 2 cells and routed 2 nets again (compare PASS, 100% of the top's cells kept). On T19 its frozen-view pass first stopped on a partition's bus pin as a missing endpoint, which `eco_repair.tcl` now finds. In release 1.0 (with E12) its sign-off fails on the top's own misses, on one capacitance pin that E12's views add (`place25969`, 616.7 fF against 600, left unrepaired; E13's views add none), and on `levels` (the ECO partition's run fails).
 - Release 1.0 did not come from one uninterrupted `make release`: its build ran `make release` with `SIGNOFF_RECORD=1`, which the sign-off command refuses, and the four `signoff run --release` were run by hand in the same checkout after a record-only commit (`runs/r1_release.rst`). `make signoff` with the fixed script has not been run end to end.
 - The partition is about twice the plan's first estimate of 17,500 cells. `OFFSETS` stays at 24, the least that meets the throughput goal.
 
