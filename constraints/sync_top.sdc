@@ -74,6 +74,13 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -min 0.0 $outputs
+if {$mode eq "flow"} {
+    # Flat timing of both levels counts these budgets from the mean clock arrival over every register, the
+    # partitions' included, which lies up to 0.24 ns before this level's own mean at the fast corner (run T17).
+    # The flow repairs hold from the input ports against a minimum delay 0.3 ns earlier, so that those paths
+    # hold in flat timing as well as here.
+    set_input_delay {*}$outside -min -0.3 $inputs
+}
 
 # asynchronous reset
 if {$mode eq "func"} {

@@ -213,33 +213,33 @@ module hfb_ctrl
     end
   end
 
-  // Write data is held once for each column, in the channel between the macro of half 0 above and that of
-  // half 1 below, from the cycle that takes the write. The tail word always goes to the last column, and
-  // while it is pending its own word, one of the first 640 samples, goes to the first, so the last column
-  // can pick the tail word by tail_pending alone.
-  logic [HALF_BANKS-1:0] column_clock;
-  logic [HALF_BANKS-1:0][63:0] column_word;
+  // Each bank holds its own write data beside its macro, loaded from the cycle that takes a write to that
+  // bank, so no register drives two macros. The tail word always goes to a bank of the last column, and while
+  // it is pending its own word, one of the first 640 samples, goes to the first column, so a bank of the last
+  // column can pick the tail word by tail_pending alone.
+  logic [BANKS-1:0] bank_write_clock;
+  logic [BANKS-1:0][63:0] bank_word;
 
-  for (genvar column = 0; column < HALF_BANKS; column++) begin : g_column
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_write
+    localparam bit LAST_COLUMN = bank % HALF_BANKS == HALF_BANKS - 1;
     logic own_here;
     logic tail_here;
 
-    assign own_here = own_go && (own_banks[column] || own_banks[column + HALF_BANKS]);
-    assign tail_here = column == HALF_BANKS - 1 && tail_go;
+    assign own_here = own_go && own_banks[bank];
+    assign tail_here = LAST_COLUMN && tail_go && tail_banks[bank];
 
-    clock_gate u_column_gate (
+    clock_gate u_write_gate (
       .clk         (clk),
       .enable      (own_here || tail_here),
       .test_enable (scan_en),
-      .gated_clk   (column_clock[column])
+      .gated_clk   (bank_write_clock[bank])
     );
 
-    always_ff @(posedge column_clock[column]) begin
-      column_word[column] <= column == HALF_BANKS - 1 && tail_pending ? tail_word : own_word;
+    always_ff @(posedge bank_write_clock[bank]) begin
+      bank_word[bank] <= LAST_COLUMN && tail_pending ? tail_word : own_word;
     end
 
-    assign sram_write_data[column] = column_word[column];
-    assign sram_write_data[column + HALF_BANKS] = column_word[column];
+    assign sram_write_data[bank] = bank_word[bank];
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

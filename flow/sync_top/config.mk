@@ -81,6 +81,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAMs' clock pins stay off the tree builder's macro tree, which padded them with delay buffers to the
+# latency of the gated subtrees and the partitions (run T19: the candidate table clocked 1.2 ns after the
+# registers that capture its reads), and join the nearest leaf of the register tree once it is built
+# (sram_clocks.tcl, first of CTS_ADJUST_TCL).
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SRAM_CLOCK_MASTERS = $(SRAMS)
+export SRAM_CLOCK_PIN = A_CLK
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Ahead of the repair after the tree: clock nets over the fanout of 6 or spread over more than 200 um get a
 # buffer for each group of at most six sinks within 200 um, and ports that meet logic directly get a buffer
@@ -88,7 +95,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The tree builder moves each clock gate toward its sinks and leaves the cell that drives its enable behind;
 # place_gate_enables.tcl moves that cell beside its gate again, ahead of the repair, as in the partition. In
 # T16 the stage gates of cfg_regs were left with enables of up to 3.48 ns of slew against 2.507 ns.
-export CTS_ADJUST_TCL = $(COMMON_DIR)/split_clock_nets.tcl $(COMMON_DIR)/buffer_open_ports.tcl \
+export CTS_ADJUST_TCL = $(FLOW_DIR)/sram_clocks_attach.tcl $(COMMON_DIR)/split_clock_nets.tcl $(COMMON_DIR)/buffer_open_ports.tcl \
     $(COMMON_DIR)/place_gate_enables.tcl
 export CLOCK_SPLIT_SPAN = 200
 export CLOCK_SPLIT_FANOUT = 6
