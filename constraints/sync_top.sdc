@@ -75,10 +75,8 @@ if {$mode eq "shift"} {
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -min 0.0 $outputs
 if {$mode eq "flow"} {
-    # Flat timing of both levels counts these budgets from the mean clock arrival over every register, the
-    # partitions' included, which lies up to 0.24 ns before this level's own mean at the fast corner (run T17).
-    # The flow repairs hold from the input ports against a minimum delay 0.3 ns earlier, so that those paths
-    # hold in flat timing as well as here.
+    # Flat timing counts the budgets from the mean arrival over both levels' registers, up to 0.24 ns before
+    # this level's own at the fast corner, so the flow repairs input hold against that earlier reference.
     set_input_delay {*}$outside -min -0.3 $inputs
 }
 

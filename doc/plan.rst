@@ -308,10 +308,15 @@ The report and scan ports leave through the centre channel between
 sit over the ingest gap. The top routes Metal1 to Metal5 and never over a
 partition, and TopMetal1 and TopMetal2 carry power over the whole die.
 
-A column of the half-frame buffer is banks c and c + 5, which share one write
-data register. Columns 0, 1, 3 and 4 stand with one bank over the other at the
-ends, and column 2 takes the two slots of row A at the edges of the centre
-column. The sample registers take the banks in four groups: west (columns 0
+A column of the half-frame buffer is banks c and c + 5. Columns 0, 1, 3 and 4
+stand with one bank over the other at the ends, and column 2 takes the two
+slots of row A at the edges of the centre column. Each bank has its own write
+data register, loaded only for a write to that bank, so that no register
+drives two macros: with one register for each column, column 2's drove banks
+2 and 7 from the middle of the centre column, and 15 of their data inputs
+missed the macro's slew limit (run T19). The SRAMs' clock pins hang on leaves
+of the register tree next to them (the flow's clock step), and each data
+output drives one buffer placed just outside the macro's halo. The sample registers take the banks in four groups: west (columns 0
 and 1), east (columns 3 and 4), and banks 2 and 7 each alone, because those two
 stand about 1.8 mm apart and no place of one register is near both. With
 banks 2 and 7 in one register, every worst path of runs T13 to T16 ended

@@ -213,10 +213,9 @@ module hfb_ctrl
     end
   end
 
-  // Each bank holds its own write data beside its macro, loaded from the cycle that takes a write to that
-  // bank, so no register drives two macros. The tail word always goes to a bank of the last column, and while
-  // it is pending its own word, one of the first 640 samples, goes to the first column, so a bank of the last
-  // column can pick the tail word by tail_pending alone.
+  // Each bank holds its own write data beside its macro, as one register for two macros across the centre
+  // column misses their slew limit. The tail word always goes to the last column, and while it is pending the
+  // own word, one of the first 640 samples, goes to the first, so the last column picks by tail_pending alone.
   logic [BANKS-1:0] bank_write_clock;
   logic [BANKS-1:0][63:0] bank_word;
 

@@ -81,10 +81,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
-# The SRAMs' clock pins stay off the tree builder's macro tree, which padded them with delay buffers to the
-# latency of the gated subtrees and the partitions (run T19: the candidate table clocked 1.2 ns after the
-# registers that capture its reads), and join the nearest leaf of the register tree once it is built
-# (sram_clocks.tcl, first of CTS_ADJUST_TCL).
+# The SRAMs' clock pins skip the macro tree, whose delay buffers clocked them after their capture registers,
+# and join the nearest register-tree leaf (sram_clocks.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SRAM_CLOCK_MASTERS = $(SRAMS)
 export SRAM_CLOCK_PIN = A_CLK
