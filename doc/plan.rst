@@ -312,11 +312,11 @@ A column of the half-frame buffer is banks c and c + 5. Columns 0, 1, 3 and 4
 stand with one bank over the other at the ends, and column 2 takes the two
 slots of row A at the edges of the centre column. Each bank has its own write
 data register, loaded only for a write to that bank, so that no register
-drives two macros: with one register for each column, column 2's drove banks
-2 and 7 from the middle of the centre column, and 15 of their data inputs
-missed the macro's slew limit (run T19). The SRAMs' clock pins hang on leaves
-of the register tree next to them (the flow's clock step), and each data
-output drives one buffer placed just outside the macro's halo. The sample registers take the banks in four groups: west (columns 0
+drives two macros, since banks 2 and 7 stand about 1.8 mm apart. Each SRAM's
+clock pin hangs on the nearest leaf of the register tree, so that the macro
+is clocked with the registers that capture its reads, and each data output
+drives one buffer placed just outside the macro's halo, which keeps the pin's
+load under the macro's 64 fF limit. The sample registers take the banks in four groups: west (columns 0
 and 1), east (columns 3 and 4), and banks 2 and 7 each alone, because those two
 stand about 1.8 mm apart and no place of one register is near both. With
 banks 2 and 7 in one register, every worst path of runs T13 to T16 ended

@@ -2,6 +2,9 @@
 # output net gets one buffer just outside the macro's halo, in line with its pin. The buffers are dont_touch,
 # so that no later repair takes them out.
 
+# the scan stitch edits nets after the placement estimate, which insert_buffer refuses
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set cell [expr {[info exists ::env(SRAM_OUTPUT_BUFFER)] ? $::env(SRAM_OUTPUT_BUFFER) : "sg13g2_buf_4"}]
