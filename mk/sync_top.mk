@@ -67,12 +67,10 @@ sync_top-final: sync_top-route
 SYNC_TOP_ECO_VARIANT ?= eco
 SYNC_TOP_ECO_RESULTS = $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)
 # The variant that holds the top's final database, which sign-off, the top with the partition's ECO, the
-# extraction, the hand-off and the project's own checks read: base (the flow to GDS) or $(SYNC_TOP_ECO_VARIANT)
-# (after the ECO stage). It is base since run T16: there the ECO stage's whole-top route had not finished after
-# 1 hour 38 minutes (runs/t16_top_rebuild.rst), which puts make signoff from an empty build past seven hours.
-# Sign-off of T16's base gave setup -0.45 ns on 6 endpoints against -0.72 ns on 23 for T15 after its ECO stage,
-# with 30 slew pins against 1. signoff/sync_top.toml's variant must name the same variant.
-SYNC_TOP_FINAL_VARIANT ?= $(SYNC_TOP_VARIANT)
+# extraction, the hand-off and the project's own checks read: $(SYNC_TOP_ECO_VARIANT), after the ECO stage,
+# which repairs the flow's last misses against sign-off's extraction and routes only the touched nets.
+# signoff/sync_top.toml's variant must name the same variant.
+SYNC_TOP_FINAL_VARIANT ?= $(SYNC_TOP_ECO_VARIANT)
 SYNC_TOP_FINAL_RESULTS ?= $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_FINAL_VARIANT)
 # builds the top's final database
 SYNC_TOP_FINAL_TARGET = $(if $(filter $(SYNC_TOP_VARIANT),$(SYNC_TOP_FINAL_VARIANT)),sync_top-final,sync_top-eco)

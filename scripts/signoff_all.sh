@@ -3,7 +3,7 @@
 # with the ECO, and the project's own checks, in parallel where one result does not need the other:
 #
 #   1. the frozen partition and its views (the top and the ECO both read them)
-#   2. the frozen top (and its ECO stage when SYNC_TOP_FINAL_VARIANT names it; the flow's base, by default)
+#   2. the frozen top and its ECO stage (SYNC_TOP_FINAL_VARIANT, eco by default; base skips it)
 #      | the ECO partition and its views | sign-off of the frozen partition
 #      sign-off of the ECO partition and its comparison start as soon as the ECO partition's views exist
 #   3. sign-off of the frozen top (after the top and the partition's run) and its checks | the top with the ECO
@@ -19,7 +19,7 @@ set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 JOBS=${SIGNOFF_JOBS:-4}
-TOP_VARIANT=${SYNC_TOP_FINAL_VARIANT:-base}
+TOP_VARIANT=${SYNC_TOP_FINAL_VARIANT:-eco}
 LOG=build/signoff-all
 FLAGS=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && FLAGS+=(--release)

@@ -4,9 +4,8 @@ patience = 4
 
 [vars]
 work = "build/sync_top"
-# the variant that holds the top's final database, the same as SYNC_TOP_FINAL_VARIANT in mk/sync_top.mk: the
-# flow's base since run T16 (eco after make sync_top-eco)
-variant = "base"
+# the variant that holds the top's final database, the same as SYNC_TOP_FINAL_VARIANT in mk/sync_top.mk
+variant = "eco"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/base"
 
 [[mode]]

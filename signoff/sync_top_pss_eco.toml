@@ -7,10 +7,9 @@ patience = 4
 
 [vars]
 work = "build/sync_top"
-# the variant of make sync_top-pss-eco, made from the top's final database (SYNC_TOP_FINAL_VARIANT, base since
-# run T16)
+# the variant of make sync_top-pss-eco, made from the top's final database (SYNC_TOP_FINAL_VARIANT)
 variant = "pss_eco"
-start = "base"
+start = "eco"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/eco"
 
 [[mode]]
