@@ -80,6 +80,9 @@ SYNC_TOP_ECO_SETUP_MARGIN ?= 0.05
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
 # the flow's estimates, missed by 1.7 ps at fast in sign-off.
 SYNC_TOP_ECO_HOLD_MARGIN ?= 0.03
+# The base meets slew and capacitance in sign-off, so repair_design stays off here: with it, T20's stage added
+# 60 buffers for its own margins and ended with 34 slew pins of up to 5.06 ns after the touched route.
+SYNC_TOP_ECO_REPAIR_DESIGN ?= 0
 # touched: only the nets whose cells changed lose their wires, with the access-point guides that made the
 # partition's touched route work (run E13); all: every wire goes (T16: not finished after 1 hour 38 minutes).
 SYNC_TOP_ECO_REROUTE ?= touched
@@ -108,7 +111,8 @@ sync_top-eco-run:
 	$(SYNC_TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
 	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_ECO_HOLD_MARGIN) \
-	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1
+	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
+	    ECO_REPAIR_DESIGN=$(SYNC_TOP_ECO_REPAIR_DESIGN)
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report
 	$(SYNC_TOP_ECO_ORFS) do-gds
