@@ -116,7 +116,9 @@ sync_top-eco-run:
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report
 	$(SYNC_TOP_ECO_ORFS) do-gds
-	ls -l $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/6_final.gds
+	# the final report writes no constraints here, and the next stages read them by the final name
+	cp $(SYNC_TOP_ECO_RESULTS)/6_1_fill.sdc $(SYNC_TOP_ECO_RESULTS)/6_final.sdc
+	ls -l $(SYNC_TOP_ECO_RESULTS)/6_final.odb $(SYNC_TOP_ECO_RESULTS)/6_final.gds $(SYNC_TOP_ECO_RESULTS)/6_final.sdc
 	$(SYNC_TOP_ECO_STAMP:--stamp=save --stamp)
 
 # Estimate calibration: each layer's parasitics fitted to the extraction of the routed top of SYNC_TOP_VARIANT,

@@ -467,7 +467,40 @@ if {$violations > 0} {
 }
 
 filler_placement $::env(FILL_CELLS)
+
+# global_connect skips dont_touch cells (ODB-0383), so cells held before the flow's last global_connect, such as
+# the top's SRAM output buffers, have no supply nets until they are let go for it
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend held $inst
+            break
+        }
+    }
+}
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+if {$open_supply} {
+    error "eco_repair: $open_supply supply pins on no net"
+}
+puts "eco_repair: supply pins of [llength $held] dont_touch cells connected"
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
