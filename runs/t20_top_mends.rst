@@ -67,3 +67,102 @@ Causes and mends
      - In the flow's mode the SDC sets the inputs' minimum delay 0.3 ns
        earlier than sign-off's budget, so the flow repairs port hold for the
        earlier reference too (``constraints/sync_top.sdc``).
+
+The locked bench passes with the RTL change (15 of 15), so do coverage and
+the mutant run (``--only lock,design,bench,coverage,mutants``), the port-fault
+benches (``make faults``, 8 of 8) and the top's smoke bench. The mutant draw
+changes with the RTL. It has three survivors. Two are the known ones, the
+scan start in ``sched_hyp`` and the read-conflict term of ``tail_go``. The
+third is new to the draw: ``doppler[1]`` stuck at 0 in ``u_trk_sss``'s
+rotator. In ``trk_sss`` every pass starts with a seed load (``seed_load`` is
+``sss_valid && sss_first``, the same condition that loads the pass
+frequency), so the rotator's ``doppler`` register is never read there, and no
+test can tell the mutant apart. The tracking unit bench passes on it, which
+was run to confirm that.
+
+Layout
+------
+
+The first start stopped after global placement: ``insert_buffer`` refused the
+SRAM output buffers (EST-0104), because the scan stitch had edited nets after
+the placement estimate. Both new scripts now estimate again before they edit.
+The figures below are from the second start, top inputs as at ``8bbd3ca``,
+8 threads, synthesis to GDS in 93 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T19
+     - T20 base
+   * - setup after the global-route repair (fitted estimates)
+     - -0.27 ns
+     - +0.044 ns
+   * - hold buffers after the tree / at global route
+     - not read / 336
+     - 1,272 / 7
+   * - flow's final report on sign-off's extraction, setup at slow
+     - -0.2225 ns, 41 endpoints
+     - -0.0756 ns, 3 endpoints
+   * - sign-off setup at slow in ``func``
+     - -0.22253 ns, 41 of 16,287
+     - -0.05638 ns, 2 of 16,932
+   * - sign-off hold at fast
+     - +0.0386 ns
+     - +0.0401 ns
+   * - SRAM slew / capacitance pins
+     - 15 / 5
+     - 0 / 0
+   * - antenna
+     - pass
+     - 2 nets (ratio 206.7 and 334.9 against 200)
+
+The sign-off figures of the base are from ``signoff run --only
+parasitics,slack,electrical,antenna,clocks``. The 1,272 hold buffers after the
+tree are mostly on SRAM data and address inputs. Their write-data registers
+sit on gated subtrees of the macro tree, which reach them before the register
+tree reaches the SRAMs. The two setup endpoints are ``rpt_ready`` to
+``u_rpt_mux/rpt_data[31]`` and ``rpt_data[0]``. Each path carries a
+``dlygate4sd3_1`` of 0.79 to 0.86 ns that the flow's port-hold repair placed
+against the earlier reference, which leaves nothing of the port's 3.6 ns
+budget.
+
+SRAM read paths on T20's final database, sign-off's extraction at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock at the macro
+     - clock at the capture register
+     - read slack
+   * - candidate table
+     - 4.239 ns (T19 4.934)
+     - 3.681 ns
+     - +0.630 ns (T19 -0.223)
+   * - banks 0 to 9
+     - 4.096 to 4.311 ns
+     - 3.594 to 4.029 ns
+     - +0.200 to +0.734 ns
+
+The SRAMs are still clocked 0.1 to 0.6 ns after their capture registers,
+because the nearest leaf with room was up to 843 um away and the clock-net
+split then gave each a buffer of its own. The table's write path, which its
+late clock had helped, keeps +0.586 ns, and the SRAM inputs' hold is
++0.20 ns or more.
+
+ECO stage
+---------
+
+The first ECO stage ran as before, with ``repair_design`` on its own 20%
+margins. It added 60 buffers, among them a ``buf_1`` at x = 2,652 um that
+drove ``seed_data[2]`` of ``u_search2`` and ``u_search3`` over 2.8 mm, and
+its result failed sign-off: setup -0.58576 ns on 64 endpoints and 34 slew pins
+up to 5.06 ns (``--only parasitics,slack,electrical,antenna``). The base
+already meets slew and capacitance in sign-off, so the stage now runs without
+``repair_design`` (``SYNC_TOP_ECO_REPAIR_DESIGN = 0``). The second ECO stage
+(``2102513``) resized one cell, added two hold buffers and nine antenna
+diodes, and routed 10 nets again in 42 minutes. Its repair read setup
++0.13 ns, but sign-off reads -0.06367 ns on the same two ``rpt_ready``
+endpoints. The stage reads both corners in one session, where the port
+budgets count from another reference register, so it never saw them fail.

@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T19](runs/sync_top_final_t19.png)
+![Routed sync_top, run T20](runs/sync_top_final_t20.png)
 
-Routed `sync_top` of run T19 (`f36465f`, base variant, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T18 is in `runs/sync_top_final_t18.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` of run T20 after its ECO stage (`2102513`, variant `eco`; base `8bbd3ca`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T19 is in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The top's RTL now carries six repairs at its ports (`79c6be9`: a slip ends the replay period whose window it rewrites, `rpt_valid` no longer waits for `rpt_ready`, stale candidate-table entries, the confirmed bit only on the candidate's key, a 26-bit delay sum, and a replay latency check that never looks back across a reset), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`), and the hand-off now holds the top's own LEF and Liberty. Run T19 laid the top out once from synthesis with them. Its full sign-off with `--record` (`f36465f`) gives SIGNOFF OPEN with 28 groups passing (LVS, DRC, equivalence, gate-level simulation, mutants, IR drop, routing, antenna, clocks, levels and goals among them); open on the pending rows are setup at slow in `func`, -0.2225 ns on 41 of 16,287 endpoints (36 of them the candidate table SRAM's reads, whose clock arrives 1.26 ns after their registers'), and slew and capacitance on 15 SRAM data-input and 5 SRAM data-output pins. Hold meets at +0.0386 ns at fast. The partition `pss_search` is signed off again (SIGNOFF PASS, P5's flow rebuilt). The partition with the late change (E13 rebuilt, -0.155 ns on 65 endpoints) and the top with it do not pass (see below). Release 1.0 is commit `f1e89d0`; no later release is made (`runs/t19_port_repairs.rst`).
+The design is **not signed off**. The top's RTL carries six repairs at its ports (`79c6be9`), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`). Run T20 lays the top out from synthesis with the causes of T19's misses mended: each half-frame bank has its own write-data register, the SRAM clock pins hang on leaves of the register tree instead of the tree builder's padded macro tree, each SRAM data output drives one buffer beside the macro, and the flow repairs input-port hold against flat timing's earlier reference (`runs/t20_top_mends.rst`). Its ECO stage then repairs setup and hold on sign-off's extraction and routes 10 touched nets. TOP_VERDICT The partition `pss_search` is signed off (SIGNOFF PASS, P5). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass, and the top with it is open on that and on the top's own row (see below). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -40,8 +40,9 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | fitted estimates (T17's extraction), setup repaired to 0.1 ns at global route (+0.117 ns there): sign-off -0.155 ns at slow in `func` on 1 of 16,213 endpoints (`scan_in[12]` to `u_search3`), every register-to-register path met; flow's final report on sign-off's extraction -0.049 ns; full sign-off: 27 passed, slack and electrical open, record failed (not recorded) | T18, `a14df74`, sign-off at `975a297` |
 | | | partition ECO with the failing chains straightened before the repair: repair ended at -0.31 ns in its estimate (E13 -0.01 ns), stopped before routing | E14, `0933efd` |
 | | | six port repairs, laid out once from synthesis: global route -0.27 ns after its repair (the candidate table's read); sign-off -0.2225 ns at slow in `func` on 41 of 16,287 endpoints (not met: 36 `u_trk_cand/read_q` from the table SRAM, whose clock arrives 1.26 ns after theirs, 4 `u_sched_ephem/delay_step`, 1 `u_cfg_regs/register_data`), +1.360 ns at typical, +2.115 ns at fast, reset recovery +0.512 ns at slow, `shift` met; full sign-off with `--record`: SIGNOFF OPEN, 28 passed | T19, `f36465f` |
-| hold | 0.05 ns uncertainty, every corner | T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T19, P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T19; G1; T16, `735fbe5` |
+| | | the causes of T19's misses mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), laid out once from synthesis: global route +0.044 ns after its repair; base sign-off -0.0564 ns on 2 endpoints; after the ECO stage, sign-off -0.0637 ns at slow in `func` on 2 of 16,932 endpoints (not met: `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`, through the flow's port-hold delay cells), every register-to-register and SRAM path met (table read +0.630 ns), +1.4 ns or more at typical and fast | T20, base `8bbd3ca`, ECO `3c18110` |
+| hold | 0.05 ns uncertainty, every corner | T20 after its ECO stage: top +0.039 ns at fast (met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T20, T19, P5, T10 ECO, T15 |
+| flat timing of both levels | no negative slack, every mode and corner | FLAT_T20 T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T20; T19; G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T19, T8, T10 ECO |
@@ -49,13 +50,13 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T15, T10 ECO |
+| slew, capacitance, fanout | the library's limits | partition met; top T20: no pin over a limit at any corner in either mode (met; `--only` runs of the base and of the ECO stage); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T20, T15, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top T19 63.9 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
 | coverage | 90% of lines and branches | 99.07% lines, 97.87% branches at the top (T19 sign-off); 99.05% and 97.81% at `ff14c11`; the partition's own run 100% and 100% | `ff14c11`, P5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | M4, `d01e391` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20 on the RTL with its own write-data registers (its draw differs; three survivors, see below), 29 of 30 and 19 of 20 before; partition 26 of 30 and 18 of 20 | `rtlcheck` run on the RTL of `8bbd3ca`, M4, `d01e391` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
 | scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, T10 ECO, P5 |
 | four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, T10 ECO, P5 |
@@ -94,17 +95,17 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Two changes since, both in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20, the same two survivors), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
+RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Three changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The locked bench passes, the top's mutants pass (28 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, and the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T19 (the port repairs, not in a release) fails sign-off on setup at slow in `func` (-0.2225 ns on 41 endpoints: the candidate table SRAM's clock arrives 1.26 ns after its read registers' through two clock-split buffers and a chain of delay buffers, as in T17, while T18 met there), and on slew and capacitance at the SRAM pins: 15 data inputs of column 2, whose one write-data register drives banks 2 and 7 at the two edges of the centre column, and 5 data outputs. Each failing item has its own pending row. Release 1.0 (T16's base) failed on setup (-0.4495 ns, the select stage), hold (-0.0017 ns) and 30 slew and 2 capacitance pins. The top's ECO stage routes only the touched nets (52 minutes on T17) but its routed result on T17 was 0.27 ns worse than its repair read, so it stays out of the final database and was not run on T19 (it last ran at `a15515f`). Flat timing of T19 with P5 misses on the top's setup and on hold at fast from top input ports, which read worse flat than in the top's sign-off because the flat budget reference is the mean over every register, 0.24 ns earlier at fast (`doc/integration.rst`). Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T20 (not in a release) is open in sign-off on setup at slow in `func`: -0.0637 ns on 2 of 16,932 endpoints, `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`. Each path carries a delay cell of 0.79 to 0.86 ns that the flow's port-hold repair placed, since the flow repairs input hold 0.3 ns earlier than sign-off's budget so that flat timing holds, and the top's ECO stage, which reads both corners in one session and so measures the port budgets from another reference register, reads the paths as met. The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage now runs without it. The base flow places the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net, and only the ECO stage connects them. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be up to 843 um away. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
-- Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Two top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, and a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`).
+- Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Three top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`), and, in the draw for the current RTL, `doppler[1]` stuck at 0 in `u_trk_sss`'s rotator, a register that `trk_sss` never reads, since each of its passes loads a fresh seed (the tracking unit bench passes on it; `runs/t20_top_mends.rst`).
 - Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. At the top, E13 adds no capacitance pin; the top's sign-off with it fails only on the top's own misses and on `levels` (T16 and T19), and flat timing with it misses by the top's own setup and the ECO partition's -0.155 ns in each copy (`runs/e2_partition_eco.rst`, E13 at the top; `runs/t19_port_repairs.rst`).
 - The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; on T16 with E12 and with E13 nothing needed repair and no cell changed, and on T19 with E13 the repair added 2 cells and routed 2 nets again (compare PASS, 100% of the top's cells kept). On T19 its frozen-view pass first stopped on a partition's bus pin as a missing endpoint, which `eco_repair.tcl` now finds. In release 1.0 (with E12) its sign-off fails on the top's own misses, on one capacitance pin that E12's views add (`place25969`, 616.7 fF against 600, left unrepaired; E13's views add none), and on `levels` (the ECO partition's run fails).
 - Release 1.0 did not come from one uninterrupted `make release`: its build ran `make release` with `SIGNOFF_RECORD=1`, which the sign-off command refuses, and the four `signoff run --release` were run by hand in the same checkout after a record-only commit (`runs/r1_release.rst`). `make signoff` with the fixed script has not been run end to end.
