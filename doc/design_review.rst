@@ -469,3 +469,45 @@ run T19.
      - editorial
      - Comment corrected.
      - ``flow/sync_top/config.mk``
+
+Layout of the port repairs
+--------------------------
+
+Misses of run T19, the port repairs' first layout, traced on its sign-off
+extraction. The changes are one RTL change in the top (``679fd0e``) and
+three flow changes, laid out once as run T20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - Y1
+     - The tree builder padded every SRAM clock to the latency of the partitions and the gated subtrees, so the candidate table was clocked 1.2 ns after the registers that capture its reads, and its read missed setup by 0.22 ns.
+     - serious
+     - The SRAM clock pins leave the clock net before the tree is built and join the nearest register-tree leaf after it.
+     - sign-off ``slack`` on T20 (table read +0.630 ns)
+   * - Y2
+     - With the design's worst slack at -0.27 ns at global route, the hold repair padded other paths down to that figure (``delay_step``, ``register_data``).
+     - serious
+     - None of its own; with Y1 the global-route repair ends at +0.044 ns.
+     - sign-off ``slack`` on T20
+   * - Y3
+     - One write-data register served both banks of a column, and column 2's banks stand 1.8 mm apart, so 15 of their data inputs missed the slew limit.
+     - serious
+     - Each bank has its own write-data register and clock gate.
+     - sign-off ``electrical`` on T20, locked bench, ``make faults``
+   * - Y4
+     - Five SRAM data outputs drove more than 64 fF of wire to their capture registers.
+     - serious
+     - A dont_touch buffer just outside the halo on each data output net.
+     - sign-off ``electrical`` on T20
+   * - Y5
+     - Flat timing counts port budgets from the mean over both levels' registers, 0.24 ns earlier at fast than the top's own, so port hold missed flat.
+     - serious
+     - The flow repairs input hold against a minimum delay 0.3 ns earlier than sign-off's budget.
+     - ``make flat-sta`` on T20; the delay cells cost ``rpt_ready`` its setup (open, ``signoff/pending``)

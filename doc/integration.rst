@@ -268,15 +268,17 @@ Clock
 -----
 
 The only clock is ``clk``, at 138.24 MHz (7.233 ns) in the mode ``func`` and
-25 MHz (40 ns) in the mode ``shift``. The eleven SRAM clock pins and the four
-partition ``clk`` pins are sinks of the top's tree. Each partition has a tree
+25 MHz (40 ns) in the mode ``shift``. The four partition ``clk`` pins are sinks of
+the top's tree, and each of the eleven SRAM clock pins hangs on a leaf of the
+top's register tree. Each partition has a tree
 of its own, and the top reaches its ``clk`` pin early by about that tree's
 latency, taken from the partition's timing view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``), so that the partitions' registers are
 clocked with the top's.
 
-The figures below are the insertion delay from the ``clk`` port to each pin
-at the rising edge, with sign-off's extraction of each level and no on-chip
+The figures below, from before the SRAM clock pins moved to the register
+tree, are the insertion delay from the ``clk`` port to each pin at the rising
+edge, with sign-off's extraction of each level and no on-chip
 variation derate (``make clock-report``, run C2 on T15 after its ECO stage,
 with the partition of run P5 rebuilt at ``cab0bdf``). Skew is the latest
 arrival less the earliest. Run C1 measured the earlier floorplan (T10 ECO) and

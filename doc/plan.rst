@@ -164,7 +164,11 @@ The top's clock tree takes each partition's internal insertion delay from
 its timing view (``max_clock_tree_path`` and ``min_clock_tree_path`` on
 ``clk``) and reaches the partition's clock pin that much earlier than the
 top's registers, so that the partitions' registers are clocked with the top's.
-The eleven SRAM clock pins are sinks of the same tree. The tree's buffers
+The eleven SRAM clock pins stay off the tree builder's macro tree, which
+would pad them to the partitions' latency, and each joins the nearest leaf of
+the register tree after the tree is built (``flow/sync_top/sram_clocks.tcl``),
+so that an SRAM is clocked with the registers that capture its reads. The
+tree's buffers
 stand 400 um apart, because a buffer every 100 um took 0.13 ns each across
 the 6.6 mm strip. After the tree, every clock net that drives more than six
 sinks, or whose registers, clock gates and macro pins lie more than 200 um

@@ -118,10 +118,10 @@ The figures below are from the second start, top inputs as at ``8bbd3ca``,
      - 2 nets (ratio 206.7 and 334.9 against 200)
 
 The sign-off figures of the base are from ``signoff run --only
-parasitics,slack,electrical,antenna,clocks``. The 1,272 hold buffers after the
-tree are mostly on SRAM data and address inputs. Their write-data registers
-sit on gated subtrees of the macro tree, which reach them before the register
-tree reaches the SRAMs. The two setup endpoints are ``rpt_ready`` to
+parasitics,slack,electrical,antenna,clocks``. The hold repair after the tree started from
+2,832 endpoints, the worst an SRAM data input at -1.457 ns, and the base holds
+2,226 hold cells in all, 481 of them in chains that end at SRAM pins; the
+rest end at registers. T19's count after the tree was not read. The two setup endpoints are ``rpt_ready`` to
 ``u_rpt_mux/rpt_data[31]`` and ``rpt_data[0]``. Each path carries a
 ``dlygate4sd3_1`` of 0.79 to 0.86 ns that the flow's port-hold repair placed
 against the earlier reference, which leaves nothing of the port's 3.6 ns
@@ -164,5 +164,8 @@ already meets slew and capacitance in sign-off, so the stage now runs without
 (``2102513``) resized one cell, added two hold buffers and nine antenna
 diodes, and routed 10 nets again in 42 minutes. Its repair read setup
 +0.13 ns, but sign-off reads -0.06367 ns on the same two ``rpt_ready``
-endpoints. The stage reads both corners in one session, where the port
-budgets count from another reference register, so it never saw them fail.
+endpoints. The stage saw neither below its 0.05 ns margin. A session that
+reads the base with sign-off's slow and fast SPEFs and the same constraints,
+in the flow's mode or in ``func``, with one corner or two, reads
+-0.057 ns on ``rpt_data[31]``, so the stage's reading differs in how it loads
+the design. That was not traced.

@@ -100,7 +100,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, and the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T20 (not in a release) is open in sign-off on setup at slow in `func`: -0.0637 ns on 2 of 16,932 endpoints, `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`. Each path carries a delay cell of 0.79 to 0.86 ns that the flow's port-hold repair placed, since the flow repairs input hold 0.3 ns earlier than sign-off's budget so that flat timing holds, and the top's ECO stage, which reads both corners in one session and so measures the port budgets from another reference register, reads the paths as met. The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage now runs without it. The base flow places the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net, and only the ECO stage connects them. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be up to 843 um away. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T20 (not in a release) is open in sign-off on setup at slow in `func`: -0.0637 ns on 2 of 16,932 endpoints, `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`. Each path carries a delay cell of 0.79 to 0.86 ns that the flow's port-hold repair placed, since the flow repairs input hold 0.3 ns earlier than sign-off's budget so that flat timing holds. The top's ECO stage read both paths at +0.05 ns or better and left them; a session with sign-off's two SPEFs and the same constraints reads -0.057 ns, so the difference lies in how the stage loads the design, which was not traced. The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage now runs without it. The base flow places the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net, and only the ECO stage connects them. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be up to 843 um away. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
