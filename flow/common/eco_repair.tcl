@@ -16,10 +16,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-
 # sign-off's extraction, a corner each
 foreach {corner file} $::env(ECO_SPEF) {
     if {![file exists $file]} {
@@ -27,6 +23,12 @@ foreach {corner file} $::env(ECO_SPEF) {
     }
     read_spef -corner $corner $file
 }
+
+# The port budgets count from a register near the mean clock arrival, which must be chosen on the extraction:
+# chosen before it, T20's stage counted rpt_ready from a register 0.2 ns early and read its paths as met.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
 
 proc ::eco_report {label} {
     puts "eco_repair: $label"
