@@ -160,12 +160,31 @@ drove ``seed_data[2]`` of ``u_search2`` and ``u_search3`` over 2.8 mm, and
 its result failed sign-off: setup -0.58576 ns on 64 endpoints and 34 slew pins
 up to 5.06 ns (``--only parasitics,slack,electrical,antenna``). The base
 already meets slew and capacitance in sign-off, so the stage now runs without
-``repair_design`` (``SYNC_TOP_ECO_REPAIR_DESIGN = 0``). The second ECO stage
-(``2102513``) resized one cell, added two hold buffers and nine antenna
-diodes, and routed 10 nets again in 42 minutes. Its repair read setup
-+0.13 ns, but sign-off reads -0.06367 ns on the same two ``rpt_ready``
-endpoints. The stage saw neither below its 0.05 ns margin. A session that
-reads the base with sign-off's slow and fast SPEFs and the same constraints,
-in the flow's mode or in ``func``, with one corner or two, reads
--0.057 ns on ``rpt_data[31]``, so the stage's reading differs in how it loads
-the design. That was not traced.
+``repair_design`` (``SYNC_TOP_ECO_REPAIR_DESIGN = 0``).
+
+The second ECO stage (``2102513``) resized one cell, added two hold buffers
+and nine antenna diodes, and routed 10 nets again in 42 minutes. Sign-off
+then read -0.06367 ns on the two ``rpt_ready`` endpoints, which the stage had
+read at +0.05 ns or better, and its ``ir`` check stopped: the 688 SRAM output
+buffers had no supply nets, because ``global_connect`` skips dont_touch cells
+(ODB-0383) and the flow had made them dont_touch before its last
+``global_connect``. Both causes were found on the base database:
+
+* The stage sourced the constraints before it read sign-off's extraction, so
+  ``at_mean_arrival`` chose the port budgets' reference register on unextracted
+  clock nets (``u_cfg_regs/shadow_reference[219]``). With the extraction that
+  register is 0.2 ns early, and ``rpt_data[31]`` read +0.140 ns. Sourced after
+  the extraction, as in sign-off, the reference is
+  ``u_trk_cand/readback_data[21]`` and the path reads -0.057 ns, with one
+  corner or two.
+* Letting the held cells go for ``global_connect`` connects all 688.
+
+The stage now reads the extraction first, connects the supply pins of held
+cells and stops if any supply pin is left on no net, and writes
+``6_final.sdc``, which the top with the ECO partition reads. The third run of
+it (``a9480e0``) found 7 endpoints under its 0.05 ns margin (worst
+``rpt_data[31]`` at -0.057 ns, the others ``u_ingest_parser/sample_tail`` and
+``u_search2/scan_in[0]`` among them), resized three cells, added one hold
+buffer, and routed 12 nets again in 43 minutes. Its flow report on
+sign-off's extraction reads setup +0.0629 ns and hold +0.039 ns at fast, with
+no slew or capacitance pin over its limit.
