@@ -572,12 +572,12 @@ was not measured in that run.
      - ``t19_port_repairs.rst``
    * - T20
      - top
-     - base ``8bbd3ca``, ECO stage ``3c18110``, 8 threads
-     - T19's causes mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), synthesis to GDS in 93 minutes, then the ECO stage without ``repair_design`` (10 nets routed again)
-     - global route +0.044 after repair; base sign-off -0.0564 (2 of 16,932 endpoints); after the ECO stage -0.0637 (2, ``rpt_ready`` to ``u_rpt_mux/rpt_data``)
-     - -0.091
-     - +0.039 at fast
+     - base ``8bbd3ca``, ECO stage and sign-off ``a9480e0``, 8 threads
+     - T19's causes mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), synthesis to GDS in 93 minutes, then the ECO stage without ``repair_design``, reading the port budgets on sign-off's extraction (12 nets routed again)
+     - global route +0.044 after repair; base sign-off -0.0564 (2 of 16,932 endpoints, ``rpt_ready``); after the ECO stage +0.0792 (sign-off, every mode and corner met)
+     - 0
+     - +0.0390 at fast
      - 0
      - 0
-     - no SRAM slew or capacitance pin
+     - no slew, capacitance or fanout pin over its limit
      - ``t20_top_mends.rst``

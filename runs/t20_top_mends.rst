@@ -188,3 +188,76 @@ it (``a9480e0``) found 7 endpoints under its 0.05 ns margin (worst
 buffer, and routed 12 nets again in 43 minutes. Its flow report on
 sign-off's extraction reads setup +0.0629 ns and hold +0.039 ns at fast, with
 no slew or capacitance pin over its limit.
+
+Sign-off
+--------
+
+Full run with ``--record`` at ``a9480e0`` (variant ``eco``, ``-j 6``)::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail pss_search: build/signoff/pss_search/report.json says PASS, but changed since: rtl/hfb_ctrl.sv
+   figures: ... setup_slack_ns=0.079244 hold_slack_ns=0.038951 timed_endpoints=37762 ...
+   SIGNOFF FAIL sync_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18
+     - T19
+     - T20
+   * - setup at slow in ``func``
+     - -0.15523 ns, 1 endpoint
+     - -0.22253 ns, 41 endpoints
+     - +0.0792 ns
+   * - hold at fast
+     - +0.0385 ns
+     - +0.0386 ns
+     - +0.0390 ns
+   * - SRAM slew / capacitance pins
+     - 7 / 2
+     - 15 / 5
+     - 0 / 0
+   * - flat ``func`` hold at slow / typical / fast
+     - not run
+     - not met at fast (-0.043 ns)
+     - +0.044 / +0.024 / +0.008 ns
+   * - flat ``func`` setup at slow
+     - not run
+     - -0.2225 ns
+     - +0.100 ns
+   * - synthesis cells
+     - not read
+     - 39,171
+     - 39,230
+
+Flat timing (``make flat-sta``, sign-off's extraction of T20 after its ECO
+stage and of P5) passes in every mode and at every corner. Its fast hold
+figure, +0.008 ns, is the partition's own. The port paths that missed in T19
+now hold flat, with the budgets counted from the mean over both levels.
+
+With the ECO partition
+----------------------
+
+``make sync_top-pss-eco-run`` read T20 after its ECO stage with E13's views
+and found nothing to repair (hold +0.039 ns at fast, no setup miss of the
+top's own), so no cell changed and no net was routed again; the comparison
+passes with 59,449 of 59,449 cells in place. The target was called directly,
+since ``make sync_top-pss-eco`` first ran the base's final report again.
+
+Flat timing with E13 (``make flat-sta-eco``) misses only inside the
+partitions: ``func`` setup at slow -0.130 ns on 186 endpoints, E13's own
+paths (``u_energy/lane_k`` to the register files) in each copy. Hold meets in
+both modes at every corner (+0.043 / +0.024 / +0.009 ns at slow / typical /
+fast), and the crossings meet.
+
+The first sign-off run of the top with E13 was made while the ECO partition's
+own run was also under way. Its ``drc`` found no ECO partition report, and
+its ``rtl`` check failed on 344 registers and macro inputs of the write-data
+path, because the ECO's source copy (``make eco-src``) still held the earlier
+``hfb_ctrl.sv``. The copy was made again, and the runs were repeated in
+order.
