@@ -261,3 +261,19 @@ its ``rtl`` check failed on 344 registers and macro inputs of the write-data
 path, because the ECO's source copy (``make eco-src``) still held the earlier
 ``hfb_ctrl.sv``. The copy was made again, and the runs were repeated in
 order.
+
+The partition was then signed off again (``signoff run
+signoff/pss_search.toml -j 5``: SIGNOFF PASS, 29 passed), since its report
+predated the change to ``hfb_ctrl.sv``, and the top's full run with
+``--record`` was repeated on the same database (``-j 8``)::
+
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS sync_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ECO partition's run, repeated after ``make eco-src``, gives SIGNOFF OPEN
+(29 passed, open on its setup row, E13's -0.155 ns). The top with it was
+signed off only in part (``--only
+parasitics,slack,electrical,antenna,clocks,equiv,rtl,frozen,goals``): every
+timing, electrical, antenna, equivalence, rtl and frozen item passes, and
+``goals`` errs only for want of the figures of the groups left out. Its full
+run was not made.

@@ -4,9 +4,9 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 ![Routed sync_top, run T20](runs/sync_top_final_t20.png)
 
-Routed `sync_top` of run T20 after its ECO stage (`2102513`, variant `eco`; base `8bbd3ca`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T19 is in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` of run T20 after its ECO stage (`a9480e0`, variant `eco`; base `8bbd3ca`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T19 is in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The top's RTL carries six repairs at its ports (`79c6be9`), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`). Run T20 lays the top out from synthesis with the causes of T19's misses mended: each half-frame bank has its own write-data register, the SRAM clock pins hang on leaves of the register tree instead of the tree builder's padded macro tree, each SRAM data output drives one buffer beside the macro, and the flow repairs input-port hold against flat timing's earlier reference (`runs/t20_top_mends.rst`). Its ECO stage then repairs setup and hold on sign-off's extraction and routes 10 touched nets. TOP_VERDICT The partition `pss_search` is signed off (SIGNOFF PASS, P5). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass, and the top with it is open on that and on the top's own row (see below). Release 1.0 is commit `f1e89d0`; no later release is made.
+The design is **not signed off** as a whole: `sync_top` and `pss_search` pass, the late change does not. The top's RTL carries six repairs at its ports (`79c6be9`), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`). Run T20 lays the top out from synthesis with the causes of T19's misses mended: each half-frame bank has its own write-data register, the SRAM clock pins hang on leaves of the register tree instead of the tree builder's padded macro tree, each SRAM data output drives one buffer beside the macro, and the flow repairs input-port hold against flat timing's earlier reference (`runs/t20_top_mends.rst`). Its ECO stage then repairs setup and hold on sign-off's extraction and routes 12 touched nets. The top's full sign-off with `--record` (`a9480e0`) passes 29 groups, among them slack (setup +0.0792 ns at slow, hold +0.0390 ns at fast, both modes), electrical (no slew, capacitance or fanout pin over its limit), antenna, LVS, DRC, IR drop, equivalence, gate-level simulation and mutants; that first run failed only `levels`, since the partition's own report predated the change to `hfb_ctrl.sv`. With the partition signed off again (SIGNOFF PASS, 29 passed), a second full run of the top with `--record` gives SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record, so `sync_top` is signed off on its own; the design as a whole is not, since the partition's late change is open. Flat timing of T20 with P5 meets every mode and corner. The partition `pss_search` is signed off (SIGNOFF PASS, P5). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass; the top built with it changes no cell and passes its timing and electrical groups, and stays open on `levels` through E13 (see below). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -40,17 +40,17 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | fitted estimates (T17's extraction), setup repaired to 0.1 ns at global route (+0.117 ns there): sign-off -0.155 ns at slow in `func` on 1 of 16,213 endpoints (`scan_in[12]` to `u_search3`), every register-to-register path met; flow's final report on sign-off's extraction -0.049 ns; full sign-off: 27 passed, slack and electrical open, record failed (not recorded) | T18, `a14df74`, sign-off at `975a297` |
 | | | partition ECO with the failing chains straightened before the repair: repair ended at -0.31 ns in its estimate (E13 -0.01 ns), stopped before routing | E14, `0933efd` |
 | | | six port repairs, laid out once from synthesis: global route -0.27 ns after its repair (the candidate table's read); sign-off -0.2225 ns at slow in `func` on 41 of 16,287 endpoints (not met: 36 `u_trk_cand/read_q` from the table SRAM, whose clock arrives 1.26 ns after theirs, 4 `u_sched_ephem/delay_step`, 1 `u_cfg_regs/register_data`), +1.360 ns at typical, +2.115 ns at fast, reset recovery +0.512 ns at slow, `shift` met; full sign-off with `--record`: SIGNOFF OPEN, 28 passed | T19, `f36465f` |
-| | | the causes of T19's misses mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), laid out once from synthesis: global route +0.044 ns after its repair; base sign-off -0.0564 ns on 2 endpoints; after the ECO stage, sign-off -0.0637 ns at slow in `func` on 2 of 16,932 endpoints (not met: `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`, through the flow's port-hold delay cells), every register-to-register and SRAM path met (table read +0.630 ns), +1.4 ns or more at typical and fast | T20, base `8bbd3ca`, ECO `3c18110` |
-| hold | 0.05 ns uncertainty, every corner | T20 after its ECO stage: top +0.039 ns at fast (met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T20, T19, P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | FLAT_T20 T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T20; T19; G1; T16, `735fbe5` |
+| | | the causes of T19's misses mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), laid out once from synthesis: global route +0.044 ns after its repair; base sign-off -0.0564 ns on 2 endpoints (`rpt_ready` through the flow's port-hold delay cells); after the ECO stage, which now reads the port budgets on sign-off's extraction, sign-off +0.0792 ns at slow in `func` on 16,932 endpoints (met), every mode and corner met; table read +0.630 ns | T20, base `8bbd3ca`, ECO and sign-off `a9480e0` |
+| hold | 0.05 ns uncertainty, every corner | T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T20, T19, P5, T10 ECO, T15 |
+| flat timing of both levels | no negative slack, every mode and corner | T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T20; T19; G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
-| top size | 30,000 cells planned | T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T19, T8, T10 ECO |
+| top size | 30,000 cells planned | T20: 39,230 cells at synthesis (sign-off `synth_cells`), 1.074 mm2 of cells routed; T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T20, T19, T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
 | routing | no violation, no antenna violation | 0 violations after detailed route and 0 antenna violations at both levels; sign-off `routing` and `antenna` pass at both | P5, T8 |
-| slew, capacitance, fanout | the library's limits | partition met; top T20: no pin over a limit at any corner in either mode (met; `--only` runs of the base and of the ECO stage); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T20, T15, T10 ECO |
+| slew, capacitance, fanout | the library's limits | partition met; top T20: no pin over a limit at any corner in either mode (met; sign-off `electrical` 19 of 19 at `a9480e0`); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T20, T15, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top T19 63.9 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
@@ -67,9 +67,11 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
+| `sync_top` | T20 after its ECO stage (variant `eco`), full run with `--record` at `a9480e0`, `-j 6` | SIGNOFF FAIL: 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record | `levels` only: the partition's report was older than the change to `hfb_ctrl.sv`. The partition was signed off again (SIGNOFF PASS, 29 passed), and the second full run with `--record` (`-j 8`, same commit and database) gives SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record. Passed: lock, design, size, structure, bench, equiv, crossings, placement, antenna, coverage, grid, parasitics, electrical (19 of 19), slack (42 of 42: setup +0.0792 ns, hold +0.0390 ns), corners, constrained, exceptions, clocks, sdc, macros, routing, power, gatesim, lvs, ir, rtl, drc, mutants, goals; 16 figures recorded |
 | `sync_top` | T19 (base), full run with `--record` at `f36465f`, `-j 6` | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | setup -0.22253 ns at slow in `func` on 41 of 16,287 endpoints (36 the candidate table's read); slew at all three corners and capacitance at slow in both modes (15 and 5 SRAM pins); each item on its own pending row. Passed: lock, design, size, equiv, structure, crossings, placement, antenna, parasitics, corners, grid, bench, exceptions, clocks, constrained, sdc, coverage, power, gatesim, routing, lvs, macros, ir, drc, mutants, levels, goals |
 | `pss_search` | P5's flow rebuilt (`79c6be9`), full run, `-j 3` | SIGNOFF PASS: 29 passed | none; setup +0.0995 ns, hold +0.0081 ns, record passes |
 | `pss_search_eco` | E13 rebuilt (the same figures), full run at `0ee3b51`, `-j 4` | SIGNOFF OPEN: 29 passed; open: slack | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; record passes (E13's row). The run before that row (`-j 3`) gave SIGNOFF FAIL on the same item |
+| `sync_top_pss_eco` | T20 with E13 (`make sync_top-pss-eco-run`: no cell changed, compare PASS with 59,449 of 59,449 cells in place) at `a9480e0`, `--only parasitics,slack,electrical,antenna,clocks,equiv,rtl,frozen,goals`, `-j 4` | partial: 8 passed (equiv, frozen, antenna, electrical 19 of 19, parasitics, slack 42 of 42 with setup +0.0792 ns and hold +0.0390 ns, clocks, rtl); goals errs only for want of the figures that the groups left out make. The full run was not made this session: the ECO partition's run had to be repeated after its source copy was made again, and it ended (SIGNOFF OPEN, 29 passed, open on its setup row) too late for a full top run after it. | the top's items all pass; flat with E13 (`make flat-sta-eco`) misses only inside the partitions, `func` slow setup -0.130 ns on 186 endpoints (E13's own paths in each copy), hold met everywhere |
 | `sync_top_pss_eco` | T19 with E13 (`make sync_top-pss-eco`: 2 cells added, 2 nets routed again, compare PASS with 100% of the top's cells kept), full run with `--record` at `0ee3b51`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: slack, electrical; open: levels, before its rows; a `--only parasitics,slack,electrical,levels` run with the rows gives all four open | the top's own misses (setup -0.22214 ns on 41 endpoints, the same slew and capacitance pins); the ECO partition adds none; `levels`: the ECO partition's run is open. Flat with E13 (`make flat-sta-eco`): `func` slow setup -0.222 ns on 225 endpoints (the top's 41 and the ECO partition's miss in each copy), crossings met (+0.346 ns), `func` fast hold -0.049 ns and `shift` fast hold -0.083 ns from top input ports |
 | all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
 | `sync_top` ECO partition | T16 base with E13 (`make sync_top-pss-eco-run`, variant `pss_eco`), full run with `--record` at `9792789`, `-D start=base`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults, record | the top's own misses (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns, 30 slew and 2 capacitance pins); no capacitance pin added by E13's views; `levels`: E13's run fails. Flat with E13 (`make flat-sta-eco`): `func` slow -0.450 ns on 209 endpoints, crossings -0.089 ns, `shift` fast hold -0.057 ns |
@@ -97,10 +99,10 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Three changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The locked bench passes, the top's mutants pass (28 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, and the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19). On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top's timing, electrical, antenna, LVS, DRC and IR checks in sign-off (T20 after its ECO stage) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T20 (not in a release) is open in sign-off on setup at slow in `func`: -0.0637 ns on 2 of 16,932 endpoints, `rpt_ready` to `u_rpt_mux/rpt_data[31]` and `[0]`. Each path carries a delay cell of 0.79 to 0.86 ns that the flow's port-hold repair placed, since the flow repairs input hold 0.3 ns earlier than sign-off's budget so that flat timing holds. The top's ECO stage read both paths at +0.05 ns or better and left them; a session with sign-off's two SPEFs and the same constraints reads -0.057 ns, so the difference lies in how the stage loads the design, which was not traced. The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage now runs without it. The base flow places the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net, and only the ECO stage connects them. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be up to 843 um away. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T20 (not in a release) is signed off (second full run at `a9480e0`: SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net and only the ECO stage connects them; the final database is therefore the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage runs without it. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away, and the base holds 2,226 hold cells, 481 of them ending at SRAM pins. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-pss-eco-run` was run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
