@@ -71,6 +71,8 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | `sync_top` | T19 (base), full run with `--record` at `f36465f`, `-j 6` | SIGNOFF OPEN: 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults, record | setup -0.22253 ns at slow in `func` on 41 of 16,287 endpoints (36 the candidate table's read); slew at all three corners and capacitance at slow in both modes (15 and 5 SRAM pins); each item on its own pending row. Passed: lock, design, size, equiv, structure, crossings, placement, antenna, parasitics, corners, grid, bench, exceptions, clocks, constrained, sdc, coverage, power, gatesim, routing, lvs, macros, ir, drc, mutants, levels, goals |
 | `pss_search` | P5's flow rebuilt (`79c6be9`), full run, `-j 3` | SIGNOFF PASS: 29 passed | none; setup +0.0995 ns, hold +0.0081 ns, record passes |
 | `pss_search_eco` | E13 rebuilt (the same figures), full run at `0ee3b51`, `-j 4` | SIGNOFF OPEN: 29 passed; open: slack | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; record passes (E13's row). The run before that row (`-j 3`) gave SIGNOFF FAIL on the same item |
+| `pss_search` | P5 (`signoff run -j 5` at `a9480e0`, after the change to `hfb_ctrl.sv` left its report stale for the top's `levels`) | SIGNOFF PASS: 29 passed | none |
+| `pss_search_eco` | E13 at `a9480e0` after `make eco-src` (`-j 6`) | SIGNOFF OPEN: 29 passed; open: slack | setup -0.155 ns at slow on its pending row |
 | `sync_top_pss_eco` | T20 with E13 (`make sync_top-pss-eco-run`: no cell changed, compare PASS with 59,449 of 59,449 cells in place) at `a9480e0`, `--only parasitics,slack,electrical,antenna,clocks,equiv,rtl,frozen,goals`, `-j 4` | partial: 8 passed (equiv, frozen, antenna, electrical 19 of 19, parasitics, slack 42 of 42 with setup +0.0792 ns and hold +0.0390 ns, clocks, rtl); goals errs only for want of the figures that the groups left out make. The full run was not made this session: the ECO partition's run had to be repeated after its source copy was made again, and it ended (SIGNOFF OPEN, 29 passed, open on its setup row) too late for a full top run after it. | the top's items all pass; flat with E13 (`make flat-sta-eco`) misses only inside the partitions, `func` slow setup -0.130 ns on 186 endpoints (E13's own paths in each copy), hold met everywhere |
 | `sync_top_pss_eco` | T19 with E13 (`make sync_top-pss-eco`: 2 cells added, 2 nets routed again, compare PASS with 100% of the top's cells kept), full run with `--record` at `0ee3b51`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: slack, electrical; open: levels, before its rows; a `--only parasitics,slack,electrical,levels` run with the rows gives all four open | the top's own misses (setup -0.22214 ns on 41 endpoints, the same slew and capacitance pins); the ECO partition adds none; `levels`: the ECO partition's run is open. Flat with E13 (`make flat-sta-eco`): `func` slow setup -0.222 ns on 225 endpoints (the top's 41 and the ECO partition's miss in each copy), crossings met (+0.346 ns), `func` fast hold -0.049 ns and `shift` fast hold -0.083 ns from top input ports |
 | all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
