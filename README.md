@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` of run T20 after its ECO stage (`a9480e0`, variant `eco`; base `8bbd3ca`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T19 is in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off** as a whole: `sync_top` and `pss_search` pass, the late change does not. The top's RTL carries six repairs at its ports (`79c6be9`), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`). Run T20 lays the top out from synthesis with the causes of T19's misses mended: each half-frame bank has its own write-data register, the SRAM clock pins hang on leaves of the register tree instead of the tree builder's padded macro tree, each SRAM data output drives one buffer beside the macro, and the flow repairs input-port hold against flat timing's earlier reference (`runs/t20_top_mends.rst`). Its ECO stage then repairs setup and hold on sign-off's extraction and routes 12 touched nets. The top's full sign-off with `--record` (`a9480e0`) passes 29 groups, among them slack (setup +0.0792 ns at slow, hold +0.0390 ns at fast, both modes), electrical (no slew, capacitance or fanout pin over its limit), antenna, LVS, DRC, IR drop, equivalence, gate-level simulation and mutants; that first run failed only `levels`, since the partition's own report predated the change to `hfb_ctrl.sv`. With the partition signed off again (SIGNOFF PASS, 29 passed), a second full run of the top with `--record` gives SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record, so `sync_top` is signed off on its own; the design as a whole is not, since the partition's late change is open. Flat timing of T20 with P5 meets every mode and corner. The partition `pss_search` is signed off (SIGNOFF PASS, P5). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass; the top built with it changes no cell and passes its timing and electrical groups, and stays open on `levels` through E13 (see below). Release 1.0 is commit `f1e89d0`; no later release is made.
+The design is **not signed off** as a whole: `sync_top` and `pss_search` pass, the late change does not. The top's RTL carries six repairs at its ports (`79c6be9`), each with a port-fault test that fails on the RTL before them (`make faults-before`) and passes after (`make faults`). Run T20 lays the top out from synthesis with the causes of T19's misses mended: each half-frame bank has its own write-data register, the SRAM clock pins hang on leaves of the register tree instead of the tree builder's padded macro tree, each SRAM data output drives one buffer beside the macro, and the flow repairs input-port hold against flat timing's earlier reference (`runs/t20_top_mends.rst`). Its ECO stage then repairs setup and hold on sign-off's extraction and routes 12 touched nets. The top's full sign-off with `--record` (`a9480e0`) passes 29 groups, among them slack (setup +0.0792 ns at slow, hold +0.0390 ns at fast, both modes), electrical (no slew, capacitance or fanout pin over its limit), antenna, LVS, DRC, IR drop, equivalence, gate-level simulation and mutants; that first run failed only `levels`, since the partition's own report predated the change to `hfb_ctrl.sv`. With the partition signed off again (SIGNOFF PASS, 29 passed), a second full run of the top with `--record` gives SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record, so `sync_top` is signed off on its own; the design as a whole is not, since the partition's late change is open. Flat timing of T20 with P5 meets every mode and corner. The partition `pss_search` is signed off (SIGNOFF PASS, P5). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass; the top built with it changes no cell and passes its timing and electrical groups in a partial run; its full sign-off was not run this time (see below). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -104,7 +104,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top's timing, electrical, antenna, LVS, DRC and IR checks in sign-off (T20 after its ECO stage) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T20 (not in a release) is signed off (second full run at `a9480e0`: SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net and only the ECO stage connects them; the final database is therefore the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage runs without it. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away, and the base holds 2,226 hold cells, 481 of them ending at SRAM pins. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-pss-eco-run` was run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T20 (not in a release) is signed off (second full run at `a9480e0`: SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net and only the ECO stage connects them; the final database is therefore the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage runs without it. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away, and the base holds 2,226 hold cells, 481 of them ending at SRAM pins. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-pss-eco-run` was run directly here. The full sign-off of the top with the ECO partition (`sync_top_pss_eco`) on T20 was not run; only its timing, electrical, antenna, equivalence, rtl and frozen groups were. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
