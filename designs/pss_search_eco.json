@@ -45,6 +45,7 @@
       "build/eco/src/rtl/rpt_mux.sv",
       "build/eco/src/rtl/sync_top.sv",
       "build/eco/src/tb/sync_ref_pkg.sv",
+      "build/eco/src/tb/sync_table_pkg.sv",
       "build/eco/src/tb/sync_model_pkg.sv",
       "build/eco/src/tb/sync_stim_pkg.sv",
       "build/eco/src/tb/fe_driver.sv",

@@ -45,6 +45,7 @@
     "top": "sync_top_tb",
     "files": [
       "tb/sync_ref_pkg.sv",
+      "tb/sync_table_pkg.sv",
       "tb/sync_model_pkg.sv",
       "tb/sync_stim_pkg.sv",
       "tb/fe_driver.sv",

@@ -45,6 +45,7 @@
     "top": "sync_top_tb",
     "files": [
       "build/eco/src/tb/sync_ref_pkg.sv",
+      "build/eco/src/tb/sync_table_pkg.sv",
       "build/eco/src/tb/sync_model_pkg.sv",
       "build/eco/src/tb/sync_stim_pkg.sv",
       "build/eco/src/tb/fe_driver.sv",

@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-TB_PACKAGES = ["tb/sync_ref_pkg.sv", "tb/sync_model_pkg.sv", "tb/sync_stim_pkg.sv",
+TB_PACKAGES = ["tb/sync_ref_pkg.sv", "tb/sync_table_pkg.sv", "tb/sync_model_pkg.sv", "tb/sync_stim_pkg.sv",
                "tb/fe_driver.sv", "tb/rpt_sink.sv"]
 SRAM_MODELS = ["RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x48_c2_bm_bist.v",
                "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]

@@ -1,6 +1,7 @@
 module sync_top_tb;
 
   import sync_ref_pkg::*;
+  import sync_table_pkg::*;
   import sync_model_pkg::*;
   import sync_stim_pkg::*;
 

@@ -1,0 +1,73 @@
+// candidate table entry rule: the reference for the table's readbacks and candidates
+package sync_table_pkg;
+
+  class cand_table;
+    logic [47:0] entry[256];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int a = 0; a < 256; a++)
+        entry[a] = 48'h0;
+    endfunction
+
+    function void update(logic [31:0] word, int doppler_index, int rate_index, int shift,
+                         int half_frame, int threshold);
+      int sum;
+      int offset;
+      int pss;
+      longint gain;
+      longint score;
+      logic [47:0] stored;
+      logic [6:0] doppler_bits;
+      logic [6:0] rate_bits;
+      sum = int'(word[17:0]);
+      offset = int'(word[26:18]);
+      pss = int'(word[28:27]);
+      if (sum <= threshold)
+        return;
+      gain = (longint'(sum) << (2 * shift)) >> 6;
+      doppler_bits = 7'(doppler_index);
+      rate_bits = 7'(rate_index);
+      stored = entry[offset >> 1];
+      score = longint'(stored[41:18]);
+      if (stored[0] && stored[2:1] == 2'(pss) && stored[3] == offset[0] && stored[10:4] == doppler_bits &&
+          stored[17:11] == rate_bits) begin
+        score = score - (score >> 3) + gain;
+        if (score > 24'hffffff)
+          score = 24'hffffff;
+        stored[41:18] = 24'(score);
+        stored[47:44] = 4'(half_frame);
+      end else if (!stored[0] || gain > score) begin
+        if (gain > 24'hffffff)
+          gain = 24'hffffff;
+        stored = {4'(half_frame), 1'b0, 1'b0, 24'(gain), rate_bits, doppler_bits, offset[0], 2'(pss), 1'b1};
+      end else begin
+        score = score - (score >> 3);
+        stored[41:18] = 24'(score);
+      end
+      entry[offset >> 1] = stored;
+    endfunction
+
+    // best fresh entry, lowest index on a tie; -1 for none
+    function int best(int half_frame);
+      int chosen;
+      longint top;
+      chosen = -1;
+      top = -1;
+      for (int a = 0; a < 256; a++) begin
+        logic [3:0] age;
+        age = 4'(half_frame) - entry[a][47:44];
+        if (entry[a][0] && age < 4 && longint'(entry[a][41:18]) > top) begin
+          top = longint'(entry[a][41:18]);
+          chosen = a;
+        end
+      end
+      return chosen;
+    endfunction
+  endclass
+
+
+endpackage
