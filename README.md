@@ -73,7 +73,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 | `pss_search_eco` | E13 rebuilt (the same figures), full run at `0ee3b51`, `-j 4` | SIGNOFF OPEN: 29 passed; open: slack | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; record passes (E13's row). The run before that row (`-j 3`) gave SIGNOFF FAIL on the same item |
 | `pss_search` | P5 (`signoff run -j 5` at `a9480e0`, after the change to `hfb_ctrl.sv` left its report stale for the top's `levels`) | SIGNOFF PASS: 29 passed | none |
 | `pss_search_eco` | E13 at `a9480e0` after `make eco-src` (`-j 6`) | SIGNOFF OPEN: 29 passed; open: slack | setup -0.155 ns at slow on its pending row |
-| `sync_top_pss_eco` | T20 with E13 (`make sync_top-pss-eco-run`: no cell changed, compare PASS with 59,449 of 59,449 cells in place) at `a9480e0`, `--only parasitics,slack,electrical,antenna,clocks,equiv,rtl,frozen,goals`, `-j 4` | partial: 8 passed (equiv, frozen, antenna, electrical 19 of 19, parasitics, slack 42 of 42 with setup +0.0792 ns and hold +0.0390 ns, clocks, rtl); goals errs only for want of the figures that the groups left out make. The full run was not made this session: the ECO partition's run had to be repeated after its source copy was made again, and it ended (SIGNOFF OPEN, 29 passed, open on its setup row) too late for a full top run after it. | the top's items all pass; flat with E13 (`make flat-sta-eco`) misses only inside the partitions, `func` slow setup -0.130 ns on 186 endpoints (E13's own paths in each copy), hold met everywhere |
+| `sync_top_pss_eco` | T20 with E13 (`make sync_top-pss-eco-run`: no cell changed, compare PASS with 59,449 of 59,449 cells in place), layout at `a9480e0`, full run with `--record` at `42e39b2` (the bench's table reference moved to its own package, no RTL change), `-j 8` | SIGNOFF OPEN: 30 passed; open: levels; not applicable: rebuilt, faults, record | setup +0.0792 ns at slow, hold +0.0390 ns at fast, electrical 19 of 19, lvs, drc, ir, equiv, gatesim, mutants pass; `levels`: the ECO partition's run is open on its setup row (E13). Flat with E13 (`make flat-sta-eco`) misses only inside the partitions, `func` slow setup -0.130 ns on 186 endpoints (E13's own paths in each copy), hold met everywhere |
 | `sync_top_pss_eco` | T19 with E13 (`make sync_top-pss-eco`: 2 cells added, 2 nets routed again, compare PASS with 100% of the top's cells kept), full run with `--record` at `0ee3b51`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: slack, electrical; open: levels, before its rows; a `--only parasitics,slack,electrical,levels` run with the rows gives all four open | the top's own misses (setup -0.22214 ns on 41 endpoints, the same slew and capacitance pins); the ECO partition adds none; `levels`: the ECO partition's run is open. Flat with E13 (`make flat-sta-eco`): `func` slow setup -0.222 ns on 225 endpoints (the top's 41 and the ECO partition's miss in each copy), crossings met (+0.346 ns), `func` fast hold -0.049 ns and `shift` fast hold -0.083 ns from top input ports |
 | all four | R1, release 1.0 (`f1e89d0`), `--release` | see Release 1.0 above: `pss_search` PASS; `sync_top` FAIL (slack, electrical); `pss_search_eco` FAIL (slack); `sync_top_pss_eco` FAIL (slack, electrical, levels) | as listed there |
 | `sync_top` ECO partition | T16 base with E13 (`make sync_top-pss-eco-run`, variant `pss_eco`), full run with `--record` at `9792789`, `-D start=base`, `-j 6` | SIGNOFF FAIL: 28 passed; failed: slack, electrical, levels; not applicable: rebuilt, faults, record | the top's own misses (setup -0.4495 ns on 6 endpoints, hold -0.0017 ns, 30 slew and 2 capacitance pins); no capacitance pin added by E13's views; `levels`: E13's run fails. Flat with E13 (`make flat-sta-eco`): `func` slow -0.450 ns on 209 endpoints, crossings -0.089 ns, `shift` fast hold -0.057 ns |
@@ -104,7 +104,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top's timing, electrical, antenna, LVS, DRC and IR checks in sign-off (T20 after its ECO stage) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T20 (not in a release) is signed off (second full run at `a9480e0`: SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net and only the ECO stage connects them; the final database is therefore the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage runs without it. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away, and the base holds 2,226 hold cells, 481 of them ending at SRAM pins. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-pss-eco-run` was run directly here. The full sign-off of the top with the ECO partition (`sync_top_pss_eco`) on T20 was not run; only its timing, electrical, antenna, equivalence, rtl and frozen groups were. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T20 (not in a release) is signed off (second full run at `a9480e0`: SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so the base database leaves their supply pins on no net and only the ECO stage connects them; the final database is therefore the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The first ECO stage with `repair_design` failed sign-off (-0.586 ns, 34 slew pins) and the stage runs without it. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away, and the base holds 2,226 hold cells, 481 of them ending at SRAM pins. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-pss-eco-run` was run directly here. The top with the ECO partition (`sync_top_pss_eco`) on T20 gives SIGNOFF OPEN (30 passed), open only on the ECO partition's `levels` row. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
