@@ -276,4 +276,12 @@ signed off only in part (``--only
 parasitics,slack,electrical,antenna,clocks,equiv,rtl,frozen,goals``): every
 timing, electrical, antenna, equivalence, rtl and frozen item passes, and
 ``goals`` errs only for want of the figures of the groups left out. Its full
-run was not made.
+run followed in the next session, at ``42e39b2`` (the bench's table reference
+in a package of its own, the RTL unchanged), on the same database
+(``signoff run signoff/sync_top_pss_eco.toml -j 8 --record``)::
+
+   PASS  lvs          12 of 12 items passed, 1113 s
+   SIGNOFF OPEN sync_top_pss_eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+
+``levels`` is open only because the ECO partition's own run is open on E13's
+setup row.
