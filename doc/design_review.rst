@@ -511,3 +511,30 @@ three flow changes, laid out once as run T20.
      - serious
      - The flow repairs input hold against a minimum delay 0.3 ns earlier than sign-off's budget.
      - ``make flat-sta`` on T20; the delay cells cost ``rpt_ready`` its setup (open, ``signoff/pending``)
+
+Candidate table rule
+--------------------
+
+A case worked through the top's RTL at ``42e39b2`` with a steady, strong cell
+on a grid that the correlation resolves. The mend is one RTL change in
+``trk_cand``, laid out once as run T21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - Z1
+     - Every hypothesis of a cell updates the same entry. A weaker peak of another key took 1/8 of the score, and a peak above what was left replaced the key, so along the walk the neighbours wore the strongest key down. With nine Doppler steps, the scans confirmed a key of the first round in most half-frames, and Cf settled about two steps from the cell.
+     - serious
+     - A new key starts at 8G, the score that a steady run of its peaks reaches. Another key replaces the entry only when 8G exceeds the score, and a weaker peak of another key leaves the entry unchanged.
+     - ``strong_hypothesis`` of ``make faults``, which fails on ``42e39b2``; locked bench; trk_cand unit bench
+   * - Z2
+     - The scan of a period follows its first round, so the first scan after a cell appears sees only the grid's first four hypotheses, and the first correction after reset can load one of them.
+     - minor
+     - None. A scan after the round that completes the grid's first walk confirms too late in periods of three rounds, and loses corrections that the locked testbench requires (tests ``acquire`` and ``config_timing``). The loop halves Cf's error each half-frame after that.
+     - ``strong_hypothesis`` (last Cf within 1/16 step of +1 to +2 steps after eight half-frames)

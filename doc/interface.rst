@@ -653,9 +653,18 @@ searched half-frame, so energies of different gains are comparable. The key is
 
 * Same key in a valid entry: score = score - (score >> 3) + G (saturating),
   half-frame field updated, stale bit clear.
-* Invalid entry, or G > score: the entry is replaced by the new key with
-  score G and the confirmed and stale bits clear.
-* Otherwise: score = score - (score >> 3).
+* Invalid entry, or another key with 8G > score: the entry is replaced by the
+  new key with score 8G (saturating) and the confirmed and stale bits clear.
+* Another key with 8G <= score: the entry is unchanged.
+
+A steady run of peaks of energy G brings its key's score to 8G, so a score
+stands for eight times the recent mean of its key's peaks, and a new key
+starts at that level. All hypotheses of one cell update the same entry, and
+another hypothesis takes it only with a peak stronger than the held key's
+mean. The entry thus keeps the cell's strongest hypothesis from one
+half-frame to the next, in whatever order the walk reaches it, and its score
+combines that hypothesis' peaks. The Doppler index and the rate index are
+both part of the key and follow the same rule.
 
 Peaks are served one every two cycles, round robin over the four ports
 starting at partition 0. Each takes a read and, three cycles after it, a
@@ -884,7 +893,11 @@ Further rules
   half-frame that starts with the configuration incomplete gets no replay
   period.
 * The table scan of a period starts when the sixteenth peak word of the
-  period's first round has been served.
+  period's first round has been served. The first scan after a cell appears
+  therefore sees only the grid's first four hypotheses, and the first
+  correction after reset can carry one of them. Later scans see the entries
+  that the earlier periods' complete walks left, which hold the cell's
+  strongest hypothesis.
 * A confirmation request is taken only while a period is open, and is dropped
   when its last sample lies past index 19,839 of the two halves or when the
   period closes first. It runs at the next round boundary once its samples

@@ -192,14 +192,22 @@ a buffer, and those buffers).
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout. The one functional change to the partition since, the saturating lane
-sum, is described under Saturating-sum ECO. The top's RTL has changed twice
-after the freeze, each time laid out again from synthesis: the select stage
-takes banks 2 and 7 in sample registers of their own (``a15515f``, for
-timing), and six repairs at the ports follow the interface document, which
-states each rule (the end of a period at a slip, ``rpt_valid`` that does not
-wait for ``rpt_ready``, the stale bit of the candidate table, the confirmed
-bit set only on the candidate's key, the delay sum wide enough for every
-step, and the replay latency check, which never looks back across a reset).
+sum, is described under Saturating-sum ECO. The top's RTL has changed four
+times after the freeze, each time laid out again from synthesis:
+
+* the select stage takes banks 2 and 7 in sample registers of their own
+  (``a15515f``, for timing);
+* six repairs at the ports follow the interface document, which states each
+  rule (the end of a period at a slip, ``rpt_valid`` that does not wait for
+  ``rpt_ready``, the stale bit of the candidate table, the confirmed bit set
+  only on the candidate's key, the delay sum wide enough for every step, and
+  the replay latency check, which never looks back across a reset);
+* each bank of the buffer has its own write-data register and clock gate
+  (``679fd0e``, for SRAM input slew, with no change at the ports);
+* the candidate table's update rule keeps the cell's strongest hypothesis
+  across half-frames, as the interface document's Candidate table section
+  states (a new key starts at eight times its peak energy, and a weaker peak
+  of another key leaves the entry unchanged).
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
 the top four of its own, which the stitch balances over the top's 7,543 scan

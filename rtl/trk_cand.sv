@@ -188,7 +188,7 @@ module trk_cand
   logic stored_valid;
   logic [23:0] stored_score;
   logic same_key;
-  logic [23:0] score_gain;
+  logic [23:0] new_score;
   logic [24:0] addend_score;
   logic [24:0] addend_gain;
   logic [24:0] addend_decay;
@@ -207,8 +207,8 @@ module trk_cand
 
   assign same_key_read = read_q[0] && read_q[17:1] == s1_key;
   assign same_key_last = last_data[0] && last_data[17:1] == s1_key;
-  assign gain_above_read = s1_gain > read_q[41:18];
-  assign gain_above_last = s1_gain > last_data[41:18];
+  assign gain_above_read = {s1_gain, 3'b000} > {3'b000, read_q[41:18]};
+  assign gain_above_last = {s1_gain, 3'b000} > {3'b000, last_data[41:18]};
   assign aged_read = read_q[0] && 4'(sweep_half_frame - read_q[47:44]) >= 4'd12;
   assign aged_last = last_data[0] && 4'(sweep_half_frame - last_data[47:44]) >= 4'd12;
 
@@ -218,11 +218,11 @@ module trk_cand
   assign same_key = forward_hit ? same_key_last : same_key_read;
   assign gain_above = forward_hit ? gain_above_last : gain_above_read;
   assign aged = forward_hit ? aged_last : aged_read;
-  assign score_gain = same_key ? s1_gain : '0;
+  assign new_score = |s1_gain[23:21] ? '1 : {s1_gain[20:0], 3'b000};
 
-  // score - (score >> 3) + gain, or the plain decay with a zero gain
+  // score - (score >> 3) + gain
   assign addend_score = {1'b0, stored_score};
-  assign addend_gain = {1'b0, score_gain};
+  assign addend_gain = {1'b0, s1_gain};
   assign addend_decay = ~{4'd0, stored_score[23:3]};
 
   always_comb begin
@@ -242,7 +242,9 @@ module trk_cand
       base[47:44] = s1_half_frame;
       base[STALE_BIT] = 1'b0;
     end else if (!stored_valid || gain_above) begin
-      base = {s1_half_frame, 2'b00, s1_gain, s1_key, 1'b1};
+      base = {s1_half_frame, 2'b00, new_score, s1_key, 1'b1};
+      keep_score = 1'b1;
+    end else begin
       keep_score = 1'b1;
     end
   end

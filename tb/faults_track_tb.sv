@@ -417,6 +417,133 @@ module faults_track_tb;
              correction_words[0], correction_cycles[0], rounds_at_read, seen, expected, cycle);
   endtask
 
+  // A steady, strong cell on a nine-step grid, whose peak at offset 318 is largest at i = +1 or +2. The front end
+  // removes the newest correction from each half-frame that it sends. The first scan sees only i = -4 to -1, so
+  // the first correction can load another key, and Cf then halves its error each half-frame (K1 = 1). From
+  // half-frame 1 on, each confirmed key must be +1 or +2 and hold its entry, and the last Cf must lie within 1/16
+  // step of +1 to +2 steps.
+  task automatic test_strong_hypothesis();
+    localparam int STEP = 4095 * 16;
+    localparam int ENTRY = 159;
+    logic [31:0] words[];
+    logic [47:0] latest;
+    logic [47:0] seen;
+    int applied;
+    int shift;
+    int removed;
+    int serial;
+    int key_of[int];
+    int held_from[int];
+    int last_key;
+    int last_change;
+    int frequency;
+    string list;
+    watchdog_cycles = 2_400_000;
+    cfg.delay = 4348 * 1024;
+    cfg.delay_step = 0;
+    cfg.delay_accel = 0;
+    cfg.doppler = 58414;
+    cfg.doppler_step = 0;
+    cfg.rate = 0;
+    cfg.doppler_spacing = 4095;
+    cfg.doppler_span = 4;
+    cfg.rate_span = 0;
+    cfg.rate_spacing = 0;
+    cfg.peak_threshold = 3000;
+    cfg.sss_threshold = 4000;
+    cfg.ssb_code = 0;
+    cfg.gain_phase = 1;
+    cfg.sss_distance = 274;
+    cfg.gain_rate = 15;
+    cfg.agc_target = 576000;
+    signal.pss_id = 2;
+    signal.position = 4410;
+    signal.sss_distance = 274;
+    signal.amplitude = 40.0;
+    signal.noise = 5.0;
+    signal.doppler = cfg.doppler + 2 * STEP;
+    track_table = 1;
+    release_reset(4);
+    send_config();
+
+    applied = 0;
+    shift = 0;
+    removed = 0;
+    serial = 0;
+    last_key = 99;
+    last_change = -1;
+    for (int h = 0; h < 8; h++) begin
+      while (u_fe.pending() > 600)
+        step();
+      u_fe.sample_gap = h < 6 ? 3 : 144;
+      if (correction_words.size() > applied) begin
+        applied = correction_words.size();
+        latest = correction_words[applied - 1];
+        shift = sign_extend(latest[19:0], 20) >>> 6;
+        removed = sign_extend(latest[43:20], 24);
+        serial = int'(latest[47:44]);
+      end
+      $display("strong_hypothesis: half-frame %0d at cycle %0d, last peaks of %0d, %0d corrections", h, cycle,
+               last_peak_half_frame, correction_words.size());
+      single_packet(TYPE_FRAME, serial, words);
+      u_fe.push_packet(words);
+      signal.half_frame(h, shift, removed, HALF_FRAME, words);
+      u_fe.push_samples(words);
+    end
+    while (last_peak_half_frame < 7 || u_fe.pending() > 0)
+      step();
+    step(30_000);
+
+    // key of each correction against the loop rule, and the half-frame since which the key held its entry
+    list = "";
+    for (int n = 0; n < correction_words.size(); n++) begin
+      bit matched;
+      matched = 0;
+      for (int i = -4; i <= 4 && !matched; i++) begin
+        loop_model trial;
+        trial = loop.copy();
+        if (trial.confirm(318, i, cfg.doppler_spacing, cfg.gain_phase, cfg.gain_rate) == correction_words[n]) begin
+          loop = trial;
+          matched = 1;
+          key_of[correction_periods[n]] = i;
+          if (i != last_key) begin
+            last_key = i;
+            last_change = correction_periods[n];
+          end
+          held_from[correction_periods[n]] = last_change;
+        end
+      end
+      frequency = sign_extend(correction_words[n][43:20], 24);
+      if (!matched) begin
+        fault($sformatf("correction %012h in the period of half-frame %0d matches no key of offset 318",
+                        correction_words[n], correction_periods[n]));
+        break;
+      end
+      list = {list, $sformatf(" %0d:i%0d/Cf%0d", correction_periods[n], key_of[correction_periods[n]], frequency)};
+    end
+    $display("strong_hypothesis: corrections by period:%s", list);
+
+    for (int h = 1; h < 8; h++)
+      if (!key_of.exists(h))
+        fault($sformatf("no correction in the period of half-frame %0d, expected one in every period", h));
+      else if (key_of[h] != 1 && key_of[h] != 2)
+        fault($sformatf("key i = %0d confirmed in the period of half-frame %0d, expected +1 or +2, the cell's strongest",
+                        key_of[h], h));
+    if (key_of.exists(7) && held_from[7] > 5)
+      fault($sformatf("the key of half-frame 7 was first confirmed in half-frame %0d, expected it held since half-frame 5 or earlier",
+                      held_from[7]));
+    if (correction_words.size() > 0 && (frequency < STEP - STEP / 16 || frequency > 2 * STEP))
+      fault($sformatf("last Cf %0d, expected within 1/16 step of +1 to +2 steps (%0d to %0d)", frequency,
+                      STEP - STEP / 16, 2 * STEP));
+
+    send_read(9'h100 + ENTRY, 1);
+    wait_readback(9'h100 + ENTRY, seen);
+    if (seen[17:0] !== table_model.entry[ENTRY][17:0] || seen[41:18] !== table_model.entry[ENTRY][41:18])
+      fault($sformatf("entry %0d reads %012h, expected %012h", ENTRY, seen, table_model.entry[ENTRY]));
+    $display("FIGURE strong_hypothesis: %0d corrections, last Cf %0d, entry %0d %012h (i %0d, score %0d), %0d cycles",
+             correction_words.size(), frequency, ENTRY, seen, sign_extend(seen[10:4], 7), seen[41:18], cycle);
+  endtask
+
   // resets of one edge or none while a round replays, each followed by the configuration and a window
   task automatic test_short_reset(bit bypass);
     logic [31:0] words[];
@@ -535,6 +662,7 @@ module faults_track_tb;
     case (test_name)
       "stale_entry": test_stale_entry();
       "confirm_key": test_confirm_key();
+      "strong_hypothesis": test_strong_hypothesis();
       "short_reset": test_short_reset(0);
       "short_reset_test": test_short_reset(1);
       default: fault($sformatf("unknown test %s", test_name));

@@ -40,13 +40,11 @@ package sync_table_pkg;
           score = 24'hffffff;
         stored[41:18] = 24'(score);
         stored[47:44] = 4'(half_frame);
-      end else if (!stored[0] || gain > score) begin
-        if (gain > 24'hffffff)
-          gain = 24'hffffff;
-        stored = {4'(half_frame), 1'b0, 1'b0, 24'(gain), rate_bits, doppler_bits, offset[0], 2'(pss), 1'b1};
-      end else begin
-        score = score - (score >> 3);
-        stored[41:18] = 24'(score);
+      end else if (!stored[0] || 8 * gain > score) begin
+        score = 8 * gain;
+        if (score > 24'hffffff)
+          score = 24'hffffff;
+        stored = {4'(half_frame), 1'b0, 1'b0, 24'(score), rate_bits, doppler_bits, offset[0], 2'(pss), 1'b1};
       end
       entry[offset >> 1] = stored;
     endfunction
