@@ -224,7 +224,10 @@ def thresholds(blocks, run, truth):
     """Peak threshold of a run between the true key's sums and every other served sum, and SSS
     threshold at half the least true SSS sum. Doppler neighbours are only a few percent weaker, so
     the next one in the walk (i + 1) may also pass when it is weaker than the true key in its own
-    half-frame: it then only decays the entry, which keeps the true key once it has entered."""
+    half-frame. The walk serves it after the true key, and it leaves the entry unchanged while 8 x
+    its scaled energy is not above the score. A true key that enters in that half-frame has 8 x
+    its own energy as its score, so the neighbour cannot take its entry; first_correction checks
+    that the entry keeps the true key once it has entered."""
     true_sums, other_sums, sss_sums = [], [], []
     for record_run, record in periods_of(blocks):
         if record_run != run:
@@ -249,6 +252,20 @@ def thresholds(blocks, run, truth):
     return (low + high) // 2, min(sss_sums) // 2, (low, high, min(sss_sums))
 
 
+def apply_keeping_truth(table, result, record, peak_threshold, true_key):
+    """Apply a round to the table and check that an entry holding the true (offset, pss, i, j)
+    still holds it: another key takes it only with 8 x its scaled energy above the score."""
+    offset, pss, i, j = true_key
+
+    def holds():
+        entry = table.entries[offset >> 1]
+        return entry.valid and entry.key == (pss, offset & 1, i, j)
+
+    entered = holds()
+    table.apply_round(result, record.shift, record.number, peak_threshold)
+    assert not entered or holds(), f"half-frame {record.number}: another key takes the true entry"
+
+
 def first_correction(blocks, run, truth):
     """Candidate, first correction and the half-frame of its period. In every period the table takes
     the first round, is scanned, and then takes the rest of one grid walk; the scanned entry is
@@ -267,7 +284,7 @@ def first_correction(blocks, run, truth):
             search_round(contents, record.start, index, search, record.doppler, record.rate)
             for index in range(math.ceil(search.grid_size / 4))
         ]
-        table.apply_round(rounds[0], record.shift, record.number, peak_threshold)
+        apply_keeping_truth(table, rounds[0], record, peak_threshold, truth(run, record))
 
         index = table.scan(record.number)
         if index is not None and track.ssb_half_frame(record.number):
@@ -286,7 +303,7 @@ def first_correction(blocks, run, truth):
                     return run, offset, entry.doppler_index, correction.word, record.number
 
         for result in rounds[1:]:
-            table.apply_round(result, record.shift, record.number, peak_threshold)
+            apply_keeping_truth(table, result, record, peak_threshold, truth(run, record))
     raise AssertionError("no confirmation")
 
 

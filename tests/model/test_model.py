@@ -247,38 +247,83 @@ def test_sss_request_past_the_other_half_is_dropped():
 # candidate table
 
 
-def test_table_replace_decay_saturate():
+def test_table_new_key_starts_at_eight_gains_and_same_key_accumulates():
     table = CandidateTable()
     peak = peak_word(1000, 7, 1, 0, 0)
     assert table.update(peak, 2, -1, 2, 5, threshold=0)
-    assert table.entries[3] == Entry(True, 1, 1, 2, -1, 250, False, 5)
+    assert table.entries[3] == Entry(True, 1, 1, 2, -1, 8 * 250, False, 5)
 
+    # a steady run of the same gain keeps the score at eight gains
     table.update(peak, 2, -1, 2, 6, threshold=0)
-    assert table.entries[3].score == 250 - 31 + 250 and table.entries[3].half_frame == 6
+    assert table.entries[3] == Entry(True, 1, 1, 2, -1, 2000 - 250 + 250, False, 6)
 
-    table.update(peak_word(400, 6, 1, 0, 0), 2, -1, 2, 7, threshold=0)
-    assert table.entries[3].score == 469 - 58 and table.entries[3].offset_bit == 1
+    table.update(peak_word(1400, 7, 1, 0, 0), 2, -1, 2, 7, threshold=0)
+    assert table.entries[3] == Entry(True, 1, 1, 2, -1, 2000 - 250 + 350, False, 7)
 
-    table.confirm(3, table.entries[3].key)
-    table.update(peak_word(2000, 6, 0, 0, 0), 0, 0, 2, 8, threshold=0)
-    assert table.entries[3] == Entry(True, 0, 0, 0, 0, 500, False, 8)
+    assert not table.update(peak_word(900, 7, 1, 0, 0), 2, -1, 2, 8, threshold=900)
+    assert table.entries[3] == Entry(True, 1, 1, 2, -1, 2100, False, 7)
 
-    assert not table.update(peak_word(900, 6, 0, 0, 0), 0, 0, 2, 8, threshold=900)
-    assert table.entries[3].score == 500
 
-    # an equal energy under another key only decays
-    table.update(peak_word(2000, 6, 0, 0, 0), 1, 0, 2, 9, threshold=0)
-    assert table.entries[3] == Entry(True, 0, 0, 0, 0, 500 - 62, False, 8)
-
-    table.entries[3] = Entry(True, 0, 0, 0, 0, SCORE_LIMIT - 10, True, 8)
+def test_table_same_key_keeps_confirmed_and_saturates():
+    table = CandidateTable()
+    table.entries[3] = Entry(True, 0, 0, 0, 0, SCORE_LIMIT - 10, True, 8, stale=True)
     table.update(peak_word(200000, 6, 0, 0, 0), 0, 0, 5, 9, threshold=0)
-    assert table.entries[3].score == SCORE_LIMIT and table.entries[3].confirmed
+    assert table.entries[3] == Entry(True, 0, 0, 0, 0, SCORE_LIMIT, True, 9)
+
+
+def test_table_other_key_replaces_only_above_the_score():
+    table = CandidateTable()
+    table.entries[3] = Entry(True, 1, 1, 2, -1, 4000, True, 5)
+    kept = table.entries[3]
+
+    # a weaker key leaves the entry unchanged: 8 x 100 < 4000
+    table.update(peak_word(400, 6, 1, 0, 0), 2, -1, 2, 6, threshold=0)
+    assert table.entries[3] == kept
+
+    # 8 x G equal to the score leaves it unchanged: 8 x 500 == 4000
+    table.update(peak_word(2000, 6, 0, 0, 0), 0, 0, 2, 7, threshold=0)
+    assert table.entries[3] == kept
+
+    # 8 x G just above the score replaces it: 8 x 501 > 4000
+    table.update(peak_word(2004, 6, 0, 0, 0), 0, 0, 2, 8, threshold=0)
+    assert table.entries[3] == Entry(True, 0, 0, 0, 0, 4008, False, 8)
+
+
+def test_table_replacement_saturates_eight_gains():
+    table = CandidateTable()
+    table.entries[3] = Entry(True, 1, 1, 2, -1, 5000, False, 5)
+
+    # G = 16 x 131071 = 2^21 - 16 gives 8 x G = 2^24 - 128, below the limit
+    table.update(peak_word(131071, 6, 0, 0, 0), 0, 0, 5, 6, threshold=0)
+    assert table.entries[3] == Entry(True, 0, 0, 0, 0, (1 << 24) - 128, False, 6)
+
+    # G = 2^21 gives 8 x G = 2^24, which saturates
+    table.entries[3] = Entry(True, 1, 1, 2, -1, 5000, False, 5)
+    table.update(peak_word(131072, 6, 0, 0, 0), 0, 0, 5, 7, threshold=0)
+    assert table.entries[3] == Entry(True, 0, 0, 0, 0, SCORE_LIMIT, False, 7)
+
+    # an invalid entry saturates the same way
+    table.entries[4] = Entry(False)
+    table.update(peak_word(131072, 8, 0, 0, 0), 0, 0, 5, 7, threshold=0)
+    assert table.entries[4] == Entry(True, 0, 0, 0, 0, SCORE_LIMIT, False, 7)
+
+
+def test_table_invalid_entry_takes_any_peak_above_threshold():
+    table = CandidateTable()
+    table.entries[3] = Entry(False, 1, 1, 2, -1, 4000, True, 5, stale=True)
+    table.update(peak_word(4, 6, 2, 0, 0), -3, 1, 2, 9, threshold=0)
+    assert table.entries[3] == Entry(True, 2, 0, -3, 1, 8, False, 9)
+
+    # an invalid entry with the peak's key is replaced too, not accumulated
+    table.entries[5] = Entry(False, 2, 0, -3, 1, 4000, True, 5)
+    table.update(peak_word(4, 10, 2, 0, 0), -3, 1, 2, 9, threshold=0)
+    assert table.entries[5] == Entry(True, 2, 0, -3, 1, 8, False, 9)
 
 
 def test_scaled_energy_uses_searched_shift():
     table = CandidateTable()
     table.update(peak_word(100, 0, 0, 0, 0), 0, 0, 5, 0, threshold=0)
-    assert table.entries[0].score == (100 << 10) >> 6
+    assert table.entries[0].score == 8 * ((100 << 10) >> 6)
 
 
 def test_table_scan_recency_and_ties():
@@ -335,9 +380,10 @@ def test_same_key_update_clears_stale():
     table.sweep(15)
     assert table.entries[5].stale
 
-    # another key too weak to replace only decays, and the entry stays stale
+    # another key too weak to replace leaves the entry unchanged, so it stays stale
+    stale = table.entries[5]
     table.update(peak_word(100, 10, 1, 0, 0), 1, 1, 2, 16, threshold=0)
-    assert table.entries[5].stale and table.entries[5].half_frame == 3
+    assert table.entries[5] == stale and stale.half_frame == 3
 
     table.update(peak_word(1000, 10, 0, 0, 0), 1, 1, 2, 16, threshold=0)
     assert not table.entries[5].stale and table.entries[5].half_frame == 0
@@ -348,7 +394,7 @@ def test_replacement_clears_stale_and_confirmed():
     table = CandidateTable()
     table.entries[5] = Entry(True, 1, 0, 1, 1, 100, True, 3, stale=True)
     table.update(peak_word(1000, 10, 2, 0, 0), 0, 0, 2, 16, threshold=0)
-    assert table.entries[5] == Entry(True, 2, 0, 0, 0, 250, False, 0)
+    assert table.entries[5] == Entry(True, 2, 0, 0, 0, 8 * 250, False, 0)
     assert table.read(5) >> 42 & 3 == 0
 
 

@@ -36,22 +36,24 @@ def scaled_energy(peak_sum, shift):
 
 
 def update_entry(entry, peak_word, doppler_index, rate_index, shift, half_frame):
-    """New entry after a peak whose sum is above the threshold."""
+    """New entry after a peak whose sum is above the threshold. With the gain G, the same key takes
+    score - (score >> 3) + G; an invalid entry, or another key with 8 x G above the score, is
+    replaced with the score 8 x G; both saturate. Another key with 8 x G at or below the score
+    leaves the entry unchanged."""
     peak_sum = peak_word & 0x3FFFF
     offset = (peak_word >> 18) & 0x1FF
     pss = (peak_word >> 27) & 0x3
     gain = scaled_energy(peak_sum, shift)
-    new = make_entry(1, pss, offset & 1, doppler_index, rate_index, gain, 0, half_frame)
+    new = make_entry(1, pss, offset & 1, doppler_index, rate_index, min(8 * gain, SCORE_MAX), 0, half_frame)
     valid = entry & 1
     score = entry_score(entry)
-    decayed = score - (score >> 3)
     if valid and entry_key(entry) == entry_key(new):
-        merged = min(decayed + gain, SCORE_MAX)
+        merged = min(score - (score >> 3) + gain, SCORE_MAX)
         entry = entry & ~(SCORE_MAX << 18) & ~STALE & ~(0xF << 44)
         return entry | merged << 18 | (half_frame & 0xF) << 44
-    if not valid or gain > score:
+    if not valid or 8 * gain > score:
         return new
-    return entry & ~(SCORE_MAX << 18) | decayed << 18
+    return entry
 
 
 def sweep_entry(entry, half_frame):

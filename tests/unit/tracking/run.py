@@ -223,7 +223,7 @@ def cand_scenario(rng):
     scenario.read(cycle + 81, 128)
     cycle += 200
 
-    # same key keeps the flag, a stronger key replaces the entry and clears it
+    # same key keeps the flag; another key with 8 x G above the score replaces the entry and clears it
     scenario.pending_keys = (cycle, 77, 128)
     add_key_round(scenario)
     cycle += 400
@@ -258,12 +258,8 @@ def cand_scenario(rng):
         scenario.read(cycle + delay, 150)
         cycle += 60
 
-    # a different key with a gain equal to the score only decays the entry
-    port_words = [[None] * 4 for _ in range(4)]
-    port_words[0][0] = (0x4321, 2 * 160, 0)
-    port_words[0][1] = (0x4321, 2 * 160, 1)
-    scenario.release(cycle, random_info(rng, 24), port_words)
-    cycle += 60
+    # another key replaces an entry only with 8 x G above the score, and 8 x G saturates
+    cycle = add_decision_rounds(scenario, cycle)
 
     # final scans, at and across the freshness limit, and full readback
     cycle += 100
@@ -316,6 +312,56 @@ def add_key_round(scenario):
     scenario.read(cycle + 100, keep_address)
     scenario.read(cycle + 101, replace_address)
     scenario.key_reads = (cycle + 100, keep_address, replace_address)
+
+
+# Peaks against one entry, in order: (sum, offset bit, pss, shift) and the entry's (pss, offset bit,
+# score) after it. Shift 3 gives G = sum and shift 5 gives G = 16 x sum.
+DECISIONS = [
+    (0x1000, 0, 0, 3, (0, 0, 0x8000)),      # invalid entry: 8 x 4096
+    (0x1008, 0, 0, 3, (0, 0, 0x8008)),      # same key: 32768 - 4096 + 4104 = 8 x 4097
+    (0x1001, 0, 1, 3, (0, 0, 0x8008)),      # another key with 8 x G equal to the score: unchanged
+    (0x0FA0, 0, 2, 3, (0, 0, 0x8008)),      # a weaker other key: unchanged
+    (0x1002, 0, 1, 3, (1, 0, 0x8010)),      # 8 x G = score + 8: replaced with 8 x G
+    (0x1001, 0, 1, 3, (1, 0, 0x800F)),      # same key: 32784 - 4098 + 4097
+    (0x1001, 1, 0, 3, (1, 0, 0x800F)),      # 8 x G = score - 7: unchanged
+    (0x1002, 1, 0, 3, (0, 1, 0x8010)),      # 8 x G = score + 1: replaced
+]
+SATURATIONS = [
+    (0x1FFFF, 0, 0, 5, (0, 0, 0xFFFF80)),   # invalid entry: 8 x G = 2^24 - 128, below the limit
+    (0x20000, 0, 1, 5, (1, 0, 0xFFFFFF)),   # 8 x G = 2^24 replaces and saturates
+    (0x3FFFF, 1, 1, 5, (1, 1, 0xFFFFFF)),   # a saturated score is still below 8 x G
+    (0x3FFFF, 1, 1, 5, (1, 1, 0xFFFFFF)),   # same key saturates
+]
+
+
+def add_decision_rounds(scenario, cycle):
+    """DECISIONS and SATURATIONS twice: one peak per round with a readback after each, through the
+    table read, and all peaks of a list back to back in one round, through the forwarded entry. The
+    half-frame field is 4, too old for every scan after it."""
+    scenario.decisions = []
+    base = random_info(scenario.rng, 20)
+
+    def info(shift):
+        return dict(base, shift=shift, i=[2] * 4, j=[-3] * 4)
+
+    for address, steps in ((160, DECISIONS), (161, SATURATIONS)):
+        for peak_sum, offset_bit, pss, shift, expected in steps:
+            port_words = [[None] * 4 for _ in range(4)]
+            port_words[0][0] = (peak_sum, 2 * address + offset_bit, pss)
+            scenario.release(cycle, info(shift), port_words)
+            scenario.read(cycle + 50, address)
+            scenario.decisions.append((cycle + 50, address, expected))
+            cycle += 60
+
+    for address, steps in ((162, DECISIONS), (163, SATURATIONS)):
+        port_words = [[None] * 4 for _ in range(4)]
+        for slot, (peak_sum, offset_bit, pss, _, _) in enumerate(steps):
+            port_words[slot % 4][slot // 4] = (peak_sum, 2 * address + offset_bit, pss)
+        scenario.release(cycle, info(steps[0][3]), port_words)
+        scenario.read(cycle + 60, address)
+        scenario.decisions.append((cycle + 60, address, steps[-1][4]))
+        cycle += 100
+    return cycle
 
 
 def add_stale_rounds(scenario, cycle):
@@ -470,6 +516,12 @@ def check_cand(records, scenario, reset_end):
         problems.append("replaced-key round does not test what it should")
     if not value_at(kept_address, cycle) & golden.CONFIRMED:
         problems.append("kept-key round does not test what it should")
+
+    # the decision rounds leave the entries that DECISIONS and SATURATIONS list
+    for cycle, address, (pss, offset_bit, score) in scenario.decisions:
+        value = value_at(address, cycle)
+        if (value & 1, (value >> 1) & 3, (value >> 3) & 1, golden.entry_score(value)) != (1, pss, offset_bit, score):
+            problems.append(f"decision round on {address:02x} does not test what it should: {value:012x}")
 
     # the entry aged 16 half-frames would win the scan but for its stale bit
     cycle, half_frame, aged_address, refreshed_address = scenario.stale_scan
