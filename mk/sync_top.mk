@@ -86,6 +86,10 @@ SYNC_TOP_ECO_REPAIR_DESIGN ?= 0
 # touched: only the nets whose cells changed lose their wires, with the access-point guides that made the
 # partition's touched route work (run E13); all: every wire goes (T16: not finished after 1 hour 38 minutes).
 SYNC_TOP_ECO_REROUTE ?= touched
+# rpt_ready's 3.6 ns budget leaves no room for the 0.4 ns that its driving cell loses into a long wire (run T21:
+# its buffer 941 um from the pin, 40 setup misses); the scan inputs' buffers stand far from their pins too, but
+# drive shift paths at 25 MHz.
+SYNC_TOP_ECO_PORT_BUFFER_PORTS ?= rpt_ready
 SYNC_TOP_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_ECO_VARIANT) \
     --folders $(SYNC_TOP_ECO_FOLDERS) -- $(SYNC_TOP_INPUTS) flow/common/eco_repair.tcl mk/sync_top.mk \
     $(SYNC_TOP_RESULTS)/6_final.odb
@@ -112,6 +116,7 @@ sync_top-eco-run:
 	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
 	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_ECO_HOLD_MARGIN) \
 	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
+	    ECO_PORT_BUFFER_PORTS="$(SYNC_TOP_ECO_PORT_BUFFER_PORTS)" ECO_PORT_BUFFER_DISTANCE=100 ECO_MACRO_SLEW_SIZING=1 \
 	    ECO_REPAIR_DESIGN=$(SYNC_TOP_ECO_REPAIR_DESIGN)
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report

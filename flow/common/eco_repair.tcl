@@ -67,6 +67,59 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)} {
     source [file join [file dirname [info script]] buffer_open_ports.tcl]
 }
 
+# The own buffer of each input port in ECO_PORT_BUFFER_PORTS goes back beside its pin when the placer has left
+# it further away than ECO_PORT_BUFFER_DISTANCE, so that the port's weak driving cell sees a short wire and the
+# buffer drives the long one (run T21 placed rpt_ready's buffer 941 um from its pin). The extraction still holds the old wires of the two nets, so the repairs below
+# judge these paths as they were, and sign-off judges them as moved.
+set moved_port_buffers {}
+if {[info exists ::env(ECO_PORT_BUFFER_PORTS)] && $::env(ECO_PORT_BUFFER_PORTS) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$::env(ECO_PORT_BUFFER_DISTANCE) * $dbu}]
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set named 0
+        foreach pattern $::env(ECO_PORT_BUFFER_PORTS) {
+            if {[string match $pattern [$bterm getName]]} {
+                set named 1
+            }
+        }
+        if {!$named} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        set master [$inst getMaster]
+        if {![string match *_buf_* [$master getName]] || [$inst isFixed]} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lassign [$inst getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $limit} {
+            continue
+        }
+        set new_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set new_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $new_x $new_y
+        lappend moved_port_buffers [$inst getName]
+        puts [format "eco_repair: port %s: buffer %s moved from (%.2f, %.2f) to its pin" [$bterm getName] \
+            [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+
 # The nets that the repairs make have no extraction, and the resizer sizes their drivers as if they had no
 # wire: in run T8's ECO, new sg13g2_buf_1 cells on the reset tree drove 328 fF, and reset recovery went from
 # +0.33 to -1.36 ns. (An estimate from placement under the extraction stops the resizer with EST-0104.) So the
@@ -280,7 +333,15 @@ set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 if {$run_repair_design} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Rebuffering builds its trees from the global routes, which after the antenna repair can miss a pin of a net
+# (RSZ-0074 on run T21), so a failed repair runs again without buffering.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+    puts "eco_repair: setup repair stopped: $message; again without buffering"
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+                    -verbose} message]} {
+        puts "eco_repair: setup repair stopped again: $message; sign-off judges setup"
+    }
+}
 # ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the partition's ECO keeps its frozen hold
 # paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations. Where the repair
 # cannot buffer a held driver (RSZ-3009 on run E11), the stage goes on and sign-off judges hold.
@@ -292,6 +353,53 @@ if {$hold_slack < $hold_margin} {
     }
 } else {
     puts "eco_repair: hold slack $hold_slack ns, at least $hold_margin ns; no hold repair"
+}
+# A macro input over its slew limit gets the next drive strength at its driver. Without repair_design this is
+# the only slew repair (run T21 left one SRAM address pin 1 ps over).
+if {[info exists ::env(ECO_MACRO_SLEW_SIZING)] && $::env(ECO_MACRO_SLEW_SIZING)} {
+    set slew_report $::env(REPORTS_DIR)/eco_macro_slew.rpt
+    report_check_types -max_slew -violators -digits 4 > $slew_report
+    set handle [open $slew_report]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term]} {
+            continue
+        }
+        set name $inst_name/$term
+        set macro [$block findInst $inst_name]
+        if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$macro findITerm $term]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "eco_repair: warning: no net at $name"
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(.*_)([0-9]+)$} [[$driver getMaster] getName] -> stem size]} {
+            puts "eco_repair: warning: no driver to size for $name"
+            continue
+        }
+        set bigger ""
+        foreach next {2 4 8 16} {
+            if {$next > $size && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+                set bigger $stem$next
+                break
+            }
+        }
+        if {$bigger eq ""} {
+            puts "eco_repair: warning: no larger cell than [[$driver getMaster] getName] for $name"
+            continue
+        }
+        puts "eco_repair: $name over its slew limit: [$driver getName] [[$driver getMaster] getName] to $bigger"
+        replace_cell [$driver getName] $bigger
+    }
 }
 if {[info exists keep_nets]} {
     foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
@@ -308,7 +416,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
         lassign [dict get $cells_before $name] master
-        if {$master eq [[$inst getMaster] getName]} {
+        if {$master eq [[$inst getMaster] getName] && [lsearch -exact $moved_port_buffers $name] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
