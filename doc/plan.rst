@@ -190,6 +190,14 @@ cells on the reset tree drove 328 fF, and reset recovery went from +0.33 to
 asynchronous reset load, the nets above it up to the first driver that is not
 a buffer, and those buffers).
 
+The stage also moves the buffer of ``rpt_ready`` back beside its pin when the
+placer has left it more than 100 um away, since that port's 3.6 ns budget
+cannot carry the delay of its driving cell into a long wire, and it gives an
+SRAM input over its slew limit the next drive strength at its driver. Its
+setup repair builds buffer trees from the global routes, and on nets whose
+routes miss a pin after the antenna repair it stops (RSZ-0074). It then runs
+again without buffering, and sign-off judges what is left.
+
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout. The one functional change to the partition since, the saturating lane
 sum, is described under Saturating-sum ECO. The top's RTL has changed four

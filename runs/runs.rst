@@ -581,3 +581,14 @@ was not measured in that run.
      - 0
      - no slew, capacitance or fanout pin over its limit
      - ``t20_top_mends.rst``
+   * - T21
+     - top
+     - base ``064b66a``, ECO stage ``e5febe4``, 8 threads
+     - T20's flow on the RTL with the candidate table's new rule, synthesis to GDS in 91 minutes, then the ECO stage, which moved ``rpt_ready``'s port buffer back to its pin and sized one SRAM address driver (4 nets routed again)
+     - global route -0.184 after repair (``rpt_ready``); base, flow's report on sign-off's extraction -0.2668 (40 endpoints); after the ECO stage -0.26716 (sign-off, 8 of 16,932 endpoints: ``u_hfb_ctrl`` bank-1 select and ``rpt_ready``)
+     - -0.7276
+     - +0.0390 at fast
+     - 0
+     - 0
+     - 3 antenna nets (ratio up to 310.56); no slew, capacitance or fanout pin over its limit
+     - ``t21_table_rule.rst``
