@@ -28,7 +28,7 @@ sync_top-floorplan: sync_top-views
 
 # Results are kept while the content of these inputs is unchanged, and rebuilt from synthesis when it changes.
 SYNC_TOP_INPUTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sync_top.json"))["files"]))') \
-    $(filter-out flow/common/eco_repair.tcl, \
+    $(filter-out flow/common/eco_repair.tcl flow/common/eco_clock_push.tcl, \
         $(wildcard flow/sync_top/*.tcl flow/sync_top/*.mk flow/common/*.tcl flow/floorplan/*.py flow/floorplan/*.toml)) \
     constraints/sync_top.sdc \
     $(addprefix $(PSS_SEARCH_VIEWS)/,pss_search.lef pss_search_slow.lib pss_search_typ.lib pss_search_fast.lib)
@@ -66,20 +66,30 @@ sync_top-final: sync_top-route
 # flow's final report and GDS steps go on from there.
 SYNC_TOP_ECO_VARIANT ?= eco
 SYNC_TOP_ECO_RESULTS = $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)
+# The stage runs twice: the second pass starts from the first pass's result and its own extraction, on which the
+# first pass's new and rerouted nets have real wires.
+SYNC_TOP_ECO2_VARIANT ?= eco2
 # The variant that holds the top's final database, which sign-off, the top with the partition's ECO, the
-# extraction, the hand-off and the project's own checks read: $(SYNC_TOP_ECO_VARIANT), after the ECO stage,
-# which repairs the flow's last misses against sign-off's extraction and routes only the touched nets.
-# signoff/sync_top.toml's variant must name the same variant.
-SYNC_TOP_FINAL_VARIANT ?= $(SYNC_TOP_ECO_VARIANT)
+# extraction, the hand-off and the project's own checks read: $(SYNC_TOP_ECO2_VARIANT), after the ECO stage's
+# two passes, each of which repairs the misses left against sign-off's extraction and routes only the touched
+# nets. signoff/sync_top.toml's variant must name the same variant.
+SYNC_TOP_FINAL_VARIANT ?= $(SYNC_TOP_ECO2_VARIANT)
 SYNC_TOP_FINAL_RESULTS ?= $(SYNC_TOP_WORK)/results/ihp-sg13g2/sync_top/$(SYNC_TOP_FINAL_VARIANT)
 # builds the top's final database
-SYNC_TOP_FINAL_TARGET = $(if $(filter $(SYNC_TOP_VARIANT),$(SYNC_TOP_FINAL_VARIANT)),sync_top-final,sync_top-eco)
+SYNC_TOP_FINAL_TARGET = $(if $(filter $(SYNC_TOP_VARIANT),$(SYNC_TOP_FINAL_VARIANT)),sync_top-final,$(if \
+    $(filter $(SYNC_TOP_ECO_VARIANT),$(SYNC_TOP_FINAL_VARIANT)),sync_top-eco,sync_top-eco2))
 SYNC_TOP_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT))
 SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
-SYNC_TOP_ECO_SETUP_MARGIN ?= 0.05
+# T20's sign-off figure is +0.0792 ns; the stage's own estimate of its new nets reads up to 0.04 ns better than
+# sign-off's extraction of them.
+SYNC_TOP_ECO_SETUP_MARGIN ?= 0.12
+# the buffer of the clock push for input-port captures (flow/common/eco_clock_push.tcl); empty: no push
+SYNC_TOP_ECO_CLOCK_PUSH ?= sg13g2_buf_2
+SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS ?= 3
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
-# the flow's estimates, missed by 1.7 ps at fast in sign-off.
-SYNC_TOP_ECO_HOLD_MARGIN ?= 0.03
+# the flow's estimates, missed by 1.7 ps at fast in sign-off. 0.045 ns keeps T20's sign-off figure (+0.039 ns)
+# on the scan paths into registers that the clock push makes later.
+SYNC_TOP_ECO_HOLD_MARGIN ?= 0.045
 # The base meets slew and capacitance in sign-off, so repair_design stays off here: with it, T20's stage added
 # 60 buffers for its own margins and ended with 34 slew pins of up to 5.06 ns after the touched route.
 SYNC_TOP_ECO_REPAIR_DESIGN ?= 0
@@ -91,16 +101,25 @@ SYNC_TOP_ECO_REROUTE ?= touched
 # drive shift paths at 25 MHz.
 SYNC_TOP_ECO_PORT_BUFFER_PORTS ?= rpt_ready
 SYNC_TOP_ECO_STAMP = python3 scripts/stage_stamp.py --stamp $(SYNC_TOP_WORK)/stamps/$(SYNC_TOP_ECO_VARIANT) \
-    --folders $(SYNC_TOP_ECO_FOLDERS) -- $(SYNC_TOP_INPUTS) flow/common/eco_repair.tcl mk/sync_top.mk \
+    --folders $(SYNC_TOP_ECO_FOLDERS) -- $(SYNC_TOP_INPUTS) flow/common/eco_repair.tcl flow/common/eco_clock_push.tcl \
+    mk/sync_top.mk \
     $(SYNC_TOP_RESULTS)/6_final.odb
 SYNC_TOP_ECO_ORFS = TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(SYNC_TOP_CONFIG) WORK_HOME=$(SYNC_TOP_WORK) FLOW_VARIANT=$(SYNC_TOP_ECO_VARIANT) \
     PSS_SEARCH_VIEWS=$(PSS_SEARCH_VIEWS) SYNC_TOP_FLOORPLAN=$(SYNC_TOP_FLOORPLAN)
 
-.PHONY: sync_top-eco
+.PHONY: sync_top-eco sync_top-eco2 sync_top-eco-step
 sync_top-eco: sync_top-final
+	$(MAKE) sync_top-eco-step
+
+# the second pass, from the first pass's result
+sync_top-eco2: sync_top-eco
+	$(MAKE) sync_top-eco-step SYNC_TOP_VARIANT=$(SYNC_TOP_ECO_VARIANT) SYNC_TOP_ECO_VARIANT=$(SYNC_TOP_ECO2_VARIANT)
+
+# one pass from SYNC_TOP_VARIANT's final database into SYNC_TOP_ECO_VARIANT, kept while its inputs are unchanged
+sync_top-eco-step:
 	@if $(SYNC_TOP_ECO_STAMP:--stamp=current --stamp) && test -s $(SYNC_TOP_ECO_RESULTS)/6_final.gds; then \
-	    echo "sync_top-eco: kept"; \
+	    echo "sync_top-eco: $(SYNC_TOP_ECO_VARIANT) kept"; \
 	else \
 	    $(MAKE) sync_top-eco-run; \
 	fi
@@ -117,6 +136,7 @@ sync_top-eco-run:
 	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_ECO_HOLD_MARGIN) \
 	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
 	    ECO_PORT_BUFFER_PORTS="$(SYNC_TOP_ECO_PORT_BUFFER_PORTS)" ECO_PORT_BUFFER_DISTANCE=100 ECO_MACRO_SLEW_SIZING=1 \
+	    ECO_CLOCK_PUSH=$(SYNC_TOP_ECO_CLOCK_PUSH) ECO_CLOCK_PUSH_ROUNDS=$(SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS) \
 	    ECO_REPAIR_DESIGN=$(SYNC_TOP_ECO_REPAIR_DESIGN)
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report

@@ -3,7 +3,8 @@
 # with the ECO, and the project's own checks, in parallel where one result does not need the other:
 #
 #   1. the frozen partition and its views (the top and the ECO both read them)
-#   2. the frozen top and its ECO stage (SYNC_TOP_FINAL_VARIANT, eco by default; base skips it)
+#   2. the frozen top and its ECO stage's two passes (SYNC_TOP_FINAL_VARIANT, eco2 by default; eco stops after the
+#      first pass, base skips the stage)
 #      | the ECO partition and its views | sign-off of the frozen partition
 #      sign-off of the ECO partition and its comparison start as soon as the ECO partition's views exist
 #   3. sign-off of the frozen top (after the top and the partition's run) and its checks | the top with the ECO
@@ -19,7 +20,7 @@ set -u
 cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 JOBS=${SIGNOFF_JOBS:-4}
-TOP_VARIANT=${SYNC_TOP_FINAL_VARIANT:-eco}
+TOP_VARIANT=${SYNC_TOP_FINAL_VARIANT:-eco2}
 LOG=build/signoff-all
 FLAGS=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && FLAGS+=(--release)
@@ -114,8 +115,11 @@ if step pss_search-final $MAKE pss_search-final && step pss_search-views $MAKE p
     # 2.
     if [ "$TOP_VARIANT" = base ]; then
         step sync_top-final $MAKE sync_top-final &
-    else
+    elif [ "$TOP_VARIANT" = eco ]; then
         { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco; } &
+    else
+        { step sync_top-final $MAKE sync_top-final && step sync_top-eco $MAKE sync_top-eco \
+            && step sync_top-eco2 $MAKE sync_top-eco2; } &
     fi
     top=$!
     eco_build &

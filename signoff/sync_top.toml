@@ -5,7 +5,7 @@ patience = 4
 [vars]
 work = "build/sync_top"
 # the variant that holds the top's final database, the same as SYNC_TOP_FINAL_VARIANT in mk/sync_top.mk
-variant = "eco"
+variant = "eco2"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/base"
 
 [[mode]]

@@ -9,7 +9,7 @@ patience = 4
 work = "build/sync_top"
 # the variant of make sync_top-pss-eco, made from the top's final database (SYNC_TOP_FINAL_VARIANT)
 variant = "pss_eco"
-start = "eco"
+start = "eco2"
 partition = "build/pss_search/results/ihp-sg13g2/pss_search/eco"
 
 [[mode]]

@@ -328,24 +328,40 @@ if {[info exists ::env(ECO_FROZEN_SLACKS)] && $::env(ECO_FROZEN_SLACKS) ne ""} {
     ::eco_report "with the frozen misses carried over"
 }
 
+# ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the partition's ECO keeps its frozen hold
+# paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+
+# ECO_CLOCK_PUSH names the buffer cell that gives the registers capturing input ports below the setup margin a
+# later clock (eco_clock_push.tcl), in at most ECO_CLOCK_PUSH_ROUNDS rounds; before the repairs, which then see
+# the new clock arrivals.
+if {[info exists ::env(ECO_CLOCK_PUSH)] && $::env(ECO_CLOCK_PUSH) ne ""} {
+    source [file join [file dirname [info script]] eco_clock_push.tcl]
+    ::eco_clock_push $block [get_full_name [lindex [all_clocks] 0]] $::env(ECO_CLOCK_PUSH) \
+        $::env(ECO_CLOCK_PUSH_ROUNDS) $::env(ECO_SETUP_MARGIN) $hold_margin 0.3 0.02 0.3
+    ::eco_report "after the clock push"
+}
+
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 if {$run_repair_design} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
-# Rebuffering builds its trees from the global routes, which after the antenna repair can miss a pin of a net
-# (RSZ-0074 on run T21), so a failed repair runs again without buffering.
-if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
-    puts "eco_repair: setup repair stopped: $message; again without buffering"
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
-                    -verbose} message]} {
-        puts "eco_repair: setup repair stopped again: $message; sign-off judges setup"
-    }
+# On a routed net the repair builds its buffer trees from the global routes, which can miss a pin of the net
+# (RSZ-0074 on run T21), so a failed repair runs again without buffering, and then with sizing and pin swaps only.
+set setup_tries {
+    {}
+    {-skip_buffering}
+    {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
 }
-# ECO_HOLD_MARGIN, where given, replaces the flow's hold margin: the partition's ECO keeps its frozen hold
-# paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations. Where the repair
-# cannot buffer a held driver (RSZ-3009 on run E11), the stage goes on and sign-off judges hold.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+foreach options $setup_tries {
+    if {![catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$options -verbose} \
+              message]} {
+        break
+    }
+    puts "eco_repair: setup repair with options '$options' stopped: $message"
+}
+# Where the repair cannot buffer a held driver (RSZ-3009 on run E11), the stage goes on and sign-off judges hold.
 set hold_slack [sta::format_time [sta::worst_slack_cmd min] 4]
 if {$hold_slack < $hold_margin} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {

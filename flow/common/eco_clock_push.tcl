@@ -1,0 +1,105 @@
+# Useful skew for the registers that capture input ports, sourced by eco_repair.tcl.
+#
+# A register that captures a setup path from an input port with less slack than the margin gets its clock through
+# one more buffer: the buffer takes the register's clock pin, and those of the other such registers on the same
+# clock net, from that net, and stands at their centre. A register qualifies only while its clock arrives before
+# the mean arrival plus max_late (slow corner, as the port budgets measure it), the paths that it launches keep setup_room above the margin and its
+# data inputs keep hold_room above the hold margin (the hold repair that follows restores the margin). A round pushes every register that qualifies by one buffer and
+# the timing is read again; at most 'rounds' rounds.
+#
+# Run T21's ECO left setup misses only on rpt_ready: its capture registers in u_rpt_mux sat on leaves 0.4 ns before
+# the register that the port budgets count from, with over 1.3 ns of setup slack on the paths that they launch and
+# over 0.16 ns of hold, and the repair could not shorten the paths (a buffer tree from the global routes fails on
+# routed nets, RSZ-0074).
+
+proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_room hold_room max_late} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "eco_clock_push: no cell $cell"
+    }
+    set mean [mean_clock_arrival $clock slow]
+    set pushed 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # path ends first, then the pins' own figures: another query while path ends are held stops the session
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
+                              -endpoint_path_count 1] {
+            set start [get_property $path_end startpoint]
+            set end [get_property $path_end endpoint]
+            if {[$start is_top_level_port] && ![$end is_top_level_port]} {
+                lappend ends [list $end [get_property $path_end slack]]
+            }
+        }
+        set groups [dict create]
+        set held 0
+        foreach item $ends {
+            lassign $item end slack
+            set cell [get_cells -of_objects $end]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set clock_iterm [$inst findITerm CLK]
+            if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+                continue
+            }
+            set clock_pin [get_pins -of_objects $cell -filter "name==CLK"]
+            # the measure of the mean: midway between early and late, at the slow corner
+            set rising [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+            if {![dict exists $rising $clock slow]} {
+                error "eco_clock_push: no rising clock $clock at slow at [get_full_name $clock_pin]"
+            }
+            set arrival [sta::time_sta_ui [dict get $rising $clock slow]]
+            set launched [get_property $clock_pin slack_max]
+            set hold 1e9
+            foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+                if {$pin eq $clock_pin} {
+                    continue
+                }
+                set value [get_property $pin slack_min]
+                if {$value ne "" && $value < $hold} {
+                    set hold $value
+                }
+            }
+            if {$arrival > $mean + $max_late || $launched < $setup_margin + $setup_room \
+                    || $hold < $hold_margin + $hold_room} {
+                puts [format "eco_clock_push: round %d: %s held (slack %.4f, clock %.4f against mean %.4f, launched\
+                    %.4f, hold %.4f)" $round [$inst getName] $slack $arrival $mean $launched $hold]
+                incr held
+                continue
+            }
+            dict lappend groups [[$clock_iterm getNet] getName] $clock_iterm
+        }
+        if {[dict size $groups] == 0} {
+            puts "eco_clock_push: round $round: nothing to push ($held held)"
+            break
+        }
+        dict for {net_name iterms} $groups {
+            set net [$block findNet $net_name]
+            set index 0
+            while {[$block findInst eco_clock_push_$index] ne "NULL" || [$block findNet eco_clock_push_$index] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block $master eco_clock_push_$index]
+            set out [odb::dbNet_create $block eco_clock_push_$index]
+            $out setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            set x 0
+            set y 0
+            foreach iterm $iterms {
+                lassign [[$iterm getInst] getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+            $buffer setPlacementStatus PLACED
+            incr pushed
+            puts "eco_clock_push: round $round: eco_clock_push_$index on $net_name for [llength $iterms] registers"
+        }
+    }
+    puts "eco_clock_push: $pushed buffers"
+    return $pushed
+}
