@@ -12,6 +12,7 @@ include mk/flat_sta.mk
 include mk/clock_report.mk
 include mk/eco_rtl.mk
 include mk/faults.mk
+include mk/survivors.mk
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sync_top.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
