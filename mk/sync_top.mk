@@ -83,8 +83,11 @@ SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
 # T20's sign-off figure is +0.0792 ns; the stage's own estimate of its new nets reads up to 0.04 ns better than
 # sign-off's extraction of them.
 SYNC_TOP_ECO_SETUP_MARGIN ?= 0.12
-# the buffer of the clock push for input-port captures (flow/common/eco_clock_push.tcl); empty: no push
-SYNC_TOP_ECO_CLOCK_PUSH ?= sg13g2_buf_2
+# The buffer of the clock push for input-port captures (flow/common/eco_clock_push.tcl), in the second pass
+# only: the first reads the paths of a port buffer that it moves on their old wires, and pushed 79 registers in
+# the first try of run T22, where the extraction of the second pass asked for about 30.
+SYNC_TOP_ECO_CLOCK_PUSH ?=
+SYNC_TOP_ECO2_CLOCK_PUSH ?= sg13g2_buf_2
 SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS ?= 3
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
 # the flow's estimates, missed by 1.7 ps at fast in sign-off. 0.045 ns keeps T20's sign-off figure (+0.039 ns)
@@ -114,7 +117,8 @@ sync_top-eco: sync_top-final
 
 # the second pass, from the first pass's result
 sync_top-eco2: sync_top-eco
-	$(MAKE) sync_top-eco-step SYNC_TOP_VARIANT=$(SYNC_TOP_ECO_VARIANT) SYNC_TOP_ECO_VARIANT=$(SYNC_TOP_ECO2_VARIANT)
+	$(MAKE) sync_top-eco-step SYNC_TOP_VARIANT=$(SYNC_TOP_ECO_VARIANT) SYNC_TOP_ECO_VARIANT=$(SYNC_TOP_ECO2_VARIANT) \
+	    SYNC_TOP_ECO_CLOCK_PUSH=$(SYNC_TOP_ECO2_CLOCK_PUSH)
 
 # one pass from SYNC_TOP_VARIANT's final database into SYNC_TOP_ECO_VARIANT, kept while its inputs are unchanged
 sync_top-eco-step:

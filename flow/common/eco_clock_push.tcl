@@ -77,11 +77,13 @@ proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_ro
         dict for {net_name iterms} $groups {
             set net [$block findNet $net_name]
             set index 0
-            while {[$block findInst eco_clock_push_$index] ne "NULL" || [$block findNet eco_clock_push_$index] ne "NULL"} {
+            while {[$block findInst eco_clock_push_$index] ne "NULL"
+                   || [$block findNet eco_clock_push_net_$index] ne "NULL"} {
                 incr index
             }
+            # a net named as an instance breaks the SPEF's node names (STA-1652)
             set buffer [odb::dbInst_create $block $master eco_clock_push_$index]
-            set out [odb::dbNet_create $block eco_clock_push_$index]
+            set out [odb::dbNet_create $block eco_clock_push_net_$index]
             $out setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $out
