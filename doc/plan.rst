@@ -179,24 +179,36 @@ clock spread six registers over 1.3 mm.
 
 Every signal port of the top meets a buffer before any logic
 (``flow/common/buffer_open_ports.tcl``, after the tree and again in the ECO
-stage). The top's routed database goes through one ECO stage
-(``make sync_top-eco``): sign-off extracts it, ``flow/common/eco_repair.tcl``
-repairs slew, capacitance, setup and hold against that extraction and routes
-the touched nets again, and the final report and GDS are made from the
-result. Nets that the ECO makes have no extraction, and the resizer sizes
+stage). The top's routed database goes through an ECO stage of two passes
+(``make sync_top-eco``, then ``make sync_top-eco2`` on its result). In each
+pass sign-off extracts the database, ``flow/common/eco_repair.tcl`` repairs
+setup and hold against that extraction and routes the touched nets again,
+and the final report and GDS are made from the result. The second pass
+reads the wires that the first one routed, and its result is the top's final
+database. Nets that the ECO makes have no extraction, and the resizer sizes
 their drivers as if they had no wire: in run T8's ECO, new ``sg13g2_buf_1``
 cells on the reset tree drove 328 fF, and reset recovery went from +0.33 to
 -1.36 ns. So the ECO keeps the reset tree as routed (every net with an
 asynchronous reset load, the nets above it up to the first driver that is not
-a buffer, and those buffers).
+a buffer, and those buffers). Setup is repaired to 0.12 ns and hold to
+0.045 ns, because the stage has no extraction of the nets that it makes. The
+second pass repairs hold to 0.065 ns: without the wires of its clock-push
+nets it reads the scan paths into the pushed registers about 0.015 ns early.
 
-The stage also moves the buffer of ``rpt_ready`` back beside its pin when the
+The first pass moves the buffer of ``rpt_ready`` back beside its pin when the
 placer has left it more than 100 um away, since that port's 3.6 ns budget
 cannot carry the delay of its driving cell into a long wire, and it gives an
-SRAM input over its slew limit the next drive strength at its driver. Its
-setup repair builds buffer trees from the global routes, and on nets whose
-routes miss a pin after the antenna repair it stops (RSZ-0074). It then runs
-again without buffering, and sign-off judges what is left.
+SRAM input over its slew limit the next drive strength at its driver. The
+second pass gives the registers that capture an input port below the setup
+margin a later clock (``flow/common/eco_clock_push.tcl``): an
+``sg13g2_buf_2`` between their clock net and their clock pins, up to three
+deep, while their clock stays within 0.3 ns after the mean arrival that the
+port budgets count from and their launched paths and hold keep room. The
+capture registers of ``rpt_ready`` sit on leaves about 0.4 ns early, and the
+paths from the port cannot be made shorter: on a routed net the resizer
+builds its buffer trees from the global routes, which miss pins of the nets
+of ``u_rpt_mux`` (RSZ-0074). A repair that stops on it runs again without
+buffering, then with sizing and pin swaps only.
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout. The one functional change to the partition since, the saturating lane

@@ -80,8 +80,7 @@ SYNC_TOP_FINAL_TARGET = $(if $(filter $(SYNC_TOP_VARIANT),$(SYNC_TOP_FINAL_VARIA
     $(filter $(SYNC_TOP_ECO_VARIANT),$(SYNC_TOP_FINAL_VARIANT)),sync_top-eco,sync_top-eco2))
 SYNC_TOP_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WORK)/$(kind)/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT))
 SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
-# T20's sign-off figure is +0.0792 ns; the stage's own estimate of its new nets reads up to 0.04 ns better than
-# sign-off's extraction of them.
+# the stage has no extraction of the nets that it makes
 SYNC_TOP_ECO_SETUP_MARGIN ?= 0.12
 # The buffer of the clock push for input-port captures (flow/common/eco_clock_push.tcl), in the second pass
 # only: the first reads the paths of a port buffer that it moves on their old wires, and pushed 79 registers in
@@ -90,9 +89,11 @@ SYNC_TOP_ECO_CLOCK_PUSH ?=
 SYNC_TOP_ECO2_CLOCK_PUSH ?= sg13g2_buf_2
 SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS ?= 3
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
-# the flow's estimates, missed by 1.7 ps at fast in sign-off. 0.045 ns keeps T20's sign-off figure (+0.039 ns)
-# on the scan paths into registers that the clock push makes later.
+# the flow's estimates, missed by 1.7 ps at fast in sign-off.
 SYNC_TOP_ECO_HOLD_MARGIN ?= 0.045
+# The push nets have no extraction in the stage, which reads the scan paths into pushed registers too early:
+# run T22's second pass, repaired to 0.045 ns, gave +0.0358 ns at fast in sign-off.
+SYNC_TOP_ECO2_HOLD_MARGIN ?= 0.065
 # The base meets slew and capacitance in sign-off, so repair_design stays off here: with it, T20's stage added
 # 60 buffers for its own margins and ended with 34 slew pins of up to 5.06 ns after the touched route.
 SYNC_TOP_ECO_REPAIR_DESIGN ?= 0
@@ -118,7 +119,7 @@ sync_top-eco: sync_top-final
 # the second pass, from the first pass's result
 sync_top-eco2: sync_top-eco
 	$(MAKE) sync_top-eco-step SYNC_TOP_VARIANT=$(SYNC_TOP_ECO_VARIANT) SYNC_TOP_ECO_VARIANT=$(SYNC_TOP_ECO2_VARIANT) \
-	    SYNC_TOP_ECO_CLOCK_PUSH=$(SYNC_TOP_ECO2_CLOCK_PUSH)
+	    SYNC_TOP_ECO_CLOCK_PUSH=$(SYNC_TOP_ECO2_CLOCK_PUSH) SYNC_TOP_ECO_HOLD_MARGIN=$(SYNC_TOP_ECO2_HOLD_MARGIN)
 
 # one pass from SYNC_TOP_VARIANT's final database into SYNC_TOP_ECO_VARIANT, kept while its inputs are unchanged
 sync_top-eco-step:
