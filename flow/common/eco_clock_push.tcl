@@ -1,16 +1,8 @@
-# Useful skew for the registers that capture input ports, sourced by eco_repair.tcl.
-#
-# A register that captures a setup path from an input port with less slack than the margin gets its clock through
-# one more buffer: the buffer takes the register's clock pin, and those of the other such registers on the same
-# clock net, from that net, and stands at their centre. A register qualifies only while its clock arrives before
-# the mean arrival plus max_late (slow corner, as the port budgets measure it), the paths that it launches keep setup_room above the margin and its
-# data inputs keep hold_room above the hold margin (the hold repair that follows restores the margin). A round pushes every register that qualifies by one buffer and
-# the timing is read again; at most 'rounds' rounds.
-#
-# Run T21's ECO left setup misses only on rpt_ready: its capture registers in u_rpt_mux sat on leaves 0.4 ns before
-# the register that the port budgets count from, with over 1.3 ns of setup slack on the paths that they launch and
-# over 0.16 ns of hold, and the repair could not shorten the paths (a buffer tree from the global routes fails on
-# routed nets, RSZ-0074).
+# Registers that capture an input port below the setup margin get their clock through one more buffer, placed
+# among them, while their clock stays within max_late of the mean arrival (slow corner, midway between early and
+# late, as the port budgets measure it) and their launched paths and hold keep setup_room and hold_room above the
+# margins; the hold repair that follows restores the hold margin. The capture registers of rpt_ready sit on leaves
+# about 0.4 ns before the mean, and the repair cannot shorten those paths on the routed database (RSZ-0074).
 
 proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_room hold_room max_late} {
     set master [[ord::get_db] findMaster $cell]

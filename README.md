@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T21](runs/sync_top_final_t21.png)
+![Routed sync_top, run T22](runs/sync_top_final_t22.png)
 
-Routed `sync_top` of run T21 after its ECO stage (`e5febe4`, variant `eco`; base `064b66a`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T20 is in `runs/sync_top_final_t20.png`, T19 in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` of run T22 after the two passes of its ECO stage (variant `eco2`, `5a246e6`; base `064b66a`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T21 is in `runs/sync_top_final_t21.png`, T20 is in `runs/sync_top_final_t20.png`, T19 in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off**. The partition `pss_search` is signed off (SIGNOFF PASS, P5, signed again at `064b66a`). The top is not: run T21 lays it out from synthesis with the candidate table's new rule (`4edb12b`, `runs/t21_table_rule.rst`), and its sign-off misses setup at slow by -0.267 ns on 8 endpoints, where T20, on the RTL before that rule, passed (SIGNOFF PASS, 30 passed, `a9480e0`). The misses are a bank-select path of `u_hfb_ctrl` that the placer stretched across the die and the `rpt_ready` port paths into `u_rpt_mux`; the ECO stage moved `rpt_ready`'s buffer back to its pin and mended a slew pin, but its setup repair stopped on RSZ-0074 before it reached them. Hold, slew, capacitance, fanout, LVS, DRC and IR drop pass on T21; three nets break the antenna rule after the ECO stage's route. The top's RTL carries six repairs at its ports (`79c6be9`) and the table rule (`4edb12b`), each with a port-fault test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). The partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass. Release 1.0 is commit `f1e89d0`; no later release is made.
+The design is **not signed off** as a whole, because the partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass. The partition `pss_search` is signed off (SIGNOFF PASS, P5, signed again at `064b66a`). The top is signed off on run T22 (SIGNOFF PASS, 30 passed; layout `5a246e6`, recorded at `1ec8970`): T21's layout with the candidate table's new rule (`4edb12b`, base `064b66a`, `runs/t21_table_rule.rst`) through the ECO stage's two passes (`runs/t22_eco_passes.rst`). Setup is +0.13058 ns at slow and hold +0.056267 ns at fast, with no slew, capacitance, fanout or antenna violation, and flat timing of both levels is met at every mode and corner. The top's RTL carries six repairs at its ports (`79c6be9`) and the table rule (`4edb12b`), each with a port-fault test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -42,22 +42,23 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | six port repairs, laid out once from synthesis: global route -0.27 ns after its repair (the candidate table's read); sign-off -0.2225 ns at slow in `func` on 41 of 16,287 endpoints (not met: 36 `u_trk_cand/read_q` from the table SRAM, whose clock arrives 1.26 ns after theirs, 4 `u_sched_ephem/delay_step`, 1 `u_cfg_regs/register_data`), +1.360 ns at typical, +2.115 ns at fast, reset recovery +0.512 ns at slow, `shift` met; full sign-off with `--record`: SIGNOFF OPEN, 28 passed | T19, `f36465f` |
 | | | the causes of T19's misses mended (own write-data register for each bank, SRAM clocks on register-tree leaves, SRAM output buffers, port hold for flat timing), laid out once from synthesis: global route +0.044 ns after its repair; base sign-off -0.0564 ns on 2 endpoints (`rpt_ready` through the flow's port-hold delay cells); after the ECO stage, which now reads the port budgets on sign-off's extraction, sign-off +0.0792 ns at slow in `func` on 16,932 endpoints (met), every mode and corner met; table read +0.630 ns | T20, base `8bbd3ca`, ECO and sign-off `a9480e0` |
 | | | the candidate table's new rule, laid out once from synthesis with T20's flow: global route -0.184 ns after its repair (41 endpoints, `rpt_ready` into `u_rpt_mux`, whose port buffer the placer left 941 um from its pin); flow's final report on sign-off's extraction -0.2668 ns on 40 endpoints; after the ECO stage, which moved that buffer back to the pin, sign-off -0.26716 ns at slow in `func` on 8 of 16,932 endpoints (not met: `u_hfb_ctrl` `generator_index[0]` to `g_bank[1].port_select` and `port_write`, -0.267 and -0.261 ns; `rpt_ready` to `u_rpt_mux`, to -0.044 ns); typical and fast met | T21, base `064b66a`, ECO `e5febe4` |
-| hold | 0.05 ns uncertainty, every corner | T21 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T20, T19, P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T21; T20; T19; G1; T16, `735fbe5` |
+| | | T21's routed base through the ECO stage's two passes, the second giving `rpt_ready`'s capture registers a later clock: sign-off +0.13058 ns at slow in `func` (met), +1.391 ns at typical, +2.100 ns at fast | T22, `5a246e6` |
+| hold | 0.05 ns uncertainty, every corner | T22 after its ECO stage: top +0.0563 ns at fast (sign-off, met); T21 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T22, T20, T19, P5, T10 ECO, T15 |
+| flat timing of both levels | no negative slack, every mode and corner | T22 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns (the partition's own paths), typical +1.407 ns, fast +2.071 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +0.862 ns and hold +0.163 ns. T22 with E13 (`make flat-sta-eco`): `func` slow setup -0.128 ns on 184 endpoints, all inside the partitions (E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T22; T21; T20; T19; G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | T21: 39,082 cells at synthesis (sign-off `synth_cells`), 1.069 mm2 of cells routed; T20: 39,230 cells at synthesis (sign-off `synth_cells`), 1.074 mm2 of cells routed; T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T20, T19, T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
-| routing | no violation, no antenna violation | 0 violations after detailed route at both levels; sign-off `routing` passes at both; `antenna` passes on the partition and on T20, and fails on T21 after its ECO stage (3 nets at `u_hfb_ctrl` `sram_write_data` register inputs, ratio up to 310.56 against 200, not met) | P5, T8, T20, T21 |
-| slew, capacitance, fanout | the library's limits | partition met; top T21 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19; the base had one SRAM address pin 1 ps over, which the ECO stage mended); top T20: no pin over a limit at any corner in either mode (met; sign-off `electrical` 19 of 19 at `a9480e0`); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T20, T15, T10 ECO |
+| routing | no violation, no antenna violation | 0 violations after detailed route at both levels; sign-off `routing` passes at both; `antenna` passes on the partition, on T20 and on T22, and failed on T21 after its ECO stage (3 nets at `u_hfb_ctrl` `sram_write_data` register inputs, ratio up to 310.56 against 200) | P5, T8, T20, T21, T22 |
+| slew, capacitance, fanout | the library's limits | partition met; top T22 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19); top T21 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19; the base had one SRAM address pin 1 ps over, which the ECO stage mended); top T20: no pin over a limit at any corner in either mode (met; sign-off `electrical` 19 of 19 at `a9480e0`); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T22, T20, T15, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top T19 63.9 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
 | coverage | 90% of lines and branches | 99.07% lines, 97.74% branches at the top (T21 sign-off); 99.07% and 97.87% in T19's; 99.05% and 97.81% at `ff14c11`; the partition's own run 100% and 100% | `ff14c11`, P5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20 in the draw for the RTL with the table rule (two survivors, see below); 28 of 30 and 19 of 20 on the RTL before it; partition 26 of 30 and 18 of 20 | T21 sign-off, `rtlcheck` run on the RTL of `8bbd3ca`, M4, `d01e391` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20 in the draw for the RTL with the table rule (T21 and T22; two survivors, each with a test in `make survivors`, one of them caught there, see below); 28 of 30 and 19 of 20 on the RTL before it; partition 26 of 30 and 18 of 20 | T22 and T21 sign-off, `rtlcheck` run on the RTL of `8bbd3ca`, M4, `d01e391` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
 | scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, T10 ECO, P5 |
 | four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, T10 ECO, P5 |
@@ -68,6 +69,8 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
+| `sync_top` | T22 after the ECO stage's two passes (variant `eco2`, layout `5a246e6`), full run with `--record`, `-j 8`, recorded at `1ec8970` | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record | none. Setup +0.13058 ns at slow (worst `u_hfb_ctrl` `g_bank[5].port_address[7]`; `rpt_ready` +0.1415 ns), +1.391 ns at typical, +2.100 ns at fast; hold +0.056267 ns at fast (a scan path into a pushed register); electrical 19 of 19, antenna, clocks 10 of 10, lvs, drc, ir, equiv, gatesim, coverage (99.07% and 97.74%), mutants (29 of 30, 19 of 20) and the rest pass; 16 figures recorded |
+| `sync_top_pss_eco` | T22 with E13 (`make sync_top-pss-eco-run` from `eco2`: no cell changed, compare PASS with 59,190 of 59,190 cells in place), full run with `--record`, `-j 6`, recorded at `1ec8970` | SIGNOFF OPEN: 30 passed; open: levels; not applicable: rebuilt, faults, record | `levels`: the ECO partition's run is open on its setup row (E13); setup +0.13058 ns, hold +0.056267 ns, electrical, antenna, lvs, drc, ir, equiv, frozen and the rest pass |
 | `sync_top` | T21 after its ECO stage (variant `eco`), full run with `--record` at `e5febe4`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: antenna, slack; not applicable: frozen, rebuilt, faults, record | setup -0.26716 ns at slow in `func` on 8 of 16,932 endpoints (`u_hfb_ctrl` bank-1 select, `rpt_ready` into `u_rpt_mux`); 3 antenna nets (ratio 219.55, 310.56 and 203.67 against 200). Both then went on pending rows, and `--only parasitics,slack,antenna` gives SIGNOFF PARTIAL with both open. Passed: hold +0.0390 ns at fast, electrical 19 of 19, lvs, drc, ir, equiv, gatesim, bench, coverage, mutants (29 of 30, 19 of 20), levels, goals and the rest |
 | `pss_search` | P5, `signoff run -j 4 --record` at `064b66a` (the table rule's change left its report stale for the top's `levels`) | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record | none; setup +0.0995 ns, hold +0.0081 ns |
 | `pss_search_eco` | E13 at `ee41274` after `make eco-src` (`-j 4`, `--record`) | SIGNOFF OPEN: 28 passed; open: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.15493 ns at slow on its pending row; hold +0.0089 ns |
@@ -104,17 +107,17 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Four changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The locked bench passes, the top's mutants pass (28 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
+RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Four changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top's timing, electrical, antenna, LVS, DRC and IR checks in sign-off (T20 after its ECO stage) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top with the candidate table's new rule signed off (T22, SIGNOFF PASS) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T21, the layout with the candidate table's new rule, is not signed off: setup -0.26716 ns at slow on 8 endpoints and 3 antenna nets, each on a pending row (`runs/t21_table_rule.rst`). Its placer left `rpt_ready`'s port buffer 941 um from the pin, which the ECO stage now undoes for the ports in `SYNC_TOP_ECO_PORT_BUFFER_PORTS`; `rpt_ready` still misses by up to 0.044 ns, and its capture registers sit on a leaf 0.45 ns earlier than the budget's reference register. The `u_hfb_ctrl` bank-1 select path (-0.267 ns) was hidden behind the `rpt_ready` paths in the base. The ECO stage's setup repair stops on RSZ-0074 (no tree from the global routes for nets of `u_rpt_mux` after the antenna repair); it now runs again without buffering and goes on, but in T21 neither pass changed a cell. A second pass on T21's ECO result (variant `eco2`, `make sync_top-eco-run SYNC_TOP_VARIANT=eco SYNC_TOP_ECO_VARIANT=eco2`) resized one cell before the stop, which its own view puts at -0.047 ns. Sign-off's timing, electrical and antenna groups on it (`--only parasitics,slack,electrical,antenna -D variant=eco2`) give setup -0.043755 ns on 6 endpoints, all `rpt_ready` into `u_rpt_mux`, hold +0.0392 ns, electrical 19 of 19 and no antenna net. That pass is not part of `make` and was not signed off in full, nor was the top with the ECO partition built on it; making the ECO stage two passes, and mending the last `rpt_ready` gap, are the next steps. T20, on the RTL before the table rule, was signed off (SIGNOFF PASS, 30 passed, `a9480e0`), and the top with the ECO partition on it gave SIGNOFF OPEN (30 passed, open only on `levels`). The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins, and the final database is the ECO stage's (`SYNC_TOP_FINAL_VARIANT = eco`). The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away. Each `make` of a stage after the top's final database runs the base's final report again (not traced), which can make the ECO stage's stamp stale; `make sync_top-eco-run` and `make sync_top-pss-eco-run` were run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T22 (`runs/t22_eco_passes.rst`) is T21's routed base (`064b66a`, the candidate table's new rule) through the ECO stage's two passes, `make sync_top-eco` and `make sync_top-eco2`; its result (variant `eco2`) is the top's final database. T21's placer left `rpt_ready`'s port buffer 941 um from the pin, which the first pass undoes for the ports in `SYNC_TOP_ECO_PORT_BUFFER_PORTS`. The capture registers of `rpt_ready` in `u_rpt_mux` sit on leaves about 0.4 ns earlier than the register that the port budgets count from, and the paths from the port cannot be shortened on the routed database, since the resizer's buffer trees come from global routes that miss pins of those nets (RSZ-0074). The second pass therefore gives 33 such registers a later clock through 29 `sg13g2_buf_2` (`flow/common/eco_clock_push.tcl`), taking those paths from -0.044 to +0.14 ns in sign-off. The push nets have no extraction inside the stage, which read the scan paths into the pushed registers about 0.015 ns early, so the second pass repairs hold to 0.065 ns. Pass 1 ran at `4527ae2` and pass 2 at `5a246e6`. Later commits changed `mk/sync_top.mk` for the second pass only and the comments of `flow/common/eco_clock_push.tcl`, so `make sync_top-eco2` will run both passes again, from inputs that differ from T22's only there. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced); `make sync_top-eco-step` (with the variables that `sync_top-eco2` passes) and `make sync_top-pss-eco-run` were run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
 - `post_cts.tcl`'s rebuffer-chain removal and its second repair (sizing only) lost 4 ns in trial T11, where the worst path became the reset tree; the base flow finds no chain (T10). The removal itself now goes by exact name (`make flow-selftest`).
-- Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Three top mutants survive: a scan start one cycle early, which the start at the sixteenth peak word repeats, a read-conflict term whose only effect is one more cycle of `fe_ready` low, within the interface's two-cycle bound (`runs/m4_mutants.rst`), and `doppler[1]` stuck at 0 in `u_trk_sss`'s rotator, a register that `trk_sss` never reads, since each of its passes loads a fresh seed (the tracking unit bench passes on it; `runs/t20_top_mends.rst`). The draw for the RTL with the table rule (T21's sign-off) leaves two survivors, not yet answered by a test: the scan start's condition in `sched_hyp` inverted (line 282), and `tail_go` in `hfb_ctrl` stuck at 0 (line 154).
+- Six partition mutants survive run M4 with no effect at the top's ports in function mode: a lane flag already masked by the segment-end flag, two seed-load terms for a round that starts without a fresh seed (the scheduler seeds every round), list shifts after the list is empty, a pass flag read at a fixed distance from the pass start, and a lost reset on a valid that the first edge in reset clears. The energy-valid flag is now caught by resets of one edge or none with `test_mode` high. Three top mutants survive run M4 (`runs/m4_mutants.rst`): the two that the later draws leave too (below), and `doppler[1]` stuck at 0 in `u_trk_sss`'s rotator, a register that `trk_sss` never reads, since each of its passes loads a fresh seed (the tracking unit bench passes on it; `runs/t20_top_mends.rst`). The draw for the RTL with the table rule (T21's and T22's sign-off) leaves two survivors, each with a test of its own (`make survivors`). The scan start's condition in `sched_hyp` inverted (line 282) makes the scan start on the fifteenth peak word's count whenever no word of the scan's tag arrives, and not at the sixteenth; a unit bench of `sched_hyp` (`tests/unit/sched_hyp`) catches it in all three of its runs, while the locked bench's port traces are the same with it. The read term of `tail_go` in `hfb_ctrl` stuck at 0 (line 154) lets a tail write land one cycle earlier after a read of the same SRAM, which shortens 29 two-cycle stalls of `fe_ready` in `confirm` to one; no rule of the interface tells the two apart, so its test (a fill-write checker bound into the locked bench) passes on it too and stays a listed miss.
 - Late change, the saturating energy sum (`doc/plan.rst`, Saturating-sum ECO): specified, patched into a copy of the sources (`eco/`, `make eco-src`) and verified at RTL (run E1). The frozen design cannot reach the wrap from its ports (largest sum 49,404 of 262,143 for the strongest cell the front end can deliver), so only the `energy_comb` unit bench fails on the frozen RTL, and the requested top-level run that fails on the frozen RTL cannot be written. The partition's physical ECO (`runs/e2_partition_eco.rst`) keeps the frozen pins, LEF, outline and clock tree and passes the pin and placement comparison (99.76% kept), but no ECO partition passes setup yet. In release 1.0 it is E12's (whole-block route): -0.235 ns on 45 endpoints. Run E13 (`b69b10e`, now the default) routes only the 771 touched nets and keeps every other wire: -0.155 ns on 65 endpoints, every other check passing; the miss lies on the patch's own paths, where the placement estimate that the repair reads is about 0.6 ns better than sign-off's extraction. Its second step, a repair against sign-off's extraction with a touched-net route (E13 sr), read +0.03 ns in the repair and -0.189 ns on 84 endpoints in sign-off. At the top, E13 adds no capacitance pin; the top's sign-off with it fails only on the top's own misses and on `levels` (T16 and T19), and flat timing with it misses by the top's own setup and the ECO partition's -0.155 ns in each copy (`runs/e2_partition_eco.rst`, E13 at the top; `runs/t19_port_repairs.rst`).
 - The top with the ECO partition (`make sync_top-pss-eco`) reads the routed top with the frozen and with the ECO partition's views and repairs only slack that the ECO loses; on T16 with E12 and with E13 nothing needed repair and no cell changed, and on T19 with E13 the repair added 2 cells and routed 2 nets again (compare PASS, 100% of the top's cells kept). On T19 its frozen-view pass first stopped on a partition's bus pin as a missing endpoint, which `eco_repair.tcl` now finds. In release 1.0 (with E12) its sign-off fails on the top's own misses, on one capacitance pin that E12's views add (`place25969`, 616.7 fF against 600, left unrepaired; E13's views add none), and on `levels` (the ECO partition's run fails).
 - Release 1.0 did not come from one uninterrupted `make release`: its build ran `make release` with `SIGNOFF_RECORD=1`, which the sign-off command refuses, and the four `signoff run --release` were run by hand in the same checkout after a record-only commit (`runs/r1_release.rst`). `make signoff` with the fixed script has not been run end to end.
@@ -132,11 +135,13 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make unit` | the unit benches of the partition, the tracking units and the top |
 | `make faults` | the port-fault benches (`tb/faults_stream_tb.sv`, `tb/faults_track_tb.sv`) on the RTL as it is; every test must pass |
 | `make faults-before` | the same tests on the RTL at `71fe336`, before the port repairs, and `strong_hypothesis` on the RTL at `42e39b2`, before the table rule's change; every test must report its fault (needs the repository's history) |
+| `make survivors` | the tests written for the two survivors of the top's mutant draw, each on the RTL (must pass) and on a copy of the RTL with its mutant (must fail), with a proof that each copy equals the drawn netlist change; fails, since the `hfb_ctrl` survivor is not caught (outside CI, 1.5 minutes) |
 | `make sync_top-handoff-views` | `sync_top.lef` and `sync_top_{slow,typ,fast}.lib` from the top's final database (`sync_top-pss-eco-handoff-views` for the top with the ECO partition); `make handoff` calls them |
-| `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, and `sync_top-eco` only when `SYNC_TOP_FINAL_VARIANT=eco`); stages are kept while the content of their inputs is unchanged |
+| `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, then the top's ECO stage `sync_top-eco` and `sync_top-eco2`, as far as `SYNC_TOP_FINAL_VARIANT` asks); stages are kept while the content of their inputs is unchanged |
 | `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
-| `make sync_top-eco` | the top's ECO stage: sign-off's extraction of the routed top, repair against it (hold to 0.03 ns) and routing only the touched nets (`SYNC_TOP_ECO_REROUTE=touched`; `all` routes the whole top), in the variant `eco`; not the final database (`SYNC_TOP_FINAL_VARIANT=eco` makes it so, with `-D variant=eco` for sign-off) |
+| `make sync_top-eco` | the first pass of the top's ECO stage: sign-off's extraction of the routed base, repair against it (setup to 0.12 ns, hold to 0.045 ns, `rpt_ready`'s buffer back to its pin) and routing only the touched nets (`SYNC_TOP_ECO_REROUTE=touched`; `all` routes the whole top), in the variant `eco` |
+| `make sync_top-eco2` | the second pass, from `eco` into `eco2`, the top's final database (`SYNC_TOP_FINAL_VARIANT`): the same repair against the first pass's extraction, hold to 0.065 ns, and a later clock for registers that capture input ports below the setup margin (`flow/common/eco_clock_push.tcl`) |
 | `make sync_top-rc-calibrate` | each layer's resistance and capacitance fitted to the extraction of the routed top (`scripts/rc_calibrate.py`), written to `flow/sync_top/rc_calibrated.tcl`, which the top's estimates read, with the correlation of the estimate's slack against the extraction's (`RC_RUN` names the run in the file's header) |
 | `scripts/path_stages.tcl` | one path on sign-off's layout and extraction, stage by stage, with each cell's place and size and the span of the net it drives (inputs from `PATH_*` variables, run with `openroad -exit`) |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, only the touched nets routed again (`PSS_SEARCH_ECO_REROUTE=touched`, since E13), in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
