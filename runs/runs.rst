@@ -595,7 +595,7 @@ was not measured in that run.
    * - T22
      - top
      - base ``064b66a`` (T21's), ECO passes ``4527ae2`` and ``5a246e6``, 8 threads
-     - T21's routed base through the ECO stage's two passes: the first moved ``rpt_ready``'s buffer to its pin and sized 9 cells (36 nets routed again), the second gave 33 registers that capture ``rpt_ready`` a later clock through 29 ``sg13g2_buf_2`` and added 12 hold buffers (74 nets routed again)
+     - T21's routed base through the ECO stage's two passes: the first moved ``rpt_ready``'s buffer to its pin, resized 12 cells and added 3 hold buffers (36 nets routed again), the second gave 33 registers that capture ``rpt_ready`` a later clock through 29 ``sg13g2_buf_2`` and added 12 hold buffers (74 nets routed again)
      - +0.13058 (sign-off, every mode and corner met)
      - 0
      - +0.0563 at fast

@@ -87,9 +87,9 @@ Passes
      - time
    * - 1 (``eco``, ``4527ae2``)
      - T21's base, -0.37 ns (``rpt_ready`` on the old wires)
-     - ``rpt_ready``'s buffer back at its pin, 8 cells sized, 8 hold buffers,
-       one SRAM address driver sized (16 cells new or changed); both tries with
-       buffering stopped on RSZ-0074
+     - ``rpt_ready``'s buffer back at its pin; the first two setup tries
+       stopped on RSZ-0074, the third resized 11 cells and swapped pins on 2;
+       3 hold buffers; one SRAM address driver sized (16 cells new or changed)
      - 36
      - 4
      - 71 min
