@@ -241,7 +241,7 @@ module trk_cand
     end else if (same_key) begin
       base[47:44] = s1_half_frame;
       base[STALE_BIT] = 1'b0;
-    end else if (!stored_valid || gain_above) begin
+    end else if (!stored_valid || entry[STALE_BIT] || gain_above) begin
       base = {s1_half_frame, 2'b00, new_score, s1_key, 1'b1};
       keep_score = 1'b1;
     end else begin
