@@ -516,8 +516,9 @@ Candidate table rule
 --------------------
 
 A case worked through the top's RTL at ``42e39b2`` with a steady, strong cell
-on a grid that the correlation resolves. The mend is one RTL change in
-``trk_cand``, laid out once as run T21.
+on a grid that the correlation resolves, and a second case through the RTL at
+``85ca11f`` with a strong cell that goes and a weaker cell at its place. Each
+mend is one RTL change in ``trk_cand``, laid out once (runs T21 and T23).
 
 .. list-table::
    :header-rows: 1
@@ -538,3 +539,8 @@ on a grid that the correlation resolves. The mend is one RTL change in
      - minor
      - None. A scan after the round that completes the grid's first walk confirms too late in periods of three rounds, and loses corrections that the locked testbench requires (tests ``acquire`` and ``config_timing``). The loop halves Cf's error each half-frame after that.
      - ``strong_hypothesis`` (last Cf within 1/16 step of +1 to +2 steps after eight half-frames)
+   * - Z3
+     - After Z1's mend only the held key's own peaks lower an entry's score. A key that gets no more peaks (its cell gone, or back under another key, or one strong burst) kept eight times its last mean until reset, and every weaker key was left out of its entry, so a weaker cell at a gone cell's place was never confirmed.
+     - serious
+     - A stale entry, one that no peak has updated for 12 half-frames, goes to the next peak of any other key above the threshold, with the score 8G.
+     - ``cell_replaced`` of ``make faults``, which fails on ``85ca11f``; trk_cand unit bench (a far weaker key takes a stale entry); reference model test; ``strong_hypothesis``

@@ -653,18 +653,29 @@ searched half-frame, so energies of different gains are comparable. The key is
 
 * Same key in a valid entry: score = score - (score >> 3) + G (saturating),
   half-frame field updated, stale bit clear.
-* Invalid entry, or another key with 8G > score: the entry is replaced by the
-  new key with score 8G (saturating) and the confirmed and stale bits clear.
-* Another key with 8G <= score: the entry is unchanged.
+* Invalid entry, stale entry with another key, or another key with
+  8G > score: the entry is replaced by the new key with score 8G
+  (saturating) and the confirmed and stale bits clear.
+* Another key with 8G <= score in an entry that is not stale: the entry is
+  unchanged.
 
 A steady run of peaks of energy G brings its key's score to 8G, so a score
 stands for eight times the recent mean of its key's peaks, and a new key
 starts at that level. All hypotheses of one cell update the same entry, and
 another hypothesis takes it only with a peak stronger than the held key's
-mean. The entry thus keeps the cell's strongest hypothesis from one
-half-frame to the next, in whatever order the walk reaches it, and its score
-combines that hypothesis' peaks. The Doppler index and the rate index are
-both part of the key and follow the same rule.
+mean. While its key gets peaks, the entry thus keeps the cell's strongest
+hypothesis from one half-frame to the next, in whatever order the walk
+reaches it, and its score combines that hypothesis' peaks. The Doppler index
+and the rate index are both part of the key and follow the same rule.
+
+Only the held key's own peaks lower its score. A key that gets no more peaks
+(its cell has gone, or comes back under another PSS index, offset bit 0,
+Doppler index or rate index, or its score came from one strong burst) holds
+its entry until the sweep marks it stale, 12 half-frames after its last
+peak, and the next peak of any key above ``peak_threshold`` then takes it. A
+cell that stands alone at such an entry is entered, and can be confirmed, in
+the replay period of the half-frame whose start marks the entry stale, at
+the latest.
 
 Peaks are served one every two cycles, round robin over the four ports
 starting at partition 0. Each takes a read and, three cycles after it, a

@@ -212,7 +212,7 @@ buffering, then with sizing and pin swaps only.
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout. The one functional change to the partition since, the saturating lane
-sum, is described under Saturating-sum ECO. The top's RTL has changed four
+sum, is described under Saturating-sum ECO. The top's RTL has changed five
 times after the freeze, each time laid out again from synthesis:
 
 * the select stage takes banks 2 and 7 in sample registers of their own
@@ -227,7 +227,10 @@ times after the freeze, each time laid out again from synthesis:
 * the candidate table's update rule keeps the cell's strongest hypothesis
   across half-frames, as the interface document's Candidate table section
   states (a new key starts at eight times its peak energy, and a weaker peak
-  of another key leaves the entry unchanged).
+  of another key leaves the entry unchanged);
+* a stale entry goes to the next peak of any other key (``e3e6e4f``), so that
+  a key which gets no more peaks holds its entry for 12 half-frames at most,
+  and a cell that stands at a gone cell's place is entered and confirmed.
 
 Every flop is a scan flop. Each partition has four chains of 1,170 flops and
 the top four of its own, which the stitch balances over the top's 7,543 scan

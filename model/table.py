@@ -66,9 +66,10 @@ class CandidateTable:
         """Apply one served peak word; returns False when it is not above the threshold.
 
         With the scaled energy G, a valid entry with the peak's key takes score - (score >> 3) + G. An
-        invalid entry, or one with another key and a score below 8 x G, takes the peak's key with the
-        score 8 x G, the level that a steady run of G reaches. Both scores saturate at 2^24 - 1. An
-        entry with another key and a score of 8 x G or more is left unchanged."""
+        invalid entry, a stale one with another key, or one with another key and a score below 8 x G,
+        takes the peak's key with the score 8 x G, the level that a steady run of G reaches. Both scores
+        saturate at 2^24 - 1. An entry that is not stale, with another key and a score of 8 x G or more,
+        is left unchanged."""
         total, offset, pss, _, _ = unpack_peak(peak)
         if total <= threshold:
             return False
@@ -80,7 +81,7 @@ class CandidateTable:
         if entry.valid and entry.key == key:
             score = min(entry.score - (entry.score >> 3) + energy, SCORE_LIMIT)
             self.entries[index] = replace(entry, score=score, half_frame=half_frame & 0xF, stale=False)
-        elif not entry.valid or 8 * energy > entry.score:
+        elif not entry.valid or entry.stale or 8 * energy > entry.score:
             score = min(8 * energy, SCORE_LIMIT)
             self.entries[index] = Entry(True, pss, offset & 1, doppler_index, rate_index, score, False, half_frame & 0xF)
         return True

@@ -135,6 +135,9 @@ module faults_track_tb;
       REPORT_STATUS: begin
         shift_of[int'(report.words[0][15:0])] = int'(report.words[0][18:16]);
         statuses.push_back(report);
+        // the table's sweep runs at the half-frame start that the status report stands for
+        if (track_table)
+          table_model.sweep(int'(report.words[0][15:0]));
       end
       REPORT_READBACK:
         readbacks.push_back(report);
@@ -544,6 +547,121 @@ module faults_track_tb;
              correction_words.size(), frequency, ENTRY, seen, sign_extend(seen[10:4], 7), seen[41:18], cycle);
   endtask
 
+  // A strong cell (PSS 2) in half-frames 0 to 2, then from half-frame 3 on a weaker cell of PSS 0 at the same
+  // samples, with its SSS reference written before half-frame 3's mark. The strong cell's entry holds a score
+  // that the weak cell's peaks never reach; the entry turns stale at the sweep of half-frame 14, and from that
+  // period on the weak cell must be confirmed in every period with a third round. The entry must end with the
+  // weak cell's key, confirmed.
+  task automatic test_cell_replaced();
+    localparam int OFFSET = 4880 - 4744;
+    localparam int ENTRY = OFFSET / 2;
+    localparam int FIRST = 14;
+    localparam int LAST = 22;
+    fe_signal weak_cell;
+    logic [31:0] words[];
+    logic [47:0] seen;
+    int missing[$];
+    string short_periods;
+    int short_count;
+    bit corrected_in[int];
+    string list;
+    watchdog_cycles = 420_000;
+    cfg.delay = 5000 * 1024;
+    cfg.delay_step = 0;
+    cfg.delay_accel = 0;
+    cfg.doppler = 4096;
+    cfg.doppler_step = 0;
+    cfg.rate = 0;
+    cfg.doppler_spacing = 100;
+    cfg.doppler_span = 0;
+    cfg.rate_span = 0;
+    cfg.rate_spacing = 40;
+    cfg.peak_threshold = 800;
+    cfg.sss_threshold = 6000;
+    cfg.ssb_code = 0;
+    cfg.gain_phase = 1;
+    cfg.sss_distance = 274;
+    cfg.gain_rate = 2;
+    cfg.agc_target = 576000;
+    signal.pss_id = 2;
+    signal.position = 4880;
+    signal.sss_distance = 274;
+    signal.amplitude = 90.0;
+    signal.noise = 3.0;
+    signal.doppler = cfg.doppler;
+    weak_cell = new(64'd2);
+    track_table = 1;
+    u_fe.sample_gap = 3;
+    release_reset(4);
+    send_config();
+
+    for (int h = 0; h <= LAST + 1; h++) begin
+      while (u_fe.pending() > 600)
+        step();
+      if (h == 3) begin
+        // the weak cell takes the strong cell's place, and the host writes its SSS reference
+        signal.pss_id = 0;
+        signal.amplitude = 15.0;
+        signal.sss_reference = weak_cell.sss_reference;
+        cfg.sss_reference = weak_cell.sss_reference;
+        cfg.packet(TYPE_SSSREF, words);
+        u_fe.push_packet(words);
+      end
+      $display("cell_replaced: half-frame %0d at cycle %0d, last peaks of %0d, entry %0d %012h by the table rule", h,
+               cycle, last_peak_half_frame, ENTRY, table_model.entry[ENTRY]);
+      send_half_frame(h);
+    end
+    while (last_peak_half_frame < LAST + 1)
+      step();
+
+    // the front end applies no correction, so every correction repeats the loop rule for the one offset
+    list = "";
+    for (int n = 0; n < correction_words.size(); n++) begin
+      loop_model trial;
+      logic [47:0] expected;
+      trial = loop.copy();
+      expected = trial.confirm(OFFSET, 0, cfg.doppler_spacing, cfg.gain_phase, cfg.gain_rate);
+      if (correction_words[n] != expected) begin
+        fault($sformatf("correction %012h in the period of half-frame %0d, expected %012h (offset %0d, i 0)",
+                        correction_words[n], correction_periods[n], expected, OFFSET));
+        break;
+      end
+      loop = trial;
+      corrected_in[correction_periods[n]] = 1;
+      list = {list, $sformatf(" %0d", correction_periods[n])};
+    end
+    $display("cell_replaced: corrections in the periods of half-frames:%s", list);
+
+    // a period that closes during round 1 drops its confirmation (see stale_entry)
+    short_periods = "";
+    short_count = 0;
+    for (int h = FIRST; h <= LAST; h++)
+      if (!rounds_of.exists(h) || rounds_of[h] < 3) begin
+        short_periods = {short_periods, $sformatf(" %0d", h)};
+        short_count++;
+      end else if (!corrected_in.exists(h))
+        missing.push_back(h);
+    foreach (missing[n])
+      fault($sformatf("no correction in the period of half-frame %0d (%0d rounds), expected one in every period from %0d to %0d with a third round",
+                      missing[n], rounds_of[missing[n]], FIRST, LAST));
+    if (short_count > 2)
+      fault($sformatf("%0d periods of %0d to %0d closed during round 1 (%s), expected at most two", short_count, FIRST,
+                      LAST, short_periods));
+    $display("cell_replaced: periods of %0d to %0d closed during round 1, no confirmation due:%s", FIRST, LAST,
+             short_periods);
+
+    send_read(9'h100 + ENTRY, 1);
+    wait_readback(9'h100 + ENTRY, seen);
+    if (seen[17:0] !== {7'd0, 7'd0, 1'b0, 2'd0, 1'b1} || !seen[42] || seen[43])
+      fault($sformatf("entry %0d reads %012h (pss %0d, offset bit %0d, confirmed %0d, stale %0d), expected the weak cell's key (pss 0, offset bit 0, i 0, j 0), confirmed and not stale",
+                      ENTRY, seen, seen[2:1], seen[3], seen[42], seen[43]));
+    if (seen[17:0] !== table_model.entry[ENTRY][17:0] || seen[41:18] !== table_model.entry[ENTRY][41:18])
+      fault($sformatf("entry %0d reads %012h, the table rule gives %012h", ENTRY, seen, table_model.entry[ENTRY]));
+    $display("FIGURE cell_replaced: %0d corrections, %0d periods of %0d to %0d checked, %0d without a correction, entry %0d %012h (score %0d), %0d cycles",
+             correction_words.size(), LAST - FIRST + 1 - short_count, FIRST, LAST, missing.size(), ENTRY, seen,
+             seen[41:18], cycle);
+  endtask
+
   // resets of one edge or none while a round replays, each followed by the configuration and a window
   task automatic test_short_reset(bit bypass);
     logic [31:0] words[];
@@ -663,6 +781,7 @@ module faults_track_tb;
       "stale_entry": test_stale_entry();
       "confirm_key": test_confirm_key();
       "strong_hypothesis": test_strong_hypothesis();
+      "cell_replaced": test_cell_replaced();
       "short_reset": test_short_reset(0);
       "short_reset_test": test_short_reset(1);
       default: fault($sformatf("unknown test %s", test_name));

@@ -39,8 +39,9 @@ package sync_table_pkg;
         if (score > 24'hffffff)
           score = 24'hffffff;
         stored[41:18] = 24'(score);
+        stored[43] = 1'b0;
         stored[47:44] = 4'(half_frame);
-      end else if (!stored[0] || 8 * gain > score) begin
+      end else if (!stored[0] || stored[43] || 8 * gain > score) begin
         score = 8 * gain;
         if (score > 24'hffffff)
           score = 24'hffffff;
@@ -49,7 +50,15 @@ package sync_table_pkg;
       entry[offset >> 1] = stored;
     endfunction
 
-    // best fresh entry, lowest index on a tie; -1 for none
+    // half-frame start with the new half-frame count: every valid entry that no peak has updated for 12
+    // half-frames or more turns stale
+    function void sweep(int half_frame);
+      for (int a = 0; a < 256; a++)
+        if (entry[a][0] && 4'(4'(half_frame) - entry[a][47:44]) >= 4'd12)
+          entry[a][43] = 1'b1;
+    endfunction
+
+    // best fresh entry that is not stale, lowest index on a tie; -1 for none
     function int best(int half_frame);
       int chosen;
       longint top;
@@ -58,7 +67,7 @@ package sync_table_pkg;
       for (int a = 0; a < 256; a++) begin
         logic [3:0] age;
         age = 4'(half_frame) - entry[a][47:44];
-        if (entry[a][0] && age < 4 && longint'(entry[a][41:18]) > top) begin
+        if (entry[a][0] && !entry[a][43] && age < 4 && longint'(entry[a][41:18]) > top) begin
           top = longint'(entry[a][41:18]);
           chosen = a;
         end

@@ -380,14 +380,36 @@ def test_same_key_update_clears_stale():
     table.sweep(15)
     assert table.entries[5].stale
 
-    # another key too weak to replace leaves the entry unchanged, so it stays stale
-    stale = table.entries[5]
-    table.update(peak_word(100, 10, 1, 0, 0), 1, 1, 2, 16, threshold=0)
-    assert table.entries[5] == stale and stale.half_frame == 3
-
-    table.update(peak_word(1000, 10, 0, 0, 0), 1, 1, 2, 16, threshold=0)
-    assert not table.entries[5].stale and table.entries[5].half_frame == 0
+    # the same key, however weak, keeps the entry and its score
+    table.update(peak_word(100, 10, 0, 0, 0), 1, 1, 2, 16, threshold=0)
+    assert table.entries[5] == Entry(True, 0, 0, 1, 1, 2000 - 250 + 25, False, 0)
     assert table.scan(16) == 5
+
+
+def test_stale_entry_goes_to_any_other_key():
+    table = CandidateTable()
+    table.update(peak_word(8000, 10, 2, 0, 0), 0, 0, 2, 2, threshold=0)
+    held = table.entries[5]
+    assert held.score == 8 * 2000
+
+    # a weaker key of another PSS index at the same offset: kept out while the entry is not stale
+    for count in range(3, 14):
+        table.sweep(count)
+        table.update(peak_word(400, 10, 0, 0, 0), 0, 0, 2, count, threshold=0)
+        assert table.entries[5] == held
+        assert table.scan(count) == (5 if count - 2 < 4 else None)
+
+    # the sweep of half-frame 14 marks it stale, and the weaker key's next peak takes it
+    table.sweep(14)
+    assert table.entries[5] == Entry(True, 2, 0, 0, 0, 8 * 2000, False, 2, stale=True)
+    table.update(peak_word(400, 10, 0, 0, 0), 0, 0, 2, 14, threshold=0)
+    assert table.entries[5] == Entry(True, 0, 0, 0, 0, 8 * 100, False, 14)
+    assert table.scan(14) == 5
+
+    # a confirmed stale entry at the score limit goes the same way, and loses its flag
+    table.entries[6] = Entry(True, 1, 1, 2, -1, SCORE_LIMIT, True, 3, stale=True)
+    table.update(peak_word(4, 12, 1, 0, 0), 2, -1, 2, 16, threshold=0)
+    assert table.entries[6] == Entry(True, 1, 0, 2, -1, 8, False, 0)
 
 
 def test_replacement_clears_stale_and_confirmed():

@@ -37,9 +37,9 @@ def scaled_energy(peak_sum, shift):
 
 def update_entry(entry, peak_word, doppler_index, rate_index, shift, half_frame):
     """New entry after a peak whose sum is above the threshold. With the gain G, the same key takes
-    score - (score >> 3) + G; an invalid entry, or another key with 8 x G above the score, is
-    replaced with the score 8 x G; both saturate. Another key with 8 x G at or below the score
-    leaves the entry unchanged."""
+    score - (score >> 3) + G; an invalid entry, a stale entry with another key, or another key with
+    8 x G above the score, is replaced with the score 8 x G; both saturate. Another key with 8 x G at
+    or below the score of an entry that is not stale leaves it unchanged."""
     peak_sum = peak_word & 0x3FFFF
     offset = (peak_word >> 18) & 0x1FF
     pss = (peak_word >> 27) & 0x3
@@ -51,7 +51,7 @@ def update_entry(entry, peak_word, doppler_index, rate_index, shift, half_frame)
         merged = min(score - (score >> 3) + gain, SCORE_MAX)
         entry = entry & ~(SCORE_MAX << 18) & ~STALE & ~(0xF << 44)
         return entry | merged << 18 | (half_frame & 0xF) << 44
-    if not valid or 8 * gain > score:
+    if not valid or entry & STALE or 8 * gain > score:
         return new
     return entry
 

@@ -386,6 +386,16 @@ def add_stale_rounds(scenario, cycle):
     cycle += 200
     scenario.scan(cycle, 60)
     scenario.stale_scan = (cycle, 60, aged_address, refreshed_address)
+    cycle += 700
+
+    # a far weaker peak of another key takes the stale entry, and the scan then takes it
+    port_words = [[None] * 4 for _ in range(4)]
+    port_words[2][0] = (0x900, 2 * aged_address + 1, 0)
+    scenario.release(cycle, dict(info, half_frame=60, shift=2), port_words)
+    cycle += 200
+    scenario.read(cycle, aged_address)
+    scenario.scan(cycle + 1, 60)
+    scenario.stale_replace = (cycle, aged_address)
     return cycle + 700
 
 
@@ -529,6 +539,14 @@ def check_cand(records, scenario, reset_end):
     unaged = golden.best_candidate([value & ~golden.STALE for value in snapshot], half_frame)
     if unaged != aged_address or golden.best_candidate(snapshot, half_frame) != refreshed_address:
         problems.append("stale round does not test what it should")
+
+    # a stale entry goes to a far weaker key
+    cycle, address = scenario.stale_replace
+    before = value_at(address, cycle - 200)
+    after = value_at(address, cycle)
+    if not (before & golden.STALE and golden.entry_score(before) > 8 * golden.entry_score(after)
+            and (after >> 1) & 0x7 == 0b100 and not after & golden.STALE):
+        problems.append(f"stale replacement round does not test what it should: {before:012x} then {after:012x}")
 
     # scans
     if len(scans) != len(scenario.scans):

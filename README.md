@@ -107,7 +107,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Four changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
+RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Five changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The fifth lets the next peak of any other key take a stale entry (one that no peak has updated for 12 half-frames), so that a key which gets no more peaks no longer keeps weaker keys out of its entry until reset (`e3e6e4f`; `doc/design_review.rst`, Candidate table rule, Z3); its test `cell_replaced` (a strong cell that goes, then a weaker cell of another PSS index at its place) fails on the RTL before it (`85ca11f`) and passes after. The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top with the candidate table's new rule signed off (T22, SIGNOFF PASS) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
