@@ -3,6 +3,8 @@ package sync_table_pkg;
 
   class cand_table;
     logic [47:0] entry[256];
+    // last half-frame count swept, -1 after a clear
+    int swept = -1;
 
     function new();
       clear();
@@ -11,6 +13,7 @@ package sync_table_pkg;
     function void clear();
       for (int a = 0; a < 256; a++)
         entry[a] = 48'h0;
+      swept = -1;
     endfunction
 
     function void update(logic [31:0] word, int doppler_index, int rate_index, int shift,
@@ -28,6 +31,12 @@ package sync_table_pkg;
       pss = int'(word[28:27]);
       if (sum <= threshold)
         return;
+      // The sweep of a half-frame start comes before any peak of that half-frame's replay period. A bench that
+      // does not call sweep at each start gets the sweeps up to the peak's half-frame here, so an entry that
+      // turns stale at the next start while the period runs is marked only with the next period's first peak.
+      if (half_frame > swept)
+        for (int count = half_frame - 15 > swept + 1 ? half_frame - 15 : swept + 1; count <= half_frame; count++)
+          sweep(count);
       gain = (longint'(sum) << (2 * shift)) >> 6;
       doppler_bits = 7'(doppler_index);
       rate_bits = 7'(rate_index);
@@ -53,6 +62,8 @@ package sync_table_pkg;
     // half-frame start with the new half-frame count: every valid entry that no peak has updated for 12
     // half-frames or more turns stale
     function void sweep(int half_frame);
+      if (half_frame > swept)
+        swept = half_frame;
       for (int a = 0; a < 256; a++)
         if (entry[a][0] && 4'(4'(half_frame) - entry[a][47:44]) >= 4'd12)
           entry[a][43] = 1'b1;

@@ -126,7 +126,6 @@ module sync_top_tb;
 
   // table and loop tracking
   bit table_known = 1;
-  int swept_count = -1;
   bit table_quiet = 0;
   int candidate_half_frame = -1;
   int candidate_address[$];
@@ -206,11 +205,6 @@ module sync_top_tb;
       fe_taken++;
       queued = model.readbacks.size();
       model.take_word(fe_data, cycle);
-      // the table's sweep runs at each half-frame start
-      if (model.count != swept_count) begin
-        swept_count = model.count;
-        table_model.sweep(model.count);
-      end
       if (model.readbacks.size() > queued && model.readbacks[$].address >= 9'h100)
         fill_table_read();
       if (model.mismatch_pending) begin
@@ -879,7 +873,6 @@ module sync_top_tb;
     rst_n = 1'b0;
     model.reset();
     table_model.clear();
-    swept_count = -1;
     loop.reset();
     peak_cache.delete();
     u_rpt.restart();
