@@ -6,7 +6,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR := $(PROJECT_ROOT)/flow/common
 
 # Runs repeat exactly only at a fixed thread count.
-export NUM_CORES ?= 8
+export NUM_CORES ?= 12
 
 # macros: the hardened partition and the kit's srams
 # The partition's views come from its own results folder (make pss_search-views).
