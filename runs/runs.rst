@@ -603,3 +603,14 @@ was not measured in that run.
      - 0
      - no slew, capacitance, fanout or antenna violation
      - ``t22_eco_passes.rst``
+   * - T23
+     - top
+     - ``4c5274e`` (RTL ``e3e6e4f``, the stale entry rule), 12 threads
+     - T22's flow from synthesis: base to GDS in 135 minutes beside the partitions' rebuilds, then the ECO stage's two passes; the first moved ``rpt_ready``'s buffer to its pin and sized one SRAM data driver (27 nets routed again), the second pushed 1 register's clock (2 buffers) and added 5 hold buffers (13 nets routed again); sign-off not run to the end
+     - global route -0.168 after repair; on sign-off's extraction as the ECO stage reads it: base -0.07, after pass 1 -0.08; after pass 2 -0.080452 (sign-off, not run to the end: 3 of 16,932 endpoints, ``u_hfb_sram8`` read data into bank 8's capture registers, the SRAM clocked 0.79 ns after them)
+     - -0.1337
+     - +0.0664 at fast
+     - 0
+     - 0
+     - 2 slew pins at slow (``partition_antenna_357/A`` 2.555 against 2.507 ns on a seed broadcast net, ``u_hfb_sram0`` ``A_REN`` 0.6298 against 0.5952 ns); no antenna net
+     - ``t23_stale_rule.rst``
