@@ -122,7 +122,9 @@ the session's time did not allow a full run before the layout's misses were
 mended). The items that had reported when this record was written::
 
    PASS  lock, design, size, bench (15 of 15), structure, antenna, equiv,
-         crossings, grid, placement, parasitics, corners, coverage
+         crossings, grid, placement, parasitics, corners, coverage,
+         exceptions, clocks (10 of 10), sdc, macros, gatesim (24 of 24),
+         power, routing, ir, mutants
    FAIL  electrical   17 of 19 items passed
          fail slew/func/slow_1p08V_125C: 2 pins over; worst partition_antenna_357/A 2.555 ns (at most 2.507), u_hfb_sram0/u_macro/A_REN 0.6298 ns (at most 0.5952)
          fail slew/shift/slow_1p08V_125C: the same 2 pins
@@ -141,10 +143,19 @@ one period): the read path loses 0.79 ns to the clock. The SRAM's clock-to-outpu
 is 5.47 ns.
 
 Pending rows for these items, keyed as the sign-off names them, are in
-``signoff/pending``. Not run for T23: the rest of the top's sign-off (among
-them lvs, drc, ir, gatesim, mutants on the layout's netlist, levels, goals),
-the top with the ECO partition (``make sync_top-pss-eco``) and its sign-off,
-and flat timing with either partition.
+``signoff/pending``; ``signoff run --only parasitics,slack,electrical`` with
+them gives SIGNOFF PARTIAL, open on slack and electrical. The items of the
+full run that had not reported when this record was written (lvs, drc, rtl,
+levels, goals and the rest) are not counted here.
+
+Flat timing with P5 (``make flat-sta``, sign-off's extraction of both levels):
+``func`` slow setup -0.081 ns on 3 endpoints (the top's own miss), typical
++1.446 ns, fast +2.129 ns; hold +0.044, +0.024 and +0.008 ns at slow,
+typical and fast in both modes; crossings setup +1.555 ns and hold +0.703 ns
+at slow (+0.096 ns hold at fast); ``shift`` met at every corner. Not met.
+
+Not run for T23: the top with the ECO partition (``make sync_top-pss-eco``)
+and its sign-off, and flat timing with E13.
 
 Before and after
 ----------------

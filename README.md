@@ -45,7 +45,7 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | T21's routed base through the ECO stage's two passes, the second giving `rpt_ready`'s capture registers a later clock: sign-off +0.13058 ns at slow in `func` (met), +1.391 ns at typical, +2.100 ns at fast | T22, `5a246e6` |
 | | | the stale entry rule, laid out from synthesis with T22's flow on 12 threads: global route -0.168 ns after its repair; on sign-off's extraction as the ECO stage reads it, base -0.07 ns, after the first pass -0.08 ns, after the second pass's repair -0.08 ns on 16 endpoints; sign-off (not run to the end) -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` read data into bank 8's capture registers, the SRAM clocked 0.79 ns after them; not met), +1.4263 ns at typical, +2.1227 ns at fast | T23, `4c5274e` |
 | hold | 0.05 ns uncertainty, every corner | T23 after its ECO stage: top +0.0664 ns at fast (sign-off's slack reports, run not finished; met); T22 after its ECO stage: top +0.0563 ns at fast (sign-off, met); T21 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T23, T22, T20, T19, P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T22 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns (the partition's own paths), typical +1.407 ns, fast +2.071 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +0.862 ns and hold +0.163 ns. T22 with E13 (`make flat-sta-eco`): `func` slow setup -0.128 ns on 184 endpoints, all inside the partitions (E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T22; T21; T20; T19; G1; T16, `735fbe5` |
+| flat timing of both levels | no negative slack, every mode and corner | T23 with P5 (`make flat-sta`): `func` slow setup -0.081 ns on 3 endpoints (the top's own bank-8 miss; not met), typical +1.446 ns, fast +2.129 ns, hold +0.044 / +0.024 / +0.008 ns in both modes, crossings setup +1.555 ns and hold +0.703 ns at slow, `shift` met; T23 with E13 not run. T22 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns (the partition's own paths), typical +1.407 ns, fast +2.071 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +0.862 ns and hold +0.163 ns. T22 with E13 (`make flat-sta-eco`): `func` slow setup -0.128 ns on 184 endpoints, all inside the partitions (E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T23; T22; T21; T20; T19; G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
 | top size | 30,000 cells planned | T21: 39,082 cells at synthesis (sign-off `synth_cells`), 1.069 mm2 of cells routed; T20: 39,230 cells at synthesis (sign-off `synth_cells`), 1.074 mm2 of cells routed; T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T20, T19, T8, T10 ECO |
@@ -70,7 +70,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
-| `sync_top` | T23 after the ECO stage's two passes (variant `eco2`, `4c5274e`, the stale entry rule), full run without `--record`, `-j 12`, not run to the end | partial: failed electrical and slack; passed lock, design, size, bench, structure, antenna, equiv, crossings, grid, placement, parasitics, corners, coverage; the rest had not reported | setup -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` `A_DOUT[6]` to `u_hfb_ctrl` `g_bank[8].captured[6]`: the SRAM clocked 0.79 ns after its capture registers), +1.4263 ns at typical, +2.1227 ns at fast; hold +0.0664 ns at fast; 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507 on bit 1 of the seed broadcast, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952); pending rows written for each |
+| `sync_top` | T23 after the ECO stage's two passes (variant `eco2`, `4c5274e`, the stale entry rule), full run without `--record`, `-j 12`, not run to the end | partial: failed electrical and slack; passed lock, design, size, bench, structure, antenna, equiv, crossings, grid, placement, parasitics, corners, coverage, exceptions, clocks, sdc, macros, gatesim, power, routing, ir, mutants; the rest had not reported at this stop | setup -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` `A_DOUT[6]` to `u_hfb_ctrl` `g_bank[8].captured[6]`: the SRAM clocked 0.79 ns after its capture registers), +1.4263 ns at typical, +2.1227 ns at fast; hold +0.0664 ns at fast; 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507 on bit 1 of the seed broadcast, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952); pending rows written for each |
 | `pss_search` | P5's flow rebuilt on this machine for T23 (`make pss_search-final pss_search-views` at `e3e6e4f`), `signoff run -j 3 --record` at `4c5274e` | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record | none; setup +0.099537 ns, hold +0.0081 ns, 39,749 cells: P5's figures, the record's row unchanged |
 | `pss_search_eco` | E13 rebuilt on this machine for T23 (`make eco-src pss_search-eco pss_search-eco-views`), `-j 3`, `--record` at `4c5274e` | SIGNOFF OPEN: 28 passed; open: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; hold +0.008912 ns; 99.759% of frozen cells kept: E13's figures |
 | `sync_top` | T22 after the ECO stage's two passes (variant `eco2`, layout `5a246e6`), full run with `--record`, `-j 8`, recorded at `1ec8970` | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record | none. Setup +0.13058 ns at slow (worst `u_hfb_ctrl` `g_bank[5].port_address[7]`; `rpt_ready` +0.1415 ns), +1.391 ns at typical, +2.100 ns at fast; hold +0.056267 ns at fast (a scan path into a pushed register); electrical 19 of 19, antenna, clocks 10 of 10, lvs, drc, ir, equiv, gatesim, coverage (99.07% and 97.74%), mutants (29 of 30, 19 of 20) and the rest pass; 16 figures recorded |
@@ -116,7 +116,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top with the candidate table's new rule signed off (T22, SIGNOFF PASS) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T22 (`runs/t22_eco_passes.rst`) is T21's routed base (`064b66a`, the candidate table's new rule) through the ECO stage's two passes, `make sync_top-eco` and `make sync_top-eco2`; its result (variant `eco2`) is the top's final database. T21's placer left `rpt_ready`'s port buffer 941 um from the pin, which the first pass undoes for the ports in `SYNC_TOP_ECO_PORT_BUFFER_PORTS`. The capture registers of `rpt_ready` in `u_rpt_mux` sit on leaves about 0.4 ns earlier than the register that the port budgets count from, and the paths from the port cannot be shortened on the routed database, since the resizer's buffer trees come from global routes that miss pins of those nets (RSZ-0074). The second pass therefore gives 33 such registers a later clock through 29 `sg13g2_buf_2` (`flow/common/eco_clock_push.tcl`), taking those paths from -0.044 to +0.14 ns in sign-off. The push nets have no extraction inside the stage, which read the scan paths into the pushed registers about 0.015 ns early, so the second pass repairs hold to 0.065 ns. Pass 1 ran at `4527ae2` and pass 2 at `5a246e6`. T23 (`runs/t23_stale_rule.rst`) runs the same flow at `4c5274e` on the RTL with the stale entry rule, from synthesis, on 12 threads. Its first pass moved `rpt_ready`'s buffer to its pin as in T21, so the `rpt_ready` paths meet and the second pass's clock push found one register to push. Its setup miss after both passes (sign-off: -0.080452 ns at slow on 3 endpoints) lies on the capture registers of SRAM bank 8's read data in `u_hfb_ctrl`: `u_hfb_sram8`'s clock buffer hangs on a leaf net of 529 fF and reaches the macro 0.79 ns after the capture registers' clock (as below); the stage's setup repair made no change there, and the clock push serves only input-port captures. Two pins are over the slew limit at slow: one on bit 1 of the seed broadcast to `u_search2` and `u_search3` (`partition_antenna_357/A`, a 3.3 mm net from one `sg13g2_buf_4`, 2.555 ns against 2.507) and `u_hfb_sram0`'s `A_REN` (0.6298 ns against 0.5952); the stage runs no `repair_design`. T23's full sign-off, its top with the ECO partition and flat timing have not been run to the end; each needs the layout's misses mended first. Issue 38 stays open on them. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced); `make sync_top-eco-step` (with the variables that `sync_top-eco2` passes) and `make sync_top-pss-eco-run` were run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T22 (`runs/t22_eco_passes.rst`) is T21's routed base (`064b66a`, the candidate table's new rule) through the ECO stage's two passes, `make sync_top-eco` and `make sync_top-eco2`; its result (variant `eco2`) is the top's final database. T21's placer left `rpt_ready`'s port buffer 941 um from the pin, which the first pass undoes for the ports in `SYNC_TOP_ECO_PORT_BUFFER_PORTS`. The capture registers of `rpt_ready` in `u_rpt_mux` sit on leaves about 0.4 ns earlier than the register that the port budgets count from, and the paths from the port cannot be shortened on the routed database, since the resizer's buffer trees come from global routes that miss pins of those nets (RSZ-0074). The second pass therefore gives 33 such registers a later clock through 29 `sg13g2_buf_2` (`flow/common/eco_clock_push.tcl`), taking those paths from -0.044 to +0.14 ns in sign-off. The push nets have no extraction inside the stage, which read the scan paths into the pushed registers about 0.015 ns early, so the second pass repairs hold to 0.065 ns. Pass 1 ran at `4527ae2` and pass 2 at `5a246e6`. T23 (`runs/t23_stale_rule.rst`) runs the same flow at `4c5274e` on the RTL with the stale entry rule, from synthesis, on 12 threads. Its first pass moved `rpt_ready`'s buffer to its pin as in T21, so the `rpt_ready` paths meet and the second pass's clock push found one register to push. Its setup miss after both passes (sign-off: -0.080452 ns at slow on 3 endpoints) lies on the capture registers of SRAM bank 8's read data in `u_hfb_ctrl`: `u_hfb_sram8`'s clock buffer hangs on a leaf net of 529 fF and reaches the macro 0.79 ns after the capture registers' clock (as below); the stage's setup repair made no change there, and the clock push serves only input-port captures. Two pins are over the slew limit at slow: one on bit 1 of the seed broadcast to `u_search2` and `u_search3` (`partition_antenna_357/A`, a 3.3 mm net from one `sg13g2_buf_4`, 2.555 ns against 2.507) and `u_hfb_sram0`'s `A_REN` (0.6298 ns against 0.5952); the stage runs no `repair_design`. Flat timing of T23 with P5 misses by the same 0.081 ns on the same 3 endpoints and meets hold and the crossings. T23's full sign-off, its top with the ECO partition and flat timing with E13 have not been run to the end; each needs the layout's misses mended first. Issue 38 stays open on them. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced); `make sync_top-eco-step` (with the variables that `sync_top-eco2` passes) and `make sync_top-pss-eco-run` were run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
