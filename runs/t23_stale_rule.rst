@@ -124,7 +124,7 @@ mended). The items that had reported when this record was written::
    PASS  lock, design, size, bench (15 of 15), structure, antenna, equiv,
          crossings, grid, placement, parasitics, corners, coverage,
          exceptions, clocks (10 of 10), sdc, macros, gatesim (24 of 24),
-         power, routing, ir, mutants
+         power, routing, ir, mutants, rtl, lvs (12 of 12)
    FAIL  electrical   17 of 19 items passed
          fail slew/func/slow_1p08V_125C: 2 pins over; worst partition_antenna_357/A 2.555 ns (at most 2.507), u_hfb_sram0/u_macro/A_REN 0.6298 ns (at most 0.5952)
          fail slew/shift/slow_1p08V_125C: the same 2 pins
@@ -145,8 +145,8 @@ is 5.47 ns.
 Pending rows for these items, keyed as the sign-off names them, are in
 ``signoff/pending``; ``signoff run --only parasitics,slack,electrical`` with
 them gives SIGNOFF PARTIAL, open on slack and electrical. The items of the
-full run that had not reported when this record was written (lvs, drc, rtl,
-levels, goals and the rest) are not counted here.
+full run that had not reported when this record was written (drc, levels,
+goals and the rest) are not counted here.
 
 Flat timing with P5 (``make flat-sta``, sign-off's extraction of both levels):
 ``func`` slow setup -0.081 ns on 3 endpoints (the top's own miss), typical

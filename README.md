@@ -6,7 +6,7 @@ Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater
 
 Routed `sync_top` of run T22 after the two passes of its ECO stage (variant `eco2`, `5a246e6`; base `064b66a`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T23 after both ECO passes (not signed off) is in `runs/sync_top_final_t23.png`, T21 in `runs/sync_top_final_t21.png`, T20 is in `runs/sync_top_final_t20.png`, T19 in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off** as a whole: the top's current RTL, with the stale entry rule (`e3e6e4f`), has no signed-off layout yet, and the partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass. The partition `pss_search` is signed off (SIGNOFF PASS, P5; rebuilt and signed again at `4c5274e` with the same figures). Run T23 (`runs/t23_stale_rule.rst`) lays the top out from synthesis for the stale entry rule and has been through the base flow and both ECO passes; its sign-off, not run to the end, fails on setup at slow (-0.080452 ns on 3 of 16,932 endpoints: SRAM bank 8's read data into its capture registers in `u_hfb_ctrl`, the SRAM clocked 0.79 ns after them, which the ECO stage's setup repair does not change) and on 2 slew pins at slow (a seed broadcast net and one SRAM read enable); hold (+0.0664 ns at fast), antenna, bench, equiv and the other items that reported pass. The last finished and signed-off layout of the top is T22 (SIGNOFF PASS, 30 passed; layout `5a246e6`, recorded at `1ec8970`), of the RTL before the stale entry rule: T21's layout with the candidate table's new rule (`4edb12b`, base `064b66a`, `runs/t21_table_rule.rst`) through the ECO stage's two passes (`runs/t22_eco_passes.rst`). On T22, setup is +0.13058 ns at slow and hold +0.056267 ns at fast, with no slew, capacitance, fanout or antenna violation, and flat timing of both levels is met at every mode and corner. The top's RTL carries six repairs at its ports (`79c6be9`) and two changes of the table rule (`4edb12b`, `e3e6e4f`), each with a test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). Release 1.0 is commit `f1e89d0`; no later release is made.
+The design is **not signed off** as a whole: the top's current RTL, with the stale entry rule (`e3e6e4f`), has no signed-off layout yet, and the partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass. The partition `pss_search` is signed off (SIGNOFF PASS, P5; rebuilt and signed again at `4c5274e` with the same figures). Run T23 (`runs/t23_stale_rule.rst`) lays the top out from synthesis for the stale entry rule and has been through the base flow and both ECO passes; its sign-off, not run to the end, fails on setup at slow (-0.080452 ns on 3 of 16,932 endpoints: SRAM bank 8's read data into its capture registers in `u_hfb_ctrl`, the SRAM clocked 0.79 ns after them, which the ECO stage's setup repair does not change) and on 2 slew pins at slow (a seed broadcast net and one SRAM read enable); hold (+0.0664 ns at fast), antenna, clocks, lvs, equiv, bench and the other items that reported pass. The last finished and signed-off layout of the top is T22 (SIGNOFF PASS, 30 passed; layout `5a246e6`, recorded at `1ec8970`), of the RTL before the stale entry rule: T21's layout with the candidate table's new rule (`4edb12b`, base `064b66a`, `runs/t21_table_rule.rst`) through the ECO stage's two passes (`runs/t22_eco_passes.rst`). On T22, setup is +0.13058 ns at slow and hold +0.056267 ns at fast, with no slew, capacitance, fanout or antenna violation, and flat timing of both levels is met at every mode and corner. The top's RTL carries six repairs at its ports (`79c6be9`) and two changes of the table rule (`4edb12b`, `e3e6e4f`), each with a test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -70,7 +70,7 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
-| `sync_top` | T23 after the ECO stage's two passes (variant `eco2`, `4c5274e`, the stale entry rule), full run without `--record`, `-j 12`, not run to the end | partial: failed electrical and slack; passed lock, design, size, bench, structure, antenna, equiv, crossings, grid, placement, parasitics, corners, coverage, exceptions, clocks, sdc, macros, gatesim, power, routing, ir, mutants; the rest had not reported at this stop | setup -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` `A_DOUT[6]` to `u_hfb_ctrl` `g_bank[8].captured[6]`: the SRAM clocked 0.79 ns after its capture registers), +1.4263 ns at typical, +2.1227 ns at fast; hold +0.0664 ns at fast; 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507 on bit 1 of the seed broadcast, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952); pending rows written for each |
+| `sync_top` | T23 after the ECO stage's two passes (variant `eco2`, `4c5274e`, the stale entry rule), full run without `--record`, `-j 12`, not run to the end | partial: failed electrical and slack; passed lock, design, size, bench, structure, antenna, equiv, crossings, grid, placement, parasitics, corners, coverage, exceptions, clocks, sdc, macros, gatesim, power, routing, ir, mutants (29 of 30, 19 of 20), rtl, lvs (12 of 12); drc and the rest had not reported at this stop | setup -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` `A_DOUT[6]` to `u_hfb_ctrl` `g_bank[8].captured[6]`: the SRAM clocked 0.79 ns after its capture registers), +1.4263 ns at typical, +2.1227 ns at fast; hold +0.0664 ns at fast; 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507 on bit 1 of the seed broadcast, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952); pending rows written for each |
 | `pss_search` | P5's flow rebuilt on this machine for T23 (`make pss_search-final pss_search-views` at `e3e6e4f`), `signoff run -j 3 --record` at `4c5274e` | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record | none; setup +0.099537 ns, hold +0.0081 ns, 39,749 cells: P5's figures, the record's row unchanged |
 | `pss_search_eco` | E13 rebuilt on this machine for T23 (`make eco-src pss_search-eco pss_search-eco-views`), `-j 3`, `--record` at `4c5274e` | SIGNOFF OPEN: 28 passed; open: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; hold +0.008912 ns; 99.759% of frozen cells kept: E13's figures |
 | `sync_top` | T22 after the ECO stage's two passes (variant `eco2`, layout `5a246e6`), full run with `--record`, `-j 8`, recorded at `1ec8970` | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record | none. Setup +0.13058 ns at slow (worst `u_hfb_ctrl` `g_bank[5].port_address[7]`; `rpt_ready` +0.1415 ns), +1.391 ns at typical, +2.100 ns at fast; hold +0.056267 ns at fast (a scan path into a pushed register); electrical 19 of 19, antenna, clocks 10 of 10, lvs, drc, ir, equiv, gatesim, coverage (99.07% and 97.74%), mutants (29 of 30, 19 of 20) and the rest pass; 16 figures recorded |
