@@ -197,18 +197,29 @@ nets it reads the scan paths into the pushed registers about 0.015 ns early.
 
 The first pass moves the buffer of ``rpt_ready`` back beside its pin when the
 placer has left it more than 100 um away, since that port's 3.6 ns budget
-cannot carry the delay of its driving cell into a long wire, and it gives an
-SRAM input over its slew limit the next drive strength at its driver. The
-second pass gives the registers that capture an input port below the setup
-margin a later clock (``flow/common/eco_clock_push.tcl``): an
+cannot carry the delay of its driving cell into a long wire. In both passes a
+pin over its slew limit on the stage's extraction gets the next drive
+strength at its driver (clock nets, held cells and macro outputs excepted).
+The second pass extracts its routed result again as sign-off does, sizes the
+drivers of pins then over their slew limit, and routes their nets again,
+since the nets that a pass makes have no extraction before its route.
+
+The clock push (``flow/common/eco_clock_push.tcl``) gives registers that
+capture a setup path below the setup margin a later clock: an
 ``sg13g2_buf_2`` between their clock net and their clock pins, up to three
 deep, while their clock stays within 0.3 ns after the mean arrival that the
-port budgets count from and their launched paths and hold keep room. The
-capture registers of ``rpt_ready`` sit on leaves about 0.4 ns early, and the
-paths from the port cannot be made shorter: on a routed net the resizer
-builds its buffer trees from the global routes, which miss pins of the nets
-of ``u_rpt_mux`` (RSZ-0074). A repair that stops on it runs again without
-buffering, then with sizing and pin swaps only.
+port budgets count from and their launched paths and hold keep room. Both
+passes push the captures of SRAM and partition outputs, and the second pass
+also the captures of input ports. An SRAM's clock joins the nearest
+register-tree leaf, which can be a heavily loaded net: in run T23 bank 8's
+SRAM was clocked 0.79 ns after its capture registers. The capture registers
+of ``rpt_ready`` sit on leaves about 0.4 ns early, and the paths from the
+port cannot be made shorter: on a routed net the resizer builds its buffer
+trees from the global routes, which miss pins of the nets of ``u_rpt_mux``
+(RSZ-0074). A repair that stops on it runs again without buffering, then with
+sizing and pin swaps only. Input-port captures are pushed in the second pass
+only, since the first reads the paths of the port buffer that it moves on
+their old wires.
 
 The RTL is frozen at ``13bbb5e``. Later changes are made as ECOs on the
 layout. The one functional change to the partition since, the saturating lane

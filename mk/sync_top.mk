@@ -82,12 +82,24 @@ SYNC_TOP_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(SYNC_TOP_WO
 SYNC_TOP_ECO_RC = $(SYNC_TOP_WORK)/eco_parasitics
 # the stage has no extraction of the nets that it makes
 SYNC_TOP_ECO_SETUP_MARGIN ?= 0.12
-# The buffer of the clock push for input-port captures (flow/common/eco_clock_push.tcl), in the second pass
-# only: the first reads the paths of a port buffer that it moves on their old wires, and pushed 79 registers in
-# the first try of run T22, where the extraction of the second pass asked for about 30.
-SYNC_TOP_ECO_CLOCK_PUSH ?=
+# The buffer of the clock push (flow/common/eco_clock_push.tcl) and the sources of the paths whose capture
+# registers it serves. Input-port captures are pushed in the second pass only: the first reads the paths of a port
+# buffer that it moves on their old wires, and pushed 79 registers in the first try of run T22, where the
+# extraction of the second pass asked for about 30. Captures of SRAM and partition outputs are pushed in both
+# passes, so that the second reads the first pass's push nets with their wires (run T23: bank 8's SRAM clocked
+# 0.79 ns after its capture registers, -0.08 ns at slow).
+SYNC_TOP_ECO_CLOCK_PUSH ?= sg13g2_buf_2
+SYNC_TOP_ECO_CLOCK_PUSH_SOURCES ?= macros
 SYNC_TOP_ECO2_CLOCK_PUSH ?= sg13g2_buf_2
+SYNC_TOP_ECO2_CLOCK_PUSH_SOURCES ?= ports macros
 SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS ?= 3
+# Every pin over its slew limit on the stage's extraction gets a larger driver (T23's base: a 3.3 mm partition
+# input net from an sg13g2_buf_4, 2.555 ns against 2.507).
+SYNC_TOP_ECO_SLEW_SIZING ?= all
+# The second pass extracts its routed result again and sizes the drivers of pins then over their slew limit,
+# since the nets that it made have no extraction before (T23's second pass left an SRAM read enable over).
+SYNC_TOP_ECO_ROUTED_SLEW_CHECK ?= 0
+SYNC_TOP_ECO2_ROUTED_SLEW_CHECK ?= 1
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on
 # the flow's estimates, missed by 1.7 ps at fast in sign-off.
 SYNC_TOP_ECO_HOLD_MARGIN ?= 0.045
@@ -119,7 +131,8 @@ sync_top-eco: sync_top-final
 # the second pass, from the first pass's result
 sync_top-eco2: sync_top-eco
 	$(MAKE) sync_top-eco-step SYNC_TOP_VARIANT=$(SYNC_TOP_ECO_VARIANT) SYNC_TOP_ECO_VARIANT=$(SYNC_TOP_ECO2_VARIANT) \
-	    SYNC_TOP_ECO_CLOCK_PUSH=$(SYNC_TOP_ECO2_CLOCK_PUSH) SYNC_TOP_ECO_HOLD_MARGIN=$(SYNC_TOP_ECO2_HOLD_MARGIN)
+	    SYNC_TOP_ECO_CLOCK_PUSH=$(SYNC_TOP_ECO2_CLOCK_PUSH) SYNC_TOP_ECO_CLOCK_PUSH_SOURCES="$(SYNC_TOP_ECO2_CLOCK_PUSH_SOURCES)" \
+	    SYNC_TOP_ECO_HOLD_MARGIN=$(SYNC_TOP_ECO2_HOLD_MARGIN) SYNC_TOP_ECO_ROUTED_SLEW_CHECK=$(SYNC_TOP_ECO2_ROUTED_SLEW_CHECK)
 
 # one pass from SYNC_TOP_VARIANT's final database into SYNC_TOP_ECO_VARIANT, kept while its inputs are unchanged
 sync_top-eco-step:
@@ -140,8 +153,9 @@ sync_top-eco-run:
 	    ECO_SPEF="slow $(SYNC_TOP_ECO_RC)/parasitics/slow_1p08V_125C.spef fast $(SYNC_TOP_ECO_RC)/parasitics/fast_1p32V_m40C.spef" \
 	    ECO_SETUP_MARGIN=$(SYNC_TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SYNC_TOP_ECO_HOLD_MARGIN) \
 	    ECO_PORT_BUFFERS=1 ECO_REROUTE=$(SYNC_TOP_ECO_REROUTE) ECO_KEEP_RESET_TREE=1 \
-	    ECO_PORT_BUFFER_PORTS="$(SYNC_TOP_ECO_PORT_BUFFER_PORTS)" ECO_PORT_BUFFER_DISTANCE=100 ECO_MACRO_SLEW_SIZING=1 \
+	    ECO_PORT_BUFFER_PORTS="$(SYNC_TOP_ECO_PORT_BUFFER_PORTS)" ECO_PORT_BUFFER_DISTANCE=100 ECO_SLEW_SIZING=$(SYNC_TOP_ECO_SLEW_SIZING) \
 	    ECO_CLOCK_PUSH=$(SYNC_TOP_ECO_CLOCK_PUSH) ECO_CLOCK_PUSH_ROUNDS=$(SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS) \
+	    ECO_CLOCK_PUSH_SOURCES="$(SYNC_TOP_ECO_CLOCK_PUSH_SOURCES)" ECO_ROUTED_SLEW_CHECK=$(SYNC_TOP_ECO_ROUTED_SLEW_CHECK) \
 	    ECO_REPAIR_DESIGN=$(SYNC_TOP_ECO_REPAIR_DESIGN)
 	grep -q "^eco_repair: done" $(SYNC_TOP_WORK)/logs/ihp-sg13g2/sync_top/$(SYNC_TOP_ECO_VARIANT)/5_4_eco.log
 	$(SYNC_TOP_ECO_ORFS) do-6_report

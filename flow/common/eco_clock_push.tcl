@@ -1,10 +1,17 @@
-# Registers that capture an input port below the setup margin get their clock through one more buffer, placed
-# among them, while their clock stays within max_late of the mean arrival (slow corner, midway between early and
-# late, as the port budgets measure it) and their launched paths and hold keep setup_room and hold_room above the
-# margins; the hold repair that follows restores the hold margin. The capture registers of rpt_ready sit on leaves
-# about 0.4 ns before the mean, and the repair cannot shorten those paths on the routed database (RSZ-0074).
+# Registers that capture a setup path below the setup margin from one of the given sources (ports: an input port;
+# macros: an SRAM's or partition's output) get their clock through one more buffer, placed among them, while their
+# clock stays within max_late of the mean arrival (slow corner, midway between early and late, as the port budgets
+# measure it) and their launched paths and hold keep setup_room and hold_room above the margins; the hold repair
+# that follows restores the hold margin. The capture registers of rpt_ready sit on leaves about 0.4 ns before the
+# mean, and an SRAM whose clock buffer hangs on a heavily loaded leaf reaches its capture registers late; the repair
+# cannot shorten either kind of path on the routed database (RSZ-0074, RSZ-0062).
 
-proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_room hold_room max_late} {
+proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_room hold_room max_late sources} {
+    foreach source $sources {
+        if {$source ni {ports macros}} {
+            error "eco_clock_push: unknown source $source"
+        }
+    }
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
         error "eco_clock_push: no cell $cell"
@@ -13,13 +20,27 @@ proc ::eco_clock_push {block clock cell rounds setup_margin hold_margin setup_ro
     set pushed 0
     for {set round 1} {$round <= $rounds} {incr round} {
         # path ends first, then the pins' own figures: another query while path ends are held stops the session
-        set ends {}
+        set found {}
         foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
                               -endpoint_path_count 1] {
-            set start [get_property $path_end startpoint]
-            set end [get_property $path_end endpoint]
-            if {[$start is_top_level_port] && ![$end is_top_level_port]} {
-                lappend ends [list $end [get_property $path_end slack]]
+            lappend found [list [get_property $path_end startpoint] [get_property $path_end endpoint] \
+                [get_property $path_end slack]]
+        }
+        set ends {}
+        foreach item $found {
+            lassign $item start end slack
+            if {[$end is_top_level_port]} {
+                continue
+            }
+            if {[$start is_top_level_port]} {
+                set kind ports
+            } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $start]] getMaster] isBlock]} {
+                set kind macros
+            } else {
+                continue
+            }
+            if {$kind in $sources} {
+                lappend ends [list $end $slack]
             }
         }
         set groups [dict create]

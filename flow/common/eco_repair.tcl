@@ -332,13 +332,14 @@ if {[info exists ::env(ECO_FROZEN_SLACKS)] && $::env(ECO_FROZEN_SLACKS) ne ""} {
 # paths (+0.008 ns in sign-off), which the flow's 0.05 ns would all take for violations.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 
-# ECO_CLOCK_PUSH names the buffer cell that gives the registers capturing input ports below the setup margin a
-# later clock (eco_clock_push.tcl), in at most ECO_CLOCK_PUSH_ROUNDS rounds; before the repairs, which then see
-# the new clock arrivals.
+# ECO_CLOCK_PUSH names the buffer cell that gives the registers capturing setup paths below the setup margin from
+# ECO_CLOCK_PUSH_SOURCES (ports, macros or both; ports if not given) a later clock (eco_clock_push.tcl), in at
+# most ECO_CLOCK_PUSH_ROUNDS rounds; before the repairs, which then see the new clock arrivals.
 if {[info exists ::env(ECO_CLOCK_PUSH)] && $::env(ECO_CLOCK_PUSH) ne ""} {
     source [file join [file dirname [info script]] eco_clock_push.tcl]
+    set push_sources [expr {[info exists ::env(ECO_CLOCK_PUSH_SOURCES)] ? $::env(ECO_CLOCK_PUSH_SOURCES) : "ports"}]
     ::eco_clock_push $block [get_full_name [lindex [all_clocks] 0]] $::env(ECO_CLOCK_PUSH) \
-        $::env(ECO_CLOCK_PUSH_ROUNDS) $::env(ECO_SETUP_MARGIN) $hold_margin 0.3 0.02 0.3
+        $::env(ECO_CLOCK_PUSH_ROUNDS) $::env(ECO_SETUP_MARGIN) $hold_margin 0.3 0.02 0.3 $push_sources
     ::eco_report "after the clock push"
 }
 
@@ -370,36 +371,64 @@ if {$hold_slack < $hold_margin} {
 } else {
     puts "eco_repair: hold slack $hold_slack ns, at least $hold_margin ns; no hold repair"
 }
-# A macro input over its slew limit gets the next drive strength at its driver. Without repair_design this is
-# the only slew repair (run T21 left one SRAM address pin 1 ps over).
-if {[info exists ::env(ECO_MACRO_SLEW_SIZING)] && $::env(ECO_MACRO_SLEW_SIZING)} {
-    set slew_report $::env(REPORTS_DIR)/eco_macro_slew.rpt
-    report_check_types -max_slew -violators -digits 4 > $slew_report
-    set handle [open $slew_report]
+# A pin over its slew limit gets the next drive strength at its net's driver: with ECO_SLEW_SIZING = macros only
+# macro inputs, with all every pin. Without repair_design this is the only slew repair (run T21 left one SRAM
+# address pin 1 ps over; run T23 a 3.3 mm partition input net from an sg13g2_buf_4). Clock nets, held cells and
+# macro outputs are not sized; each such pin is printed. Returns the sized cells.
+proc ::eco_size_slew_drivers {block scope report} {
+    report_check_types -max_slew -violators -digits 4 > $report
+    set handle [open $report]
     set text [read $handle]
     close $handle
+    set drivers [dict create]
     foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term]} {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            if {[regexp {VIOLATED} $line]} {
+                error "eco_repair: unparsed line in $report: $line"
+            }
             continue
         }
-        set name $inst_name/$term
-        set macro [$block findInst $inst_name]
-        if {$macro eq "NULL" || ![[$macro getMaster] isBlock]} {
+        set pins [::eco_sta_pin $name]
+        if {[llength $pins] == 0} {
+            # a port: its driving cell's pin is listed of its own where it is a cell's
             continue
         }
-        set iterm [$macro findITerm $term]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        set pin [lindex $pins 0]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$scope eq "macros" && (![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal])} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
             puts "eco_repair: warning: no net at $name"
             continue
         }
-        set driver ""
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco_repair: warning: $name over its slew limit on clock net [$net getName]; not sized"
+            continue
         }
-        if {$driver eq "" || ![regexp {^(.*_)([0-9]+)$} [[$driver getMaster] getName] -> stem size]} {
-            puts "eco_repair: warning: no driver to size for $name"
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "eco_repair: warning: $name over its slew limit: [llength $driver] driving cell pins; not sized"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        if {![dict exists $drivers [$inst getName]]} {
+            dict set drivers [$inst getName] [list $cell $name]
+        }
+    }
+    set sized {}
+    dict for {inst_name item} $drivers {
+        lassign $item cell name
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+            puts "eco_repair: warning: $name over its slew limit: its driver [$inst getName] ($master) is held"
+            continue
+        }
+        if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+            puts "eco_repair: warning: $name over its slew limit: no drive strength in $master"
             continue
         }
         set bigger ""
@@ -410,12 +439,21 @@ if {[info exists ::env(ECO_MACRO_SLEW_SIZING)] && $::env(ECO_MACRO_SLEW_SIZING)}
             }
         }
         if {$bigger eq ""} {
-            puts "eco_repair: warning: no larger cell than [[$driver getMaster] getName] for $name"
+            puts "eco_repair: warning: $name over its slew limit: no larger cell than $master"
             continue
         }
-        puts "eco_repair: $name over its slew limit: [$driver getName] [[$driver getMaster] getName] to $bigger"
-        replace_cell [$driver getName] $bigger
+        puts "eco_repair: $name over its slew limit: [$inst getName] $master to $bigger"
+        replace_cell $cell $bigger
+        lappend sized $inst
     }
+    return $sized
+}
+set slew_sizing [expr {[info exists ::env(ECO_SLEW_SIZING)] ? $::env(ECO_SLEW_SIZING) : 0}]
+if {$slew_sizing ni {0 macros all}} {
+    error "eco_repair: ECO_SLEW_SIZING is $slew_sizing, not 0, macros or all"
+}
+if {$slew_sizing ne "0"} {
+    ::eco_size_slew_drivers $block $slew_sizing $::env(REPORTS_DIR)/eco_slew.rpt
 }
 if {[info exists keep_nets]} {
     foreach name [dict keys $keep_nets] { [$block findNet $name] setDoNotTouch 0 }
@@ -561,6 +599,10 @@ proc ::eco_locked_repair_antennas {block args} {
     check_placement -verbose
 }
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 # With nothing touched there is nothing to route: the routed database is kept as it was read.
 if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
     # With the untouched nets' wires in place, repair_antennas reads detailed routing and leaves global-route
@@ -570,10 +612,6 @@ if {$rerouted > 0 || [dict size $touched_cells] > 0 || $removed > 0} {
         ::eco_locked_repair_antennas $block -iterations 5
     }
 
-    set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-        lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-    }
     detailed_route {*}$route_args
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         ::eco_locked_repair_antennas $block
@@ -590,6 +628,114 @@ if {![design_is_routed]} {
 }
 if {$violations > 0} {
     error "eco_repair: $violations detailed-route violations remain"
+}
+
+# ECO_ROUTED_SLEW_CHECK = 1: the nets that this pass made or routed again have no extraction above (run T23's
+# second pass left an SRAM read enable 35 ps over its slew limit in sign-off, unseen in the stage). So the routed
+# result is extracted as sign-off extracts it, with the kit's rules and each corner's capacitance unit (slow 1.12,
+# typ 1, fast 0.88; flow/common/final_signoff_rc.tcl), and each pin then over its slew limit gets the next drive
+# strength at its driver, which alone may move; the nets of the sized cells are routed again. The extraction
+# runs in a session of its own on a copy of the database: run in this one, it left the detailed router 474,434
+# violations on the next route (a trial on the partition's routed database).
+proc ::eco_read_routed_extraction {} {
+    set capacitance_units {slow 1.12 typ 1 fast 0.88}
+    set copy_db $::env(RESULTS_DIR)/eco_routed.odb
+    set source $::env(RESULTS_DIR)/eco_routed.spef
+    set script $::env(RESULTS_DIR)/eco_routed_extract.tcl
+    set log $::env(LOG_DIR)/5_4_eco_extract.log
+    file delete -force $source
+    write_db $copy_db
+    set channel [open $script w]
+    puts $channel "read_db $copy_db"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $channel "write_spef $source"
+    close $channel
+    if {[catch {exec [info nameofexecutable] -no_splash -no_init -exit $script >& $log} message]} {
+        error "eco_repair: the extraction of the routed result failed ($log): $message"
+    }
+    if {![file exists $source]} {
+        error "eco_repair: the extraction wrote no $source ($log)"
+    }
+    file delete $copy_db $script
+    set channel [open $source]
+    set spef [read $channel]
+    close $channel
+    foreach corner [sta::scenes] {
+        if {![dict exists $capacitance_units $corner]} {
+            error "eco_repair: no capacitance unit for corner $corner"
+        }
+        set copy $spef
+        if {[regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT [dict get $capacitance_units $corner] PF" copy] != 1} {
+            error "eco_repair: $source has no line '*C_UNIT 1 PF'"
+        }
+        set scaled $::env(RESULTS_DIR)/eco_routed_$corner.spef
+        set channel [open $scaled w]
+        puts -nonewline $channel $copy
+        close $channel
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+    file delete $source
+}
+if {[info exists ::env(ECO_ROUTED_SLEW_CHECK)] && $::env(ECO_ROUTED_SLEW_CHECK)} {
+    ::eco_read_routed_extraction
+    ::eco_report "after the route, on its own extraction"
+    global_route -start_incremental
+    set sized [::eco_size_slew_drivers $block all $::env(REPORTS_DIR)/eco_routed_slew.rpt]
+    if {[llength $sized] == 0} {
+        global_route -end_incremental
+        puts "eco_repair: no driver sized after the route"
+    } else {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        set resized_nets 0
+        foreach inst $sized {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr resized_nets
+                }
+            }
+        }
+        global_route -end_incremental
+        pin_access
+        global_route -start_incremental
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] == 0} {
+                continue
+            }
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        global_route -end_incremental
+        puts "eco_repair: [llength $sized] cells sized after the route, $resized_nets nets to route again"
+        detailed_route {*}$route_args
+        for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+            ::eco_locked_repair_antennas $block
+            detailed_route {*}$route_args
+        }
+        set violations [detailed_route_num_drvs]
+        check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+        if {![design_is_routed]} {
+            error "eco_repair: the design has unrouted nets after the sizing round"
+        }
+        if {$violations > 0} {
+            error "eco_repair: $violations detailed-route violations remain after the sizing round"
+        }
+    }
 }
 
 filler_placement $::env(FILL_CELLS)
