@@ -30,20 +30,20 @@ pss_search_eco,timed_endpoints,20412
 pss_search_eco,wire_length_um,2.23652e+06
 sync_top,bench_cycles,82656
 sync_top,bench_round_cycles,3330
-sync_top,cell_area_um2,1.06977e+06
+sync_top,cell_area_um2,1.07677e+06
 sync_top,core_area_um2,7.97059e+06
 sync_top,die_area_um2,8.26398e+06
 sync_top,excepted_endpoints,4
 sync_top,exceptions,6
-sync_top,hold_slack_ns,0.056267
+sync_top,hold_slack_ns,0.047924
 sync_top,hypotheses_per_half_frame,830.27
 sync_top,max_delays_ns,7.233
 sync_top,period_ns,7.233
-sync_top,power_mw,251.844
-sync_top,setup_slack_ns,0.130576
-sync_top,synth_cells,39082
+sync_top,power_mw,251.35
+sync_top,setup_slack_ns,0.0643
+sync_top,synth_cells,39108
 sync_top,timed_endpoints,37762
-sync_top,wire_length_um,4.98606e+06
+sync_top,wire_length_um,5.02866e+06
 sync_top_pss_eco,bench_cycles,82656
 sync_top_pss_eco,bench_round_cycles,3330
 sync_top_pss_eco,cell_area_um2,1.06977e+06
