@@ -518,7 +518,8 @@ Candidate table rule
 A case worked through the top's RTL at ``42e39b2`` with a steady, strong cell
 on a grid that the correlation resolves, and a second case through the RTL at
 ``85ca11f`` with a strong cell that goes and a weaker cell at its place. Each
-mend is one RTL change in ``trk_cand``, laid out once (runs T21 and T23).
+mend is one RTL change in ``trk_cand``, laid out from synthesis (Z1 in run T21,
+Z3 in runs T23 and T24, of which T24 passes sign-off).
 
 .. list-table::
    :header-rows: 1

@@ -614,3 +614,14 @@ was not measured in that run.
      - 0
      - 2 slew pins at slow (``partition_antenna_357/A`` 2.555 against 2.507 ns on a seed broadcast net, ``u_hfb_sram0`` ``A_REN`` 0.6298 against 0.5952 ns); no antenna net
      - ``t23_stale_rule.rst``
+   * - T24
+     - top
+     - base ``b0681d9`` (T23's inputs), ECO passes ``bb2e00d``, 12 threads
+     - T23's RTL and base flow from synthesis (80 minutes), then the mended ECO stage: the first pass moved ``rpt_ready``'s buffer to its pin, pushed the clock of bank 8's and 9's read capture registers (12 ``sg13g2_buf_2``), resized 8 cells, sized 2 slew drivers, added 4 hold buffers (47 nets routed again); the second pushed 9 more registers' clocks (input ports and SRAM outputs), added 5 hold buffers (27 nets), and after the route, on its own extraction, sized ``u_hfb_sram0`` ``A_REN``'s driver (3 nets)
+     - on sign-off's extraction as the stage reads it: base -0.07, after pass 1 +0.0644; after pass 2 +0.0643 (sign-off, every mode and corner met; ``u_hfb_sram8`` read data into bank 8's capture registers)
+     - 0
+     - +0.047924 at fast
+     - 0
+     - 0
+     - no slew, capacitance, fanout or antenna violation; SIGNOFF PASS, 30 passed
+     - ``t24_eco_clock_slew.rst``

@@ -46,17 +46,17 @@ sync_top,timed_endpoints,37762
 sync_top,wire_length_um,5.02866e+06
 sync_top_pss_eco,bench_cycles,82656
 sync_top_pss_eco,bench_round_cycles,3330
-sync_top_pss_eco,cell_area_um2,1.06977e+06
+sync_top_pss_eco,cell_area_um2,1.07677e+06
 sync_top_pss_eco,core_area_um2,7.97059e+06
 sync_top_pss_eco,die_area_um2,8.26398e+06
 sync_top_pss_eco,excepted_endpoints,4
 sync_top_pss_eco,exceptions,6
-sync_top_pss_eco,hold_slack_ns,0.056267
+sync_top_pss_eco,hold_slack_ns,0.047997
 sync_top_pss_eco,hypotheses_per_half_frame,830.27
 sync_top_pss_eco,max_delays_ns,7.233
 sync_top_pss_eco,period_ns,7.233
-sync_top_pss_eco,power_mw,252.405
-sync_top_pss_eco,setup_slack_ns,0.130576
-sync_top_pss_eco,synth_cells,39082
+sync_top_pss_eco,power_mw,251.912
+sync_top_pss_eco,setup_slack_ns,0.0643
+sync_top_pss_eco,synth_cells,39108
 sync_top_pss_eco,timed_endpoints,37762
-sync_top_pss_eco,wire_length_um,4.98606e+06
+sync_top_pss_eco,wire_length_um,5.02866e+06

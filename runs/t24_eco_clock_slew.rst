@@ -165,3 +165,78 @@ first::
      - 16 figures written to ``runs/signoff.csv``: setup +0.0643 ns, hold
        +0.047924 ns, 39,108 cells at synthesis, 1.0768 mm2 of cells,
        5.029 m of wire, 251.35 mW
+
+The top with the ECO partition
+------------------------------
+
+``make sync_top-pss-eco-run`` from ``eco2`` with E13's views (rebuilt for
+this run): no setup miss with the frozen views, none lost with the ECO's,
+hold +0.048 ns in its view; no cell or net changed, no routing.
+``make sync_top-pss-eco-compare``: PASS, 59,523 of 59,523 frozen cells in
+place, outline and 163 pins unchanged. ``signoff run
+signoff/sync_top_pss_eco.toml -j 10 --record -D start=eco2``::
+
+   SIGNOFF OPEN sync_top_pss_eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+
+``levels`` is open on the ECO partition's own run (E13, -0.15493 ns, its
+pending row). Setup +0.0643 ns at slow, hold +0.047997 ns at fast, frozen
+6 of 6 (no change).
+
+The partitions' own runs (``signoff run -j 3 --record``, beside the top's
+build): ``pss_search`` SIGNOFF PASS, 28 passed, setup +0.099537 ns, hold
++0.0081 ns; ``pss_search_eco`` SIGNOFF OPEN, 28 passed, open on its setup row
+(-0.15493 ns), hold +0.008912 ns, 99.759% of frozen cells kept. These are
+P5's and E13's figures, and their rows in ``runs/signoff.csv`` are unchanged.
+
+Flat timing
+-----------
+
+``make flat-sta`` (T24 with P5, sign-off's extraction and netlist of each
+level): PASS at every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode / corner
+     - setup (ns)
+     - hold (ns)
+     - crossings setup / hold (ns)
+   * - ``func`` slow
+     - +0.064
+     - +0.044
+     - +1.574 / +0.703
+   * - ``func`` typ
+     - +1.446
+     - +0.024
+     - +3.537 / +0.306
+   * - ``func`` fast
+     - +2.128
+     - +0.008
+     - +4.618 / +0.096
+   * - ``shift`` slow / typ / fast
+     - +22.276 / +25.143 / +26.789
+     - +0.044 / +0.024 / +0.008
+     - met
+
+``make flat-sta-eco`` (T24 with E13): FAIL on ``func`` slow setup, -0.130 ns
+on 188 endpoints; the 20 that its report lists are all E13's own
+``u_energy`` paths inside the four partitions (worst
+``u_search1/u_energy/gen_file[21].entry[4]``). Typical +1.448 ns, fast
++2.128 ns, hold +0.043 / +0.024 / +0.009 ns, crossings met, ``shift`` met.
+
+CI
+--
+
+CI dry run on a clean clone of ``bb2e00d`` (empty HOME, shared documents
+read-only, ``CI_JOBS=3``, beside the sign-off runs): 17 passed, 0 failed,
+984 s.
+
+Open
+----
+
+* The worst setup path is still bank 8's read capture (+0.0643 ns at slow):
+  three of its capture registers reached the push's limit of 0.3 ns after
+  the mean clock arrival, and the SRAM's clock still joins the same leaf.
+* The partition with the late change (E13) misses by 0.155 ns in its own
+  run, and so flat timing with it and the top's ``levels`` with it stay
+  open.

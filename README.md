@@ -2,11 +2,11 @@
 
 Sandflat-SYNC is the NR-NTN downlink sync searcher and tracker of a LEO repeater chip. It stores each 5 ms half-frame of 1.92 Msps samples from the digital front end, replays it to four hardened search partitions (`pss_search`) that correlate it against the three PSS sequences under different Doppler and Doppler-rate hypotheses, combines their peaks in a candidate table, confirms the best candidate on its SSS, and sends an absolute timing and frequency correction back to the front end. It is implemented in IHP SG13G2 at 138.24 MHz with eleven SRAMs.
 
-![Routed sync_top, run T22](runs/sync_top_final_t22.png)
+![Routed sync_top, run T24](runs/sync_top_final_t24.png)
 
-Routed `sync_top` of run T22 after the two passes of its ECO stage (variant `eco2`, `5a246e6`; base `064b66a`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T23 after both ECO passes (not signed off) is in `runs/sync_top_final_t23.png`, T21 in `runs/sync_top_final_t21.png`, T20 is in `runs/sync_top_final_t20.png`, T19 in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
+Routed `sync_top` of run T24 after the two passes of its ECO stage (variant `eco2`; base from synthesis at `b0681d9`, ECO passes at `bb2e00d`, drawn from its database by `scripts/layout_png.py`): ten 256 x 64 SRAMs of the half-frame buffer (red) packed toward the ends of two rows and placed by bank, the 256 x 48 candidate table (yellow) in the upper row beside the ingest gap, the four partitions (blue), and the top's logic coloured by module in one centre column joined to the memory channel. T22 is in `runs/sync_top_final_t22.png`, T23 after both ECO passes (not signed off) is in `runs/sync_top_final_t23.png`, T21 in `runs/sync_top_final_t21.png`, T20 is in `runs/sync_top_final_t20.png`, T19 in `runs/sync_top_final_t19.png`, T16 with the ECO partition in `runs/sync_top_final_t16_pss_eco.png`, the partition alone in `runs/pss_search_final.png`.
 
-The design is **not signed off** as a whole: the top's current RTL, with the stale entry rule (`e3e6e4f`), has no signed-off layout yet, and the partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass. The partition `pss_search` is signed off (SIGNOFF PASS, P5; rebuilt and signed again at `4c5274e` with the same figures). Run T23 (`runs/t23_stale_rule.rst`) lays the top out from synthesis for the stale entry rule and has been through the base flow and both ECO passes; its sign-off, not run to the end, fails on setup at slow (-0.080452 ns on 3 of 16,932 endpoints: SRAM bank 8's read data into its capture registers in `u_hfb_ctrl`, the SRAM clocked 0.79 ns after them, which the ECO stage's setup repair does not change) and on 2 slew pins at slow (a seed broadcast net and one SRAM read enable); hold (+0.0664 ns at fast), antenna, clocks, lvs, equiv, bench and the other items that reported pass. The last finished and signed-off layout of the top is T22 (SIGNOFF PASS, 30 passed; layout `5a246e6`, recorded at `1ec8970`), of the RTL before the stale entry rule: T21's layout with the candidate table's new rule (`4edb12b`, base `064b66a`, `runs/t21_table_rule.rst`) through the ECO stage's two passes (`runs/t22_eco_passes.rst`). On T22, setup is +0.13058 ns at slow and hold +0.056267 ns at fast, with no slew, capacitance, fanout or antenna violation, and flat timing of both levels is met at every mode and corner. The top's RTL carries six repairs at its ports (`79c6be9`) and two changes of the table rule (`4edb12b`, `e3e6e4f`), each with a test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). Release 1.0 is commit `f1e89d0`; no later release is made.
+The design is **not signed off** as a whole: the partition with the late change (E13, -0.155 ns on 65 endpoints) does not pass, so the top with it stays open on `levels`. The top is signed off on its current RTL, with the stale entry rule (`e3e6e4f`): run T24 (`runs/t24_eco_clock_slew.rst`; base from synthesis at `b0681d9`, ECO stage's two passes at `bb2e00d`, recorded with `--record` in `runs/signoff.csv`) gives SIGNOFF PASS, 30 passed, setup +0.0643 ns at slow and hold +0.047924 ns at fast, with no slew, capacitance, fanout or antenna violation, and flat timing of both levels (`make flat-sta`) is met at every mode and corner. The partition `pss_search` is signed off (SIGNOFF PASS, P5; rebuilt and signed again for T24 with the same figures). T23, the same base through the ECO stage as it was before, failed on setup at slow (-0.080452 ns, SRAM bank 8's read data into its capture registers, the SRAM clocked 0.79 ns after them) and on 2 slew pins; the stage now pushes the clock of registers that capture SRAM and partition outputs and sizes the drivers of pins over their slew limit, before the route and, in its second pass, after it on its own extraction. The top's RTL carries six repairs at its ports (`79c6be9`) and two changes of the table rule (`4edb12b`, `e3e6e4f`), each with a test that fails on the RTL before it (`make faults-before`) and passes after (`make faults`). Release 1.0 is commit `f1e89d0`; no later release is made.
 
 ## Release 1.0
 
@@ -44,22 +44,23 @@ Other steps of that build: the frozen partition, its views and the top to GDS; `
 | | | the candidate table's new rule, laid out once from synthesis with T20's flow: global route -0.184 ns after its repair (41 endpoints, `rpt_ready` into `u_rpt_mux`, whose port buffer the placer left 941 um from its pin); flow's final report on sign-off's extraction -0.2668 ns on 40 endpoints; after the ECO stage, which moved that buffer back to the pin, sign-off -0.26716 ns at slow in `func` on 8 of 16,932 endpoints (not met: `u_hfb_ctrl` `generator_index[0]` to `g_bank[1].port_select` and `port_write`, -0.267 and -0.261 ns; `rpt_ready` to `u_rpt_mux`, to -0.044 ns); typical and fast met | T21, base `064b66a`, ECO `e5febe4` |
 | | | T21's routed base through the ECO stage's two passes, the second giving `rpt_ready`'s capture registers a later clock: sign-off +0.13058 ns at slow in `func` (met), +1.391 ns at typical, +2.100 ns at fast | T22, `5a246e6` |
 | | | the stale entry rule, laid out from synthesis with T22's flow on 12 threads: global route -0.168 ns after its repair; on sign-off's extraction as the ECO stage reads it, base -0.07 ns, after the first pass -0.08 ns, after the second pass's repair -0.08 ns on 16 endpoints; sign-off (not run to the end) -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` read data into bank 8's capture registers, the SRAM clocked 0.79 ns after them; not met), +1.4263 ns at typical, +2.1227 ns at fast | T23, `4c5274e` |
-| hold | 0.05 ns uncertainty, every corner | T23 after its ECO stage: top +0.0664 ns at fast (sign-off's slack reports, run not finished; met); T22 after its ECO stage: top +0.0563 ns at fast (sign-off, met); T21 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T23, T22, T20, T19, P5, T10 ECO, T15 |
-| flat timing of both levels | no negative slack, every mode and corner | T23 with P5 (`make flat-sta`): `func` slow setup -0.081 ns on 3 endpoints (the top's own bank-8 miss; not met), typical +1.446 ns, fast +2.129 ns, hold +0.044 / +0.024 / +0.008 ns in both modes, crossings setup +1.555 ns and hold +0.703 ns at slow, `shift` met; T23 with E13 not run. T22 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns (the partition's own paths), typical +1.407 ns, fast +2.071 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +0.862 ns and hold +0.163 ns. T22 with E13 (`make flat-sta-eco`): `func` slow setup -0.128 ns on 184 endpoints, all inside the partitions (E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T23; T22; T21; T20; T19; G1; T16, `735fbe5` |
+| | | the stale entry rule's layout again, through the mended ECO stage (a later clock for registers that capture SRAM and partition outputs in both passes, every pin over its slew limit sized at its driver, the second pass's routed result extracted and its slew pins sized): sign-off +0.0643 ns at slow in `func` (met; `u_hfb_sram8` read data into bank 8's capture registers), +1.4066 ns at typical, +2.1283 ns at fast; on sign-off's extraction as the stage reads it, base -0.07 ns, after the first pass +0.0644 ns | T24, base `b0681d9`, ECO `bb2e00d` |
+| hold | 0.05 ns uncertainty, every corner | T24 after its ECO stage: top +0.047924 ns at fast, +0.12952 ns at typical, +0.20244 ns at slow, both modes (sign-off, met); T23 after its ECO stage: top +0.0664 ns at fast (sign-off's slack reports, run not finished; met); T22 after its ECO stage: top +0.0563 ns at fast (sign-off, met); T21 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T20 after its ECO stage: top +0.0390 ns at fast (sign-off, met); T19: top +0.0386 ns at fast, +0.151 ns at slow, both modes (met); T18: top +0.0385 ns at fast, +0.159 ns at slow (sign-off's slack group and the flow's final report on its extraction); release 1.0: top (T16 base) -0.0017 ns at fast on 1 endpoint (`u_cfg_regs` `ephemeris[104]`, not met), partition +0.008 ns (met), ECO partition +0.017 ns (E12) and +0.0089 ns (E13); earlier: partition +0.008 ns at fast (met); top T10 +0.180, +0.104 and +0.034 ns at slow, typical and fast after the ECO stage (met), -0.355 ns before it; T15 before its ECO stage -0.099 ns at fast on 3 endpoints (a clear flag into the table's data pins) and -0.117 ns at slow in `shift` on 7 | T24, T23, T22, T20, T19, P5, T10 ECO, T15 |
+| flat timing of both levels | no negative slack, every mode and corner | T24 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.064 ns (the top's bank-8 read capture), typical +1.446 ns, fast +2.128 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +1.574 ns and hold +0.703 ns at slow. T24 with E13 (`make flat-sta-eco`): `func` slow setup -0.130 ns on 188 endpoints (the 20 that its report lists are all E13's own `u_energy` paths inside the partitions), typical +1.448 ns, fast +2.128 ns, hold +0.043 / +0.024 / +0.009 ns in both modes, `shift` met; not met. T23 with P5 (`make flat-sta`): `func` slow setup -0.081 ns on 3 endpoints (the top's own bank-8 miss; not met), typical +1.446 ns, fast +2.129 ns, hold +0.044 / +0.024 / +0.008 ns in both modes, crossings setup +1.555 ns and hold +0.703 ns at slow, `shift` met; T23 with E13 not run. T22 with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns (the partition's own paths), typical +1.407 ns, fast +2.071 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast, crossings setup +0.862 ns and hold +0.163 ns. T22 with E13 (`make flat-sta-eco`): `func` slow setup -0.128 ns on 184 endpoints, all inside the partitions (E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T21 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.267 ns on 2 endpoints (the `u_hfb_ctrl` bank-1 select; the `rpt_ready` endpoints meet flat), typical +1.407 ns, fast +2.071 ns; `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (met); crossings setup +0.862 ns and hold +0.160 ns; not met. T21 with E13 (`make flat-sta-eco`): `func` slow setup -0.267 ns on 186 endpoints (the top's two and E13's own paths in each copy), hold met everywhere (+0.043 / +0.024 / +0.009 ns); not met. T20 after its ECO stage with P5 (`make flat-sta`, sign-off's extraction of both): every mode and corner met, `func` slow setup +0.100 ns, typical +1.500 ns, fast +2.240 ns, `func` and `shift` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast (the fast figure is the partition's own), crossings setup +0.616 ns and hold +0.148 ns; T20's base gave the same hold figures. T19 with P5 (`make flat-sta`, sign-off's extraction of both): `func` slow setup -0.2225 ns on 41 endpoints (the top's own), typical +1.547 ns, fast +2.165 ns; `func` fast hold -0.043 ns on 7 endpoints and `shift` fast hold -0.077 ns on 9, all from top input ports (`fe_data`, `fe_valid`, `scan_in`, `rpt_ready`, `rst_n` to `u_reset_sync`), which the flat budget reference reads 0.24 ns earlier than the top's own; partition crossings met (reset recovery +0.349 ns, hold +0.058 ns); not met. T15 after its ECO stage with P5, sign-off's extraction and netlist of each level (G1, `e27ae50`): `func` slow setup -0.719 ns on 36 endpoints (not met), typical +1.512 ns and fast +2.180 ns; `func` hold +0.044 / +0.024 / +0.008 ns at slow / typical / fast; `shift` hold -0.037 and -0.109 ns at typical and fast on 2 endpoints (removal of `u_reset_sync` from `rst_n`, not met), +0.044 ns at slow; partition port crossings setup -0.223 ns at slow (`u_search0` `peak_valid` to `u_trk_cand`, not met), hold +0.154 ns; every net annotated, no endpoint unconstrained. With the flow's SPEF, which has 1/1.12 of sign-off's capacitance at slow, the same design read -0.127 ns. T16 base with P5 rebuilt: `func` slow setup -0.450 ns on 25 endpoints, crossings -0.094 ns (a partition's reset recovery), `shift` hold -0.060 ns at fast; T16 with the ECO partition (E12, `make flat-sta-eco`): -0.450 ns on 222 endpoints (the ECO partition's miss in each of the four copies), crossings -0.105 ns, `shift` hold -0.054 ns at fast (not met) | T24; T23; T22; T21; T20; T19; G1; T16, `735fbe5` |
 | hypotheses a half-frame | at least 800 (4 x 691,200 / `round_cycles`) | 830 (`round_cycles` 3,330) | B1, `0b17820` |
 | partition size | 35,000 cells planned | 39,749 cells at synthesis (sign-off `synth_cells`; 36,962 without ABC's 2,779 buffers and 8 tie cells), 4,680 flops; 47,349 cells and 696,613 um2 routed | P5 |
-| top size | 30,000 cells planned | T21: 39,082 cells at synthesis (sign-off `synth_cells`), 1.069 mm2 of cells routed; T20: 39,230 cells at synthesis (sign-off `synth_cells`), 1.074 mm2 of cells routed; T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T20, T19, T8, T10 ECO |
+| top size | 30,000 cells planned | T24: 39,108 cells at synthesis (sign-off `synth_cells`), 1.077 mm2 of cells routed; T21: 39,082 cells at synthesis (sign-off `synth_cells`), 1.069 mm2 of cells routed; T20: 39,230 cells at synthesis (sign-off `synth_cells`), 1.074 mm2 of cells routed; T19: 39,171 cells at synthesis (sign-off `synth_cells`), 1.028 mm2 of cells routed; T8: 38,862 cells at synthesis (sign-off `synth_cells`; 35,925 without ABC's 2,898 buffers and 39 tie cells, and 34,922 in run T1 on the RTL before its timing changes); 59,415 routed besides fill (7,543 flops), 1.057 mm2; 59,841 after the ECO stage | T24, T20, T19, T8, T10 ECO |
 | partition utilization | 58% | 57.7% at the floorplan after the scan swap, 64.5% routed | P5 |
 | top regions | at most 52%, and the memory channel routes globally with no overflow | new floorplan: centre column 42.3%, memory channel 38.2%, ingest gap 25.4% at placement, no cell in the end channels; global route with no overflow | T13c |
 | die | strip of about 5.5:1 | 6,624.96 x 1,247.4 um (8.264 mm2, 5.31:1), partitions 1,615.68 x 680.40 um | T8, P5 |
-| routing | no violation, no antenna violation | 0 violations after detailed route at both levels; sign-off `routing` passes at both; `antenna` passes on the partition, on T20 and on T22, and failed on T21 after its ECO stage (3 nets at `u_hfb_ctrl` `sram_write_data` register inputs, ratio up to 310.56 against 200) | P5, T8, T20, T21, T22 |
-| slew, capacitance, fanout | the library's limits | partition met; top T23 after its ECO stage: 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952; not met); top T22 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19); top T21 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19; the base had one SRAM address pin 1 ps over, which the ECO stage mended); top T20: no pin over a limit at any corner in either mode (met; sign-off `electrical` 19 of 19 at `a9480e0`); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T23, T22, T20, T15, T10 ECO |
+| routing | no violation, no antenna violation | 0 violations after detailed route at both levels; sign-off `routing` passes at both; `antenna` passes on the partition, on T20, on T22 and on T24, and failed on T21 after its ECO stage (3 nets at `u_hfb_ctrl` `sram_write_data` register inputs, ratio up to 310.56 against 200) | P5, T8, T20, T21, T22, T24 |
+| slew, capacitance, fanout | the library's limits | partition met; top T24 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19; worst slew 0.5848 ns against 0.5952 at a table SRAM input, capacitance 295 fF against 300, fanout 5 against 8; met); top T23 after its ECO stage: 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952; not met); top T22 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19); top T21 after its ECO stage: no pin over a limit (sign-off `electrical` 19 of 19; the base had one SRAM address pin 1 ps over, which the ECO stage mended); top T20: no pin over a limit at any corner in either mode (met; sign-off `electrical` 19 of 19 at `a9480e0`); T19: 15 SRAM data inputs over the macros' slew limit at slow (all of `u_hfb_sram2` and `u_hfb_sram7`, the two banks of column 2, worst 0.7798 ns against 0.5952), 13 at typical and 13 at fast, 5 SRAM outputs over 64 fF (worst 67.28 fF), fanout met (not met; T19, `f36465f`); T18: 7 SRAM data inputs over the macros' 0.595 ns slew limit (worst 0.6705 ns) and 2 SRAM outputs over 64 fF (worst 69.77 fF), no clock-gate enable (T18, `a14df74`); T16: 30 slew pins (the `cfg_regs` stage enables, 3.483 ns) and 2 capacitance pins; top (T15 before its ECO stage) 16 pins over the slew limit at slow (clock-gate enables in `cfg_regs` and `hfb_ctrl`, worst 4.185 ns), 5 and 2 over capacitance at slow and typical, fanout met in sign-off; T10 after its ECO stage 16 slew and 19 / 9 / 2 capacitance pins | P5, T24, T23, T22, T20, T15, T10 ECO |
 | clock slew | 150 ps at typical | partition 94 ps; top T19 63.9 ps; top met in sign-off with leaves of six sinks (T15 before its ECO stage); T10 ECO one register clock pin at 150.46 ps with leaves of eight | P5, T15, T10 ECO |
 | LVS | clean | sign-off `lvs` passes at both levels, on the top before and after its ECO stage (T8); passes on T10 ECO (12 of 12, the partition taken from its own passing run) | P5, T8, T8 ECO, T10 ECO |
 | DRC | clean | partition: sign-off `drc` passes (862 rules); top: the main deck finds nothing (40 minutes) since the grid fix removed T8's three TV1.b markers; the kit's extra rule sets left out (`[decks] extra_rules = false`, over three hours on the top) | P5, T10 ECO |
 | static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.056%, fed at its Metal5 pins; top 0.172% (2.07 mV, static, ideal supplies, each partition counted with its own run's 46.19 mW) | P5, T10 ECO |
-| coverage | 90% of lines and branches | 99.07% lines, 97.74% branches at the top (T21 sign-off); 99.07% and 97.87% in T19's; 99.05% and 97.81% at `ff14c11`; the partition's own run 100% and 100% | `ff14c11`, P5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20 in the draw for the RTL with the table rule (T21 and T22; two survivors, each with a test in `make survivors`, one of them caught there, see below); 28 of 30 and 19 of 20 on the RTL before it; partition 26 of 30 and 18 of 20 | T22 and T21 sign-off, `rtlcheck` run on the RTL of `8bbd3ca`, M4, `d01e391` |
+| coverage | 90% of lines and branches | 99.07% lines, 97.74% branches at the top (T24 and T21 sign-off); 99.07% and 97.87% in T19's; 99.05% and 97.81% at `ff14c11`; the partition's own run 100% and 100% | `ff14c11`, P5 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 19 of 20 in the draw for the RTL with the table rule (T21 and T22, and T24 on the RTL with the stale entry rule; two survivors, each with a test in `make survivors`, one of them caught there, see below); 28 of 30 and 19 of 20 on the RTL before it; partition 26 of 30 and 18 of 20 | T22 and T21 sign-off, `rtlcheck` run on the RTL of `8bbd3ca`, M4, `d01e391` |
 | broadcast latency | four cycles, equal at all partitions | bench assertions in `bc_spine`; `make netver-latency`: four stages on all 320 SRAM-to-partition paths of the routed databases | T8, T10 ECO, P5 |
 | scan | every chain shifts | `make netver-scan-*` on the routed databases: 4 chains of 1,170 in the partition, 20 at the top's ports (longest 1,886) | T8, T10 ECO, P5 |
 | four-state reset | no control output unknown after reset | `make netver-xprop-final` on the routed netlists: no X or Z on `fe_ready`, `rpt_valid`, `corr_valid` in 604 cycles | T8, T10 ECO, P5 |
@@ -70,9 +71,11 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 | level | run | verdict | failing items |
 |---|---|---|---|
+| `sync_top` | T24 after the ECO stage's two passes (variant `eco2`; base `b0681d9`, passes `bb2e00d`, the stale entry rule), full run with `--record`, `-j 8` | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record | none. Setup +0.0643 ns at slow (`u_hfb_sram8` `A_DOUT[1]` to `u_hfb_ctrl` `g_bank[8].captured[1]`), +1.4066 ns at typical, +2.1283 ns at fast; hold +0.047924 ns at fast; electrical 19 of 19; antenna, drc, lvs (12 of 12), ir, equiv, gatesim, coverage 99.072% / 97.744%, mutants 29 of 30 and 19 of 20 pass |
+| `sync_top_pss_eco` | T24 with E13 (`make sync_top-pss-eco-run` from `eco2`: no cell changed; `make sync_top-pss-eco-compare` PASS, 59,523 of 59,523 frozen cells in place), full run with `--record`, `-j 10`, `-D start=eco2` | SIGNOFF OPEN: 30 passed; open: levels; not applicable: rebuilt, faults, record | `levels`: the ECO partition's own run is open on its setup row (E13, -0.15493 ns), on its pending row. Setup +0.0643 ns at slow, hold +0.047997 ns at fast, frozen 6 of 6 (no change) |
 | `sync_top` | T23 after the ECO stage's two passes (variant `eco2`, `4c5274e`, the stale entry rule), full run without `--record`, `-j 12`, not run to the end | partial: failed electrical and slack; passed lock, design, size, bench, structure, antenna, equiv, crossings, grid, placement, parasitics, corners, coverage, exceptions, clocks, sdc, macros, gatesim, power, routing, ir, mutants (29 of 30, 19 of 20), rtl, lvs (12 of 12); drc and the rest had not reported at this stop | setup -0.080452 ns at slow in `func` on 3 of 16,932 endpoints (`u_hfb_sram8` `A_DOUT[6]` to `u_hfb_ctrl` `g_bank[8].captured[6]`: the SRAM clocked 0.79 ns after its capture registers), +1.4263 ns at typical, +2.1227 ns at fast; hold +0.0664 ns at fast; 2 slew pins at slow in both modes (`partition_antenna_357/A` 2.555 ns against 2.507 on bit 1 of the seed broadcast, `u_hfb_sram0` `A_REN` 0.6298 ns against 0.5952); pending rows written for each |
-| `pss_search` | P5's flow rebuilt on this machine for T23 (`make pss_search-final pss_search-views` at `e3e6e4f`), `signoff run -j 3 --record` at `4c5274e` | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record | none; setup +0.099537 ns, hold +0.0081 ns, 39,749 cells: P5's figures, the record's row unchanged |
-| `pss_search_eco` | E13 rebuilt on this machine for T23 (`make eco-src pss_search-eco pss_search-eco-views`), `-j 3`, `--record` at `4c5274e` | SIGNOFF OPEN: 28 passed; open: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; hold +0.008912 ns; 99.759% of frozen cells kept: E13's figures |
+| `pss_search` | P5's flow rebuilt on this machine for T23 (`make pss_search-final pss_search-views` at `e3e6e4f`), `signoff run -j 3 --record` at `4c5274e`; rebuilt again for T24 at `b0681d9` and signed with `--record`, the same verdict and figures | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record | none; setup +0.099537 ns, hold +0.0081 ns, 39,749 cells: P5's figures, the record's row unchanged |
+| `pss_search_eco` | E13 rebuilt on this machine for T23 (`make eco-src pss_search-eco pss_search-eco-views`), `-j 3`, `--record` at `4c5274e`; rebuilt again for T24 at `b0681d9` and signed with `--record`, the same verdict and figures | SIGNOFF OPEN: 28 passed; open: slack; not applicable: macros, rebuilt, levels, faults, record | setup -0.15493 ns at slow on 65 of 9,388 endpoints, on its pending row; hold +0.008912 ns; 99.759% of frozen cells kept: E13's figures |
 | `sync_top` | T22 after the ECO stage's two passes (variant `eco2`, layout `5a246e6`), full run with `--record`, `-j 8`, recorded at `1ec8970` | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record | none. Setup +0.13058 ns at slow (worst `u_hfb_ctrl` `g_bank[5].port_address[7]`; `rpt_ready` +0.1415 ns), +1.391 ns at typical, +2.100 ns at fast; hold +0.056267 ns at fast (a scan path into a pushed register); electrical 19 of 19, antenna, clocks 10 of 10, lvs, drc, ir, equiv, gatesim, coverage (99.07% and 97.74%), mutants (29 of 30, 19 of 20) and the rest pass; 16 figures recorded |
 | `sync_top_pss_eco` | T22 with E13 (`make sync_top-pss-eco-run` from `eco2`: no cell changed, compare PASS with 59,190 of 59,190 cells in place), full run with `--record`, `-j 6`, recorded at `1ec8970` | SIGNOFF OPEN: 30 passed; open: levels; not applicable: rebuilt, faults, record | `levels`: the ECO partition's run is open on its setup row (E13); setup +0.13058 ns, hold +0.056267 ns, electrical, antenna, lvs, drc, ir, equiv, frozen and the rest pass |
 | `sync_top` | T21 after its ECO stage (variant `eco`), full run with `--record` at `e5febe4`, `-j 8` | SIGNOFF FAIL: 28 passed; failed: antenna, slack; not applicable: frozen, rebuilt, faults, record | setup -0.26716 ns at slow in `func` on 8 of 16,932 endpoints (`u_hfb_ctrl` bank-1 select, `rpt_ready` into `u_rpt_mux`); 3 antenna nets (ratio 219.55, 310.56 and 203.67 against 200). Both then went on pending rows, and `--only parasitics,slack,antenna` gives SIGNOFF PARTIAL with both open. Passed: hold +0.0390 ns at fast, electrical 19 of 19, lvs, drc, ir, equiv, gatesim, bench, coverage, mutants (29 of 30, 19 of 20), levels, goals and the rest |
@@ -111,12 +114,12 @@ Figures marked with a run are described in `runs/`. Placement figures are taken 
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Five changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The fifth lets the next peak of any other key take a stale entry (one that no peak has updated for 12 half-frames), so that a key which gets no more peaks no longer keeps weaker keys out of its entry until reset (`e3e6e4f`; `doc/design_review.rst`, Candidate table rule, Z3); its test `cell_replaced` (a strong cell that goes, then a weaker cell of another PSS index at its place) fails on the RTL before it (`85ca11f`) and passes after. The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
+RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions only). Five changes since, all in the top alone and each laid out again from synthesis. The first has a timing report as its reason: banks 2 and 7 each have their own sample register and the spine ORs four parts (`a15515f`; `runs/t17_t18_top.rst`, The select stage in T16). The second repairs six faults at the ports against the interface document (`79c6be9`; `runs/t19_port_repairs.rst`, `doc/design_review.rst`, Port review). The third gives each half-frame bank its own write-data register, so that no register drives two macros (`679fd0e`; `runs/t20_top_mends.rst`); it changes nothing at the ports. The fourth changes the candidate table's update rule so that an entry keeps a cell's strongest hypothesis across half-frames: a new key starts at 8G, another key takes the entry only when 8G exceeds its score, and a weaker peak of another key leaves it unchanged (`4edb12b`; `runs/t21_table_rule.rst`, `doc/design_review.rst`, Candidate table rule); its test `strong_hypothesis` fails on the RTL before it and passes after. The fifth lets the next peak of any other key take a stale entry (one that no peak has updated for 12 half-frames), so that a key which gets no more peaks no longer keeps weaker keys out of its entry until reset (`e3e6e4f`; `doc/design_review.rst`, Candidate table rule, Z3); its test `cell_replaced` (a strong cell that goes, then a weaker cell of another PSS index at its place) fails on the RTL before it (`85ca11f`) and passes after; its layout is T24 (`runs/t24_eco_clock_slew.rst`, SIGNOFF PASS). The locked bench passes, the top's mutants pass (29 of 30 and 19 of 20 in the draw for the current RTL), every port-fault test fails on the RTL before the repairs and passes after, and the reference model and the `trk_cand` unit bench follow the new table rules. The partition's RTL is unchanged, and its late change comes as an ECO on the layout.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top with the candidate table's new rule signed off (T22, SIGNOFF PASS) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T22 (`runs/t22_eco_passes.rst`) is T21's routed base (`064b66a`, the candidate table's new rule) through the ECO stage's two passes, `make sync_top-eco` and `make sync_top-eco2`; its result (variant `eco2`) is the top's final database. T21's placer left `rpt_ready`'s port buffer 941 um from the pin, which the first pass undoes for the ports in `SYNC_TOP_ECO_PORT_BUFFER_PORTS`. The capture registers of `rpt_ready` in `u_rpt_mux` sit on leaves about 0.4 ns earlier than the register that the port budgets count from, and the paths from the port cannot be shortened on the routed database, since the resizer's buffer trees come from global routes that miss pins of those nets (RSZ-0074). The second pass therefore gives 33 such registers a later clock through 29 `sg13g2_buf_2` (`flow/common/eco_clock_push.tcl`), taking those paths from -0.044 to +0.14 ns in sign-off. The push nets have no extraction inside the stage, which read the scan paths into the pushed registers about 0.015 ns early, so the second pass repairs hold to 0.065 ns. Pass 1 ran at `4527ae2` and pass 2 at `5a246e6`. T23 (`runs/t23_stale_rule.rst`) runs the same flow at `4c5274e` on the RTL with the stale entry rule, from synthesis, on 12 threads. Its first pass moved `rpt_ready`'s buffer to its pin as in T21, so the `rpt_ready` paths meet and the second pass's clock push found one register to push. Its setup miss after both passes (sign-off: -0.080452 ns at slow on 3 endpoints) lies on the capture registers of SRAM bank 8's read data in `u_hfb_ctrl`: `u_hfb_sram8`'s clock buffer hangs on a leaf net of 529 fF and reaches the macro 0.79 ns after the capture registers' clock (as below); the stage's setup repair made no change there, and the clock push serves only input-port captures. Two pins are over the slew limit at slow: one on bit 1 of the seed broadcast to `u_search2` and `u_search3` (`partition_antenna_357/A`, a 3.3 mm net from one `sg13g2_buf_4`, 2.555 ns against 2.507) and `u_hfb_sram0`'s `A_REN` (0.6298 ns against 0.5952); the stage runs no `repair_design`. Flat timing of T23 with P5 misses by the same 0.081 ns on the same 3 endpoints and meets hold and the crossings. T23's full sign-off, its top with the ECO partition and flat timing with E13 have not been run to the end; each needs the layout's misses mended first. Issue 38 stays open on them. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. The SRAMs are clocked 0.1 to 0.6 ns after their capture registers, since the nearest leaf with room can be 843 um away. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced); `make sync_top-eco-step` (with the variables that `sync_top-eco2` passes) and `make sync_top-pss-eco-run` were run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T24 (`runs/t24_eco_clock_slew.rst`) is the top's current layout: the RTL with the stale entry rule laid out from synthesis (base at `b0681d9`, T22's and T23's flow on 12 threads) and the ECO stage's two passes at `bb2e00d` (`make sync_top-eco`, then `make sync_top-eco2`; variant `eco2` is the top's final database). T23, the same base through the stage as it was before, failed on bank 8's SRAM read paths (-0.080452 ns: `u_hfb_sram8`'s clock joins a leaf net of 529 fF and reaches the macro 0.79 ns after its capture registers) and on two slew pins (the seed broadcast's 3.3 mm net from an `sg13g2_buf_4`, and `u_hfb_sram0`'s `A_REN` on a net that the second pass changed and read without wires). The stage now gives registers that capture SRAM and partition outputs a later clock in both passes (`flow/common/eco_clock_push.tcl`; 12 and 9 `sg13g2_buf_2` in T24), sizes the driver of every pin over its slew limit, and in its second pass extracts its routed result in a session of its own, sizes the drivers of pins then over their limit (T24: `A_REN`'s `sg13g2_nor2b_1`) and routes their nets again. The worst setup path is still bank 8's read capture (+0.0643 ns at slow): three of its registers reached the push's limit of 0.3 ns after the mean clock arrival. An SRAM's clock joins the nearest register-tree leaf with room, which can lie far away or carry a heavy load, so SRAMs are clocked after their capture registers (0.79 ns for bank 8 in T23); the base flow does not balance them. The push nets and the hold buffers have no extraction inside the stage, so the second pass repairs hold to 0.065 ns. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced; in T24 it wrote the base's database again with the same content); `make sync_top-pss-eco-run` was run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
@@ -144,8 +147,8 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts wit
 | `make all` | every level from synthesis to GDS, the partition first (`pss_search-final`, `pss_search-views`, `sync_top-final`, then the top's ECO stage `sync_top-eco` and `sync_top-eco2`, as far as `SYNC_TOP_FINAL_VARIANT` asks); stages are kept while the content of their inputs is unchanged |
 | `make all-eco` | `make all`, then the late change: `eco-src`, the partition's ECO (`pss_search-eco`) and the top built with the ECO partition (`sync_top-pss-eco`, variant `pss_eco`) |
 | `make pss_search-eco-paths` | the worst setup and hold paths into each partition module's registers, frozen and with the ECO, from each one's sign-off extraction |
-| `make sync_top-eco` | the first pass of the top's ECO stage: sign-off's extraction of the routed base, repair against it (setup to 0.12 ns, hold to 0.045 ns, `rpt_ready`'s buffer back to its pin) and routing only the touched nets (`SYNC_TOP_ECO_REROUTE=touched`; `all` routes the whole top), in the variant `eco` |
-| `make sync_top-eco2` | the second pass, from `eco` into `eco2`, the top's final database (`SYNC_TOP_FINAL_VARIANT`): the same repair against the first pass's extraction, hold to 0.065 ns, and a later clock for registers that capture input ports below the setup margin (`flow/common/eco_clock_push.tcl`) |
+| `make sync_top-eco` | the first pass of the top's ECO stage: sign-off's extraction of the routed base, repair against it (a later clock for registers that capture SRAM and partition outputs below the setup margin, `flow/common/eco_clock_push.tcl`; setup to 0.12 ns, hold to 0.045 ns, the driver of each pin over its slew limit sized, `rpt_ready`'s buffer back to its pin) and routing only the touched nets (`SYNC_TOP_ECO_REROUTE=touched`; `all` routes the whole top), in the variant `eco` |
+| `make sync_top-eco2` | the second pass, from `eco` into `eco2`, the top's final database (`SYNC_TOP_FINAL_VARIANT`): the same repair against the first pass's extraction, hold to 0.065 ns, the clock push for input-port captures too, and after the route an extraction of the result in a session of its own, with the drivers of pins then over their slew limit sized and their nets routed again |
 | `make sync_top-rc-calibrate` | each layer's resistance and capacitance fitted to the extraction of the routed top (`scripts/rc_calibrate.py`), written to `flow/sync_top/rc_calibrated.tcl`, which the top's estimates read, with the correlation of the estimate's slack against the extraction's (`RC_RUN` names the run in the file's header) |
 | `scripts/path_stages.tcl` | one path on sign-off's layout and extraction, stage by stage, with each cell's place and size and the span of the net it drives (inputs from `PATH_*` variables, run with `openroad -exit`) |
 | `make pss_search-eco` | the partition's ECO stage: the saturating sum of `make eco-src` patched into the frozen routed partition, only the touched nets routed again (`PSS_SEARCH_ECO_REROUTE=touched`, since E13), in the variant `eco` that `signoff/pss_search_eco.toml` reads (`PSS_SEARCH_ECO_RTL` names the changed RTL folder) |
