@@ -86,18 +86,18 @@ SYNC_TOP_ECO_SETUP_MARGIN ?= 0.12
 # registers it serves. Input-port captures are pushed in the second pass only: the first reads the paths of a port
 # buffer that it moves on their old wires, and pushed 79 registers in the first try of run T22, where the
 # extraction of the second pass asked for about 30. Captures of SRAM and partition outputs are pushed in both
-# passes, so that the second reads the first pass's push nets with their wires (run T23: bank 8's SRAM clocked
-# 0.79 ns after its capture registers, -0.08 ns at slow).
+# passes, so that the second reads the first pass's push nets with their wires: an SRAM's clock joins the nearest
+# register-tree leaf, and bank 8's reaches the macro about 0.8 ns after its capture registers' clock.
 SYNC_TOP_ECO_CLOCK_PUSH ?= sg13g2_buf_2
 SYNC_TOP_ECO_CLOCK_PUSH_SOURCES ?= macros
 SYNC_TOP_ECO2_CLOCK_PUSH ?= sg13g2_buf_2
 SYNC_TOP_ECO2_CLOCK_PUSH_SOURCES ?= ports macros
 SYNC_TOP_ECO_CLOCK_PUSH_ROUNDS ?= 3
-# Every pin over its slew limit on the stage's extraction gets a larger driver (T23's base: a 3.3 mm partition
-# input net from an sg13g2_buf_4, 2.555 ns against 2.507).
+# Every pin over its slew limit on the stage's extraction gets a larger driver, not only macro inputs: the seed
+# broadcast to the east partitions runs 3.3 mm from one buffer.
 SYNC_TOP_ECO_SLEW_SIZING ?= all
 # The second pass extracts its routed result again and sizes the drivers of pins then over their slew limit,
-# since the nets that it made have no extraction before (T23's second pass left an SRAM read enable over).
+# since the nets that it makes have no extraction before its route.
 SYNC_TOP_ECO_ROUTED_SLEW_CHECK ?= 0
 SYNC_TOP_ECO2_ROUTED_SLEW_CHECK ?= 1
 # Hold is repaired on sign-off's extraction here, so a small margin is enough: T16's base, repaired to 0.1 ns on

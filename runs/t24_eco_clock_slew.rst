@@ -129,8 +129,9 @@ Pass 2, on pass 1's extraction:
 * the flow's final report on sign-off's extraction: setup +0.0643 ns at
   slow, hold +0.0479 ns at fast, no pin over a slew or capacitance limit.
 
-Both passes ran at the committed state of ``bb2e00d``, so their stamps are
-current. The picture of the final database is ``sync_top_final_t24.png``.
+Both passes ran at the content of ``bb2e00d``. A later commit changed only
+comments in ``flow/common/eco_repair.tcl`` and ``mk/sync_top.mk``, so the
+passes' stamps ask for both passes again; they were not run again. The picture of the final database is ``sync_top_final_t24.png``.
 
 Sign-off
 --------

@@ -372,8 +372,7 @@ if {$hold_slack < $hold_margin} {
     puts "eco_repair: hold slack $hold_slack ns, at least $hold_margin ns; no hold repair"
 }
 # A pin over its slew limit gets the next drive strength at its net's driver: with ECO_SLEW_SIZING = macros only
-# macro inputs, with all every pin. Without repair_design this is the only slew repair (run T21 left one SRAM
-# address pin 1 ps over; run T23 a 3.3 mm partition input net from an sg13g2_buf_4). Clock nets, held cells and
+# macro inputs, with all every pin. Without repair_design this is the only slew repair. Clock nets, held cells and
 # macro outputs are not sized; each such pin is printed. Returns the sized cells.
 proc ::eco_size_slew_drivers {block scope report} {
     report_check_types -max_slew -violators -digits 4 > $report
@@ -630,13 +629,12 @@ if {$violations > 0} {
     error "eco_repair: $violations detailed-route violations remain"
 }
 
-# ECO_ROUTED_SLEW_CHECK = 1: the nets that this pass made or routed again have no extraction above (run T23's
-# second pass left an SRAM read enable 35 ps over its slew limit in sign-off, unseen in the stage). So the routed
+# ECO_ROUTED_SLEW_CHECK = 1: the nets that this pass made or routed again have no extraction above, so the routed
 # result is extracted as sign-off extracts it, with the kit's rules and each corner's capacitance unit (slow 1.12,
 # typ 1, fast 0.88; flow/common/final_signoff_rc.tcl), and each pin then over its slew limit gets the next drive
 # strength at its driver, which alone may move; the nets of the sized cells are routed again. The extraction
-# runs in a session of its own on a copy of the database: run in this one, it left the detailed router 474,434
-# violations on the next route (a trial on the partition's routed database).
+# runs in a session of its own on a copy of the database: a detailed route after an extraction in the same session
+# starts from hundreds of thousands of violations.
 proc ::eco_read_routed_extraction {} {
     set capacitance_units {slow 1.12 typ 1 fast 0.88}
     set copy_db $::env(RESULTS_DIR)/eco_routed.odb
