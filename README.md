@@ -119,7 +119,7 @@ RTL freeze: the RTL was frozen at `13bbb5e` (the last change added assertions on
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table with both reviews and the later changes (`doc/design_review.rst`), the bit-accurate reference model (`model/`), the full RTL at `OFFSETS` = 24, the self-checking testbench with twelve runs that also pass from random and all-ones starts, constraints by mode at both levels, the floorplan generator, power grids, scan swap and stitching at both levels, the partition signed off (P5), both levels routed to GDS, the project's netlist checks (`make netver-*`) and flat timing script (`make flat-sta`), the clock report and the hand-off (`make clock-report`, `make handoff`), release 1.0 (`f1e89d0`, run R1, with the levels that fail listed above), whose hand-off was built in the release's checkout, the six port repairs with their port-fault benches, the top's own abstract and timing views in the hand-off (`make sync_top-handoff-views`, written on T19), and the top with the candidate table's new rule signed off (T22, SIGNOFF PASS) with flat timing of both levels met at every mode and corner. On T15 after its ECO stage the top's tree spreads its registers over 0.97 ns at slow (0.57 ns at typical, nominal) and reaches the partitions' pins 2.17 to 2.30 ns ahead of their median, 0.20 to 0.33 ns more than the partitions' own trees in their views, so the partitions' registers sit 0.33 to 0.46 ns before that median (run C2, `doc/integration.rst`).
 
 Open:
-- The top. T24 (`runs/t24_eco_clock_slew.rst`) is the top's current layout: the RTL with the stale entry rule laid out from synthesis (base at `b0681d9`, T22's and T23's flow on 12 threads) and the ECO stage's two passes at `bb2e00d` (`make sync_top-eco`, then `make sync_top-eco2`; variant `eco2` is the top's final database). T23, the same base through the stage as it was before, failed on bank 8's SRAM read paths (-0.080452 ns: `u_hfb_sram8`'s clock joins a leaf net of 529 fF and reaches the macro 0.79 ns after its capture registers) and on two slew pins (the seed broadcast's 3.3 mm net from an `sg13g2_buf_4`, and `u_hfb_sram0`'s `A_REN` on a net that the second pass changed and read without wires). The stage now gives registers that capture SRAM and partition outputs a later clock in both passes (`flow/common/eco_clock_push.tcl`; 12 and 9 `sg13g2_buf_2` in T24), sizes the driver of every pin over its slew limit, and in its second pass extracts its routed result in a session of its own, sizes the drivers of pins then over their limit (T24: `A_REN`'s `sg13g2_nor2b_1`) and routes their nets again. The worst setup path is still bank 8's read capture (+0.0643 ns at slow): three of its registers reached the push's limit of 0.3 ns after the mean clock arrival. An SRAM's clock joins the nearest register-tree leaf with room, which can lie far away or carry a heavy load, so SRAMs are clocked after their capture registers (0.79 ns for bank 8 in T23); the base flow does not balance them. The push nets and the hold buffers have no extraction inside the stage, so the second pass repairs hold to 0.065 ns. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced; in T24 it wrote the base's database again with the same content); `make sync_top-pss-eco-run` was run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
+- The top. T24 (`runs/t24_eco_clock_slew.rst`) is the top's current layout: the RTL with the stale entry rule laid out from synthesis (base at `b0681d9`, T22's and T23's flow on 12 threads) and the ECO stage's two passes at `bb2e00d` (`make sync_top-eco`, then `make sync_top-eco2`; variant `eco2` is the top's final database; `ba06b0c` changed only comments of the stage, so its stamps ask for both passes again, which were not run again). T23, the same base through the stage as it was before, failed on bank 8's SRAM read paths (-0.080452 ns: `u_hfb_sram8`'s clock joins a leaf net of 529 fF and reaches the macro 0.79 ns after its capture registers) and on two slew pins (the seed broadcast's 3.3 mm net from an `sg13g2_buf_4`, and `u_hfb_sram0`'s `A_REN` on a net that the second pass changed and read without wires). The stage now gives registers that capture SRAM and partition outputs a later clock in both passes (`flow/common/eco_clock_push.tcl`; 12 and 9 `sg13g2_buf_2` in T24), sizes the driver of every pin over its slew limit, and in its second pass extracts its routed result in a session of its own, sizes the drivers of pins then over their limit (T24: `A_REN`'s `sg13g2_nor2b_1`) and routes their nets again. The worst setup path is still bank 8's read capture (+0.0643 ns at slow): three of its registers reached the push's limit of 0.3 ns after the mean clock arrival. An SRAM's clock joins the nearest register-tree leaf with room, which can lie far away or carry a heavy load, so SRAMs are clocked after their capture registers (0.79 ns for bank 8 in T23); the base flow does not balance them. The push nets and the hold buffers have no extraction inside the stage, so the second pass repairs hold to 0.065 ns. The base flow makes the SRAM output buffers dont_touch before its last `global_connect`, which skips them, so only the ECO stage connects their supply pins. Each `make` of a stage after the top's final database runs the base's final report and GDS again (not traced; in T24 it wrote the base's database again with the same content); `make sync_top-pss-eco-run` was run directly here. Release 1.1 (issue findings W1 to W9, `doc/design_review.rst`) is not made.
 - Nets that still cross SRAM row B (`make row-crossings`): in T14, 18 driver-load pairs on 10 nets, two of them register to register and the rest from an outer partition's pins through buffers, each with positive placement-estimate slack (+0.19 ns on a scan output that the flow times in `func`).
 - Floorplan review (design review, F1 to F13): the bank order (F1) is fixed in T14 and T15; the rest are either not faults, judged by sign-off on T15, or corrected in the plan's text.
 - The band placement of runs T9, T11 and T12 is removed from the flow; its records stay in `runs/`.
