@@ -228,9 +228,10 @@ on 188 endpoints; the 20 that its report lists are all E13's own
 CI
 --
 
-CI dry run on a clean clone of ``bb2e00d`` (empty HOME, shared documents
-read-only, ``CI_JOBS=3``, beside the sign-off runs): 17 passed, 0 failed,
-984 s.
+CI dry runs on clean clones (empty HOME, shared documents read-only):
+``bb2e00d`` at ``CI_JOBS=3`` beside the sign-off runs, 17 passed, 0 failed,
+984 s; ``70e4c1b`` at ``CI_JOBS=8``, 17 passed, 0 failed, 633 s;
+``b19731d`` at ``CI_JOBS=8``, 17 passed, 0 failed, 892 s.
 
 Open
 ----
